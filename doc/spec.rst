@@ -1,0 +1,483 @@
+.. ============================================================================
+.. spec.rst : Illampu-BF beamformer specification
+.. ============================================================================
+
+======================================
+Illampu-BF multibeam receive beamformer
+======================================
+
+1 Design
+========
+
+Illampu-BF forms 16 x LANES beams per channel from the snapshots of a
+4 x 8 element VHF array and detects AIS and VDE bursts in them. The
+channelizer delivers one element sample per beat on the west link. The
+block forms every beam of a snapshot in 512 cycles, tracks energy and
+differential-phase Doppler per beam, and sends burst descriptors and the
+samples of open bursts to the demodulators on the east link. A slower
+loop accumulates the array covariance and refreshes the beam weights,
+with nulls toward ship clusters outside each beam's footprint cell.
+
+The block is one flat level, ``illampu_bf``, on sky130hd. LANES is 8
+(section 11.1 derives it from the cell count).
+
+1.1 Rates
+---------
+
+The channel plan sets the core clock and the snapshot rate.
+
+======  ==========  =========  ==================  ======================  ==========
+Plan    Core clock  Period     Channels            Cycles per snapshot     Beam work
+======  ==========  =========  ==================  ======================  ==========
+AIS     clk_ais     8.680 ns   2 at 76.8 kS/s      750 (channels alternate) 512 cycles
+VDE     clk_vde     9.765 ns   1 at 160 kS/s       640                     512 cycles
+shift   scan_clk    40.0 ns    none                none                    none
+======  ==========  =========  ==================  ======================  ==========
+
+The block sustains one snapshot of beams every 512 cycles, and the first
+beam sample of a snapshot that starts while the beam sequencer is idle
+leaves on ``dmd_data`` at most 44 cycles after the snapshot's first beat
+is accepted, with beats back to back.
+
+2 Ports
+=======
+
+Every port is listed below. Ports of the west and east links are
+synchronous to the core clock of the current plan, that is clk_ais in
+AIS and clk_vde in VDE. Input drivers are taken as
+sky130_fd_sc_hd__buf_4, and loads as 10 fF, or 50 fF on ``dmd_*``.
+
+===============  =====  =====  ==========  =====================================================
+Port             Dir    Width  Clock       Function
+===============  =====  =====  ==========  =====================================================
+clk_ais          in     1      .           AIS core clock, 115.2 MHz
+clk_vde          in     1      .           VDE core clock, 102.4 MHz, asynchronous to clk_ais
+pclk             in     1      .           APB clock, 50 MHz, asynchronous
+scan_clk         in     1      .           scan shift clock, 25 MHz
+rst_n            in     1      async       core reset, active low
+presetn          in     1      async       APB reset, active low
+chn_valid        in     1      core        beat valid
+chn_first        in     1      core        beat carries element 0 of a snapshot
+chn_chan         in     1      core        channel of the snapshot (AIS 0 or 1, VDE 0)
+chn_data         in     32     core        element sample, I in [31:16], Q in [15:0]
+chn_ready        out    1      core        beat accepted when valid and ready
+chn_plan         out    1      core        plan requested of the channelizer (0 AIS, 1 VDE)
+chn_plan_ack     in     1      async       plan the channelizer runs on
+dmd_valid        out    1      core        word valid
+dmd_data         out    64     core        word, kind in [63:62]
+dmd_ready        in     1      core        word taken when valid and ready
+dmd_plan         out    1      core        plan requested of the demodulators
+dmd_plan_ack     in     1      async       plan the demodulators run on
+apb_psel         in     1      pclk        APB3 select
+apb_penable      in     1      pclk        APB3 enable
+apb_pwrite       in     1      pclk        APB3 write
+apb_paddr        in     12     pclk        byte address
+apb_pwdata       in     32     pclk        write data
+apb_prdata       out    32     pclk        read data
+apb_pready       out    1      pclk        transfer complete
+apb_pslverr      out    1      pclk        transfer error
+apb_irq          out    1      pclk        interrupt, active high
+scan_mode        in     1      static      test mode: scan_clk clocks every scanned flop
+scan_en          in     1      scan_clk    shift enable
+scan_in          in     16     scan_clk    chain inputs
+scan_out         out    16     scan_clk    chain outputs
+===============  =====  =====  ==========  =====================================================
+
+The input and output delays of the links, from the mean clock arrival at
+the port registers, are 3.9 ns (west) and 4.7 ns (east) in AIS, 4.4 ns
+and 5.3 ns in VDE, 8 ns on ``apb_*`` and 16 ns on ``scan_*``.
+
+3 Data formats
+==============
+
+3.1 West link
+-------------
+
+A snapshot is 32 beats, elements 0 to 31 in order. Element e sits at
+column ``e % 8`` and row ``e / 8`` of the array, at half-wavelength
+spacing in both directions. ``chn_data`` holds I in [31:16] and Q in
+[15:0], both two's complement. ``chn_first`` is high on element 0 only.
+``chn_chan`` is constant over a snapshot. Beats may have gaps.
+
+A beat with ``chn_first`` high while a snapshot is incomplete drops the
+incomplete snapshot, increments FRAME_ERRORS and starts a new one. A beat
+with ``chn_first`` low while no snapshot is open is dropped and counted
+the same way.
+
+3.2 East link words
+-------------------
+
+Every word carries its kind in [63:62]. The time stamp is the number of
+whole samples (snapshots) of that channel since the current plan
+started, modulo 2^20.
+
+=====  =====================  =================================================================
+Kind   Word                   Fields
+=====  =====================  =================================================================
+00     beam sample            [61] channel, [60:53] cell, [52] 1 (burst open) or 0 (raw mode
+                              and burst closed), [51:32] time stamp, [31:16] I, [15:0] Q
+01     burst descriptor       [61] channel, [60:53] cell, [52] 1 start or 0 end, [51:32] time
+                              stamp, [31:24] Doppler average, [23:20] 0, [19:10] noise energy,
+                              [9:0] sample energy
+10     plan-change descriptor [61] new plan (0 AIS, 1 VDE), [60:0] 0
+11     never sent
+=====  =====================  =================================================================
+
+3.3 Beam
+--------
+
+A beam sample of cell c is ``y = sum_e conj(w_c,e) * x_e`` over the 32
+elements of one snapshot, accumulated exactly in 40 bits for each of I
+and Q. ``conj(w) * x`` is ``(wi*xi + wq*xq) + j(wi*xq - wq*xi)``. The
+sample is then ``sat16((acc + 2^(s-1)) >>> s)`` for each part, with s the
+BEAM_SHIFT register (1 to 24), arithmetic shift, and saturation to
+-32768 to 32767.
+
+3.4 Weight word
+---------------
+
+A weight is 32 bits: I in [31:16] and Q in [15:0], each Q1.15. Cell c
+lies in lane ``c / 16`` at local index ``c % 16``. Its weights stand at
+address ``(c % 16) x 32 + e`` of its lane's weight memory. After rst_n
+every weight is 0.
+
+3.5 Covariance words
+--------------------
+
+The covariance bank holds ``R_ij = sum_snapshots (x_i conj(x_j)) >>> k``
+for i < j and the diagonal powers ``|x_i|^2 >>> k``, with k the
+COV_SHIFT register (0 to 15). Each part of each product is formed exactly
+(33 bits), shifted right arithmetically by k, and added to its 32-bit
+word with saturation to -2^31 to 2^31 - 1. Word ``a(i, j) = i(63 - i)/2 +
+(j - i - 1)`` (0 to 495) holds the real part in the real memory and the
+imaginary part in the imaginary memory. Word ``496 + m`` holds
+``|x_2m|^2`` in the real memory and ``|x_2m+1|^2`` in the imaginary one.
+
+A bank of N snapshots at full scale cannot saturate when k is at least
+``ceil(log2 N) + 1``, since one product part is at most 2^31. The bank
+holds exactly COV_COUNT snapshots (section 6.2), so this rule holds for
+the whole bank. Software must program k by it; a smaller k is allowed and
+saturates as stated.
+
+3.6 Burst state word
+--------------------
+
+The state of each (cell, channel) is one 32-bit word at address
+``channel x 16 x LANES + cell`` of the state memory.
+
+=======  ====================================================
+Bits     Field
+=======  ====================================================
+[31:22]  previous phase, 1/1024 turn
+[21:14]  Doppler average, signed, 1/1024 turn per sample
+[13]     burst open
+[12:10]  hangover count
+[9:0]    noise energy, in units of 64 LSB of sample energy
+=======  ====================================================
+
+4 Registers
+===========
+
+The APB3 slave decodes ``apb_paddr[11:2]``; byte lanes are not used.
+``apb_pready`` is high except during a WEIGHT_DATA or DEBUG_ADDR write,
+which waits for the core (section 8.3), and while presetn is low.
+An access to an address not listed, or a write to a read-only register,
+completes with ``apb_pslverr`` high, reads 0 and changes nothing. Fields
+not listed read 0.
+
+======  ===============  ====  ===========  ==================================================
+Offset  Register         Type  Reset        Fields
+======  ===============  ====  ===========  ==================================================
+0x000   ID               RO    0x1BF0_0108  [31:8] 0x1BF001, [7:0] LANES
+0x004   CTRL             RW    0x0000_0000  [0] plan (0 AIS, 1 VDE), [1] raw, [2] engine enable
+0x008   STATUS           RO    0x0000_0000  [0] active plan, [1] switching, [2] links open,
+                                            [3] engine busy, [4] frozen bank, [5] core in reset
+0x00C   IRQ_STATUS       W1C   0x0000_0000  [0] update done, [1] snapshot skipped,
+                                            [2] plan switch done, [3] frame error
+0x010   IRQ_ENABLE       RW    0x0000_0000  same bits as IRQ_STATUS
+0x020   COV_COUNT        RW    0x0000_0040  [9:0] snapshots per bank, 1 to 1023 (0 reads as 1)
+0x024   COV_SHIFT        RW    0x0000_0007  [3:0] product shift k
+0x028   GRID_ORIGIN      RW    0x9000_8800  [15:0] u0, [31:16] v0, Q1.15
+0x02C   GRID_PITCH       RW    0x2000_1000  [15:0] du, [31:16] dv, Q1.15
+0x030   DETECT_LEVEL     RW    0x0010_0000  [31:0] spectrum threshold
+0x034   MERGE_LIMIT      RW    0x0000_00E0  [7:0] correlation limit, 1/256
+0x038   RESIDUAL_FLOOR   RW    0x0000_0100  [15:0] residual norm floor, Q1.15 squared units
+0x03C   NEWTON_LIMIT     RW    0x0000_0008  [3:0] iterations, 1 to 8
+0x040   BEAM_SHIFT       RW    0x0000_000F  [4:0] s, 1 to 24
+0x044   BURST_CTRL       RW    0x0000_0323  [2:0] rise shift r, [6:4] noise shift a,
+                                            [10:8] hangover h
+0x048   BURST_FLOOR      RW    0x0000_0004  [9:0] minimum sample energy to open
+0x04C   NOISE_INIT       RW    0x0008_0008  [9:0] AIS, [25:16] VDE initial noise energy
+0x060   WEIGHT_ADDR      RW    0x0000_0000  [4:0] element, [12:5] cell
+0x064   WEIGHT_DATA      WO    .            write: weight word to WEIGHT_ADDR, then element + 1
+0x068   DEBUG_ADDR       RW    0x0000_0000  write: read word [8:0] of the frozen bank
+0x06C   DEBUG_DATA_RE    RO    0x0000_0000  real memory word of the last debug read
+0x070   DEBUG_DATA_IM    RO    0x0000_0000  imaginary memory word of the last debug read
+0x080   CLUSTER_0        RO    0x0000_0000  [15:0] u, [31:16] v, Q1.15
+0x084   CLUSTER_1        RO    0x0000_0000  as CLUSTER_0
+0x088   CLUSTER_2        RO    0x0000_0000  as CLUSTER_0
+0x08C   CLUSTER_3        RO    0x0000_0000  as CLUSTER_0
+0x090   CLUSTER_COUNT    RO    0x0000_0000  [2:0] clusters found in the last update
+0x0A0   SNAPSHOTS        RO    0x0000_0000  [31:0] snapshots accepted
+0x0A4   SKIPS            RO    0x0000_0000  [15:0] snapshots the covariance unit skipped
+0x0A8   UPDATES          RO    0x0000_0000  [15:0] engine updates completed
+0x0AC   FRAME_ERRORS     RO    0x0000_0000  [15:0] framing errors
+0x0B0   DESCRIPTORS      RO    0x0000_0000  [31:0] burst descriptors sent
+======  ===============  ====  ===========  ==================================================
+
+Every RW register and its core copy agree within 200 core cycles after a
+write, and again after either reset ends (section 9). The RO words are
+copies of core state and lag it by up to 200 core cycles. The counters
+wrap. During rst_n the RO words read their reset values and STATUS[5]
+reads 1.
+
+5 Data path
+===========
+
+5.1 Ingress
+-----------
+
+The ingress registers each accepted beat, writes it to the window memory
+at ``slot x 32 + element`` and passes it to the beam sequencer (bypass)
+and the covariance unit. The window holds 16 snapshot slots in a ring.
+``chn_ready`` is low while the links are closed, while rst_n or its
+synchronizer holds the core in reset, during the memory clear, and while
+all 16 slots hold snapshots whose beams are not finished. A complete
+snapshot is handed to the beam sequencer with its slot, channel and time
+stamp.
+
+5.2 Beam sequencer and lanes
+----------------------------
+
+Each snapshot is beamformed in 16 passes of 32 cycles. In pass p, lane L
+forms the beam of cell ``L x 16 + p``, reading its weights at
+``p x 32 + e`` while element e is broadcast. A snapshot whose first beat
+arrives while the sequencer is idle has its pass 0 fed from the ingress
+register, at the rate of the beats; passes 1 to 15 read the window. Any
+other snapshot is beamformed from the window once it is complete.
+Snapshots are beamformed in arrival order. The sequencer starts a pass
+only when the egress FIFO has room for LANES samples and LANES
+descriptors, so back-pressure from ``dmd_ready`` reaches ``chn_ready``
+and nothing is dropped.
+
+The beams of a pass leave the lanes together and reach the burst
+detector in lane order, so beams are taken per channel in the order
+(snapshot, pass, lane).
+
+5.3 Burst detector
+------------------
+
+For each beam sample y = (I, Q) of cell c and channel h, with state word
+S of (c, h), the detector computes:
+
+- the energy ``E = min((I*I + Q*Q) >> 15, 65535)`` and its coarse value
+  ``e = E >> 6`` (10 bits);
+- the phase z of y in 1/1024 turn, by the vectoring rotation of section
+  5.3.1;
+- the phase step ``d = z - S.phase``, taken modulo 1024 as a signed
+  number, then saturated to -128 to 127;
+- the threshold ``t = S.noise << r``, with r from BURST_CTRL.
+
+The new state S' then follows these rules, in this order:
+
+1. S'.phase = z.
+2. A burst opens when S is closed, the cell's weights are valid (section
+   6.4), e > t and e >= BURST_FLOOR. Then S'.open = 1, S'.hangover = h,
+   S'.doppler = d, and a start descriptor is sent.
+3. While S is open: if e > t, S'.hangover = h, else if S.hangover = 0 the
+   burst closes (S'.open = 0 and an end descriptor is sent), else
+   S'.hangover = S.hangover - 1. S'.doppler = S.doppler + ((d -
+   S.doppler) >>> 2).
+4. While S is closed and no burst opens, S'.noise = S.noise + ((e -
+   S.noise) >>> a), with a from BURST_CTRL, clamped to 0 to 1023, and
+   S'.doppler = d.
+5. Otherwise S'.noise = S.noise.
+
+A sample word is sent for every beam whose S' is open, and for every
+beam in raw mode. A descriptor is sent when a burst opens (start) and
+when it closes (end). Descriptors carry S'.doppler, S'.noise and e.
+
+The burst detector prefetches the state words of a pass while the pass
+is being formed, so the decision is made three cycles after the beam
+leaves its lane.
+
+5.3.1 Phase
+~~~~~~~~~~~
+
+The phase is formed on 18-bit signed values. If I < 0, start from
+``(x, y, z) = (-I, -Q, 512)``, else from ``(I, Q, 0)``. Then for k = 0 to
+9: if y >= 0, ``(x, y, z) = (x + (y >>> k), y - (x >>> k), z + A_k)``,
+else ``(x - (y >>> k), y + (x >>> k), z - A_k)``, with A = 128, 76, 40,
+20, 10, 5, 3, 1, 1, 0. The phase is z modulo 1024.
+
+5.4 Egress
+----------
+
+The egress FIFO holds 32 words and is fall-through when empty. Samples
+leave in beam order and descriptors leave in beam order. How samples and
+descriptors interleave is free. ``dmd_data`` and ``dmd_valid`` come from
+registers, and a word once offered stays offered, unchanged, until it is
+taken. A plan-change descriptor follows every word of the old plan and
+precedes every word of the new one.
+
+6 Covariance and weights
+========================
+
+6.1 Accumulation
+----------------
+
+The covariance unit captures each snapshot into one of two 32-word
+register files and forms its 496 cross products and 32 powers, one
+memory word per cycle, in address order, once the snapshot is complete.
+A snapshot that arrives while both register files are busy is skipped
+and counted in SKIPS. At the snapshot spacing of either plan this never
+happens, whatever the gaps between beats.
+
+6.2 Banks
+---------
+
+There are two banks, each a real and an imaginary memory. One bank
+accumulates while the other is frozen for the engine. The accumulating
+bank takes exactly COV_COUNT snapshots; later snapshots are not
+accumulated (and not counted as skips) until the banks swap. The banks
+swap when the accumulating bank is full and the engine does not hold the
+frozen bank. The first snapshot of a bank writes its products without
+reading, which clears it. A swap starts an engine update when CTRL[2] is
+set; the engine holds the frozen bank until that update ends. With
+CTRL[2] clear the engine never holds a bank.
+
+6.3 Engine
+----------
+
+An update reads the frozen bank and proceeds in four steps.
+
+1. Grid search: P(u, v) = a^H R a at the center of every cell, with
+   ``a_e = exp(j pi (col(e) u + row(e) v))``. Cell c has its center at
+   ``u = u0 + (c % 16) du`` and ``v = v0 + (c / 16) dv``.
+2. Selection: a cell is a maximum when its P exceeds DETECT_LEVEL and is
+   not below any of its up to eight grid neighbours'; of two equal
+   neighbours only the lower cell index is a maximum. The four maxima
+   with the greatest P are kept, ties going to the lower cell index.
+3. Refinement: each kept maximum is refined by Newton steps on the
+   gradient of P (gradient and 2 x 2 Hessian accumulated in one pass
+   over the 528 entries), at most NEWTON_LIMIT steps. A step that leaves
+   the Hessian not negative definite, or that would move more than one
+   pitch, stops the refinement at the current point. Two directions
+   whose steering vectors correlate above MERGE_LIMIT / 256 (that is
+   ``|a_1^H a_2| / 32``) are merged into the one of greater P.
+4. Weights: for each cell, the steering vectors of the clusters whose
+   nearest cell center is not that cell are orthonormalized by
+   Gram-Schmidt, skipping a vector whose squared residual norm is below
+   RESIDUAL_FLOOR. The cell's center steering vector is projected off
+   them, scaled to unity gain toward the center, and written as its 32
+   weights.
+
+The directions, their count and UPDATES are published when the update
+ends, and IRQ_STATUS[0] is set. An update takes at most 250,000 cycles.
+Directions are accurate to 1/64 of the grid pitch for one source at
+20 dB signal-to-noise ratio over 64 snapshots, and the null toward a
+cluster outside a cell is at least 30 dB below the beam's center gain.
+
+6.4 Weight writes
+-----------------
+
+The engine writes the 32 weights of a cell in 32 consecutive cycles, and
+starts only at the start of a window in which the lanes do not read that
+cell (the pass two passes after the cell's own, or an idle sequencer
+held for the window). A weight write therefore never mixes into a beam.
+A WEIGHT_DATA write is carried out the same way, one word at a time.
+A cell's weights are valid once its element 31 has been written since
+the last rst_n.
+
+7 Memories
+==========
+
+All 14 memories are sky130_sram_2kbyte_1rw1r_32x512_8 (512 x 32, one
+read-write and one read port). Read data follows the falling edge and is
+captured at the next rising edge.
+
+==============  =====  ================================  ==================================
+Memory          Count  Port 0 (read-write)               Port 1 (read)
+==============  =====  ================================  ==================================
+Window          1      ingress writes                    sequencer reads
+Covariance      4      write-back, clear                 accumulate reads, engine reads
+Weight          8      engine writes, clear              lane reads
+Burst state     1      state write-back, initialization  state reads
+==============  =====  ================================  ==================================
+
+8 Clocks, modes and plan changes
+================================
+
+8.1 Clocks
+----------
+
+The core clock is the output of a glitch-free multiplexer of clk_ais and
+clk_vde followed by a scan multiplexer. The APB domain has its own scan
+multiplexer. In scan mode scan_clk clocks every scanned flip-flop; the
+multiplexer and reset-synchronizer flip-flops are not scanned.
+
+8.2 Plan change
+---------------
+
+A write of CTRL[0] that differs from the active plan, or presetn alone
+(which returns CTRL[0] to AIS), starts a plan change.
+
+1. The core closes both links: ``chn_ready`` falls, a word offered on
+   ``dmd_data`` stays offered until taken, and then ``dmd_valid`` stays
+   low.
+2. ``chn_plan`` and ``dmd_plan`` change to the new plan.
+3. The core waits until ``chn_plan_ack`` and ``dmd_plan_ack`` both equal
+   the new plan. The partners change their clocks in this interval.
+4. The core releases the select of the clock multiplexer. The old clock
+   stops in its low phase before the new one starts, so the switch makes
+   no pulse shorter than 4.34 ns.
+5. Once the active plan is seen, the core drops the partial snapshot and
+   every snapshot and word in flight, clears the window, initializes
+   every burst state to NOISE_INIT of the new plan (noise) and zero
+   (other fields), restarts the time stamps and accumulation (both banks
+   start empty; an engine update in progress ends without writing more
+   weights), and sends one plan-change descriptor.
+6. The links reopen 640 cycles of the new clock after the first edge.
+
+Weights are kept. Beam samples resume within 4,000 cycles of the first
+edge of the new clock. The plan outputs and acknowledges are levels;
+where a partner has no clock to change, its acknowledge may be tied to
+the plan output.
+
+8.3 Crossings
+-------------
+
+Configuration crosses from the APB domain to the core as one word set,
+qualified by a synchronized toggle and acknowledged back; status crosses
+the other way the same way. WEIGHT_DATA and DEBUG_ADDR writes cross as
+commands and hold ``apb_pready`` low until the core acknowledges. The
+plan acknowledges and the active-plan status cross through two-stage
+synchronizers.
+
+9 Resets
+========
+
+rst_n resets the core and both legs of the clock multiplexer. presetn
+resets the APB domain. Each asserts asynchronously and releases
+synchronously in its domain, through two flip-flops.
+
+========  ========  ===================================================================
+Reset     Minimum   Effect alone
+========  ========  ===================================================================
+rst_n     100 ns    core state, plan AIS, links closed; then every memory is cleared
+                    (512 cycles, weights included), and the APB copy is sent again
+presetn   100 ns    every register to its reset value; then the configuration is sent
+                    again, and if the core was on VDE it changes plan to AIS
+========  ========  ===================================================================
+
+The minimum covers the slowest domain that must see the reset: five pclk
+cycles, which exceed the two-stage synchronizer of the other side plus
+one cycle of either core clock. In scan mode the synchronizers are
+bypassed and the resets act directly.
+
+After rst_n ends, ``chn_ready`` stays low until the memories are cleared
+and the configuration has arrived, and at most 700 cycles. A handshake
+between the domains returns to idle when either side is reset, and every
+configuration and status word is sent again when either reset ends. An
+APB transfer during rst_n completes normally; a WEIGHT_DATA or
+DEBUG_ADDR write then completes with ``apb_pslverr`` high.

@@ -1,0 +1,19 @@
+// ============================================================================
+// bf_clock_gate.sv : test-enabled clock gate
+// ============================================================================
+
+module bf_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
