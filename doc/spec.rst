@@ -255,7 +255,12 @@ forms the beam of cell ``L x 16 + p``, reading its weights at
 arrives while the sequencer is idle has its pass 0 fed from the ingress
 register, at the rate of the beats; passes 1 to 15 read the window. Any
 other snapshot is beamformed from the window once it is complete.
-Snapshots are beamformed in arrival order. The sequencer starts a pass
+Snapshots are beamformed in arrival order. A snapshot cut by a framing
+error or a flush after its bypass pass 0 has started still completes that
+one pass, with zero samples for the missing elements, and its beams are
+treated as any others; they carry the time stamp that the channel's next
+snapshot takes. Its other passes are dropped. Time stamps count complete
+snapshots only. The sequencer starts a pass
 only when the egress FIFO has room for LANES samples and LANES
 descriptors, so back-pressure from ``dmd_ready`` reaches ``chn_ready``
 and nothing is dropped.
@@ -344,7 +349,9 @@ swap when the accumulating bank is full and the engine does not hold the
 frozen bank. The first snapshot of a bank writes its products without
 reading, which clears it. A swap starts an engine update when CTRL[2] is
 set; the engine holds the frozen bank until that update ends. With
-CTRL[2] clear the engine never holds a bank.
+CTRL[2] clear the engine never holds a bank. A debug read of a word while
+the banks are being cleared after a reset or plan change returns an
+undefined value.
 
 6.3 Engine
 ----------

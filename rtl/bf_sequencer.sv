@@ -1,0 +1,473 @@
+// ============================================================================
+// bf_sequencer.sv : beam passes, sample spine and lane array
+// ============================================================================
+
+module bf_sequencer
+  import bf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_en,
+  input  logic                  flush,
+  input  logic                  clear_start,
+  input  logic                  clear_weights,
+  input  logic [4:0]            cfg_beam_shift,
+
+  // beat stream
+  input  logic                  beat_valid,
+  input  logic                  beat_first,
+  input  logic [4:0]            beat_element,
+  input  logic [31:0]           beat_data,
+  input  logic                  beat_abort,
+  input  logic                  snap_begin,
+  input  logic                  snap_chan,
+  input  logic [3:0]            snap_slot,
+  input  logic                  snap_done,
+
+  // slot ring and window
+  input  logic [4:0]            slots_pending,
+  output logic                  slot_release,
+  output logic [3:0]            read_slot,
+  input  logic                  read_slot_chan,
+  input  logic [STAMP_BITS-1:0] read_slot_stamp,
+  output logic                  window_read_en,
+  output logic [8:0]            window_read_addr,
+  input  logic [31:0]           window_read_data,
+
+  // passes and beams
+  input  logic                  pass_credit,
+  output logic                  pass_start,
+  output logic                  pass_notice,
+  output logic [3:0]            pass_notice_pass,
+  output logic                  pass_notice_chan,
+  output logic                  beam_valid,
+  output logic [7:0]            beam_cell,
+  output logic                  beam_chan,
+  output logic [STAMP_BITS-1:0] beam_stamp,
+  output logic [31:0]           beam_data,
+
+  // weight writes
+  input  logic                  weight_request,
+  input  logic [3:0]            weight_request_index,
+  output logic                  weight_grant,
+  input  logic                  weight_write,
+  input  logic [7:0]            weight_cell,
+  input  logic [4:0]            weight_element,
+  input  logic [31:0]           weight_data,
+  output logic                  weights_cleared
+);
+
+  localparam int GROUPS      = (LANES + 2) / 3;
+  localparam int HOLD_CYCLES = 36;
+
+  // ---------------------------------------------------------------- state
+  logic       run;
+  logic       bypass;
+  logic       fill;
+  logic       issue;
+  logic [3:0] pass;
+  logic [4:0] element;
+  logic [3:0] slot;
+  logic [4:0] next_element;
+  logic       predict_ok;
+  logic [5:0] hold;
+  logic       granted;
+  logic       clearing;
+  logic [9:0] clear_count;
+
+  logic       window_valid_d1;
+  logic       window_first_d1;
+  logic       window_last_d1;
+  logic [8:0] window_weight_d1;
+  logic       window_valid_d2;
+  logic       window_first_d2;
+  logic       window_last_d2;
+
+  // ---------------------------------------------------------------- element prediction
+  // The weight address of a bypass sample must leave before the beat reaches
+  // the ingress register, so it follows the element that the ingress expects
+  // next. A first beat that cuts a snapshot short was not predicted and is
+  // never taken for bypass.
+  logic [4:0] element_expected;
+
+  assign element_expected = beat_valid ? beat_element + 5'd1 : next_element;
+
+  // ---------------------------------------------------------------- pass decisions
+  logic       last_issue;
+  logic       snapshot_ends;
+  logic       more_passes;
+  logic       snapshot_waiting;
+  logic       issuer_free;
+  logic       quiet;
+  logic       take_bypass;
+  logic       window_go;
+  logic [3:0] go_pass;
+  logic       bypass_feed;
+  logic       bypass_last;
+  logic       fill_last;
+  logic       predict;
+
+  assign last_issue       = issue & (element == 5'd31);
+  assign snapshot_ends    = last_issue & (pass == 4'd15);
+  assign more_passes      = run & ~snapshot_ends;
+  assign snapshot_waiting = slots_pending > {4'd0, snapshot_ends};
+  assign issuer_free      = ~issue | last_issue;
+  assign quiet            = (hold == '0) & ~clearing & ~flush;
+
+  assign take_bypass = snap_begin & ~run & ~fill & ~issue & ~window_valid_d1 & quiet & (slots_pending == '0)
+                     & pass_credit & predict_ok & (snap_slot == slot);
+
+  assign window_go = issuer_free & ~bypass & ~fill & quiet & pass_credit & ~take_bypass
+                   & (more_passes | snapshot_waiting);
+
+  assign go_pass = more_passes ? (last_issue ? pass + 4'd1 : pass) : 4'd0;
+
+  assign bypass_feed = (bypass & ~beat_abort & beat_valid) | take_bypass;
+  assign bypass_last = bypass & ~beat_abort & beat_valid & snap_done;
+  assign fill_last   = fill & (element == 5'd31);
+
+  assign predict = ~run & ~fill & ~issue & ~window_valid_d1 & (hold == '0) & ~clearing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run          <= 1'b0;
+      bypass       <= 1'b0;
+      fill         <= 1'b0;
+      issue        <= 1'b0;
+      pass         <= '0;
+      element      <= '0;
+      slot         <= '0;
+      next_element <= '0;
+      predict_ok   <= 1'b0;
+    end else if (flush) begin
+      run          <= 1'b0;
+      bypass       <= 1'b0;
+      fill         <= 1'b0;
+      issue        <= 1'b0;
+      pass         <= '0;
+      element      <= '0;
+      slot         <= '0;
+      next_element <= '0;
+      predict_ok   <= 1'b0;
+    end else begin
+      next_element <= element_expected;
+      predict_ok   <= predict & (element_expected == '0);
+
+      // window passes
+      if (window_go) begin
+        issue   <= 1'b1;
+        run     <= 1'b1;
+        element <= '0;
+        pass    <= go_pass;
+      end else if (issue) begin
+        element <= element + 5'd1;
+        if (last_issue) begin
+          issue <= 1'b0;
+          if (pass == 4'd15) begin
+            run  <= 1'b0;
+            pass <= '0;
+          end else begin
+            pass <= pass + 4'd1;
+          end
+        end
+      end
+
+      if (snapshot_ends) begin
+        slot <= slot + 4'd1;
+      end
+
+      // pass 0 from the beats
+      if (take_bypass) begin
+        bypass <= 1'b1;
+        run    <= 1'b1;
+        pass   <= '0;
+      end else if (bypass & beat_abort) begin
+        // Complete the cut pass with zero samples, so that its notice,
+        // credit and beams stay paired downstream.
+        bypass  <= 1'b0;
+        fill    <= 1'b1;
+        element <= next_element;
+      end else if (bypass_last) begin
+        bypass <= 1'b0;
+        pass   <= 4'd1;
+      end
+
+      if (fill) begin
+        element <= element + 5'd1;
+        if (fill_last) begin
+          fill <= 1'b0;
+          run  <= 1'b0;
+          pass <= '0;
+        end
+      end
+    end
+  end
+
+  assign slot_release     = snapshot_ends;
+  assign read_slot        = slot;
+  assign window_read_en   = issue;
+  assign window_read_addr = {slot, element};
+
+  // ---------------------------------------------------------------- window read pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid_d1 <= 1'b0;
+      window_valid_d2 <= 1'b0;
+    end else if (flush) begin
+      window_valid_d1 <= 1'b0;
+      window_valid_d2 <= 1'b0;
+    end else begin
+      window_valid_d1 <= issue;
+      window_valid_d2 <= window_valid_d1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_first_d1  <= element == 5'd0;
+    window_last_d1   <= element == 5'd31;
+    window_weight_d1 <= {pass, element};
+    window_first_d2  <= window_first_d1;
+    window_last_d2   <= window_last_d1;
+  end
+
+  // ---------------------------------------------------------------- pass bookkeeping
+  logic                  meta_load;
+  logic [3:0]            meta_pass;
+  logic                  meta_chan;
+  logic [STAMP_BITS-1:0] meta_stamp;
+  logic                  beam_load;
+  logic [3:0]            beam_pass;
+  logic                  notice;
+
+  assign meta_load = take_bypass | (issue & (element == 5'd0));
+  assign beam_load = bypass_last | fill_last | last_issue;
+
+  always_ff @(posedge clk) begin
+    if (meta_load) begin
+      meta_pass  <= take_bypass ? 4'd0 : pass;
+      meta_chan  <= take_bypass ? snap_chan : read_slot_chan;
+      meta_stamp <= read_slot_stamp;
+    end
+    if (beam_load) begin
+      beam_pass  <= meta_pass;
+      beam_chan  <= meta_chan;
+      beam_stamp <= meta_stamp;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notice <= 1'b0;
+    end else begin
+      notice <= meta_load & ~flush;
+    end
+  end
+
+  assign pass_start       = notice;
+  assign pass_notice      = notice;
+  assign pass_notice_pass = meta_pass;
+  assign pass_notice_chan = meta_chan;
+
+  // ---------------------------------------------------------------- weight window grant
+  logic       grant_now;
+  logic       grant_at_pass;
+  logic       grant_idle;
+  logic       pass_begins;
+  logic [3:0] begin_pass;
+
+  assign pass_begins   = take_bypass | window_go;
+  assign begin_pass    = take_bypass ? 4'd0 : go_pass;
+  assign grant_at_pass = pass_begins & (begin_pass == weight_request_index + 4'd2);
+  assign grant_idle    = ~pass_begins & ~run & ~bypass & ~fill & ~issue & ~window_valid_d1 & quiet;
+  assign grant_now     = weight_request & ~granted & ~clearing & ~flush & (grant_at_pass | grant_idle);
+
+  // While idle the engine is granted at once, and passes and predicted
+  // reads wait until its writes have left the spine.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      granted      <= 1'b0;
+      weight_grant <= 1'b0;
+      hold         <= '0;
+    end else if (flush) begin
+      granted      <= 1'b0;
+      weight_grant <= 1'b0;
+      hold         <= '0;
+    end else begin
+      weight_grant <= grant_now;
+      if (grant_now) begin
+        granted <= 1'b1;
+      end else if (~weight_request) begin
+        granted <= 1'b0;
+      end
+      if (grant_now & grant_idle) begin
+        hold <= 6'(HOLD_CYCLES);
+      end else if (hold != '0) begin
+        hold <= hold - 6'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- weight clear
+  logic clear_write;
+
+  assign clear_write = clearing & ~clear_count[9];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing        <= 1'b0;
+      clear_count     <= '0;
+      weights_cleared <= 1'b0;
+    end else begin
+      if (clear_start & clear_weights) begin
+        clearing    <= 1'b1;
+        clear_count <= '0;
+      end else if (clearing) begin
+        clear_count <= clear_count + 10'd1;
+        if (clear_count == 10'd515) begin
+          clearing <= 1'b0;
+        end
+      end
+      weights_cleared <= ~(clear_start & clear_weights) & ~(clearing & (clear_count != 10'd515));
+    end
+  end
+
+  // ---------------------------------------------------------------- spine head
+  logic        sample_valid_s0;
+  logic        sample_first_s0;
+  logic        sample_last_s0;
+  logic [31:0] sample_data_s0;
+  logic        read_en_a0;
+  logic [8:0]  read_addr_a0;
+  logic        write_valid_w0;
+  logic        write_all_w0;
+  logic [3:0]  write_lane_w0;
+  logic [8:0]  write_addr_w0;
+  logic [31:0] write_data_w0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid_s0 <= 1'b0;
+      write_valid_w0  <= 1'b0;
+    end else begin
+      sample_valid_s0 <= ~flush & (bypass_feed | fill | window_valid_d2);
+      write_valid_w0  <= clear_write | weight_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bypass_feed) begin
+      sample_first_s0 <= beat_first;
+      sample_last_s0  <= snap_done;
+      sample_data_s0  <= beat_data;
+    end else if (fill) begin
+      sample_first_s0 <= 1'b0;
+      sample_last_s0  <= fill_last;
+      sample_data_s0  <= '0;
+    end else begin
+      sample_first_s0 <= window_first_d2;
+      sample_last_s0  <= window_last_d2;
+      sample_data_s0  <= window_read_data;
+    end
+    write_all_w0  <= clear_write;
+    write_lane_w0 <= weight_cell[7:4];
+    write_addr_w0 <= clear_write ? clear_count[8:0] : {weight_cell[3:0], weight_element};
+    write_data_w0 <= clear_write ? '0 : weight_data;
+  end
+
+  // The weight read leads its sample by two cycles. Window passes take the
+  // address of the issued read; otherwise it is the predicted bypass element.
+  assign read_en_a0   = window_valid_d1 | bypass | fill | predict;
+  assign read_addr_a0 = window_valid_d1 ? window_weight_d1 : {4'd0, fill ? element : element_expected};
+
+  // ---------------------------------------------------------------- broadcast spine
+  // Each group register drives at most three lanes. The copies carry
+  // dont_touch so that synthesis keeps them apart.
+  (* dont_touch = "true" *) logic        sample_valid_s1 [GROUPS];
+  (* dont_touch = "true" *) logic        sample_first_s1 [GROUPS];
+  (* dont_touch = "true" *) logic        sample_last_s1  [GROUPS];
+  (* dont_touch = "true" *) logic [31:0] sample_data_s1  [GROUPS];
+  (* dont_touch = "true" *) logic        read_en_a1      [GROUPS];
+  (* dont_touch = "true" *) logic [8:0]  read_addr_a1    [GROUPS];
+  (* dont_touch = "true" *) logic        write_valid_w1  [GROUPS];
+  (* dont_touch = "true" *) logic        write_all_w1    [GROUPS];
+  (* dont_touch = "true" *) logic [3:0]  write_lane_w1   [GROUPS];
+  (* dont_touch = "true" *) logic [8:0]  write_addr_w1   [GROUPS];
+  (* dont_touch = "true" *) logic [31:0] write_data_w1   [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_valid_s1[g] <= 1'b0;
+        read_en_a1[g]      <= 1'b0;
+        write_valid_w1[g]  <= 1'b0;
+      end else begin
+        sample_valid_s1[g] <= sample_valid_s0 & ~flush;
+        read_en_a1[g]      <= read_en_a0;
+        write_valid_w1[g]  <= write_valid_w0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sample_first_s1[g] <= sample_first_s0;
+      sample_last_s1[g]  <= sample_last_s0;
+      sample_data_s1[g]  <= sample_data_s0;
+      read_addr_a1[g]    <= read_addr_a0;
+      write_all_w1[g]    <= write_all_w0;
+      write_lane_w1[g]   <= write_lane_w0;
+      write_addr_w1[g]   <= write_addr_w0;
+      write_data_w1[g]   <= write_data_w0;
+    end
+  end
+
+  // ---------------------------------------------------------------- lanes
+  logic        gather_valid [LANES+1];
+  logic [31:0] gather_data  [LANES+1];
+
+  assign gather_valid[LANES] = 1'b0;
+  assign gather_data[LANES]  = '0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    bf_lane #(
+      .INDEX (lane)
+    ) u_lane (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .test_en            (test_en),
+      .flush              (flush),
+      .beam_shift         (cfg_beam_shift),
+      .sample_valid       (sample_valid_s1[lane / 3]),
+      .sample_first       (sample_first_s1[lane / 3]),
+      .sample_last        (sample_last_s1[lane / 3]),
+      .sample_data        (sample_data_s1[lane / 3]),
+      .read_en            (read_en_a1[lane / 3]),
+      .read_addr          (read_addr_a1[lane / 3]),
+      .write_valid        (write_valid_w1[lane / 3]),
+      .write_all          (write_all_w1[lane / 3]),
+      .write_lane         (write_lane_w1[lane / 3]),
+      .write_addr         (write_addr_w1[lane / 3]),
+      .write_data         (write_data_w1[lane / 3]),
+      .gather_in_valid    (gather_valid[lane + 1]),
+      .gather_in_data     (gather_data[lane + 1]),
+      .gather_valid       (gather_valid[lane]),
+      .gather_data        (gather_data[lane])
+    );
+  end
+
+  // ---------------------------------------------------------------- beam output
+  logic [3:0] beam_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_lane <= '0;
+    end else if (flush) begin
+      beam_lane <= '0;
+    end else if (gather_valid[0]) begin
+      beam_lane <= (beam_lane == 4'(LANES - 1)) ? 4'd0 : beam_lane + 4'd1;
+    end
+  end
+
+  assign beam_valid = gather_valid[0];
+  assign beam_data  = gather_data[0];
+  assign beam_cell  = {beam_lane, beam_pass};
+
+endmodule
