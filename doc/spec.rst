@@ -303,8 +303,9 @@ beam in raw mode. A descriptor is sent when a burst opens (start) and
 when it closes (end). Descriptors carry S'.doppler, S'.noise and e.
 
 The burst detector prefetches the state words of a pass while the pass
-is being formed, so the decision is made three cycles after the beam
-leaves its lane.
+is being formed, so the decision, and a sample word, follow three cycles
+after the beam leaves its lane. A descriptor follows its sample about
+seven cycles later, once the phase is known.
 
 5.3.1 Phase
 ~~~~~~~~~~~
@@ -313,7 +314,9 @@ The phase is formed on 18-bit signed values. If I < 0, start from
 ``(x, y, z) = (-I, -Q, 512)``, else from ``(I, Q, 0)``. Then for k = 0 to
 9: if y >= 0, ``(x, y, z) = (x + (y >>> k), y - (x >>> k), z + A_k)``,
 else ``(x - (y >>> k), y + (x >>> k), z - A_k)``, with A = 128, 76, 40,
-20, 10, 5, 3, 1, 1, 0. The phase is z modulo 1024.
+20, 10, 5, 3, 1, 1, 0. The phase is z modulo 1024. Note that four of the steps are odd and always
+add up to an even number, so the phase is always even and its resolution
+is 2/1024 turn.
 
 5.4 Egress
 ----------
