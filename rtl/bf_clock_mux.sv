@@ -15,8 +15,10 @@ module bf_clock_mux (
 
   logic rst_a_n;
   logic rst_b_n;
-  logic request_a;
-  logic request_b;
+  logic select_in_a;
+  logic select_in_b;
+  logic b_on_in_a;
+  logic a_on_in_b;
   logic gated_a;
   logic gated_b;
 
@@ -35,25 +37,53 @@ module bf_clock_mux (
     .rst_n_out (rst_b_n)
   );
 
+  // ---------------------------------------------------------------- synchronizers
+  bf_sync u_select_a (
+    .clk   (clk_a),
+    .rst_n (rst_a_n),
+    .d     (select_b),
+    .q     (select_in_a)
+  );
+
+  bf_sync u_other_a (
+    .clk   (clk_a),
+    .rst_n (rst_a_n),
+    .d     (b_on),
+    .q     (b_on_in_a)
+  );
+
+  bf_sync u_select_b (
+    .clk   (clk_b),
+    .rst_n (rst_b_n),
+    .d     (select_b),
+    .q     (select_in_b)
+  );
+
+  bf_sync u_other_b (
+    .clk   (clk_b),
+    .rst_n (rst_b_n),
+    .d     (a_on),
+    .q     (a_on_in_b)
+  );
+
   // ---------------------------------------------------------------- leg enables
   // Each leg opens only after the other leg's enable is seen low in its
   // own clock, so the old clock stops before the new one starts.
-  assign request_a = ~select_b & ~b_on;
-  assign request_b = select_b & ~a_on;
+  always_ff @(posedge clk_a or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      a_on <= 1'b0;
+    end else begin
+      a_on <= ~select_in_a & ~b_on_in_a;
+    end
+  end
 
-  bf_sync u_enable_a (
-    .clk   (clk_a),
-    .rst_n (rst_a_n),
-    .d     (request_a),
-    .q     (a_on)
-  );
-
-  bf_sync u_enable_b (
-    .clk   (clk_b),
-    .rst_n (rst_b_n),
-    .d     (request_b),
-    .q     (b_on)
-  );
+  always_ff @(posedge clk_b or negedge rst_b_n) begin
+    if (!rst_b_n) begin
+      b_on <= 1'b0;
+    end else begin
+      b_on <= select_in_b & ~a_on_in_b;
+    end
+  end
 
   // ---------------------------------------------------------------- gates
   // The gate latches its enable while its clock is low, so each leg
