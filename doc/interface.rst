@@ -2,9 +2,9 @@
 .. interface.rst : behaviour at the ports and registers
 .. ============================================================================
 
-=====================================
+======================================
 Illampu-BF port and register behaviour
-=====================================
+======================================
 
 1 Links
 =======

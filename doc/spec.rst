@@ -2,9 +2,9 @@
 .. spec.rst : Illampu-BF beamformer specification
 .. ============================================================================
 
-======================================
+=======================================
 Illampu-BF multibeam receive beamformer
-======================================
+=======================================
 
 1 Design
 ========
@@ -26,13 +26,13 @@ The block is one flat level, ``illampu_bf``, on sky130hd. LANES is 8
 
 The channel plan sets the core clock and the snapshot rate.
 
-======  ==========  =========  ==================  ======================  ==========
-Plan    Core clock  Period     Channels            Cycles per snapshot     Beam work
-======  ==========  =========  ==================  ======================  ==========
-AIS     clk_ais     8.680 ns   2 at 76.8 kS/s      750 (channels alternate) 512 cycles
-VDE     clk_vde     9.765 ns   1 at 160 kS/s       640                     512 cycles
-shift   scan_clk    40.0 ns    none                none                    none
-======  ==========  =========  ==================  ======================  ==========
+======  ==========  =========  ==================  =========================  ==========
+Plan    Core clock  Period     Channels            Cycles per snapshot        Beam work
+======  ==========  =========  ==================  =========================  ==========
+AIS     clk_ais     8.680 ns   2 at 76.8 kS/s      750 (channels alternate)   512 cycles
+VDE     clk_vde     9.765 ns   1 at 160 kS/s       640                        512 cycles
+shift   scan_clk    40.0 ns    none                none                       none
+======  ==========  =========  ==================  =========================  ==========
 
 The block sustains one snapshot of beams every 512 cycles, and the first
 beam sample of a snapshot that starts while the beam sequencer is idle
@@ -119,7 +119,7 @@ Kind   Word                   Fields
 01     burst descriptor       [61] channel, [60:53] cell, [52] 1 start or 0 end, [51:32] time
                               stamp, [31:24] Doppler average, [23:20] 0, [19:10] noise energy,
                               [9:0] sample energy
-10     plan-change descriptor [61] new plan (0 AIS, 1 VDE), [60:0] 0
+10     plan change            [61] new plan (0 AIS, 1 VDE), [60:0] 0
 11     never sent
 =====  =====================  =================================================================
 
@@ -364,7 +364,7 @@ An update reads the frozen bank and proceeds in four steps.
 1. Grid search: P(u, v) = a^H R a at the center of every cell, with
    ``a_e = exp(j pi (col(e) u + row(e) v))``. Cell c has its center at
    ``u = u0 + (c % 16) du`` and ``v = v0 + (c / 16) dv``.
-2. Selection: a cell is a maximum when its P exceeds DETECT_LEVEL and is
+2. Selection: a cell is a maximum when its P / 1024 exceeds DETECT_LEVEL and is
    not below any of its up to eight grid neighbours'; of two equal
    neighbours only the lower cell index is a maximum. The four maxima
    with the greatest P are kept, ties going to the lower cell index.
@@ -372,7 +372,8 @@ An update reads the frozen bank and proceeds in four steps.
    gradient of P (gradient and 2 x 2 Hessian accumulated in one pass
    over the 528 entries), at most NEWTON_LIMIT steps. A step that leaves
    the Hessian not negative definite, or that would move more than one
-   pitch, stops the refinement at the current point. Two directions
+   pitch, is replaced by a quarter-pitch step up the gradient; the
+   refinement stops when no step remains or after NEWTON_LIMIT steps. Two directions
    whose steering vectors correlate above MERGE_LIMIT / 256 (that is
    ``|a_1^H a_2| / 32``) are merged into the one of greater P.
 4. Weights: for each cell, the steering vectors of the clusters whose
@@ -385,8 +386,11 @@ An update reads the frozen bank and proceeds in four steps.
 The directions, their count and UPDATES are published when the update
 ends, and IRQ_STATUS[0] is set. An update takes at most 250,000 cycles.
 Directions are accurate to 1/64 of the grid pitch for one source at
-20 dB signal-to-noise ratio over 64 snapshots, and the null toward a
-cluster outside a cell is at least 30 dB below the beam's center gain.
+20 dB signal-to-noise ratio over 64 snapshots, the null toward a
+cluster outside a cell is at least 30 dB below the beam's center gain, and
+the gain at a cell center is within 0.5 dB of unity.
+
+.. include:: spec_engine.rst
 
 6.4 Weight writes
 -----------------
@@ -484,6 +488,11 @@ The minimum covers the slowest domain that must see the reset: five pclk
 cycles, which exceed the two-stage synchronizer of the other side plus
 one cycle of either core clock. In scan mode the synchronizers are
 bypassed and the resets act directly.
+
+rst_n clears every counter. The burst states take NOISE_INIT as it is
+at the clear; a later NOISE_INIT write acts at the next plan change or
+rst_n. A WEIGHT_DATA write that completes without an error is never
+lost, also during the memory clear.
 
 After rst_n ends, ``chn_ready`` stays low until the memories are cleared
 and the configuration has arrived, and at most 700 cycles. A handshake
