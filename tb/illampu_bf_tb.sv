@@ -367,6 +367,11 @@ module illampu_bf_tb;
 
   task automatic segment_compare(input int segment);
     drain();
+    segment_start(segment);
+  endtask
+
+  // Also called while draining, so it must not drain again.
+  task automatic segment_start(input int segment);
     segment_now   = segment;
     sample_ptr    = field(segment, F_SAMPLE);
     sample_end    = sample_ptr + field(segment, F_SAMPLE_CNT);
@@ -429,7 +434,7 @@ module illampu_bf_tb;
       else begin
         if (word !== {2'b10, pending_plan, 61'h0})
           fail($sformatf("plan-change descriptor %016h, expected plan %0d", word, pending_plan));
-        segment_compare(pending_segment);
+        segment_start(pending_segment);
         pending_segment = -1;
       end
       return;

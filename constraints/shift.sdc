@@ -1,0 +1,43 @@
+# ============================================================================
+# shift.sdc : scan shift, every scanned flop on scan_clk
+# ============================================================================
+
+set constraints_dir [file dirname [file normalize [info script]]]
+source [file join $constraints_dir clocks.sdc]
+
+# ---------------------------------------------------------------- mode
+# Shift mode selects scan_clk at both scan muxes, bypasses the reset
+# synchronizers and opens every scan enable and clock gate. Both legs of
+# the clock mux stay free, since they feed only the unscanned mux flops.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ---------------------------------------------------------------- ports
+# The tester drives every pin against scan_clk, the resets and the plan
+# acknowledges included.
+set link_clock scan_clk
+set apb_clock  scan_clk
+set west_delay 16.0
+set east_delay 16.0
+set apb_delay  16.0
+source [file join $constraints_dir ports.sdc]
+
+set test_inputs [get_ports {chn_plan_ack dmd_plan_ack rst_n presetn}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 16.0 $test_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0  $test_inputs
+
+# ---------------------------------------------------------------- crossings
+# The unscanned mux flops stay on their own clocks, so the select, the leg
+# enables and the bypassed rst_n cross between scan_clk and the legs. They
+# are bounded to one clk_ais period and get no hold or removal check.
+set_max_delay 8.680 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {clk_ais clk_vde}]
+set_max_delay 8.680 -ignore_clock_latency -from [get_clocks {clk_ais clk_vde}] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_ais clk_vde}]
+set_false_path -hold -from [get_clocks {clk_ais clk_vde}] -to [get_clocks scan_clk]
+
+# The two legs enable each other through two-stage synchronizers, bounded
+# to one clk_ais period with no hold check.
+set_max_delay 8.680 -ignore_clock_latency -from [get_clocks clk_ais] -to [get_clocks clk_vde]
+set_max_delay 8.680 -ignore_clock_latency -from [get_clocks clk_vde] -to [get_clocks clk_ais]
+set_false_path -hold -from [get_clocks clk_ais] -to [get_clocks clk_vde]
+set_false_path -hold -from [get_clocks clk_vde] -to [get_clocks clk_ais]

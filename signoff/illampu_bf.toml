@@ -1,0 +1,105 @@
+# ============================================================================
+# illampu_bf.toml : sign-off configuration of illampu_bf
+# ============================================================================
+
+include = "signoff/illampu_bf.limits.toml"
+
+# About 90,000 cells and 14 macros in one flat level.
+patience = 4
+
+[files]
+synth = "build/illampu_bf/synth/illampu_bf.v"
+def   = "build/illampu_bf/final/illampu_bf.def"
+gds   = "build/illampu_bf/final/illampu_bf.gds"
+
+# ---------------------------------------------------------------- modes
+# The first mode is the main one.
+
+[[mode]]
+name = "ais"
+sdc  = ["constraints/ais.sdc"]
+
+[[mode]]
+name = "vde"
+sdc  = ["constraints/vde.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+
+# The layout is made with a run-time copy of the kit's LEF that adds a gate
+# area to every input pin, so that antenna repair sees the wires into it.
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/illampu_bf/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*/addr0", "*/addr1", "*/wmask0"]
+reason = "The SRAM view limits these inputs to 0.04 ns, the end of its tables, which no cell drives at the slow corner. They are held to the SDC's 0.5 ns, as the SRAM's other inputs are."
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low and reads no scan_in. The netlists are compared in functional mode with shift and test mode off."
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["chn_plan_ack", "dmd_plan_ack"]
+reason = "The partners' plan acknowledges are asynchronous levels, each taken by a two-stage synchronizer in the control unit."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.select_vde", "u_clkrst.u_plan_mux.a_on", "u_clkrst.u_plan_mux.b_on"]
+reason = "Glitch-free clock mux: the core's select and the other leg's enable each reach a leg through their own two-stage synchronizer on that leg's clock, and each leg's enable returns to the core through a two-stage synchronizer in the control unit."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.*.request", "u_regs.*.acknowledge"]
+reason = "Configuration, status and command words cross by toggle handshakes, and each request and acknowledge toggle is taken by a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.*.held*", "u_regs.u_command.hold_*"]
+reason = "Words held still by the sending side until acknowledged, and captured only when the synchronized request or acknowledge toggle enables the receiving register."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["ais", "vde"]
+reason = "rst_n asserts asynchronously and is released through a two-flop reset synchronizer in the core and in each leg of the clock mux."
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["ais", "vde"]
+reason = "presetn asserts asynchronously and is released through a two-flop reset synchronizer in the APB domain."
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clkrst.u_core_reset.stage2", "u_clkrst.u_apb_reset.stage2"]
+reason = "Each domain takes the other's reset through a two-flop reset synchronizer, so the handshakes return to idle when either side is reset."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "Scan mode bypasses every reset synchronizer, so the tester's rst_n reaches the unscanned flops of both clock mux legs directly. The tester holds it inactive while those legs run."
+
+# ---------------------------------------------------------------- power
+# PLACEHOLDER, to be replaced by the floorplan: the block is fed from a ring
+# in the SoC, so the sources are the strap ends on the die edges (met5 on
+# the west and east edges, met4 on the south edge, none in the keep-out).
+# These points follow the 3,240 x 2,160 um outline and are not yet on the
+# grid's straps.
+
+[power]
+sources.VPWR = [["met5", 0.0, 600.0], ["met5", 0.0, 1500.0], ["met5", 3240.0, 600.0], ["met5", 3240.0, 1500.0], ["met4", 1000.0, 0.0], ["met4", 2400.0, 0.0]]
+sources.VGND = [["met5", 0.0, 620.0], ["met5", 0.0, 1520.0], ["met5", 3240.0, 620.0], ["met5", 3240.0, 1520.0], ["met4", 1020.0, 0.0], ["met4", 2420.0, 0.0]]
