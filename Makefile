@@ -1,0 +1,140 @@
+# ============================================================================
+# Makefile : illampu_bf build from RTL to placed layout
+# ============================================================================
+
+DESIGN       := illampu_bf
+BUILD        ?= build/$(DESIGN)
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------- kit views
+TECH_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB  := $(BUILD)/kit/$(SRAM_NAME).lib
+SRAM_LEF  := $(BUILD)/kit/$(SRAM_NAME).lef
+
+# ---------------------------------------------------------------- inputs
+RTL_LIST  ?= $(BUILD)/synth/rtl.f
+SDC_AIS   ?= constraints/ais.sdc
+SDC_VDE   ?= constraints/vde.sdc
+
+NETLIST   := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
+PLACED    := $(BUILD)/place/$(DESIGN).odb
+PICTURE   ?= runs/$(DESIGN)_place.png
+
+export FLOW_DIR := $(CURDIR)/flow
+export PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB SRAM_LIB SRAM_LEF
+
+.PHONY: all synth floorplan place check-floorplan picture versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ---------------------------------------------------------------- content stamps
+# A stage is redone when the content of its inputs changes, not their dates:
+# its stamp holds their digests and is rewritten only when these differ.
+stamp = $(BUILD)/$(1)/inputs.sha256
+
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# ---------------------------------------------------------------- run-time kit copies
+# The SRAM view drops its 0.04 ns pin slew limit, which no cell can meet,
+# so that repair works at the slow corner; the constraints bound the slew.
+# Its LEF gets a gate area on every input pin so that antenna repair sees
+# the long wires into it.
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+	@mkdir -p $(@D)
+	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' \
+	    -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# ---------------------------------------------------------------- synthesis
+$(BUILD)/synth/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json, sys; files = json.load(open("design.json"))["files"]; \
+	  sys.exit("design.json lists no RTL files") if not files else print("\n".join(files))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(call stamp,synth): FORCE $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
+	$(call write_stamp,$$(cat $(RTL_LIST)) $(RTL_LIST) tools/synth.tcl $(SDC_AIS) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF))
+
+$(NETLIST): $(call stamp,synth)
+	$(call synthesize,$(RTL_LIST),$(SDC_AIS),$(BUILD)/synth)
+	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
+
+synth: $(NETLIST)
+
+# ---------------------------------------------------------------- floorplan
+FLOORPLAN_INPUTS := $(NETLIST) flow/common.tcl flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+                    flow/pdn.tcl $(SDC_AIS) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF)
+
+$(call stamp,floorplan): FORCE $(NETLIST) $(SRAM_LEF)
+	$(call write_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOORPLAN): export STAGE_DIR = $(BUILD)/floorplan
+$(FLOORPLAN): export NETLIST_FILE = $(NETLIST)
+$(FLOORPLAN): export SDC_FILE = $(SDC_AIS)
+$(FLOORPLAN): $(call stamp,floorplan)
+	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+
+floorplan: $(FLOORPLAN)
+
+# ---------------------------------------------------------------- placement
+PLACE_INPUTS := $(FLOORPLAN) flow/common.tcl flow/settings.tcl flow/place.tcl $(SDC_AIS)
+
+$(call stamp,place): FORCE $(FLOORPLAN)
+	$(call write_stamp,$(PLACE_INPUTS))
+
+$(PLACED): export STAGE_DIR = $(BUILD)/place
+$(PLACED): export INPUT_DB = $(FLOORPLAN)
+$(PLACED): export SDC_FILE = $(SDC_AIS)
+$(PLACED): $(call stamp,place)
+	$(call layout,flow/place.tcl,$(BUILD)/place/place.log)
+
+# Timing of each mode is read in a session of its own.
+$(BUILD)/place/timing_%.rpt: export STAGE_DIR = $(BUILD)/place
+$(BUILD)/place/timing_%.rpt: export INPUT_DB = $(PLACED)
+$(BUILD)/place/timing_%.rpt: export REGIONS = $(BUILD)/floorplan/regions.txt
+$(BUILD)/place/timing_%.rpt: $(PLACED) flow/report.tcl
+	SDC_FILE=$(if $(filter ais,$*),$(SDC_AIS),$(SDC_VDE)) MODE=$* \
+	  $(call layout,flow/report.tcl,$(BUILD)/place/report_$*.log)
+
+place: $(PLACED) $(BUILD)/place/timing_ais.rpt $(BUILD)/place/timing_vde.rpt
+
+# ---------------------------------------------------------------- checks and pictures
+check-floorplan: $(PLACED) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
+	  --regions $(BUILD)/floorplan/regions.txt --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACED) scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place/$(DESIGN).def IMAGE_FILE=$@ \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# ---------------------------------------------------------------- housekeeping
+versions:
+	@$(tool_versions)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

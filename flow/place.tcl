@@ -1,0 +1,42 @@
+# ============================================================================
+# place.tcl : illampu_bf timing-driven placement at the ais clock
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_libraries
+read_db $::env(INPUT_DB)
+read_mode_constraints $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# conb_1 beside some cells breaks npc.2, so it keeps a site free each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ---------------------------------------------------------------- global placement
+global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed
+
+# The capped strips steer global placement alone. Fixed taps under them
+# would fail the legality check, so the caps go before legalization.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# ---------------------------------------------------------------- electrical repair
+# The scan enable sits under case analysis in the functional modes, yet
+# still needs its buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# ---------------------------------------------------------------- legalization
+detailed_placement
+check_placement -verbose -report_file_name [stage_file check_placement.rpt]
+
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+
+write_db  [stage_file illampu_bf.odb]
+write_def [stage_file illampu_bf.def]

@@ -1,0 +1,84 @@
+# ============================================================================
+# settings.tcl : illampu_bf layout settings by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- kit
+set site_name         unithd
+set tap_master        sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance      14
+set sram_master       sky130_sram_2kbyte_1rw1r_32x512_8
+set power_net         VPWR
+set ground_net        VGND
+set signal_layers     met1-met4
+set clock_layers      met3-met4
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_*
+  sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_*
+  sky130_fd_sc_hd__edfxbp_*
+}
+
+# ---------------------------------------------------------------- floorplan
+# Outline fixed at RTL freeze. The 90 um west gap beside W4 carries the
+# ingress and sequencer wires up to WIN; 12 um column gaps hold only the
+# short-edge pins of neighbouring macros, so they get no rows.
+set die_width         3240.0
+set die_height        2160.0
+set core_margin_x     2.76
+set core_margin_y     2.72
+# The floorplan stops only where placement could not legalize; the
+# floorplan check holds the open regions to the target band.
+set target_density    0.55
+set density_limit     0.75
+
+set keepout_size      450.0
+set strip_width       30.0
+set lane_channel      300.0
+set west_gap          90.0
+set column_gap        12.0
+set row_channel_min   55.0
+set macro_halo        2.0
+set row_min_width     14.0
+
+# A macro top edge 0.8 um above a multiple of 6.9 um leaves its met4 pins on
+# free tracks of the row channels.
+set macro_top_pitch   6.9
+set macro_top_offset  0.8
+
+# Pin-access strips and row channels are capped so that only capture and
+# write registers stay beside the macro pins.
+set strip_max_density 40
+
+# Macros by wrapper hierarchy; the lane index is the first number behind "lane".
+set weight_pattern    {u_sequencer.*lane*}
+set window_pattern    {u_ingress.*}
+set covariance_pattern {u_covariance.*}
+set burst_pattern     {u_burst.*}
+
+# ---------------------------------------------------------------- pins
+set pin_layer_vertical   met2
+set pin_layer_horizontal met3
+set west_pins         {chn_*}
+set east_pins         {dmd_*}
+set north_pins        {apb_* pclk presetn rst_n}
+set south_pins        {scan_*}
+set keepout_pins      {clk_ais clk_vde}
+set clock_pin_spacing 20.0
+
+# ---------------------------------------------------------------- power grid
+set rail_width        0.48
+set strap_width       1.6
+set met4_pitch        27.14
+set met4_offset       13.57
+set met5_pitch        27.2
+set met5_offset       13.6
+
+# ---------------------------------------------------------------- scan
+# Clock-mux and reset-synchronizer flops stay plain.
+set scan_exclude      {u_clkrst.*}
+set scan_enable_port  scan_en
+
+# ---------------------------------------------------------------- placement
+set place_density     0.62
+set place_seed        1

@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed layout against the floorplan targets
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+# ---------------------------------------------------------------- targets
+TARGET_DENSITY = 0.55
+DENSITY_BAND = (0.45, 0.62)
+KEEPOUT_SIZE = 450.0
+SIGNAL_LAYERS = "met1-met4"
+GRID_LAYERS = {"met1", "met4", "met5"}
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+UNSCANNED = re.compile(r"^u_clkrst\.")
+EDGE_TOLERANCE = 2.0
+ROW_MIN_WIDTH = 14.0
+
+# DEF orientations: R0 is N, MX is FS.
+MACRO_ORIENTS = [
+    (re.compile(r"^u_sequencer\..*lane[^0-9]*([0-3])\]?\."), "N"),
+    (re.compile(r"^u_sequencer\..*lane[^0-9]*([4-7])\]?\."), "FS"),
+    (re.compile(r"^u_ingress\."), "N"),
+    (re.compile(r"^u_covariance\..*bank[^0-9]*0"), "N"),
+    (re.compile(r"^u_covariance\..*bank[^0-9]*1"), "FS"),
+    (re.compile(r"^u_burst\."), "N"),
+]
+
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+    print("FAIL " + text)
+
+
+def passed(text):
+    print("pass " + text)
+
+
+# ---------------------------------------------------------------- readers
+def read_settings(path):
+    text = open(path).read()
+    settings = {}
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+        settings[match.group(1)] = match.group(2).strip("{}").split()
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_regions(path):
+    regions = []
+    for line in open(path):
+        words = line.split()
+        if len(words) == 6:
+            regions.append((words[0], words[1], [float(value) for value in words[2:]]))
+    if not regions:
+        sys.exit(f"check_floorplan: no regions in {path}")
+    return regions
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "rows": [], "routed": set()}
+    section = None
+    units = 1000.0
+    current = None
+    statement = ""
+    for raw in open(path):
+        line = raw.strip()
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            units = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(value) / units for value in re.findall(r"-?\d+", line)]
+            design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+        elif words[0] == "ROW":
+            sites = int(words[words.index("DO") + 1]) if "DO" in words else 1
+            step = float(words[words.index("STEP") + 1]) / units if "STEP" in words else 0.46
+            design["rows"].append((float(words[3]) / units, float(words[4]) / units, sites * step))
+        elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") and section is None:
+            section = words[0]
+            continue
+        elif words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        if section is None:
+            continue
+        statement += " " + line
+        if not line.endswith(";"):
+            continue
+        text, statement = statement.strip(), ""
+        if section == "COMPONENTS":
+            match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+            if match:
+                name = match.group(1).replace("\\", "")
+                design["components"][name] = (match.group(2), float(match.group(4)) / units,
+                                              float(match.group(5)) / units, match.group(6))
+            elif text.startswith("-"):
+                fail(f"component not placed: {text[:80]}")
+        elif section == "PINS":
+            name = re.match(r"-\s+(\S+)", text).group(1).replace("\\", "")
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", text)
+            place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+            use = re.search(r"\+\s+USE\s+(\S+)", text)
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            if not layer or not place:
+                fail(f"pin {name} has no layer or place")
+                continue
+            design["pins"][name] = (layer.group(1), float(place.group(1)) / units, float(place.group(2)) / units)
+        elif section == "BLOCKAGES":
+            layer = re.search(r"-\s+LAYER\s+(\S+)", text)
+            for rect in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+                box = [float(value) / units for value in rect]
+                kind = layer.group(1) if layer else "placement"
+                soft = "PARTIAL" in text or "SOFT" in text
+                design["blockages"].append((kind, box, soft))
+        elif section == "SPECIALNETS":
+            for part in re.split(r"\s(?=NEW\s|\+\s+ROUTED\s|\+\s+FIXED\s)", text):
+                wire = re.search(r"(?:NEW|ROUTED|FIXED)\s+(\S+)\s+(\d+)(.*)", part)
+                if not wire:
+                    continue
+                layer, width = wire.group(1), float(wire.group(2)) / units
+                shape = re.search(r"SHAPE\s+(\S+)", wire.group(3))
+                strap = width > 0 and shape is not None and shape.group(1) in ("STRIPE", "FOLLOWPIN", "RING")
+                points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", wire.group(3))
+                resolved = []
+                for x, y in points:
+                    last = resolved[-1] if resolved else (0.0, 0.0)
+                    resolved.append((last[0] if x == "*" else float(x) / units,
+                                     last[1] if y == "*" else float(y) / units))
+                if resolved:
+                    xs = [point[0] for point in resolved]
+                    ys = [point[1] for point in resolved]
+                    half = width / 2.0
+                    design["special"].append((layer, (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half), strap))
+        elif section == "NETS":
+            for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", text):
+                design["routed"].add(layer)
+    return design
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covers(a, b, slack=0.01):
+    return a[0] <= b[0] + slack and a[1] <= b[1] + slack and a[2] >= b[2] - slack and a[3] >= b[3] - slack
+
+
+# ---------------------------------------------------------------- checks
+def check_settings(settings):
+    expected = {
+        "target_density": [str(TARGET_DENSITY)],
+        "keepout_size": [str(KEEPOUT_SIZE)],
+        "signal_layers": [SIGNAL_LAYERS],
+    }
+    for key, value in expected.items():
+        if settings.get(key) != value:
+            fail(f"setting {key} is {settings.get(key)}, target {value}")
+        else:
+            passed(f"setting {key} {' '.join(value)}")
+    width = float(settings["die_width"][0])
+    height = float(settings["die_height"][0])
+    if abs(width / height - 1.5) > 1e-6 or width * height > 7.0e6:
+        fail(f"outline {width} x {height} um is not 3:2 within 7 mm2")
+    else:
+        passed(f"outline {width} x {height} um, 3:2, {width * height / 1e6:.2f} mm2")
+
+
+def check_density(design, regions, sizes):
+    centres = []
+    for name, (master, x, y, orient) in design["components"].items():
+        if master not in sizes:
+            fail(f"no LEF size for {master}")
+            continue
+        if master == SRAM or "tapvpwrvgnd" in master or "__fill" in master or "__decap" in master:
+            continue
+        width, height = sizes[master]
+        centres.append((x + width / 2.0, y + height / 2.0, width * height))
+    total_cells = 0.0
+    total_area = 0.0
+    for kind, name, box in regions:
+        area = sum(cell for x, y, cell in centres if box[0] <= x < box[2] and box[1] <= y < box[3])
+        box_area = (box[2] - box[0]) * (box[3] - box[1])
+        density = area / box_area
+        print(f"     density {kind:7s} {name:14s} {density:.3f}")
+        if kind == "open":
+            total_cells += area
+            total_area += box_area
+            if density > DENSITY_BAND[1]:
+                fail(f"region {name} density {density:.3f} over {DENSITY_BAND[1]}")
+        elif kind == "keepout" and area > 0:
+            fail("cells in the keep-out")
+    overall = total_cells / total_area
+    if not DENSITY_BAND[0] <= overall <= DENSITY_BAND[1]:
+        fail(f"open-region density {overall:.3f} outside {DENSITY_BAND} (target {TARGET_DENSITY})")
+    else:
+        passed(f"open-region density {overall:.3f} (target {TARGET_DENSITY})")
+
+
+def check_keepout(design, sizes):
+    die = design["die"]
+    keepout = (die[0], die[3] - KEEPOUT_SIZE, die[0] + KEEPOUT_SIZE, die[3])
+    kinds = {kind for kind, box, soft in design["blockages"] if covers(box, keepout) and not soft}
+    for kind in ["placement", "met1", "met2", "met3", "met4", "met5"]:
+        if kind not in kinds:
+            fail(f"keep-out has no {kind} blockage")
+    if {"placement", "met1", "met2", "met3", "met4", "met5"} <= kinds:
+        passed("keep-out blocked for placement and met1 to met5")
+    inside = [name for name, (master, x, y, orient) in design["components"].items()
+              if overlaps((x, y, x + sizes.get(master, (0, 0))[0], y + sizes.get(master, (0, 0))[1]), keepout)]
+    if inside:
+        fail(f"{len(inside)} instances in the keep-out, such as {inside[0]}")
+    grid = [layer for layer, box, strap in design["special"] if overlaps(box, keepout)]
+    if grid:
+        fail(f"{len(grid)} grid shapes in the keep-out, on {sorted(set(grid))}")
+    rows = [row for row in design["rows"] if keepout[0] <= row[0] < keepout[2] and keepout[1] <= row[1] < keepout[3]]
+    if rows:
+        fail(f"{len(rows)} rows start in the keep-out")
+    if not inside and not grid and not rows:
+        passed("keep-out free of cells, rows and grid")
+    short = [row for row in design["rows"] if row[2] < ROW_MIN_WIDTH]
+    if short:
+        fail(f"{len(short)} rows under {ROW_MIN_WIDTH} um, such as one at {short[0][:2]}")
+    else:
+        passed(f"{len(design['rows'])} rows, none under {ROW_MIN_WIDTH} um")
+
+
+def check_pins(design, regions, settings):
+    die = design["die"]
+    box = {name: values for kind, name, values in regions}
+    keepout = box["keepout"]
+    sides = [
+        ("west", settings["west_pins"], lambda layer, x, y: abs(x - die[0]) < EDGE_TOLERANCE
+         and box["lane_channel"][1] <= y <= box["lane_channel"][3]),
+        ("east", settings["east_pins"], lambda layer, x, y: abs(x - die[2]) < EDGE_TOLERANCE),
+        ("north", settings["north_pins"], lambda layer, x, y: abs(y - die[3]) < EDGE_TOLERANCE),
+        ("south", settings["south_pins"], lambda layer, x, y: abs(y - die[1]) < EDGE_TOLERANCE),
+        ("keep-out east face", settings["keepout_pins"], lambda layer, x, y: layer == "met3"
+         and abs(x - keepout[2]) < 2 * EDGE_TOLERANCE and keepout[1] <= y <= keepout[3]),
+    ]
+    claimed = set()
+    for side, patterns, rule in sides:
+        names = [name for name in design["pins"]
+                 if any(re.fullmatch(pattern.replace("*", ".*"), re.sub(r"\[\d+\]$", "", name)) for pattern in patterns)]
+        if not names:
+            fail(f"no pins for the {side} side ({' '.join(patterns)})")
+            continue
+        wrong = [name for name in names if not rule(*design["pins"][name])]
+        if wrong:
+            fail(f"{len(wrong)} of {len(names)} pins off the {side} side, such as {wrong[0]} at {design['pins'][wrong[0]]}")
+        else:
+            passed(f"{len(names)} pins on the {side} side")
+        claimed.update(names)
+    for name, (layer, x, y) in design["pins"].items():
+        if name not in claimed:
+            fail(f"pin {name} belongs to no side")
+        if layer not in ("met2", "met3", "met4"):
+            fail(f"pin {name} on {layer}")
+
+
+def check_macros(design, sizes, settings):
+    macros = {name: values for name, values in design["components"].items() if values[0] == SRAM}
+    if len(macros) < 9:
+        fail(f"only {len(macros)} SRAM macros")
+    width, height = sizes[SRAM]
+    pitch = float(settings["macro_top_pitch"][0])
+    offset = float(settings["macro_top_offset"][0])
+    boxes = []
+    for name, (master, x, y, orient) in sorted(macros.items()):
+        rules = [want for pattern, want in MACRO_ORIENTS if pattern.search(name)]
+        if not rules:
+            fail(f"macro {name} has no orientation target")
+        elif orient != rules[0]:
+            fail(f"macro {name} is {orient}, target {rules[0]}")
+        if round(x * 1000) % 5 or round(y * 1000) % 5:
+            fail(f"macro {name} off the manufacturing grid")
+        top = y + height
+        steps = (top - offset) / pitch
+        if abs(steps - round(steps)) > 1e-3:
+            fail(f"macro {name} top edge {top:.3f} not on {pitch} k + {offset}")
+        box = (x, y, x + width, y + height)
+        for other in boxes:
+            if overlaps(box, other):
+                fail(f"macro {name} overlaps another")
+        if not covers(design["die"], box):
+            fail(f"macro {name} outside the die")
+        boxes.append(box)
+    if not [text for text in failures if text.startswith("macro")]:
+        passed(f"{len(macros)} macros oriented, on grid, apart and inside the die")
+
+
+def check_layers(design):
+    high = sorted(layer for layer in design["routed"] if layer in ("met5",))
+    if high:
+        fail(f"signal wires on {high}")
+    else:
+        passed("no signal wire above met4")
+    # Via stacks and their fill patches on met2 and met3 are no straps.
+    layers = {layer for layer, box, strap in design["special"] if strap}
+    extra = layers - GRID_LAYERS
+    if extra:
+        fail(f"grid shapes on {sorted(extra)}")
+    elif not {"met4", "met5"} <= layers:
+        fail(f"grid lacks straps: layers {sorted(layers)}")
+    else:
+        passed("grid on met1 rails and met4, met5 straps")
+
+
+def check_scan(design):
+    plain = [name for name, values in design["components"].items()
+             if re.match(r"sky130_fd_sc_hd__df", values[0]) and not UNSCANNED.match(name)]
+    if plain:
+        fail(f"{len(plain)} flops not swapped to scan, such as {plain[0]}")
+    else:
+        scanned = sum(1 for values in design["components"].values() if re.match(r"sky130_fd_sc_hd__sdf", values[0]))
+        passed(f"{scanned} scan flops; clock-mux and reset-synchronizer flops plain")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--regions", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef)
+    regions = read_regions(args.regions)
+    design = read_def(args.def_file)
+    if "die" not in design or not design["components"]:
+        sys.exit(f"check_floorplan: {args.def_file} has no die or no components")
+
+    check_settings(settings)
+    check_density(design, regions, sizes)
+    check_keepout(design, sizes)
+    check_pins(design, regions, settings)
+    check_macros(design, sizes, settings)
+    check_layers(design)
+    check_scan(design)
+
+    print(f"{len(failures)} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
