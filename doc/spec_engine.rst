@@ -219,25 +219,26 @@ refinement using all nine passes, and the worst basis rebuilds. The
 weight sequencer is taken to grant a request within 546 cycles, one
 snapshot of passes (512) and the idle hold (34), which holds while the
 egress does not stall the passes. A spectrum pass with its pipeline
-drain takes 528 cycles.
+drain takes 529 cycles, and each grid cell, refinement, nearest-cell
+search and cell start waits one more cycle for its registered center.
 
 =====================================  ===========================  ========
 Step                                   Cycles                       Total
 =====================================  ===========================  ========
-Block shift                            16 reads and drain           31
-Grid search                            144 x 528, window flush 36   76,068
-Refinement                             4 x (9 x 528 + 8 x 63)       21,024
-Merging and nearest cells              6 x 64, 4 x 45               564
-Basis rebuilds                         9 x 1,020                    9,180
-Cell weights                           144 x (546 + 34 + 174)       108,576
+Block shift                            16 reads and drain           32
+Grid search                            144 x 530, window flush 36   76,356
+Refinement                             4 x (9 x 529 + 8 x 65 + 1)   21,128
+Merging and nearest cells              6 x 65, 4 x 46 + 1           575
+Basis rebuilds                         9 x 1,040                    9,360
+Cell weights                           144 x (546 + 34 + 176)       108,864
 Last cell written                      546 + 34                     580
-Whole update                                                        216,023
+Whole update                                                        216,895
 =====================================  ===========================  ========
 
 A cell's own computation (about 390 cycles with four basis vectors)
 overlaps the wait for the previous cell's grant, so the per-cell figure
 is the grant wait, the 32 writes and the final pass. The budget leaves
-13% margin against 250,000 cycles. The unit testbench measured 208,157
+13% margin against 250,000 cycles. The unit testbench measured 208,875
 cycles at LANES = 9 with four clusters and every grant 546 cycles late.
 
 6.3.12 Tolerances

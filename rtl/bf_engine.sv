@@ -62,8 +62,8 @@ module bf_engine
   // wrapper captures its output at the second.
   localparam int READ_DELAY = 2;
 
-  // Issue to the last spectrum sum is ten cycles.
-  localparam logic [3:0] DRAIN = 4'd12;
+  // Issue to the last spectrum sum or basis word is eleven cycles.
+  localparam logic [3:0] DRAIN = 4'd13;
 
   localparam logic signed [17:0] ONE       = 18'sd32768;
   localparam logic signed [17:0] SCALE_MAX = 18'sd131071;
@@ -165,13 +165,11 @@ module bf_engine
   function automatic logic [3:0] nearest_index(input logic [17:0] quotient,
                                                input logic        overflow,
                                                input logic [15:0] distance,
-                                               input logic [15:0] pitch,
+                                               input logic [20:0] far_end,
                                                input logic [3:0]  last);
-    logic [20:0] far_end;
     if (!overflow && quotient <= 18'(last)) begin
       return quotient[3:0];
     end
-    far_end = 21'd65536 + 21'(last) * 21'(pitch);
     return (21'({distance, 1'b0}) < far_end) ? last : 4'd0;
   endfunction
 
@@ -198,6 +196,7 @@ module bf_engine
     S_NEWTON_DIVIDE_U,
     S_NEWTON_DIVIDE_V,
     S_NEWTON_STEP,
+    S_NEWTON_LIMIT,
     S_NEWTON_MOVE,
     S_NEWTON_DONE,
     S_MERGE_NEXT,
@@ -430,10 +429,11 @@ module bf_engine
   logic signed [17:0] trig_cos;
   logic signed [17:0] trig_sin;
 
+  // Four stages, so the phase starts from the issue register itself.
   bf_engine_trig u_trig (
     .clk    (datapath_clk),
-    .x      (delay_1.x),
-    .y      (delay_1.y),
+    .x      (issue.x),
+    .y      (issue.y),
     .u      (trig_u),
     .v      (trig_v),
     .cosine (trig_cos),
@@ -451,12 +451,13 @@ module bf_engine
 
   bf_engine_basis u_basis (
     .clk            (datapath_clk),
+    .rst_n          (rst_n),
     .write_enable   (basis_write),
     .write_slot     (basis_write_slot),
     .write_element  (basis_write_element),
     .write_data     (basis_write_data),
-    .read_slot      (delay_3.slot),
-    .read_element   (delay_3.element),
+    .read_element   (delay_2.element),
+    .read_slot      (delay_3.slot[1:0]),
     .read_data      (basis_word),
     .buffer_element (buffer_element),
     .buffer_data    (buffer_word)
@@ -658,18 +659,28 @@ module bf_engine
   );
 
   // ---------------------------------------------------------------- result capture
-  logic signed [39:0] out_rounded_re;
-  logic signed [39:0] out_rounded_im;
-  logic signed [39:0] out_half;
-
-  assign out_half       = 40'sd1 <<< (out_shift - 5'd1);
-  assign out_rounded_re = (acc_re + out_half) >>> out_shift;
-  assign out_rounded_im = (acc_im + out_half) >>> out_shift;
+  // The output shift is 12 to 16, so the rounding takes a five-way select
+  // and an increment, (floor(x / 2^(s-1)) + 1) >> 1, instead of a barrel
+  // shifter behind a 40-bit add.
+  function automatic logic signed [15:0] round_out(input logic signed [39:0] value,
+                                                   input logic [4:0]         shift);
+    logic signed [28:0] halves;
+    logic signed [29:0] rounded;
+    unique case (shift)
+      5'd12   : halves = 29'(value >>> 11);
+      5'd13   : halves = 29'(value >>> 12);
+      5'd14   : halves = 29'(value >>> 13);
+      5'd15   : halves = 29'(value >>> 14);
+      default : halves = 29'(value >>> 15);
+    endcase
+    rounded = (30'(halves) + 30'sd1) >>> 1;
+    return sat16(40'(rounded));
+  endfunction
 
   assign basis_write         = acc_done && acc_tag.dest == D_OUT;
   assign basis_write_slot    = out_slot;
   assign basis_write_element = acc_tag.element;
-  assign basis_write_data    = {sat16(out_rounded_re), sat16(out_rounded_im)};
+  assign basis_write_data    = {round_out(acc_re, out_shift), round_out(acc_im, out_shift)};
 
   // A basis vector subtracts the plain coefficients.
   always_ff @(posedge clk) begin
@@ -731,6 +742,7 @@ module bf_engine
   logic [15:0] center_u;
   logic [15:0] center_v;
   logic [7:0]  center_cell;
+  logic        center_ready;
   logic [3:0]  newton_steps;
   logic [39:0] newton_magnitude;
   logic [5:0]  newton_length;
@@ -748,10 +760,15 @@ module bf_engine
   assign pitch_u = cfg_grid_pitch[15:0];
   assign pitch_v = cfg_grid_pitch[31:16];
 
-  always_comb begin
-    center_cell = (state == S_NEWTON_NEXT) ? kept_cells[8*cluster[1:0] +: 8] : grid_cell;
-    center_u    = grid_u0 + 16'(center_cell[3:0] * pitch_u);
-    center_v    = grid_v0 + 16'(center_cell[7:4] * pitch_v);
+  // The cell center and the distance to the grid origin are registered, so
+  // the states that load them wait one cycle for them (center_ready).
+  assign center_cell = (state == S_NEWTON_NEXT) ? kept_cells[8*cluster[1:0] +: 8] : grid_cell;
+
+  always_ff @(posedge clk) begin
+    center_u <= grid_u0 + 16'(center_cell[3:0] * pitch_u);
+    center_v <= grid_v0 + 16'(center_cell[7:4] * pitch_v);
+    nearest_distance_u <= final_u[cluster[1:0]] - grid_u0;
+    nearest_distance_v <= final_v[cluster[1:0]] - grid_v0;
   end
 
   assign newton_steps = (cfg_newton_limit == 4'd0) ? 4'd1
@@ -825,6 +842,9 @@ module bf_engine
   logic [15:0] move_v;
   logic        up_u;
   logic        up_v;
+  logic [15:0] moved_u;
+  logic [15:0] moved_v;
+  logic        no_move;
 
   // P rises along -grad_u, so the fallback moves against the sign of the sum.
   assign fallback = overflow_u || overflow_v || step_u > 18'(pitch_u) || step_v > 18'(pitch_v);
@@ -833,10 +853,24 @@ module bf_engine
   assign up_u     = fallback ? spec_grad_u[39] : numerator_u[39];
   assign up_v     = fallback ? spec_grad_v[39] : numerator_v[39];
 
+  // The move is registered in S_NEWTON_LIMIT and taken in S_NEWTON_MOVE.
+  always_ff @(posedge clk) begin
+    moved_u <= up_u ? current_u + move_u : current_u - move_u;
+    moved_v <= up_v ? current_v + move_v : current_v - move_v;
+    no_move <= move_u == 16'd0 && move_v == 16'd0;
+  end
+
+  // Far ends of the grid, registered from the configuration
+  logic [20:0] far_end_u;
+  logic [20:0] far_end_v;
+
+  always_ff @(posedge clk) begin
+    far_end_u <= 21'd65536 + 21'(CELLS_PER_LANE - 1) * 21'(pitch_u);
+    far_end_v <= 21'd65536 + 21'(LANES - 1) * 21'(pitch_v);
+  end
+
   assign merge_square       = 16'(cfg_merge_limit) * 16'(cfg_merge_limit);
   assign floor_effective    = (cfg_residual_floor < 16'd32) ? 16'd32 : cfg_residual_floor;
-  assign nearest_distance_u = final_u[cluster[1:0]] - grid_u0;
-  assign nearest_distance_v = final_v[cluster[1:0]] - grid_v0;
   assign pipe_idle          = drain == 4'd0 && !issue.valid && !issue.read;
   assign reading_state      = (state == S_NORM_ISSUE) || (state == S_SPEC_PASS);
 
@@ -897,6 +931,7 @@ module bf_engine
       divide_start       <= 1'b0;
       divide_dividend    <= '0;
       divide_divisor     <= '0;
+      center_ready       <= 1'b0;
       cell_pending       <= 1'b0;
       cell_pending_index <= '0;
       engine_hold        <= 1'b0;
@@ -930,6 +965,8 @@ module bf_engine
       if (writer_takes_cell) begin
         cell_pending <= 1'b0;
       end
+
+      center_ready <= 1'b0;
 
       if (delay_3.norm) begin
         power_max <= power_max_next;
@@ -980,19 +1017,23 @@ module bf_engine
 
           // ------------------------------------------------------------ grid search
           S_GRID_NEXT : begin
-            threshold    <= {cfg_detect_level, 14'd0} >> (5'd1 + 5'(block_shift));
-            newton_phase <= 1'b0;
-            if (grid_cell == 8'(CELLS)) begin
-              count <= '0;
-              state <= S_GRID_FLUSH;
+            if (!center_ready) begin
+              center_ready <= 1'b1;
             end else begin
-              trig_u         <= center_u;
-              trig_v         <= center_v;
-              spectrum_clear <= 1'b1;
-              count          <= '0;
-              spec_i         <= 5'd0;
-              spec_j         <= 5'd1;
-              state          <= S_SPEC_PASS;
+              threshold    <= {cfg_detect_level, 14'd0} >> (5'd1 + 5'(block_shift));
+              newton_phase <= 1'b0;
+              if (grid_cell == 8'(CELLS)) begin
+                count <= '0;
+                state <= S_GRID_FLUSH;
+              end else begin
+                trig_u         <= center_u;
+                trig_v         <= center_v;
+                spectrum_clear <= 1'b1;
+                count          <= '0;
+                spec_i         <= 5'd0;
+                spec_j         <= 5'd1;
+                state          <= S_SPEC_PASS;
+              end
             end
           end
 
@@ -1049,23 +1090,27 @@ module bf_engine
 
           // ------------------------------------------------------------ Newton refinement
           S_NEWTON_NEXT : begin
-            newton_phase <= 1'b1;
-            if (cluster == kept_count) begin
-              pair_i <= 5'd0;
-              pair_j <= 5'd1;
-              state  <= S_MERGE_NEXT;
+            if (!center_ready) begin
+              center_ready <= 1'b1;
             end else begin
-              current_u      <= center_u;
-              current_v      <= center_v;
-              trig_u         <= center_u;
-              trig_v         <= center_v;
-              iteration      <= '0;
-              steps          <= newton_steps;
-              spectrum_clear <= 1'b1;
-              count          <= '0;
-              spec_i         <= 5'd0;
-              spec_j         <= 5'd1;
-              state          <= S_SPEC_PASS;
+              newton_phase <= 1'b1;
+              if (cluster == kept_count) begin
+                pair_i <= 5'd0;
+                pair_j <= 5'd1;
+                state  <= S_MERGE_NEXT;
+              end else begin
+                current_u      <= center_u;
+                current_v      <= center_v;
+                trig_u         <= center_u;
+                trig_v         <= center_v;
+                iteration      <= '0;
+                steps          <= newton_steps;
+                spectrum_clear <= 1'b1;
+                count          <= '0;
+                spec_i         <= 5'd0;
+                spec_j         <= 5'd1;
+                state          <= S_SPEC_PASS;
+              end
             end
           end
 
@@ -1123,7 +1168,7 @@ module bf_engine
             if (norm_huu <= 18'sd0 || determinant <= 40'sd0) begin
               overflow_u <= 1'b1;
               overflow_v <= 1'b1;
-              state      <= S_NEWTON_MOVE;
+              state      <= S_NEWTON_LIMIT;
             end else begin
               divide_start    <= 1'b1;
               divide_dividend <= 56'(absolute(numerator_u)) << 15;
@@ -1154,20 +1199,24 @@ module bf_engine
           S_NEWTON_STEP : begin
             step_u <= 18'((35'(quotient_u) * 35'(INV_PI) + 35'd32768) >> 16);
             step_v <= 18'((35'(quotient_v) * 35'(INV_PI) + 35'd32768) >> 16);
-            state  <= S_NEWTON_MOVE;
+            state  <= S_NEWTON_LIMIT;
+          end
+
+          S_NEWTON_LIMIT : begin
+            state <= S_NEWTON_MOVE;
           end
 
           // A Newton step that cannot be taken becomes a quarter-pitch step
           // up the gradient, so a source near a cell corner, where P is not
           // concave, is still reached.
           S_NEWTON_MOVE : begin
-            if (move_u == 16'd0 && move_v == 16'd0) begin
+            if (no_move) begin
               state <= S_NEWTON_DONE;
             end else begin
-              current_u      <= up_u ? current_u + move_u : current_u - move_u;
-              current_v      <= up_v ? current_v + move_v : current_v - move_v;
-              trig_u         <= up_u ? current_u + move_u : current_u - move_u;
-              trig_v         <= up_v ? current_v + move_v : current_v - move_v;
+              current_u      <= moved_u;
+              current_v      <= moved_v;
+              trig_u         <= moved_u;
+              trig_v         <= moved_v;
               iteration      <= iteration + 4'd1;
               spectrum_clear <= 1'b1;
               count          <= '0;
@@ -1265,22 +1314,26 @@ module bf_engine
 
           // ------------------------------------------------------------ nearest grid_cell of each cluster
           S_NEAREST_START : begin
-            if (cluster == final_count) begin
-              grid_cell        <= '0;
-              basis_valid <= 1'b0;
-              state       <= S_CELL_NEXT;
+            if (!center_ready) begin
+              center_ready <= 1'b1;
             end else begin
-              divide_start    <= 1'b1;
-              divide_dividend <= 56'({nearest_distance_u, 1'b0}) + 56'(pitch_u);
-              divide_divisor  <= 40'({pitch_u, 1'b0});
-              state           <= S_NEAREST_COLUMN;
+              if (cluster == final_count) begin
+                grid_cell        <= '0;
+                basis_valid <= 1'b0;
+                state       <= S_CELL_NEXT;
+              end else begin
+                divide_start    <= 1'b1;
+                divide_dividend <= 56'({nearest_distance_u, 1'b0}) + 56'(pitch_u);
+                divide_divisor  <= 40'({pitch_u, 1'b0});
+                state           <= S_NEAREST_COLUMN;
+              end
             end
           end
 
           S_NEAREST_COLUMN : begin
             if (divide_done) begin
               nearest_column  <= nearest_index(divide_quotient, divide_overflow, nearest_distance_u,
-                                               pitch_u, 4'(CELLS_PER_LANE - 1));
+                                               far_end_u, 4'(CELLS_PER_LANE - 1));
               divide_start    <= 1'b1;
               divide_dividend <= 56'({nearest_distance_v, 1'b0}) + 56'(pitch_v);
               divide_divisor  <= 40'({pitch_v, 1'b0});
@@ -1291,7 +1344,7 @@ module bf_engine
           S_NEAREST_ROW : begin
             if (divide_done) begin
               nearest[cluster[1:0]] <= {nearest_index(divide_quotient, divide_overflow, nearest_distance_v,
-                                                      pitch_v, 4'(LANES - 1)), nearest_column};
+                                                      far_end_v, 4'(LANES - 1)), nearest_column};
               cluster               <= cluster + 3'd1;
               state                 <= S_NEAREST_START;
             end
@@ -1299,20 +1352,24 @@ module bf_engine
 
           // ------------------------------------------------------------ weights, grid_cell by grid_cell
           S_CELL_NEXT : begin
-            if (grid_cell == 8'(CELLS)) begin
-              state <= S_FINISH;
-            end else if (!basis_valid || cell_mask != basis_mask) begin
-              building      <= 1'b1;
-              basis_valid   <= 1'b1;
-              basis_mask    <= cell_mask;
-              basis_count   <= '0;
-              build_cluster <= '0;
-              state         <= S_BUILD_NEXT;
+            if (!center_ready) begin
+              center_ready <= 1'b1;
             end else begin
-              building <= 1'b0;
-              trig_u   <= center_u;
-              trig_v   <= center_v;
-              state    <= S_COEF_START;
+              if (grid_cell == 8'(CELLS)) begin
+                state <= S_FINISH;
+              end else if (!basis_valid || cell_mask != basis_mask) begin
+                building      <= 1'b1;
+                basis_valid   <= 1'b1;
+                basis_mask    <= cell_mask;
+                basis_count   <= '0;
+                build_cluster <= '0;
+                state         <= S_BUILD_NEXT;
+              end else begin
+                building <= 1'b0;
+                trig_u   <= center_u;
+                trig_v   <= center_v;
+                state    <= S_COEF_START;
+              end
             end
           end
 

@@ -30,6 +30,12 @@ module bf_engine_spectrum (
   assign dr_signed = $signed({1'b0, in_dr});
 
   // ---------------------------------------------------------------- first weighting
+  // The row offset is 0 to 3, so its product is one add.
+  function automatic logic signed [33:0] row_weight(input logic signed [2:0]  row,
+                                                    input logic signed [29:0] value);
+    return (row[1] ? (34'(value) <<< 1) : 34'sd0) + (row[0] ? 34'(value) : 34'sd0);
+  endfunction
+
   logic               valid_1;
   logic               valid_2;
   logic signed [3:0]  dc_1;
@@ -54,9 +60,9 @@ module bf_engine_spectrum (
     dc_1    <= in_diagonal ? 4'sd0 : in_dc;
     dr_1    <= in_diagonal ? 3'sd0 : dr_signed;
     dc_t_1  <= in_dc * term_t;
-    dr_t_1  <= dr_signed * term_t;
+    dr_t_1  <= 30'(row_weight(dr_signed, 30'(term_t)));
     gu_1    <= in_diagonal ? 30'sd0 : 30'(in_dc * term_s);
-    gv_1    <= in_diagonal ? 30'sd0 : 30'(dr_signed * term_s);
+    gv_1    <= in_diagonal ? 30'sd0 : 30'(row_weight(dr_signed, 30'(term_s)));
     power_1 <= in_diagonal ? (30'(in_diagonal_sum) <<< 3) : (30'(term_t) <<< 1);
   end
 
@@ -70,8 +76,8 @@ module bf_engine_spectrum (
 
   always_ff @(posedge clk) begin
     huu_2   <= dc_1 * dc_t_1;
-    huv_2   <= dr_1 * dc_t_1;
-    hvv_2   <= dr_1 * dr_t_1;
+    huv_2   <= row_weight(dr_1, dc_t_1);
+    hvv_2   <= row_weight(dr_1, dr_t_1);
     gu_2    <= gu_1;
     gv_2    <= gv_1;
     power_2 <= power_1;
@@ -82,10 +88,8 @@ module bf_engine_spectrum (
                                                     input logic signed [33:0] term);
     logic signed [40:0] total;
     total = 41'(sum) + 41'(term);
-    if (total > 41'sh7f_ffff_ffff) begin
-      return 40'sh7f_ffff_ffff;
-    end else if (total < -41'sh80_0000_0000) begin
-      return -40'sh80_0000_0000;
+    if (total[40] != total[39]) begin
+      return {total[40], {39{~total[40]}}};
     end
     return total[39:0];
   endfunction

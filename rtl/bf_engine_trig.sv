@@ -12,7 +12,8 @@ module bf_engine_trig (
   output logic signed [17:0] sine
 );
 
-  logic [15:0] theta;
+  logic [15:0] phase_x;
+  logic [15:0] phase_y;
   logic [1:0]  quadrant;
   logic [8:0]  index_sine;
   logic [8:0]  index_cosine;
@@ -23,11 +24,12 @@ module bf_engine_trig (
   // ---------------------------------------------------------------- phase, 1/65536 turn
   // Both products wrap modulo 2^16, which is the period of the phase.
   always_ff @(posedge clk) begin
-    theta <= 16'($signed({{12{x[3]}}, x}) * $signed(u)) + 16'({14'd0, y} * v);
+    phase_x <= 16'($signed({{12{x[3]}}, x}) * $signed(u));
+    phase_y <= 16'({14'd0, y} * v);
   end
 
   // ---------------------------------------------------------------- table index, 1/1024 turn
-  assign theta_rounded = theta + 16'd32;
+  assign theta_rounded = phase_x + phase_y + 16'd32;
 
   always_ff @(posedge clk) begin
     quadrant     <= theta_rounded[15:14];
@@ -46,23 +48,34 @@ module bf_engine_trig (
     .value (table_cosine)
   );
 
+  // ---------------------------------------------------------------- quadrant
+  logic [1:0]  quadrant_q;
+  logic [14:0] sine_q;
+  logic [14:0] cosine_q;
+
   always_ff @(posedge clk) begin
-    unique case (quadrant)
+    quadrant_q <= quadrant;
+    sine_q     <= table_sine;
+    cosine_q   <= table_cosine;
+  end
+
+  always_ff @(posedge clk) begin
+    unique case (quadrant_q)
       2'd0 : begin
-        cosine <= $signed({3'b000, table_cosine});
-        sine   <= $signed({3'b000, table_sine});
+        cosine <= $signed({3'b000, cosine_q});
+        sine   <= $signed({3'b000, sine_q});
       end
       2'd1 : begin
-        cosine <= -$signed({3'b000, table_sine});
-        sine   <= $signed({3'b000, table_cosine});
+        cosine <= -$signed({3'b000, sine_q});
+        sine   <= $signed({3'b000, cosine_q});
       end
       2'd2 : begin
-        cosine <= -$signed({3'b000, table_cosine});
-        sine   <= -$signed({3'b000, table_sine});
+        cosine <= -$signed({3'b000, cosine_q});
+        sine   <= -$signed({3'b000, sine_q});
       end
       default : begin
-        cosine <= $signed({3'b000, table_sine});
-        sine   <= -$signed({3'b000, table_cosine});
+        cosine <= $signed({3'b000, sine_q});
+        sine   <= -$signed({3'b000, cosine_q});
       end
     endcase
   end
