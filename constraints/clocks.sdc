@@ -29,7 +29,8 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells
 
 # ---------------------------------------------------------------- design rules
-# The SRAM address and mask pins carry a 0.04 ns limit that no cell can
-# drive, and their tables end there. Every pin is held to 0.5 ns instead,
-# the limit that the SRAM view gives its other inputs.
-set_max_transition 0.5 [current_design]
+# Cells keep their library limit of 1.5 ns. The SRAM address and mask pins
+# carry a 0.04 ns limit that no cell can drive, where their tables end; the
+# layout reads a copy of the view without it, so those pins fall back to the
+# view's default of 0.5 ns, as its other inputs have.
+set_max_transition 1.5 [current_design]
