@@ -78,6 +78,14 @@ puts "synth.tcl: [llength $clock_cells] instantiated clock cells kept"
 # folders that an SDC may read by default.
 read_sdc -read_dir $arg(sdc_dir) $arg(sdc)
 
+# Synthesis keeps a margin for wires, scan flops and the clock tree, which
+# it cannot see: placed paths came out up to 2.5 ns slower than its
+# estimate. The margin adds to the core clocks' own uncertainty.
+if {[info exists arg(setup_margin)]} {
+  set_clock_uncertainty -setup [expr {0.26 + $arg(setup_margin)}] [get_clocks clk_ais]
+  set_clock_uncertainty -setup [expr {0.29 + $arg(setup_margin)}] [get_clocks clk_vde]
+}
+
 # ---------------------------------------------------------------- synthesis
 synthesize -stages $out/stages
 
