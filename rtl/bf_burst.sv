@@ -424,18 +424,35 @@ module bf_burst
   logic [9:0]            descriptor_noise;
   logic [9:0]            descriptor_energy;
 
+  // The counter carries from byte to byte through registered flags, each
+  // set while its byte is all ones.
+  logic [2:0] descriptor_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      descriptor_valid <= 1'b0;
-      descriptor_last  <= 1'b0;
-      pass_done        <= 1'b0;
-      descriptor_count <= '0;
+      descriptor_valid    <= 1'b0;
+      descriptor_last     <= 1'b0;
+      pass_done           <= 1'b0;
+      descriptor_count    <= '0;
+      descriptor_full     <= '0;
     end else begin
       descriptor_valid <= pending_valid[PHASE_WAIT-1] && !flush && (finished.opening || finished.closing);
       descriptor_last  <= pending_valid[PHASE_WAIT-1] && !flush && finished.last;
       pass_done        <= descriptor_last && !flush;
       if (descriptor_valid) begin
-        descriptor_count <= descriptor_count + 32'd1;
+        descriptor_count[7:0] <= descriptor_count[7:0] + 8'd1;
+        descriptor_full[0]    <= descriptor_count[7:0] == 8'hfe;
+        if (descriptor_full[0]) begin
+          descriptor_count[15:8] <= descriptor_count[15:8] + 8'd1;
+          descriptor_full[1]     <= descriptor_count[15:8] == 8'hfe;
+        end
+        if (&descriptor_full[1:0]) begin
+          descriptor_count[23:16] <= descriptor_count[23:16] + 8'd1;
+          descriptor_full[2]      <= descriptor_count[23:16] == 8'hfe;
+        end
+        if (&descriptor_full[2:0]) begin
+          descriptor_count[31:24] <= descriptor_count[31:24] + 8'd1;
+        end
       end
     end
   end

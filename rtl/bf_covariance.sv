@@ -81,11 +81,26 @@ module bf_covariance (
   logic       pipe_busy;
   logic       swap;
 
+  // accumulate_bank is always the inverse of frozen_bank, kept apart from
+  // the loads of frozen_bank.
+  (* dont_touch = "true" *) logic accumulate_bank;
+
   assign product_candidate = older;
   assign product_finish    = product_active & (address == 9'd511);
   assign product_start     = ~product_active & ~clearing & file_ready[product_candidate] & ~bank_full;
   assign product_drop      = ~product_active & file_ready[product_candidate] & bank_closed;
   assign swap              = bank_full & ~product_active & ~pipe_busy & ~engine_hold & ~clearing;
+
+  // A skip is counted one cycle late, away from the beat decode.
+  logic skip_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_seen <= 1'b0;
+    end else begin
+      skip_seen <= skip & ~flush;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,7 +116,7 @@ module bf_covariance (
       older        <= 1'b0;
       capturing    <= 1'b0;
     end else begin
-      if (skip) begin
+      if (skip_seen) begin
         skip_count <= skip_count + 16'd1;
       end
 
@@ -154,6 +169,7 @@ module bf_covariance (
       first_pass     <= 1'b0;
       committed      <= '0;
       frozen_bank    <= 1'b1;
+      accumulate_bank <= 1'b0;
       bank_swap      <= 1'b0;
     end else if (flush | clear_start) begin
       product_active <= 1'b0;
@@ -164,8 +180,9 @@ module bf_covariance (
       bank_swap <= swap;
 
       if (swap) begin
-        frozen_bank <= ~frozen_bank;
-        committed   <= '0;
+        frozen_bank     <= ~frozen_bank;
+        accumulate_bank <= frozen_bank;
+        committed       <= '0;
       end
 
       if (product_start) begin
@@ -222,9 +239,10 @@ module bf_covariance (
   logic valid_c2;
   logic valid_c3;
   logic valid_c4;
+  logic valid_c5;
   logic write_valid;
 
-  assign pipe_busy = valid_c1 | valid_c2 | valid_c3 | valid_c4 | write_valid;
+  assign pipe_busy = valid_c1 | valid_c2 | valid_c3 | valid_c4 | valid_c5 | write_valid;
   assign active    = flush | beat_valid | product_active | pipe_busy | clearing;
 
   bf_clock_gate u_gate (
@@ -266,16 +284,19 @@ module bf_covariance (
       valid_c2 <= 1'b0;
       valid_c3 <= 1'b0;
       valid_c4 <= 1'b0;
+      valid_c5 <= 1'b0;
     end else if (flush | clear_start) begin
       valid_c1 <= 1'b0;
       valid_c2 <= 1'b0;
       valid_c3 <= 1'b0;
       valid_c4 <= 1'b0;
+      valid_c5 <= 1'b0;
     end else begin
       valid_c1 <= product_active;
       valid_c2 <= valid_c1;
       valid_c3 <= valid_c2;
       valid_c4 <= valid_c3;
+      valid_c5 <= valid_c4;
     end
   end
 
@@ -315,18 +336,29 @@ module bf_covariance (
 
   logic       first_c2;
   logic       first_c3;
-  logic       first_c4;
   logic [8:0] address_c2;
   logic [8:0] address_c3;
   logic [8:0] address_c4;
+  logic [8:0] address_c5;
+
+  // The read data of the add is selected by registered flags, one copy per
+  // part. No swap happens while c3 is valid, so the bank is known a cycle
+  // ahead.
+  (* dont_touch = "true" *) logic [1:0] take_re;
+  (* dont_touch = "true" *) logic [1:0] take_im;
+
+  always_ff @(posedge datapath_clk) begin
+    take_re <= first_c3 ? 2'b00 : (accumulate_bank ? 2'b10 : 2'b01);
+    take_im <= first_c3 ? 2'b00 : (accumulate_bank ? 2'b10 : 2'b01);
+  end
 
   always_ff @(posedge datapath_clk) begin
     first_c2   <= first_c1;
     first_c3   <= first_c2;
-    first_c4   <= first_c3;
     address_c2 <= address_c1;
     address_c3 <= address_c2;
     address_c4 <= address_c3;
+    address_c5 <= address_c4;
   end
 
   // ---------------------------------------------------------------- pre-shift
@@ -343,22 +375,30 @@ module bf_covariance (
   logic [31:0] read_im [2];
   logic [31:0] stored_re;
   logic [31:0] stored_im;
-  logic [31:0] total_re;
-  logic [31:0] total_im;
+  logic signed [33:0] sum_re;
+  logic signed [33:0] sum_im;
+  logic        [31:0] total_re;
+  logic        [31:0] total_im;
 
-  assign stored_re = first_c4 ? 32'd0 : read_re[~frozen_bank];
-  assign stored_im = first_c4 ? 32'd0 : read_im[~frozen_bank];
+  assign stored_re = (read_re[0] & {32{take_re[0]}}) | (read_re[1] & {32{take_re[1]}});
+  assign stored_im = (read_im[0] & {32{take_im[0]}}) | (read_im[1] & {32{take_im[1]}});
+
+  // The sum is registered before the saturation, so the read-modify-write
+  // spans one more cycle. Every address is touched once per snapshot, so
+  // the longer loop has no hazard.
+  always_ff @(posedge datapath_clk) begin
+    sum_re <= 34'($signed(stored_re)) + 34'(shifted_re);
+    sum_im <= 34'($signed(stored_im)) + 34'(shifted_im);
+  end
 
   bf_covariance_saturate u_total_re (
-    .stored  (stored_re),
-    .product (shifted_re),
-    .total   (total_re)
+    .sum   (sum_re),
+    .total (total_re)
   );
 
   bf_covariance_saturate u_total_im (
-    .stored  (stored_im),
-    .product (shifted_im),
-    .total   (total_im)
+    .sum   (sum_im),
+    .total (total_im)
   );
 
   logic        write_both;
@@ -372,13 +412,13 @@ module bf_covariance (
     end else if (flush) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= clear_write | valid_c4;
+      write_valid <= clear_write | valid_c5;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     write_both    <= clear_write;
-    write_address <= clear_write ? clear_count[8:0] : address_c4;
+    write_address <= clear_write ? clear_count[8:0] : address_c5;
     write_re      <= clear_write ? '0 : total_re;
     write_im      <= clear_write ? '0 : total_im;
   end

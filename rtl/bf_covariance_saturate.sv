@@ -1,16 +1,11 @@
 // ============================================================================
-// bf_covariance_saturate.sv : 32-bit saturating accumulate of one part
+// bf_covariance_saturate.sv : 32-bit saturation of an accumulated sum
 // ============================================================================
 
 module bf_covariance_saturate (
-  input  logic        [31:0] stored,
-  input  logic signed [32:0] product,
+  input  logic signed [33:0] sum,
   output logic        [31:0] total
 );
-
-  logic signed [33:0] sum;
-
-  assign sum = 34'($signed(stored)) + 34'(product);
 
   always_comb begin
     if (sum > 34'sd2147483647) begin

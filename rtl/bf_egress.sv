@@ -62,8 +62,6 @@ module bf_egress
   logic [63:0] next_word;
   logic        load;
   logic        load_plan;
-  logic        load_stored;
-  logic        load_incoming;
 
   assign output_free = !dmd_valid || dmd_ready;
   assign word_ready  = links_open && (plan_held || (!flush && (count != '0 || first_valid)));
@@ -78,20 +76,26 @@ module bf_egress
     end
   end
 
-  assign load          = output_free && word_ready;
-  assign load_plan     = load && plan_held;
-  assign load_stored   = load && !plan_held && count != '0;
-  assign load_incoming = load && !plan_held && count == '0;
+  assign load      = output_free && word_ready;
+  assign load_plan = load && plan_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dmd_valid <= 1'b0;
-      dmd_data  <= '0;
     end else if (load) begin
       dmd_valid <= 1'b1;
-      dmd_data  <= next_word;
     end else if (dmd_ready) begin
       dmd_valid <= 1'b0;
+    end
+  end
+
+  // The data half loads whenever the output is free, with or without a new
+  // word, so that dmd_ready only selects a 2:1 mux in front of it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dmd_data <= '0;
+    end else if (output_free) begin
+      dmd_data <= next_word;
     end
   end
 
@@ -122,7 +126,16 @@ module bf_egress
   logic [POINTER_BITS-1:0] write_pointer1;
   logic [COUNT_BITS-1:0]   count_added;
 
-  assign pop            = load_stored || load_incoming;
+  // Both outcomes of a pop are formed ahead, so that dmd_ready, which
+  // arrives late, only selects between them.
+  logic [COUNT_BITS-1:0]   count_kept;
+  logic [COUNT_BITS-1:0]   count_popped;
+  logic [POINTER_BITS-1:0] read_pointer_next;
+
+  assign pop               = output_free && word_ready && !plan_held;
+  assign count_kept        = count + count_added;
+  assign count_popped      = count_kept - 1'b1;
+  assign read_pointer_next = read_pointer + 1'b1;
   assign write_pointer1 = write_pointer + 1'b1;
   assign count_added    = COUNT_BITS'(first_valid) + COUNT_BITS'(second_valid);
 
@@ -146,11 +159,9 @@ module bf_egress
       read_pointer  <= '0;
       write_pointer <= '0;
     end else begin
-      count         <= count + count_added - COUNT_BITS'(pop);
+      count         <= pop ? count_popped : count_kept;
       write_pointer <= write_pointer + POINTER_BITS'(count_added);
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
+      read_pointer  <= pop ? read_pointer_next : read_pointer;
     end
   end
 

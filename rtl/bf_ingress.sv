@@ -46,8 +46,40 @@ module bf_ingress
   output logic [15:0]           frame_error_count
 );
 
+  // ---------------------------------------------------------------- input register
+  // The west link is captured before any framing, so the beat register of
+  // the stream is this register and the framing below works on its contents.
+  logic        accept;
+  logic        input_valid;
+  logic        input_first;
+  logic        input_chan;
+  logic [31:0] input_data;
+  logic        input_clk;
+
+  assign accept = chn_valid & chn_ready;
+
+  bf_clock_gate u_input_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .test_en (test_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_first <= chn_first;
+    input_chan  <= chn_chan;
+    input_data  <= chn_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= accept & ~flush;
+    end
+  end
+
   // ---------------------------------------------------------------- framing
-  logic       accept;
   logic       open;
   logic [4:0] element;
   logic       open_chan;
@@ -57,13 +89,16 @@ module bf_ingress
   logic       end_snapshot;
   logic       frame_error;
   logic       drop_open;
+  logic       open_next;
+  logic [4:0] element_next;
 
-  assign accept         = chn_valid & chn_ready;
-  assign begin_snapshot = accept & chn_first;
-  assign take_beat      = accept & (chn_first | open);
-  assign end_snapshot   = take_beat & ~chn_first & (element == 5'd31);
+  assign begin_snapshot = input_valid & input_first;
+  assign take_beat      = input_valid & (input_first | open);
+  assign end_snapshot   = take_beat & ~input_first & (element == 5'd31);
   assign drop_open      = begin_snapshot & open;
-  assign frame_error    = drop_open | (accept & ~chn_first & ~open);
+  assign frame_error    = drop_open | (input_valid & ~input_first & ~open);
+  assign open_next      = take_beat ? ~end_snapshot : open;
+  assign element_next   = take_beat ? (input_first ? 5'd1 : element + 5'd1) : element;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,11 +110,11 @@ module bf_ingress
       open       <= 1'b0;
       element    <= '0;
       write_slot <= '0;
-    end else if (take_beat) begin
-      open    <= ~end_snapshot;
-      element <= chn_first ? 5'd1 : element + 5'd1;
-      if (chn_first) begin
-        open_chan <= chn_chan;
+    end else begin
+      open    <= open_next;
+      element <= element_next;
+      if (begin_snapshot) begin
+        open_chan <= input_chan;
       end
       if (end_snapshot) begin
         write_slot <= write_slot + 4'd1;
@@ -87,56 +122,60 @@ module bf_ingress
     end
   end
 
-  // ---------------------------------------------------------------- beat register
-  // The data half of the beat register only loads on an accepted beat, so
-  // it sits behind its own clock gate.
-  logic beat_clk;
-
-  bf_clock_gate u_beat_gate (
-    .clk     (clk),
-    .enable  (take_beat),
-    .test_en (test_en),
-    .gclk    (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat_first   <= chn_first;
-    beat_element <= chn_first ? 5'd0 : element;
-    beat_data    <= chn_data;
-    snap_chan    <= chn_first ? chn_chan : open_chan;
-    snap_slot    <= write_slot;
-  end
+  // ---------------------------------------------------------------- beat stream
+  // A flush drops the beat accepted with it at the input register. An open
+  // snapshot cut by the flush is aborted in the cycle after.
+  logic flush_abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
-      beat_abort <= 1'b0;
-      snap_begin <= 1'b0;
-      snap_done  <= 1'b0;
+      flush_abort <= 1'b0;
     end else begin
-      beat_valid <= take_beat & ~flush;
-      beat_abort <= (drop_open & ~flush) | (flush & open);
-      snap_begin <= begin_snapshot & ~flush;
-      snap_done  <= end_snapshot & ~flush;
+      flush_abort <= flush & open_next;
     end
   end
 
+  assign beat_valid   = take_beat;
+  assign beat_first   = input_first;
+  assign beat_element = input_first ? 5'd0 : element;
+  assign beat_data    = input_data;
+  assign beat_abort   = drop_open | flush_abort;
+  assign snap_begin   = begin_snapshot;
+  assign snap_chan    = input_first ? input_chan : open_chan;
+  assign snap_slot    = write_slot;
+  assign snap_done    = end_snapshot;
+
   // ---------------------------------------------------------------- slot occupancy
-  // slots_used counts complete snapshots from the acceptance of their last
-  // beat, one cycle ahead of slots_pending, so that chn_ready falls before
-  // a seventeenth snapshot can start.
+  // slots_used counts complete snapshots from the framing of their last beat.
+  // The beat accepted in the same cycle is not framed yet, so chn_ready also
+  // falls when the fifteenth complete snapshot would be followed by the last
+  // beat of the open one.
   logic [4:0] slots_used;
   logic [4:0] slots_used_next;
+  logic       last_beat_due;
+  logic       slot_freed;
+
+  // A release reaches slots_used one cycle late, away from the pass logic
+  // of the sequencer. chn_ready then rises one cycle later on a full ring.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_freed <= 1'b0;
+    end else begin
+      slot_freed <= slot_release & ~flush;
+    end
+  end
 
   always_comb begin
     slots_used_next = slots_used;
     if (end_snapshot) begin
       slots_used_next = slots_used_next + 5'd1;
     end
-    if (slot_release) begin
+    if (slot_freed) begin
       slots_used_next = slots_used_next - 5'd1;
     end
   end
+
+  assign last_beat_due = open_next & (element_next == 5'd31);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,8 +188,8 @@ module bf_ingress
       chn_ready     <= 1'b0;
     end else begin
       slots_used    <= slots_used_next;
-      slots_pending <= slots_pending + {4'd0, snap_done} - {4'd0, slot_release};
-      chn_ready     <= links_open & (slots_used_next < 5'd16);
+      slots_pending <= slots_pending + {4'd0, end_snapshot} - {4'd0, slot_release};
+      chn_ready     <= links_open & ((slots_used_next < 5'd15) | ((slots_used_next == 5'd15) & ~last_beat_due));
     end
   end
 
@@ -169,29 +208,46 @@ module bf_ingress
     end else if (flush) begin
       stamp_count[0] <= '0;
       stamp_count[1] <= '0;
-    end else if (end_snapshot) begin
-      stamp_count[stamp_chan] <= stamp_count[stamp_chan] + 1'b1;
+    end else begin
+      if (end_snapshot & ~stamp_chan) begin
+        stamp_count[0] <= stamp_count[0] + 1'b1;
+      end
+      if (end_snapshot & stamp_chan) begin
+        stamp_count[1] <= stamp_count[1] + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (begin_snapshot) begin
-      slot_chan[write_slot]  <= chn_chan;
-      slot_stamp[write_slot] <= stamp_count[chn_chan];
+      slot_chan[write_slot]  <= input_chan;
+      slot_stamp[write_slot] <= stamp_count[input_chan];
     end
   end
 
-  assign read_slot_chan  = slot_chan[read_slot];
-  assign read_slot_stamp = slot_stamp[read_slot];
+  // The slot that starts in this cycle is written only at its end, so its
+  // entry is forwarded to a bypass pass that begins with it.
+  logic forward;
+
+  assign forward         = begin_snapshot & (read_slot == write_slot);
+  assign read_slot_chan  = forward ? input_chan : slot_chan[read_slot];
+  assign read_slot_stamp = forward ? stamp_count[input_chan] : slot_stamp[read_slot];
 
   // ---------------------------------------------------------------- counters
+  logic snapshot_low_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      snapshot_low_full <= 1'b0;
       snapshot_count    <= '0;
       frame_error_count <= '0;
     end else begin
       if (end_snapshot) begin
-        snapshot_count <= snapshot_count + 32'd1;
+        snapshot_count[15:0] <= snapshot_count[15:0] + 16'd1;
+        snapshot_low_full    <= snapshot_count[15:0] == 16'hfffe;
+        if (snapshot_low_full) begin
+          snapshot_count[31:16] <= snapshot_count[31:16] + 16'd1;
+        end
       end
       if (frame_error) begin
         frame_error_count <= frame_error_count + 16'd1;

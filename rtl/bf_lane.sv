@@ -105,29 +105,33 @@ module bf_lane #(
 
   // ---------------------------------------------------------------- complex multiply
   // conj(w) * x = (wi*xi + wq*xq) + j(wi*xq - wq*xi)
-  logic signed [32:0] product_re;
-  logic signed [32:0] product_im;
+  logic [39:0] product_re_total;
+  logic [39:0] product_re_carry;
+  logic [39:0] product_im_total;
+  logic [39:0] product_im_carry;
 
   bf_lane_product #(
     .SUBTRACT (0)
   ) u_product_re (
-    .clk (datapath_clk),
-    .a0  (weight[31:16]),
-    .b0  (sample_data_q[31:16]),
-    .a1  (weight[15:0]),
-    .b1  (sample_data_q[15:0]),
-    .sum (product_re)
+    .clk       (datapath_clk),
+    .a0        (weight[31:16]),
+    .b0        (sample_data_q[31:16]),
+    .a1        (weight[15:0]),
+    .b1        (sample_data_q[15:0]),
+    .sum_total (product_re_total),
+    .sum_carry (product_re_carry)
   );
 
   bf_lane_product #(
     .SUBTRACT (1)
   ) u_product_im (
-    .clk (datapath_clk),
-    .a0  (weight[31:16]),
-    .b0  (sample_data_q[15:0]),
-    .a1  (weight[15:0]),
-    .b1  (sample_data_q[31:16]),
-    .sum (product_im)
+    .clk       (datapath_clk),
+    .a0        (weight[31:16]),
+    .b0        (sample_data_q[15:0]),
+    .a1        (weight[15:0]),
+    .b1        (sample_data_q[31:16]),
+    .sum_total (product_im_total),
+    .sum_carry (product_im_carry)
   );
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
@@ -154,18 +158,22 @@ module bf_lane #(
   end
 
   // ---------------------------------------------------------------- accumulate
+  // The accumulators start from the rounding bias, which takes the add out
+  // of the rounding stage. A sum of 32 products and the bias fits 40 bits.
   logic signed [39:0] accumulator_re;
   logic signed [39:0] accumulator_im;
+  logic signed [39:0] bias;
+  logic signed [39:0] base_re;
+  logic signed [39:0] base_im;
+
+  assign bias    = (beam_shift == 5'd0) ? 40'sd0 : 40'sd1 <<< (beam_shift - 5'd1);
+  assign base_re = product_first_m2 ? bias : accumulator_re;
+  assign base_im = product_first_m2 ? bias : accumulator_im;
 
   always_ff @(posedge datapath_clk) begin
     if (product_valid_m2) begin
-      if (product_first_m2) begin
-        accumulator_re <= 40'(product_re);
-        accumulator_im <= 40'(product_im);
-      end else begin
-        accumulator_re <= accumulator_re + 40'(product_re);
-        accumulator_im <= accumulator_im + 40'(product_im);
-      end
+      accumulator_re <= base_re + $signed(product_re_total) + $signed(product_re_carry);
+      accumulator_im <= base_im + $signed(product_im_total) + $signed(product_im_carry);
     end
   end
 

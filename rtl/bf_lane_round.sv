@@ -1,5 +1,5 @@
 // ============================================================================
-// bf_lane_round.sv : beam rounding, shift and 16-bit saturation
+// bf_lane_round.sv : beam shift and 16-bit saturation
 // ============================================================================
 
 module bf_lane_round (
@@ -8,18 +8,15 @@ module bf_lane_round (
   output logic        [15:0] result
 );
 
-  logic signed [40:0] bias;
-  logic signed [40:0] biased;
-  logic signed [40:0] shifted;
+  // The rounding bias is added by the accumulator at the first element.
+  logic signed [39:0] shifted;
 
-  assign bias    = (shift == 5'd0) ? 41'sd0 : 41'sd1 <<< (shift - 5'd1);
-  assign biased  = 41'(value) + bias;
-  assign shifted = biased >>> shift;
+  assign shifted = value >>> shift;
 
   always_comb begin
-    if (shifted > 41'sd32767) begin
+    if (shifted > 40'sd32767) begin
       result = 16'h7fff;
-    end else if (shifted < -41'sd32768) begin
+    end else if (shifted < -40'sd32768) begin
       result = 16'h8000;
     end else begin
       result = shifted[15:0];

@@ -354,19 +354,22 @@ module bf_sequencer
     end
   end
 
+  // The source is chosen by registered state only, and the beat is taken
+  // whenever neither a window read nor a fill is due. The sample is
+  // qualified by sample_valid_s0, which the decode of the beat still sets.
   always_ff @(posedge clk) begin
-    if (bypass_feed) begin
-      sample_first_s0 <= beat_first;
-      sample_last_s0  <= snap_done;
-      sample_data_s0  <= beat_data;
+    if (window_valid_d2) begin
+      sample_first_s0 <= window_first_d2;
+      sample_last_s0  <= window_last_d2;
+      sample_data_s0  <= window_read_data;
     end else if (fill) begin
       sample_first_s0 <= 1'b0;
       sample_last_s0  <= fill_last;
       sample_data_s0  <= '0;
     end else begin
-      sample_first_s0 <= window_first_d2;
-      sample_last_s0  <= window_last_d2;
-      sample_data_s0  <= window_read_data;
+      sample_first_s0 <= beat_first;
+      sample_last_s0  <= snap_done;
+      sample_data_s0  <= beat_data;
     end
     write_all_w0  <= clear_write;
     write_lane_w0 <= weight_cell[7:4];
