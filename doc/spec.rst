@@ -242,7 +242,9 @@ at ``slot x 32 + element`` and passes it to the beam sequencer (bypass)
 and the covariance unit. The window holds 16 snapshot slots in a ring.
 ``chn_ready`` is low while the links are closed, while rst_n or its
 synchronizer holds the core in reset, during the memory clear, and while
-all 16 slots hold snapshots whose beams are not finished. A complete
+all 16 slots hold snapshots whose beams are not finished. It also falls
+when 15 slots are pending and only element 31 of the open snapshot is
+still to come, and rises one cycle after a slot is released. A complete
 snapshot is handed to the beam sequencer with its slot, channel and time
 stamp.
 
