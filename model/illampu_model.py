@@ -291,13 +291,25 @@ class Core:
 
     def snapshot(self, chan, data):
         """Beamforms one complete snapshot; returns (samples, descriptors, beams)."""
-        config = self.config
         stamp = self.stamps[chan]
         self.stamps[chan] = (stamp + 1) & STAMP_MASK
+        return self.passes(chan, data, stamp, range(CELLS_PER_LANE))
+
+    def cut_snapshot(self, chan, beats):
+        """Pass 0 of a snapshot cut after its bypass pass started.
+
+        The missing elements count as zero, and the beams take the stamp of
+        the channel's next snapshot without advancing it.
+        """
+        data = list(beats[:ELEMENTS]) + [(0, 0)] * (ELEMENTS - len(beats))
+        return self.passes(chan, data, self.stamps[chan], [0])
+
+    def passes(self, chan, data, stamp, numbers):
+        config = self.config
         samples = []
         descriptors = []
         beams = {}
-        for p in range(CELLS_PER_LANE):
+        for p in numbers:
             for lane in range(LANES):
                 cell = lane * CELLS_PER_LANE + p
                 i, q = beam(self.weights[cell], data, config.beam_shift)

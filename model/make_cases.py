@@ -323,13 +323,27 @@ def case_apb(rng):
     write_registers(s, values, [("CTRL", 0x2)])
     core = reset_core(values)
     load_weights(core, s, [0, 21], all_steering_weights(core.config))
-    good = scene(core.config, [Ship(0, 8000, 0, (0, 4), 0.02)], [0], 2, 1000, rng)
+    good = scene(core.config, [Ship(0, 8000, 0, (0, 4), 0.02)], [0], 3, 1000, rng)
 
     # element 5 alone, then element 0 to 9, then two complete snapshots
     stray = m.synthesize([], 1000, rng)
     s.beats.append(beat_entry(3, 0, 0, stray[5]))
     s.beats += snapshot_beats(0, stray)[:10]
-    run_snapshots(core, s, good)
+
+    # A cut snapshot that started with the sequencer idle still sends its
+    # bypass pass 0, zero-filled, with the stamp of the next snapshot.
+    samples, descriptors, _ = core.cut_snapshot(0, stray[:10])
+    s.samples += samples
+    s.descriptors += descriptors
+    run_snapshots(core, s, good[:2])
+
+    # the same once the sequencer is idle again, with stamp 2
+    late = m.synthesize([], 1000, rng)
+    s.beats += snapshot_beats(0, late, first_gap=1500)[:10]
+    samples, descriptors, _ = core.cut_snapshot(0, late[:10])
+    s.samples += samples
+    s.descriptors += descriptors
+    run_snapshots(core, s, good[2:])
     return case
 
 

@@ -27,6 +27,7 @@ module bf_tb_east (
   bit          hold_check;
   int          switch_delay;
   int          ack_delay;
+  bit          ack_first;
 
   // words taken, with their times
   logic [63:0] words [$];
@@ -49,6 +50,7 @@ module bf_tb_east (
     busy_percent = 0;
     hold_check   = 1'b1;
     switch_delay = 12;
+    ack_first    = 1'b0;
     ack_delay    = 30;
     taken        = 0;
     errors       = 0;
@@ -110,8 +112,15 @@ module bf_tb_east (
   always @(posedge clk_vde) if (on_vde) step();
 
   // ---------------------------------------------------------------- plan change
+  // With ack_first the demodulator is faulty for negative tests: it
+  // acknowledges at once and goes on taking words on the old clock.
   task automatic change_plan(input logic plan);
-    changing = 1'b1;
+    if (ack_first) begin
+      #(DRIVE_DELAY);
+      dmd_plan_ack = plan;
+    end else begin
+      changing = 1'b1;
+    end
     repeat (switch_delay) begin
       if (on_vde) @(posedge clk_vde);
       else @(posedge clk_ais);

@@ -26,6 +26,7 @@ module bf_tb_west (
   int          idle;
   int          switch_delay;
   int          ack_delay;
+  bit          ack_first;
 
   // counters and times read by the testbench
   int          accepted;
@@ -52,6 +53,7 @@ module bf_tb_west (
     switch_time    = 0;
     switch_delay   = 20;
     ack_delay      = 8;
+    ack_first      = 1'b0;
     enable         = 1'b0;
   end
 
@@ -102,11 +104,18 @@ module bf_tb_west (
 
   // ---------------------------------------------------------------- plan change
   // The channelizer abandons its queue, runs a while on the old clock, moves
-  // to the new clock and only then acknowledges.
+  // to the new clock and only then acknowledges. With ack_first it is faulty
+  // for negative tests: it acknowledges at once and goes on sending on the
+  // old clock until it moves.
   task automatic change_plan(input logic plan);
-    changing = 1'b1;
-    beats.delete();
-    idle = 0;
+    if (ack_first) begin
+      #(DRIVE_DELAY);
+      chn_plan_ack = plan;
+    end else begin
+      changing = 1'b1;
+      beats.delete();
+      idle = 0;
+    end
     repeat (switch_delay) begin
       if (on_vde) @(posedge clk_vde);
       else @(posedge clk_ais);

@@ -421,9 +421,11 @@ module illampu_bf_tb;
 
   task automatic check_word(input logic [63:0] word, input realtime when);
     words_seen++;
+    // A sample or descriptor with unknown fields still takes its place in the
+    // comparison, so that one bad word does not shift every later one.
     if ($isunknown(word)) begin
-      fail($sformatf("east word with unknown bits %016h", word));
-      return;
+      fail($sformatf("east word with unknown bits %016h ([63:32] %b)", word, word[63:32]));
+      if ($isunknown(word[63:62]) || mode != MODE_COMPARE) return;
     end
 
     if (word[63:62] == 2'b10) begin
@@ -1030,8 +1032,8 @@ module illampu_bf_tb;
     wait_west_done(20000, "framing");
     wait_samples(4000, "framing");
     ais_cycles(400);
-    apb_expect(FRAME_ERRORS, 2);
-    apb_expect(SNAPSHOTS, 2);
+    apb_expect(FRAME_ERRORS, 3);
+    apb_expect(SNAPSHOTS, 3);
     apb_expect(IRQ_STATUS, 32'h8);
     @(negedge pclk);
     if (apb_irq !== 1'b1) fail("apb_irq low with IRQ_STATUS[3] enabled");

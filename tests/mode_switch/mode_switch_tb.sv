@@ -1,0 +1,519 @@
+// ============================================================================
+// mode_switch_tb.sv : mid-stream plan switches, clock phases and transfers
+// ============================================================================
+
+// The clock is probed at the core multiplexer output. Synthesis keeps the
+// scan multiplexer cell under a flattened name, so NETLIST moves the probe to
+// its output pin; CLOCK_PROBE overrides both for a netlist kept in hierarchy.
+`ifndef CLOCK_PROBE
+`ifdef NETLIST
+`define CLOCK_PROBE dut.\u_clkrst.u_core_scan_mux.u_mux .X
+`else
+`define CLOCK_PROBE dut.u_clkrst.clk_core
+`endif
+`endif
+
+module mode_switch_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ---------------------------------------------------------------- constants
+  localparam realtime PERIOD_VDE  = 9.765ns;
+  localparam realtime PERIOD_PCLK = 20.0ns;
+  localparam realtime RESET_MIN   = 100.0ns;
+  localparam int      CELLS       = 128;
+  localparam int      ELEMENTS    = 32;
+
+  localparam logic [11:0] CTRL       = 12'h004;
+  localparam logic [11:0] STATUS     = 12'h008;
+  localparam logic [11:0] IRQ_STATUS = 12'h00C;
+
+  localparam int SOURCE_NONE = 0;
+  localparam int SOURCE_AIS  = 1;
+  localparam int SOURCE_VDE  = 2;
+
+  // ---------------------------------------------------------------- clocks and resets
+  real     period_ns;
+  realtime period_ais;
+
+  logic clk_ais  = 1'b0;
+  logic clk_vde  = 1'b0;
+  logic pclk     = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n    = 1'b0;
+  logic presetn  = 1'b0;
+
+  initial begin
+    period_ns = 8.680;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ais = period_ns * 1.0ns;
+    forever #(period_ais / 2.0) clk_ais = ~clk_ais;
+  end
+
+  initial begin
+    #1.37ns;
+    forever #(PERIOD_VDE / 2.0) clk_vde = ~clk_vde;
+  end
+
+  initial begin
+    #3.1ns;
+    forever #(PERIOD_PCLK / 2.0) pclk = ~pclk;
+  end
+
+  // ---------------------------------------------------------------- design
+  logic        scan_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [15:0] scan_in   = '0;
+  logic [15:0] scan_out;
+
+  logic        chn_valid;
+  logic        chn_first;
+  logic        chn_chan;
+  logic [31:0] chn_data;
+  logic        chn_ready;
+  logic        chn_plan;
+  logic        chn_plan_ack;
+  logic        dmd_valid;
+  logic [63:0] dmd_data;
+  logic        dmd_ready;
+  logic        dmd_plan;
+  logic        dmd_plan_ack;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+
+  illampu_bf dut (
+    .clk_ais      (clk_ais),
+    .clk_vde      (clk_vde),
+    .pclk         (pclk),
+    .scan_clk     (scan_clk),
+    .rst_n        (rst_n),
+    .presetn      (presetn),
+    .chn_valid    (chn_valid),
+    .chn_first    (chn_first),
+    .chn_chan     (chn_chan),
+    .chn_data     (chn_data),
+    .chn_ready    (chn_ready),
+    .chn_plan     (chn_plan),
+    .chn_plan_ack (chn_plan_ack),
+    .dmd_valid    (dmd_valid),
+    .dmd_data     (dmd_data),
+    .dmd_ready    (dmd_ready),
+    .dmd_plan     (dmd_plan),
+    .dmd_plan_ack (dmd_plan_ack),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .apb_irq      (apb_irq),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------- partners
+  bf_tb_west u_west (
+    .clk_ais      (clk_ais),
+    .clk_vde      (clk_vde),
+    .chn_ready    (chn_ready),
+    .chn_plan     (chn_plan),
+    .chn_valid    (chn_valid),
+    .chn_first    (chn_first),
+    .chn_chan     (chn_chan),
+    .chn_data     (chn_data),
+    .chn_plan_ack (chn_plan_ack)
+  );
+
+  bf_tb_east u_east (
+    .clk_ais      (clk_ais),
+    .clk_vde      (clk_vde),
+    .dmd_valid    (dmd_valid),
+    .dmd_data     (dmd_data),
+    .dmd_plan     (dmd_plan),
+    .dmd_ready    (dmd_ready),
+    .dmd_plan_ack (dmd_plan_ack)
+  );
+
+  bf_tb_apb u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // ---------------------------------------------------------------- bookkeeping
+  int errors;
+  int reported;
+  int resume_limit;
+  real min_phase;
+
+  task automatic fail(input string message);
+    errors++;
+    if (reported < 40) $display("ERROR: %0.1f ns: %s", $realtime, message);
+    reported++;
+  endtask
+
+  task automatic ais_cycles(input int count);
+    repeat (count) @(posedge clk_ais);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit lost;
+    u_apb.access(1'b1, address, data, unused, error, lost);
+    if (error || lost) fail($sformatf("write 0x%03h = 0x%08h: pslverr %0d lost %0d", address, data, error, lost));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit lost;
+    u_apb.access(1'b0, address, 32'h0, data, error, lost);
+    if (error || lost) fail($sformatf("read 0x%03h: pslverr %0d lost %0d", address, error, lost));
+  endtask
+
+  // ---------------------------------------------------------------- clock probe
+  wire clk_probe = `CLOCK_PROBE;
+
+  realtime ais_rise;
+  realtime vde_rise;
+  realtime last_edge;
+  realtime shortest_high;
+  realtime shortest_low;
+  bit      phase_watch;
+  bit      edge_seen;
+
+  initial begin
+    ais_rise      = -1.0;
+    vde_rise      = -1.0;
+    shortest_high = 1.0e9;
+    shortest_low  = 1.0e9;
+    phase_watch   = 1'b0;
+    edge_seen     = 1'b0;
+  end
+
+  always @(posedge clk_ais) ais_rise = $realtime;
+  always @(posedge clk_vde) vde_rise = $realtime;
+
+  // Every phase is timed from one probe edge to the next; the stretched
+  // low phase of a switch is timed like any other.
+  always @(clk_probe) if (phase_watch) begin
+    if (clk_probe !== 1'b0 && clk_probe !== 1'b1) fail("core clock unknown at the multiplexer output");
+    else begin
+      if (edge_seen) begin
+        realtime width;
+        width = $realtime - last_edge;
+        if (clk_probe === 1'b0 && width < shortest_high) shortest_high = width;
+        if (clk_probe === 1'b1 && width < shortest_low) shortest_low = width;
+        if (width < min_phase * 1.0ns - 0.0005ns)
+          fail($sformatf("%s phase of %0.3f ns at the core clock, limit %0.3f ns", clk_probe ? "low" : "high",
+                         width, min_phase));
+      end
+      edge_seen = 1'b1;
+      last_edge = $realtime;
+    end
+  end
+
+  // ---------------------------------------------------------------- transfers seen by the core
+  // Port values are taken before the edge, as the core's registers take them.
+  clocking core_edge @(posedge clk_probe);
+    input #1step chn_valid, chn_ready, dmd_valid, dmd_ready, dmd_data;
+  endclocking
+
+  int      core_beats;
+  int      core_words;
+  bit      counting;
+  int      target_source;
+  int      new_edges;
+  bit      resume_open;
+  int      resume_cycles;
+  int      reopen_cycles;
+
+  initial begin
+    core_beats    = 0;
+    core_words    = 0;
+    counting      = 1'b0;
+    target_source = SOURCE_NONE;
+    new_edges     = 0;
+    resume_open   = 1'b0;
+    resume_cycles = -1;
+  end
+
+  // The probe rises in the same time step as the leg that drives it.
+  always @(core_edge) if (counting) begin
+    int source;
+    if (ais_rise == $realtime) source = SOURCE_AIS;
+    else if (vde_rise == $realtime) source = SOURCE_VDE;
+    else begin
+      source = SOURCE_NONE;
+      fail("core clock edge that neither leg made");
+    end
+
+    if ($isunknown({core_edge.chn_valid, core_edge.chn_ready, core_edge.dmd_valid, core_edge.dmd_ready}))
+      fail("link handshake unknown at a core clock edge");
+    if (core_edge.chn_valid === 1'b1 && core_edge.chn_ready === 1'b1) core_beats++;
+    if (core_edge.dmd_valid === 1'b1 && core_edge.dmd_ready === 1'b1) core_words++;
+
+    if (resume_open && source == target_source) begin
+      if (reopen_cycles < 0 && core_edge.chn_ready === 1'b1) reopen_cycles = new_edges;
+      if (core_edge.dmd_valid === 1'b1 && core_edge.dmd_ready === 1'b1 && core_edge.dmd_data[63:62] === 2'b00) begin
+        resume_cycles = new_edges;
+        resume_open   = 1'b0;
+      end
+      new_edges++;
+    end
+  end
+
+  // ---------------------------------------------------------------- snapshot feed
+  // Whole snapshots of noise at the nominal spacing of the plan the
+  // channelizer runs on, channels alternating in AIS.
+  bit feeding;
+  bit next_chan;
+
+  initial begin
+    feeding   = 1'b0;
+    next_chan = 1'b0;
+  end
+
+  task automatic push_snapshot();
+    int spacing;
+    logic chan;
+    spacing = u_west.on_vde ? 640 : 750;
+    chan    = u_west.on_vde ? 1'b0 : next_chan;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      logic [15:0] i;
+      logic [15:0] q;
+      i = 16'($urandom_range(4095)) - 16'd2048;
+      q = 16'($urandom_range(4095)) - 16'd2048;
+      u_west.push({16'(e == 0 ? spacing - ELEMENTS : 0), 14'h0, e == 0, chan, i, q});
+    end
+    if (!u_west.on_vde) next_chan = ~next_chan;
+  endtask
+
+  initial forever begin
+    @(posedge clk_ais);
+    if (feeding && !u_west.changing && u_west.beats.size() < 2 * ELEMENTS) push_snapshot();
+  end
+
+  // ---------------------------------------------------------------- plan switch
+  int epoch_first [3];
+
+  task automatic switch_plan(input logic plan, input int epoch);
+    int snapshots;
+    int waited;
+    logic [31:0] status;
+
+    // request in mid-snapshot, with a word held on the stalled east link
+    snapshots = u_west.accepted_first;
+    while (!(u_west.accepted_first >= snapshots + 5)) @(posedge clk_ais);
+    ais_cycles(12);
+    u_east.stall = 1'b1;
+    waited = 0;
+    while (dmd_valid !== 1'b1 && waited < 2000) begin
+      @(posedge clk_ais);
+      waited++;
+    end
+    if (dmd_valid !== 1'b1) fail($sformatf("plan %0d: no word offered to stall", plan));
+    target_source = plan ? SOURCE_VDE : SOURCE_AIS;
+    new_edges     = 0;
+    resume_cycles = -1;
+    reopen_cycles = -1;
+    resume_open   = 1'b1;
+    apb_write(CTRL, {30'h0, 1'b1, plan});
+    ais_cycles(400);
+    if (dmd_valid !== 1'b1) fail($sformatf("plan %0d: no word held on the stalled east link", plan));
+    u_east.stall = 1'b0;
+
+    // partners change their clocks, then the beams resume
+    waited = 0;
+    while ((chn_plan_ack !== plan || dmd_plan_ack !== plan || u_west.changing || u_east.changing)
+           && waited < 20000) begin
+      @(posedge clk_ais);
+      waited++;
+    end
+    if (waited >= 20000) fail($sformatf("plan %0d: partners never acknowledged", plan));
+    epoch_first[epoch] = u_west.accepted_first;
+
+    waited = 0;
+    while (resume_open && waited < 3 * resume_limit) begin
+      @(posedge clk_ais);
+      waited++;
+    end
+    if (resume_cycles < 0) fail($sformatf("plan %0d: no beam within %0d cycles", plan, 3 * resume_limit));
+    else begin
+      $display("FIGURE reopen_cycles_%s %0d", plan ? "vde" : "ais", reopen_cycles);
+      $display("FIGURE resume_cycles_%s %0d", plan ? "vde" : "ais", resume_cycles);
+      if (resume_cycles > resume_limit)
+        fail($sformatf("plan %0d: beams resumed %0d cycles after the first new edge, limit %0d",
+                       plan, resume_cycles, resume_limit));
+    end
+
+    apb_read(STATUS, status);
+    if (status[0] !== plan || status[1] !== 1'b0 || status[2] !== 1'b1)
+      fail($sformatf("plan %0d: STATUS 0x%08h after the switch", plan, status));
+  endtask
+
+  // ---------------------------------------------------------------- word checks
+  // Plan words split the east stream into epochs. Samples of one channel
+  // never go back in time stamp within an epoch, no word is taken twice in a
+  // row, and every snapshot of the last epoch gives every beam.
+  task automatic check_words();
+    int epoch;
+    int plan_words;
+    int last_samples;
+    int last_stamp [2];
+    logic [63:0] previous;
+    epoch        = 0;
+    plan_words   = 0;
+    last_samples = 0;
+    previous     = 'x;
+    last_stamp   = '{-1, -1};
+    foreach (u_east.words[k]) begin
+      logic [63:0] word;
+      word = u_east.words[k];
+      if ($isunknown(word)) fail($sformatf("east word %0d has unknown bits: %016h", k, word));
+      else if (word === previous) fail($sformatf("east word %0d taken twice: %016h", k, word));
+      else case (word[63:62])
+        2'b10: begin
+          if (word !== {2'b10, plan_words == 0, 61'h0})
+            fail($sformatf("plan-change descriptor %0d reads %016h", plan_words, word));
+          plan_words++;
+          epoch++;
+          last_stamp = '{-1, -1};
+        end
+        2'b00: begin
+          if (int'(word[51:32]) < last_stamp[word[61]])
+            fail($sformatf("east word %0d: stamp %0d of channel %0d after %0d", k, word[51:32], word[61],
+                           last_stamp[word[61]]));
+          last_stamp[word[61]] = int'(word[51:32]);
+          if (epoch == 2) last_samples++;
+        end
+        2'b01: fail($sformatf("descriptor %016h with no weights loaded", word));
+        default: fail($sformatf("east word of kind 11: %016h", word));
+      endcase
+      previous = word;
+    end
+    if (plan_words != 2) fail($sformatf("%0d plan-change descriptors, expected 2", plan_words));
+    $display("FIGURE snapshots_ais_vde_ais %0d %0d %0d", epoch_first[1] - epoch_first[0],
+             epoch_first[2] - epoch_first[1], u_west.accepted_first - epoch_first[2]);
+    $display("FIGURE last_epoch_samples %0d", last_samples);
+    if (last_samples != CELLS * (u_west.accepted_first - epoch_first[2]))
+      fail($sformatf("%0d samples after the last switch, expected %0d", last_samples,
+                     CELLS * (u_west.accepted_first - epoch_first[2])));
+  endtask
+
+  // ---------------------------------------------------------------- run
+  initial begin
+    real limit_ms;
+    limit_ms = 5.0;
+    void'($value$plusargs("limit_ms=%f", limit_ms));
+    #(limit_ms * 1ms);
+    fail($sformatf("watchdog: run still going after %0.1f ms", limit_ms));
+    finish_bench();
+  end
+
+  initial begin
+    logic [31:0] data;
+    int waited;
+    errors       = 0;
+    reported     = 0;
+    resume_limit = 4000;
+    void'($value$plusargs("resume_limit=%d", resume_limit));
+    min_phase = 4.34;
+    void'($value$plusargs("min_phase_ns=%f", min_phase));
+    // partners are set after their own start values
+    #(RESET_MIN);
+    u_west.switch_delay = 37;
+    u_west.ack_delay    = 11;
+    u_east.switch_delay = 5;
+    u_east.ack_delay    = 60;
+
+    // faulty partners: acknowledge at once, change clocks after the links reopen
+    if ($test$plusargs("ack_first")) begin
+      u_west.ack_first    = 1'b1;
+      u_east.ack_first    = 1'b1;
+      u_west.switch_delay = 1500;
+      u_east.switch_delay = 1500;
+      $display("INFO: partners acknowledge 1500 cycles before they change their clocks");
+    end
+
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    ais_cycles(4);
+    phase_watch   = 1'b1;
+    counting      = 1'b1;
+    u_west.enable = 1'b1;
+    u_east.enable = 1'b1;
+
+    waited = 0;
+    do begin
+      ais_cycles(100);
+      apb_read(STATUS, data);
+      waited += 100;
+    end while (data[2] !== 1'b1 && waited < 3000);
+    if (data[2] !== 1'b1) fail("links never opened after reset");
+
+    apb_write(CTRL, 32'h2);
+    ais_cycles(300);
+    epoch_first[0] = u_west.accepted_first;
+    feeding = 1'b1;
+
+    switch_plan(1'b1, 1);
+    switch_plan(1'b0, 2);
+
+    while (!(u_west.accepted_first >= epoch_first[2] + 6)) @(posedge clk_ais);
+    feeding = 1'b0;
+    waited  = 0;
+    while ((u_west.beats.size() > 0 || chn_valid) && waited < 20000) begin
+      @(posedge clk_ais);
+      waited++;
+    end
+    ais_cycles(3000);
+
+    apb_read(IRQ_STATUS, data);
+    if (data[2] !== 1'b1) fail("IRQ_STATUS[2] not set after the switches");
+    finish_bench();
+  end
+
+  task automatic finish_bench();
+    counting    = 1'b0;
+    phase_watch = 1'b0;
+    check_words();
+    $display("FIGURE west_beats_partner %0d", u_west.accepted);
+    $display("FIGURE west_beats_core %0d", core_beats);
+    $display("FIGURE east_words_partner %0d", u_east.taken);
+    $display("FIGURE east_words_core %0d", core_words);
+    $display("FIGURE shortest_high_ns %0.3f", shortest_high);
+    $display("FIGURE shortest_low_ns %0.3f", shortest_low);
+    if (u_west.accepted != core_beats)
+      fail($sformatf("west link: partner sent %0d beats, core took %0d", u_west.accepted, core_beats));
+    if (u_east.taken != core_words)
+      fail($sformatf("east link: partner took %0d words, core gave %0d", u_east.taken, core_words));
+    errors += u_east.errors + u_apb.errors;
+    if (errors == 0) $display("MODE SWITCH PASS");
+    else begin
+      $display("MODE SWITCH FAIL: %0d errors", errors);
+      $fatal(1, "mode switch test failed");
+    end
+    $finish;
+  endtask
+
+endmodule
