@@ -83,3 +83,73 @@ bench-sim: $(SIM_POPPY_DIR)/files.f
 bench: bench-verilator
 
 FORCE:
+
+# ---------------------------------------------------------------- mode switch and four-state reset
+# Each bench prints one PASS or FAIL line and exits non-zero on failure; a
+# run passes only with exit 0 and its PASS line. The fault targets rerun the
+# benches on bad inputs and pass only when every such run fails.
+SIM_CHECK_DIR := $(SIM_BUILD)/checks
+SIM_HELPERS   := tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/bf_tb_apb.sv tb/bf_tb_west.sv tb/bf_tb_east.sv
+
+MODE_SWITCH_BENCH := tests/mode_switch/mode_switch_tb.sv
+RESET_X_BENCH     := tests/reset_x/reset_x_tb.sv
+
+# $(1) run name, $(2) file list, $(3) top, $(4) PASS line, $(5) extra arguments
+define poppy_check
+	@mkdir -p $(SIM_CHECK_DIR)
+	@start=$$(date +%s.%N); \
+	poppy sim -f $(2) --top $(3) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(5) \
+	  > $(SIM_CHECK_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	end=$$(date +%s.%N); \
+	grep -h '^FIGURE\|^ERROR' $(SIM_CHECK_DIR)/$(1).log | head -30; \
+	last=$$(grep -h 'PASS$$\|FAIL' $(SIM_CHECK_DIR)/$(1).log | tail -1); \
+	printf '%-24s %-32s exit %d %6.1f s\n' $(1) "$$last" $$status $$(echo "$$end - $$start" | bc); \
+	[ $$status -eq 0 ] && [ "$$last" = "$(4)" ]
+endef
+
+# $(1) run name, $(2) file list, $(3) top, $(4) extra arguments
+define poppy_fault
+	@mkdir -p $(SIM_CHECK_DIR)
+	@poppy sim -f $(2) --top $(3) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(4) \
+	  > $(SIM_CHECK_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	last=$$(grep -h 'PASS$$\|FAIL' $(SIM_CHECK_DIR)/$(1).log | tail -1); \
+	printf '%-24s %-32s exit %d (must fail)\n' $(1) "$$last" $$status; \
+	[ $$status -ne 0 ] && echo "$$last" | grep -q FAIL
+endef
+
+$(SIM_CHECK_DIR)/mode_switch_rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SIM_KIT) $(SIM_RTL) $(SIM_HELPERS) $(MODE_SWITCH_BENCH) > $@
+
+# The netlist runs in zero delay, with the probe on the scan multiplexer
+# cell; MODE_SWITCH_PROBE names it where the netlist is flattened.
+$(SIM_CHECK_DIR)/mode_switch_netlist.f: FORCE
+	@mkdir -p $(@D)
+	@test -f "$(NETLIST)" || { echo "mode-switch-netlist: no netlist at '$(NETLIST)'"; exit 1; }
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -DNETLIST -nospecify \
+	  $(if $(MODE_SWITCH_PROBE),-DCLOCK_PROBE=$(MODE_SWITCH_PROBE)) \
+	  $(SIM_KIT) $(NETLIST) $(SIM_HELPERS) $(MODE_SWITCH_BENCH) > $@
+
+$(SIM_CHECK_DIR)/reset_x.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SIM_KIT) $(SIM_RTL) $(SIM_HELPERS) $(RESET_X_BENCH) > $@
+
+.PHONY: mode-switch-rtl mode-switch-netlist reset-x sim-fault-checks
+
+mode-switch-rtl: $(SIM_CHECK_DIR)/mode_switch_rtl.f
+	$(call poppy_check,mode_switch_rtl,$<,mode_switch_tb,MODE SWITCH PASS,)
+
+mode-switch-netlist: $(SIM_CHECK_DIR)/mode_switch_netlist.f
+	$(call poppy_check,mode_switch_netlist,$<,mode_switch_tb,MODE SWITCH PASS,)
+
+# Four states throughout: no start value is given to registers or memories.
+reset-x: $(SIM_CHECK_DIR)/reset_x.f
+	$(call poppy_check,reset_x,$<,reset_x_tb,RESET X PASS,)
+
+sim-fault-checks: $(SIM_CHECK_DIR)/mode_switch_rtl.f $(SIM_CHECK_DIR)/reset_x.f
+	$(call poppy_fault,mode_switch_resume_limit,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+resume_limit=500)
+	$(call poppy_fault,mode_switch_ack_first,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+ack_first)
+	$(call poppy_fault,mode_switch_phase_limit,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+min_phase_ns=4.5)
+	$(call poppy_fault,reset_x_skip_reset,$(SIM_CHECK_DIR)/reset_x.f,reset_x_tb,+skip_reset)
