@@ -18,8 +18,9 @@ samples of open bursts to the demodulators on the east link. A slower
 loop accumulates the array covariance and refreshes the beam weights,
 with nulls toward ship clusters outside each beam's footprint cell.
 
-The block is one flat level, ``illampu_bf``, on sky130hd. LANES is 8
-(section 11.1 derives it from the cell count).
+The block is one flat level, ``illampu_bf``, on sky130hd. LANES is 3,
+which gives 48 beams per channel and nine memories; section 10 gives the
+reason.
 
 1.1 Rates
 ---------
@@ -188,7 +189,7 @@ not listed read 0.
 ======  ===============  ====  ===========  ==================================================
 Offset  Register         Type  Reset        Fields
 ======  ===============  ====  ===========  ==================================================
-0x000   ID               RO    0x1BF0_0108  [31:8] 0x1BF001, [7:0] LANES
+0x000   ID               RO    0x1BF0_0103  [31:8] 0x1BF001, [7:0] LANES
 0x004   CTRL             RW    0x0000_0000  [0] plan (0 AIS, 1 VDE), [1] raw, [2] engine enable
 0x008   STATUS           RO    0x0000_0000  [0] active plan, [1] switching, [2] links open,
                                             [3] engine busy, [4] frozen bank, [5] core in reset
@@ -197,8 +198,8 @@ Offset  Register         Type  Reset        Fields
 0x010   IRQ_ENABLE       RW    0x0000_0000  same bits as IRQ_STATUS
 0x020   COV_COUNT        RW    0x0000_0040  [9:0] snapshots per bank, 1 to 1023 (0 reads as 1)
 0x024   COV_SHIFT        RW    0x0000_0007  [3:0] product shift k
-0x028   GRID_ORIGIN      RW    0x9000_8800  [15:0] u0, [31:16] v0, Q1.15
-0x02C   GRID_PITCH       RW    0x2000_1000  [15:0] du, [31:16] dv, Q1.15
+0x028   GRID_ORIGIN      RW    0xAAAA_8800  [15:0] u0, [31:16] v0, Q1.15
+0x02C   GRID_PITCH       RW    0x5555_1000  [15:0] du, [31:16] dv, Q1.15
 0x030   DETECT_LEVEL     RW    0x0010_0000  [31:0] spectrum threshold
 0x034   MERGE_LIMIT      RW    0x0000_00E0  [7:0] correlation limit, 1/256
 0x038   RESIDUAL_FLOOR   RW    0x0000_0100  [15:0] residual norm floor, Q1.15 squared units
@@ -224,6 +225,10 @@ Offset  Register         Type  Reset        Fields
 0x0AC   FRAME_ERRORS     RO    0x0000_0000  [15:0] framing errors
 0x0B0   DESCRIPTORS      RO    0x0000_0000  [31:0] burst descriptors sent
 ======  ===============  ====  ===========  ==================================================
+
+The reset grid spans the visible range in 16 columns and LANES rows: dv is
+65536 / LANES rounded, and v0 is dv / 2 - 1 (the values shown are for
+LANES = 3).
 
 Every RW register and its core copy agree within 200 core cycles after a
 write, and again after either reset ends (section 9). The RO words are
@@ -408,8 +413,9 @@ the last rst_n.
 7 Memories
 ==========
 
-All 14 memories are sky130_sram_2kbyte_1rw1r_32x512_8 (512 x 32, one
-read-write and one read port). Read data follows the falling edge and is
+All 6 + LANES memories, nine at LANES = 3, are
+sky130_sram_2kbyte_1rw1r_32x512_8 (512 x 32, one read-write and one read
+port). Read data follows the falling edge and is
 captured at the next rising edge.
 
 ==============  =====  ================================  ==================================
@@ -417,7 +423,7 @@ Memory          Count  Port 0 (read-write)               Port 1 (read)
 ==============  =====  ================================  ==================================
 Window          1      ingress writes                    sequencer reads
 Covariance      4      write-back, clear                 accumulate reads, engine reads
-Weight          8      engine writes, clear              lane reads
+Weight          LANES  engine writes, clear              lane reads
 Burst state     1      state write-back, initialization  state reads
 ==============  =====  ================================  ==================================
 

@@ -8,7 +8,18 @@ import math
 import numpy as np
 
 # ---------------------------------------------------------------- sizes
-LANES = 8
+# LANES follows the RTL package, so the cases always match the design.
+def _rtl_lanes():
+    import os
+    import re
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "bf_pkg.sv")
+    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", open(package).read())
+    if match is None:
+        raise RuntimeError("LANES not found in " + package)
+    return int(match.group(1))
+
+
+LANES = _rtl_lanes()
 CELLS_PER_LANE = 16
 CELLS = LANES * CELLS_PER_LANE
 ELEMENTS = 32

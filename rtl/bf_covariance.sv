@@ -168,8 +168,8 @@ module bf_covariance (
       column         <= '0;
       first_pass     <= 1'b0;
       committed      <= '0;
-      frozen_bank    <= 1'b1;
-      accumulate_bank <= 1'b0;
+      frozen_bank    <= 1'b0;
+      accumulate_bank <= 1'b1;
       bank_swap      <= 1'b0;
     end else if (flush | clear_start) begin
       product_active <= 1'b0;
@@ -431,8 +431,8 @@ module bf_covariance (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frozen_d1 <= 1'b1;
-      frozen_d2 <= 1'b1;
+      frozen_d1 <= 1'b0;
+      frozen_d2 <= 1'b0;
     end else begin
       frozen_d1 <= frozen_bank;
       frozen_d2 <= frozen_d1;

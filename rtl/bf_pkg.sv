@@ -5,7 +5,7 @@
 package bf_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int LANES          = 8;
+  localparam int LANES          = 3;
   localparam int CELLS_PER_LANE = 16;
   localparam int CELLS          = CELLS_PER_LANE * LANES;
   localparam int ELEMENTS       = 32;

@@ -107,8 +107,11 @@ module bf_regs
   // ---------------------------------------------------------------- reset values
   localparam logic [9:0]  RESET_COV_COUNT      = 10'd64;
   localparam logic [3:0]  RESET_COV_SHIFT      = 4'd7;
-  localparam logic [31:0] RESET_GRID_ORIGIN    = 32'h9000_8800;
-  localparam logic [31:0] RESET_GRID_PITCH     = 32'h2000_1000;
+  // The reset grid spans the visible range, 16 columns by LANES rows.
+  localparam int          ROW_PITCH            = (65536 + LANES / 2) / LANES;
+  localparam int          ROW_ORIGIN           = ROW_PITCH / 2 - 32768;
+  localparam logic [31:0] RESET_GRID_ORIGIN    = {16'(ROW_ORIGIN), 16'h8800};
+  localparam logic [31:0] RESET_GRID_PITCH     = {16'(ROW_PITCH), 16'h1000};
   localparam logic [31:0] RESET_DETECT_LEVEL   = 32'h0010_0000;
   localparam logic [7:0]  RESET_MERGE_LIMIT    = 8'hE0;
   localparam logic [15:0] RESET_RESIDUAL_FLOOR = 16'h0100;
