@@ -47,24 +47,36 @@ module bf_egress
   assign second_valid = descriptor_valid && sample_valid && !flush;
   assign second_word  = sample_word[62:0];
 
-  // ---------------------------------------------------------------- output register
+  // ---------------------------------------------------------------- output stage
   logic                    plan_held;
   logic                    plan_held_value;
   logic [COUNT_BITS-1:0]   count;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [62:0]             storage [FIFO_WORDS];
+  logic                    skid_valid;
+  logic [63:0]             skid_word;
 
-  // The next word is chosen without dmd_ready, which arrives late and only
-  // enables the output register.
-  logic        output_free;
+  // The offered word and a skid register form the output stage. A word
+  // enters the stage only while the skid register is empty, so the pop, the
+  // count and the credit never see dmd_ready. Both next states of the stage
+  // are formed ahead, and dmd_ready, which arrives late, selects one of them.
   logic        word_ready;
+  logic        take;
+  logic        take_plan;
+  logic        skid_go;
   logic [63:0] next_word;
-  logic        load;
-  logic        load_plan;
+  logic        offer_valid;
+  logic [63:0] offer_word;
+  logic        stall_valid;
+  logic [63:0] stall_word;
+  logic        skid_taken;
+  logic        skid_stalled;
 
-  assign output_free = !dmd_valid || dmd_ready;
-  assign word_ready  = links_open && (plan_held || (!flush && (count != '0 || first_valid)));
+  assign word_ready = links_open && (plan_held || (!flush && (count != '0 || first_valid)));
+  assign take       = word_ready && !skid_valid;
+  assign take_plan  = take && plan_held;
+  assign skid_go    = skid_valid && links_open && !flush;
 
   always_comb begin
     if (plan_held) begin
@@ -76,26 +88,32 @@ module bf_egress
     end
   end
 
-  assign load      = output_free && word_ready;
-  assign load_plan = load && plan_held;
+  // next state when the offered word is taken or none is offered
+  // A word in the skid register has not been offered yet, so flush drops it.
+  assign offer_valid = skid_go || take;
+  assign offer_word  = skid_valid ? skid_word : next_word;
+  assign skid_taken  = skid_valid && !links_open && !flush;
+
+  // next state when the offered word waits
+  assign stall_valid  = dmd_valid || offer_valid;
+  assign stall_word   = dmd_valid ? dmd_data : offer_word;
+  assign skid_stalled = dmd_valid ? (skid_valid || take) && !flush : skid_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dmd_valid <= 1'b0;
-    end else if (load) begin
-      dmd_valid <= 1'b1;
-    end else if (dmd_ready) begin
-      dmd_valid <= 1'b0;
+      dmd_valid  <= 1'b0;
+      dmd_data   <= '0;
+      skid_valid <= 1'b0;
+    end else begin
+      dmd_valid  <= dmd_ready ? offer_valid : stall_valid;
+      dmd_data   <= dmd_ready ? offer_word  : stall_word;
+      skid_valid <= dmd_ready ? skid_taken  : skid_stalled;
     end
   end
 
-  // The data half loads whenever the output is free, with or without a new
-  // word, so that dmd_ready only selects a 2:1 mux in front of it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dmd_data <= '0;
-    end else if (output_free) begin
-      dmd_data <= next_word;
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_word <= next_word;
     end
   end
 
@@ -112,30 +130,20 @@ module bf_egress
       if (plan_word_request) begin
         plan_held       <= 1'b1;
         plan_held_value <= plan;
-      end else if (load_plan) begin
+      end else if (take_plan) begin
         plan_held <= 1'b0;
       end
     end
   end
 
   // ---------------------------------------------------------------- storage
-  // Every incoming word is written, also one that goes straight to the
-  // output register, which then pops it at once. The write enables of the
-  // storage thus never wait for dmd_ready, which arrives late in the cycle.
+  // Every incoming word is written, also one that falls through to the
+  // output stage in the same cycle and is popped at once.
   logic                    pop;
   logic [POINTER_BITS-1:0] write_pointer1;
   logic [COUNT_BITS-1:0]   count_added;
 
-  // Both outcomes of a pop are formed ahead, so that dmd_ready, which
-  // arrives late, only selects between them.
-  logic [COUNT_BITS-1:0]   count_kept;
-  logic [COUNT_BITS-1:0]   count_popped;
-  logic [POINTER_BITS-1:0] read_pointer_next;
-
-  assign pop               = output_free && word_ready && !plan_held;
-  assign count_kept        = count + count_added;
-  assign count_popped      = count_kept - 1'b1;
-  assign read_pointer_next = read_pointer + 1'b1;
+  assign pop            = take && !plan_held;
   assign write_pointer1 = write_pointer + 1'b1;
   assign count_added    = COUNT_BITS'(first_valid) + COUNT_BITS'(second_valid);
 
@@ -159,15 +167,16 @@ module bf_egress
       read_pointer  <= '0;
       write_pointer <= '0;
     end else begin
-      count         <= pop ? count_popped : count_kept;
+      count         <= count + count_added - COUNT_BITS'(pop);
       write_pointer <= write_pointer + POINTER_BITS'(count_added);
-      read_pointer  <= pop ? read_pointer_next : read_pointer;
+      read_pointer  <= read_pointer + POINTER_BITS'(pop);
     end
   end
 
   // ---------------------------------------------------------------- pass credit
   // The credit is decoded from registered counts, so a pass started in this
-  // cycle is seen from the next one on.
+  // cycle is seen from the next one on. The skid register only ever holds a
+  // word already popped, so the FIFO count alone bounds the storage.
   logic [FLIGHT_BITS-1:0] in_flight;
   logic [COUNT_BITS:0]    needed;
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// bf_lane_product.sv : two-stage carry-save sum of two products
+// bf_lane_product.sv : pipelined carry-save sum of two products
 // ============================================================================
 
 module bf_lane_product #(
@@ -22,17 +22,34 @@ module bf_lane_product #(
   typedef logic [WIDTH-1:0] word_t;
 
   // ---------------------------------------------------------------- helpers
-  function automatic word_t booth_row(input logic [15:0] multiplicand, input logic [2:0] bits,
-                                      input logic negate, input int position, output logic negative);
-    logic  one;
-    logic  two;
+  typedef struct packed {
+    logic one;
+    logic two;
+    logic negative;
+  } digit_t;
+
+  typedef digit_t [7:0] digits_t;
+
+  function automatic digits_t booth_digits(input logic [15:0] multiplier, input logic negate);
+    logic [16:0] extended;
+    logic [2:0]  bits;
+    digits_t     digits;
+
+    extended = {multiplier, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      bits               = extended[2*k +: 3];
+      digits[k].one      = bits[1] ^ bits[0];
+      digits[k].two      = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      digits[k].negative = bits[2] ^ negate;
+    end
+    return digits;
+  endfunction
+
+  function automatic word_t booth_row(input logic [15:0] multiplicand, input digit_t digit, input int position);
     word_t multiple;
 
-    one      = bits[1] ^ bits[0];
-    two      = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    negative = bits[2] ^ negate;
-    multiple = one ? WIDTH'($signed(multiplicand)) : (two ? WIDTH'($signed(multiplicand)) << 1 : '0);
-    return (negative ? ~multiple : multiple) << (2 * position);
+    multiple = digit.one ? WIDTH'($signed(multiplicand)) : (digit.two ? WIDTH'($signed(multiplicand)) << 1 : '0);
+    return (digit.negative ? ~multiple : multiple) << (2 * position);
   endfunction
 
   function automatic void compress(input word_t x, input word_t y, input word_t z,
@@ -43,20 +60,17 @@ module bf_lane_product #(
 
   // Radix-4 Booth rows of one product, reduced to a carry-save pair. A
   // negative row is inverted here and completed by a one in the last row.
-  function automatic void product_pair(input logic [15:0] multiplicand, input logic [15:0] multiplier,
-                                       input logic negate, output word_t total, output word_t carry);
+  function automatic void product_pair(input logic [15:0] multiplicand, input digits_t digits,
+                                       output word_t total, output word_t carry);
     word_t rows [9];
     word_t level1 [6];
     word_t level2 [4];
     word_t level3 [3];
-    logic  negative;
-    logic  [16:0] extended;
 
-    extended = {multiplier, 1'b0};
-    rows[8]  = '0;
+    rows[8] = '0;
     for (int k = 0; k < 8; k++) begin
-      rows[k] = booth_row(multiplicand, extended[2*k +: 3], negate, k, negative);
-      rows[8][2*k] = negative;
+      rows[k]      = booth_row(multiplicand, digits[k], k);
+      rows[8][2*k] = digits[k].negative;
     end
 
     compress(rows[0], rows[1], rows[2], level1[0], level1[1]);
@@ -69,6 +83,22 @@ module bf_lane_product #(
     compress(level3[0], level3[1], level3[2], total, carry);
   endfunction
 
+  // ---------------------------------------------------------------- recode
+  // The weight is recoded as it leaves the memory's capture register and
+  // held beside the multiplier with the sample, so stage 1 starts from
+  // local flops.
+  digits_t     digits0;
+  digits_t     digits1;
+  logic [15:0] multiplicand0;
+  logic [15:0] multiplicand1;
+
+  always_ff @(posedge clk) begin
+    digits0       <= booth_digits(a0, 1'b0);
+    digits1       <= booth_digits(a1, SUBTRACT);
+    multiplicand0 <= b0;
+    multiplicand1 <= b1;
+  end
+
   // ---------------------------------------------------------------- stage 1
   word_t total0_next;
   word_t carry0_next;
@@ -79,11 +109,9 @@ module bf_lane_product #(
   word_t total1;
   word_t carry1;
 
-  // The weight is recoded and the sample selected, because the weight
-  // arrives late from the memory and its recoding has the smaller fanout.
   always_comb begin
-    product_pair(b0, a0, 1'b0, total0_next, carry0_next);
-    product_pair(b1, a1, SUBTRACT, total1_next, carry1_next);
+    product_pair(multiplicand0, digits0, total0_next, carry0_next);
+    product_pair(multiplicand1, digits1, total1_next, carry1_next);
   end
 
   always_ff @(posedge clk) begin
@@ -93,20 +121,15 @@ module bf_lane_product #(
     carry1 <= carry1_next;
   end
 
-  // ---------------------------------------------------------------- stage 2
-  word_t merge_total;
-  word_t merge_carry;
-  word_t final_total;
-  word_t final_carry;
-
+  // ---------------------------------------------------------------- merge
+  // The two pairs are merged without a register, ahead of the accumulator
+  // adder, which wins back the cycle of the recode register.
   always_comb begin
-    compress(total0, carry0, total1, merge_total, merge_carry);
-    compress(merge_total, merge_carry, carry1, final_total, final_carry);
-  end
+    word_t merge_total;
+    word_t merge_carry;
 
-  always_ff @(posedge clk) begin
-    sum_total <= final_total;
-    sum_carry <= final_carry;
+    compress(total0, carry0, total1, merge_total, merge_carry);
+    compress(merge_total, merge_carry, carry1, sum_total, sum_carry);
   end
 
 endmodule
