@@ -11,6 +11,8 @@ PYTHON       ?= python3
 OPENROAD     ?= openroad
 
 include tools/tools.mk
+include ci.mk
+-include backend.mk
 
 # ---------------------------------------------------------------- kit views
 TECH_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -121,7 +123,7 @@ place: $(PLACED) $(BUILD)/place/timing_ais.rpt $(BUILD)/place/timing_vde.rpt
 check-floorplan: $(PLACED) scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --regions $(BUILD)/floorplan/regions.txt --settings flow/settings.tcl \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --sources $(BUILD)/floorplan/power_sources.toml
 
 picture: $(PICTURE)
 

@@ -9,6 +9,7 @@ read_libraries
 read_verilog $::env(NETLIST_FILE)
 link_design illampu_bf
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
@@ -22,23 +23,12 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# ---------------------------------------------------------------- outline
-initialize_floorplan \
-  -site      $site_name \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin_x $core_margin_y \
-                   [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
-make_tracks
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-set core      [$block getCoreArea]
-set core_x0   [microns [$core xMin]]
-set core_y0   [microns [$core yMin]]
-set core_x1   [microns [$core xMax]]
-set core_y1   [microns [$core yMax]]
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
 
 # ---------------------------------------------------------------- scan flops
-# Flops become scan flops before the outline is judged, since the plan's
+# Flops become scan flops before the outline is sized, since the target
 # density counts them.
 source $::env(FLOW_DIR)/scan_swap.tcl
 
@@ -46,19 +36,19 @@ source $::env(FLOW_DIR)/scan_swap.tcl
 read_mode_constraints $::env(SDC_FILE)
 
 # ---------------------------------------------------------------- macros by query
-set sram      [[ord::get_db] findMaster $sram_master]
-set macro_w   [microns [$sram getWidth]]
-set macro_h   [microns [$sram getHeight]]
+set sram    [$db findMaster $sram_master]
+set macro_w [microns [$sram getWidth]]
+set macro_h [microns [$sram getHeight]]
 
 set macros {}
+set cell_area 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
+  set master [$inst getMaster]
+  if {[$master getName] eq $sram_master} {
     lappend macros $inst
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-}
-
-proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
 }
 
 proc macros_matching {pattern} {
@@ -89,53 +79,171 @@ if {[llength $macros] != $lane_count + 6} {
   error "floorplan: [llength $macros] macros, of which only [expr {$lane_count + 6}] are known"
 }
 
-# ---------------------------------------------------------------- rows of macros
-# Top edges lie on the routing-grid positions; rows 1 and 4 keep a pin
-# strip to the core edge, and row 3 takes the middle of what rows 2 and 4
-# leave, with any odd step given to the write strip below it.
+# ---------------------------------------------------------------- macro grid
+# Up to three lanes fill one weight row under the lane channel. More lanes
+# take a second row over it, turned to face the channel too, and the
+# columns grow to hold them.
+set weight_rows    [expr {$lane_count <= 3 ? 1 : 2}]
+set south_weights  [expr {int(ceil(double($lane_count) / $weight_rows))}]
+set column_count   [expr {max(3, $south_weights)}]
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    set site_width [microns [$site getWidth]]
+    break
+  }
+}
+
 proc top_above {y} {
   global macro_top_pitch macro_top_offset
-  return [expr {ceil(($y - $macro_top_offset) / $macro_top_pitch) * $macro_top_pitch + $macro_top_offset}]
+  return [expr {ceil(($y - $macro_top_offset) / $macro_top_pitch - 1e-9) * $macro_top_pitch + $macro_top_offset}]
 }
 
 proc top_below {y} {
   global macro_top_pitch macro_top_offset
-  return [expr {floor(($y - $macro_top_offset) / $macro_top_pitch) * $macro_top_pitch + $macro_top_offset}]
+  return [expr {floor(($y - $macro_top_offset) / $macro_top_pitch + 1e-9) * $macro_top_pitch + $macro_top_offset}]
 }
 
-set row1_top  [top_above [expr {$core_y0 + $strip_width + $macro_h}]]
-set row2_top  [top_above [expr {$row1_top + $lane_channel + $macro_h}]]
-set row4_top  [top_below [expr {$core_y1 - $strip_width}]]
-set spare     [expr {$row4_top - $row2_top - 2 * $macro_h}]
-set row3_top  [top_above [expr {$row2_top + $macro_h + $spare / 2.0}]]
-
-foreach row {1 2 3 4} {
-  set row_bottom($row) [expr {[set row${row}_top] - $macro_h}]
-}
-set write_strip   [expr {$row_bottom(3) - $row2_top}]
-set read_channel  [expr {$row_bottom(4) - $row3_top}]
-set lane_height   [expr {$row_bottom(2) - $row1_top}]
-if {$write_strip < $row_channel_min || $read_channel < $row_channel_min} {
-  error "floorplan: row channels of [format %.1f $write_strip] and [format %.1f $read_channel] um,\
-         under $row_channel_min um"
-}
-
-# Columns start on the site grid.
-set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 proc on_sites {x} {
-  global core_x0 site_width
-  return [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+  global core_margin_x site_width
+  return [expr {$core_margin_x + round(($x - $core_margin_x) / $site_width) * $site_width}]
 }
 
-for {set column 0} {$column < 4} {incr column} {
-  set column_x($column) [on_sites [expr {$core_x0 + $west_gap + $column * ($macro_w + $column_gap)}]]
-}
-set east_x0 [expr {$column_x(3) + $macro_w}]
+# Every position of the layout follows from the die height. Rows are named
+# by what they hold: weights (and upper weights), middle (WIN, COV0, COV1)
+# and top (COV2, COV3 east of the keep-out).
+proc layout_for {height} {
+  global die_aspect core_margin_x core_margin_y macro_w macro_h strip_width lane_channel \
+         write_channel west_gap column_gap column_count weight_rows keepout_size
+  set g(die_w)  [expr {$die_aspect * $height}]
+  set g(die_h)  $height
+  set g(x0)     $core_margin_x
+  set g(y0)     $core_margin_y
+  set g(x1)     [expr {$g(die_w) - $core_margin_x}]
+  set g(y1)     [expr {$height - $core_margin_y}]
 
-proc place_at {inst column row orient} {
-  global column_x row_bottom
-  set x [to_dbu $column_x($column)]
-  set y [to_dbu $row_bottom($row)]
+  set g(top,weights) [top_above [expr {$g(y0) + $strip_width + $macro_h}]]
+  set channel_top    [top_above [expr {$g(top,weights) + $lane_channel + $macro_h}]]
+  if {$weight_rows == 2} {
+    set g(top,upper)  $channel_top
+    set g(top,middle) [top_above [expr {$g(top,upper) + $write_channel + $macro_h}]]
+  } else {
+    set g(top,middle) $channel_top
+  }
+  set g(top,top) [top_below [expr {$g(y1) - $strip_width}]]
+  foreach row [array names g top,*] {
+    set g(bottom,[lindex [split $row ,] 1]) [expr {$g($row) - $macro_h}]
+  }
+  set g(lane_top) [expr {$weight_rows == 2 ? $g(bottom,upper) : $g(bottom,middle)}]
+
+  for {set column 0} {$column < $column_count} {incr column} {
+    set g(column,$column) [on_sites [expr {$g(x0) + $west_gap + $column * ($macro_w + $column_gap)}]]
+  }
+  set g(east_x0) [expr {$g(column,[expr {$column_count - 1}]) + $macro_w}]
+
+  # BURST stands turned (R90) at the foot of the east column: its read port
+  # faces west to the burst detector, its write port east to a strip.
+  set g(burst_x1) [expr {$g(x1) - $strip_width}]
+  set g(burst_x0) [expr {$g(burst_x1) - $macro_h}]
+  set g(burst_top) [top_above [expr {$g(y0) + $strip_width + $macro_w}]]
+  set g(burst_y0) [expr {$g(burst_top) - $macro_w}]
+  set g(keepout_x1) $keepout_size
+  set g(keepout_y0) [expr {$height - $keepout_size}]
+  return [array get g]
+}
+
+# Open regions take the logic, strips and gaps beside macro pins are capped.
+proc regions_for {layout_list} {
+  global macro_w column_count weight_rows south_weights lane_count
+  array set g $layout_list
+  set last [expr {$column_count - 1}]
+  set g(cov_x1) [expr {$column_count > 3 ? $g(column,2) + $macro_w : $g(east_x0)}]
+  set open [list \
+    lane_channel [list $g(x0) $g(top,weights) $g(east_x0) $g(lane_top)] \
+    cov_channel  [list $g(x0) $g(top,middle) $g(cov_x1) $g(bottom,top)] \
+    slot         [list $g(keepout_x1) $g(bottom,top) $g(column,1) $g(y1)] \
+    east_column  [list $g(east_x0) $g(burst_top) $g(x1) $g(y1)] \
+    burst_side   [list $g(east_x0) $g(y0) $g(burst_x0) $g(burst_top)]]
+  if {$weight_rows == 2} {
+    lappend open write_channel [list $g(x0) $g(top,upper) $g(east_x0) $g(bottom,middle)]
+  }
+  if {$column_count > 3} {
+    lappend open free_columns [list [expr {$g(column,2) + $macro_w}] $g(bottom,middle) $g(east_x0) $g(y1)]
+  }
+
+  set strips [list \
+    south_strip [list $g(x0) $g(y0) $g(east_x0) $g(bottom,weights)] \
+    north_strip [list $g(column,1) $g(top,top) [expr {$g(column,2) + $macro_w}] $g(y1)] \
+    burst_south [list $g(burst_x0) $g(y0) $g(x1) $g(burst_y0)] \
+    burst_east  [list $g(burst_x1) $g(burst_y0) $g(x1) $g(burst_top)]]
+
+  # Column gaps of each row, and empty weight slots, which are open.
+  set filled(weights) $south_weights
+  set filled(upper)   [expr {$lane_count - $south_weights}]
+  set filled(middle)  3
+  set rows [expr {$weight_rows == 2 ? {weights upper middle} : {weights middle}}]
+  foreach row $rows {
+    lappend strips west_gap_$row [list $g(x0) $g(bottom,$row) $g(column,0) $g(top,$row)]
+    for {set column 0} {$column < $last} {incr column} {
+      if {$column + 1 < $filled($row)} {
+        lappend strips gap_${row}_$column \
+          [list [expr {$g(column,$column) + $macro_w}] $g(bottom,$row) $g(column,[expr {$column + 1}]) $g(top,$row)]
+      }
+    }
+    if {$row ne "middle"} {
+      for {set column $filled($row)} {$column < $column_count} {incr column} {
+        set x0 [expr {$column == 0 ? $g(x0) : $g(column,[expr {$column - 1}]) + $macro_w}]
+        lappend open free_${row}_$column [list $x0 $g(bottom,$row) [expr {$g(column,$column) + $macro_w}] $g(top,$row)]
+      }
+    }
+  }
+  lappend strips gap_top_1 [list [expr {$g(column,1) + $macro_w}] $g(bottom,top) $g(column,2) $g(top,top)]
+  return [list $open $strips]
+}
+
+proc box_area {boxes} {
+  set area 0.0
+  foreach {name box} $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  return $area
+}
+
+# ---------------------------------------------------------------- outline
+# The smallest 3:2 outline whose open regions take the cells at the target
+# density, on whole pairs of rows.
+set die_height $die_height_step
+while 1 {
+  array unset layout
+  array set layout [layout_for $die_height]
+  if {$layout(bottom,top) - $layout(top,middle) >= $row_channel_min
+      && $layout(burst_x0) - $layout(east_x0) >= $east_logic_min} {
+    lassign [regions_for [array get layout]] regions strips
+    if {$cell_area / [box_area $regions] <= $target_density} {
+      break
+    }
+  }
+  set die_height [expr {$die_height + $die_height_step}]
+  if {$die_aspect * $die_height * $die_height > $die_area_limit} {
+    error [format "floorplan: %.0f um2 of cells need more than %.1f mm2 at %.2f" \
+             $cell_area [expr {$die_area_limit / 1e6}] $target_density]
+  }
+}
+set die_width [expr {$die_aspect * $die_height}]
+
+initialize_floorplan \
+  -site      $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $layout(x0) $layout(y0) $layout(x1) $layout(y1)]
+make_tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---------------------------------------------------------------- macro placement
+proc place_at {inst x y orient} {
+  set x [to_dbu $x]
+  set y [to_dbu $y]
   $inst setOrient $orient
   $inst setLocation $x $y
   set box [$inst getBBox]
@@ -143,27 +251,30 @@ proc place_at {inst column row orient} {
   $inst setPlacementStatus "FIRM"
 }
 
-# Rows 1 and 2 turn their read ports (port 1) into the lane channel, row 3
-# faces its write ports down into the write strip, and the second
-# covariance bank in row 4 faces its read ports down into the read channel.
+proc place_in {inst column row orient} {
+  global layout
+  place_at $inst $layout(column,$column) $layout(bottom,$row) $orient
+}
+
+# The weight rows turn their read ports (port 1) to the lane channel. WIN
+# turns its read port down to the sequencer, the covariance banks turn
+# theirs to the covariance channel between them.
 foreach inst $weights {
   if {![regexp {lane[^0-9]*([0-9]+)} [plain_name $inst] -> lane]} {
     error "floorplan: no lane index in [plain_name $inst]"
   }
-  if {$lane < 4} {
-    place_at $inst $lane 1 R0
-  } elseif {$lane < 8} {
-    place_at $inst [expr {$lane - 4}] 2 MX
+  if {$lane < $south_weights} {
+    place_in $inst $lane weights R0
   } else {
-    place_at $inst 1 4 MX
+    place_in $inst [expr {$lane - $south_weights}] upper MX
   }
 }
-place_at [lindex $windows 0] 0 3 R0
-place_at [lindex $banks 0]   1 3 R0
-place_at [lindex $banks 1]   2 3 R0
-place_at [lindex $banks 2]   2 4 MX
-place_at [lindex $banks 3]   3 4 MX
-place_at [lindex $states 0]  3 3 R0
+place_in [lindex $windows 0] 0 middle MX
+place_in [lindex $banks 0]   1 middle R0
+place_in [lindex $banks 1]   2 middle R0
+place_in [lindex $banks 2]   1 top MX
+place_in [lindex $banks 3]   2 top MX
+place_at [lindex $states 0]  $layout(burst_x0) $layout(burst_y0) R90
 
 foreach inst $macros {
   set box [$inst getBBox]
@@ -174,26 +285,23 @@ foreach inst $macros {
 # ---------------------------------------------------------------- keep-out
 # The clock synthesizer owns the north-west corner: no cells, no wires of
 # any layer and no grid.
-set keepout [list 0 [expr {$die_height - $keepout_size}] $keepout_size $die_height]
+set keepout [list 0 $layout(keepout_y0) $layout(keepout_x1) $die_height]
 create_blockage -region $keepout
 foreach layer {met1 met2 met3 met4 met5} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [to_dbu [lindex $keepout 0]] [to_dbu [lindex $keepout 1]] [to_dbu [lindex $keepout 2]] [to_dbu [lindex $keepout 3]]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}[lmap value $keepout {to_dbu $value}]
 }
 
 # Rows reaching into the keep-out keep only their part east of it.
-set keepout_x1 [lindex $keepout 2]
-set keepout_y0 [lindex $keepout 1]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[microns [$box yMax]] <= $keepout_y0 || [microns [$box xMin]] >= $keepout_x1} {
+  if {[microns [$box yMax]] <= $layout(keepout_y0) || [microns [$box xMin]] >= $layout(keepout_x1)} {
     continue
   }
   set site    [$row getSite]
   set orient  [$row getOrient]
   set spacing [$row getSpacing]
   set name    [$row getName]
-  set x_right [expr {max([$box xMin], [to_dbu $keepout_x1])}]
+  set x_right [expr {max([$box xMin], [to_dbu $layout(keepout_x1)])}]
   set x_right [expr {[$box xMin] + int(ceil(double($x_right - [$box xMin]) / $spacing)) * $spacing}]
   set sites   [expr {([$box xMax] - $x_right) / $spacing}]
   odb::dbRow_destroy $row
@@ -203,22 +311,6 @@ foreach row [$block getRows] {
 }
 
 # ---------------------------------------------------------------- regions
-# Open regions take the logic at the target density; strips and channels
-# beside macro pins are capped.
-set regions [list \
-  lane_channel [list $core_x0 $row1_top $east_x0 $row_bottom(2)] \
-  slot         [list $keepout_x1 $row_bottom(4) $column_x(2) $core_y1] \
-  east_column  [list $east_x0 $core_y0 $core_x1 $core_y1]]
-set strips [list \
-  south_strip  [list $core_x0 $core_y0 $east_x0 $row_bottom(1)] \
-  write_strip  [list $core_x0 $row2_top $east_x0 $row_bottom(3)] \
-  read_channel [list $core_x0 $row3_top $east_x0 $row_bottom(4)] \
-  north_strip  [list $column_x(2) $row4_top $east_x0 $core_y1] \
-  west_gap     [list $core_x0 $row1_top $column_x(0) $row3_top]]
-if {$lane_count == 9} {
-  lset regions 3 [list $keepout_x1 $row_bottom(4) $column_x(1) $core_y1]
-}
-
 foreach {name box} $strips {
   create_blockage -region $box -max_density $strip_max_density
 }
@@ -233,30 +325,22 @@ foreach {name box} $strips {
 puts $region_file [format "keepout keepout %.3f %.3f %.3f %.3f" {*}$keepout]
 close $region_file
 
-# Cell area against the open regions, macros and strips excluded.
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-}
-set open_area 0.0
+set open_area [box_area $regions]
+set density   [expr {$cell_area / $open_area}]
+puts [format "floorplan: outline %.2f x %.2f um (%.3f mm2), %d lanes in %d columns" \
+        $die_width $die_height [expr {$die_width * $die_height / 1e6}] $lane_count $column_count]
+puts [format "floorplan: lane channel %.2f um, covariance channel %.2f um, east column %.2f um" \
+        [expr {$layout(lane_top) - $layout(top,weights)}] \
+        [expr {$layout(bottom,top) - $layout(top,middle)}] [expr {$layout(x1) - $layout(east_x0)}]]
 foreach {name box} $regions {
   lassign $box x0 y0 x1 y1
-  set open_area [expr {$open_area + ($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "floorplan: open %-14s %8.2f x %8.2f um  %9.0f um2" $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
+          [expr {($x1 - $x0) * ($y1 - $y0)}]]
 }
-set density [expr {$cell_area / $open_area}]
-puts [format "floorplan: outline %.1f x %.1f um, %d lanes" $die_width $die_height $lane_count]
-puts [format "floorplan: lane channel %.2f um, write strip %.2f um, read channel %.2f um" \
-        $lane_height $write_strip $read_channel]
 puts [format "floorplan: cell area %.0f um2 over %.0f um2 open, density %.3f (target %.2f)" \
         $cell_area $open_area $density $target_density]
-puts [format "floorplan: at the target density the cells need %.0f um2" [expr {$cell_area / $target_density}]]
 if {$density > $density_limit} {
-  error [format "floorplan: density %.3f over the limit %.2f, the outline is too small" $density $density_limit]
-} elseif {$density > $target_density} {
-  puts [format "floorplan: density %.3f is over the target %.2f" $density $target_density]
+  error [format "floorplan: density %.3f over the limit %.2f" $density $density_limit]
 }
 
 # ---------------------------------------------------------------- pins
@@ -279,10 +363,10 @@ proc spread_pins {names layer x0 y0 x1 y1} {
   }
 }
 
-set west  [ports_matching $west_pins]
-set east  [ports_matching $east_pins]
-set north [ports_matching $north_pins]
-set south [ports_matching $south_pins]
+set west   [ports_matching $west_pins]
+set east   [ports_matching $east_pins]
+set north  [ports_matching $north_pins]
+set south  [ports_matching $south_pins]
 set clocks [ports_matching $keepout_pins]
 
 set placed [concat $west $east $north $south $clocks]
@@ -292,16 +376,18 @@ foreach port [get_ports *] {
   }
 }
 
-spread_pins $west  $pin_layer_horizontal 0 $row1_top 0 $row_bottom(2)
-spread_pins $east  $pin_layer_horizontal $die_width $row_bottom(3) $die_width $row3_top
-spread_pins $north $pin_layer_vertical $keepout_x1 $die_height $column_x(2) $die_height
-spread_pins $south $pin_layer_vertical $core_x0 0 $east_x0 0
+# The east link leaves just north of BURST, where the egress sits.
+spread_pins $west  $pin_layer_horizontal 0 $layout(top,weights) 0 $layout(lane_top)
+spread_pins $east  $pin_layer_horizontal $die_width $layout(burst_top) \
+  $die_width [expr {$layout(burst_top) + $east_pin_span}]
+spread_pins $north $pin_layer_vertical $layout(keepout_x1) $die_height $layout(column,1) $die_height
+spread_pins $south $pin_layer_vertical $layout(x0) 0 $layout(east_x0) 0
 
 # Clock inputs sit on the keep-out's east face, inside the die.
-set clock_y [expr {$keepout_y0 + $keepout_size / 2.0}]
+set clock_y [expr {$layout(keepout_y0) + $keepout_size / 2.0}]
 foreach port $clocks {
   place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size {2.0 0.3} \
-    -location [list [expr {$keepout_x1 + 2.0}] $clock_y]
+    -location [list [expr {$layout(keepout_x1) + 2.0}] $clock_y]
   set clock_y [expr {$clock_y + $clock_pin_spacing}]
 }
 
@@ -316,6 +402,44 @@ tapcell \
 
 # ---------------------------------------------------------------- power grid
 source $::env(FLOW_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------- power sources
+# Sign-off feeds the grid where its straps meet the die edges: met5 on the
+# west and east edges, met4 on the south and north edges.
+set sources [open [stage_file power_sources.toml] w]
+puts $sources "# Generated by flow/floorplan.tcl: strap ends on the die edges."
+puts $sources "\[power\]"
+foreach net_name [list $power_net $ground_net] {
+  set points {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      set x_mid [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}]
+      set y_mid [expr {([$sbox yMin] + [$sbox yMax]) / 2.0 / $dbu}]
+      if {$layer eq "met5" && [$sbox xMin] == 0} {
+        lappend points [format {["met5", 0.0, %.3f]} $y_mid]
+      }
+      if {$layer eq "met5" && [$sbox xMax] == [to_dbu $die_width]} {
+        lappend points [format {["met5", %.3f, %.3f]} $die_width $y_mid]
+      }
+      if {$layer eq "met4" && [$sbox yMin] == 0} {
+        lappend points [format {["met4", %.3f, 0.0]} $x_mid]
+      }
+      if {$layer eq "met4" && [$sbox yMax] == [to_dbu $die_height]} {
+        lappend points [format {["met4", %.3f, %.3f]} $x_mid $die_height]
+      }
+    }
+  }
+  if {![llength $points]} {
+    error "floorplan: no strap of $net_name reaches the die edge"
+  }
+  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+  puts [format "floorplan: %d feed points on %s" [llength $points] $net_name]
+}
+close $sources
 
 # ---------------------------------------------------------------- save
 report_design_area

@@ -11,21 +11,27 @@ global_connect
 set_voltage_domain -name Core -power $power_net -ground $ground_net
 
 # ---------------------------------------------------------------- core grid
-# Rails on met1, vertical straps on met4 and horizontal straps on met5,
-# whose ends on the west and east die edges are the feed points.
-define_pdn_grid -name core_grid -starts_with POWER -pins met5
+# Rails on met1, vertical straps on met4 and horizontal straps on met5. Both
+# strap layers run out to the die edges, whose strap ends are the feed
+# points; the keep-out's obstructions cut them short of it.
+define_pdn_grid -name core_grid -starts_with POWER -pins {met4 met5}
 add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
-# met4 stops at the core edge, since running it out to the boundary would
-# take it through the keep-out.
-add_pdn_stripe -grid core_grid -layer met4 -width $strap_width -pitch $met4_pitch -offset $met4_offset
+add_pdn_stripe -grid core_grid -layer met4 -width $strap_width -pitch $met4_pitch -offset $met4_offset \
+  -extend_to_boundary
 add_pdn_stripe -grid core_grid -layer met5 -width $strap_width -pitch $met5_pitch -offset $met5_offset \
   -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # ---------------------------------------------------------------- macros
-# met5 crosses each SRAM and drops onto the met4 ring inside it.
-define_pdn_grid -name sram_grid -macro -cells $sram_master -halo $macro_halo -grid_over_boundary
+# met5 crosses each SRAM and drops onto its ring: the met4 sides when it
+# stands upright, the met3 sides (now vertical) when it is turned.
+define_pdn_grid -name sram_grid -macro -cells $sram_master -orient {R0 MX MY R180} \
+  -halo $macro_halo -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {met4 met5}
+
+define_pdn_grid -name sram_turned_grid -macro -cells $sram_master -orient {R90 R270 MXR90 MYR90} \
+  -halo $macro_halo -grid_over_boundary
+add_pdn_connect -grid sram_turned_grid -layers {met3 met5}
 
 pdngen

@@ -13,7 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ---------------------------------------------------------------- global placement
-global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -virtual_cts -density $place_density \
+  -random_seed $place_seed
 
 # The capped strips steer global placement alone. Fixed taps under them
 # would fail the legality check, so the caps go before legalization.

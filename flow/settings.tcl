@@ -20,33 +20,40 @@ set dont_use_cells {
 }
 
 # ---------------------------------------------------------------- floorplan
-# Outline fixed at RTL freeze. The 90 um west gap beside W4 carries the
-# ingress and sequencer wires up to WIN; 12 um column gaps hold only the
-# short-edge pins of neighbouring macros, so they get no rows.
-set die_width         3240.0
-set die_height        2160.0
+# The outline is a 3:2 rectangle sized from the cell area and the macro
+# count, so that the cells fill the open regions at the target density.
+set die_aspect        1.5
+set die_area_limit    7.0e6
+set die_height_step   5.44
 set core_margin_x     2.76
 set core_margin_y     2.72
-# The floorplan stops only where placement could not legalize; the
-# floorplan check holds the open regions to the target band.
 set target_density    0.55
 set density_limit     0.75
 
 set keepout_size      450.0
 set strip_width       30.0
-set lane_channel      300.0
-set west_gap          90.0
-set column_gap        12.0
+# The lane channel gives 30 um of the plan's 300 to the covariance channel,
+# whose east-west buses overflowed global routing at 232 um.
+set lane_channel      270.0
+set write_channel     60.0
 set row_channel_min   55.0
+set east_logic_min    100.0
 set macro_halo        2.0
 set row_min_width     14.0
+
+# Every macro edge carries pins, so no macro touches the core edge. The
+# 30 um west gap serves the short-edge pins of the first column, and the
+# 80 um column gaps carry the write nets of the far macro edges (60 um
+# still overflowed between COV2 and COV3).
+set west_gap          30.0
+set column_gap        80.0
 
 # A macro top edge 0.8 um above a multiple of 6.9 um leaves its met4 pins on
 # free tracks of the row channels.
 set macro_top_pitch   6.9
 set macro_top_offset  0.8
 
-# Pin-access strips and row channels are capped so that only capture and
+# Pin-access strips and column gaps are capped so that only capture and
 # write registers stay beside the macro pins.
 set strip_max_density 40
 
@@ -65,6 +72,7 @@ set north_pins        {apb_* pclk presetn rst_n}
 set south_pins        {scan_*}
 set keepout_pins      {clk_ais clk_vde}
 set clock_pin_spacing 20.0
+set east_pin_span     300.0
 
 # ---------------------------------------------------------------- power grid
 set rail_width        0.48

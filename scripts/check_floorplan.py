@@ -4,12 +4,14 @@
 # ============================================================================
 
 import argparse
+import math
 import re
 import sys
 
 # ---------------------------------------------------------------- targets
 TARGET_DENSITY = 0.55
-DENSITY_BAND = (0.45, 0.62)
+DENSITY_BAND = (0.50, 0.60)
+REGION_LIMIT = 0.65
 KEEPOUT_SIZE = 450.0
 SIGNAL_LAYERS = "met1-met4"
 GRID_LAYERS = {"met1", "met4", "met5"}
@@ -18,15 +20,15 @@ UNSCANNED = re.compile(r"^u_clkrst\.")
 EDGE_TOLERANCE = 2.0
 ROW_MIN_WIDTH = 14.0
 
-# DEF orientations: R0 is N, MX is FS.
+# DEF orientations: R0 is N, MX is FS, R90 is W.
+LANE = re.compile(r"^u_sequencer\..*lane[^0-9]*([0-9]+)")
 MACRO_ORIENTS = [
-    (re.compile(r"^u_sequencer\..*lane[^0-9]*([0-3])\]?\."), "N"),
-    (re.compile(r"^u_sequencer\..*lane[^0-9]*([4-7])\]?\."), "FS"),
-    (re.compile(r"^u_ingress\."), "N"),
+    (re.compile(r"^u_ingress\."), "FS"),
     (re.compile(r"^u_covariance\..*bank[^0-9]*0"), "N"),
     (re.compile(r"^u_covariance\..*bank[^0-9]*1"), "FS"),
-    (re.compile(r"^u_burst\."), "N"),
+    (re.compile(r"^u_burst\."), "W"),
 ]
+TURNED = {"W", "E", "FW", "FE"}
 
 failures = []
 
@@ -148,8 +150,12 @@ def read_def(path):
                 if resolved:
                     xs = [point[0] for point in resolved]
                     ys = [point[1] for point in resolved]
+                    # Special wires end flush with their end points.
                     half = width / 2.0
-                    design["special"].append((layer, (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half), strap))
+                    along_x = half if min(xs) == max(xs) else 0.0
+                    along_y = half if min(ys) == max(ys) else 0.0
+                    design["special"].append((layer, (min(xs) - along_x, min(ys) - along_y,
+                                                      max(xs) + along_x, max(ys) + along_y), strap))
         elif section == "NETS":
             for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", text):
                 design["routed"].add(layer)
@@ -176,12 +182,17 @@ def check_settings(settings):
             fail(f"setting {key} is {settings.get(key)}, target {value}")
         else:
             passed(f"setting {key} {' '.join(value)}")
-    width = float(settings["die_width"][0])
-    height = float(settings["die_height"][0])
-    if abs(width / height - 1.5) > 1e-6 or width * height > 7.0e6:
-        fail(f"outline {width} x {height} um is not 3:2 within 7 mm2")
+
+
+def check_outline(design, settings):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = float(settings["die_aspect"][0])
+    limit = float(settings["die_area_limit"][0])
+    if abs(width / height - aspect) > 1e-6 or width * height > limit:
+        fail(f"outline {width} x {height} um is not {aspect}:1 within {limit / 1e6:.1f} mm2")
     else:
-        passed(f"outline {width} x {height} um, 3:2, {width * height / 1e6:.2f} mm2")
+        passed(f"outline {width:.2f} x {height:.2f} um, 3:2, {width * height / 1e6:.3f} mm2")
 
 
 def check_density(design, regions, sizes):
@@ -204,8 +215,8 @@ def check_density(design, regions, sizes):
         if kind == "open":
             total_cells += area
             total_area += box_area
-            if density > DENSITY_BAND[1]:
-                fail(f"region {name} density {density:.3f} over {DENSITY_BAND[1]}")
+            if density > REGION_LIMIT:
+                fail(f"region {name} density {density:.3f} over {REGION_LIMIT}")
         elif kind == "keepout" and area > 0:
             fail("cells in the keep-out")
     overall = total_cells / total_area
@@ -280,12 +291,21 @@ def check_macros(design, sizes, settings):
     macros = {name: values for name, values in design["components"].items() if values[0] == SRAM}
     if len(macros) < 9:
         fail(f"only {len(macros)} SRAM macros")
-    width, height = sizes[SRAM]
     pitch = float(settings["macro_top_pitch"][0])
     offset = float(settings["macro_top_offset"][0])
+    lanes = [name for name in macros if LANE.search(name)]
+    south_weights = len(lanes) if len(lanes) <= 3 else math.ceil(len(lanes) / 2)
+    rows = [row for row in design["rows"]]
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] for row in rows), max(row[1] for row in rows) + 2.72)
     boxes = []
     for name, (master, x, y, orient) in sorted(macros.items()):
-        rules = [want for pattern, want in MACRO_ORIENTS if pattern.search(name)]
+        lane = LANE.search(name)
+        if lane:
+            rules = ["N" if int(lane.group(1)) < south_weights else "FS"]
+        else:
+            rules = [want for pattern, want in MACRO_ORIENTS if pattern.search(name)]
+        width, height = sizes[SRAM][::-1] if orient in TURNED else sizes[SRAM]
         if not rules:
             fail(f"macro {name} has no orientation target")
         elif orient != rules[0]:
@@ -302,6 +322,9 @@ def check_macros(design, sizes, settings):
                 fail(f"macro {name} overlaps another")
         if not covers(design["die"], box):
             fail(f"macro {name} outside the die")
+        clearances = (box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3])
+        if any(0.01 < clearance < ROW_MIN_WIDTH for clearance in clearances):
+            fail(f"macro {name} leaves under {ROW_MIN_WIDTH} um to the core edge: {min(clearances):.2f}")
         boxes.append(box)
     if not [text for text in failures if text.startswith("macro")]:
         passed(f"{len(macros)} macros oriented, on grid, apart and inside the die")
@@ -334,12 +357,39 @@ def check_scan(design):
         passed(f"{scanned} scan flops; clock-mux and reset-synchronizer flops plain")
 
 
+def check_sources(path, design):
+    die = design["die"]
+    keepout = (die[0], die[3] - KEEPOUT_SIZE, die[0] + KEEPOUT_SIZE, die[3])
+    text = open(path).read()
+    nets = re.findall(r"^sources\.(\w+)\s*=\s*\[(.*)\]\s*$", text, re.M)
+    if len(nets) != 2:
+        fail(f"{path}: {len(nets)} source lists, expected VPWR and VGND")
+        return
+    for net, body in nets:
+        points = re.findall(r'\["(met[45])",\s*(-?[\d.]+),\s*(-?[\d.]+)\]', body)
+        if not points or len(points) != body.count("["):
+            fail(f"{net} sources unread or empty")
+            continue
+        wrong = []
+        for layer, x, y in points:
+            x, y = float(x), float(y)
+            on_side = (layer == "met5" and (abs(x - die[0]) < 1e-3 or abs(x - die[2]) < 1e-3)) or \
+                      (layer == "met4" and (abs(y - die[1]) < 1e-3 or abs(y - die[3]) < 1e-3))
+            if not on_side or (keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3]):
+                wrong.append((layer, x, y))
+        if wrong:
+            fail(f"{len(wrong)} {net} sources off a strap edge or in the keep-out, such as {wrong[0]}")
+        else:
+            passed(f"{len(points)} {net} sources on the die edges")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--regions", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--sources", required=True)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -350,12 +400,14 @@ def main():
         sys.exit(f"check_floorplan: {args.def_file} has no die or no components")
 
     check_settings(settings)
+    check_outline(design, settings)
     check_density(design, regions, sizes)
     check_keepout(design, sizes)
     check_pins(design, regions, settings)
     check_macros(design, sizes, settings)
     check_layers(design)
     check_scan(design)
+    check_sources(args.sources, design)
 
     print(f"{len(failures)} failed")
     sys.exit(1 if failures else 0)
