@@ -53,6 +53,26 @@ module bf_engine
   output logic [15:0]        update_count
 );
 
+  // ---------------------------------------------------------------- configuration
+  // The configuration comes across the die from the register unit, so the
+  // engine keeps its own copy in registers.
+  logic [31:0] config_grid_origin;
+  logic [31:0] config_grid_pitch;
+  logic [31:0] config_detect_level;
+  logic [7:0]  config_merge_limit;
+  logic [15:0] config_residual_floor;
+  logic [3:0]  config_newton_limit;
+
+  always_ff @(posedge clk) begin
+    config_grid_origin    <= cfg_grid_origin;
+    config_grid_pitch     <= cfg_grid_pitch;
+    config_detect_level   <= cfg_detect_level;
+    config_merge_limit    <= cfg_merge_limit;
+    config_residual_floor <= cfg_residual_floor;
+    config_newton_limit   <= cfg_newton_limit;
+  end
+
+
   // ==========================================================================
   // Constants
   // ==========================================================================
@@ -755,10 +775,10 @@ module bf_engine
   logic [4:0]  spec_j;
   logic        reading_state;
 
-  assign grid_u0 = cfg_grid_origin[15:0];
-  assign grid_v0 = cfg_grid_origin[31:16];
-  assign pitch_u = cfg_grid_pitch[15:0];
-  assign pitch_v = cfg_grid_pitch[31:16];
+  assign grid_u0 = config_grid_origin[15:0];
+  assign grid_v0 = config_grid_origin[31:16];
+  assign pitch_u = config_grid_pitch[15:0];
+  assign pitch_v = config_grid_pitch[31:16];
 
   // The cell center and the distance to the grid origin are registered, so
   // the states that load them wait one cycle for them (center_ready).
@@ -771,8 +791,8 @@ module bf_engine
     nearest_distance_v <= final_v[cluster[1:0]] - grid_v0;
   end
 
-  assign newton_steps = (cfg_newton_limit == 4'd0) ? 4'd1
-                      : (cfg_newton_limit > 4'd8) ? 4'd8 : cfg_newton_limit;
+  assign newton_steps = (config_newton_limit == 4'd0) ? 4'd1
+                      : (config_newton_limit > 4'd8) ? 4'd8 : config_newton_limit;
 
   function automatic logic [39:0] magnitude_bits(input logic signed [39:0] value);
     return value[39] ? ~value : value;
@@ -869,8 +889,8 @@ module bf_engine
     far_end_v <= 21'd65536 + 21'(LANES - 1) * 21'(pitch_v);
   end
 
-  assign merge_square       = 16'(cfg_merge_limit) * 16'(cfg_merge_limit);
-  assign floor_effective    = (cfg_residual_floor < 16'd32) ? 16'd32 : cfg_residual_floor;
+  assign merge_square       = 16'(config_merge_limit) * 16'(config_merge_limit);
+  assign floor_effective    = (config_residual_floor < 16'd32) ? 16'd32 : config_residual_floor;
   assign pipe_idle          = drain == 4'd0 && !issue.valid && !issue.read;
   assign reading_state      = (state == S_NORM_ISSUE) || (state == S_SPEC_PASS);
 
@@ -1020,7 +1040,7 @@ module bf_engine
             if (!center_ready) begin
               center_ready <= 1'b1;
             end else begin
-              threshold    <= {cfg_detect_level, 14'd0} >> (5'd1 + 5'(block_shift));
+              threshold    <= {config_detect_level, 14'd0} >> (5'd1 + 5'(block_shift));
               newton_phase <= 1'b0;
               if (grid_cell == 8'(CELLS)) begin
                 count <= '0;

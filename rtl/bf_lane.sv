@@ -157,16 +157,25 @@ module bf_lane #(
     product_last_m2  <= product_last_m1;
   end
 
+  // ---------------------------------------------------------------- configuration
+  // The shift comes across the die from the register unit, so each lane
+  // keeps its own copy, and the bias derived from it, in registers.
+  logic [4:0]         shift_q;
+  logic signed [39:0] bias;
+
+  always_ff @(posedge clk) begin
+    shift_q <= beam_shift;
+    bias    <= (shift_q == 5'd0) ? 40'sd0 : 40'sd1 <<< (shift_q - 5'd1);
+  end
+
   // ---------------------------------------------------------------- accumulate
   // The accumulators start from the rounding bias, which takes the add out
   // of the rounding stage. A sum of 32 products and the bias fits 40 bits.
   logic signed [39:0] accumulator_re;
   logic signed [39:0] accumulator_im;
-  logic signed [39:0] bias;
   logic signed [39:0] base_re;
   logic signed [39:0] base_im;
 
-  assign bias    = (beam_shift == 5'd0) ? 40'sd0 : 40'sd1 <<< (beam_shift - 5'd1);
   assign base_re = product_first_m2 ? bias : accumulator_re;
   assign base_im = product_first_m2 ? bias : accumulator_im;
 
@@ -183,13 +192,13 @@ module bf_lane #(
 
   bf_lane_round u_round_re (
     .value  (accumulator_re),
-    .shift  (beam_shift),
+    .shift  (shift_q),
     .result (beam_re)
   );
 
   bf_lane_round u_round_im (
     .value  (accumulator_im),
-    .shift  (beam_shift),
+    .shift  (shift_q),
     .result (beam_im)
   );
 
