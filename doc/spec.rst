@@ -508,3 +508,156 @@ between the domains returns to idle when either side is reset, and every
 configuration and status word is sent again when either reset ends. An
 APB transfer during rst_n completes normally; a WEIGHT_DATA or
 DEBUG_ADDR write then completes with ``apb_pslverr`` high.
+
+10 Floorplan and clocking
+=========================
+
+10.1 Floorplan
+--------------
+
+The outline, the regions and the memory places are derived by the
+floorplan script from the synthesized cell area and the memory abstract.
+The north-west 450 x 450 um belongs to the clock synthesizer and carries a
+placement blockage, routing blockages on met1 to met5 and no grid. clk_ais
+and clk_vde enter on met3 pins on its east face. chn_* pins stand on the
+west edge at the lane channel, dmd_* on the east edge, apb_*, pclk,
+presetn and rst_n on the north edge and scan_* on the south edge.
+
+At LANES = 3 the outline is 2,798.88 x 1,865.92 um (5.22 mm2, 3:2). The
+script counts the weight memories in the netlist, sums the cell area after
+the scan swap (1.13 mm2 in the run that set these figures) and grows the
+die height two rows (5.44 um) at a time until the cells fill the open
+regions at 55 % or less. Every memory top edge lies 0.8 um above a
+multiple of 6.9 um, which leaves its met4 pins on free tracks. No memory
+touches the core edge, because the short edges carry control pins on met3.
+
+The rows, from the south edge, are listed below.
+
+==============================================  ===========
+Item                                            Height (um)
+==============================================  ===========
+South pin-access strip                          30.04
+Weight row W0 W1 W2, read ports up              416.54
+Lane channel                                    273.46
+WIN (port down), COV0 COV1 (ports up)           416.54
+Covariance channel                              273.46
+Keep-out and slot, COV2 COV3 (ports down)       416.54
+North pin-access strip                          33.90
+==============================================  ===========
+
+From the west edge there is a 29.90 um gap for the short-edge pins of the
+first column, three memory columns with 80 um gaps between them, and the
+east column of 554.08 um. BURST stands turned by 90 degrees at the foot of
+the east column with its read port toward the burst detector and 30 um
+strips on its free faces. The channels face every read port, so each
+capture register sits next to its memory.
+
+The cell area by unit sets the size of each region, as the table shows.
+
+====================================================  ==========  ==============
+Units                                                 Area (um2)  At 55 % (mm2)
+====================================================  ==========  ==============
+Ingress, sequencer, lanes 0 to 2                      205,500     0.374
+Clock and reset, registers, control, covariance       231,100     0.420
+Engine, burst detector, egress                        701,700     1.276
+====================================================  ==========  ==============
+
+The east column and the strip beside BURST offer 0.71 mm2, so the engine
+also takes the east ends of both channels. A 3:2 outline of three memory
+columns leaves no wider east column. Each region's density is printed by
+the floorplan stage and held between 0.50 and 0.60 overall by the
+floorplan check.
+
+The plan's four-row floorplan of 3,240 x 2,160 um served LANES = 8, where
+the design did not fit (section 11.5).
+
+10.2 Clock distribution
+-----------------------
+
+The core clock leaves the two multiplexers beside the keep-out's east
+face and runs on a trunk of large buffers on met3 and met4, with double
+width and spacing, to tap points spread over the open regions. Below the
+taps the tree builder balances the leaves, SRAM clock pins included, with
+its skew bounded. The two legs of the glitch-free multiplexer use the same
+cells, so both plans see the same tree.
+
+The budget from the clk_ais and clk_vde pins to a sink is 4.5 ns of
+insertion and 0.6 ns of skew in both plans, at every corner.
+
+============================================  ============
+Part of the clock path                        Budget (ss)
+============================================  ============
+Clock gate, merge gate and scan multiplexer   0.8 ns
+Trunk to the taps                             1.8 ns
+Taps to the leaves, clock gates included      1.4 ns
+Margin                                        0.5 ns
+Total                                         4.5 ns
+============================================  ============
+
+11 Sizes and margins
+====================
+
+11.1 Throughput and latency
+---------------------------
+
+A snapshot needs 16 passes of 32 cycles, 512 cycles, against 640 cycles
+between snapshots in VDE and 750 in AIS. The 128 or 238 cycles left over
+absorb the pass held off for a weight write (34 cycles at most per cell
+written) and the gaps at the snapshot boundary.
+
+The first beam sample of a snapshot whose first beat is accepted in cycle
+0 leaves as follows, with beats back to back.
+
+=========================================================  ======  =======
+Stage                                                      Cycles  Running
+=========================================================  ======  =======
+Beats 0 to 31 accepted                                     31      31
+Input register and bypass register                         2       33
+Broadcast spine to the lanes                               2       35
+Complex multiply and accumulate, weight already captured   3       38
+Rounding and gather to the burst detector                  1       39
+Energy, decision and sample word                           3       42
+Egress output register (FIFO fall-through)                 1       43
+=========================================================  ======  =======
+
+The limit is 44 cycles.
+
+11.2 Word widths
+----------------
+
+A lane accumulates 32 products of 16-bit two's complement values. Each
+product part is at most 2^31 in magnitude and their sum at most 2^36, so
+40 bits hold the beam without overflow, with three bits spare. A product
+part of the covariance is at most 2 x 32768^2 = 2^31; with the shift rule
+of section 3.5 a bank of N snapshots reaches at most N x 2^31 / 2^k, which
+is below 2^31 for k = ceil(log2 N) + 1.
+
+11.3 Egress FIFO
+----------------
+
+A pass produces at most LANES samples and LANES descriptors. The beam
+sequencer starts a pass only while the FIFO has room for 2 x LANES words
+for each pass in flight and the new one. Two passes are in flight at most
+at full rate, so 32 words hold the output of any pass sequence at LANES up
+to 8 without a stall when the east link takes a word every cycle.
+
+11.4 Reset length
+-----------------
+
+A reset must be seen by every domain that it clears. The slowest is the
+APB domain at 20 ns, which takes a core reset through a two-stage
+synchronizer, three pclk edges after the reset starts. Both core clocks
+are faster. Five pclk cycles, 100 ns, cover that with two cycles of
+margin, so each reset's minimum length is 100 ns.
+
+11.5 Size and LANES
+-------------------
+
+LANES sets the number of lanes and weight memories. It was set once, from
+the first placed cell count, to bring that count nearest 90,000. At
+LANES = 8 the design placed at 143,000 cells and its standard cells needed
+about 7.5 mm2 at 55 % density, over the 7 mm2 die plan. A lane costs about
+5,300 placed cells, so every LANES from 3 to 9 places above 90,000, and
+LANES = 3 is the nearest. The engine's basis storage and the covariance
+capture files hold about 7,000 flip-flops more than first estimated, which
+is most of the difference.

@@ -2,7 +2,7 @@
 # illampu_bf.toml : sign-off configuration of illampu_bf
 # ============================================================================
 
-include = "signoff/illampu_bf.limits.toml"
+include = ["signoff/illampu_bf.limits.toml", "signoff/illampu_bf.power.toml"]
 
 # About 90,000 cells and 14 macros in one flat level.
 patience = 4
@@ -94,12 +94,5 @@ modes  = ["shift"]
 reason = "Scan mode bypasses every reset synchronizer, so the tester's rst_n reaches the unscanned flops of both clock mux legs directly. The tester holds it inactive while those legs run."
 
 # ---------------------------------------------------------------- power
-# PLACEHOLDER, to be replaced by the floorplan: the block is fed from a ring
-# in the SoC, so the sources are the strap ends on the die edges (met5 on
-# the west and east edges, met4 on the south edge, none in the keep-out).
-# These points follow the 3,240 x 2,160 um outline and are not yet on the
-# grid's straps.
-
-[power]
-sources.VPWR = [["met5", 0.0, 600.0], ["met5", 0.0, 1500.0], ["met5", 3240.0, 600.0], ["met5", 3240.0, 1500.0], ["met4", 1000.0, 0.0], ["met4", 2400.0, 0.0]]
-sources.VGND = [["met5", 0.0, 620.0], ["met5", 0.0, 1520.0], ["met5", 3240.0, 620.0], ["met5", 3240.0, 1520.0], ["met4", 1020.0, 0.0], ["met4", 2420.0, 0.0]]
+# The power sources are the strap ends on the die edges, written by the
+# floorplan stage into signoff/illampu_bf.power.toml.

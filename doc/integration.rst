@@ -1,0 +1,77 @@
+.. ============================================================================
+.. integration.rst : notes for chip integration
+.. ============================================================================
+
+=================
+Integration notes
+=================
+
+1 Hand-off views
+================
+
+The block is delivered as one hard macro. ``make`` builds every view from
+the repository and the installed tools; the table lists where each lands.
+
+===================  ==================================================  ===================
+View                 File                                                Target
+===================  ==================================================  ===================
+Netlist              build/illampu_bf/final/illampu_bf.v                 ``make finish``
+Layout database      build/illampu_bf/final/illampu_bf.def               ``make finish``
+GDS                  build/illampu_bf/final/illampu_bf.gds               ``make finish``
+Abstract (LEF)       build/illampu_bf/views/illampu_bf.lef               ``make views``
+Liberty, per corner  build/illampu_bf/views/illampu_bf_CORNER.lib        ``make views``
+Parasitics           build/illampu_bf/views/illampu_bf_CORNER.spef       ``make views``
+Constraints          constraints/ais.sdc, vde.sdc, shift.sdc             committed
+===================  ==================================================  ===================
+
+2 Clocks
+========
+
+clk_ais and clk_vde come from the clock synthesizer in the north-west
+corner and enter on met3 pins on the east face of the 450 x 450 um
+keep-out. Both must run whenever rst_n is high: the glitch-free
+multiplexer hands over between them only while both toggle. pclk enters on
+the north edge and scan_clk on the south edge. The SoC must keep its own
+cells, wires and grid out of the keep-out's footprint above the block too,
+since it belongs to the synthesizer.
+
+The block's clock insertion delay from the clk_ais and clk_vde pins is at
+most 4.5 ns in both plans, and the skew across its sinks at most 0.6 ns.
+The port budgets of the specification (section 2) count from the mean
+clock arrival at the port registers, so partners may clock their
+registers at the synthesizer outputs and allow for that insertion.
+
+3 Plan changes and partners
+===========================
+
+Each link partner follows ``chn_plan`` or ``dmd_plan``. When one changes,
+the partner changes its clock to the plan's and then drives its
+acknowledge (``chn_plan_ack``, ``dmd_plan_ack``) to the same value. The
+block waits for both before it switches its own clock, so a partner that
+never acknowledges stalls the plan change. A partner with nothing to
+change may tie its acknowledge to the plan output. The acknowledges are
+synchronized inside the block and may change at any time.
+
+4 Resets
+========
+
+rst_n and presetn are asynchronous, active low, at least 100 ns long, and
+independent. Both release synchronously inside the block. In scan mode
+(scan_mode = 1) both act directly on every flip-flop.
+
+5 Power
+=======
+
+The grid uses met4 vertical and met5 horizontal straps over met1 rails and
+is fed only at the strap ends on the die edges, outside the keep-out. The
+SoC's ring must reach those ends. Static drop inside the block is held to
+2 % of the supply; the drop of the SoC's own ring adds to it and must fit
+the chip's budget. Signals use met1 to met4 only.
+
+6 Test
+======
+
+Sixteen scan chains run from scan_in[n] to scan_out[n] on scan_clk with
+scan_en high and scan_mode high. The clock-multiplexer and
+reset-synchronizer flip-flops are not on the chains. The clock gates have
+their test enables on scan_en.
