@@ -79,3 +79,16 @@ overflow and DRC are given once a stage measures them.
      - not run
      - 1.54
      - lanes.rst
+   * - p5
+     - 3f95c50
+     - 3
+     - placement
+     - 97,270
+     - 104,735
+     - -1.12 / -0.66
+     - -49
+     - not run
+     - 4,624 tracks in an earlier global route of this floorplan
+     - not run
+     - 1.20
+     - floorplan3.rst
