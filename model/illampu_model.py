@@ -68,12 +68,17 @@ REG = {
     "DESCRIPTORS":    0x0B0,
 }
 
+# The reset grid spans the visible range in 16 columns and LANES rows.
+ROW_PITCH = (65536 + LANES // 2) // LANES
+ROW_ORIGIN = (ROW_PITCH // 2 - 32768) & 0xFFFF
+
 RESET_VALUES = {
+    "ID":             0x1BF0_0100 | LANES,
     "CTRL":           0x0000_0000,
     "COV_COUNT":      0x0000_0040,
     "COV_SHIFT":      0x0000_0007,
-    "GRID_ORIGIN":    0x9000_8800,
-    "GRID_PITCH":     0x2000_1000,
+    "GRID_ORIGIN":    (ROW_ORIGIN << 16) | 0x8800,
+    "GRID_PITCH":     (ROW_PITCH << 16) | 0x1000,
     "DETECT_LEVEL":   0x0010_0000,
     "MERGE_LIMIT":    0x0000_00E0,
     "RESIDUAL_FLOOR": 0x0000_0100,

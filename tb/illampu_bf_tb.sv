@@ -12,7 +12,7 @@ module illampu_bf_tb;
   localparam realtime PERIOD_PCLK = 20.0ns;
   localparam realtime RESET_MIN   = 100.0ns;
   localparam int      CASE_WORDS  = 1 << 17;
-  localparam int      CELLS       = 128;
+  localparam int      MAX_CELLS   = 144;
 
   localparam logic [11:0] ID             = 12'h000;
   localparam logic [11:0] CTRL           = 12'h004;
@@ -197,6 +197,7 @@ module illampu_bf_tb;
 
   // ---------------------------------------------------------------- bookkeeping
   logic [63:0] case_mem [0:CASE_WORDS-1];
+  int          cells;
   string       test;
   int          errors;
   int          reported;
@@ -211,9 +212,21 @@ module illampu_bf_tb;
     return int'(case_mem[case_mem[1] + 16 * segment + index]);
   endfunction
 
+  // Directory words 10 to 13 give LANES and the reset values of ID,
+  // GRID_ORIGIN and GRID_PITCH that the cases were made for.
+  localparam int D_LANES       = 10;
+  localparam int D_ID          = 11;
+  localparam int D_GRID_ORIGIN = 12;
+  localparam int D_GRID_PITCH  = 13;
+
   task automatic load_case(input string name);
     $readmemh({"tests/cases/", name, ".hex"}, case_mem);
     if (case_mem[0] === 'x || case_mem[0] == 0) fail({"case file tests/cases/", name, ".hex not read"});
+    cells = 16 * int'(case_mem[D_LANES]);
+    if (cells < 48 || cells > MAX_CELLS) begin
+      fail($sformatf("case file gives LANES %0d", case_mem[D_LANES]));
+      cells = 48;
+    end
   endtask
 
   task automatic ais_cycles(input int count);
@@ -339,8 +352,8 @@ module illampu_bf_tb;
   realtime     first_sample_time;
   bit          first_sample_seen;
   realtime     last_beam_time [$];
-  logic [63:0] captured [0:CELLS-1];
-  int          captured_count [0:CELLS-1];
+  logic [63:0] captured [0:MAX_CELLS-1];
+  int          captured_count [0:MAX_CELLS-1];
   int          captured_samples;
   int          captured_descriptors;
   int          words_seen;
@@ -406,7 +419,7 @@ module illampu_bf_tb;
   task automatic capture_start();
     drain();
     mode = MODE_CAPTURE;
-    for (int c = 0; c < CELLS; c++) begin
+    for (int c = 0; c < MAX_CELLS; c++) begin
       captured[c]       = '0;
       captured_count[c] = 0;
     end
@@ -457,7 +470,7 @@ module illampu_bf_tb;
         first_sample_seen = 1'b1;
         first_sample_time = when;
       end
-      if (word[60:53] == 8'd127) last_beam_time.push_back(when);
+      if (word[60:53] == 8'(cells - 1)) last_beam_time.push_back(when);
     end
 
     case (mode)
@@ -759,7 +772,7 @@ module illampu_bf_tb;
     u_apb.access(1'b1, DETECT_LEVEL, 32'h0000_0055, data, error, lost);
     if (error || lost) fail("first access after presetn failed");
     apb_expect(DETECT_LEVEL, 32'h0000_0055);
-    apb_expect(GRID_ORIGIN, 32'h9000_8800);
+    apb_expect(GRID_ORIGIN, case_mem[D_GRID_ORIGIN][31:0]);
     apb_expect(CTRL, 32'h0);
     apb_expect(BEAM_SHIFT, 32'hF);
     wait_west_done(40000, "presetn traffic");
@@ -818,10 +831,10 @@ module illampu_bf_tb;
     #(3 * PERIOD_PCLK);
     apb_expect(STATUS, 32'h20, 32'h20);
     apb_expect(SNAPSHOTS, 0);
-    apb_write(WEIGHT_ADDR, {19'h0, 8'd127, 5'd31});
+    apb_write(WEIGHT_ADDR, {19'h0, 8'(cells - 1), 5'd31});
     apb_command(WEIGHT_DATA, 32'h1234_5678, refused);
     if (!refused) fail("WEIGHT_DATA write during rst_n completed without pslverr");
-    apb_expect(WEIGHT_ADDR, {19'h0, 8'd127, 5'd31});
+    apb_expect(WEIGHT_ADDR, {19'h0, 8'(cells - 1), 5'd31});
     apb_command(DEBUG_ADDR, 32'h5, refused);
     if (!refused) fail("DEBUG_ADDR write during rst_n completed without pslverr");
     apply_registers(4);
@@ -856,13 +869,13 @@ module illampu_bf_tb;
     capture_start();
     push_beats(0);
     waited = 0;
-    while (captured_samples < CELLS && waited < 3000) begin
+    while (captured_samples < cells && waited < 3000) begin
       @(posedge clk_ais);
       waited++;
     end
     ais_cycles(100);
     drain();
-    for (int c = 0; c < CELLS; c++) begin
+    for (int c = 0; c < cells; c++) begin
       logic [63:0] expected;
       expected = c == 0 ? cell0 : {2'b00, 1'b0, 8'(c), 1'b0, 20'h0, 32'h0};
       expected[51:32] = 20'(stamp);
@@ -971,8 +984,8 @@ module illampu_bf_tb;
                                    WEIGHT_ADDR, DEBUG_ADDR, DEBUG_DATA_RE, DEBUG_DATA_IM, 12'h080,
                                    12'h084, 12'h088, 12'h08C, CLUSTER_COUNT, SNAPSHOTS, SKIPS,
                                    UPDATES, FRAME_ERRORS};
-    logic [31:0] reset_value [30] = '{32'h1BF0_0108, 0, 32'h4, 0, 0, 32'h40, 32'h7, 32'h9000_8800,
-                                      32'h2000_1000, 32'h0010_0000, 32'hE0, 32'h100, 32'h8, 32'hF,
+    logic [31:0] reset_value [30] = '{32'h0, 0, 32'h4, 0, 0, 32'h40, 32'h7, 32'h0,
+                                      32'h0, 32'h0010_0000, 32'hE0, 32'h100, 32'h8, 32'hF,
                                       32'h323, 32'h4, 32'h0008_0008, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
                                       0, 0};
     logic [31:0] held [30];
@@ -980,12 +993,15 @@ module illampu_bf_tb;
     bit error;
     bit lost;
     load_case("apb");
+    reset_value[0] = case_mem[D_ID][31:0];
+    reset_value[7] = case_mem[D_GRID_ORIGIN][31:0];
+    reset_value[8] = case_mem[D_GRID_PITCH][31:0];
     wait_links_open(2000, "apb start");
 
     // reset values
     for (int k = 0; k < 30; k++) apb_expect(readable[k], reset_value[k]);
     apb_expect(DESCRIPTORS, 0);
-    apb_expect(12'h003, 32'h1BF0_0108);
+    apb_expect(12'h003, case_mem[D_ID][31:0]);
 
     // fields and unused bits
     apb_write(COV_COUNT, 32'hFFFF_FC05);      apb_expect(COV_COUNT, 32'h5);
@@ -1041,6 +1057,15 @@ module illampu_bf_tb;
     apb_expect(IRQ_STATUS, 32'h0);
     @(negedge pclk);
     if (apb_irq !== 1'b0) fail("apb_irq high after IRQ_STATUS was cleared");
+
+    // burst opened by a cut pass, then snapshots back to back
+    apply_registers(1);
+    ais_cycles(300);
+    segment_compare(1);
+    push_beats(1);
+    wait_west_done(20000, "cut burst");
+    wait_samples(4000, "cut burst");
+    apb_expect(FRAME_ERRORS, 4);
   endtask
 
   // ---------------------------------------------------------------- engine helpers
@@ -1058,13 +1083,21 @@ module illampu_bf_tb;
     return $itor($signed(value)) / 32768.0;
   endfunction
 
-  // grid at its reset values: u0 -0.9375, v0 -0.875, du 0.125, dv 0.25
+  // grid in use, read back after the registers of a segment are written
+  logic [31:0] grid_origin;
+  logic [31:0] grid_pitch;
+
+  task automatic read_grid();
+    apb_read(GRID_ORIGIN, grid_origin);
+    apb_read(GRID_PITCH, grid_pitch);
+  endtask
+
   function automatic real center_u(input int index);
-    return -0.9375 + (index % 16) * 0.125;
+    return q15_real(grid_origin[15:0]) + (index % 16) * q15_real(grid_pitch[15:0]);
   endfunction
 
   function automatic real center_v(input int index);
-    return -0.875 + (index / 16) * 0.25;
+    return q15_real(grid_origin[31:16]) + (index / 16) * q15_real(grid_pitch[31:16]);
   endfunction
 
   task automatic read_clusters();
@@ -1091,8 +1124,8 @@ module illampu_bf_tb;
       int limit_v;
       bit found;
       entry   = case_mem[field(segment, F_EXTRA) + first + 1 + k];
-      limit_u = entry[32] ? 64 : 256;
-      limit_v = entry[32] ? 128 : 512;
+      limit_u = int'(grid_pitch[15:0]) / (entry[32] ? 64 : 16);
+      limit_v = int'(grid_pitch[31:16]) / (entry[32] ? 64 : 16);
       found   = 1'b0;
       for (int j = 0; j < cluster_total && j < 4; j++) begin
         int du;
@@ -1162,13 +1195,13 @@ module illampu_bf_tb;
     capture_start();
     push_probe(u, v, amplitude);
     waited = 0;
-    while (captured_samples < CELLS && waited < 4000) begin
+    while (captured_samples < cells && waited < 4000) begin
       @(posedge clk_ais);
       waited++;
     end
     ais_cycles(50);
     drain();
-    if (captured_samples != CELLS) fail($sformatf("%s: %0d beams of a probe", what, captured_samples));
+    if (captured_samples != cells) fail($sformatf("%s: %0d beams of a probe", what, captured_samples));
   endtask
 
   function automatic real magnitude(input logic [63:0] word);
@@ -1184,6 +1217,10 @@ module illampu_bf_tb;
   task automatic check_beams(input string what);
     int probes;
     logic [31:0] count;
+    real pitch_u;
+    real pitch_v;
+    pitch_u = q15_real(grid_pitch[15:0]);
+    pitch_v = q15_real(grid_pitch[31:16]);
     for (int k = 0; k < cluster_total && k < 4; k++) begin
       real u;
       real v;
@@ -1194,11 +1231,11 @@ module illampu_bf_tb;
       u = q15_real(cluster_word[k][15:0]);
       v = q15_real(cluster_word[k][31:16]);
       capture_probe(u, v, PROBE, what);
-      position_u = (u + 0.9375) / 0.125;
-      position_v = (v + 0.875) / 0.25;
+      position_u = (u - q15_real(grid_origin[15:0])) / pitch_u;
+      position_v = (v - q15_real(grid_origin[31:16])) / pitch_v;
       nearest_u  = $rtoi(position_u + 0.5);
       nearest_v  = $rtoi(position_v + 0.5);
-      for (int c = 0; c < CELLS; c++) begin
+      for (int c = 0; c < cells; c++) begin
         real distance_u;
         real distance_v;
         distance_u = (c % 16) - position_u;
@@ -1216,7 +1253,7 @@ module illampu_bf_tb;
     end
     probes = cluster_total;
 
-    for (int c = 0; c < CELLS && probes < cluster_total + 3; c += 37) begin
+    for (int c = 0; c < cells && probes < cluster_total + 3; c += cells / 4 + 1) begin
       bit far;
       far = 1'b1;
       for (int k = 0; k < cluster_total && k < 4; k++) begin
@@ -1224,7 +1261,7 @@ module illampu_bf_tb;
         real dv;
         du = center_u(c) - q15_real(cluster_word[k][15:0]);
         dv = center_v(c) - q15_real(cluster_word[k][31:16]);
-        if (du < 0.25 && du > -0.25 && dv < 0.5 && dv > -0.5) far = 1'b0;
+        if (du < 2 * pitch_u && du > -2 * pitch_u && dv < 2 * pitch_v && dv > -2 * pitch_v) far = 1'b0;
       end
       if (!far) continue;
       capture_probe(center_u(c), center_v(c), PROBE, what);
@@ -1246,6 +1283,7 @@ module illampu_bf_tb;
   task automatic engine_update(input int segment, input string what);
     apply_registers(segment);
     apb_write(CTRL, 32'h6);
+    read_grid();
     ais_cycles(300);
     capture_start();
     push_beats(segment);
@@ -1292,6 +1330,7 @@ module illampu_bf_tb;
     load_case("engine_swap");
     wait_links_open(2000, "engine start");
     apply_registers(0);
+    read_grid();
     ais_cycles(300);
     capture_start();
     push_beats(0);

@@ -22,9 +22,9 @@ module mode_switch_tb;
   localparam realtime PERIOD_VDE  = 9.765ns;
   localparam realtime PERIOD_PCLK = 20.0ns;
   localparam realtime RESET_MIN   = 100.0ns;
-  localparam int      CELLS       = 128;
   localparam int      ELEMENTS    = 32;
 
+  localparam logic [11:0] ID         = 12'h000;
   localparam logic [11:0] CTRL       = 12'h004;
   localparam logic [11:0] STATUS     = 12'h008;
   localparam logic [11:0] IRQ_STATUS = 12'h00C;
@@ -164,6 +164,8 @@ module mode_switch_tb;
   int reported;
   int resume_limit;
   real min_phase;
+
+  int cells;
 
   task automatic fail(input string message);
     errors++;
@@ -415,9 +417,9 @@ module mode_switch_tb;
     $display("FIGURE snapshots_ais_vde_ais %0d %0d %0d", epoch_first[1] - epoch_first[0],
              epoch_first[2] - epoch_first[1], u_west.accepted_first - epoch_first[2]);
     $display("FIGURE last_epoch_samples %0d", last_samples);
-    if (last_samples != CELLS * (u_west.accepted_first - epoch_first[2]))
+    if (last_samples != cells * (u_west.accepted_first - epoch_first[2]))
       fail($sformatf("%0d samples after the last switch, expected %0d", last_samples,
-                     CELLS * (u_west.accepted_first - epoch_first[2])));
+                     cells * (u_west.accepted_first - epoch_first[2])));
   endtask
 
   // ---------------------------------------------------------------- run
@@ -470,6 +472,11 @@ module mode_switch_tb;
       waited += 100;
     end while (data[2] !== 1'b1 && waited < 3000);
     if (data[2] !== 1'b1) fail("links never opened after reset");
+
+    // beams per snapshot from the lane count in ID
+    apb_read(ID, data);
+    cells = 16 * int'(data[7:0]);
+    if (data[31:8] !== 24'h1BF001 || cells < 48 || cells > 144) fail($sformatf("ID reads 0x%08h", data));
 
     apb_write(CTRL, 32'h2);
     ais_cycles(300);

@@ -14,6 +14,7 @@ module reset_x_tb;
   localparam realtime RESET_MIN   = 100.0ns;
   localparam int      ELEMENTS    = 32;
 
+  localparam logic [11:0] ID     = 12'h000;
   localparam logic [11:0] CTRL   = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
 
@@ -192,6 +193,7 @@ module reset_x_tb;
     bit lost;
     int waited;
     int samples;
+    int cells;
 
     // Both resets start unknown, as at power-up; +skip_reset leaves them
     // high from the start, which must fail.
@@ -232,12 +234,23 @@ module reset_x_tb;
     u_apb.access(1'b0, STATUS, 32'h0, data, error, lost);
     if (error || lost || $isunknown(data)) fail($sformatf("STATUS read 0x%08h, pslverr %0d", data, error));
 
+    // beams per snapshot from the lane count in ID, once the APB port answers
+    cells = 48;
+    if (!(error || lost)) begin
+      u_apb.access(1'b0, ID, 32'h0, data, error, lost);
+      cells = 16 * int'(data[7:0]);
+      if (error || lost || data[31:8] !== 24'h1BF001 || $isunknown(data) || cells < 48 || cells > 144) begin
+        fail($sformatf("ID read 0x%08h, pslverr %0d", data, error));
+        cells = 48;
+      end
+    end
+
     samples = 0;
     foreach (u_east.words[k]) if (u_east.words[k][63:62] === 2'b00) samples++;
     $display("FIGURE east_samples %0d", samples);
     $display("FIGURE core_checks %0d", core_checks);
     $display("FIGURE apb_checks %0d", apb_checks);
-    if (samples != 3 * 128) fail($sformatf("%0d beam samples, expected %0d", samples, 3 * 128));
+    if (samples != 3 * cells) fail($sformatf("%0d beam samples, expected %0d", samples, 3 * cells));
     errors += u_east.errors + u_apb.errors;
     if (errors == 0) $display("RESET X PASS");
     else begin
@@ -250,6 +263,7 @@ module reset_x_tb;
   initial begin
     #1ms;
     fail("watchdog: run still going after 1 ms");
+    $display("RESET X FAIL: %0d errors", errors);
     $fatal(1, "four-state reset test timed out");
   end
 
