@@ -263,7 +263,7 @@ arrives while the sequencer is idle has its pass 0 fed from the ingress
 register, at the rate of the beats; passes 1 to 15 read the window. Any
 other snapshot is beamformed from the window once it is complete.
 Snapshots are beamformed in arrival order. A snapshot cut by a framing
-error or a flush after its bypass pass 0 has started still completes that
+error after its bypass pass 0 has started still completes that
 one pass, with zero samples for the missing elements, and its beams are
 treated as any others; they carry the time stamp that the channel's next
 snapshot takes. Its other passes are dropped. Time stamps count complete

@@ -263,8 +263,45 @@ module bf_sequencer
     end
   end
 
+  // ---------------------------------------------------------------- notice hold
+  // A cut bypass pass can be followed at once by the next snapshot of its
+  // channel, whose pass 0 reads the same state words. Its notice is held
+  // until the burst detector has written them back, so the prefetch never
+  // reads a word ahead of its update. The notice may leave 19 cycles after
+  // the last element of the earlier pass: window read 2, spine and lanes 7,
+  // burst write-back 10.
+  localparam int SETTLE_CYCLES = 18;
+
+  logic [4:0] settle;
+  logic       settling;
+  logic       notice_held;
+  logic       notice_blocked;
+
+  assign notice_blocked = settling & ({meta_chan, meta_pass} == {beam_chan, beam_pass});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle      <= '0;
+      settling    <= 1'b0;
+      notice_held <= 1'b0;
+    end else if (flush) begin
+      settle      <= '0;
+      settling    <= 1'b0;
+      notice_held <= 1'b0;
+    end else begin
+      if (beam_load) begin
+        settle   <= 5'(SETTLE_CYCLES);
+        settling <= 1'b1;
+      end else if (settling) begin
+        settle   <= settle - 5'd1;
+        settling <= settle != 5'd1;
+      end
+      notice_held <= (notice | notice_held) & notice_blocked;
+    end
+  end
+
   assign pass_start       = notice;
-  assign pass_notice      = notice;
+  assign pass_notice      = (notice | notice_held) & ~notice_blocked;
   assign pass_notice_pass = meta_pass;
   assign pass_notice_chan = meta_chan;
 

@@ -234,7 +234,8 @@ module illampu_bf_tb;
   endtask
 
   function automatic int cycles_between(input realtime from, input realtime to, input realtime period);
-    return int'((to - from) / period + 0.5);
+    // int'() already rounds to nearest, so no half is added
+    return int'((to - from) / period);
   endfunction
 
   // ---------------------------------------------------------------- APB helpers
@@ -618,7 +619,8 @@ module illampu_bf_tb;
       for (int k = 4; k < count; k++)
         worst = cycles_between(last_beam_time[k - 1], last_beam_time[k], period_ais) > worst ?
                 cycles_between(last_beam_time[k - 1], last_beam_time[k], period_ais) : worst;
-      sustained = int'((last_beam_time[count - 1] - last_beam_time[3]) / period_ais / (count - 4) + 0.999);
+      // mean interval, rounded up, allowing for the error of real time
+      sustained = int'($ceil((last_beam_time[count - 1] - last_beam_time[3]) / period_ais / (count - 4) - 0.001));
       $display("FIGURE snapshot_cycles %0d", sustained);
       $display("INFO: worst interval between last beams %0d cycles", worst);
     end else fail("too few snapshots for the throughput figure");
