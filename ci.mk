@@ -10,10 +10,9 @@ CI_JOBS        ?= 8
 # ---------------------------------------------------------------- every landing
 ci: ci-function place check-floorplan ci-early
 
-# Lock, design description and testbench on the RTL. Mutants join once
-# every run of the testbench passes.
+# Lock, design description, testbench, coverage and mutants on the RTL.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_function
 
 # Constraints and taps of every mode on the placed design.
 ci-early: place
