@@ -23,3 +23,61 @@ layout = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
 
 # ---------------------------------------------------------------- versions
 tool_versions = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# ---------------------------------------------------------------- equivalence
+# eqcheck runs in the real build folder, since it refuses symbolic links,
+# with its inputs in the stage folders below. The stage files are named
+# here because the Makefile sets its own names after this include.
+EQUIV_DIR     = $(BUILD)/equiv
+EQUIV_SYNTH  := $(BUILD)/synth/$(DESIGN).v
+EQUIV_PLACED := $(BUILD)/place/$(DESIGN).odb
+EQUIV_WALL   ?= 600
+EQUIV_CLOCKS := clk_ais clk_vde pclk scan_clk
+SCAN_OUTPUTS := scan_out
+SCAN_HOLD    := scan_en=0 scan_mode=0
+
+.PHONY: equiv equiv-place
+
+# $(call equiv_reference,OUT,REMOVED_PORTS)
+equiv_reference = gatesyn ref --top $(DESIGN) --lib $(CELL_LIB) --lib $(SRAM_LIB) --threads $(THREADS) \
+  $(addprefix --remove-port ,$(2)) --findings $(basename $(1)).findings -o $(1) $$(cat $(RTL_LIST)) \
+  > $(basename $(1)).log 2>&1
+
+# $(call equiv_job,JOB,GOLDEN,CANDIDATE,CONSTANTS)
+equiv_job = tools/equiv_job.sh --run $(BUILD) --job $(1) --top $(DESIGN) \
+  --golden $(2) --candidate $(3) --hints $(BUILD)/synth/stages \
+  $(addprefix --clock ,$(EQUIV_CLOCKS)) $(addprefix --constant ,$(4)) \
+  --lib $(CELL_LIB) --lib $(SRAM_LIB) --wall $(EQUIV_WALL) --threads $(THREADS)
+
+# Only exit 0 is a proof: 1 is a difference and 2 a search without answer.
+# $(call equiv_run,JOB)
+equiv_run = run=$$(realpath $(BUILD)); job=$$(realpath $(1)); output=$(basename $(1)).out; \
+  (cd $$run && eqcheck --config $${job\#$$run/}) > $$output 2>&1; status=$$?; \
+  grep -h "Verdict" $$output || tail -5 $$output; exit $$status
+
+$(EQUIV_DIR)/reference/$(DESIGN).v: $(EQUIV_SYNTH)
+	@mkdir -p $(@D)
+	$(call equiv_reference,$@,)
+
+$(EQUIV_DIR)/reference/$(DESIGN)_functional.v: $(EQUIV_SYNTH)
+	@mkdir -p $(@D)
+	$(call equiv_reference,$@,$(SCAN_OUTPUTS))
+
+# Synthesized netlist
+equiv: $(EQUIV_SYNTH) $(EQUIV_DIR)/reference/$(DESIGN).v
+	$(call equiv_job,$(EQUIV_DIR)/synth.yaml,$(EQUIV_DIR)/reference/$(DESIGN).v,$(EQUIV_SYNTH),)
+	$(call equiv_run,$(EQUIV_DIR)/synth.yaml)
+
+# Placed netlist, functional modes
+$(EQUIV_DIR)/place/$(DESIGN)_placed.v: export INPUT_DB = $(EQUIV_PLACED)
+$(EQUIV_DIR)/place/$(DESIGN)_placed.v: export NETLIST_FILE = $(EQUIV_DIR)/place/$(DESIGN)_placed.v
+$(EQUIV_DIR)/place/$(DESIGN)_placed.v: $(EQUIV_PLACED) flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call layout,flow/write_netlist.tcl,$(@D)/write_netlist.log)
+
+$(EQUIV_DIR)/place/$(DESIGN).v: $(EQUIV_DIR)/place/$(DESIGN)_placed.v tools/remove_ports.py
+	$(PYTHON) tools/remove_ports.py --top $(DESIGN) $(addprefix --port ,$(SCAN_OUTPUTS)) $< $@
+
+equiv-place: $(EQUIV_DIR)/place/$(DESIGN).v $(EQUIV_DIR)/reference/$(DESIGN)_functional.v
+	$(call equiv_job,$(EQUIV_DIR)/place.yaml,$(EQUIV_DIR)/reference/$(DESIGN)_functional.v,$<,$(SCAN_HOLD))
+	$(call equiv_run,$(EQUIV_DIR)/place.yaml)
