@@ -8,7 +8,7 @@ CI_JOBS        ?= 8
 .PHONY: ci ci-function ci-early
 
 # ---------------------------------------------------------------- every landing
-ci: ci-function place check-floorplan ci-early
+ci: ci-function place check-floorplan ci-early equiv equiv-place
 
 # Lock, design description, testbench, coverage and mutants on the RTL.
 ci-function:
