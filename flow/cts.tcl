@@ -1,0 +1,464 @@
+# ============================================================================
+# cts.tcl : clk_core trunk, clock trees and repair after them
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_taps.tcl
+
+read_corner_libraries
+read_db $::env(INPUT_DB)
+read_mode_constraints $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc inst_named {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no instance $name"
+  }
+  return $inst
+}
+
+proc pin_xy {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc move_to {inst x y} {
+  global dbu
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------- clock cells beside the pins
+# The leg gates, the merge and the core scan mux stand beside clk_ais and
+# clk_vde, east of the keep-out, with the leg flops next to them.
+set pin_x 0.0
+set pin_y 0.0
+foreach port {clk_ais clk_vde} {
+  set box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {max($pin_x, double([$box xMax]) / $dbu)}]
+  set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 4.0 / $dbu}]
+}
+set mux_cells {
+  u_clkrst.u_plan_mux.u_gate_a.u_gate
+  u_clkrst.u_plan_mux.u_gate_b.u_gate
+  u_clkrst.u_plan_mux.u_merge
+  u_clkrst.u_core_scan_mux.u_mux
+}
+set step 0
+foreach name $mux_cells {
+  move_to [inst_named $name] [expr {$pin_x + 8.0 + 12.0 * $step}] $pin_y
+  incr step
+}
+set step 0
+foreach inst [$block getInsts] {
+  if {[string match u_clkrst.u_plan_mux.* [plain_name $inst]] && [[$inst getMaster] getType] eq "CORE"
+      && [plain_name $inst] ni $mux_cells} {
+    move_to $inst [expr {$pin_x + 8.0 + 10.0 * ($step % 6)}] [expr {$pin_y - 12.0 - 6.0 * ($step / 6)}]
+    incr step
+  }
+}
+
+# Both legs of the clock mux get the same gate cell, which placement may
+# have resized on one leg only.
+set leg_gate [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach name {u_clkrst.u_plan_mux.u_gate_a.u_gate u_clkrst.u_plan_mux.u_gate_b.u_gate} {
+  [inst_named $name] swapMaster $leg_gate
+}
+
+# ---------------------------------------------------------------- sinks of clk_core
+set core_mux  [inst_named u_clkrst.u_core_scan_mux.u_mux]
+set core_net  [[$core_mux findITerm X] getNet]
+set apb_net   [[[inst_named u_clkrst.u_apb_scan_mux.u_mux] findITerm X] getNet]
+
+# Sinks fall into domains: the free registers on clk_core, the SRAM clock
+# pins, and the registers behind each clock gate. The SRAM pins are kept
+# apart, since they would stretch a cluster of registers across a macro.
+set domains [dict create free {} macros {}]
+set gates {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    set gclk [[$inst findITerm GCLK] getNet]
+    foreach load [$gclk getITerms] {
+      if {![$load isOutputSignal]} {
+        dict lappend domains [plain_name $inst] $load
+      }
+    }
+  } elseif {[[$inst getMaster] isBlock]} {
+    dict lappend domains macros $iterm
+  } else {
+    dict lappend domains free $iterm
+  }
+}
+foreach {domain sinks} $domains {
+  puts [format "cts: %-48s %6d sinks" $domain [llength $sinks]]
+}
+
+# ---------------------------------------------------------------- clustering
+# Plain k-means on locations, seeded along the points sorted by x.
+proc cluster {points count} {
+  set count [expr {min($count, [llength $points])}]
+  set sorted [lsort -real -index 0 $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [lrange [lindex $sorted [expr {(2 * $index + 1) * [llength $sorted] / (2 * $count)}]] 0 1]
+  }
+  for {set pass 0} {$pass < 25} {incr pass} {
+    set sums [lrepeat $count {0.0 0.0 0}]
+    set members {}
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lappend members $best
+      lassign [lindex $sums $best] sx sy n
+      lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [incr n]]
+    }
+    set centres {}
+    foreach sum $sums {
+      lassign $sum sx sy n
+      lappend centres [expr {$n ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : {0.0 0.0}}]
+    }
+  }
+  return [list $centres $members]
+}
+
+# A tap serves about a square of tap_span on a side, so a spread domain
+# gets more taps; a spine drives up to branch_fanout taps, so that no
+# trunk buffer drives much more than 1.5 mm of wire.
+set tap_span      600.0
+set branch_fanout 3
+
+proc tap_count_for {points} {
+  global tap_span
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {max(1, int(ceil($width / $tap_span) * ceil($height / $tap_span)))}]
+}
+
+# Groups the items (dicts with a centre) under parents at the centres of
+# k-means clusters, branch_fanout items to a parent.
+proc group {items} {
+  global branch_fanout
+  set points {}
+  foreach item $items {
+    lappend points [dict get $item centre]
+  }
+  lassign [cluster $points [expr {int(ceil([llength $items] / double($branch_fanout)))}]] centres members
+  set parents {}
+  foreach centre $centres {
+    lappend parents [dict create centre $centre children {}]
+  }
+  foreach item $items member $members {
+    set parent [lindex $parents $member]
+    dict lappend parent children $item
+    lset parents $member $parent
+  }
+  return $parents
+}
+
+# ---------------------------------------------------------------- trunk cells
+set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_cells {}
+set trunk_nets  {}
+
+proc trunk_net {name} {
+  global block trunk_nets
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  lappend trunk_nets $net
+  return $net
+}
+
+proc trunk_buffer {name xy input output} {
+  global block trunk_master trunk_cells
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  move_to $inst {*}$xy
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  lappend trunk_cells $inst
+  return $inst
+}
+
+# ---------------------------------------------------------------- trunk plan
+# Every domain has the same levels: fan buffers beside the root, each
+# driving one long branch to a spine, and spines driving the tap buffers
+# at the centres of the sink clusters, below which the tree builder takes
+# over. A gate stands at the far end of its domain's one fan branch, at
+# the centre of its spines and near the logic of its enable, with a buffer
+# behind it, since the gate alone drives long branches slowly. Gated
+# registers so pass two stages more than free ones, which balancing pays
+# back.
+set root_xy [list [expr {$pin_x + 8.0 + 12.0 * 4}] $pin_y]
+set plans {}
+foreach {domain sinks} $domains {
+  set points {}
+  foreach iterm $sinks {
+    lappend points [pin_xy $iterm]
+  }
+  lassign [cluster $points [tap_count_for $points]] centres members
+  set taps {}
+  foreach centre $centres {
+    lappend taps [dict create centre $centre sinks {}]
+  }
+  foreach iterm $sinks member $members {
+    set tap [lindex $taps $member]
+    dict lappend tap sinks $iterm
+    lset taps $member $tap
+  }
+  set spines [group $taps]
+  dict set plans $domain $spines
+  puts [format "cts: %-48s %2d spines, %3d taps" $domain [llength $spines] [llength $taps]]
+}
+
+# ---------------------------------------------------------------- build
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    $iterm disconnect
+  }
+}
+set root_net [trunk_net clock_trunk_root]
+trunk_buffer clock_trunk_root_buffer $root_xy $core_net $root_net
+
+# Fan buffers stand in a block east of the root.
+set beside 0
+proc beside_root {} {
+  global root_xy beside
+  set xy [list [expr {[lindex $root_xy 0] + 10.0 + 8.0 * ($beside / 8)}] \
+               [expr {[lindex $root_xy 1] - 20.0 + 5.44 * ($beside % 8)}]]
+  incr beside
+  return $xy
+}
+
+set tap_nets    {}
+set tap_buffers {}
+set tap_gates   {}
+set count 0
+foreach {domain spines} $plans {
+  set gate ""
+  if {$domain ni {free macros}} {
+    set gate [inst_named $domain]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach spine $spines {
+      lassign [dict get $spine centre] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set gate_xy [list [expr {$sum_x / [llength $spines]}] [expr {$sum_y / [llength $spines]}]]
+    set fan_net [trunk_net clock_trunk_${count}_fan]
+    trunk_buffer clock_trunk_${count}_fan_buffer [beside_root] $root_net $fan_net
+    move_to $gate {*}$gate_xy
+    lappend trunk_cells $gate
+    [$gate findITerm CLK] connect $fan_net
+    set gclk [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gclk getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+      }
+    }
+    lappend trunk_nets $gclk
+    set driven [trunk_net clock_trunk_${count}_gate]
+    trunk_buffer clock_trunk_${count}_gate_buffer [list [expr {[lindex $gate_xy 0] + 6.0}] [lindex $gate_xy 1]] \
+      $gclk $driven
+    set gclk $driven
+  }
+  foreach spine $spines {
+    set name clock_trunk_$count
+    incr count
+    if {$gate eq ""} {
+      set input [trunk_net ${name}_fan]
+      trunk_buffer ${name}_fan_buffer [beside_root] $root_net $input
+    } else {
+      set input $gclk
+    }
+    set spine_net [trunk_net ${name}_spine]
+    trunk_buffer ${name}_spine_buffer [dict get $spine centre] $input $spine_net
+    foreach tap [dict get $spine children] {
+      set net [odb::dbNet_create $block clock_tap_[llength $tap_nets]]
+      $net setSigType CLOCK
+      lappend tap_buffers [trunk_buffer clock_tap_[llength $tap_nets]_buffer [dict get $tap centre] $spine_net $net]
+      lappend tap_gates $gate
+      foreach iterm [dict get $tap sinks] {
+        $iterm connect $net
+      }
+      lappend tap_nets $net
+    }
+  }
+}
+puts "cts: trunk of $count spines and [llength $tap_nets] taps"
+
+# ---------------------------------------------------------------- legal trunk
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+foreach name $mux_cells {
+  [inst_named $name] setPlacementStatus FIRM
+}
+
+# The trunk gets double width and spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ---------------------------------------------------------------- trees below the taps
+# The trees below the taps and gates, and pclk's own tree, are built in
+# one call, since each call replaces the trees of the last.
+set clock_nets {}
+foreach net [concat $tap_nets [list $apb_net]] {
+  lappend clock_nets [$net getName]
+}
+# The skew bound leaves the trunk most of the 0.6 ns budget.
+set tree_skew 0.15
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -clk_nets   $clock_nets \
+  -buf_list   {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf   sky130_fd_sc_hd__clkbuf_16 \
+  -max_skew   $tree_skew \
+  -apply_ndr  none
+
+# The leg clocks drive a few flops each beside the pins; a buffer of the
+# same cell on both keeps the legs matched.
+foreach port {clk_ais clk_vde} {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $port \
+    -buffer_name ${port}_buffer -net_name ${port}_leg
+}
+
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_mode_constraints $::env(SDC_FILE)
+
+# ---------------------------------------------------------------- balance the taps
+# The trees below the taps differ in depth, so taps whose registers see
+# the clock early get delay cells in front of their tap buffer, up to the
+# latest tap as it stood after the tree was built. Delays are those of
+# the slow corner, where the smallest cell still adds 0.2 ns.
+# The delay that all taps of a gate share goes in front of the gate. A
+# gate then sees the clock late enough for an enable that comes from a
+# port, whose budget counts from the registers' clock.
+set balance_tolerance 0.12
+set tap_leaves {}
+foreach buffer $tap_buffers {
+  lappend tap_leaves [leaf_pins [[$buffer findITerm X] getNet]]
+}
+set delay_count 0
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  set latencies {}
+  foreach pins $tap_leaves {
+    lappend latencies [latest_leaf $pins]
+  }
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}$latencies]
+  }
+  puts [format "cts: balance round %d, tap latencies %.3f to %.3f ns" $round \
+          [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+
+  set shared [dict create]
+  foreach gate $tap_gates latency $latencies {
+    if {$gate ne ""} {
+      set deficit [expr {$target - $latency}]
+      set name [plain_name $gate]
+      if {![dict exists $shared $name] || $deficit < [dict get $shared $name]} {
+        dict set shared $name $deficit
+      }
+    }
+  }
+  set added 0
+  foreach {name deficit} $shared {
+    if {$deficit >= 0.2} {
+      lappend trunk_cells [add_delay $deficit $name/CLK]
+      incr added
+    }
+  }
+  foreach buffer $tap_buffers gate $tap_gates latency $latencies {
+    set deficit [expr {$target - $latency}]
+    if {$deficit < $balance_tolerance || ($gate ne "" && [dict get $shared [plain_name $gate]] >= 0.2)} {
+      continue
+    }
+    lappend trunk_cells [add_delay $deficit [plain_name $buffer]/A]
+    incr added
+  }
+  incr delay_count $added
+  if {$added == 0} {
+    break
+  }
+}
+puts "cts: $delay_count delay cells in front of taps and gates"
+detailed_placement
+
+# Repair leaves the trunk as it stands.
+foreach net $trunk_nets {
+  set_dont_touch [$net getName]
+}
+foreach inst $trunk_cells {
+  set_dont_touch [plain_name $inst]
+}
+
+# The scan clock runs on long wires of its own from its pin to both scan
+# muxes, which no tree covers and repair skips under case analysis, so a
+# buffer at the pin drives them.
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net scan_clk \
+  -buffer_name scan_clk_buffer -net_name scan_clk_wire
+
+# ---------------------------------------------------------------- repair on the built tree
+estimate_parasitics -placement
+report_corner_slack "cts before repair"
+
+# Hold is padded with a margin at the fast corner, as sign-off reads each
+# corner alone.
+set hold_margin 0.1
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name [stage_file check_placement.rpt]
+
+estimate_parasitics -placement
+report_corner_slack "cts after repair"
+report_clock_skew
+report_clock_latency
+
+write_db  [stage_file illampu_bf.odb]
+write_def [stage_file illampu_bf.def]

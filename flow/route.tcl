@@ -1,0 +1,89 @@
+# ============================================================================
+# route.tcl : global routing, antenna repair and detailed routing
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+read_corner_libraries
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_mode_constraints $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ---------------------------------------------------------------- global route
+# The layer adjustments that suit a sparser block (0.45, 0.35 and 0.1 on
+# met1 to met3) left overflow at the macro rows' edges here, and 0.05 on
+# met1 still left one edge after repair, so every layer offers its full
+# capacity; detailed routing closed on all signal nets so. They are set
+# here only, so the placer never sees them.
+set_global_routing_layer_adjustment met1-met4 0.0
+
+# Where the tracks run short the router still ends, with overflowing
+# gcell edges written to the congestion report, which is written only
+# when there are any. Any of them stops the stage, since detailed routing
+# would not close.
+proc route_globally {} {
+  set report [stage_file congestion.rpt]
+  file delete -force $report
+  global_route -allow_congestion -congestion_report_file $report
+  if {![grt::have_routes]} {
+    error "route: global routing left no routes"
+  }
+  set overflow 0
+  if {[file exists $report]} {
+    set congestion [open $report]
+    while {[gets $congestion line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr overflow
+      }
+    }
+    close $congestion
+    if {$overflow == 0} {
+      error "route: congestion report without a readable violation"
+    }
+  }
+  puts "route: global routing overflow on $overflow gcell edges"
+  if {$overflow > 0} {
+    write_db [stage_file groute_failed.odb]
+    error "route: global routing overflows on $overflow gcell edges, see $report"
+  }
+}
+
+route_globally
+
+# ---------------------------------------------------------------- antennas
+# The SRAM view carries gate areas, so long nets into the macros count.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_antennas -report_file [stage_file antenna_global.rpt]
+
+# ---------------------------------------------------------------- repair on global routes
+estimate_parasitics -global_routing
+report_corner_slack "global route"
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+route_globally
+estimate_parasitics -global_routing
+report_corner_slack "global route after repair"
+write_db [stage_file groute.odb]
+
+# Detailed routing starts only where setup is nearly met; a larger miss
+# goes back to the earlier stages.
+set setup_allowance -0.15
+set setup_slack [sta::worst_slack -corner ss -max]
+if {$setup_slack < $setup_allowance} {
+  error [format "route: setup misses by %.3f ns at global route, more than %.2f ns allowed" \
+           $setup_slack [expr {-$setup_allowance}]]
+}
+
+# ---------------------------------------------------------------- detailed route
+detailed_route -output_drc [stage_file drc.rpt] -verbose 1
+check_antennas -report_file [stage_file antenna.rpt]
+
+# Timing on extracted wires is read in the ECO stage, in a session of its
+# own, since the global routes' estimates stay in force here.
+write_db  [stage_file illampu_bf.odb]
+write_def [stage_file illampu_bf.def]

@@ -1,0 +1,149 @@
+# ============================================================================
+# clock_report.tcl : clk_core skew and insertion delay at one corner
+# ============================================================================
+
+# Reads a layout at one corner in one functional mode, finds every sink of
+# clk_core by tracing the net behind the core scan mux, and measures the
+# latest rising arrival at each from the mode's clock pin. Skew is the
+# spread of those arrivals, and insertion delay their largest value. Any
+# sink without an arrival, or a figure over its limit, fails the run.
+
+set mode       $::env(MODE)
+set corner     $::env(CORNER)
+set max_skew   0.6
+set max_insert 4.5
+set core_mux   u_clkrst.u_core_scan_mux.u_mux
+set lib_dir    [file dirname $::env(CELL_LIB)]
+set report     [open $::env(REPORT_FILE) w]
+
+# Lines go to the log as well, which outlives a failed report.
+proc say {line} {
+  global report
+  puts $report $line
+  puts $line
+}
+
+proc fail {message} {
+  global report
+  say "FAIL $message"
+  close $report
+  error "clock_report: $message"
+}
+
+# ---------------------------------------------------------------- design
+set corner_lib [dict create \
+  ss sky130_fd_sc_hd__ss_100C_1v60.lib \
+  tt sky130_fd_sc_hd__tt_025C_1v80.lib \
+  ff sky130_fd_sc_hd__ff_n40C_1v95.lib]
+if {![dict exists $corner_lib $corner]} {
+  fail "unknown corner $corner"
+}
+if {$mode ni {ais vde}} {
+  fail "unknown functional mode $mode"
+}
+read_liberty [file join $lib_dir [dict get $corner_lib $corner]]
+read_liberty $::env(SRAM_LIB)
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+switch $::env(PARASITICS) {
+  placement { estimate_parasitics -placement }
+  global    { global_route -allow_congestion; estimate_parasitics -global_routing }
+  extracted {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(REPORT_FILE).spef
+    read_spef $::env(REPORT_FILE).spef
+    file delete $::env(REPORT_FILE).spef
+  }
+  default   { fail "unknown parasitics $::env(PARASITICS)" }
+}
+
+# ---------------------------------------------------------------- sinks
+# The trace passes through buffers, inverters and clock gates and skips
+# antenna diodes; any other cell on the clock network is an error, since
+# its sinks would be missed.
+set block [ord::get_db_block]
+set mux   [$block findInst $core_mux]
+if {$mux eq "NULL"} {
+  fail "no instance $core_mux"
+}
+set pending [list [[$mux findITerm X] getNet]]
+set sinks {}
+set seen [dict create]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  # A buffer with an open output serves only as an antenna load.
+  if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+    continue
+  }
+  dict set seen [$net getId] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock] && [string match clk* $pin]} {
+      lappend sinks $iterm
+    } elseif {[regexp {__s?df} $master] && $pin eq "CLK"} {
+      lappend sinks $iterm
+    } elseif {[regexp {__(clk)?(buf|inv|dlybuf)} $master] && $pin eq "A"} {
+      set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+      lappend pending [$output getNet]
+    } elseif {[string match *dlclkp* $master] && $pin eq "CLK"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    } elseif {[string match *__diode_* $master]} {
+      continue
+    } else {
+      fail "clock reaches $pin of [$inst getName] ($master), neither sink nor buffer"
+    }
+  }
+}
+if {[llength $sinks] == 0} {
+  fail "no sink found behind $core_mux"
+}
+
+# ---------------------------------------------------------------- arrivals
+set latest   -Inf
+set earliest Inf
+set macro_count 0
+foreach iterm $sinks {
+  set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival eq "" || abs($arrival) > 1e6} {
+    fail "no arrival at $name"
+  }
+  if {$arrival > $latest} {
+    set latest $arrival
+    set latest_pin $name
+  }
+  if {$arrival < $earliest} {
+    set earliest $arrival
+    set earliest_pin $name
+  }
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+set skew [expr {$latest - $earliest}]
+
+say "mode $mode corner $corner parasitics $::env(PARASITICS)"
+say [format "sinks      %6d (%d macro clock pins)" [llength $sinks] $macro_count]
+say [format "insertion  %6.3f ns  limit %.3f  at %s" $latest $max_insert $latest_pin]
+say [format "earliest   %6.3f ns  at %s" $earliest $earliest_pin]
+say [format "skew       %6.3f ns  limit %.3f" $skew $max_skew]
+
+if {$macro_count == 0} {
+  fail "no SRAM clock pin among the sinks"
+}
+if {$latest > $max_insert} {
+  fail [format "insertion delay %.3f ns over %.3f ns" $latest $max_insert]
+}
+if {$skew > $max_skew} {
+  fail [format "skew %.3f ns over %.3f ns" $skew $max_skew]
+}
+say "PASS"
+close $report
