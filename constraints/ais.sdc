@@ -52,3 +52,26 @@ set_false_path -hold -from [get_clocks clk_vde] -to [get_clocks clk_ais]
 set async_inputs [get_ports {chn_plan_ack dmd_plan_ack rst_n presetn}]
 set_max_delay 8.680 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# ---------------------------------------------------------------- clock mux status
+# Each leg's enable flop runs on the raw leg clock at the multiplexer, while
+# the core's status synchronizer sits at the leaves of the tree, so even the
+# running leg reaches it across the whole insertion delay. The enable changes
+# once per plan change and is used only after two synchronizer stages have
+# held it (bf_control waits for the settled value, and the mode-switch bench
+# checks each change), so it is bounded like a crossing, with no hold check.
+set leg_enables [get_cells {u_clkrst.u_plan_mux.a_on* u_clkrst.u_plan_mux.b_on*}]
+set status_sync [get_cells {u_control.u_ais_sync.stage1* u_control.u_vde_sync.stage1*}]
+set_max_delay 8.680 -ignore_clock_latency -from $leg_enables -to $status_sync
+set_false_path -hold -from $leg_enables -to $status_sync
+
+# ---------------------------------------------------------------- scan ports
+# scan_en holds every scan flop on its D input in this mode, so scan_in
+# reaches only unused SCD pins and scan_out shows only the last flop of each
+# chain. Both are timed against scan_clk at the tester's 16 ns and bounded
+# to that budget plus one core period of wire, with no hold check.
+set_max_delay [expr {16.0 + 8.680}] -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+set_max_delay [expr {16.0 + 8.680}] -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
+

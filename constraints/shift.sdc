@@ -41,3 +41,22 @@ set_max_delay 8.680 -ignore_clock_latency -from [get_clocks clk_ais] -to [get_cl
 set_max_delay 8.680 -ignore_clock_latency -from [get_clocks clk_vde] -to [get_clocks clk_ais]
 set_false_path -hold -from [get_clocks clk_ais] -to [get_clocks clk_vde]
 set_false_path -hold -from [get_clocks clk_vde] -to [get_clocks clk_ais]
+
+# ---------------------------------------------------------------- reset into the mux legs
+# In scan mode rst_n reaches the unscanned leg flops directly. It arrives
+# at the tester's 16 ns and is bounded to that plus one clk_ais period of
+# wire, with no removal check, as the leg clocks are unrelated to scan_clk.
+set leg_flops [get_cells {u_clkrst.u_plan_mux.*}]
+set_max_delay 24.680 -ignore_clock_latency -from [get_ports rst_n] -to $leg_flops
+set_false_path -hold -from [get_ports rst_n] -to $leg_flops
+
+# ---------------------------------------------------------------- functional captures
+# scan_en is held at 1, so every scan flop takes SCD and its D pin drives
+# nothing (the cell's function is Q = SCE ? SCD : D). Hold on the D pins
+# would only compare the core and APB trees, which are not balanced for
+# shift. The APB outputs are not sampled while shifting; the tester reads
+# scan_out alone.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*"]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "direction == input && name == D"]
+set_false_path -hold -to $apb_outputs
+

@@ -16,6 +16,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -routability_driven -virtual_cts -density $place_density \
   -random_seed $place_seed
 
+# ---------------------------------------------------------------- scan chains
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 # The capped strips steer global placement alone. Fixed taps under them
 # would fail the legality check, so the caps go before legalization.
 foreach blockage [[ord::get_db_block] getBlockages] {
