@@ -495,7 +495,9 @@ presetn   100 ns    every register to its reset value; then the configuration is
 The minimum covers the slowest domain that must see the reset: five pclk
 cycles, which exceed the two-stage synchronizer of the other side plus
 one cycle of either core clock. In scan mode the synchronizers are
-bypassed and the resets act directly.
+bypassed and the resets act directly. clk_vde may stop in its low phase
+while rst_n is low; the reset turns the VDE leg off without it, and the
+core restarts on clk_ais.
 
 rst_n clears every counter. The burst states take NOISE_INIT as it is
 at the clear; a later NOISE_INIT write acts at the next plan change or

@@ -409,14 +409,18 @@ def coded_snapshots(config, sources, count, noise, rng):
     return snapshots
 
 
-def reference_directions(config, bank):
+def reference_engine(config, bank):
     values = config.registers
     reference = engine_ref.Config(m.LANES, values["GRID_ORIGIN"], values["GRID_PITCH"],
                                   values["DETECT_LEVEL"], values["MERGE_LIMIT"] & 0xFF,
                                   values["RESIDUAL_FLOOR"] & 0xFFFF, values["NEWTON_LIMIT"] & 0xF)
     engine = engine_ref.Engine(reference, bank.real, bank.imag)
-    directions, _ = engine.update()
-    return [(m.signed(u, 16) / 32768.0, m.signed(v, 16) / 32768.0) for u, v in directions]
+    engine.update()
+    return engine
+
+
+def reference_directions(engine):
+    return [(m.signed(u, 16) / 32768.0, m.signed(v, 16) / 32768.0) for u, v in engine.directions]
 
 
 def near(first, second, config, fraction):
@@ -426,7 +430,8 @@ def near(first, second, config, fraction):
 
 def add_expectation(segment, config, bank, level, injected):
     """extra: count, then one word per expected cluster, [32] set where the
-    direction is an injected source and held to the stated accuracy."""
+    direction is an injected source and held to the stated accuracy, then
+    CLUSTER_0 to CLUSTER_3 exactly as the fixed-point engine gives them."""
     r = bank.matrix()
     _, values = m.grid_maxima(r, config, 0.0)
     every_maximum, _ = grid_all_maxima(values)
@@ -434,7 +439,8 @@ def add_expectation(segment, config, bank, level, injected):
         ratio = values[c] / spectrum_of_level(level, config)
         assert not 1 / 1.35 < ratio < 1.35, "cell %d within 1.3 dB of DETECT_LEVEL" % c
     found = m.engine_directions(r, config, spectrum_of_level(level, config))
-    reference = reference_directions(config, bank)
+    engine = reference_engine(config, bank)
+    reference = reference_directions(engine)
     assert len(found) == len(reference), "model finds %d clusters, engine reference %d" % (len(found), len(reference))
     for direction in reference:
         assert any(near(direction, other, config, 1 / 16) for other in found), \
@@ -448,7 +454,44 @@ def add_expectation(segment, config, bank, level, injected):
             segment.extra.append(direction_word(*strict[0]) | (1 << 32))
         else:
             segment.extra.append(direction_word(*direction))
+
+    # exact register words, zero past the count
+    for k in range(4):
+        if k < len(engine.directions):
+            u, v = engine.directions[k]
+            segment.extra.append(((v & 0xFFFF) << 16) | (u & 0xFFFF))
+        else:
+            segment.extra.append(0)
+    segment.reference = engine
     return reference
+
+
+# Snapshots of one nonzero part of value 2 per element, read with BEAM_SHIFT
+# 1, give each beam as the plain sum of its cell's weight parts, so any
+# weight that differs from the fixed-point engine changes a beam.
+WEIGHT_PROBES = 2
+PROBE_SHIFT = 1
+
+
+def add_weight_probes(segment, seed):
+    """extra, after the expectation: the probe count, then per probe its 32
+    beats and the expected I and Q word of every cell. The probes draw from
+    their own generator, so the scenes stay as they were."""
+    rng = np.random.default_rng(seed)
+    engine = segment.reference
+    weights = [[m.pack_iq(i, q) for i, q in cell_weights] for cell_weights in engine.weights]
+    segment.extra.append(WEIGHT_PROBES)
+    parts = [(2, 0), (-2, 0), (0, 2), (0, -2)]
+    for _ in range(WEIGHT_PROBES):
+        for _ in range(100):
+            data = [parts[rng.integers(4)] for _ in range(m.ELEMENTS)]
+            beams = [m.beam(weights[c], data, PROBE_SHIFT) for c in range(m.CELLS)]
+            if all(abs(i) < 32767 and abs(q) < 32767 for i, q in beams):
+                break
+        else:
+            raise AssertionError("no weight probe without saturation")
+        segment.extra += snapshot_beats(0, data, first_gap=spaced(640, 0))
+        segment.extra += [m.pack_iq(i, q) for i, q in beams]
 
 
 def grid_all_maxima(values):
@@ -511,6 +554,7 @@ def case_engine_clusters(rng):
     snapshots = [(0, m.synthesize([], 300, rng)) for _ in range(4)]
     s, bank, config = engine_segment(case, values, engine_registers(4, 7, level), snapshots)
     assert add_expectation(s, config, bank, level, []) == []
+    add_weight_probes(s, 3001)
 
     # four sources on each other's pattern nulls (u apart by multiples of 0.25)
     sources = [(-0.55, -0.60, 6000), (0.20, -0.60, 6000), (-0.30, 0.55, 6000), (0.45, 0.55, 6000)]
@@ -518,6 +562,7 @@ def case_engine_clusters(rng):
     level, _ = level_between(config, snapshots, 4, 4)
     s, bank, config = engine_segment(case, values, [("DETECT_LEVEL", register_of_level(level))], snapshots)
     assert len(add_expectation(s, config, bank, level, [(u, v) for u, v, _ in sources])) == 4
+    add_weight_probes(s, 3002)
 
     # one source
     sources = [(0.31, 0.12, 8000)]
@@ -525,6 +570,7 @@ def case_engine_clusters(rng):
     level, _ = level_between(config, snapshots, 1, 1)
     s, bank, config = engine_segment(case, values, [("DETECT_LEVEL", register_of_level(level))], snapshots)
     assert len(add_expectation(s, config, bank, level, [(u, v) for u, v, _ in sources])) == 1
+    add_weight_probes(s, 3003)
     return case
 
 
@@ -542,6 +588,7 @@ def case_engine_cases(rng):
     s, bank, config = engine_segment(case, values, engine_registers(4, 7, level), snapshots)
     assert m.nearest_cell(config, u, v) >= m.CELLS - 16
     assert add_expectation(s, config, bank, level, [(u, v)])
+    add_weight_probes(s, 3004)
     print("engine_cases: %d grid maxima above the sidelobe level" % above)
 
     # a source midway between two cell centers
@@ -551,6 +598,7 @@ def case_engine_cases(rng):
     level, _ = level_between(config, snapshots, 1, 1)
     s, bank, config = engine_segment(case, values, [("DETECT_LEVEL", register_of_level(level))], snapshots)
     assert len(add_expectation(s, config, bank, level, [(u, v)])) == 1
+    add_weight_probes(s, 3005)
 
     # two coincident sources on the corner of four cells
     u, v = grid_point(config, 5.5, 0.5)
@@ -559,6 +607,7 @@ def case_engine_cases(rng):
     level, _ = level_between(config, snapshots, 1, 1)
     s, bank, config = engine_segment(case, values, [("DETECT_LEVEL", register_of_level(level))], snapshots)
     assert len(add_expectation(s, config, bank, level, [(u, v)])) == 1
+    add_weight_probes(s, 3006)
     return case
 
 

@@ -92,3 +92,16 @@ overflow and DRC are given once a stage measures them.
      - not run
      - 1.20
      - floorplan3.rst
+   * - r1
+     - 03e58b2
+     - 3
+     - detailed route, ECO, GDS
+     - 97,062
+     - see route1.rst
+     - +0.012 / see whole-run record
+     - 0
+     - +0.418 (ss), +0.120 (ff)
+     - 0 gcell edges
+     - 117 (supply straps at the turned memory)
+     - see route1.rst
+     - route1.rst

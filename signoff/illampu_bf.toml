@@ -48,6 +48,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low and reads no scan_in. The netlists are compared in functional mode with shift and test mode off."
 
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Registers are word-aligned and the slave decodes apb_paddr[11:2] only, as the register map states."
+
 # ---------------------------------------------------------------- crossings
 
 [[crossing]]
@@ -92,6 +99,16 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "Scan mode bypasses every reset synchronizer, so the tester's rst_n reaches the unscanned flops of both clock mux legs directly. The tester holds it inactive while those legs run."
+
+# The last flop of each scan chain drives scan_out in every mode. In the
+# functional modes scan_out carries no data and the tester samples it only
+# in shift mode, where the chain runs on scan_clk.
+[[crossing]]
+scheme = "other"
+from   = ["u_burst.pending[3][23]", "u_covariance.capture[0][37]", "u_egress.storage[24][47]", "u_engine.rn_im[3]", "u_engine.u_basis.g_slot[*].words", "u_engine.u_cmac.ii_part[1][21]", "u_engine.u_grid.window[33][13]", "u_ingress.slot_stamp[8][10]", "u_ingress.u_window.rdata1[5]", "u_regs.u_config.destination_data", "u_sequencer.g_lane[0].u_lane.u_product_im.carry1[23]"]
+to     = ["scan_out"]
+modes  = ["ais", "vde"]
+reason = "The last flop of each scan chain drives scan_out. In the functional modes scan_out carries nothing that is sampled; the tester reads it only in shift mode, on scan_clk."
 
 # ---------------------------------------------------------------- power
 # The power sources are the strap ends on the die edges, written by the

@@ -138,4 +138,11 @@ module bf_tb_east (
     changing     = 1'b0;
   endtask
 
+  // reset together with the core, back on AIS with its VDE clock stopped
+  task automatic reset_to_ais();
+    on_vde       = 1'b0;
+    changing     = 1'b0;
+    dmd_plan_ack = 1'b0;
+  endtask
+
 endmodule

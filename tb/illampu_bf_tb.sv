@@ -87,9 +87,15 @@ module illampu_bf_tb;
     forever #(period_ais / 2.0) clk_ais = ~clk_ais;
   end
 
+  // clk_vde can be stopped in its low phase, as a partner held in reset does
+  bit vde_stopped = 1'b0;
+
   initial begin
     #1.37ns;
-    forever #(PERIOD_VDE / 2.0) clk_vde = ~clk_vde;
+    forever begin
+      #(PERIOD_VDE / 2.0);
+      if (clk_vde || !vde_stopped) clk_vde = ~clk_vde;
+    end
   end
 
   initial begin
@@ -697,6 +703,39 @@ module illampu_bf_tb;
     apb_expect(STATUS, 32'h5, 32'h2F);
     apb_expect(IRQ_STATUS, 32'h4, 32'hF);
     if (plan_words != 1) fail($sformatf("%0d plan-change descriptors", plan_words));
+    reset_on_vde();
+  endtask
+
+  // rst_n on VDE with clk_vde stopped from its start: only the reset of the
+  // VDE leg can close that leg, so AIS must run and the links open again.
+  // CTRL[0] is cleared during the reset to keep the core on AIS after it.
+  task automatic reset_on_vde();
+    realtime asserted;
+    realtime released;
+    @(negedge clk_vde);
+    vde_stopped = 1'b1;
+    #1ns;
+    rst_n = 1'b0;
+    asserted = $realtime;
+    u_east.hold_check = 1'b0;
+    u_west.reset_to_ais();
+    u_east.reset_to_ais();
+    apb_write(CTRL, 32'h0);
+    if ($realtime - asserted < RESET_MIN) #(RESET_MIN - ($realtime - asserted));
+    rst_n = 1'b1;
+    released = $realtime;
+    ais_cycles(2);
+    u_east.hold_check = 1'b1;
+    while (chn_ready !== 1'b1 && $realtime - released < 2000 * period_ais) @(posedge clk_ais);
+    if (chn_ready !== 1'b1) fail("rst_n on VDE with clk_vde stopped: chn_ready still low after 2000 AIS cycles");
+    else if (cycles_between(released, $realtime, period_ais) > 700)
+      fail($sformatf("rst_n on VDE with clk_vde stopped: chn_ready rose %0d cycles after rst_n",
+                     cycles_between(released, $realtime, period_ais)));
+    apb_poll(STATUS, 32'h2F, 32'h04, 1000, "rst_n on VDE with clk_vde stopped");
+    apb_expect(SNAPSHOTS, 0);
+    vde_stopped = 1'b0;
+    ais_cycles(100);
+    apb_expect(STATUS, 32'h04, 32'h2F);
   endtask
 
   // ---------------------------------------------------------------- run: plan_change
@@ -1078,6 +1117,7 @@ module illampu_bf_tb;
   localparam real GAIN_HIGH     = 1.059;
 
   logic [31:0] cluster_word [4];
+  logic [31:0] cluster_count_word;
   int          cluster_total;
   int          updates_done;
 
@@ -1105,7 +1145,8 @@ module illampu_bf_tb;
   task automatic read_clusters();
     logic [31:0] data;
     apb_read(CLUSTER_COUNT, data);
-    cluster_total = int'(data[2:0]);
+    cluster_count_word = data;
+    cluster_total      = int'(data[2:0]);
     for (int k = 0; k < 4; k++) apb_read(CLUSTER_0 + 12'(4 * k), cluster_word[k]);
     for (int k = 0; k < cluster_total; k++)
       $display("INFO: cluster %0d at u %0.5f v %0.5f", k, q15_real(cluster_word[k][15:0]),
@@ -1113,7 +1154,12 @@ module illampu_bf_tb;
   endtask
 
   // extra: count, then one word per expected direction, [32] set where it
-  // is an injected source held to 1/64 of the pitch; others to 1/16.
+  // is an injected source held to 1/64 of the pitch, others to 1/16, then
+  // the four CLUSTER words of the fixed-point engine.
+  function automatic int expectation_words(input int segment, input int first);
+    return 5 + int'(case_mem[field(segment, F_EXTRA) + first]);
+  endfunction
+
   task automatic check_clusters(input int segment, input int first, input string what);
     int expected;
     bit used [4];
@@ -1143,6 +1189,58 @@ module illampu_bf_tb;
                                  entry[32] ? "1/64 pitch" : "1/16 pitch",
                                  q15_real(entry[15:0]), q15_real(entry[31:16])));
     end
+
+    // bit for bit against the fixed-point engine
+    if (cluster_count_word !== 32'(expected))
+      fail($sformatf("%s: CLUSTER_COUNT reads 0x%08h, engine model %0d", what, cluster_count_word, expected));
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] exact;
+      exact = case_mem[field(segment, F_EXTRA) + first + 1 + expected + k][31:0];
+      if (cluster_word[k] !== exact)
+        fail($sformatf("%s: CLUSTER_%0d reads 0x%08h, engine model 0x%08h", what, k, cluster_word[k], exact));
+    end
+  endtask
+
+  // Probe snapshots of one part of value 2 per element, read with
+  // BEAM_SHIFT 1, give every beam as the plain sum of its weight parts, so
+  // the written weights are compared with the engine model exactly.
+  // Returns the number of probe snapshots sent.
+  task automatic check_weights(input int segment, input int first, input string what, output int sent);
+    int          base;
+    int          wrong;
+    logic [31:0] shift;
+    base = field(segment, F_EXTRA) + first + expectation_words(segment, first);
+    sent = int'(case_mem[base]);
+    base++;
+    apb_read(BEAM_SHIFT, shift);
+    apb_write(BEAM_SHIFT, 32'd1);
+    ais_cycles(300);
+    wrong = 0;
+    for (int p = 0; p < sent; p++) begin
+      int waited;
+      capture_start();
+      for (int e = 0; e < 32; e++) u_west.push(case_mem[base + e]);
+      waited = 0;
+      while (captured_samples < cells && waited < 4000) begin
+        @(posedge clk_ais);
+        waited++;
+      end
+      ais_cycles(50);
+      drain();
+      if (captured_samples != cells) fail($sformatf("%s: %0d beams of weight probe %0d", what, captured_samples, p));
+      for (int c = 0; c < cells; c++) begin
+        if (captured[c][31:0] !== case_mem[base + 32 + c][31:0]) begin
+          if (wrong < 4)
+            fail($sformatf("%s: weight probe %0d, cell %0d beam %08h, engine model %08h", what, p, c,
+                           captured[c][31:0], case_mem[base + 32 + c][31:0]));
+          wrong++;
+        end
+      end
+      base += 32 + cells;
+    end
+    if (wrong > 4) fail($sformatf("%s: %0d probe beams differ from the engine model in all", what, wrong));
+    apb_write(BEAM_SHIFT, shift);
+    ais_cycles(300);
   endtask
 
   task automatic debug_read(input logic [8:0] address, output logic [31:0] real_part, output logic [31:0] imag_part);
@@ -1216,7 +1314,7 @@ module illampu_bf_tb;
 
   // Nulls toward every reported cluster in every cell that is not its
   // nearest, and unity gain at the centers of cells far from all clusters.
-  task automatic check_beams(input string what);
+  task automatic check_beams(input string what, input int earlier);
     int probes;
     logic [31:0] count;
     real pitch_u;
@@ -1274,7 +1372,7 @@ module illampu_bf_tb;
 
     // fill the accumulating bank so that the next update starts from an empty one
     apb_read(COV_COUNT, count);
-    while (probes % int'(count) != 0) begin
+    while ((probes + earlier) % int'(count) != 0) begin
       capture_probe(0.0, 0.0, 0.0, what);
       probes++;
     end
@@ -1283,6 +1381,7 @@ module illampu_bf_tb;
   endtask
 
   task automatic engine_update(input int segment, input string what);
+    int sent;
     apply_registers(segment);
     apb_write(CTRL, 32'h6);
     read_grid();
@@ -1299,7 +1398,8 @@ module illampu_bf_tb;
     check_covariance(segment, 0, what);
     apb_write(CTRL, 32'h2);
     ais_cycles(300);
-    check_beams(what);
+    check_weights(segment, 0, what, sent);
+    check_beams(what, sent);
   endtask
 
   // ---------------------------------------------------------------- run: engine_clusters
@@ -1341,7 +1441,7 @@ module illampu_bf_tb;
     check_clusters(0, 0, "first update");
     apb_poll(UPDATES, 32'hFFFF, 2, 400000, "second update");
     read_clusters();
-    check_clusters(0, 2, "second update");
+    check_clusters(0, expectation_words(0, 0), "second update");
     ais_cycles(20000);
     apb_expect(UPDATES, 2, 32'hFFFF);
     apb_expect(SKIPS, 0);
