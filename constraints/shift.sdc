@@ -52,11 +52,8 @@ set_false_path -hold -from [get_ports rst_n] -to $leg_flops
 
 # ---------------------------------------------------------------- functional captures
 # scan_en is held at 1, so every scan flop takes SCD and its D pin drives
-# nothing (the cell's function is Q = SCE ? SCD : D). Hold on the D pins
-# would only compare the core and APB trees, which are not balanced for
-# shift. The APB outputs are not sampled while shifting; the tester reads
-# scan_out alone.
+# nothing (the cell's function is Q = SCE ? SCD : D). Hold between
+# registers into the D pins is therefore not checked; ports keep theirs.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*"]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "direction == input && name == D"]
-set_false_path -hold -to $apb_outputs
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "direction == input && name == D"]
 

@@ -426,6 +426,37 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 puts "cts: $delay_count delay cells in front of taps and gates"
+
+# ---------------------------------------------------------------- APB tree depth
+# In shift mode scan_clk reaches the APB and core trees through their own
+# scan muxes, and the port registers of both must see it together. The APB
+# tree is therefore delayed at its root to the depth of the core tree,
+# counted from each mux output. pclk's own ports follow its registers'
+# mean arrival, so the added delay costs them nothing.
+estimate_parasitics -placement
+set core_mux_arrival [get_property [get_pins u_clkrst.u_core_scan_mux.u_mux/X] arrival_max_rise]
+set apb_mux_arrival  [get_property [get_pins u_clkrst.u_apb_scan_mux.u_mux/X] arrival_max_rise]
+set core_depth [expr {$target - $core_mux_arrival}]
+set apb_root_net [[[inst_named u_clkrst.u_apb_scan_mux.u_mux] findITerm X] getNet]
+set apb_leaves [leaf_pins $apb_root_net]
+for {set round 1} {$round <= 12} {incr round} {
+  estimate_parasitics -placement
+  set apb_depth [expr {[latest_leaf $apb_leaves] - $apb_mux_arrival}]
+  set deficit [expr {$core_depth - $apb_depth}]
+  puts [format "cts: APB tree depth %.3f ns against %.3f ns" $apb_depth $core_depth]
+  if {$deficit < 0.2} {
+    break
+  }
+  set root_loads {}
+  foreach iterm [$apb_root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend root_loads [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set delay [insert_buffer -buffer_cell [delay_cell $deficit] -load_pins [get_pins $root_loads] \
+               -buffer_name apb_clock_delay -net_name apb_clock_delay]
+  lappend trunk_cells $delay
+}
 detailed_placement
 
 # Repair leaves the trunk as it stands.

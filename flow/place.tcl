@@ -30,6 +30,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # ---------------------------------------------------------------- electrical repair
 # The scan enable sits under case analysis in the functional modes, yet
 # still needs its buffer tree.
+# Every switching port gets its own buffer, so the loads inside see the
+# same driver whatever the SoC puts outside.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -121,7 +121,11 @@ proc location {inst} {
 }
 
 set order {}
-foreach root [lsort [dict keys $roots]] {
+# Core flops come first and APB flops last. The core tree is the later
+# one, so a chain that passes from an APB flop into a core flop would miss
+# hold in shift mode; the other way round only spends setup, of which a
+# 40 ns shift cycle has plenty.
+foreach root [lsort -decreasing [dict keys $roots]] {
   set keyed {}
   foreach inst [dict get $roots $root] {
     if {$inst in $seconds} {

@@ -76,9 +76,11 @@ def main():
             copied += 1
 
     # Cells that are not under the top cell (other GDS tops) are dropped.
+    # Some library cells instantiate others that the design also uses, so
+    # unused top cells are pruned, which keeps children used elsewhere.
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
-            layout.delete_cell_rec(cell.cell_index())
+            layout.prune_cell(cell.cell_index(), -1)
 
     layout.write(arguments.out)
     print(f"merge_gds: {arguments.out} with {layout.cells()} cells, {copied} pin shapes copied")
