@@ -17,3 +17,18 @@ ci-function:
 # Constraints and taps of every mode on the placed design.
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
+
+# ---------------------------------------------------------------- whole sign-off
+# Rebuilds every stage to GDS, then runs the sign-off command and the
+# project's own checks; each runs even when an earlier one fails.
+OWN_CHECKS := check-floorplan equiv equiv-place mode-switch-rtl reset-x sim-fault-checks clock-report
+
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory mode-switch-netlist NETLIST=$(BUILD)/final/$(DESIGN).v || { echo "signoff: mode-switch-netlist failed"; status=1; }; \
+	exit $$status

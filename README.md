@@ -9,33 +9,41 @@ descriptors and samples to the demodulators. It is one flat block on
 sky130hd (sky130_fd_sc_hd cells, nine sky130_sram_2kbyte_1rw1r_32x512_8
 memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
-![Placed layout, run p5](runs/illampu_bf_place_small.png)
+![Routed layout, run r1](runs/illampu_bf_route.png)
 
-The design is **not signed off**. It is placed on its derived floorplan;
-clock tree, routing, GDS and the whole sign-off run are still open.
+The design is **not signed off**. It is routed to GDS on its derived
+floorplan, and one whole sign-off run (s1) has been made; its open items
+stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 Each figure names the run that produced it; the runs are listed in
-`runs/runs.rst`.
+`runs/runs.rst`. s1 is the whole sign-off run on commit 03e58b2; fix2 is a
+run of the timing, electrical, crossing and LVS checks on commit 4217bad.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, ais, ss (placed, ideal clocks) | >= 0 ns | -1.12 ns | p5, 3f95c50 | open |
-| Setup, vde, ss (placed, ideal clocks) | >= 0 ns | -0.66 ns | p5, 3f95c50 | open |
-| Hold at ss and ff, all modes | >= 0 ns | not measured | none | open |
-| Sustained cycles per snapshot | <= 512 | 513 | bench, 5d85eda (LANES = 8) | open |
-| First beat to first beam sample | <= 44 cycles | 43 | bench, 5d85eda (LANES = 8) | met on RTL |
-| Beam resume after a plan change | <= 4,000 cycles | 687 / 739 | mode-switch bench, 3f82dbd (LANES = 8) | met on RTL |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | mode-switch bench, 3f82dbd | met on RTL |
-| clk_core skew / insertion | 0.6 / 4.5 ns | not measured | none | open |
-| Static IR drop per rail | <= 2 % | not measured | none | open |
-| Open-region utilization | 55 % | 47 to 56 % | p5, 3f95c50 | met |
-| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5.22 mm2 | p5, 3f95c50 | met |
-| Placed cells | about 90,000 | 104,735 | p5, 3f95c50 | 16 % over |
-| Sign-off | SIGNOFF PASS | not run whole | none | open |
-
-Open items and their figures are listed in `signoff/pending`.
+| Setup, ais, ss | >= 0 ns | +0.019 ns (s1), -0.016 ns (fix2, 1 endpoint) | s1, fix2 | open |
+| Setup, vde, ss | >= 0 ns | +0.792 ns | s1 | met |
+| Setup, shift, ss | >= 0 ns | +0.177 ns | s1 | met |
+| Hold, ais and vde, ss / ff | >= 0 ns | +0.408 / +0.115 ns | s1 | met |
+| Hold, shift | >= 0 ns | -0.561 ns, 1 endpoint | fix2 | open |
+| Sustained cycles per snapshot | <= 512 | 512 | s1 bench | met |
+| First beat to first beam sample | <= 44 cycles | 43 | s1 bench | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench), 687 / 739 (mode-switch test) | s1 bench; mode-switch on RTL and routed netlist of 4217bad | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | mode-switch test, RTL and routed netlist | met |
+| clk_core skew at ss | <= 0.6 ns | 0.41 ns | clock report, 4217bad | met |
+| clk_core insertion at ss | <= 4.5 ns | 6.67 ns | clock report, 4217bad | open |
+| Static IR drop per rail | <= 2 % | 0.49 % | s1 | met |
+| Power, sustained workload | none | 197.8 mW | s1 | recorded |
+| Router DRC | 0 | 0 | s1 | met |
+| Deck DRC and LVS | clean | open, see `signoff/pending` | s1, fix2 | open |
+| Mutants, general / control | 85 % / 70 % | 100 % / 80 % | mutants run after b82f891 | met |
+| Coverage, lines and branches | 90 % | passed | s1 | met |
+| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5.22 mm2 | p5 | met |
+| Open-region utilization | 55 % | 47 to 56 % | p5 | met |
+| Placed cells | about 90,000 | 111,866 at LANES = 3 | s1 | 24 % over |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | s1 | open |
 
 ## Building and testing
 
