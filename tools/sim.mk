@@ -153,3 +153,38 @@ sim-fault-checks: $(SIM_CHECK_DIR)/mode_switch_rtl.f $(SIM_CHECK_DIR)/reset_x.f
 	$(call poppy_fault,mode_switch_ack_first,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+ack_first)
 	$(call poppy_fault,mode_switch_phase_limit,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+min_phase_ns=4.5)
 	$(call poppy_fault,reset_x_skip_reset,$(SIM_CHECK_DIR)/reset_x.f,reset_x_tb,+skip_reset)
+
+# ---------------------------------------------------------------- scan shift
+# The Makefile's NETLIST names the synthesized netlist, which has no chains,
+# so only a NETLIST given on the command line replaces the final one.
+SCAN_SHIFT_BENCH   := tests/scan_shift/scan_shift_tb.sv
+SCAN_SHIFT_DIR     := $(SIM_CHECK_DIR)/scan_shift
+SCAN_SHIFT_NETLIST  = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/illampu_bf/final/illampu_bf.v)
+SCAN_SHIFT_CHAINS   = $(if $(CHAINS),$(CHAINS),build/illampu_bf/place/scan_chains.txt)
+SCAN_SHIFT_BROKEN  := $(SCAN_SHIFT_DIR)/broken.v
+
+# $(1) netlist
+scan_shift_files = printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -nospecify +incdir+$(SCAN_SHIFT_DIR) \
+  $(SIM_KIT) $(1) tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(SCAN_SHIFT_BENCH)
+
+$(SCAN_SHIFT_DIR)/scan_chains.svh: FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chains.py $(SCAN_SHIFT_CHAINS) --include $@
+
+$(SIM_CHECK_DIR)/scan_shift.f: $(SCAN_SHIFT_DIR)/scan_chains.svh
+	@test -f "$(SCAN_SHIFT_NETLIST)" || { echo "scan-shift: no netlist at '$(SCAN_SHIFT_NETLIST)'"; exit 1; }
+	@$(call scan_shift_files,$(SCAN_SHIFT_NETLIST)) > $@
+
+# One flop in the middle of a chain is bypassed, so that chain is one
+# flop shorter than the stitch report says.
+$(SIM_CHECK_DIR)/scan_shift_fault.f: $(SCAN_SHIFT_DIR)/scan_chains.svh
+	$(PYTHON) scripts/scan_chains.py $(SCAN_SHIFT_CHAINS) --netlist $(SCAN_SHIFT_NETLIST) --broken $(SCAN_SHIFT_BROKEN)
+	@$(call scan_shift_files,$(SCAN_SHIFT_BROKEN)) > $@
+
+.PHONY: scan-shift scan-shift-fault
+
+scan-shift: $(SIM_CHECK_DIR)/scan_shift.f
+	$(call poppy_check,scan_shift,$<,scan_shift_tb,SCAN SHIFT PASS,)
+
+scan-shift-fault: $(SIM_CHECK_DIR)/scan_shift_fault.f
+	$(call poppy_fault,scan_shift_fault,$<,scan_shift_tb,)

@@ -81,3 +81,33 @@ $(EQUIV_DIR)/place/$(DESIGN).v: $(EQUIV_DIR)/place/$(DESIGN)_placed.v tools/remo
 equiv-place: $(EQUIV_DIR)/place/$(DESIGN).v $(EQUIV_DIR)/reference/$(DESIGN)_functional.v
 	$(call equiv_job,$(EQUIV_DIR)/place.yaml,$(EQUIV_DIR)/reference/$(DESIGN)_functional.v,$<,$(SCAN_HOLD))
 	$(call equiv_run,$(EQUIV_DIR)/place.yaml)
+
+# ---------------------------------------------------------------- final netlist equivalence
+EQUIV_FINAL := $(BUILD)/final/$(DESIGN).v
+
+.PHONY: equiv-final
+
+# Antenna diodes only load a net and have no function, and the checker
+# would let them off by its own rule. They are dropped from the copy so
+# that the verdict names every cell that it leaves out; one left behind
+# (an instance written across lines) stops the run.
+$(EQUIV_DIR)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb tools/remove_ports.py
+	@mkdir -p $(@D)
+	sed -E '/^ *sky130_fd_sc_hd__diode_2 +[^ ]+ +\(\.DIODE\([^()]*\)\);$$/d' $(EQUIV_FINAL) > $(@D)/$(DESIGN)_routed.v
+	@if grep -q 'sky130_fd_sc_hd__diode_2' $(@D)/$(DESIGN)_routed.v; then \
+	  echo "equiv-final: diodes left in $(@D)/$(DESIGN)_routed.v"; exit 1; fi
+	$(PYTHON) tools/remove_ports.py --top $(DESIGN) $(addprefix --port ,$(SCAN_OUTPUTS)) $(@D)/$(DESIGN)_routed.v $@
+
+equiv-final: $(EQUIV_DIR)/final/$(DESIGN).v $(EQUIV_DIR)/reference/$(DESIGN)_functional.v
+	$(call equiv_job,$(EQUIV_DIR)/final.yaml,$(EQUIV_DIR)/reference/$(DESIGN)_functional.v,$<,$(SCAN_HOLD))
+	$(call equiv_run,$(EQUIV_DIR)/final.yaml)
+
+# ---------------------------------------------------------------- routed layout counts
+# Open nets, open supply pins, antennas and router markers of the final
+# layout, read by the route check.
+ROUTE_COUNTS := $(BUILD)/final/route_counts.rpt
+
+$(ROUTE_COUNTS): export INPUT_DB = $(BUILD)/final/$(DESIGN).odb
+$(ROUTE_COUNTS): export REPORT_FILE = $(ROUTE_COUNTS)
+$(ROUTE_COUNTS): $(BUILD)/final/$(DESIGN).odb scripts/route_counts.tcl
+	$(call layout,scripts/route_counts.tcl,$(BUILD)/final/route_counts.log)
