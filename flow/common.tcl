@@ -23,6 +23,15 @@ proc read_mode_constraints {sdc} {
   set_dont_use $dont_use_cells
 }
 
+# Nitride poly cut at the edge of some cells breaks npc.2 against a
+# neighbour's: conb_1 keeps a free site each side, o21ai_0 on its right and
+# and2_0 on its left.
+proc pad_npc_cells {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters sky130_fd_sc_hd__o21ai_0 -right 1
+  set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+}
+
 proc stage_file {name} {
   return [file join $::env(STAGE_DIR) $name]
 }

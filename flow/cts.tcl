@@ -10,7 +10,7 @@ read_corner_libraries
 read_db $::env(INPUT_DB)
 read_mode_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -156,8 +156,8 @@ proc cluster {points count} {
 }
 
 # A tap serves about a square of tap_span on a side, so a spread domain
-# gets more taps; a spine drives up to branch_fanout taps, so that no
-# trunk buffer drives much more than 1.5 mm of wire.
+# gets more taps; a branch drives up to branch_fanout taps. Smaller taps
+# load the branches more than they save below the taps.
 set tap_span      600.0
 set branch_fanout 3
 
@@ -219,14 +219,14 @@ proc trunk_buffer {name xy input output} {
 }
 
 # ---------------------------------------------------------------- trunk plan
-# Every domain has the same levels: fan buffers beside the root, each
-# driving one long branch to a spine, and spines driving the tap buffers
-# at the centres of the sink clusters, below which the tree builder takes
-# over. A gate stands at the far end of its domain's one fan branch, at
-# the centre of its spines and near the logic of its enable, with a buffer
-# behind it, since the gate alone drives long branches slowly. Gated
-# registers so pass two stages more than free ones, which balancing pays
-# back.
+# Every level costs about 0.4 ns at the slow corner, more than the long
+# wires, so the trunk has as few as it can: fan buffers beside the root,
+# each driving one branch of long wire to the tap buffers at the centres
+# of its sink clusters, below which the tree builder takes over. A gate
+# over several branches stands beside the root in place of a fan buffer,
+# with one branch buffer for each branch; its enable is a register with
+# most of a cycle to spare. A gate over one branch stands at the centre of
+# its taps, near the logic of its enable.
 set root_xy [list [expr {$pin_x + 8.0 + 12.0 * 4}] $pin_y]
 set plans {}
 foreach {domain sinks} $domains {
@@ -244,9 +244,9 @@ foreach {domain sinks} $domains {
     dict lappend tap sinks $iterm
     lset taps $member $tap
   }
-  set spines [group $taps]
-  dict set plans $domain $spines
-  puts [format "cts: %-48s %2d spines, %3d taps" $domain [llength $spines] [llength $taps]]
+  set branches [group $taps]
+  dict set plans $domain $branches
+  puts [format "cts: %-48s %2d branches, %3d taps" $domain [llength $branches] [llength $taps]]
 }
 
 # ---------------------------------------------------------------- build
@@ -258,7 +258,7 @@ foreach iterm [$core_net getITerms] {
 set root_net [trunk_net clock_trunk_root]
 trunk_buffer clock_trunk_root_buffer $root_xy $core_net $root_net
 
-# Fan buffers stand in a block east of the root.
+# Fan buffers and root-side gates stand in a block east of the root.
 set beside 0
 proc beside_root {} {
   global root_xy beside
@@ -271,24 +271,27 @@ proc beside_root {} {
 set tap_nets    {}
 set tap_buffers {}
 set tap_gates   {}
+set tap_entries  {}
+set tap_branches {}
 set count 0
-foreach {domain spines} $plans {
+foreach {domain branches} $plans {
   set gate ""
   if {$domain ni {free macros}} {
     set gate [inst_named $domain]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach spine $spines {
-      lassign [dict get $spine centre] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set gate_xy [list [expr {$sum_x / [llength $spines]}] [expr {$sum_y / [llength $spines]}]]
-    set fan_net [trunk_net clock_trunk_${count}_fan]
-    trunk_buffer clock_trunk_${count}_fan_buffer [beside_root] $root_net $fan_net
-    move_to $gate {*}$gate_xy
     lappend trunk_cells $gate
-    [$gate findITerm CLK] connect $fan_net
+    if {[llength $branches] > 1} {
+      set gate_xy [beside_root]
+      move_to $gate {*}$gate_xy
+      [$gate findITerm CLK] connect $root_net
+      set entry $domain/CLK
+    } else {
+      set gate_xy [dict get [lindex $branches 0] centre]
+      move_to $gate {*}$gate_xy
+      set fan_net [trunk_net clock_trunk_${count}_fan]
+      trunk_buffer clock_trunk_${count}_fan_buffer [beside_root] $root_net $fan_net
+      [$gate findITerm CLK] connect $fan_net
+      set entry clock_trunk_${count}_fan_buffer/A
+    }
     set gclk [[$gate findITerm GCLK] getNet]
     foreach iterm [$gclk getITerms] {
       if {![$iterm isOutputSignal]} {
@@ -296,27 +299,30 @@ foreach {domain spines} $plans {
       }
     }
     lappend trunk_nets $gclk
-    set driven [trunk_net clock_trunk_${count}_gate]
-    trunk_buffer clock_trunk_${count}_gate_buffer [list [expr {[lindex $gate_xy 0] + 6.0}] [lindex $gate_xy 1]] \
-      $gclk $driven
-    set gclk $driven
   }
-  foreach spine $spines {
+  set branch 0
+  foreach item $branches {
     set name clock_trunk_$count
     incr count
     if {$gate eq ""} {
-      set input [trunk_net ${name}_fan]
-      trunk_buffer ${name}_fan_buffer [beside_root] $root_net $input
+      set branch_net [trunk_net ${name}_fan]
+      set driver ${name}_fan_buffer
+      trunk_buffer $driver [beside_root] $root_net $branch_net
+      set entry ""
     } else {
-      set input $gclk
+      set branch_net [trunk_net ${name}_branch]
+      set driver ${name}_gate_buffer
+      trunk_buffer $driver [list [expr {[lindex $gate_xy 0] + 6.0 + 8.0 * $branch}] [lindex $gate_xy 1]] \
+        $gclk $branch_net
+      incr branch
     }
-    set spine_net [trunk_net ${name}_spine]
-    trunk_buffer ${name}_spine_buffer [dict get $spine centre] $input $spine_net
-    foreach tap [dict get $spine children] {
+    foreach tap [dict get $item children] {
       set net [odb::dbNet_create $block clock_tap_[llength $tap_nets]]
       $net setSigType CLOCK
-      lappend tap_buffers [trunk_buffer clock_tap_[llength $tap_nets]_buffer [dict get $tap centre] $spine_net $net]
+      lappend tap_buffers [trunk_buffer clock_tap_[llength $tap_nets]_buffer [dict get $tap centre] $branch_net $net]
       lappend tap_gates $gate
+      lappend tap_entries $entry
+      lappend tap_branches $driver
       foreach iterm [dict get $tap sinks] {
         $iterm connect $net
       }
@@ -324,7 +330,23 @@ foreach {domain spines} $plans {
     }
   }
 }
-puts "cts: trunk of $count spines and [llength $tap_nets] taps"
+puts "cts: trunk of $count branches and [llength $tap_nets] taps"
+
+# Two root buffers share the fan buffers and gates, each half of them.
+set second_root [trunk_net clock_trunk_root_second]
+trunk_buffer clock_trunk_root_second_buffer [list [lindex $root_xy 0] [expr {[lindex $root_xy 1] - 6.0}]] \
+  $core_net $second_root
+set index 0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  if {$index % 2 == 1} {
+    $iterm disconnect
+    $iterm connect $second_root
+  }
+  incr index
+}
 
 # ---------------------------------------------------------------- legal trunk
 detailed_placement
@@ -335,8 +357,9 @@ foreach name $mux_cells {
   [inst_named $name] setPlacementStatus FIRM
 }
 
-# The trunk gets double width and spacing.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk gets double spacing. Its wires are long, and their delay
+# follows their capacitance, so they keep the narrow width.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -358,10 +381,46 @@ clock_tree_synthesis \
   -max_skew   $tree_skew \
   -apply_ndr  none
 
+# ---------------------------------------------------------------- tap buffers into tree roots
+# Each tree's own root buffer stands at its tap, beside the tap buffer, so
+# the tap buffer goes and the root takes its name. Taps of one or two SRAM
+# pins have no tree and keep their buffer.
+set merged 0
+set kept_taps {}
+set removed {}
+foreach buffer $tap_buffers {
+  set name [plain_name $buffer]
+  set tap_net [[$buffer findITerm X] getNet]
+  set loads {}
+  foreach iterm [$tap_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set root [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+  if {$root eq "" || ![string match clkbuf_0_* [plain_name $root]]} {
+    lappend kept_taps $buffer
+    continue
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  [$root findITerm A] disconnect
+  lappend removed $buffer
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $tap_net
+  [$root findITerm A] connect $input_net
+  $root rename $name
+  lappend kept_taps $root
+  lappend trunk_cells $root
+  incr merged
+}
+set trunk_cells [lmap inst $trunk_cells {expr {[lsearch -exact $removed $inst] >= 0 ? [continue] : $inst}}]
+set tap_buffers $kept_taps
+puts "cts: $merged tap buffers merged into their tree roots"
+
 # The leg clocks drive a few flops each beside the pins; a buffer of the
 # same cell on both keeps the legs matched.
 foreach port {clk_ais clk_vde} {
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $port \
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $port \
     -buffer_name ${port}_buffer -net_name ${port}_leg
 }
 
@@ -371,20 +430,32 @@ read_mode_constraints $::env(SDC_FILE)
 
 # ---------------------------------------------------------------- balance the taps
 # The trees below the taps differ in depth, so taps whose registers see
-# the clock early get delay cells in front of their tap buffer, up to the
-# latest tap as it stood after the tree was built. Delays are those of
-# the slow corner, where the smallest cell still adds 0.2 ns.
-# The delay that all taps of a gate share goes in front of the gate. A
-# gate then sees the clock late enough for an enable that comes from a
-# port, whose budget counts from the registers' clock.
+# the clock early get delay cells, up to the latest tap as it stood after
+# the tree was built. Delays are those of the slow corner, where the
+# smallest cell still adds 0.2 ns. A delay cell is slow and uncertain at
+# the far end of a long wire, so the delay that all taps of a gate share
+# goes in front of the gate's entry at the root, the delay that all taps
+# of a branch share in front of its buffer, and only the rest at the taps.
 set balance_tolerance 0.12
 set tap_leaves {}
 foreach buffer $tap_buffers {
   lappend tap_leaves [leaf_pins [[$buffer findITerm X] getNet]]
 }
+
+proc shared_deficits {keys deficits} {
+  set shared [dict create]
+  foreach key $keys deficit $deficits {
+    if {$key ne "" && (![dict exists $shared $key] || $deficit < [dict get $shared $key])} {
+      dict set shared $key $deficit
+    }
+  }
+  return $shared
+}
+
 set delay_count 0
 for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
+  set deficits {}
   set latencies {}
   foreach pins $tap_leaves {
     lappend latencies [latest_leaf $pins]
@@ -392,29 +463,31 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$round == 1} {
     set target [tcl::mathfunc::max {*}$latencies]
   }
+  foreach latency $latencies {
+    lappend deficits [expr {$target - $latency}]
+  }
   puts [format "cts: balance round %d, tap latencies %.3f to %.3f ns" $round \
           [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 
-  set shared [dict create]
-  foreach gate $tap_gates latency $latencies {
-    if {$gate ne ""} {
-      set deficit [expr {$target - $latency}]
-      set name [plain_name $gate]
-      if {![dict exists $shared $name] || $deficit < [dict get $shared $name]} {
-        dict set shared $name $deficit
-      }
-    }
-  }
   set added 0
-  foreach {name deficit} $shared {
+  set entries [shared_deficits $tap_entries $deficits]
+  foreach {pin deficit} $entries {
     if {$deficit >= 0.2} {
-      lappend trunk_cells [add_delay $deficit $name/CLK]
+      lappend trunk_cells [add_delay $deficit $pin]
       incr added
     }
   }
-  foreach buffer $tap_buffers gate $tap_gates latency $latencies {
-    set deficit [expr {$target - $latency}]
-    if {$deficit < $balance_tolerance || ($gate ne "" && [dict get $shared [plain_name $gate]] >= 0.2)} {
+  set branch_deficits [shared_deficits $tap_branches $deficits]
+  foreach {driver deficit} $branch_deficits {
+    set entry [lindex $tap_entries [lsearch -exact $tap_branches $driver]]
+    if {$deficit >= 0.2 && ($entry eq "" || [dict get $entries $entry] < 0.2)} {
+      lappend trunk_cells [add_delay $deficit $driver/A]
+      incr added
+    }
+  }
+  foreach buffer $tap_buffers entry $tap_entries driver $tap_branches deficit $deficits {
+    if {$deficit < $balance_tolerance || ($entry ne "" && [dict get $entries $entry] >= 0.2)
+        || [dict get $branch_deficits $driver] >= 0.2} {
       continue
     }
     lappend trunk_cells [add_delay $deficit [plain_name $buffer]/A]

@@ -11,9 +11,10 @@ read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_mode_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Extracted wires reach timing through a SPEF.
@@ -44,9 +45,11 @@ foreach inst [$block getInsts] {
 # the repair touches are routed again.
 global_route -start_incremental
 
-# Routed wires move the taps apart again, mostly the SRAM taps, whose
-# short trees gain least from extraction. Early taps get one delay cell
-# each, up to the latest tap.
+# Routed wires move the taps apart again. Only taps that would stretch
+# the skew get one delay cell each, up to 0.35 ns below the latest tap,
+# which leaves room for the trees' own skew within 0.6 ns. A cell at the
+# end of a long wire adds more than planned, and every one adds to the
+# insertion delay.
 set taps {}
 foreach inst [$block getInsts] {
   if {[string match clock_tap_*_buffer [$inst getName]]} {
@@ -60,7 +63,66 @@ set latencies {}
 foreach tap $taps {
   lappend latencies [latest_leaf [lindex $tap 1]]
 }
-set target [tcl::mathfunc::max {*}$latencies]
+# A delay cell from the tree stage at the far end of a long wire can come
+# out slower than planned, so a tap late behind one gets a smaller cell,
+# or none, down to the latest tap without delay cells.
+proc tap_driver {buffer} {
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set natural -Inf
+foreach tap $taps latency $latencies {
+  set driver [tap_driver [lindex $tap 0]]
+  if {$driver eq "" || ![string match clock_delay* [$driver getName]]} {
+    set natural [expr {max($natural, $latency)}]
+  }
+}
+set shrunk 0
+set rerouted_nets {}
+set adjusted {}
+foreach tap $taps latency $latencies {
+  set excess [expr {$latency - $natural}]
+  set driver [tap_driver [lindex $tap 0]]
+  if {$excess < 0.05 || $driver eq "" || ![string match clock_delay* [$driver getName]]} {
+    lappend adjusted $latency
+    continue
+  }
+  set name   [$driver getName]
+  set actual [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  set planned [lindex $delay_cells [expr {[lsearch -exact $delay_cells [[$driver getMaster] getName]] - 1}]]
+  set wanted [expr {($actual - $excess) * $planned / $actual}]
+  set tap_name [[lindex $tap 0] getName]
+  set input  [[$driver findITerm A] getNet]
+  set output [[$driver findITerm X] getNet]
+  unset_dont_touch [list $name $tap_name [$input getName] [$output getName]]
+  if {$wanted < 0.15} {
+    set load   [[lindex $tap 0] findITerm A]
+    $load disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+    $load connect $input
+    lappend rerouted_nets $input
+    set_dont_touch [list $tap_name [$input getName]]
+    lappend adjusted [expr {$latency - $actual}]
+  } else {
+    set cell [delay_cell $wanted]
+    $driver swapMaster [$db findMaster $cell]
+    set_dont_touch [list $name $tap_name [$input getName] [$output getName]]
+    set ratio [expr {[lindex $delay_cells [expr {[lsearch -exact $delay_cells $cell] - 1}]] / $planned}]
+    lappend adjusted [expr {$latency - $actual * (1.0 - $ratio)}]
+  }
+  incr shrunk
+}
+set latencies $adjusted
+puts [format "eco: %d delay cells made smaller or taken out, down to %.3f ns" $shrunk $natural]
+
+set latest [tcl::mathfunc::max {*}$latencies]
+set target [expr {$latest - 0.35}]
 set padded 0
 foreach tap $taps latency $latencies {
   set deficit [expr {$target - $latency}]
@@ -74,7 +136,7 @@ foreach tap $taps latency $latencies {
   }
 }
 puts [format "eco: tap latencies %.3f to %.3f ns, %d taps padded" \
-        [tcl::mathfunc::min {*}$latencies] $target $padded]
+        [tcl::mathfunc::min {*}$latencies] $latest $padded]
 
 # New wires are estimated until they are routed and extracted, so setup
 # keeps a small margin.
@@ -115,6 +177,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $rerouted_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

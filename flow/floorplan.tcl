@@ -110,12 +110,38 @@ proc on_sites {x} {
   return [expr {$core_margin_x + round(($x - $core_margin_x) / $site_width) * $site_width}]
 }
 
+# ---------------------------------------------------------------- turned ring
+# Turned by R90, an SRAM's met4 rings run east-west at its x offsets. The
+# outer VPWR and VGND rings must sit one strap pitch step apart.
+proc outer_ring {pin} {
+  global sram
+  set outer ""
+  foreach mpin [[$sram findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "met4" && ($outer eq "" || [$box xMin] > [lindex $outer 0])} {
+        set outer [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  if {$outer eq ""} {
+    error "floorplan: no met4 ring on $pin of the SRAM"
+  }
+  return [microns [expr {([lindex $outer 0] + [lindex $outer 1]) / 2.0}]]
+}
+set turned_ring  [outer_ring vccd1]
+set ground_ring  [outer_ring vssd1]
+if {abs($ground_ring - $turned_ring - $strap_width - $met5_spacing) > 0.01} {
+  error [format "floorplan: SRAM rings %.3f um apart, met5 pairs %.3f um" \
+           [expr {$ground_ring - $turned_ring}] [expr {$strap_width + $met5_spacing}]]
+}
+
 # Every position of the layout follows from the die height. Rows are named
 # by what they hold: weights (and upper weights), middle (WIN, COV0, COV1)
 # and top (COV2, COV3 east of the keep-out).
 proc layout_for {height} {
   global die_aspect core_margin_x core_margin_y macro_w macro_h strip_width lane_channel \
-         write_channel west_gap column_gap column_count weight_rows keepout_size
+         write_channel west_gap column_gap column_count weight_rows keepout_size \
+         met5_offset met5_pitch turned_ring
   set g(die_w)  [expr {$die_aspect * $height}]
   set g(die_h)  $height
   set g(x0)     $core_margin_x
@@ -143,11 +169,13 @@ proc layout_for {height} {
   set g(east_x0) [expr {$g(column,[expr {$column_count - 1}]) + $macro_w}]
 
   # BURST stands turned (R90) at the foot of the east column: its read port
-  # faces west to the burst detector, its write port east to a strip.
+  # faces west to the burst detector, its write port east to a strip. Its
+  # far VPWR ring lies on a VPWR strap of met5.
   set g(burst_x1) [expr {$g(x1) - $strip_width}]
   set g(burst_x0) [expr {$g(burst_x1) - $macro_h}]
-  set g(burst_top) [top_above [expr {$g(y0) + $strip_width + $macro_w}]]
-  set g(burst_y0) [expr {$g(burst_top) - $macro_w}]
+  set strap_base [expr {$g(y0) + $met5_offset - $turned_ring}]
+  set g(burst_y0) [expr {$strap_base + ceil(($g(y0) + $strip_width - $strap_base) / $met5_pitch) * $met5_pitch}]
+  set g(burst_top) [expr {$g(burst_y0) + $macro_w}]
   set g(keepout_x1) $keepout_size
   set g(keepout_y0) [expr {$height - $keepout_size}]
   return [array get g]
@@ -402,6 +430,34 @@ tapcell \
 
 # ---------------------------------------------------------------- power grid
 source $::env(FLOW_DIR)/pdn.tcl
+
+# Both supplies must reach the turned memory through met5 alone.
+set turned [lindex $states 0]
+set turned_box [$turned getBBox]
+foreach net_name [list $power_net $ground_net] {
+  set counts [dict create via3 0 via4 0]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox xMax] < [$turned_box xMin] || [$sbox xMin] > [$turned_box xMax]
+          || [$sbox yMax] < [$turned_box yMin] || [$sbox yMin] > [$turned_box yMax]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      switch [[$via getBottomLayer] getName] {
+        met3 { dict incr counts via3 }
+        met4 { dict incr counts via4 }
+      }
+    }
+  }
+  puts [format "floorplan: turned memory on %s: %d via4, %d via3" $net_name \
+          [dict get $counts via4] [dict get $counts via3]]
+  if {[dict get $counts via4] == 0 || [dict get $counts via3] > 0} {
+    error "floorplan: the turned memory's $net_name ring is not fed by met5 alone"
+  }
+}
 
 # ---------------------------------------------------------------- power sources
 # Sign-off feeds the grid where its straps meet the die edges: met5 on the

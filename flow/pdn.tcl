@@ -19,19 +19,14 @@ add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width $strap_width -pitch $met4_pitch -offset $met4_offset \
   -extend_to_boundary
 add_pdn_stripe -grid core_grid -layer met5 -width $strap_width -pitch $met5_pitch -offset $met5_offset \
-  -extend_to_boundary
+  -spacing $met5_spacing -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # ---------------------------------------------------------------- macros
-# met5 crosses each SRAM and drops onto its ring: the met4 sides when it
-# stands upright, the met3 sides (now vertical) when it is turned.
-define_pdn_grid -name sram_grid -macro -cells $sram_master -orient {R0 MX MY R180} \
-  -halo $macro_halo -grid_over_boundary
+# met5 drops onto each SRAM's met4 ring. The met3 ring of a turned SRAM is
+# not used, since met4 wires of the array cross it.
+define_pdn_grid -name sram_grid -macro -cells $sram_master -halo $macro_halo -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {met4 met5}
-
-define_pdn_grid -name sram_turned_grid -macro -cells $sram_master -orient {R90 R270 MXR90 MYR90} \
-  -halo $macro_halo -grid_over_boundary
-add_pdn_connect -grid sram_turned_grid -layers {met3 met5}
 
 pdngen

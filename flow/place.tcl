@@ -9,8 +9,7 @@ read_db $::env(INPUT_DB)
 read_mode_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -routability_driven -virtual_cts -density $place_density \

@@ -10,7 +10,7 @@ read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_mode_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 # ---------------------------------------------------------------- global route
 # The layer adjustments that suit a sparser block (0.45, 0.35 and 0.1 on

@@ -231,21 +231,33 @@ proc output_net {inst} {
 }
 
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set delay_master  [$db findMaster sky130_fd_sc_hd__dlygate4sd3_1]
 set report [open [stage_file scan_chains.txt] w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set in_port  [dict get $input_of $chain]
   set out_port [dict get $output_of $chain]
 
-  # A buffer beside each input port drives the chain head.
+  # A buffer beside each input port and a delay cell drive the chain head.
+  # The head flop sees scan_clk at the full tree depth while the tester's
+  # data needs no clock, so the delay holds the first bit in shift mode.
+  # Repair must keep both, or the port meets the flop directly.
   set in_net [port_net $in_port]
+  set delay_net [odb::dbNet_create $block "scan_in_delayed_$chain"]
   set head_net [odb::dbNet_create $block "scan_head_$chain"]
   set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
   [$buffer findITerm A] connect $in_net
-  [$buffer findITerm X] connect $head_net
+  [$buffer findITerm X] connect $delay_net
+  set delay [odb::dbInst_create $block $delay_master "scan_in_delay_$chain"]
+  [$delay findITerm A] connect $delay_net
+  [$delay findITerm X] connect $head_net
   set box [[$block findBTerm $in_port] getBBox]
   $buffer setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
-  $buffer setPlacementStatus PLACED
+  $delay setLocation [$box xMin] [expr {[$box yMax] + 8 * $dbu}]
+  foreach inst [list $buffer $delay] {
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+  }
 
   set previous $head_net
   foreach inst $members {

@@ -79,8 +79,12 @@ set rail_width        0.48
 set strap_width       1.6
 set met4_pitch        27.14
 set met4_offset       13.57
-set met5_pitch        27.2
+# The turned BURST memory meets met5 only on its met4 rings, which lie
+# across the straps. A VGND strap 3.4 um above each VPWR strap, and 25
+# pitches across the ring pairs, put a strap of each supply on its ring.
+set met5_pitch        27.145
 set met5_offset       13.6
+set met5_spacing      1.8
 
 # ---------------------------------------------------------------- scan
 # Clock-mux and reset-synchronizer flops stay plain.

@@ -64,6 +64,28 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_outer_ring(paths, macro, pin):
+    """Centre of the met4 ring of a macro pin that lies farthest along x."""
+    outer = None
+    for path in paths:
+        name = current_pin = layer = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["PIN"]:
+                current_pin = words[1]
+            elif words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and name == macro and current_pin == pin and layer == "met4":
+                x0, x1 = float(words[1]), float(words[3])
+                if outer is None or x0 > outer[0]:
+                    outer = (x0, x1)
+    if outer is None:
+        sys.exit(f"check_floorplan: no met4 ring on {macro}/{pin}")
+    return (outer[0] + outer[1]) / 2
+
+
 def read_regions(path):
     regions = []
     for line in open(path):
@@ -287,12 +309,14 @@ def check_pins(design, regions, settings):
             fail(f"pin {name} on {layer}")
 
 
-def check_macros(design, sizes, settings):
+def check_macros(design, sizes, settings, ring_centre):
     macros = {name: values for name, values in design["components"].items() if values[0] == SRAM}
     if len(macros) < 9:
         fail(f"only {len(macros)} SRAM macros")
     pitch = float(settings["macro_top_pitch"][0])
     offset = float(settings["macro_top_offset"][0])
+    strap_pitch = float(settings["met5_pitch"][0])
+    strap_offset = float(settings["met5_offset"][0])
     lanes = [name for name in macros if LANE.search(name)]
     south_weights = len(lanes) if len(lanes) <= 3 else math.ceil(len(lanes) / 2)
     rows = [row for row in design["rows"]]
@@ -312,10 +336,17 @@ def check_macros(design, sizes, settings):
             fail(f"macro {name} is {orient}, target {rules[0]}")
         if round(x * 1000) % 5 or round(y * 1000) % 5:
             fail(f"macro {name} off the manufacturing grid")
-        top = y + height
-        steps = (top - offset) / pitch
-        if abs(steps - round(steps)) > 1e-3:
-            fail(f"macro {name} top edge {top:.3f} not on {pitch} k + {offset}")
+        if orient in TURNED:
+            # Turned by 90 degrees, the outer VPWR ring runs along a VPWR strap.
+            ring = y + ring_centre - core[1] - strap_offset
+            steps = ring / strap_pitch
+            if abs(steps - round(steps)) > 1e-3:
+                fail(f"macro {name} VPWR ring at {y + ring_centre:.3f} off the met5 VPWR straps")
+        else:
+            top = y + height
+            steps = (top - offset) / pitch
+            if abs(steps - round(steps)) > 1e-3:
+                fail(f"macro {name} top edge {top:.3f} not on {pitch} k + {offset}")
         box = (x, y, x + width, y + height)
         for other in boxes:
             if overlaps(box, other):
@@ -404,7 +435,7 @@ def main():
     check_density(design, regions, sizes)
     check_keepout(design, sizes)
     check_pins(design, regions, settings)
-    check_macros(design, sizes, settings)
+    check_macros(design, sizes, settings, read_outer_ring(args.lef, SRAM, "vccd1"))
     check_layers(design)
     check_scan(design)
     check_sources(args.sources, design)

@@ -100,12 +100,12 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "Scan mode bypasses every reset synchronizer, so the tester's rst_n reaches the unscanned flops of both clock mux legs directly. The tester holds it inactive while those legs run."
 
-# The last flop of each scan chain drives scan_out in every mode. In the
-# functional modes scan_out carries no data and the tester samples it only
-# in shift mode, where the chain runs on scan_clk.
+# The last flop of each scan chain drives scan_out in every mode. The
+# chains are stitched by location, so their tails are named by the
+# wildcard and the entry is bound to scan_out.
 [[crossing]]
 scheme = "other"
-from   = ["u_burst.pending[3][23]", "u_covariance.capture[0][37]", "u_egress.storage[24][47]", "u_engine.rn_im[3]", "u_engine.u_basis.g_slot[*].words", "u_engine.u_cmac.ii_part[1][21]", "u_engine.u_grid.window[33][13]", "u_ingress.slot_stamp[8][10]", "u_ingress.u_window.rdata1[5]", "u_regs.u_config.destination_data", "u_sequencer.g_lane[0].u_lane.u_product_im.carry1[23]"]
+from   = ["*"]
 to     = ["scan_out"]
 modes  = ["ais", "vde"]
 reason = "The last flop of each scan chain drives scan_out. In the functional modes scan_out carries nothing that is sampled; the tester reads it only in shift mode, on scan_clk."
