@@ -5,10 +5,11 @@
 SIGNOFF_CONFIG := signoff/illampu_bf.toml
 CI_JOBS        ?= 8
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early check-route check-route-fault
 
 # ---------------------------------------------------------------- every landing
-ci: ci-function place check-floorplan ci-early equiv equiv-place
+ci: ci-function place check-floorplan ci-early final check-route check-route-fault scan-shift scan-shift-fault \
+    equiv equiv-place equiv-final
 
 # Lock, design description, testbench, coverage and mutants on the RTL.
 ci-function:
@@ -18,10 +19,117 @@ ci-function:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
 
+# Router DRC, antennas, open nets and supplies of the final layout, and the
+# slack after the ECO. Negative slack passes only while it is pending.
+check-route: $(ROUTE_COUNTS) scripts/check_route.py
+	$(PYTHON) scripts/check_route.py --design $(DESIGN) --eco $(BUILD)/eco --final $(BUILD)/final \
+	  --pending signoff/pending
+
+# ---------------------------------------------------------------- route check on bad inputs
+# Each case copies a clean set of inputs and spoils one of them. The clean
+# set, and a negative slack that is pending, must pass. Every other case
+# must fail with exactly one FAIL line, which holds the given text.
+ROUTE_FAULT = $(BUILD)/route_fault
+ROUTE_CLEAN = $(ROUTE_FAULT)/clean
+
+# $(call route_case,CASE)
+route_case = rm -rf $(ROUTE_FAULT)/$(1) && cp -r $(ROUTE_CLEAN) $(ROUTE_FAULT)/$(1) && cd $(ROUTE_FAULT)/$(1)
+
+# $(call route_expect,CASE,pass|fail,TEXT)
+define route_expect
+	@output=$(ROUTE_FAULT)/$(1).out; \
+	$(PYTHON) scripts/check_route.py --design $(DESIGN) --eco $(ROUTE_FAULT)/$(1)/eco \
+	  --final $(ROUTE_FAULT)/$(1)/final --pending $(ROUTE_FAULT)/$(1)/pending > $$output 2>&1; status=$$?; \
+	last=$$(tail -n 1 $$output); \
+	if [ $(2) = pass ]; then \
+	  [ $$status -eq 0 ] && [ "$$last" = "route check: 0 failures" ] && grep '^pass ' $$output | grep -qF -- '$(3)'; \
+	else \
+	  [ $$status -eq 1 ] && [ "$$last" = "route check: 1 failures" ] && grep '^FAIL ' $$output | grep -qF -- '$(3)'; \
+	fi || { echo "check-route-fault: $(1) should $(2) with '$(3)'"; cat $$output; exit 1; }; \
+	echo "check-route-fault: $(1), $(2) as expected: $$(grep -m 1 -F -- '$(3)' $$output)"
+endef
+
+check-route-fault: scripts/check_route.py
+	@rm -rf $(ROUTE_FAULT)
+	@mkdir -p $(ROUTE_CLEAN)/eco $(ROUTE_CLEAN)/final
+	@printf '%s\n' \
+	  'eco before ss: setup wns   -0.076 tns     -0.076  hold wns    0.054 tns      0.000' \
+	  'eco after ss: setup wns    0.065 tns      0.000  hold wns    0.430 tns      0.000' \
+	  'eco after ff: setup wns    2.441 tns      0.000  hold wns    0.135 tns      0.000' \
+	  > $(ROUTE_CLEAN)/eco/eco.log
+	@: > $(ROUTE_CLEAN)/eco/drc.rpt
+	@: > $(ROUTE_CLEAN)/eco/antenna.rpt
+	@printf '%s\n' 'signal_nets 100' 'unrouted_nets 0' 'supply_pins 400' 'unpowered_instances 0' \
+	  'antenna_nets 0' 'drc_markers 0' > $(ROUTE_CLEAN)/final/route_counts.rpt
+	@printf '%s\n' '$(DESIGN):drc  an item of another check' 'clock_insertion  an item of a project check' \
+	  > $(ROUTE_CLEAN)/pending
+	$(call route_expect,clean,pass,setup ss: wns 0.065)
+
+	@$(call route_case,setup_pending) && sed -i 's/after ss: setup wns    0.065/after ss: setup wns   -0.120/' eco/eco.log && \
+	  echo '$(DESIGN):slack:setup/ais/ss_100C_1v60  -0.120 ns' >> pending
+	$(call route_expect,setup_pending,pass,pending as $(DESIGN):slack:setup/ais/ss_100C_1v60)
+
+	@$(call route_case,setup_pending_bare) && sed -i 's/after ss: setup wns    0.065/after ss: setup wns   -0.120/' eco/eco.log && \
+	  echo '$(DESIGN):slack:setup/ais/ss_100C_1v60' >> pending
+	$(call route_expect,setup_pending_bare,fail,with no figure)
+
+	@$(call route_case,setup_negative) && sed -i 's/after ss: setup wns    0.065/after ss: setup wns   -0.120/' eco/eco.log
+	$(call route_expect,setup_negative,fail,setup ss: wns -0.120)
+
+	@$(call route_case,hold_negative) && sed -i 's/hold wns    0.135/hold wns   -0.010/' eco/eco.log && \
+	  echo '$(DESIGN):slack:setup/ais/ss_100C_1v60  -0.120 ns' >> pending
+	$(call route_expect,hold_negative,fail,hold ff: wns -0.010)
+
+	@$(call route_case,slack_garbled) && sed -i 's/hold wns    0.430/hold wns      n\/a/' eco/eco.log
+	$(call route_expect,slack_garbled,fail,unparsable figures)
+
+	@$(call route_case,slack_line_missing) && sed -i '/^eco after ff:/d' eco/eco.log
+	$(call route_expect,slack_line_missing,fail,no slack line of corner ff)
+
+	@$(call route_case,eco_log_missing) && rm eco/eco.log
+	$(call route_expect,eco_log_missing,fail,eco.log: missing)
+
+	@$(call route_case,drc_violation) && sed -i 's/^drc_markers 0/drc_markers 1/' final/route_counts.rpt && \
+	  printf 'violation type: Short\n\tsrcs: net:n1 net:n2\n\tbbox = (10.0000, 20.0000) - (10.1400, 20.2000) on Layer met2\n' > eco/drc.rpt
+	$(call route_expect,drc_violation,fail,router DRC: 1 Short on met2)
+
+	@$(call route_case,drc_unlisted) && sed -i 's/^drc_markers 0/drc_markers 3/' final/route_counts.rpt
+	$(call route_expect,drc_unlisted,fail,holds 3 markers)
+
+	@$(call route_case,drc_garbled) && echo 'Short on met2 at 10 20' > eco/drc.rpt
+	$(call route_expect,drc_garbled,fail,unparsable line)
+
+	@$(call route_case,drc_report_missing) && rm eco/drc.rpt
+	$(call route_expect,drc_report_missing,fail,drc.rpt: missing)
+
+	@$(call route_case,markers_unknown) && sed -i '/^drc_markers/d' final/route_counts.rpt
+	$(call route_expect,markers_unknown,fail,no drc_markers count)
+
+	@$(call route_case,antenna_report) && printf 'Net: n1\n  Pin:   u1/A (sky130_fd_sc_hd__buf_2)\n' > eco/antenna.rpt
+	$(call route_expect,antenna_report,fail,antennas: 1 nets in)
+
+	@$(call route_case,antenna_final) && sed -i 's/^antenna_nets 0/antenna_nets 2/' final/route_counts.rpt
+	$(call route_expect,antenna_final,fail,2 nets violate)
+
+	@$(call route_case,unrouted_net) && sed -i 's/^unrouted_nets 0/unrouted_nets 1/' final/route_counts.rpt && \
+	  echo 'unrouted_net n1' >> final/route_counts.rpt
+	$(call route_expect,unrouted_net,fail,1 of 100 without a wire)
+
+	@$(call route_case,open_supply) && sed -i 's/^unpowered_instances 0/unpowered_instances 1/' final/route_counts.rpt && \
+	  echo 'open_supply_pin u1/VPWR' >> final/route_counts.rpt
+	$(call route_expect,open_supply,fail,1 instances with an open supply pin)
+
+	@$(call route_case,counts_missing) && rm final/route_counts.rpt
+	$(call route_expect,counts_missing,fail,route_counts.rpt: missing)
+
+	@$(call route_case,pending_missing) && rm pending
+	$(call route_expect,pending_missing,fail,pending: missing)
+
 # ---------------------------------------------------------------- whole sign-off
 # Rebuilds every stage to GDS, then runs the sign-off command and the
 # project's own checks; each runs even when an earlier one fails.
-OWN_CHECKS := check-floorplan equiv equiv-place mode-switch-rtl reset-x sim-fault-checks clock-report
+OWN_CHECKS := check-floorplan check-route check-route-fault scan-shift scan-shift-fault equiv equiv-place equiv-final \
+              mode-switch-rtl reset-x sim-fault-checks clock-report
 
 .PHONY: signoff
 signoff: gds
