@@ -83,7 +83,9 @@ $(FINAL_DB): $(BUILD)/final/inputs.sha256
 $(FINAL_DEF): $$(FINAL_DB)
 
 # The cell views are read from the kit, never from the repository.
-$(FINAL_GDS): $$(FINAL_DEF) scripts/merge_gds.py
+# The DEF is written beside the database, so the GDS follows the database:
+# make does not look at the DEF's date again once the finish stage runs.
+$(FINAL_GDS): $$(FINAL_DB) $$(FINAL_DEF) scripts/merge_gds.py
 	$(GDS_PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --lyt $(LAYER_TECH) \
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) \
 	  --gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN) --out $@ > $(BUILD)/final/gds.log 2>&1
@@ -113,7 +115,7 @@ clock-report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(
 # ---------------------------------------------------------------- picture
 route-picture: $(ROUTE_PICTURE)
 
-$(ROUTE_PICTURE): $$(FINAL_DEF) scripts/route_picture.tcl
+$(ROUTE_PICTURE): $$(FINAL_DB) $$(FINAL_DEF) scripts/route_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_splash -exit scripts/route_picture.tcl > $(BUILD)/final/picture.log 2>&1

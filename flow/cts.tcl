@@ -546,6 +546,21 @@ foreach inst $trunk_cells {
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net scan_clk \
   -buffer_name scan_clk_buffer -net_name scan_clk_wire
 
+# ---------------------------------------------------------------- APB reset removal
+# In shift mode the APB tree is delayed to the core tree's depth, so the
+# APB reset synchronizer sees scan_clk later than the core registers that
+# time presetn, and its removal check fails. Repair works in the
+# functional modes only, so a delay cell holds presetn at both stages.
+set apb_reset_pins [get_pins -of_objects [get_cells u_clkrst.u_apb_reset.stage*] -filter "name == RESET_B"]
+if {[llength $apb_reset_pins] != 2} {
+  error "cts: expected 2 reset pins in the APB reset synchronizer, found [llength $apb_reset_pins]"
+}
+foreach pin $apb_reset_pins {
+  set reset_delay [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pin \
+                     -buffer_name apb_reset_delay -net_name apb_reset_delayed]
+  set_dont_touch [$reset_delay getName]
+}
+
 # ---------------------------------------------------------------- repair on the built tree
 estimate_parasitics -placement
 report_corner_slack "cts before repair"

@@ -57,6 +57,17 @@ reason = "Registers are word-aligned and the slave decodes apb_paddr[11:2] only,
 
 # ---------------------------------------------------------------- crossings
 
+# The last flop of each scan chain drives scan_out in every mode. The
+# chains are stitched by location, so their tails are named by the
+# wildcard and the entry is bound to scan_out. It comes first, since a
+# tail can also match a later entry.
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["ais", "vde"]
+reason = "The last flop of each scan chain drives scan_out. In the functional modes scan_out carries nothing that is sampled; the tester reads it only in shift mode, on scan_clk."
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["chn_plan_ack", "dmd_plan_ack"]
@@ -99,16 +110,6 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "Scan mode bypasses every reset synchronizer, so the tester's rst_n reaches the unscanned flops of both clock mux legs directly. The tester holds it inactive while those legs run."
-
-# The last flop of each scan chain drives scan_out in every mode. The
-# chains are stitched by location, so their tails are named by the
-# wildcard and the entry is bound to scan_out.
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out"]
-modes  = ["ais", "vde"]
-reason = "The last flop of each scan chain drives scan_out. In the functional modes scan_out carries nothing that is sampled; the tester reads it only in shift mode, on scan_clk."
 
 # ---------------------------------------------------------------- power
 # The power sources are the strap ends on the die edges, written by the
