@@ -529,9 +529,10 @@ At LANES = 3 the outline is 2,798.88 x 1,865.92 um (5.22 mm2, 3:2). The
 script counts the weight memories in the netlist, sums the cell area after
 the scan swap (1.13 mm2 in the run that set these figures) and grows the
 die height two rows (5.44 um) at a time until the cells fill the open
-regions at 55 % or less. Every memory top edge lies 0.8 um above a
-multiple of 6.9 um, which leaves its met4 pins on free tracks. No memory
-touches the core edge, because the short edges carry control pins on met3.
+regions at 55 % or less. The top edge of every upright memory lies
+0.8 um above a multiple of 6.9 um, which leaves its met4 pins on free
+tracks. No memory touches the core edge, because the short edges carry
+control pins on met3.
 
 The rows, from the south edge, are listed below.
 
@@ -551,7 +552,8 @@ From the west edge there is a 29.90 um gap for the short-edge pins of the
 first column, three memory columns with 80 um gaps between them, and the
 east column of 554.08 um. BURST stands turned by 90 degrees at the foot of
 the east column with its read port toward the burst detector and 30 um
-strips on its free faces. The channels face every read port, so each
+strips on its free faces. It is placed so that its outer VPWR and VGND
+rings lie under met5 straps of their own supply (section 10.3). The channels face every read port, so each
 capture register sits next to its memory.
 
 The cell area by unit sets the size of each region, as the table shows.
@@ -577,24 +579,59 @@ the design did not fit (section 11.5).
 -----------------------
 
 The core clock leaves the two multiplexers beside the keep-out's east
-face and runs on a trunk of large buffers on met3 and met4, with double
-width and spacing, to tap points spread over the open regions. Below the
-taps the tree builder balances the leaves, SRAM clock pins included, with
-its skew bounded. The two legs of the glitch-free multiplexer use the same
-cells, so both plans see the same tree.
+face and reaches two root buffers beside them. Each buffer stage costs
+about 0.4 ns at the slow corner, more than the long wires between them,
+so the trunk has as few stages as it can. Fan buffers in a block beside
+the roots each drive one branch of long wire, on met3 and met4 with
+double spacing, to the taps of up to three sink clusters of about
+600 x 600 um. The tree builder balances the leaves below each tap, SRAM
+clock pins included, with its skew bounded at 0.15 ns, and its root
+buffer serves as the tap. A clock gate over several branches (engine,
+covariance unit, lane 0) stands beside the roots in place of a fan buffer
+and drives one branch buffer for each branch. Timing covers the enable
+paths into these gates at their early clock. A gate over one branch (lanes 1 and
+2, ingress) stands at the centre of its taps, near the logic of its
+enable.
+
+Early taps get delay cells up to the latest tap. The delay that all taps
+of a gate or of a branch share goes ahead of the gate or the branch
+buffer, where the edge is still sharp, and only the rest goes at the tap.
+After routing, a tap that came out late behind a delay cell gets a
+smaller cell or none, and only a tap more than 0.35 ns early is padded.
+The two legs of the glitch-free multiplexer use the same cells, so both
+plans see the same tree.
 
 The budget from the clk_ais and clk_vde pins to a sink is 4.5 ns of
 insertion and 0.6 ns of skew in both plans, at every corner.
 
-============================================  ============
-Part of the clock path                        Budget (ss)
-============================================  ============
-Clock gate, merge gate and scan multiplexer   0.8 ns
-Trunk to the taps                             1.8 ns
-Taps to the leaves, clock gates included      1.4 ns
-Margin                                        0.5 ns
-Total                                         4.5 ns
-============================================  ============
+The table gives the budget of the plan and the latest path of the final
+layout of commit fea309f (extracted, ss), through the covariance unit's
+gate.
+
+============================================  ===========  ===========
+Part of the clock path                        Budget (ss)  Final (ss)
+============================================  ===========  ===========
+Port buffer, leg gate, merge gate, scan mux   0.8 ns       1.13 ns
+Root buffer                                   (trunk)      0.40 ns
+Trunk to the taps, gate and delay included    1.8 ns       1.8 ns
+Taps to the leaves                            1.4 ns       1.25 ns
+Margin                                        0.5 ns       none
+Total                                         4.5 ns       4.58 ns
+============================================  ===========  ===========
+
+10.3 Power grid
+---------------
+
+The grid has met1 rails on every row, met4 straps of 1.6 um at a pitch of
+27.14 um and met5 straps of 1.6 um in VPWR and VGND pairs 3.4 um apart, at
+a pitch of 27.145 um. Both strap layers run to the die edges, where the
+SoC's ring feeds them. An upright memory joins the grid where met5 crosses
+its met4 rings. The turned BURST memory has its met4 rings along the met5
+straps, and its met3 rings are crossed by met4 wires of its array, so it is
+placed with its outer VPWR ring under a VPWR strap. The pair spacing and
+pitch then put a VGND strap on its outer VGND ring and on its inner VGND
+ring 25 pitches away. The floorplan stage stops if either supply of that
+memory has no via on met5 or any via on met3.
 
 11 Sizes and margins
 ====================

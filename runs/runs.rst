@@ -105,3 +105,107 @@ overflow and DRC are given once a stage measures them.
      - 117 (supply straps at the turned memory)
      - see route1.rst
      - route1.rst
+   * - s1
+     - 03e58b2
+     - 3
+     - whole sign-off on r1
+     - 97,062
+     - see route1.rst
+     - +0.019 / +0.792 (signoff)
+     - 0
+     - +0.408 (ss), +0.115 (ff); shift -1.377
+     - 0 gcell edges
+     - deck DRC on a GDS without 3,762 cells
+     - see signoff1.rst
+     - signoff1.rst
+   * - t1
+     - e00f902 + grid and scan head changes
+     - 3
+     - detailed route, ECO, GDS
+     - 97,062
+     - not counted
+     - +0.027 / not run (ECO, extracted)
+     - 0
+     - +0.384 (ss), +0.116 (ff)
+     - 0 gcell edges
+     - 0 router markers; LVS passed
+     - not counted
+     - clock2.rst
+   * - t2
+     - e00f902 + trunk changes
+     - 3
+     - detailed route, ECO, GDS
+     - 97,062
+     - not counted
+     - +0.158 / not run (ECO)
+     - 0
+     - +0.382 (ss), +0.032 (ff)
+     - 0 gcell edges
+     - 0 router markers
+     - not counted
+     - clock2.rst
+   * - t3
+     - e00f902 + trunk changes
+     - 3
+     - detailed route, ECO, GDS
+     - 97,062
+     - not counted
+     - +0.122 / not run (ECO)
+     - 0
+     - +0.376 (ss), +0.118 (ff)
+     - 0 gcell edges
+     - 0 router markers
+     - not counted
+     - clock2.rst
+   * - t4
+     - e00f902 + trunk changes
+     - 3
+     - detailed route, ECO, GDS
+     - 97,062
+     - not counted
+     - +0.380 / not run (ECO)
+     - 0
+     - +0.222 (ss), +0.015 (ff)
+     - 0 gcell edges
+     - 0 router markers
+     - not counted
+     - clock2.rst
+   * - t5
+     - e00f902 + trunk changes
+     - 3
+     - detailed route, ECO, GDS
+     - 97,062
+     - not counted
+     - +0.304 / not run (ECO)
+     - 0
+     - +0.428 (ss), +0.126 (ff)
+     - 0 gcell edges
+     - 0 router markers
+     - not counted
+     - clock2.rst
+   * - t6
+     - fea309f
+     - 3
+     - detailed route, ECO, GDS
+     - 97,062
+     - 109,291 (without fill and taps)
+     - +0.318 / not run (ECO)
+     - 0
+     - +0.428 (ss), +0.126 (ff)
+     - 0 gcell edges
+     - 0 router markers
+     - 1.21 (at the clock stage)
+     - clock2.rst
+   * - s2
+     - 565490c (layout of t6)
+     - 3
+     - whole sign-off on t6
+     - 97,062
+     - 109,291
+     - see signoff2.rst
+     - 0
+     - see signoff2.rst
+     - 0 gcell edges
+     - see signoff2.rst
+     - 1.21
+     - signoff2.rst
