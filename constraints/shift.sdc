@@ -44,10 +44,12 @@ set_false_path -hold -from [get_clocks clk_vde] -to [get_clocks clk_ais]
 
 # ---------------------------------------------------------------- reset into the mux legs
 # In scan mode rst_n reaches the unscanned leg flops directly. It arrives
-# at the tester's 16 ns and is bounded to that plus one clk_ais period of
-# wire, with no removal check, as the leg clocks are unrelated to scan_clk.
+# at the tester's 16 ns, counted from scan_clk at the port registers (up to
+# the 4.5 ns insertion limit), and is bounded to that plus one clk_ais
+# period of wire, with no removal check, as the leg clocks are unrelated to
+# scan_clk.
 set leg_flops [get_cells {u_clkrst.u_plan_mux.*}]
-set_max_delay 24.680 -ignore_clock_latency -from [get_ports rst_n] -to $leg_flops
+set_max_delay 29.180 -ignore_clock_latency -from [get_ports rst_n] -to $leg_flops
 set_false_path -hold -from [get_ports rst_n] -to $leg_flops
 
 # ---------------------------------------------------------------- functional captures

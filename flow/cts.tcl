@@ -273,6 +273,7 @@ set tap_buffers {}
 set tap_gates   {}
 set tap_entries  {}
 set tap_branches {}
+set root_gates   {}
 set count 0
 foreach {domain branches} $plans {
   set gate ""
@@ -283,6 +284,7 @@ foreach {domain branches} $plans {
       set gate_xy [beside_root]
       move_to $gate {*}$gate_xy
       [$gate findITerm CLK] connect $root_net
+      lappend root_gates $gate
       set entry $domain/CLK
     } else {
       set gate_xy [dict get [lindex $branches 0] centre]
@@ -531,6 +533,27 @@ for {set round 1} {$round <= 12} {incr round} {
   lappend trunk_cells $delay
 }
 detailed_placement
+
+# ---------------------------------------------------------------- test enables of the root-side gates
+# A gate beside the root sits far from the logic of its unit. Its test
+# enable is constant in every functional mode, so repair leaves that long
+# wire alone; a buffer halfway along it keeps the slew in bounds.
+foreach gate $root_gates {
+  set name [plain_name $gate]
+  set driver_xy ""
+  foreach iterm [[[$gate findITerm SCE] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_xy [pin_xy $iterm]
+    }
+  }
+  if {$driver_xy eq ""} {
+    error "cts: no driver on the test enable of $name"
+  }
+  lassign [pin_xy [$gate findITerm SCE]] gate_x gate_y
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $name/SCE] \
+                -buffer_name test_enable_buffer -net_name test_enable_wire]
+  move_to $buffer [expr {([lindex $driver_xy 0] + $gate_x) / 2.0}] [expr {([lindex $driver_xy 1] + $gate_y) / 2.0}]
+}
 
 # Repair leaves the trunk as it stands.
 foreach net $trunk_nets {
