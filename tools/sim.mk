@@ -25,7 +25,7 @@ SIM_BENCH := tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
 SIM_TOP := illampu_bf_tb
 
 # One run per entry; the period of clk_ais is added last, as sign-off does.
-SIM_RUNS := workload ais vde_gaps plan_change reset reset_offsets apb \
+SIM_RUNS := workload ais vde_gaps plan_change reset reset_offsets apb weight_stream \
             engine_clusters engine_cases engine_swap engine_fullscale
 
 # ---------------------------------------------------------------- case files
