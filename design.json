@@ -95,7 +95,8 @@
       "+test=engine_clusters",
       "+test=engine_cases",
       "+test=engine_swap",
-      "+test=engine_fullscale"
+      "+test=engine_fullscale",
+      "+test=weight_stream"
     ]
   },
   "spec": "doc/spec.rst",

@@ -608,6 +608,19 @@ def case_engine_cases(rng):
     s, bank, config = engine_segment(case, values, [("DETECT_LEVEL", register_of_level(level))], snapshots)
     assert len(add_expectation(s, config, bank, level, [(u, v)])) == 1
     add_weight_probes(s, 3006)
+
+    # Elements 0 and 1 at a quarter of the amplitude, so the greatest power
+    # is not in word 496 and sets a larger block shift than that word would.
+    u, v = grid_point(config, 6.3, 0.8)
+    sources = [(u, v, 8000)]
+    snapshots = [(chan, [(i // 4, q // 4) if e < 2 else (i, q) for e, (i, q) in enumerate(data)])
+                 for chan, data in coded_snapshots(config, sources, 4, 30, rng)]
+    level, _ = level_between(config, snapshots, 1, 1)
+    s, bank, config = engine_segment(case, values, [("DETECT_LEVEL", register_of_level(level))], snapshots)
+    powers = [max(0, m.signed(word, 32)) for word in bank.real[496:] + bank.imag[496:]]
+    assert max(0, max(powers).bit_length() - 17) > max(0, max(powers[0], powers[16]).bit_length() - 17)
+    assert len(add_expectation(s, config, bank, level, [(u, v)])) == 1
+    add_weight_probes(s, 3007)
     return case
 
 

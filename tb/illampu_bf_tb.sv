@@ -560,6 +560,24 @@ module illampu_bf_tb;
     rst_n_fell = 0;
   end
 
+  // After every rst_n, chn_ready stays low while the memories are cleared.
+  localparam int CLEAR_CYCLES = 512;
+
+  realtime rst_n_rose;
+  bit      ready_watch = 1'b0;
+
+  always @(posedge rst_n) begin
+    rst_n_rose  = $realtime;
+    ready_watch = 1'b1;
+  end
+
+  always @(negedge clk_ais) if (ready_watch && rst_n && chn_ready === 1'b1) begin
+    ready_watch = 1'b0;
+    if (cycles_between(rst_n_rose, $realtime, period_ais) < CLEAR_CYCLES)
+      fail($sformatf("chn_ready rose %0d cycles after rst_n, before the %0d-cycle memory clear",
+                     cycles_between(rst_n_rose, $realtime, period_ais), CLEAR_CYCLES));
+  end
+
   task automatic pulse_rst_n(input realtime length);
     #0.3ns;
     rst_n = 1'b0;
@@ -1012,6 +1030,56 @@ module illampu_bf_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- run: weight_stream
+  // WEIGHT_DATA writes while every slot holds a snapshot, so passes run back
+  // to back with no idle window. The grant must come at a pass start within
+  // 546 cycles, and the crossings both ways get 10 pclk cycles. Every word is
+  // written with its own value, so the workload's beams still hold.
+  localparam int GRANT_CYCLES  = 546;
+  localparam int CROSSING_PCLK = 10;
+
+  task automatic run_weight_stream();
+    int          writes;
+    int          worst;
+    int          index;
+    bit          refused;
+    realtime     start;
+    realtime     limit;
+    logic [63:0] entry;
+    load_case("workload");
+    wait_links_open(2000, "weight stream start");
+    apply_registers(0);
+    load_weights(0);
+    ais_cycles(300);
+    segment_compare(0);
+    push_beats(0);
+    while (!(u_west.accepted_first >= 4)) @(posedge clk_ais);
+
+    limit  = GRANT_CYCLES * period_ais + CROSSING_PCLK * PERIOD_PCLK;
+    writes = 0;
+    worst  = 0;
+    while (u_west.beats.size() > 0) begin
+      index = (5 * writes * writes + 3 * writes + 3) % cells * 32 + (11 * writes) % 32;
+      entry = case_mem[field(0, F_WEIGHT) + index];
+      apb_write(WEIGHT_ADDR, {19'h0, entry[44:32]});
+      repeat (writes % 8) @(posedge clk_ais);
+      start = $realtime;
+      apb_command(WEIGHT_DATA, entry[31:0], refused);
+      if (refused) fail($sformatf("WEIGHT_DATA write %0d refused during the stream", writes));
+      if (cycles_between(start, $realtime, period_ais) > worst) worst = cycles_between(start, $realtime, period_ais);
+      if ($realtime - start > limit)
+        fail($sformatf("WEIGHT_DATA write %0d to cell %0d took %0d cycles during back-to-back passes, limit %0d",
+                       writes, index / 32, cycles_between(start, $realtime, period_ais),
+                       cycles_between(0, limit, period_ais)));
+      writes++;
+    end
+    if (writes < 4) fail($sformatf("only %0d weight writes during the stream", writes));
+    $display("FIGURE weight_write_cycles %0d", worst);
+    $display("INFO: %0d weight writes during the stream", writes);
+    wait_west_done(200000, "weight stream");
+    wait_samples(20000, "weight stream", 0);
+  endtask
+
   // ---------------------------------------------------------------- run: apb
   task automatic run_apb();
     logic [11:0] undefined [13] = '{12'h014, 12'h018, 12'h01C, 12'h050, 12'h05C, 12'h074, 12'h07C,
@@ -1421,6 +1489,7 @@ module illampu_bf_tb;
     engine_update(0, "strong source with sidelobes");
     engine_update(1, "source on a cell boundary");
     engine_update(2, "coincident sources");
+    engine_update(3, "weak elements 0 and 1");
     apb_expect(SKIPS, 0);
   endtask
 
@@ -1491,6 +1560,7 @@ module illampu_bf_tb;
       "reset":           run_reset();
       "reset_offsets":   run_reset_offsets();
       "apb":             run_apb();
+      "weight_stream":   run_weight_stream();
       "engine_clusters":  run_engine_clusters();
       "engine_cases":     run_engine_cases();
       "engine_swap":      run_engine_swap();
