@@ -7,6 +7,51 @@ source $::env(FLOW_DIR)/common.tcl
 read_libraries
 read_db $::env(INPUT_DB)
 
+# ---------------------------------------------------------------- fill next to npc cells
+# Decap fill breaks npc.2 against the left edge of and2_0 and the right edge
+# of o21ai_0 as their neighbours do. Placement keeps a site free there, and
+# a plain fill cell takes it before the decap cells come in.
+set block [ord::get_db_block]
+set fill_one [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
+set site_width [$fill_one getWidth]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# A site outside every row has no neighbour to guard against.
+proc in_row {x y} {
+  global row_spans site_width
+  if {![dict exists $row_spans $y]} {
+    return 0
+  }
+  foreach span [dict get $row_spans $y] {
+    if {$x >= [lindex $span 0] && $x + $site_width <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set guards 0
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    sky130_fd_sc_hd__and2_0  { set x [expr {[[$inst getBBox] xMin] - $site_width}] }
+    sky130_fd_sc_hd__o21ai_0 { set x [[$inst getBBox] xMax] }
+    default                  { continue }
+  }
+  if {![in_row $x [[$inst getBBox] yMin]]} {
+    continue
+  }
+  set guard [odb::dbInst_create $block $fill_one "NPC_GUARD_$guards"]
+  $guard setOrient [$inst getOrient]
+  $guard setLocation $x [[$inst getBBox] yMin]
+  $guard setPlacementStatus PLACED
+  incr guards
+}
+puts "finish: $guards fill cells beside and2_0 and o21ai_0"
+
 # ---------------------------------------------------------------- fill
 # Decap cells take the gaps they fit, plain fill the rest, so every row
 # carries continuous wells and rails.

@@ -68,6 +68,17 @@ detailed_placement
 route_globally
 estimate_parasitics -global_routing
 report_corner_slack "global route after repair"
+
+# Repair moves cells, and the new global routes can take back some slack,
+# so a second round follows a miss.
+if {[sta::worst_slack -corner ss -max] < 0} {
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  route_globally
+  estimate_parasitics -global_routing
+  report_corner_slack "global route after second repair"
+}
 write_db [stage_file groute.odb]
 
 # Detailed routing starts only where setup is nearly met; a larger miss
