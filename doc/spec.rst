@@ -575,6 +575,10 @@ floorplan check.
 The plan's four-row floorplan of 3,240 x 2,160 um served LANES = 8, where
 the design did not fit (section 11.5).
 
+The outline is fixed at RTL freeze: 2,798.88 x 1,865.92 um, 5.222 mm2, at a
+starting utilization of 54.4 % (1,134,710 um2 of cells after the scan swap
+over 2,087,582 um2 of open regions).
+
 10.2 Clock distribution
 -----------------------
 
@@ -632,6 +636,19 @@ placed with its outer VPWR ring under a VPWR strap. The pair spacing and
 pitch then put a VGND strap on its outer VGND ring and on its inner VGND
 ring 25 pitches away. The floorplan stage stops if either supply of that
 memory has no via on met5 or any via on met3.
+
+10.4 Scan
+---------
+
+Every flop outside the clock multiplexer and the reset synchronizers is a
+scan flop. After global placement the flops are stitched by location into
+16 chains of 1,362 or 1,363 flops, core flops first, and the chains are
+assigned to scan_in and scan_out by position along the south edge. No
+chain ends on the first stage of a synchronizer. Each chain head sits
+behind a port buffer and a delay cell, which hold the first bit against
+the scan clock's insertion delay in shift mode. The stitch report lists
+every chain in shift order, and the scan shift simulation of the final
+netlist checks each chain against it.
 
 11 Sizes and margins
 ====================

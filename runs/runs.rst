@@ -7,7 +7,8 @@ Runs
 ====
 
 Every run that decided something is listed below, with the commit of the
-sources it read. Timing is setup at ss (1.60 V, 100 C) with 5 % OCV on
+sources it read. The main figures of the last whole sign-off run are kept in
+``signoff.csv``, which ``signoff run --record`` writes. Timing is setup at ss (1.60 V, 100 C) with 5 % OCV on
 estimated wires and ideal clocks, unless the stage says otherwise. Hold,
 overflow and DRC are given once a stage measures them.
 
@@ -209,3 +210,55 @@ overflow and DRC are given once a stage measures them.
      - see signoff2.rst
      - 1.21
      - signoff2.rst
+   * - t7
+     - 4ee8655
+     - 3
+     - detailed route, ECO, GDS
+     - 97,062
+     - not counted
+     - +0.148 / not run (ECO)
+     - 0
+     - +0.338 (ss), +0.126 (ff)
+     - 0 gcell edges
+     - 3 npc.2 (deck)
+     - not counted
+     - signoff3.rst
+   * - t8
+     - e44de34
+     - 3
+     - detailed route, ECO, GDS
+     - 97,062
+     - not counted
+     - +0.210 / not run (ECO)
+     - 0
+     - +0.427 (ss), +0.101 (ff)
+     - 0 gcell edges
+     - 0 router markers
+     - not counted
+     - signoff3.rst
+   * - t9
+     - 0d6f754
+     - 3
+     - detailed route, ECO, fill, GDS
+     - 97,062
+     - 109,769
+     - +0.210 / not run (ECO)
+     - 0
+     - +0.427 (ss), +0.101 (ff)
+     - 0 gcell edges
+     - 0 router markers
+     - 1.23
+     - signoff3.rst
+   * - s3
+     - 7698ed0 (layout of t9)
+     - 3
+     - whole sign-off on t9
+     - 97,053 (sign-off count)
+     - 109,769
+     - +0.178 / +0.868
+     - 0
+     - +0.463 (ss), +0.082 (ff)
+     - 0 gcell edges
+     - 0 (deck), 0 (router)
+     - 1.23
+     - signoff3.rst

@@ -9,41 +9,54 @@ descriptors and samples to the demodulators. It is one flat block on
 sky130hd (sky130_fd_sc_hd cells, nine sky130_sram_2kbyte_1rw1r_32x512_8
 memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout, run r1](runs/illampu_bf_route.png)
+![Routed layout, run t9](runs/illampu_bf_route.png)
 
 The design is **not signed off**. It is routed to GDS on its derived
-floorplan, and one whole sign-off run (s1) has been made; its open items
-stand in `signoff/pending` with their figures.
+floorplan, and its open items stand in `signoff/pending` with their figures.
+The RTL is frozen (see below).
 
 ## Targets and results
 
 Each figure names the run that produced it; the runs are listed in
-`runs/runs.rst`. s1 is the whole sign-off run on commit 03e58b2; fix2 is a
-run of the timing, electrical, crossing and LVS checks on commit 4217bad.
+`runs/runs.rst`. s3 is the whole sign-off run on commit 7698ed0, and the
+clock report is `scripts/clock_report.tcl` on the same layout.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, ais, ss | >= 0 ns | +0.019 ns (s1), -0.016 ns (fix2, 1 endpoint) | s1, fix2 | open |
-| Setup, vde, ss | >= 0 ns | +0.792 ns | s1 | met |
-| Setup, shift, ss | >= 0 ns | +0.177 ns | s1 | met |
-| Hold, ais and vde, ss / ff | >= 0 ns | +0.408 / +0.115 ns | s1 | met |
-| Hold, shift | >= 0 ns | -0.561 ns, 1 endpoint | fix2 | open |
-| Sustained cycles per snapshot | <= 512 | 512 | s1 bench | met |
-| First beat to first beam sample | <= 44 cycles | 43 | s1 bench | met |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench), 687 / 739 (mode-switch test) | s1 bench; mode-switch on RTL and routed netlist of 4217bad | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | mode-switch test, RTL and routed netlist | met |
-| clk_core skew at ss | <= 0.6 ns | 0.41 ns | clock report, 4217bad | met |
-| clk_core insertion at ss | <= 4.5 ns | 6.67 ns | clock report, 4217bad | open |
-| Static IR drop per rail | <= 2 % | 0.49 % | s1 | met |
-| Power, sustained workload | none | 197.8 mW | s1 | recorded |
-| Router DRC | 0 | 0 | s1 | met |
-| Deck DRC and LVS | clean | open, see `signoff/pending` | s1, fix2 | open |
-| Mutants, general / control | 85 % / 70 % | 100 % / 80 % | mutants run after b82f891 | met |
-| Coverage, lines and branches | 90 % | passed | s1 | met |
-| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5.22 mm2 | p5 | met |
-| Open-region utilization | 55 % | 47 to 56 % | p5 | met |
-| Placed cells | about 90,000 | 111,866 at LANES = 3 | s1 | 24 % over |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | s1 | open |
+| Setup, ais / vde / shift, ss | >= 0 ns | +0.178 / +0.868 / +4.433 ns | s3 | met |
+| Hold, every mode, ss / ff | >= 0 ns | +0.429 / +0.082 ns | s3 | met |
+| Sustained cycles per snapshot | <= 512 | 512 | s3 bench | met |
+| First beat to first beam sample | <= 44 cycles | 43 | s3 bench | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench), 687 / 739 (mode-switch test) | s3 bench; mode switch on RTL and final netlist of 7698ed0 | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | mode switch, RTL and final netlist of 7698ed0 | met |
+| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.47 / 0.31 / 0.23 ns | clock report, 7698ed0 | met |
+| clk_core insertion, ss | <= 4.5 ns | 4.63 ns (ais), 4.62 ns (vde) | clock report, 7698ed0 | **open** |
+| clk_core insertion, tt / ff | <= 4.5 ns | 2.59 / 1.78 ns | clock report, 7698ed0 | met |
+| Static IR drop per rail | <= 2 % | 0.70 % | s3 | met |
+| Power, sustained workload | none | 197.3 mW (111.4 mW in the memories) | s3 | recorded |
+| Router DRC, deck DRC, LVS | clean | 0, 0, clean | s3 | met |
+| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | s3 | met |
+| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | s3 | met |
+| Scan shift, 16 chains | every bit through | pass | scan-shift, 7698ed0 | met |
+| Equivalence of the final netlist | proved | equivalent | equiv-final, 7698ed0 | met |
+| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5.222 mm2 | s3 | met |
+| Starting utilization (open regions) | 55 % | 54.4 % | floorplan of 7698ed0 | met |
+| Placed cells | about 90,000 | 109,769 at LANES = 3 | s3 | 22 % over |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | s3 | met |
+
+The sign-off command passes, but the design is not signed off: the
+project's clock report fails the clk_core insertion limit at ss by 0.13 ns
+(`runs/clock2.rst`), and that item stays in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen from commit 7698ed0. The outline derived by the
+floorplan stage at LANES = 3 is 2,798.88 x 1,865.92 um (3:2), a die area
+of 5.222 mm2. The starting utilization, as the specification defines it
+(section 10.1: cell area after the scan swap over the open regions), is
+54.4 % (1,134,710 um2 over 2,087,582 um2). From here on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 ## Building and testing
 
@@ -55,12 +68,24 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/illampu_bf.toml --only lock,design,bench,mutants`,
-synthesis, floorplan and placement at full size, the floorplan check and
-`signoff run --early` on the placed design. Other targets: `make synth`,
-`make floorplan`, `make place`, `make picture`, and the simulator targets
-of `tools/sim.mk` (`bench-verilator`, `bench-sim`, `mode-switch-rtl`,
-`mode-switch-netlist`, `reset-x`, `sim-fault-checks`).
+It runs `signoff run signoff/illampu_bf.toml --only
+lock,design,bench,coverage,mutants`, then the flow at full size from
+synthesis through detailed routing, the ECO stage and fill, with the
+floorplan check and `signoff run --early` on the placed design. On the
+final layout it runs the route check (`scripts/check_route.py`: router
+DRC, antennas, open nets and supplies, and negative slack that
+`signoff/pending` does not list), which is also seen to fail on spoiled
+inputs (`check-route-fault`), the scan shift through all 16 chains
+(`scan-shift`, and `scan-shift-fault` on a broken chain), and the
+equivalence of the synthesized, placed and final netlists with the RTL.
+`.ci/run` runs these steps one by one and counts them.
+
+`make signoff` rebuilds every stage to GDS and runs the sign-off command
+and the project's own checks (floorplan, route, scan shift, equivalence,
+mode switch on RTL and final netlist, four-state reset, clock insertion
+and skew). It runs outside CI. Other targets: `make synth`, `floorplan`,
+`place`, `cts`, `route`, `eco`, `final`, `gds`, `clock-report`,
+`route-picture`, and the simulator targets of `tools/sim.mk`.
 
 `build/` is a scratch folder; every result rebuilds from the committed
 files.
@@ -72,10 +97,10 @@ files.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and case generator |
-| `tests/` | generated cases, mode-switch and four-state reset benches |
+| `tests/` | generated cases, mode-switch, four-state reset and scan shift benches |
 | `constraints/` | SDC of the modes ais, vde and shift |
 | `flow/` | floorplan, power grid, scan, placement and later stages |
-| `scripts/` | floorplan check, clock report, layout picture |
+| `scripts/` | floorplan, route and scan chain checks, clock report, GDS merge, pictures |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table and records of the layout runs |
