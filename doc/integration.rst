@@ -37,8 +37,8 @@ since it belongs to the synthesizer.
 
 The block's clock insertion delay from the clk_ais and clk_vde pins is at
 most 4.5 ns in both plans, and the skew across its sinks at most 0.6 ns.
-The final layout of commit fea309f measures 4.58 ns and 0.42 ns at ss
-(1.86 ns and 0.21 ns at ff), so the insertion limit is not met yet.
+The final layout of commit 7698ed0 measures 4.63 ns and 0.47 ns at ss
+(1.78 ns and 0.23 ns at ff), so the insertion limit is not met yet.
 The port budgets of the specification (section 2) count from the mean
 clock arrival at the port registers, so partners may clock their
 registers at the synthesizer outputs and allow for that insertion.
