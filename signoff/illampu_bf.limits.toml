@@ -139,3 +139,12 @@ max = 44
 [[goal]]
 figure = "bench_resume_cycles"
 max = 4000
+
+# ---------------------------------------------------------------- outline
+# Fixed at RTL freeze: 2,798.88 x 1,865.92 um (3:2) at 55 % starting
+# utilization of the open regions, 5,222,486 um2, within the die plan's 7 mm2.
+
+[[goal]]
+figure = "die_area_um2"
+min = 5222400
+max = 5222500
