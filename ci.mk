@@ -5,11 +5,11 @@
 SIGNOFF_CONFIG := signoff/illampu_bf.toml
 CI_JOBS        ?= 8
 
-.PHONY: ci ci-function ci-early check-route check-route-fault
+.PHONY: ci ci-function ci-early check-route check-route-fault check-scan-enable check-scan-enable-fault
 
 # ---------------------------------------------------------------- every landing
 ci: ci-function place check-floorplan ci-early final check-route check-route-fault scan-shift scan-shift-fault \
-    equiv equiv-place equiv-final
+    check-scan-enable check-scan-enable-fault equiv equiv-place equiv-final
 
 # Lock, design description, testbench, coverage and mutants on the RTL.
 ci-function:
@@ -125,11 +125,44 @@ check-route-fault: scripts/check_route.py
 	@$(call route_case,pending_missing) && rm pending
 	$(call route_expect,pending_missing,fail,pending: missing)
 
+# ---------------------------------------------------------------- scan enable
+# Shift mode drops hold into the D pins of every scan flop, which is safe
+# only while each SCE pin follows scan_en. The check traces every SCE pin of
+# the final netlist back to the port through buffers and inverter pairs.
+SCAN_ENABLE_NETLIST = $(BUILD)/final/$(DESIGN).v
+SCAN_ENABLE_FAULT   = $(BUILD)/scan_enable_fault
+
+scan_enable_check = $(PYTHON) scripts/check_scan_enable.py --top $(DESIGN) --liberty $(CELL_LIB)
+
+check-scan-enable: scripts/check_scan_enable.py
+	@test -f $(SCAN_ENABLE_NETLIST) || { echo "check-scan-enable: no netlist at $(SCAN_ENABLE_NETLIST)"; exit 1; }
+	$(scan_enable_check) --netlist $(SCAN_ENABLE_NETLIST)
+
+# Each case moves the SCE pin of one flop in a copy of the netlist, and
+# the check must fail on it with exactly one FAIL line holding the text.
+# $(call scan_enable_expect,CASE,TEXT)
+define scan_enable_expect
+	@mkdir -p $(SCAN_ENABLE_FAULT)
+	@$(scan_enable_check) --netlist $(SCAN_ENABLE_NETLIST) --spoil $(1) --out $(SCAN_ENABLE_FAULT)/$(1).v
+	@output=$(SCAN_ENABLE_FAULT)/$(1).out; \
+	$(scan_enable_check) --netlist $(SCAN_ENABLE_FAULT)/$(1).v > $$output 2>&1; status=$$?; \
+	[ $$status -eq 1 ] && [ "$$(tail -n 1 $$output)" = "scan enable check: 1 failures" ] && \
+	  grep '^FAIL ' $$output | grep -qF -- '$(2)' \
+	  || { echo "check-scan-enable-fault: $(1) should fail with '$(2)'"; cat $$output; exit 1; }; \
+	echo "check-scan-enable-fault: $(1), fail as expected: $$(grep -m 1 '^FAIL ' $$output)"
+endef
+
+check-scan-enable-fault: scripts/check_scan_enable.py
+	@test -f $(SCAN_ENABLE_NETLIST) || { echo "check-scan-enable-fault: no netlist at $(SCAN_ENABLE_NETLIST)"; exit 1; }
+	@rm -rf $(SCAN_ENABLE_FAULT)
+	$(call scan_enable_expect,logic,which is neither a buffer nor an inverter)
+	$(call scan_enable_expect,inverted,is the inverse of scan_en)
+
 # ---------------------------------------------------------------- whole sign-off
 # Rebuilds every stage to GDS, then runs the sign-off command and the
 # project's own checks; each runs even when an earlier one fails.
-OWN_CHECKS := check-floorplan check-route check-route-fault scan-shift scan-shift-fault equiv equiv-place equiv-final \
-              mode-switch-rtl reset-x sim-fault-checks clock-report
+OWN_CHECKS := check-floorplan check-route check-route-fault scan-shift scan-shift-fault check-scan-enable \
+              check-scan-enable-fault equiv equiv-place equiv-final mode-switch-rtl reset-x sim-fault-checks clock-report
 
 .PHONY: signoff
 signoff: gds
