@@ -13,6 +13,15 @@
 `endif
 `endif
 
+// The leg enables keep their RTL names in the flattened netlist.
+`ifdef NETLIST
+`define AIS_ON_PROBE dut.\u_clkrst.u_plan_mux.a_on
+`define VDE_ON_PROBE dut.\u_clkrst.u_plan_mux.b_on
+`else
+`define AIS_ON_PROBE dut.u_clkrst.u_plan_mux.a_on
+`define VDE_ON_PROBE dut.u_clkrst.u_plan_mux.b_on
+`endif
+
 module mode_switch_tb;
 
   timeunit 1ns;
@@ -195,11 +204,25 @@ module mode_switch_tb;
   // ---------------------------------------------------------------- clock probe
   wire clk_probe = `CLOCK_PROBE;
 
+  // Phases are also kept for each switch, from the CTRL write to the
+  // STATUS read that ends it, and apart for the time outside switches.
+  localparam int WINDOW_RUN    = 0;
+  localparam int WINDOW_TO_VDE = 1;
+  localparam int WINDOW_TO_AIS = 2;
+
   realtime ais_rise;
   realtime vde_rise;
   realtime last_edge;
   realtime shortest_high;
   realtime shortest_low;
+  realtime window_high [3];
+  realtime window_low  [3];
+  realtime window_stop [3];
+  realtime stop_before [3];
+  realtime stop_after  [3];
+  realtime last_high;
+  bit      after_stop;
+  int      window;
   bit      phase_watch;
   bit      edge_seen;
 
@@ -208,6 +231,14 @@ module mode_switch_tb;
     vde_rise      = -1.0;
     shortest_high = 1.0e9;
     shortest_low  = 1.0e9;
+    window_high   = '{1.0e9, 1.0e9, 1.0e9};
+    window_low    = '{1.0e9, 1.0e9, 1.0e9};
+    window_stop   = '{0.0, 0.0, 0.0};
+    stop_before   = '{0.0, 0.0, 0.0};
+    stop_after    = '{0.0, 0.0, 0.0};
+    last_high     = 0.0;
+    after_stop    = 1'b0;
+    window        = WINDOW_RUN;
     phase_watch   = 1'b0;
     edge_seen     = 1'b0;
   end
@@ -225,6 +256,19 @@ module mode_switch_tb;
         width = $realtime - last_edge;
         if (clk_probe === 1'b0 && width < shortest_high) shortest_high = width;
         if (clk_probe === 1'b1 && width < shortest_low) shortest_low = width;
+        if (clk_probe === 1'b0 && width < window_high[window]) window_high[window] = width;
+        if (clk_probe === 1'b1 && width < window_low[window]) window_low[window] = width;
+
+        // the longest low phase of a window and the high phases around it
+        if (clk_probe === 1'b0) begin
+          if (after_stop) stop_after[window] = width;
+          after_stop = 1'b0;
+          last_high  = width;
+        end else if (width > window_stop[window]) begin
+          window_stop[window] = width;
+          stop_before[window] = last_high;
+          after_stop          = 1'b1;
+        end
         if (width < min_phase * 1.0ns - 0.0005ns)
           fail($sformatf("%s phase of %0.3f ns at the core clock, limit %0.3f ns", clk_probe ? "low" : "high",
                          width, min_phase));
@@ -234,10 +278,76 @@ module mode_switch_tb;
     end
   end
 
+  // ---------------------------------------------------------------- leg enables at the status synchronizers
+  // Each leg enable leaves a flop on its raw leg clock and is taken by the
+  // control unit's synchronizer at the leaves of the core tree, with no hold
+  // check. That holds because an enable rises only while the core clock is
+  // stopped and falls only on the last edge of its own leg, and because no
+  // other core edge comes within one clk_ais period of the change, which
+  // covers the insertion delay before it and the bounded wire after it.
+  wire ais_on = `AIS_ON_PROBE;
+  wire vde_on = `VDE_ON_PROBE;
+
+  realtime core_rise;
+  realtime core_rise_before;
+  realtime enable_time [2];
+  bit      enable_rose [2];
+  real     enable_quiet;
+  int      enable_changes [2];
+
+  initial begin
+    core_rise        = -1.0e9;
+    core_rise_before = -1.0e9;
+    enable_time      = '{-1.0e9, -1.0e9};
+    enable_rose      = '{1'b0, 1'b0};
+    enable_changes   = '{0, 0};
+  end
+
+  // Either the enable or the probe can move first within the time step of
+  // a leg edge, so each side looks for the other at the same time.
+  task automatic enable_changed(input int leg, input logic value);
+    string name;
+    realtime earlier;
+    name = leg ? "vde_on" : "ais_on";
+    if (value !== 1'b0 && value !== 1'b1) begin
+      fail($sformatf("%s unknown", name));
+      return;
+    end
+    enable_time[leg] = $realtime;
+    enable_rose[leg] = value;
+    enable_changes[leg]++;
+    earlier = (core_rise == $realtime) ? core_rise_before : core_rise;
+    enable_rises_while_stopped: assert (!(value && core_rise == $realtime))
+      else fail($sformatf("%s rose on a core clock edge", name));
+    enable_quiet_before: assert ($realtime - earlier >= enable_quiet * 1.0ns - 0.0005ns)
+      else fail($sformatf("%s changed %0.3f ns after a core clock edge, limit %0.3f ns", name,
+                          $realtime - earlier, enable_quiet));
+  endtask
+
+  always @(ais_on) if (rst_n === 1'b1) enable_changed(0, ais_on);
+  always @(vde_on) if (rst_n === 1'b1) enable_changed(1, vde_on);
+
+  always @(posedge clk_probe) if (rst_n === 1'b1) begin
+    for (int leg = 0; leg < 2; leg++) begin
+      string name;
+      name = leg ? "vde_on" : "ais_on";
+      if (enable_time[leg] == $realtime) begin
+        enable_rises_while_stopped_edge: assert (!enable_rose[leg])
+          else fail($sformatf("%s rose on a core clock edge", name));
+      end else begin
+        enable_quiet_after: assert ($realtime - enable_time[leg] >= enable_quiet * 1.0ns - 0.0005ns)
+          else fail($sformatf("core clock edge %0.3f ns after %s changed, limit %0.3f ns",
+                              $realtime - enable_time[leg], name, enable_quiet));
+      end
+    end
+    core_rise_before = core_rise;
+    core_rise        = $realtime;
+  end
+
   // ---------------------------------------------------------------- transfers seen by the core
   // Port values are taken before the edge, as the core's registers take them.
   clocking core_edge @(posedge clk_probe);
-    input #1step chn_valid, chn_ready, dmd_valid, dmd_ready, dmd_data;
+    input #1step chn_valid, chn_first, chn_ready, chn_plan, dmd_valid, dmd_ready, dmd_data;
   endclocking
 
   int      core_beats;
@@ -248,15 +358,21 @@ module mode_switch_tb;
   bit      resume_open;
   int      resume_cycles;
   int      reopen_cycles;
+  int      snapshot_beats;
+  logic    plan_seen;
+  int      closing_beats;
 
   initial begin
-    core_beats    = 0;
-    core_words    = 0;
-    counting      = 1'b0;
-    target_source = SOURCE_NONE;
-    new_edges     = 0;
-    resume_open   = 1'b0;
-    resume_cycles = -1;
+    core_beats     = 0;
+    core_words     = 0;
+    counting       = 1'b0;
+    target_source  = SOURCE_NONE;
+    new_edges      = 0;
+    resume_open    = 1'b0;
+    resume_cycles  = -1;
+    snapshot_beats = 0;
+    plan_seen      = 1'b0;
+    closing_beats  = -1;
   end
 
   // The probe rises in the same time step as the leg that drives it.
@@ -271,7 +387,15 @@ module mode_switch_tb;
 
     if ($isunknown({core_edge.chn_valid, core_edge.chn_ready, core_edge.dmd_valid, core_edge.dmd_ready}))
       fail("link handshake unknown at a core clock edge");
-    if (core_edge.chn_valid === 1'b1 && core_edge.chn_ready === 1'b1) core_beats++;
+    if (core_edge.chn_valid === 1'b1 && core_edge.chn_ready === 1'b1) begin
+      core_beats++;
+      snapshot_beats = core_edge.chn_first ? 1 : snapshot_beats + 1;
+    end
+    // beats of the last snapshot before the links closed
+    if (core_edge.chn_plan !== plan_seen) begin
+      closing_beats = snapshot_beats;
+      plan_seen     = core_edge.chn_plan;
+    end
     if (core_edge.dmd_valid === 1'b1 && core_edge.dmd_ready === 1'b1) core_words++;
 
     if (resume_open && source == target_source) begin
@@ -339,7 +463,11 @@ module mode_switch_tb;
     resume_cycles = -1;
     reopen_cycles = -1;
     resume_open   = 1'b1;
+    closing_beats = -1;
+    window        = plan ? WINDOW_TO_VDE : WINDOW_TO_AIS;
     apb_write(CTRL, {30'h0, 1'b1, plan});
+    $display("FIGURE request_beat_%s %0d of %0d, west valid %b ready %b, east valid %b ready %b",
+             plan ? "vde" : "ais", snapshot_beats, ELEMENTS, chn_valid, chn_ready, dmd_valid, dmd_ready);
     ais_cycles(400);
     if (dmd_valid !== 1'b1) fail($sformatf("plan %0d: no word held on the stalled east link", plan));
     u_east.stall = 1'b0;
@@ -371,6 +499,8 @@ module mode_switch_tb;
     apb_read(STATUS, status);
     if (status[0] !== plan || status[1] !== 1'b0 || status[2] !== 1'b1)
       fail($sformatf("plan %0d: STATUS 0x%08h after the switch", plan, status));
+    window = WINDOW_RUN;
+    $display("FIGURE closing_beats_%s %0d", plan ? "vde" : "ais", closing_beats);
   endtask
 
   // ---------------------------------------------------------------- word checks
@@ -443,6 +573,8 @@ module mode_switch_tb;
     void'($value$plusargs("min_phase_ns=%f", min_phase));
     // partners are set after their own start values
     #(RESET_MIN);
+    enable_quiet = period_ns;
+    void'($value$plusargs("enable_quiet_ns=%f", enable_quiet));
     u_west.switch_delay = 37;
     u_west.ack_delay    = 11;
     u_east.switch_delay = 5;
@@ -510,6 +642,17 @@ module mode_switch_tb;
     $display("FIGURE east_words_core %0d", core_words);
     $display("FIGURE shortest_high_ns %0.3f", shortest_high);
     $display("FIGURE shortest_low_ns %0.3f", shortest_low);
+    foreach (window_high[k]) begin
+      string name;
+      name = (k == WINDOW_TO_VDE) ? "to_vde" : (k == WINDOW_TO_AIS) ? "to_ais" : "running";
+      $display("FIGURE phases_%s_ns shortest high %0.3f low %0.3f, longest low %0.3f between highs of %0.3f and %0.3f",
+               name, window_high[k], window_low[k], window_stop[k], stop_before[k], stop_after[k]);
+    end
+    $display("FIGURE leg_enable_changes ais_on %0d vde_on %0d", enable_changes[0], enable_changes[1]);
+    // on, off and on again for AIS, on and off for VDE
+    if (enable_changes[0] < 3 || enable_changes[1] < 2)
+      fail($sformatf("leg enables changed %0d and %0d times, the probes see too few",
+                     enable_changes[0], enable_changes[1]));
     if (u_west.accepted != core_beats)
       fail($sformatf("west link: partner sent %0d beats, core took %0d", u_west.accepted, core_beats));
     if (u_east.taken != core_words)
