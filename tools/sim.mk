@@ -152,6 +152,7 @@ sim-fault-checks: $(SIM_CHECK_DIR)/mode_switch_rtl.f $(SIM_CHECK_DIR)/reset_x.f
 	$(call poppy_fault,mode_switch_resume_limit,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+resume_limit=500)
 	$(call poppy_fault,mode_switch_ack_first,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+ack_first)
 	$(call poppy_fault,mode_switch_phase_limit,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+min_phase_ns=4.5)
+	$(call poppy_fault,mode_switch_enable_quiet,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+enable_quiet_ns=20)
 	$(call poppy_fault,reset_x_skip_reset,$(SIM_CHECK_DIR)/reset_x.f,reset_x_tb,+skip_reset)
 
 # ---------------------------------------------------------------- scan shift
