@@ -144,3 +144,31 @@ the testbench's plusargs name them.
      - Outline of 3,240 x 2,160 um with a routing gap beside W4, and one
        shared write bus for row 2 from the east column (section 10).
      - global routing with no overflow
+   * - 18
+     - The leg enable flops run on the raw leg clock and the control
+       unit's status synchronizers at the leaves of the tree. In its own
+       plan a falling enable reaches the synchronizer about one insertion
+       delay (up to 4.5 ns) ahead of the edge that launched it, a hold
+       failure inside one clock.
+     - moderate
+     - The path is bounded to one core period with no hold check. An
+       enable rises only with the core clock stopped and falls only on its
+       own leg's last edge, and no other core edge comes within one
+       clk_ais period of the change (section 8.5, proof 1).
+     - mode-switch test on RTL and the final netlist: assertions
+       enable_rises_while_stopped, enable_quiet_before and
+       enable_quiet_after; must-fail run ``mode_switch_enable_quiet``
+   * - 19
+     - In shift mode every register path into a D pin is timed on
+       scan_clk, also between the APB and core trees, where the path is
+       asynchronous in the functional modes and has no hold fix. Dropping
+       that hold check is safe only if every SCE pin equals scan_en. One
+       SCE pin fed from other logic would let its flop take D through a
+       hold failure.
+     - moderate
+     - Hold into the D pins is not checked in shift mode, and the final
+       netlist is checked to take every SCE pin from scan_en through
+       buffers and inverter pairs (section 8.5, proof 2).
+     - ``make check-scan-enable`` on the final netlist;
+       ``make check-scan-enable-fault`` with one SCE pin moved onto logic
+       and onto an inverted scan_en

@@ -476,6 +476,162 @@ commands and hold ``apb_pready`` low until the core acknowledges. The
 plan acknowledges and the active-plan status cross through two-stage
 synchronizers.
 
+8.4 Timing modes
+----------------
+
+Timing is signed off in three modes, each with constraints of its own. In
+ais and vde the core runs on clk_ais or clk_vde and the APB domain on pclk,
+with scan_mode and scan_en low. In shift scan_mode and scan_en are high and
+scan_clk clocks every scanned flip-flop. Setup and hold are checked in
+every mode at ss, and hold also at ff.
+
+Scan capture (scan_mode high, scan_en low) is not one of the signed-off
+modes. In capture both domains run on scan_clk, every scanned flip-flop
+takes D, and the clock-gate test enables, which follow scan_en, leave the
+gates to their functional enables. A path inside the core, or inside the
+APB domain, therefore runs through the same tree below its scan
+multiplexer as in the functional modes, and its setup at the functional
+period and its hold at ss and ff cover capture at 40 ns. Paths between the
+APB domain and the core are not covered. They are asynchronous in the
+functional modes, bounded with no hold check, while in capture both ends
+run on scan_clk through trees of different insertion delay, and no mode
+checks their hold. A pattern that captures across that boundary can fail
+on the tester for that reason.
+
+8.5 Timing exceptions
+---------------------
+
+Every false path, delay bound and disabled timing arc of the three modes
+is listed below. An exception between asynchronous clocks, or from an
+asynchronous input, rests on the synchronizer or handshake that its reason
+names. The two exceptions inside one clock rest on the proofs that follow
+the table. A core period is 8.68 ns in ais and 9.765 ns in vde.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 16 30 22
+
+   * - Constraint
+     - Modes
+     - Clocks
+     - Reason
+     - Proof or kind
+   * - Arc B to X of ``u_clkrst.u_plan_mux.u_merge`` disabled
+     - ais
+     - clk_vde into the core tree
+     - The VDE gate is closed in the AIS plan, so only clk_ais reaches the
+       core. Case analysis cannot stand in, because the gate enable is a
+       register.
+     - Mode setting. b_on is registered as the synchronized select_vde and
+       not the synchronized a_on, and select_vde is low in the AIS plan.
+   * - Arc A to X of ``u_clkrst.u_plan_mux.u_merge`` disabled
+     - vde
+     - clk_ais into the core tree
+     - The AIS gate is closed in the VDE plan, as above.
+     - Mode setting. a_on is registered as not the synchronized select_vde
+       and not the synchronized b_on, and select_vde is high in the VDE
+       plan.
+   * - Maximum delay of one core period, no hold, between pclk and the
+       core clock
+     - ais, vde
+     - pclk and clk_ais or clk_vde
+     - Words cross by toggle handshakes and are held while the toggle is
+       synchronized. Each domain takes the other's reset through a reset
+       synchronizer.
+     - Between asynchronous clocks.
+   * - Maximum delay 8.68 ns, no hold, between clk_ais and clk_vde
+     - ais, vde, shift
+     - clk_ais and clk_vde
+     - The select and the leg enables cross between the legs through
+       two-stage synchronizers.
+     - Between asynchronous clocks.
+   * - Maximum delay of one core period, no hold, from chn_plan_ack,
+       dmd_plan_ack, rst_n and presetn
+     - ais, vde
+     - none at the inputs
+     - Each input is asynchronous and ends in a two-stage synchronizer or
+       a reset synchronizer.
+     - Asynchronous inputs.
+   * - Maximum delay of one core period, no hold, from the leg enables
+       (``u_clkrst.u_plan_mux.a_on``, ``b_on``) to the first stages of
+       ``u_control.u_ais_sync`` and ``u_vde_sync``
+     - ais, vde
+     - a_on to clk_ais in ais, b_on to clk_vde in vde; the other enable
+       crosses
+     - The enable flop runs on the raw leg clock at the multiplexer and the
+       synchronizer at the leaves, across the whole insertion delay.
+     - Inside one clock. Proof 1; assertions enable_rises_while_stopped,
+       enable_quiet_before and enable_quiet_after of the mode-switch test.
+   * - Maximum delay of 16 ns plus one core period, no hold, from scan_in
+       and to scan_out
+     - ais, vde
+     - scan_clk at the ports and the core clock
+     - scan_en low holds every scan flop on D, so scan_in reaches only
+       unused SCD pins and scan_out shows the last flop of each chain,
+       which nothing samples in these modes.
+     - Between asynchronous clocks (scan_clk is the tester's). make
+       check-scan-enable shows that every SCE pin follows scan_en.
+   * - Maximum delay 8.68 ns, no hold, between scan_clk and clk_ais or
+       clk_vde
+     - shift
+     - scan_clk and clk_ais or clk_vde
+     - The unscanned multiplexer flops stay on their leg clocks, so the
+       select, the leg enables and the bypassed rst_n cross between
+       scan_clk and the legs.
+     - Between asynchronous clocks.
+   * - Maximum delay 29.18 ns, no removal, from rst_n to the flops of
+       ``u_clkrst.u_plan_mux``
+     - shift
+     - scan_clk at the port and clk_ais or clk_vde
+     - In scan mode rst_n reaches the unscanned leg flops directly. The
+       bound is the tester's 16 ns, the 4.5 ns insertion of scan_clk at
+       the port registers and one clk_ais period. The tester holds rst_n
+       inactive while the legs run.
+     - Between asynchronous clocks.
+   * - No hold from any register to the D pins of the scan flops
+     - shift
+     - scan_clk to scan_clk
+     - scan_en high makes every scan flop take SCD, so its D pin drives
+       nothing.
+     - Inside one clock. Proof 2; make check-scan-enable on the final
+       netlist.
+
+Proof 1, leg enables. The enable a_on is both the gate enable of the AIS
+leg and the input of the synchronizer u_ais_sync in the control unit (b_on
+and the VDE leg alike). The gate latches its enable while clk_ais is low,
+so a change launched at a clk_ais edge acts on the core clock from the
+next edge. a_on rises only after b_on has been seen low through a
+two-stage synchronizer on clk_ais, so at the launching edge the AIS gate
+is closed and the VDE leg stopped at least two clk_ais periods earlier.
+No core edge then lies within a clk_ais period before the change, and the
+first edge after it comes one full period later, which the bound of one
+core period serves as a setup check. The bound is tighter than the check
+it replaces, because the enable flop stands ahead of the tree. a_on falls on the last edge of
+the AIS leg. That edge may take either value into the first stage, since
+its hold is not met, but the VDE leg starts only after a_on has been seen
+low through a two-stage synchronizer on clk_vde, so the first stage has at
+least two clk_vde periods to settle before the second stage samples it.
+Either value is correct, because the enable changes once per plan change.
+The mode-switch test asserts at every enable change, on the RTL and on the
+final netlist, that a rising enable meets no core edge
+(enable_rises_while_stopped) and that no other core edge comes within one
+clk_ais period before or after the change (enable_quiet_before,
+enable_quiet_after).
+
+Proof 2, D pins in shift. Every scan flop cell of the final netlist
+(sdfxtp, sdfrtp and sdfstp) has the next state (D & !SCE) | (SCD & SCE)
+in Liberty, which is SCD for either D while SCE is high, and scan_en is
+held high in shift mode. make check-scan-enable traces the SCE pin of
+every scan flop in the final netlist back to the scan_en port through
+cells of one input whose Liberty function is a buffer or an inverter, and
+requires the inverters to pair up. Every SCE pin then equals scan_en, and
+no D pin can change a flop in shift, whatever its hold slack. On the final
+netlist of the layout of commit 7698ed0 the check passes for 21,801 scan
+flops, the deepest through 25 stages, 16 of them inverters that timing
+repair inserted in pairs. make check-scan-enable-fault moves one SCE pin
+onto a logic net and onto an inverted copy of scan_en, and the check fails
+on each.
+
 9 Resets
 ========
 
