@@ -4,7 +4,8 @@
 
 include = ["signoff/illampu_bf.limits.toml", "signoff/illampu_bf.power.toml"]
 
-# About 90,000 cells and 14 macros in one flat level.
+# One flat level of nine memories and 109,769 placed cells at LANES = 3,
+# as counted in the whole sign-off run s3 on commit 7698ed0.
 patience = 4
 
 [files]
