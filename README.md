@@ -76,14 +76,16 @@ final layout it runs the route check (`scripts/check_route.py`: router
 DRC, antennas, open nets and supplies, and negative slack that
 `signoff/pending` does not list), which is also seen to fail on spoiled
 inputs (`check-route-fault`), the scan shift through all 16 chains
-(`scan-shift`, and `scan-shift-fault` on a broken chain), and the
-equivalence of the synthesized, placed and final netlists with the RTL.
+(`scan-shift`, and `scan-shift-fault` on a broken chain), the trace of
+every scan flop's SCE pin back to scan_en (`check-scan-enable`, and
+`check-scan-enable-fault` on a moved SCE pin), and the equivalence of the
+synthesized, placed and final netlists with the RTL.
 `.ci/run` runs these steps one by one and counts them.
 
 `make signoff` rebuilds every stage to GDS and runs the sign-off command
-and the project's own checks (floorplan, route, scan shift, equivalence,
-mode switch on RTL and final netlist, four-state reset, clock insertion
-and skew). It runs outside CI. Other targets: `make synth`, `floorplan`,
+and the project's own checks (floorplan, route, scan shift, scan enable,
+equivalence, mode switch on RTL and final netlist, four-state reset, clock
+insertion and skew). It runs outside CI. Other targets: `make synth`, `floorplan`,
 `place`, `cts`, `route`, `eco`, `final`, `gds`, `clock-report`,
 `route-picture`, and the simulator targets of `tools/sim.mk`.
 
@@ -103,5 +105,5 @@ files.
 | `scripts/` | floorplan, route and scan chain checks, clock report, GDS merge, pictures |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | table and records of the layout runs |
+| `runs/` | table and records of the layout runs, mode-switch results |
 | `tools/` | tool command lines, synthesis script, tool versions |
