@@ -38,9 +38,44 @@ module mode_switch_tb;
   localparam logic [11:0] STATUS     = 12'h008;
   localparam logic [11:0] IRQ_STATUS = 12'h00C;
 
+  localparam logic [11:0] FRAME_ERRORS = 12'h0AC;
+
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_AIS  = 1;
   localparam int SOURCE_VDE  = 2;
+
+  // Edges of the new clock are numbered from 0. The links reopen for the
+  // first beat on edge 644, and the plan-change word is offered by edge 700.
+  localparam int REOPEN_EDGE    = 644;
+  localparam int PLAN_WORD_EDGE = 700;
+
+  // ---------------------------------------------------------------- switch points
+  // Switches alternate between VDE and AIS, so each point is taken in both
+  // directions. The first two are requested after the last beat of a
+  // snapshot; the others after beat MID_BEAT, with the next beat offered.
+  // On the east link a word is held by a stall, or the link streams with
+  // dmd_ready high, or dmd_ready toggles at random.
+  localparam int SWITCHES = 8;
+  localparam int MID_BEAT = 13;
+
+  localparam int WEST_IDLE = 0;
+  localparam int WEST_MID  = 1;
+
+  localparam int EAST_HELD   = 0;
+  localparam int EAST_STREAM = 1;
+  localparam int EAST_BUSY   = 2;
+
+  function automatic logic switch_plan_of(input int number);
+    return (number % 2) == 0;
+  endfunction
+
+  function automatic int west_point_of(input int number);
+    return number < 2 ? WEST_IDLE : WEST_MID;
+  endfunction
+
+  function automatic int east_point_of(input int number);
+    return number < 4 ? EAST_HELD : number < 6 ? EAST_STREAM : EAST_BUSY;
+  endfunction
 
   // ---------------------------------------------------------------- clocks and resets
   real     period_ns;
@@ -206,20 +241,19 @@ module mode_switch_tb;
 
   // Phases are also kept for each switch, from the CTRL write to the
   // STATUS read that ends it, and apart for the time outside switches.
-  localparam int WINDOW_RUN    = 0;
-  localparam int WINDOW_TO_VDE = 1;
-  localparam int WINDOW_TO_AIS = 2;
+  localparam int WINDOW_RUN = 0;
+  localparam int WINDOWS    = SWITCHES + 1;
 
   realtime ais_rise;
   realtime vde_rise;
   realtime last_edge;
   realtime shortest_high;
   realtime shortest_low;
-  realtime window_high [3];
-  realtime window_low  [3];
-  realtime window_stop [3];
-  realtime stop_before [3];
-  realtime stop_after  [3];
+  realtime window_high [WINDOWS];
+  realtime window_low  [WINDOWS];
+  realtime window_stop [WINDOWS];
+  realtime stop_before [WINDOWS];
+  realtime stop_after  [WINDOWS];
   realtime last_high;
   bit      after_stop;
   int      window;
@@ -231,11 +265,11 @@ module mode_switch_tb;
     vde_rise      = -1.0;
     shortest_high = 1.0e9;
     shortest_low  = 1.0e9;
-    window_high   = '{1.0e9, 1.0e9, 1.0e9};
-    window_low    = '{1.0e9, 1.0e9, 1.0e9};
-    window_stop   = '{0.0, 0.0, 0.0};
-    stop_before   = '{0.0, 0.0, 0.0};
-    stop_after    = '{0.0, 0.0, 0.0};
+    window_high   = '{default: 1.0e9};
+    window_low    = '{default: 1.0e9};
+    window_stop   = '{default: 0.0};
+    stop_before   = '{default: 0.0};
+    stop_after    = '{default: 0.0};
     last_high     = 0.0;
     after_stop    = 1'b0;
     window        = WINDOW_RUN;
@@ -318,7 +352,7 @@ module mode_switch_tb;
     enable_changes[leg]++;
     earlier = (core_rise == $realtime) ? core_rise_before : core_rise;
     enable_rises_while_stopped: assert (!(value && core_rise == $realtime))
-      else fail($sformatf("%s rose on a core clock edge", name));
+      else fail($sformatf("%s rose on a core clock edge, seen at the enable", name));
     enable_quiet_before: assert ($realtime - earlier >= enable_quiet * 1.0ns - 0.0005ns)
       else fail($sformatf("%s changed %0.3f ns after a core clock edge, limit %0.3f ns", name,
                           $realtime - earlier, enable_quiet));
@@ -333,7 +367,7 @@ module mode_switch_tb;
       name = leg ? "vde_on" : "ais_on";
       if (enable_time[leg] == $realtime) begin
         enable_rises_while_stopped_edge: assert (!enable_rose[leg])
-          else fail($sformatf("%s rose on a core clock edge", name));
+          else fail($sformatf("%s rose on a core clock edge, seen at the edge", name));
       end else begin
         enable_quiet_after: assert ($realtime - enable_time[leg] >= enable_quiet * 1.0ns - 0.0005ns)
           else fail($sformatf("core clock edge %0.3f ns after %s changed, limit %0.3f ns",
@@ -347,7 +381,7 @@ module mode_switch_tb;
   // ---------------------------------------------------------------- transfers seen by the core
   // Port values are taken before the edge, as the core's registers take them.
   clocking core_edge @(posedge clk_probe);
-    input #1step chn_valid, chn_first, chn_ready, chn_plan, dmd_valid, dmd_ready, dmd_data;
+    input #1step chn_valid, chn_first, chn_chan, chn_ready, dmd_valid, dmd_ready, dmd_data;
   endclocking
 
   int      core_beats;
@@ -356,56 +390,119 @@ module mode_switch_tb;
   int      target_source;
   int      new_edges;
   bit      resume_open;
-  int      resume_cycles;
-  int      reopen_cycles;
   int      snapshot_beats;
-  logic    plan_seen;
-  int      closing_beats;
+  int      epoch_snapshots [2];
+
+  // link states are {chn_valid, chn_ready, dmd_valid, dmd_ready}
+  logic [3:0]  links_before;
+
+  // the switch in progress and what each switch gave
+  int          current;
+  bit          close_watch;
+  bit          closed;
+  bit          east_watch;
+  bit          word_held;
+  logic [63:0] held_word;
+  int          request_beats      [SWITCHES];
+  logic [3:0]  request_links      [SWITCHES];
+  int          close_beats        [SWITCHES];
+  logic [3:0]  last_open_links    [SWITCHES];
+  logic [3:0]  close_links        [SWITCHES];
+  int          words_after_close  [SWITCHES];
+  int          complete_snapshots [SWITCHES][2];
+  int          plan_word_cycles   [SWITCHES];
+  int          reopen_cycles      [SWITCHES];
+  int          resume_cycles      [SWITCHES];
 
   initial begin
-    core_beats     = 0;
-    core_words     = 0;
-    counting       = 1'b0;
-    target_source  = SOURCE_NONE;
-    new_edges      = 0;
-    resume_open    = 1'b0;
-    resume_cycles  = -1;
-    snapshot_beats = 0;
-    plan_seen      = 1'b0;
-    closing_beats  = -1;
+    core_beats         = 0;
+    core_words         = 0;
+    counting           = 1'b0;
+    target_source      = SOURCE_NONE;
+    new_edges          = 0;
+    resume_open        = 1'b0;
+    snapshot_beats     = 0;
+    epoch_snapshots    = '{0, 0};
+    links_before       = '0;
+    current            = -1;
+    close_watch        = 1'b0;
+    closed             = 1'b0;
+    east_watch         = 1'b0;
+    word_held          = 1'b0;
+    close_beats        = '{default: -1};
+    words_after_close  = '{default: 0};
+    complete_snapshots = '{default: '{0, 0}};
+    plan_word_cycles   = '{default: -1};
+    reopen_cycles      = '{default: -1};
+    resume_cycles      = '{default: -1};
   end
 
   // The probe rises in the same time step as the leg that drives it.
   always @(core_edge) if (counting) begin
     int source;
+    int edge_number;
+    logic [3:0] links;
     if (ais_rise == $realtime) source = SOURCE_AIS;
     else if (vde_rise == $realtime) source = SOURCE_VDE;
     else begin
       source = SOURCE_NONE;
       fail("core clock edge that neither leg made");
     end
+    edge_number = (resume_open && source == target_source) ? new_edges : -1;
+    links = {core_edge.chn_valid, core_edge.chn_ready, core_edge.dmd_valid, core_edge.dmd_ready};
 
-    if ($isunknown({core_edge.chn_valid, core_edge.chn_ready, core_edge.dmd_valid, core_edge.dmd_ready}))
-      fail("link handshake unknown at a core clock edge");
+    if ($isunknown(links)) fail("link handshake unknown at a core clock edge");
     if (core_edge.chn_valid === 1'b1 && core_edge.chn_ready === 1'b1) begin
       core_beats++;
       snapshot_beats = core_edge.chn_first ? 1 : snapshot_beats + 1;
-    end
-    // beats of the last snapshot before the links closed
-    if (core_edge.chn_plan !== plan_seen) begin
-      closing_beats = snapshot_beats;
-      plan_seen     = core_edge.chn_plan;
+      if (snapshot_beats == ELEMENTS) epoch_snapshots[core_edge.chn_chan]++;
     end
     if (core_edge.dmd_valid === 1'b1 && core_edge.dmd_ready === 1'b1) core_words++;
 
-    if (resume_open && source == target_source) begin
-      if (reopen_cycles < 0 && core_edge.chn_ready === 1'b1) reopen_cycles = new_edges;
+    // links close: the first edge after the CTRL write with chn_ready low
+    if (close_watch && core_edge.chn_ready === 1'b0) begin
+      close_watch                 = 1'b0;
+      closed                      = 1'b1;
+      east_watch                  = 1'b1;
+      close_beats[current]        = snapshot_beats;
+      last_open_links[current]    = links_before;
+      close_links[current]        = links;
+      complete_snapshots[current] = epoch_snapshots;
+      epoch_snapshots             = '{0, 0};
+      word_held                   = core_edge.dmd_valid;
+      held_word                   = core_edge.dmd_data;
+    end
+
+    // Once the links are closed, only the word offered at the close may be
+    // taken, and then nothing is offered up to the plan-change word.
+    if (east_watch && core_edge.dmd_valid === 1'b1) begin
+      if (core_edge.dmd_data[63:62] === 2'b10) begin
+        if (word_held) fail($sformatf("switch %0d: plan-change word offered before the held word was taken", current));
+        plan_word_cycles[current] = edge_number;
+        east_watch                = 1'b0;
+      end else if (!word_held || core_edge.dmd_data !== held_word) begin
+        fail($sformatf("switch %0d: word %016h offered after the links closed", current, core_edge.dmd_data));
+      end else if (core_edge.dmd_ready === 1'b1) begin
+        words_after_close[current]++;
+        word_held = 1'b0;
+      end
+    end
+
+    // no beat between the close and the reopen on the new clock
+    if (closed && core_edge.chn_ready === 1'b1) begin
+      if (edge_number < 0) fail($sformatf("switch %0d: chn_ready rose before the new clock", current));
+      else reopen_cycles[current] = edge_number;
+      closed = 1'b0;
+    end
+
+    if (edge_number >= 0) begin
       if (core_edge.dmd_valid === 1'b1 && core_edge.dmd_ready === 1'b1 && core_edge.dmd_data[63:62] === 2'b00) begin
-        resume_cycles = new_edges;
-        resume_open   = 1'b0;
+        resume_cycles[current] = edge_number;
+        resume_open            = 1'b0;
       end
       new_edges++;
     end
+    links_before = links;
   end
 
   // ---------------------------------------------------------------- snapshot feed
@@ -440,37 +537,66 @@ module mode_switch_tb;
   end
 
   // ---------------------------------------------------------------- plan switch
-  int epoch_first [3];
+  int epoch_first [SWITCHES + 1];
 
-  task automatic switch_plan(input logic plan, input int epoch);
+  task automatic wait_core_beats(input int beats);
+    do begin
+      @(core_edge);
+      #1ns;
+    end while (snapshot_beats != beats);
+  endtask
+
+  task automatic switch_plan(input int number);
+    logic plan;
+    int west_point;
+    int east_point;
     int snapshots;
     int waited;
+    string name;
     logic [31:0] status;
+    plan       = switch_plan_of(number);
+    west_point = west_point_of(number);
+    east_point = east_point_of(number);
+    name       = plan ? "to_vde" : "to_ais";
 
-    // request in mid-snapshot, with a word held on the stalled east link
     snapshots = u_west.accepted_first;
     while (!(u_west.accepted_first >= snapshots + 5)) @(posedge clk_ais);
-    ais_cycles(12);
     u_east.stall = 1'b1;
     waited = 0;
-    while (dmd_valid !== 1'b1 && waited < 2000) begin
-      @(posedge clk_ais);
-      waited++;
+    if (west_point == WEST_IDLE) begin
+      // after the last beat, with a word held on the stalled east link
+      ais_cycles(12);
+      while (dmd_valid !== 1'b1 && waited < 2000) begin
+        @(posedge clk_ais);
+        waited++;
+      end
+    end else begin
+      // after beat MID_BEAT of the next snapshot, the egress queue filled
+      // behind the stalled east link for a whole snapshot
+      snapshots = u_west.accepted_first;
+      while (!(u_west.accepted_first > snapshots)) @(posedge clk_ais);
+      wait_core_beats(MID_BEAT);
+      #1ns;
+      if (chn_valid !== 1'b1) fail($sformatf("switch %0d: no beat offered after beat %0d", number, MID_BEAT));
     end
-    if (dmd_valid !== 1'b1) fail($sformatf("plan %0d: no word offered to stall", plan));
+    if (dmd_valid !== 1'b1) fail($sformatf("switch %0d: no word offered to stall", number));
+
+    current       = number;
     target_source = plan ? SOURCE_VDE : SOURCE_AIS;
     new_edges     = 0;
-    resume_cycles = -1;
-    reopen_cycles = -1;
     resume_open   = 1'b1;
-    closing_beats = -1;
-    window        = plan ? WINDOW_TO_VDE : WINDOW_TO_AIS;
+    window        = number + 1;
+    request_beats[number] = snapshot_beats;
+    request_links[number] = {chn_valid, chn_ready, dmd_valid, dmd_ready};
+    if (east_point == EAST_BUSY) u_east.busy_percent = 50;
+    if (east_point != EAST_HELD) u_east.stall = 1'b0;
+    close_watch = 1'b1;
     apb_write(CTRL, {30'h0, 1'b1, plan});
-    $display("FIGURE request_beat_%s %0d of %0d, west valid %b ready %b, east valid %b ready %b",
-             plan ? "vde" : "ais", snapshot_beats, ELEMENTS, chn_valid, chn_ready, dmd_valid, dmd_ready);
     ais_cycles(400);
-    if (dmd_valid !== 1'b1) fail($sformatf("plan %0d: no word held on the stalled east link", plan));
-    u_east.stall = 1'b0;
+    if (east_point == EAST_HELD && dmd_valid !== 1'b1)
+      fail($sformatf("switch %0d: no word held on the stalled east link", number));
+    u_east.stall        = 1'b0;
+    u_east.busy_percent = 0;
 
     // partners change their clocks, then the beams resume
     waited = 0;
@@ -479,34 +605,74 @@ module mode_switch_tb;
       @(posedge clk_ais);
       waited++;
     end
-    if (waited >= 20000) fail($sformatf("plan %0d: partners never acknowledged", plan));
-    epoch_first[epoch] = u_west.accepted_first;
+    if (waited >= 20000) fail($sformatf("switch %0d: partners never acknowledged", number));
+    epoch_first[number + 1] = u_west.accepted_first;
 
     waited = 0;
     while (resume_open && waited < 3 * resume_limit) begin
       @(posedge clk_ais);
       waited++;
     end
-    if (resume_cycles < 0) fail($sformatf("plan %0d: no beam within %0d cycles", plan, 3 * resume_limit));
-    else begin
-      $display("FIGURE reopen_cycles_%s %0d", plan ? "vde" : "ais", reopen_cycles);
-      $display("FIGURE resume_cycles_%s %0d", plan ? "vde" : "ais", resume_cycles);
-      if (resume_cycles > resume_limit)
-        fail($sformatf("plan %0d: beams resumed %0d cycles after the first new edge, limit %0d",
-                       plan, resume_cycles, resume_limit));
-    end
-
     apb_read(STATUS, status);
     if (status[0] !== plan || status[1] !== 1'b0 || status[2] !== 1'b1)
-      fail($sformatf("plan %0d: STATUS 0x%08h after the switch", plan, status));
+      fail($sformatf("switch %0d: STATUS 0x%08h after the switch", number, status));
     window = WINDOW_RUN;
-    $display("FIGURE closing_beats_%s %0d", plan ? "vde" : "ais", closing_beats);
+
+    // the point must be the one asked for
+    if (close_beats[number] < 0) fail($sformatf("switch %0d: the links never closed", number));
+    else if (west_point == WEST_MID && (close_beats[number] >= ELEMENTS || close_links[number][3] !== 1'b1))
+      fail($sformatf("switch %0d: links closed after beat %0d, chn_valid %b, not inside a snapshot", number,
+                     close_beats[number], close_links[number][3]));
+    else if (west_point == WEST_IDLE && close_beats[number] != ELEMENTS)
+      fail($sformatf("switch %0d: links closed after beat %0d, not after the last", number, close_beats[number]));
+    case (east_point)
+      EAST_HELD:
+        if (close_links[number][1:0] !== 2'b10)
+          fail($sformatf("switch %0d: east valid %b ready %b at the close, not a held word", number,
+                         close_links[number][1], close_links[number][0]));
+      EAST_STREAM:
+        if (last_open_links[number][1:0] !== 2'b11)
+          fail($sformatf("switch %0d: east valid %b ready %b in the last open cycle, not streaming", number,
+                         last_open_links[number][1], last_open_links[number][0]));
+      default:
+        if (last_open_links[number][1] !== 1'b1)
+          fail($sformatf("switch %0d: no word offered in the last open cycle", number));
+    endcase
+
+    // outcome from the plan change rules
+    if (words_after_close[number] != int'(close_links[number][1]))
+      fail($sformatf("switch %0d: %0d words taken after the links closed, %0d offered at the close", number,
+                     words_after_close[number], close_links[number][1]));
+    if (plan_word_cycles[number] < 0 || plan_word_cycles[number] > PLAN_WORD_EDGE)
+      fail($sformatf("switch %0d: plan-change word offered on edge %0d of the new clock, limit %0d", number,
+                     plan_word_cycles[number], PLAN_WORD_EDGE));
+    if (reopen_cycles[number] != REOPEN_EDGE)
+      fail($sformatf("switch %0d: first beat could be taken on edge %0d of the new clock, expected %0d", number,
+                     reopen_cycles[number], REOPEN_EDGE));
+    if (resume_cycles[number] < 0) fail($sformatf("switch %0d: no beam within %0d cycles", number, 3 * resume_limit));
+    else if (resume_cycles[number] > resume_limit)
+      fail($sformatf("switch %0d: beams resumed %0d cycles after the first new edge, limit %0d", number,
+                     resume_cycles[number], resume_limit));
+
+    $display("FIGURE switch %0d %s west %s east %s: request after beat %0d links %b, close after beat %0d links %b, last open %b",
+             number, name, west_point == WEST_IDLE ? "idle" : "mid", east_point == EAST_HELD ? "held" :
+             east_point == EAST_STREAM ? "stream" : "busy", request_beats[number], request_links[number],
+             close_beats[number], close_links[number], last_open_links[number]);
+    $display("FIGURE switch %0d %s phases high %0.3f low %0.3f, stop %0.3f between highs of %0.3f and %0.3f",
+             number, name, window_high[number + 1], window_low[number + 1], window_stop[number + 1],
+             stop_before[number + 1], stop_after[number + 1]);
+    $display("FIGURE switch %0d %s words after close %0d, plan word %0d, reopen %0d, resume %0d, complete snapshots %0d %0d",
+             number, name, words_after_close[number], plan_word_cycles[number], reopen_cycles[number],
+             resume_cycles[number], complete_snapshots[number][0], complete_snapshots[number][1]);
   endtask
 
   // ---------------------------------------------------------------- word checks
   // Plan words split the east stream into epochs. Samples of one channel
   // never go back in time stamp within an epoch, no word is taken twice in a
-  // row, and every snapshot of the last epoch gives every beam.
+  // row, and every snapshot of the last epoch gives every beam. A sample of
+  // an earlier epoch comes from a snapshot complete when the links closed,
+  // so its stamp is below the count of those; the snapshot cut by the close
+  // gives none.
   task automatic check_words();
     int epoch;
     int plan_words;
@@ -525,8 +691,11 @@ module mode_switch_tb;
       else if (word === previous) fail($sformatf("east word %0d taken twice: %016h", k, word));
       else case (word[63:62])
         2'b10: begin
-          if (word !== {2'b10, plan_words == 0, 61'h0})
+          if (word !== {2'b10, switch_plan_of(plan_words), 61'h0})
             fail($sformatf("plan-change descriptor %0d reads %016h", plan_words, word));
+          if (epoch < SWITCHES)
+            $display("FIGURE epoch %0d last stamps %0d %0d of complete snapshots %0d %0d", epoch, last_stamp[0],
+                     last_stamp[1], complete_snapshots[epoch][0], complete_snapshots[epoch][1]);
           plan_words++;
           epoch++;
           last_stamp = '{-1, -1};
@@ -535,21 +704,25 @@ module mode_switch_tb;
           if (int'(word[51:32]) < last_stamp[word[61]])
             fail($sformatf("east word %0d: stamp %0d of channel %0d after %0d", k, word[51:32], word[61],
                            last_stamp[word[61]]));
+          if (epoch < SWITCHES && int'(word[51:32]) >= complete_snapshots[epoch][word[61]])
+            fail($sformatf("east word %0d: stamp %0d of channel %0d, but %0d snapshots were complete at close %0d",
+                           k, word[51:32], word[61], complete_snapshots[epoch][word[61]], epoch));
           last_stamp[word[61]] = int'(word[51:32]);
-          if (epoch == 2) last_samples++;
+          if (epoch == SWITCHES) last_samples++;
         end
         2'b01: fail($sformatf("descriptor %016h with no weights loaded", word));
         default: fail($sformatf("east word of kind 11: %016h", word));
       endcase
       previous = word;
     end
-    if (plan_words != 2) fail($sformatf("%0d plan-change descriptors, expected 2", plan_words));
-    $display("FIGURE snapshots_ais_vde_ais %0d %0d %0d", epoch_first[1] - epoch_first[0],
-             epoch_first[2] - epoch_first[1], u_west.accepted_first - epoch_first[2]);
+    if (plan_words != SWITCHES) fail($sformatf("%0d plan-change descriptors, expected %0d", plan_words, SWITCHES));
+    for (int number = 0; number < SWITCHES; number++)
+      $display("FIGURE epoch %0d snapshots %0d", number, epoch_first[number + 1] - epoch_first[number]);
+    $display("FIGURE epoch %0d snapshots %0d", SWITCHES, u_west.accepted_first - epoch_first[SWITCHES]);
     $display("FIGURE last_epoch_samples %0d", last_samples);
-    if (last_samples != cells * (u_west.accepted_first - epoch_first[2]))
+    if (last_samples != cells * (u_west.accepted_first - epoch_first[SWITCHES]))
       fail($sformatf("%0d samples after the last switch, expected %0d", last_samples,
-                     cells * (u_west.accepted_first - epoch_first[2])));
+                     cells * (u_west.accepted_first - epoch_first[SWITCHES])));
   endtask
 
   // ---------------------------------------------------------------- run
@@ -589,6 +762,21 @@ module mode_switch_tb;
       $display("INFO: partners acknowledge 1500 cycles before they change their clocks");
     end
 
+`ifndef NETLIST
+    // Faulty leg gates. A plain AND with no latch passes the edge on which
+    // its enable rises, after the enable. A VDE gate stuck open passes every
+    // edge, ahead of the enable that rises on it.
+    if ($test$plusargs("gate_without_latch")) begin
+      force dut.u_clkrst.u_plan_mux.gated_a = clk_ais & dut.u_clkrst.u_plan_mux.a_on;
+      force dut.u_clkrst.u_plan_mux.gated_b = clk_vde & dut.u_clkrst.u_plan_mux.b_on;
+      $display("INFO: leg gates without their latch");
+    end
+    if ($test$plusargs("vde_gate_open")) begin
+      force dut.u_clkrst.u_plan_mux.gated_b = clk_vde;
+      $display("INFO: VDE leg gate stuck open");
+    end
+`endif
+
     rst_n   = 1'b1;
     presetn = 1'b1;
     ais_cycles(4);
@@ -615,10 +803,9 @@ module mode_switch_tb;
     epoch_first[0] = u_west.accepted_first;
     feeding = 1'b1;
 
-    switch_plan(1'b1, 1);
-    switch_plan(1'b0, 2);
+    for (int number = 0; number < SWITCHES; number++) switch_plan(number);
 
-    while (!(u_west.accepted_first >= epoch_first[2] + 6)) @(posedge clk_ais);
+    while (!(u_west.accepted_first >= epoch_first[SWITCHES] + 6)) @(posedge clk_ais);
     feeding = 1'b0;
     waited  = 0;
     while ((u_west.beats.size() > 0 || chn_valid) && waited < 20000) begin
@@ -629,6 +816,12 @@ module mode_switch_tb;
 
     apb_read(IRQ_STATUS, data);
     if (data[2] !== 1'b1) fail("IRQ_STATUS[2] not set after the switches");
+    if (data[3] !== 1'b0) fail("IRQ_STATUS[3] set: a framing error");
+
+    // a snapshot cut by a plan change is dropped, not counted as a framing error
+    apb_read(FRAME_ERRORS, data);
+    $display("FIGURE frame_errors %0d", data);
+    if (data !== 32'h0) fail($sformatf("FRAME_ERRORS reads %0d after the switches", data));
     finish_bench();
   end
 
@@ -642,15 +835,11 @@ module mode_switch_tb;
     $display("FIGURE east_words_core %0d", core_words);
     $display("FIGURE shortest_high_ns %0.3f", shortest_high);
     $display("FIGURE shortest_low_ns %0.3f", shortest_low);
-    foreach (window_high[k]) begin
-      string name;
-      name = (k == WINDOW_TO_VDE) ? "to_vde" : (k == WINDOW_TO_AIS) ? "to_ais" : "running";
-      $display("FIGURE phases_%s_ns shortest high %0.3f low %0.3f, longest low %0.3f between highs of %0.3f and %0.3f",
-               name, window_high[k], window_low[k], window_stop[k], stop_before[k], stop_after[k]);
-    end
+    $display("FIGURE phases_running_ns shortest high %0.3f low %0.3f, longest low %0.3f",
+             window_high[WINDOW_RUN], window_low[WINDOW_RUN], window_stop[WINDOW_RUN]);
     $display("FIGURE leg_enable_changes ais_on %0d vde_on %0d", enable_changes[0], enable_changes[1]);
-    // on, off and on again for AIS, on and off for VDE
-    if (enable_changes[0] < 3 || enable_changes[1] < 2)
+    // AIS on after reset, then each leg off and on once per switch pair
+    if (enable_changes[0] < SWITCHES + 1 || enable_changes[1] < SWITCHES)
       fail($sformatf("leg enables changed %0d and %0d times, the probes see too few",
                      enable_changes[0], enable_changes[1]));
     if (u_west.accepted != core_beats)
