@@ -102,13 +102,14 @@ define poppy_check
 	  > $(SIM_CHECK_DIR)/$(1).log 2>&1; \
 	status=$$?; \
 	end=$$(date +%s.%N); \
-	grep -h '^FIGURE\|^ERROR' $(SIM_CHECK_DIR)/$(1).log | head -30; \
+	grep -h '^FIGURE\|^ERROR' $(SIM_CHECK_DIR)/$(1).log | head -60; \
 	last=$$(grep -h 'PASS$$\|FAIL' $(SIM_CHECK_DIR)/$(1).log | tail -1); \
 	printf '%-24s %-32s exit %d %6.1f s\n' $(1) "$$last" $$status $$(echo "$$end - $$start" | bc); \
 	[ $$status -eq 0 ] && [ "$$last" = "$(4)" ]
 endef
 
-# $(1) run name, $(2) file list, $(3) top, $(4) extra arguments
+# $(1) run name, $(2) file list, $(3) top, $(4) extra arguments, $(5) message
+# that the log must hold, so that the run fails on the check it is meant for
 define poppy_fault
 	@mkdir -p $(SIM_CHECK_DIR)
 	@poppy sim -f $(2) --top $(3) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(4) \
@@ -116,6 +117,8 @@ define poppy_fault
 	status=$$?; \
 	last=$$(grep -h 'PASS$$\|FAIL' $(SIM_CHECK_DIR)/$(1).log | tail -1); \
 	printf '%-24s %-32s exit %d (must fail)\n' $(1) "$$last" $$status; \
+	[ -z "$(5)" ] || { hits=$$(grep -c -- "$(5)" $(SIM_CHECK_DIR)/$(1).log); \
+	  printf '%-24s %d lines with "%s"\n' $(1) $$hits "$(5)"; [ $$hits -gt 0 ]; } && \
 	[ $$status -ne 0 ] && echo "$$last" | grep -q FAIL
 endef
 
@@ -153,6 +156,8 @@ sim-fault-checks: $(SIM_CHECK_DIR)/mode_switch_rtl.f $(SIM_CHECK_DIR)/reset_x.f
 	$(call poppy_fault,mode_switch_ack_first,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+ack_first)
 	$(call poppy_fault,mode_switch_phase_limit,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+min_phase_ns=4.5)
 	$(call poppy_fault,mode_switch_enable_quiet,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+enable_quiet_ns=20)
+	$(call poppy_fault,mode_switch_plain_gate,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+gate_without_latch,seen at the edge)
+	$(call poppy_fault,mode_switch_open_gate,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+vde_gate_open +min_phase_ns=0 +enable_quiet_ns=0,seen at the enable)
 	$(call poppy_fault,reset_x_skip_reset,$(SIM_CHECK_DIR)/reset_x.f,reset_x_tb,+skip_reset)
 
 # ---------------------------------------------------------------- scan shift
