@@ -111,11 +111,12 @@ ports:
    source. Its low phase before the change and its first high phase are
    whole.
 4. Within 700 cycles of the new clock, a plan-change descriptor is
-   offered, and ``chn_ready`` rises 640 cycles after the core sees the
-   new clock.
+   offered and ``chn_ready`` rises, on the edges that the specification's
+   section 8.2 gives.
 
 The partial snapshot at the ingress, snapshots waiting in the window and
-words in the egress FIFO that were not yet offered are dropped. Weights
+words in the egress FIFO that were not yet offered are dropped. The
+dropped partial snapshot is not a framing error. Weights
 and configuration are kept. A CTRL[0] write during a plan change is
 acted on when the change ends.
 

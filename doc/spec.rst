@@ -459,7 +459,13 @@ A write of CTRL[0] that differs from the active plan, or presetn alone
    (other fields), restarts the time stamps and accumulation (both banks
    start empty; an engine update in progress ends without writing more
    weights), and sends one plan-change descriptor.
-6. The links reopen 640 cycles of the new clock after the first edge.
+6. The links reopen 640 cycles after the cycle in which the control unit
+   sees the new clock. With the edges of the new clock numbered from 0,
+   its leg enable passes the control unit's two-stage synchronizer on
+   edges 0 and 1, the active plan changes on edge 2, and the links open
+   inside the core on edge 642. ``chn_ready`` is registered from that, so
+   it rises on edge 643 and a beat can first be taken on edge 644. The
+   plan-change descriptor is offered from edge 643 on.
 
 Weights are kept. Beam samples resume within 4,000 cycles of the first
 edge of the new clock. The plan outputs and acknowledges are levels;
