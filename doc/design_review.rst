@@ -157,7 +157,8 @@ the testbench's plusargs name them.
        clk_ais period of the change (section 8.5, proof 1).
      - mode-switch test on RTL and the final netlist: assertions
        enable_rises_while_stopped, enable_quiet_before and
-       enable_quiet_after; must-fail run ``mode_switch_enable_quiet``
+       enable_quiet_after; must-fail runs ``mode_switch_enable_quiet``,
+       ``mode_switch_plain_gate`` and ``mode_switch_open_gate``
    * - 19
      - In shift mode every register path into a D pin is timed on
        scan_clk, also between the APB and core trees, where the path is
