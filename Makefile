@@ -84,7 +84,7 @@ synth: $(NETLIST)
 
 # ---------------------------------------------------------------- floorplan
 FLOORPLAN_INPUTS := $(NETLIST) flow/common.tcl flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                    flow/pdn.tcl $(SDC_AIS) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF)
+                    flow/pdn.tcl flow/pin_order.txt $(SDC_AIS) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF)
 
 $(call stamp,floorplan): FORCE $(NETLIST) $(SRAM_LEF)
 	$(call write_stamp,$(FLOORPLAN_INPUTS))
@@ -120,10 +120,11 @@ $(BUILD)/place/timing_%.rpt: $(PLACED) flow/report.tcl
 place: $(PLACED) $(BUILD)/place/timing_ais.rpt $(BUILD)/place/timing_vde.rpt
 
 # ---------------------------------------------------------------- checks and pictures
-check-floorplan: $(PLACED) scripts/check_floorplan.py
+check-floorplan: $(PLACED) scripts/check_floorplan.py flow/pin_order.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --regions $(BUILD)/floorplan/regions.txt --settings flow/settings.tcl \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --sources $(BUILD)/floorplan/power_sources.toml
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --sources $(BUILD)/floorplan/power_sources.toml \
+	  --pin-order flow/pin_order.txt
 
 picture: $(PICTURE)
 

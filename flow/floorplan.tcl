@@ -372,52 +372,56 @@ if {$density > $density_limit} {
 }
 
 # ---------------------------------------------------------------- pins
-proc ports_matching {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+# Every port stands where the pin order puts it. Pins on a die edge are
+# pushed onto it and onto a routing track.
+set pin_file [open $::env(FLOW_DIR)/pin_order.txt]
+set pin_lines [split [read $pin_file] \n]
+close $pin_file
+
+set pin_columns {port interface edge order layer offset inset width height}
+set pin_rows {}
+foreach line $pin_lines {
+  set fields [regexp -all -inline {\S+} $line]
+  if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#" || $fields eq $pin_columns} {
+    continue
+  }
+  if {[llength $fields] != [llength $pin_columns]} {
+    error "floorplan: pin order line not understood: $line"
+  }
+  lappend pin_rows $fields
+}
+
+set placed {}
+foreach row $pin_rows {
+  lassign $row port interface edge order layer offset inset width height
+  if {[get_ports -quiet $port] eq ""} {
+    error "floorplan: pin order names $port, which is no port"
+  }
+  if {[lsearch -exact $placed $port] >= 0} {
+    error "floorplan: pin order names $port twice"
+  }
+  set boundary -force_to_die_boundary
+  switch $edge {
+    west    { set location [list $inset $offset] }
+    east    { set location [list [expr {$die_width - $inset}] $offset] }
+    north   { set location [list $offset [expr {$die_height - $inset}]] }
+    south   { set location [list $offset $inset] }
+    keepout {
+      set location [list [expr {$layout(keepout_x1) + $inset}] $offset]
+      set boundary {}
     }
+    default { error "floorplan: pin $port on an unknown edge $edge" }
   }
-  return [lsort -dictionary -unique $names]
+  place_pin -pin_name $port -layer $layer -pin_size [list $width $height] -location $location {*}$boundary
+  lappend placed $port
 }
 
-proc spread_pins {names layer x0 y0 x1 y1} {
-  set count [llength $names]
-  for {set index 0} {$index < $count} {incr index} {
-    set share [expr {($index + 0.5) / $count}]
-    place_pin -pin_name [lindex $names $index] -layer $layer -force_to_die_boundary \
-      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-  }
-}
-
-set west   [ports_matching $west_pins]
-set east   [ports_matching $east_pins]
-set north  [ports_matching $north_pins]
-set south  [ports_matching $south_pins]
-set clocks [ports_matching $keepout_pins]
-
-set placed [concat $west $east $north $south $clocks]
 foreach port [get_ports *] {
   if {[lsearch -exact $placed [get_full_name $port]] < 0} {
-    error "floorplan: port [get_full_name $port] has no side"
+    error "floorplan: port [get_full_name $port] is not in the pin order"
   }
 }
-
-# The east link leaves just north of BURST, where the egress sits.
-spread_pins $west  $pin_layer_horizontal 0 $layout(top,weights) 0 $layout(lane_top)
-spread_pins $east  $pin_layer_horizontal $die_width $layout(burst_top) \
-  $die_width [expr {$layout(burst_top) + $east_pin_span}]
-spread_pins $north $pin_layer_vertical $layout(keepout_x1) $die_height $layout(column,1) $die_height
-spread_pins $south $pin_layer_vertical $layout(x0) 0 $layout(east_x0) 0
-
-# Clock inputs sit on the keep-out's east face, inside the die.
-set clock_y [expr {$layout(keepout_y0) + $keepout_size / 2.0}]
-foreach port $clocks {
-  place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size {2.0 0.3} \
-    -location [list [expr {$layout(keepout_x1) + 2.0}] $clock_y]
-  set clock_y [expr {$clock_y + $clock_pin_spacing}]
-}
+puts "floorplan: [llength $placed] pins placed from the pin order"
 
 # ---------------------------------------------------------------- taps and rows
 # Rows under 14 um beside a macro get no tap, so they are removed.

@@ -63,17 +63,6 @@ set window_pattern    {u_ingress.*}
 set covariance_pattern {u_covariance.*}
 set burst_pattern     {u_burst.*}
 
-# ---------------------------------------------------------------- pins
-set pin_layer_vertical   met2
-set pin_layer_horizontal met3
-set west_pins         {chn_*}
-set east_pins         {dmd_*}
-set north_pins        {apb_* pclk presetn rst_n}
-set south_pins        {scan_*}
-set keepout_pins      {clk_ais clk_vde}
-set clock_pin_spacing 20.0
-set east_pin_span     300.0
-
 # ---------------------------------------------------------------- power grid
 set rail_width        0.48
 set strap_width       1.6

@@ -20,6 +20,17 @@ UNSCANNED = re.compile(r"^u_clkrst\.")
 EDGE_TOLERANCE = 2.0
 ROW_MIN_WIDTH = 14.0
 
+# Pin sides by interface; the keep-out edge is its east face.
+PIN_SIDES = [
+    ("west", ["chn_*"]),
+    ("east", ["dmd_*"]),
+    ("north", ["apb_*", "pclk", "presetn", "rst_n"]),
+    ("south", ["scan_*"]),
+    ("keepout", ["clk_ais", "clk_vde"]),
+]
+PIN_COLUMNS = ["port", "interface", "edge", "order", "layer", "offset", "inset", "width", "height"]
+PIN_TOLERANCE = 0.05
+
 # DEF orientations: R0 is N, MX is FS, R90 is W.
 LANE = re.compile(r"^u_sequencer\..*lane[^0-9]*([0-9]+)")
 MACRO_ORIENTS = [
@@ -139,15 +150,18 @@ def read_def(path):
                 fail(f"component not placed: {text[:80]}")
         elif section == "PINS":
             name = re.match(r"-\s+(\S+)", text).group(1).replace("\\", "")
-            layer = re.search(r"\+\s+LAYER\s+(\S+)", text)
-            place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+            layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+            place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\b", text)
             use = re.search(r"\+\s+USE\s+(\S+)", text)
             if use and use.group(1) in ("POWER", "GROUND"):
                 continue
             if not layer or not place:
-                fail(f"pin {name} has no layer or place")
+                fail(f"pin {name} has no layer, shape or unturned place")
                 continue
-            design["pins"][name] = (layer.group(1), float(place.group(1)) / units, float(place.group(2)) / units)
+            # The centre is the point plus the middle of the shape, for unturned (N) pins only.
+            x0, y0, x1, y1 = [float(value) for value in layer.groups()[1:]]
+            design["pins"][name] = (layer.group(1), (float(place.group(1)) + (x0 + x1) / 2) / units,
+                                    (float(place.group(2)) + (y0 + y1) / 2) / units)
         elif section == "BLOCKAGES":
             layer = re.search(r"-\s+LAYER\s+(\S+)", text)
             for rect in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
@@ -182,6 +196,39 @@ def read_def(path):
             for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", text):
                 design["routed"].add(layer)
     return design
+
+
+def read_pin_order(path):
+    rows = {}
+    header = False
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"pin order {path}: {error.strerror}")
+        return rows
+    for number, line in enumerate(lines, start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words == PIN_COLUMNS:
+            header = True
+            continue
+        try:
+            port, interface, edge, order, layer = words[:5]
+            offset, inset, width, height = [float(value) for value in words[5:]]
+            order = int(order)
+        except ValueError:
+            port = None
+        if port is None or len(words) != len(PIN_COLUMNS) or not header:
+            fail(f"pin order line {number} not understood: {line.strip()[:80]}")
+            continue
+        if port in rows:
+            fail(f"pin order names {port} twice")
+        rows[port] = {"edge": edge, "order": order, "layer": layer, "offset": offset, "inset": inset,
+                      "size": (width, height)}
+    if not rows:
+        fail(f"pin order {path} holds no pins")
+    return rows
 
 
 def overlaps(a, b):
@@ -276,37 +323,88 @@ def check_keepout(design, sizes):
         passed(f"{len(design['rows'])} rows, none under {ROW_MIN_WIDTH} um")
 
 
-def check_pins(design, regions, settings):
+def pin_place(edge, offset, inset, die, keepout):
+    """Pin centre and its offset along the edge, from the south or west end."""
+    if edge == "west":
+        return (die[0] + inset, offset)
+    if edge == "east":
+        return (die[2] - inset, offset)
+    if edge == "north":
+        return (offset, die[3] - inset)
+    if edge == "south":
+        return (offset, die[1] + inset)
+    if edge == "keepout":
+        return (keepout[2] + inset, offset)
+    return None
+
+
+def check_pins(design, regions, pin_order):
     die = design["die"]
     box = {name: values for kind, name, values in regions}
     keepout = box["keepout"]
-    sides = [
-        ("west", settings["west_pins"], lambda layer, x, y: abs(x - die[0]) < EDGE_TOLERANCE
-         and box["lane_channel"][1] <= y <= box["lane_channel"][3]),
-        ("east", settings["east_pins"], lambda layer, x, y: abs(x - die[2]) < EDGE_TOLERANCE),
-        ("north", settings["north_pins"], lambda layer, x, y: abs(y - die[3]) < EDGE_TOLERANCE),
-        ("south", settings["south_pins"], lambda layer, x, y: abs(y - die[1]) < EDGE_TOLERANCE),
-        ("keep-out east face", settings["keepout_pins"], lambda layer, x, y: layer == "met3"
-         and abs(x - keepout[2]) < 2 * EDGE_TOLERANCE and keepout[1] <= y <= keepout[3]),
-    ]
-    claimed = set()
-    for side, patterns, rule in sides:
+    rules = {
+        "west": lambda layer, x, y: abs(x - die[0]) < EDGE_TOLERANCE
+        and box["lane_channel"][1] <= y <= box["lane_channel"][3],
+        "east": lambda layer, x, y: abs(x - die[2]) < EDGE_TOLERANCE,
+        "north": lambda layer, x, y: abs(y - die[3]) < EDGE_TOLERANCE,
+        "south": lambda layer, x, y: abs(y - die[1]) < EDGE_TOLERANCE,
+        "keepout": lambda layer, x, y: layer == "met3"
+        and abs(x - keepout[2]) < 2 * EDGE_TOLERANCE and keepout[1] <= y <= keepout[3],
+    }
+    claimed = {}
+    for edge, patterns in PIN_SIDES:
+        side = "keep-out east face" if edge == "keepout" else edge
         names = [name for name in design["pins"]
                  if any(re.fullmatch(pattern.replace("*", ".*"), re.sub(r"\[\d+\]$", "", name)) for pattern in patterns)]
         if not names:
             fail(f"no pins for the {side} side ({' '.join(patterns)})")
             continue
-        wrong = [name for name in names if not rule(*design["pins"][name])]
+        wrong = [name for name in names if not rules[edge](*design["pins"][name])]
         if wrong:
             fail(f"{len(wrong)} of {len(names)} pins off the {side} side, such as {wrong[0]} at {design['pins'][wrong[0]]}")
         else:
             passed(f"{len(names)} pins on the {side} side")
-        claimed.update(names)
+        claimed.update({name: edge for name in names})
     for name, (layer, x, y) in design["pins"].items():
         if name not in claimed:
             fail(f"pin {name} belongs to no side")
         if layer not in ("met2", "met3", "met4"):
             fail(f"pin {name} on {layer}")
+
+    # Pin order: the table's own order, then every placed pin against its row.
+    count = len(failures)
+    for edge in sorted({row["edge"] for row in pin_order.values()}):
+        ports = sorted((row["offset"], port) for port, row in pin_order.items() if row["edge"] == edge)
+        wrong = [port for rank, (offset, port) in enumerate(ports, start=1) if pin_order[port]["order"] != rank]
+        if wrong:
+            fail(f"pin order of the {edge} edge does not follow its offsets, such as {wrong[0]}")
+    for port, row in sorted(pin_order.items()):
+        if port not in design["pins"]:
+            fail(f"pin order names {port}, which is no pin of the layout")
+        elif row["edge"] != claimed.get(port, row["edge"]):
+            fail(f"pin order puts {port} on the {row['edge']} edge, target {claimed[port]}")
+        elif pin_place(row["edge"], row["offset"], row["inset"], die, keepout) is None:
+            fail(f"pin order puts {port} on an unknown edge {row['edge']}")
+    unlisted = [name for name in design["pins"] if name not in pin_order]
+    if unlisted:
+        fail(f"{len(unlisted)} pins not in the pin order, such as {unlisted[0]}")
+    moved = []
+    relayered = []
+    for port, row in sorted(pin_order.items()):
+        place = pin_place(row["edge"], row["offset"], row["inset"], die, keepout)
+        if port not in design["pins"] or place is None:
+            continue
+        layer, x, y = design["pins"][port]
+        if abs(x - place[0]) > PIN_TOLERANCE or abs(y - place[1]) > PIN_TOLERANCE:
+            moved.append(f"{port} at ({x:.3f}, {y:.3f}), pin order ({place[0]:.3f}, {place[1]:.3f})")
+        if layer != row["layer"]:
+            relayered.append(f"{port} on {layer}, pin order {row['layer']}")
+    if moved:
+        fail(f"{len(moved)} pins off their pin-order place, such as {moved[0]}")
+    if relayered:
+        fail(f"{len(relayered)} pins off their pin-order layer, such as {relayered[0]}")
+    if len(failures) == count:
+        passed(f"{len(pin_order)} pins at their pin-order edge, order, layer and offset")
 
 
 def check_macros(design, sizes, settings, ring_centre):
@@ -421,6 +519,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--sources", required=True)
+    parser.add_argument("--pin-order", required=True)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -434,7 +533,7 @@ def main():
     check_outline(design, settings)
     check_density(design, regions, sizes)
     check_keepout(design, sizes)
-    check_pins(design, regions, settings)
+    check_pins(design, regions, read_pin_order(args.pin_order))
     check_macros(design, sizes, settings, read_outer_ring(args.lef, SRAM, "vccd1"))
     check_layers(design)
     check_scan(design)
