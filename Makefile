@@ -120,11 +120,12 @@ $(BUILD)/place/timing_%.rpt: $(PLACED) flow/report.tcl
 place: $(PLACED) $(BUILD)/place/timing_ais.rpt $(BUILD)/place/timing_vde.rpt
 
 # ---------------------------------------------------------------- checks and pictures
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
+  --regions $(BUILD)/floorplan/regions.txt --settings flow/settings.tcl \
+  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --sources $(BUILD)/floorplan/power_sources.toml
+
 check-floorplan: $(PLACED) scripts/check_floorplan.py flow/pin_order.txt
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
-	  --regions $(BUILD)/floorplan/regions.txt --settings flow/settings.tcl \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --sources $(BUILD)/floorplan/power_sources.toml \
-	  --pin-order flow/pin_order.txt
+	$(FLOORPLAN_CHECK) --pin-order flow/pin_order.txt
 
 picture: $(PICTURE)
 

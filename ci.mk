@@ -5,10 +5,10 @@
 SIGNOFF_CONFIG := signoff/illampu_bf.toml
 CI_JOBS        ?= 8
 
-.PHONY: ci ci-function ci-early check-route check-route-fault check-scan-enable check-scan-enable-fault
+.PHONY: ci ci-function ci-early check-floorplan-fault check-route check-route-fault check-scan-enable check-scan-enable-fault
 
 # ---------------------------------------------------------------- every landing
-ci: ci-function place check-floorplan ci-early final check-route check-route-fault scan-shift scan-shift-fault \
+ci: ci-function place check-floorplan check-floorplan-fault ci-early final check-route check-route-fault scan-shift scan-shift-fault \
     check-scan-enable check-scan-enable-fault equiv equiv-place equiv-final
 
 # Lock, design description, testbench, coverage and mutants on the RTL.
@@ -18,6 +18,59 @@ ci-function:
 # Constraints and taps of every mode on the placed design.
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
+
+# ---------------------------------------------------------------- floorplan check on bad pin orders
+# Each case copies the pin order and spoils one row, then checks the placed
+# layout against it. The copy as it is must pass; every other case must
+# fail with exactly one FAIL line, which holds the given text.
+PIN_FAULT = $(BUILD)/pin_order_fault
+comma    := ,
+
+# $(call pin_case,CASE,COMMAND) writes the spoiled copy through COMMAND.
+pin_case = cat flow/pin_order.txt | $(2) > $(PIN_FAULT)/$(1).txt
+
+# $(call pin_expect,CASE,pass|fail,TEXT)
+define pin_expect
+	@output=$(PIN_FAULT)/$(1).out; \
+	$(FLOORPLAN_CHECK) --pin-order $(PIN_FAULT)/$(1).txt > $$output 2>&1; status=$$?; \
+	last=$$(tail -n 1 $$output); \
+	if [ $(2) = pass ]; then \
+	  [ $$status -eq 0 ] && [ "$$last" = "0 failed" ] && grep '^pass ' $$output | grep -qF -- '$(3)'; \
+	else \
+	  [ $$status -eq 1 ] && [ "$$last" = "1 failed" ] && grep '^FAIL ' $$output | grep -qF -- '$(3)'; \
+	fi || { echo "check-floorplan-fault: $(1) should $(2) with '$(3)'"; grep -v '^     density' $$output; exit 1; }; \
+	echo "check-floorplan-fault: $(1), $(2) as expected: $$(grep -m 1 -F -- '$(3)' $$output)"
+endef
+
+check-floorplan-fault: $(PLACED) scripts/check_floorplan.py flow/pin_order.txt
+	@rm -rf $(PIN_FAULT)
+	@mkdir -p $(PIN_FAULT)
+	@$(call pin_case,clean,cat)
+	$(call pin_expect,clean,pass,228 pins at their pin-order edge)
+
+	@$(call pin_case,pin_moved,awk '$$1 == "chn_valid" { $$6 = sprintf("%.3f", $$6 + 3) } { print }')
+	$(call pin_expect,pin_moved,fail,pins off their pin-order place$(comma) such as chn_valid at)
+
+	@$(call pin_case,order_swapped,awk '$$1 == "scan_in[0]" { $$4 = 4 } $$1 == "scan_in[1]" { $$4 = 3 } { print }')
+	$(call pin_expect,order_swapped,fail,pin order of the south edge does not follow its offsets)
+
+	@$(call pin_case,layer_changed,awk '$$1 == "dmd_plan" { $$5 = "met4" } { print }')
+	$(call pin_expect,layer_changed,fail,pins off their pin-order layer$(comma) such as dmd_plan on met3)
+
+	@$(call pin_case,pin_resized,awk '$$1 == "clk_vde" { $$8 = "1.000" } { print }')
+	$(call pin_expect,pin_resized,fail,pins off their pin-order size$(comma) such as clk_vde 2.000)
+
+	@$(call pin_case,row_missing,awk '$$1 != "dmd_valid" { print }')
+	$(call pin_expect,row_missing,fail,pins not in the pin order$(comma) such as dmd_valid)
+
+	@$(call pin_case,wrong_edge,awk '$$1 == "dmd_valid" { $$3 = "west"; $$4 = 39 } { print }')
+	$(call pin_expect,wrong_edge,fail,pin order puts dmd_valid on the west edge$(comma) target east)
+
+	@$(call pin_case,line_garbled,awk '$$1 == "apb_pready" { $$6 = "n/a" } { print }')
+	$(call pin_expect,line_garbled,fail,not understood: apb_pready)
+
+	@$(call pin_case,file_empty,grep '^#')
+	$(call pin_expect,file_empty,fail,holds no pins)
 
 # Router DRC, antennas, open nets and supplies of the final layout, and the
 # slack after the ECO. Negative slack passes only while it is pending.
@@ -161,7 +214,7 @@ check-scan-enable-fault: scripts/check_scan_enable.py
 # ---------------------------------------------------------------- whole sign-off
 # Rebuilds every stage to GDS, then runs the sign-off command and the
 # project's own checks; each runs even when an earlier one fails.
-OWN_CHECKS := check-floorplan check-route check-route-fault scan-shift scan-shift-fault check-scan-enable \
+OWN_CHECKS := check-floorplan check-floorplan-fault check-route check-route-fault scan-shift scan-shift-fault check-scan-enable \
               check-scan-enable-fault equiv equiv-place equiv-final mode-switch-rtl reset-x sim-fault-checks clock-report
 
 .PHONY: signoff

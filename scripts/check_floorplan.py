@@ -109,7 +109,7 @@ def read_regions(path):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "rows": [], "routed": set()}
+    design = {"components": {}, "pins": {}, "pin_sizes": {}, "blockages": [], "special": [], "rows": [], "routed": set()}
     section = None
     units = 1000.0
     current = None
@@ -162,6 +162,7 @@ def read_def(path):
             x0, y0, x1, y1 = [float(value) for value in layer.groups()[1:]]
             design["pins"][name] = (layer.group(1), (float(place.group(1)) + (x0 + x1) / 2) / units,
                                     (float(place.group(2)) + (y0 + y1) / 2) / units)
+            design["pin_sizes"][name] = ((x1 - x0) / units, (y1 - y0) / units)
         elif section == "BLOCKAGES":
             layer = re.search(r"-\s+LAYER\s+(\S+)", text)
             for rect in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
@@ -199,13 +200,15 @@ def read_def(path):
 
 
 def read_pin_order(path):
-    rows = {}
-    header = False
+    """Rows by port, or None when the table cannot be read whole."""
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"pin order {path}: {error.strerror}")
-        return rows
+        return None
+    rows = {}
+    header = False
+    readable = True
     for number, line in enumerate(lines, start=1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -219,16 +222,18 @@ def read_pin_order(path):
             order = int(order)
         except ValueError:
             port = None
-        if port is None or len(words) != len(PIN_COLUMNS) or not header:
+        if port is None or not header:
             fail(f"pin order line {number} not understood: {line.strip()[:80]}")
-            continue
-        if port in rows:
+            readable = False
+        elif port in rows:
             fail(f"pin order names {port} twice")
-        rows[port] = {"edge": edge, "order": order, "layer": layer, "offset": offset, "inset": inset,
-                      "size": (width, height)}
-    if not rows:
+            readable = False
+        else:
+            rows[port] = {"edge": edge, "order": order, "layer": layer, "offset": offset, "inset": inset,
+                          "size": (width, height)}
+    if readable and not rows:
         fail(f"pin order {path} holds no pins")
-    return rows
+    return rows if readable and rows else None
 
 
 def overlaps(a, b):
@@ -372,12 +377,15 @@ def check_pins(design, regions, pin_order):
             fail(f"pin {name} on {layer}")
 
     # Pin order: the table's own order, then every placed pin against its row.
+    if pin_order is None:
+        return
     count = len(failures)
     for edge in sorted({row["edge"] for row in pin_order.values()}):
         ports = sorted((row["offset"], port) for port, row in pin_order.items() if row["edge"] == edge)
         wrong = [port for rank, (offset, port) in enumerate(ports, start=1) if pin_order[port]["order"] != rank]
         if wrong:
             fail(f"pin order of the {edge} edge does not follow its offsets, such as {wrong[0]}")
+    compared = []
     for port, row in sorted(pin_order.items()):
         if port not in design["pins"]:
             fail(f"pin order names {port}, which is no pin of the layout")
@@ -385,26 +393,33 @@ def check_pins(design, regions, pin_order):
             fail(f"pin order puts {port} on the {row['edge']} edge, target {claimed[port]}")
         elif pin_place(row["edge"], row["offset"], row["inset"], die, keepout) is None:
             fail(f"pin order puts {port} on an unknown edge {row['edge']}")
+        else:
+            compared.append(port)
     unlisted = [name for name in design["pins"] if name not in pin_order]
     if unlisted:
-        fail(f"{len(unlisted)} pins not in the pin order, such as {unlisted[0]}")
+        fail(f"{len(unlisted)} of {len(design['pins'])} pins not in the pin order, such as {unlisted[0]}")
     moved = []
     relayered = []
-    for port, row in sorted(pin_order.items()):
+    resized = []
+    for port in compared:
+        row = pin_order[port]
         place = pin_place(row["edge"], row["offset"], row["inset"], die, keepout)
-        if port not in design["pins"] or place is None:
-            continue
         layer, x, y = design["pins"][port]
+        size = design["pin_sizes"][port]
         if abs(x - place[0]) > PIN_TOLERANCE or abs(y - place[1]) > PIN_TOLERANCE:
             moved.append(f"{port} at ({x:.3f}, {y:.3f}), pin order ({place[0]:.3f}, {place[1]:.3f})")
         if layer != row["layer"]:
             relayered.append(f"{port} on {layer}, pin order {row['layer']}")
+        if any(abs(placed - wanted) > PIN_TOLERANCE for placed, wanted in zip(size, row["size"])):
+            resized.append(f"{port} {size[0]:.3f} x {size[1]:.3f} um, pin order {row['size'][0]:.3f} x {row['size'][1]:.3f}")
     if moved:
-        fail(f"{len(moved)} pins off their pin-order place, such as {moved[0]}")
+        fail(f"{len(moved)} of {len(compared)} pins off their pin-order place, such as {moved[0]}")
     if relayered:
-        fail(f"{len(relayered)} pins off their pin-order layer, such as {relayered[0]}")
+        fail(f"{len(relayered)} of {len(compared)} pins off their pin-order layer, such as {relayered[0]}")
+    if resized:
+        fail(f"{len(resized)} of {len(compared)} pins off their pin-order size, such as {resized[0]}")
     if len(failures) == count:
-        passed(f"{len(pin_order)} pins at their pin-order edge, order, layer and offset")
+        passed(f"{len(pin_order)} pins at their pin-order edge, order, layer, offset and size")
 
 
 def check_macros(design, sizes, settings, ring_centre):
