@@ -22,6 +22,7 @@ Abstract (LEF)       build/illampu_bf/views/illampu_bf.lef               ``make 
 Liberty, per corner  build/illampu_bf/views/illampu_bf_CORNER.lib        ``make views``
 Parasitics           build/illampu_bf/views/illampu_bf_CORNER.spef       ``make views``
 Constraints          constraints/ais.sdc, vde.sdc, shift.sdc             committed
+Pin order            flow/pin_order.txt                                  committed
 ===================  ==================================================  ===================
 
 2 Clocks
@@ -77,3 +78,14 @@ Sixteen scan chains run from scan_in[n] to scan_out[n] on scan_clk with
 scan_en high and scan_mode high. The clock-multiplexer and
 reset-synchronizer flip-flops are not on the chains. The clock gates have
 their test enables on scan_en.
+
+7 Pins
+======
+
+The pin order lists every pin of the block with its edge, its order along
+that edge, its layer, its offset and its size, grouped by interface: the
+channelizer on the west edge, the demodulators on the east edge, APB,
+pclk and the resets on the north edge, scan on the south edge, and
+clk_ais and clk_vde on the east face of the keep-out. The floorplan stage
+places the pins from it and the floorplan check holds the layout to it,
+so partners can plan their wires from the table.

@@ -682,10 +682,9 @@ DEBUG_ADDR write then completes with ``apb_pslverr`` high.
 The outline, the regions and the memory places are derived by the
 floorplan script from the synthesized cell area and the memory abstract.
 The north-west 450 x 450 um belongs to the clock synthesizer and carries a
-placement blockage, routing blockages on met1 to met5 and no grid. clk_ais
-and clk_vde enter on met3 pins on its east face. chn_* pins stand on the
-west edge at the lane channel, dmd_* on the east edge, apb_*, pclk,
-presetn and rst_n on the north edge and scan_* on the south edge.
+placement blockage, routing blockages on met1 to met5 and no grid. Both
+clocks enter on its east face, and the other pins stand on the die edges
+(section 10.1.1).
 
 At LANES = 3 the outline is 2,798.88 x 1,865.92 um (5.22 mm2, 3:2). The
 script counts the weight memories in the netlist, sums the cell area after
@@ -740,6 +739,36 @@ the design did not fit (section 11.5).
 The outline is fixed at RTL freeze: 2,798.88 x 1,865.92 um, 5.222 mm2, at a
 starting utilization of 54.4 % (1,134,710 um2 of cells after the scan swap
 over 2,087,582 um2 of open regions).
+
+10.1.1 Pins
+~~~~~~~~~~~
+
+Each interface has its pins together on the edge that faces its partner,
+as the table shows. An offset is the position of a pin centre along its
+edge, from the south end of the west and east edges and of the keep-out
+face, and from the west end of the north and south edges.
+
+======================  ===========================  =======================  =====  ====  ======================
+Interface               Ports                        Edge                     Layer  Pins  Offsets (um)
+======================  ===========================  =======================  =====  ====  ======================
+Channelizer             chn_*                        West, at the lane        met3   38    453.22 to 719.10
+                                                     channel
+Demodulators            dmd_*                        East, above BURST        met3   68    729.98 to 1,025.78
+APB, pclk and resets    apb_*, pclk, presetn, rst_n  North, over the slot     met2   85    451.95 to 793.73
+Scan                    scan_*                       South                    met2   35    34.73 to 2,210.07
+Synthesizer clocks      clk_ais, clk_vde             Keep-out, east face      met3   2     1,640.92 and 1,660.92
+======================  ===========================  =======================  =====  ====  ======================
+
+The pin order, a table kept with the floorplan scripts, gives every port
+its edge, its place in the order along that edge, its layer, its offset
+and its size. The floorplan stage places each pin from that table alone.
+The floorplan check fails when a placed pin is off its edge, layer, size
+or offset by more than 0.05 um, or when the order in the table does not
+follow its offsets. The table was written from the pins of commit a1b1e1b,
+whose floorplan stage spread each interface evenly over its span, and it
+reproduces them exactly. Within an interface the ports follow in name
+order, buses by bit. The clock pins are 2 um long, stand 1 um clear of
+the keep-out face and lie 20 um apart.
 
 10.2 Clock distribution
 -----------------------
