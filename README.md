@@ -71,8 +71,10 @@ The test command, which CI runs, is
 It runs `signoff run signoff/illampu_bf.toml --only
 lock,design,bench,coverage,mutants`, then the flow at full size from
 synthesis through detailed routing, the ECO stage and fill, with the
-floorplan check and `signoff run --early` on the placed design. On the
-final layout it runs the route check (`scripts/check_route.py`: router
+floorplan check, which also holds the pins to the pin order and is seen
+to fail on spoiled copies of it (`check-floorplan-fault`), and `signoff
+run --early` on the placed design. On the final layout it runs the route
+check (`scripts/check_route.py`: router
 DRC, antennas, open nets and supplies, and negative slack that
 `signoff/pending` does not list), which is also seen to fail on spoiled
 inputs (`check-route-fault`), the scan shift through all 16 chains
