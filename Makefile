@@ -134,6 +134,9 @@ $(PICTURE): $(PLACED) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place/$(DESIGN).def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
 
+# ---------------------------------------------------------------- hand-off views
+include views.mk
+
 # ---------------------------------------------------------------- housekeeping
 versions:
 	@$(tool_versions)

@@ -1,0 +1,10 @@
+# ============================================================================
+# views_parasitics.tcl : SPEF of the final layout at one RC corner
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::env(INPUT_DB)
+
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $::env(SPEF_FILE)
