@@ -7,6 +7,7 @@ VIEWS_LOG     = $(VIEWS_DIR)/log
 MODEL_DIR     = $(VIEWS_DIR)/model
 RC_RULES_DIR  = $(PDK_ROOT)/sky130A/libs.tech/openlane
 CELL_LIB_DIR  = $(dir $(CELL_LIB))
+CUT_LEF       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 # ---------------------------------------------------------------- corners
 # Each timing corner is read with the RC corner that sign-off pairs with it.
@@ -54,9 +55,10 @@ $(VIEW_LAYOUT) &: $(FINAL_DB) flow/common.tcl flow/settings.tcl flow/views_layou
 
 # ---------------------------------------------------------------- parasitics
 # The PDK's rules for each RC corner, as sign-off extracts them.
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_DB) $(RC_RULES_DIR)/rules.openrcx.sky130A.%.calibre flow/views_parasitics.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_DB) $(RC_RULES_DIR)/rules.openrcx.sky130A.%.calibre $(CUT_LEF) \
+                               flow/views_parasitics.tcl
 	@mkdir -p $(VIEWS_LOG)
-	INPUT_DB=$(FINAL_DB) RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$*.calibre SPEF_FILE=$@ \
+	INPUT_DB=$(FINAL_DB) RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$*.calibre CUT_LEF=$(CUT_LEF) SPEF_FILE=$@ \
 	  $(call layout,flow/views_parasitics.tcl,$(VIEWS_LOG)/parasitics_$*.log)
 
 # ---------------------------------------------------------------- constraints
