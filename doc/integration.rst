@@ -9,10 +9,10 @@ Integration notes
 1 Hand-off views
 ================
 
-The block is delivered as one hard macro. ``make`` builds every view from
-the repository and the installed tools; the table lists where each lands.
+The block is delivered as one hard macro. ``make views`` builds every view
+from the final layout database, the repository and the installed tools,
+into build/illampu_bf/views/. The table lists the files.
 
-===================  ==================================================  ===================
 View                 File                                                Target
 ===================  ==================================================  ===================
 Netlist              build/illampu_bf/final/illampu_bf.v                 ``make finish``
@@ -24,6 +24,33 @@ Parasitics           build/illampu_bf/views/illampu_bf_CORNER.spef       ``make 
 Constraints          constraints/ais.sdc, vde.sdc, shift.sdc             committed
 Pin order            flow/pin_order.txt                                  committed
 ===================  ==================================================  ===================
+=======
+=====================  ===============================  ==================================================
+View                   File                             Content
+=====================  ===============================  ==================================================
+Layout database        illampu_bf.odb, illampu_bf.def   routed and filled final layout
+GDS                    illampu_bf.gds                   merged with the cell and SRAM layouts
+Netlist                illampu_bf.v                     logic cells and SRAMs, no supply connections
+Physical netlist       illampu_bf_physical.v            every cell (taps, fill, decap, diodes), VPWR, VGND
+Abstract (LEF)         illampu_bf.lef                   pins as drawn, VPWR and VGND straps on met4, met5
+Timing model           illampu_bf_MODE_CORNER.lib       ais and vde at ss, tt, ff; shift at ss
+Parasitics             illampu_bf_RC.spef               RC corners min, nom and max
+Constraints            illampu_bf_MODE.sdc              ais, vde and shift after the clock tree
+Pin order              flow/pin_order.txt (committed)   every port's edge, order, layer and offset
+=====================  ===============================  ==================================================
+
+The abstract blocks met1 to met4 over the whole outline, the clock
+synthesizer's corner included, and leaves met5 open between the supply
+straps, where the chip connects to them. Each timing model is written with
+only its own corner loaded and holds the insertion delay of the routed
+clock tree in its arcs, so a chip top should time it with propagated
+clocks. It uses the RC corner that sign-off pairs with its cell corner
+(ss with max, tt with nom, ff with min), no driving cell on the inputs and
+no OCV derate. The SRAM has a typical Liberty view only, so every timing
+figure through the macros at ss and ff is an estimate. Each constraints
+file stands alone: its port budgets are numbers against the clock pin of
+the register nearest the mean clock arrival at ss, and it reads no other
+file.
 
 2 Clocks
 ========

@@ -262,3 +262,16 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.23
      - signoff3.rst
+   * - v1
+     - f9f3bed (layout of t9)
+     - 3
+     - hand-off views and their read-back
+     - not counted
+     - not counted
+     - +0.039 / +0.854 (hand-off SPEF)
+     - 0
+     - +0.461 (ss), +0.093 (ff)
+     - not run
+     - not run
+     - not counted
+     - views.rst
