@@ -13,18 +13,6 @@ The block is delivered as one hard macro. ``make views`` builds every view
 from the final layout database, the repository and the installed tools,
 into build/illampu_bf/views/. The table lists the files.
 
-View                 File                                                Target
-===================  ==================================================  ===================
-Netlist              build/illampu_bf/final/illampu_bf.v                 ``make finish``
-Layout database      build/illampu_bf/final/illampu_bf.def               ``make finish``
-GDS                  build/illampu_bf/final/illampu_bf.gds               ``make finish``
-Abstract (LEF)       build/illampu_bf/views/illampu_bf.lef               ``make views``
-Liberty, per corner  build/illampu_bf/views/illampu_bf_CORNER.lib        ``make views``
-Parasitics           build/illampu_bf/views/illampu_bf_CORNER.spef       ``make views``
-Constraints          constraints/ais.sdc, vde.sdc, shift.sdc             committed
-Pin order            flow/pin_order.txt                                  committed
-===================  ==================================================  ===================
-=======
 =====================  ===============================  ==================================================
 View                   File                             Content
 =====================  ===============================  ==================================================
