@@ -23,6 +23,11 @@ SRAM_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB  := $(BUILD)/kit/$(SRAM_NAME).lib
 SRAM_LEF  := $(BUILD)/kit/$(SRAM_NAME).lef
 
+# Sign-off's extraction rules and the kit's resistance per cut.
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES     := $(foreach rc,min nom max,$(RC_RULES_DIR)/rules.openrcx.sky130A.$(rc).calibre)
+CUT_LEF      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
 # ---------------------------------------------------------------- inputs
 RTL_LIST  ?= $(BUILD)/synth/rtl.f
 SDC_AIS   ?= constraints/ais.sdc
@@ -34,7 +39,7 @@ PLACED    := $(BUILD)/place/$(DESIGN).odb
 PICTURE   ?= runs/$(DESIGN)_place.png
 
 export FLOW_DIR := $(CURDIR)/flow
-export PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB SRAM_LIB SRAM_LEF
+export PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB SRAM_LIB SRAM_LEF RC_RULES_DIR CUT_LEF
 
 .PHONY: all synth floorplan place check-floorplan picture versions clean FORCE
 .DELETE_ON_ERROR:

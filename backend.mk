@@ -56,7 +56,8 @@ $(ROUTED): $(BUILD)/route/inputs.sha256
 route: $(ROUTED)
 
 # ---------------------------------------------------------------- ECO
-ECO_INPUTS = $(ROUTED) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/clock_taps.tcl flow/eco.tcl $(SDC_AIS)
+ECO_INPUTS = $(ROUTED) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/clock_taps.tcl flow/eco.tcl $(SDC_AIS) \
+             $(RC_RULES) $(CUT_LEF)
 
 $(BUILD)/eco/inputs.sha256: FORCE $$(ROUTED)
 	$(call write_stamp,$(ECO_INPUTS))
@@ -96,7 +97,7 @@ gds: $(FINAL_GDS)
 # ---------------------------------------------------------------- clock reports
 # $(call clock_rule,STAGE,DATABASE,PARASITICS,MODE,CORNER)
 define clock_rule
-$(BUILD)/$(1)/clock_$(4)_$(5).rpt: $(2) scripts/clock_report.tcl
+$(BUILD)/$(1)/clock_$(4)_$(5).rpt: $(2) scripts/clock_report.tcl flow/common.tcl $(RC_RULES) $(CUT_LEF)
 	MODE=$(4) CORNER=$(5) INPUT_DB=$(2) PARASITICS=$(3) REPORT_FILE=$$@ \
 	  SDC_FILE=$$(if $$(filter ais,$(4)),$$(SDC_AIS),$$(SDC_VDE)) \
 	  $$(call layout,scripts/clock_report.tcl,$(BUILD)/$(1)/clock_$(4)_$(5).log)

@@ -5,9 +5,7 @@
 VIEWS_DIR     = $(BUILD)/views
 VIEWS_LOG     = $(VIEWS_DIR)/log
 MODEL_DIR     = $(VIEWS_DIR)/model
-RC_RULES_DIR  = $(PDK_ROOT)/sky130A/libs.tech/openlane
 CELL_LIB_DIR  = $(dir $(CELL_LIB))
-CUT_LEF       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 # ---------------------------------------------------------------- corners
 # Each timing corner is read with the RC corner that sign-off pairs with it.

@@ -15,18 +15,10 @@ pad_npc_cells
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-# Extracted wires reach timing through a SPEF.
-proc read_extracted_wires {name} {
-  global rc_rules
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef [stage_file $name.spef]
-  read_spef [stage_file $name.spef]
-}
+set_cut_resistance
 
 # ---------------------------------------------------------------- where it stands
-read_extracted_wires before
+read_extracted_wires before {ss ff}
 report_corner_slack "eco before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_file electrical_before.rpt]
 
@@ -63,63 +55,137 @@ set latencies {}
 foreach tap $taps {
   lappend latencies [latest_leaf [lindex $tap 1]]
 }
-# A delay cell from the tree stage at the far end of a long wire can come
-# out slower than planned, so a tap late behind one gets a smaller cell,
-# or none, down to the latest tap without delay cells.
-proc tap_driver {buffer} {
-  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# A delay cell from the tree stage comes out slower after routing than
+# planned, most at the far end of a long wire, and a cell shared by a gate
+# or a branch delays every tap below it. Each tap's natural latency is its
+# latency less all delay cells on its path, and the latest of these is the
+# target. Cells are made smaller or taken out from the root down, each by
+# no more than the smallest excess of the taps below it.
+proc path_delay_cells {buffer} {
+  set cells {}
+  set iterm [$buffer findITerm A]
+  while {1} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
     }
+    if {$driver eq "" || [$driver getName] eq "u_clkrst.u_core_scan_mux.u_mux"} {
+      return $cells
+    }
+    if {[string match clock_delay* [$driver getName]]} {
+      lappend cells [$driver getName]
+    }
+    set master [[$driver getMaster] getName]
+    set iterm [$driver findITerm [expr {[string match *dlclkp* $master] ? "CLK" : "A"}]]
   }
-  return ""
 }
 
-set natural -Inf
-foreach tap $taps latency $latencies {
-  set driver [tap_driver [lindex $tap 0]]
-  if {$driver eq "" || ![string match clock_delay* [$driver getName]]} {
-    set natural [expr {max($natural, $latency)}]
-  }
+proc cell_delay {name} {
+  return [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
 }
-set shrunk 0
-set rerouted_nets {}
-set adjusted {}
+
+set delay_taps [dict create]
+set naturals {}
+set tap_index 0
 foreach tap $taps latency $latencies {
-  set excess [expr {$latency - $natural}]
-  set driver [tap_driver [lindex $tap 0]]
-  if {$excess < 0.05 || $driver eq "" || ![string match clock_delay* [$driver getName]]} {
-    lappend adjusted $latency
+  set shared 0.0
+  foreach name [path_delay_cells [lindex $tap 0]] {
+    dict lappend delay_taps $name $tap_index
+    set shared [expr {$shared + [cell_delay $name]}]
+  }
+  lappend naturals [expr {$latency - $shared}]
+  incr tap_index
+}
+set natural [tcl::mathfunc::max {*}$naturals]
+set excesses [lmap latency $latencies {expr {$latency - $natural}}]
+
+set order {}
+foreach name [dict keys $delay_taps] {
+  lappend order [list $name [get_property [get_pins $name/A] arrival_max_rise]]
+}
+set undershoot 0.45
+set shrunk 0
+set removed_cells 0
+set rerouted_nets {}
+foreach item [lsort -real -index 1 $order] {
+  set name [lindex $item 0]
+  set members [dict get $delay_taps $name]
+  set room Inf
+  foreach member $members {
+    set room [expr {min($room, [lindex $excesses $member])}]
+  }
+  if {$room < 0.05} {
     continue
   }
-  set name   [$driver getName]
-  set actual [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-  set planned [lindex $delay_cells [expr {[lsearch -exact $delay_cells [[$driver getMaster] getName]] - 1}]]
-  set wanted [expr {($actual - $excess) * $planned / $actual}]
-  set tap_name [[lindex $tap 0] getName]
+
+  # The step nearest the room: a smaller cell in proportion to its planned
+  # delay, or none. A step may pass the target by up to undershoot, since
+  # taps that end far below the latest are padded again further down.
+  set driver  [$block findInst $name]
+  set actual  [cell_delay $name]
+  set current [[$driver getMaster] getName]
+  set planned [lindex $delay_cells [expr {[lsearch -exact $delay_cells $current] - 1}]]
+  set steps   [list remove $actual]
+  foreach {delay cell} $delay_cells {
+    if {$delay < $planned} {
+      lappend steps $cell [expr {$actual * (1.0 - $delay / $planned)}]
+    }
+  }
+  set choice ""
+  set cut    0.0
+  set miss   Inf
+  foreach {step_choice step} $steps {
+    if {$step <= $room + $undershoot && abs($step - $room) < $miss} {
+      set choice $step_choice
+      set cut    $step
+      set miss   [expr {abs($step - $room)}]
+    }
+  }
+  if {$choice eq ""} {
+    continue
+  }
+
   set input  [[$driver findITerm A] getNet]
   set output [[$driver findITerm X] getNet]
-  unset_dont_touch [list $name $tap_name [$input getName] [$output getName]]
-  if {$wanted < 0.15} {
-    set load   [[lindex $tap 0] findITerm A]
-    $load disconnect
+  unset_dont_touch [list $name [$input getName] [$output getName]]
+  if {$choice eq "remove"} {
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set load_cells [lmap iterm $loads {[$iterm getInst] getName}]
+    unset_dont_touch $load_cells
+    foreach iterm $loads {
+      $iterm disconnect
+    }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $output
-    $load connect $input
+    foreach iterm $loads {
+      $iterm connect $input
+    }
     lappend rerouted_nets $input
-    set_dont_touch [list $tap_name [$input getName]]
-    lappend adjusted [expr {$latency - $actual}]
+    set_dont_touch [concat [list [$input getName]] $load_cells]
+    incr removed_cells
   } else {
-    set cell [delay_cell $wanted]
-    $driver swapMaster [$db findMaster $cell]
-    set_dont_touch [list $name $tap_name [$input getName] [$output getName]]
-    set ratio [expr {[lindex $delay_cells [expr {[lsearch -exact $delay_cells $cell] - 1}]] / $planned}]
-    lappend adjusted [expr {$latency - $actual * (1.0 - $ratio)}]
+    $driver swapMaster [$db findMaster $choice]
+    set_dont_touch [list $name [$input getName] [$output getName]]
+  }
+  foreach member $members {
+    lset excesses $member [expr {[lindex $excesses $member] - $cut}]
   }
   incr shrunk
 }
-set latencies $adjusted
-puts [format "eco: %d delay cells made smaller or taken out, down to %.3f ns" $shrunk $natural]
+# Resized cells are timed on their routed wires; a removed cell's net is
+# timed without wire until it is routed again.
+set latencies {}
+foreach tap $taps {
+  lappend latencies [latest_leaf [lindex $tap 1]]
+}
+puts [format "eco: %d delay cells made smaller, %d of them taken out, target %.3f ns" $shrunk $removed_cells $natural]
 
 set latest [tcl::mathfunc::max {*}$latencies]
 set target [expr {$latest - 0.35}]
@@ -200,6 +266,6 @@ write_db  [stage_file illampu_bf.odb]
 write_def [stage_file illampu_bf.def]
 
 # ---------------------------------------------------------------- result
-read_extracted_wires after
+read_extracted_wires after {ss ff}
 report_corner_slack "eco after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_file electrical_after.rpt]

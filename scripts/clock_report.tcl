@@ -4,9 +4,13 @@
 
 # Reads a layout at one corner in one functional mode, finds every sink of
 # clk_core by tracing the net behind the core scan mux, and measures the
-# latest rising arrival at each from the mode's clock pin. Skew is the
-# spread of those arrivals, and insertion delay their largest value. Any
-# sink without an arrival, or a figure over its limit, fails the run.
+# latest rising arrival at each from the mode's clock pin, with the
+# constraints' derates. Skew is the spread of those arrivals, and insertion
+# delay their largest value. Routed wires are extracted as sign-off
+# extracts them. Any sink without an arrival, or a figure over its limit,
+# fails the run.
+
+source $::env(FLOW_DIR)/common.tcl
 
 set mode       $::env(MODE)
 set corner     $::env(CORNER)
@@ -52,7 +56,8 @@ switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global    { global_route -allow_congestion; estimate_parasitics -global_routing }
   extracted {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set_cut_resistance
+    extract_parasitics -ext_model_file [rc_rules [dict get $rc_corners $corner]]
     write_spef $::env(REPORT_FILE).spef
     read_spef $::env(REPORT_FILE).spef
     file delete $::env(REPORT_FILE).spef
@@ -130,11 +135,24 @@ foreach iterm $sinks {
 }
 set skew [expr {$latest - $earliest}]
 
+# Chip integration balances against the latency without derates, so the
+# earliest and latest arrivals are measured again with the derates taken
+# out. The limits hold the derated figures above.
+unset_timing_derate
+set plain_latest   -Inf
+set plain_earliest Inf
+foreach iterm $sinks {
+  set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  set plain_latest   [expr {max($plain_latest, [get_property $pin arrival_max_rise])}]
+  set plain_earliest [expr {min($plain_earliest, [get_property $pin arrival_min_rise])}]
+}
+
 say "mode $mode corner $corner parasitics $::env(PARASITICS)"
 say [format "sinks      %6d (%d macro clock pins)" [llength $sinks] $macro_count]
 say [format "insertion  %6.3f ns  limit %.3f  at %s" $latest $max_insert $latest_pin]
 say [format "earliest   %6.3f ns  at %s" $earliest $earliest_pin]
 say [format "skew       %6.3f ns  limit %.3f" $skew $max_skew]
+say [format "underated  %6.3f ns earliest, %.3f ns latest" $plain_earliest $plain_latest]
 
 if {$macro_count == 0} {
   fail "no SRAM clock pin among the sinks"
