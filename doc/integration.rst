@@ -6,101 +6,366 @@
 Integration notes
 =================
 
+Illampu-BF is delivered to chip integration as one hard macro,
+``illampu_bf``, of 2,798.88 x 1,865.92 um on sky130hd. Its north-west
+450 x 450 um belongs to the clock synthesizer, which drives clk_ais and
+clk_vde into the block on that corner's east face. The other pins stand on
+the die edges that face the partners, and the grid is fed at its strap ends
+on the edges. The block is not signed off, because its clock insertion
+delay at ss is over the specification's limit (section 9). Each figure
+below names the run and the commit that made it.
+
 1 Hand-off views
 ================
 
-The block is delivered as one hard macro. ``make views`` builds every view
-from the final layout database, the repository and the installed tools,
-into build/illampu_bf/views/. The table lists the files.
+``make views`` builds every view from the final layout database, the
+repository and the installed tools, into build/illampu_bf/views/. Run v1
+built them at commit f9f3bed from the layout of run t9, which sign-off run
+s3 checked on commit 7698ed0. The table lists the files.
 
-=====================  ===============================  ==================================================
-View                   File                             Content
-=====================  ===============================  ==================================================
-Layout database        illampu_bf.odb, illampu_bf.def   routed and filled final layout
-GDS                    illampu_bf.gds                   merged with the cell and SRAM layouts
-Netlist                illampu_bf.v                     logic cells and SRAMs, no supply connections
-Physical netlist       illampu_bf_physical.v            every cell (taps, fill, decap, diodes), VPWR, VGND
-Abstract (LEF)         illampu_bf.lef                   pins as drawn, VPWR and VGND straps on met4, met5
-Timing model           illampu_bf_MODE_CORNER.lib       ais and vde at ss, tt, ff; shift at ss
-Parasitics             illampu_bf_RC.spef               RC corners min, nom and max
-Constraints            illampu_bf_MODE.sdc              ais, vde and shift after the clock tree
-Pin order              flow/pin_order.txt (committed)   every port's edge, order, layer and offset
-=====================  ===============================  ==================================================
+=====================  ========================================  ==================================================
+View                   File                                      Content
+=====================  ========================================  ==================================================
+Layout database        illampu_bf.odb, illampu_bf.def            routed and filled final layout
+GDS                    illampu_bf.gds                            merged with the cell and SRAM layouts
+Netlist                illampu_bf.v                              logic cells and SRAMs, no supply connections
+Physical netlist       illampu_bf_physical.v                     every cell (taps, fill, decap, diodes), VPWR, VGND
+Abstract (LEF)         illampu_bf.lef                            pins as drawn, VPWR and VGND straps on met4, met5
+Timing model           illampu_bf_MODE_CORNER.lib                ais and vde at ss, tt, ff; shift at ss
+Parasitics             illampu_bf_RC.spef                        RC corners min, nom and max
+Constraints            illampu_bf_MODE.sdc                       ais, vde and shift after the clock tree
+Pin order              flow/pin_order.txt (committed)            every port's edge, order, layer and offset
+Scan chain order       build/illampu_bf/place/scan_chains.txt    every chain's ports and flops in shift order
+                       (placement stage, not copied by views)
+=====================  ========================================  ==================================================
 
-The abstract blocks met1 to met4 over the whole outline, the clock
-synthesizer's corner included, and leaves met5 open between the supply
-straps, where the chip connects to them. Each timing model is written with
-only its own corner loaded and holds the insertion delay of the routed
-clock tree in its arcs, so a chip top should time it with propagated
-clocks. It uses the RC corner that sign-off pairs with its cell corner
-(ss with max, tt with nom, ff with min), no driving cell on the inputs and
-no OCV derate. The SRAM has a typical Liberty view only, so every timing
-figure through the macros at ss and ff is an estimate. Each constraints
-file stands alone: its port budgets are numbers against the clock pin of
-the register nearest the mean clock arrival at ss, and it reads no other
-file.
+The SPEF goes with the physical netlist, because it names the antenna
+diodes, which the logical netlist leaves out.
 
-2 Clocks
+2 Pins
+======
+
+The pin order gives every one of the 228 signal pins its edge, its place
+along that edge, its layer, its offset and its size. The floorplan stage
+places the pins from it alone and the floorplan check holds the layout to
+it within 0.05 um, so partners can plan their wires from it. Each
+interface stands on the edge that faces its partner, as the table shows.
+Offsets are pin centres, measured along x on the north and south edges and
+along y from the die's south edge on the west and east edges and on the
+keep-out face.
+
+===================  ============================  ==========  =====  ====  ======================  ============
+Interface            Ports                         Edge        Layer  Pins  Offsets (um)            Size (um)
+===================  ============================  ==========  =====  ====  ======================  ============
+Channelizer          chn_*                         West        met3   38    453.22 to 719.10        0.80 x 0.30
+Demodulators         dmd_*                         East        met3   68    729.98 to 1,025.78      0.80 x 0.30
+APB, clock, resets   apb_*, pclk, presetn, rst_n   North       met2   85    451.95 to 793.73        0.14 x 0.49
+Scan                 scan_*                        South       met2   35    34.73 to 2,210.07       0.14 x 0.49
+Synthesizer clocks   clk_ais, clk_vde              Keep-out    met3   2     1,640.92 and 1,660.92   2.00 x 0.30
+                                                   east face
+===================  ============================  ==========  =====  ====  ======================  ============
+
+Within an interface the ports follow in name order, buses by bit. pclk
+stands at 785.45 um on the north edge and scan_clk at 34.73 um on the
+south edge. The two clock pins are centred 2 um east of the keep-out face
+(x = 452 um), so each stands 1 um clear of it, and they lie 20 um apart.
+Signals use met1 to met4 only.
+
+3 Port budgets
+==============
+
+The port budgets of the specification (section 2) are input and output
+delays counted from the mean clock arrival at the block's port registers.
+The table gives the largest delay of each interface in each timing mode,
+in ns, with the clock it is counted against. The smallest delay is 0 ns on
+every timed port.
+
+==============  ==========================================  =============  =============  ==============
+Interface       Ports                                       ais            vde            shift
+==============  ==========================================  =============  =============  ==============
+West            chn_valid, chn_first, chn_chan, chn_data    clk_ais 3.9    clk_vde 4.4    scan_clk 16.0
+                in; chn_ready, chn_plan out
+East            dmd_ready in; dmd_valid, dmd_data,          clk_ais 4.7    clk_vde 5.3    scan_clk 16.0
+                dmd_plan out
+APB             apb_* in and out                            pclk 8.0       pclk 8.0       scan_clk 16.0
+Scan            scan_in in, scan_out out                    scan_clk 16.0  scan_clk 16.0  scan_clk 16.0
+Asynchronous    chn_plan_ack, dmd_plan_ack, rst_n,          8.68 bound     9.765 bound    scan_clk 16.0
+                presetn in
+Static          scan_mode, scan_en                          held at 0      held at 0      held at 1
+==============  ==========================================  =============  =============  ==============
+
+In ais and vde the scan ports are bounded to 16 ns plus one core period
+and the asynchronous inputs to one core period, without a hold check,
+because they end in unused scan inputs, chain ends or synchronizers.
+
+Every input is driven by sky130_fd_sc_hd__buf_4 (pin X), the clock inputs
+included, so the synthesizer's outputs are taken as that cell. The outputs
+are loaded with 10 fF, except ``dmd_valid``, ``dmd_data`` and
+``dmd_plan``, which cross the die to the demodulators and are loaded with
+50 fF. The clocks carry the margins below, with a 5 % OCV derate (0.95
+early, 1.05 late) on every cell and wire, 10 % on the SRAM cells, whose
+view is typical only, and a 1.5 ns transition limit.
+
+==========  ==========  ==================  =================
+Clock       Period      Setup uncertainty   Hold uncertainty
+==========  ==========  ==================  =================
+clk_ais     8.680 ns    0.26 ns             0.05 ns
+clk_vde     9.765 ns    0.29 ns             0.05 ns
+pclk        20.000 ns   0.60 ns             0.05 ns
+scan_clk    40.000 ns   1.20 ns             0.05 ns
+==========  ==========  ==================  =================
+
+The constraints count every delay of a clock from the clock pin of one
+register, the one whose arrival (midway between early and late) lies
+nearest the mean over the clock's rising-edge registers. A partner meets
+its budget when its own registers see the same edge, that is, when its
+clock latency is balanced to the block's mean arrival. A partner clocked
+with less latency gains the difference for setup and must add it as hold
+margin, since the smallest delay at the port is 0 ns. The written
+constraints of the views stand alone and hold the budgets as numbers
+against the register chosen at ss, which moves setup slack at ff by 6 ps
+(run v1).
+
+4 Clocks
 ========
 
-clk_ais and clk_vde come from the clock synthesizer in the north-west
-corner and enter on met3 pins on the east face of the 450 x 450 um
-keep-out. Both must run whenever rst_n is high: the glitch-free
-multiplexer hands over between them only while both toggle. pclk enters on
-the north edge and scan_clk on the south edge. The SoC must keep its own
-cells, wires and grid out of the keep-out's footprint above the block too,
-since it belongs to the synthesizer.
+clk_ais (115.2 MHz) and clk_vde (102.4 MHz, asynchronous to clk_ais) enter
+from the synthesizer on the keep-out's east face. The glitch-free
+multiplexer of the two stands beside that face, followed by the core scan
+multiplexer, which gives clk_core, and two root buffers. pclk (50 MHz)
+enters on the north edge and has a scan multiplexer of its own. scan_clk
+(25 MHz) enters on the south edge and clocks every scanned flop in scan
+mode (specification, sections 8.1 and 10.2).
 
-The block's clock insertion delay from the clk_ais and clk_vde pins is at
-most 4.5 ns in both plans, and the skew across its sinks at most 0.6 ns.
-The final layout of commit 7698ed0 measures 4.63 ns and 0.47 ns at ss
-(1.78 ns and 0.23 ns at ff), so the insertion limit is not met yet.
-The port budgets of the specification (section 2) count from the mean
-clock arrival at the port registers, so partners may clock their
-registers at the synthesizer outputs and allow for that insertion.
+The plan selects the multiplexer leg, and a plan change leaves no clk_core
+phase under 4.34 ns (section 7). Each leg synchronizes the other's enable
+on its own clock, so both clocks must run whenever a plan change can start,
+that is, while rst_n is high. Only while rst_n is low may clk_vde stop, in
+its low phase, and the core then restarts on clk_ais.
 
-3 Plan changes and partners
-===========================
+The specification limits the clk_core tree, from the clk_ais and clk_vde
+pins to every sink, to 4.5 ns of insertion delay and 0.6 ns of skew in both
+plans. The limits hold the latest rising arrival and the spread of arrivals
+with the constraints' 5 % late derate, and ss binds. The table gives the
+clock report over all 20,943 sinks (18 SRAM clock pins), in ns, with the
+flow's own extraction. A top balances against the underated arrivals,
+which the clock report of s3 did not print.
 
-Each link partner follows ``chn_plan`` or ``dmd_plan``. When one changes,
-the partner changes its clock to the plan's and then drives its
-acknowledge (``chn_plan_ack``, ``dmd_plan_ack``) to the same value. The
-block waits for both before it switches its own clock, so a partner that
-never acknowledges stalls the plan change. A partner with nothing to
-change may tie its acknowledge to the plan output. The acknowledges are
-synchronized inside the block and may change at any time.
+====  ======  ==============  ==============  ==============  ==============  =====  ==============
+Plan  Corner  Underated       Underated       Derated         Derated         Skew   Run
+              earliest        latest          earliest        latest
+====  ======  ==============  ==============  ==============  ==============  =====  ==============
+ais   ss      not reported    not reported    4.166           **4.631**       0.465  s3, 7698ed0
+vde   ss      not reported    not reported    4.157           **4.622**       0.465  s3, 7698ed0
+ais   tt      not reported    not reported    2.284           2.592           0.308  s3, 7698ed0
+vde   tt      not reported    not reported    2.279           2.587           0.308  s3, 7698ed0
+ais   ff      not reported    not reported    1.548           1.776           0.228  s3, 7698ed0
+vde   ff      not reported    not reported    1.545           1.773           0.228  s3, 7698ed0
+====  ======  ==============  ==============  ==============  ==============  =====  ==============
 
-4 Resets
-========
+The skew meets its limit at every corner, and so does the insertion delay
+at tt and ff. At ss the insertion delay is 0.13 ns over (section 9). The
+pclk and scan_clk trees are timed by sign-off, but their latency is not
+reported.
 
-rst_n and presetn are asynchronous, active low, at least 100 ns long, and
-independent. Both release synchronously inside the block. In scan mode
-(scan_mode = 1) both act directly on every flip-flop.
+Each timing model holds the routed tree in its arcs (clk_ais tree path
+4.51 ns at ss, 2.43 ns at tt and 1.60 ns at ff, without derate, run v1), so
+a top must time the models with propagated clocks. With ideal clocks the
+timer takes the longest tree path out of the late arcs and the shortest out
+of the early ones, and an early arrival can then lie after the late one
+(clk_ais to ``dmd_valid`` at ss, 6.04 and 1.89 ns against 6.25 and 6.40 ns
+propagated). The models have no OCV derate and no driving cells, so the
+top applies its own.
 
-5 Power
+5 Clock synthesizer keep-out
+============================
+
+The north-west corner, from x = 0 to 450 um and y = 1,415.92 to
+1,865.92 um, belongs to the clock synthesizer. None of the block's cells,
+routing or grid lie there. The layout carries a placement blockage and
+routing blockages on met1 to met5 over it, and the met4 and met5 straps
+stop at its edges. The SoC must keep its own cells, wires and grid out of
+the corner on every layer, met5 included, and place only the synthesizer
+there.
+
+The abstract does not show the corner as free. It blocks nwell, pwell,
+li1 and met1 to met4 over the whole outline, the corner included. On met5
+it shows only the supply straps, none of which enters the corner. The two
+clock pins lie inside the met3 obstruction, 1 um east of
+the face, so a router cannot reach them. The synthesizer's outputs must
+meet them by abutment, with its met3 wires drawn up to the pins, and the
+synthesizer must be allowed to overlap the block's obstruction in the
+corner.
+
+6 Power
 =======
 
-The grid uses met4 vertical and met5 horizontal straps over met1 rails and
-is fed only at the strap ends on the die edges, outside the keep-out. The
-SoC's ring must reach those ends. Static drop inside the block is held to
-2 % of the supply; the drop of the SoC's own ring adds to it and must fit
-the chip's budget. Signals use met1 to met4 only.
+The grid has met1 rails on every row, vertical met4 straps and horizontal
+met5 straps, and is fed only at the strap ends on the die edges. The SoC's
+ring must reach those ends. The table gives the straps (specification,
+section 10.3) and their ends as the floorplan stage lists them for the
+IR-drop check.
 
-6 Test
+=====  ==========  ===========  =======================  =================  =====================
+Layer  Direction   Width (um)   Pitch (um)               Ends on            Ends, VPWR / VGND
+=====  ==========  ===========  =======================  =================  =====================
+met4   vertical    1.6          27.14                    south and north    189 / 188
+met5   horizontal  1.6          27.145, VPWR and VGND    west and east      121 / 120
+                                pairs 3.4 um apart
+=====  ==========  ===========  =======================  =================  =====================
+
+The north ends of met4 start east of the keep-out (x = 464 um), and the
+west ends of met5 stop below it (y = 1,404 um). The abstract shows the
+straps as VPWR and VGND pins on met4 and met5, and met5 is open between
+them for the chip's connections.
+
+The specification limits the block's static IR drop to 2 % per rail,
+counted from its strap ends with every end held at the supply. Sign-off
+run s3 measured 0.70 % (12.7 mV) on the layout of 7698ed0. In a hierarchy
+the drops of the levels add, so the chip's own limit must be shared out
+between them. The drop of the SoC's ring and grid up to the strap ends and
+the block's share, up to 2 %, must fit it together.
+
+7 Resets and plan changes
+=========================
+
+rst_n and presetn are asynchronous, active low and independent. Each
+asserts at once and releases through a two-stage synchronizer in its own
+domain. The table gives what each reset does alone (specification,
+sections 9 and 11.4, and port and register behaviour, section 4).
+
+=======  =======  ==================================================================
+Reset    Minimum  Effect alone
+=======  =======  ==================================================================
+rst_n    100 ns   Clears the core and both multiplexer legs at once. ``dmd_valid``
+                  and ``chn_ready`` fall and the word offered is lost. After the
+                  release every memory is cleared (512 cycles, weights included),
+                  the configuration is sent again and the links open on AIS,
+                  within 700 cycles. APB accesses during rst_n complete normally,
+                  and WEIGHT_DATA and DEBUG_ADDR writes complete with
+                  ``apb_pslverr`` high.
+presetn  100 ns   Holds ``apb_pready`` low, returns every register to its reset
+                  value and clears IRQ_STATUS. A transfer in flight is lost. After
+                  the release the reset configuration is sent to the core, and a
+                  core on VDE changes plan to AIS. The first access in the cycle
+                  after the release completes normally.
+=======  =======  ==================================================================
+
+Both together act as rst_n followed by the configuration transfer. In
+scan mode the synchronizers are bypassed and both resets act directly on
+every flop.
+
+A plan change starts with a write of CTRL[0] that differs from the active
+plan, or with presetn alone. Each link partner follows ``chn_plan`` or
+``dmd_plan`` (specification, section 8.2).
+
+1. ``chn_ready`` falls. A word offered on ``dmd_data`` stays offered until
+   taken, and then ``dmd_valid`` stays low.
+2. ``chn_plan`` and ``dmd_plan`` change to the new plan. Each partner
+   changes its clock to the plan's and then drives its acknowledge
+   (``chn_plan_ack``, ``dmd_plan_ack``) to the same value.
+3. Once both acknowledges equal the new plan, the core clock changes
+   source. A partner that never acknowledges stalls the change.
+4. With the edges of the new clock numbered from 0, the plan-change
+   descriptor is offered from edge 643, by edge 700 at the latest, and a
+   beat can first be taken on edge 644.
+
+The partial snapshot, the window and the words not yet offered are
+dropped. Weights and configuration are kept. The acknowledges are levels
+taken by synchronizers and may change at any time, and a partner with no
+clock to change may tie its acknowledge to the plan output. The
+mode-switch test switched eight times, four each way, while beams were
+streaming, with the figures below.
+
+============  =============  ================  =====================  =========================
+Direction     Reopen edge    Beams resume      Shortest clk_core      Run
+                             (cycles)          phase (ns)
+============  =============  ================  =====================  =========================
+AIS to VDE    644            687               4.340                  mode switch of 58e1b91,
+VDE to AIS    644            739 to 740        4.340                  RTL and final netlist of
+                                                                      7698ed0
+Limit         644            4,000             4.34                   specification
+============  =============  ================  =====================  =========================
+
+Both runs are in zero delay, with seed 1 only. No switch met a full
+window, a CTRL write during the change or a reset.
+
+8 Scan
 ======
 
-Sixteen scan chains run from scan_in[n] to scan_out[n] on scan_clk with
-scan_en high and scan_mode high. The clock-multiplexer and
-reset-synchronizer flip-flops are not on the chains. The clock gates have
-their test enables on scan_en.
+The scan ports are scan_clk, scan_mode, scan_en, scan_in[15:0] and
+scan_out[15:0]. Shift runs with scan_mode and scan_en high, scan_clk at
+25 MHz, and rst_n and presetn held high, since in scan mode they act
+directly on every flop. Every flop except those of the clock multiplexer
+and the reset synchronizers is scanned. The clock gates take their test
+enables from scan_en. The 21,801 scan flops (20,923 on the core tree and
+878 on the APB tree) are stitched by placed location into 16 chains, core
+flops first. The chains pair the ports by position along the south edge,
+not by index, as the stitch report of the layout of 7698ed0 lists them.
 
-7 Pins
-======
+=====  ===========  ============  =====  =====  ===========  ============  =====
+Chain  Input        Output        Flops  Chain  Input        Output        Flops
+=====  ===========  ============  =====  =====  ===========  ============  =====
+0      scan_in[1]   scan_out[9]   1,362  8      scan_in[2]   scan_out[6]   1,363
+1      scan_in[9]   scan_out[10]  1,363  9      scan_in[6]   scan_out[12]  1,362
+2      scan_in[10]  scan_out[4]   1,362  10     scan_in[12]  scan_out[0]   1,363
+3      scan_in[4]   scan_out[2]   1,363  11     scan_in[0]   scan_out[5]   1,362
+4      scan_in[3]   scan_out[7]   1,362  12     scan_in[5]   scan_out[13]  1,363
+5      scan_in[7]   scan_out[14]  1,363  13     scan_in[13]  scan_out[11]  1,362
+6      scan_in[14]  scan_out[8]   1,362  14     scan_in[11]  scan_out[15]  1,363
+7      scan_in[8]   scan_out[1]   1,363  15     scan_in[15]  scan_out[3]   1,363
+=====  ===========  ============  =====  =====  ===========  ============  =====
 
-The pin order lists every pin of the block with its edge, its order along
-that edge, its layer, its offset and its size, grouped by interface: the
-channelizer on the west edge, the demodulators on the east edge, APB,
-pclk and the resets on the north edge, scan on the south edge, and
-clk_ais and clk_vde on the east face of the keep-out. The floorplan stage
-places the pins from it and the floorplan check holds the layout to it,
-so partners can plan their wires from the table.
+The pairing and the order follow the placement, so they hold for this
+layout only and are taken from the stitch report of the layout delivered.
+
+Shift is one of the three timing modes of sign-off. In s3 it has
++4.433 ns of setup and +0.429 ns of hold at ss, and hold at ff is
++0.082 ns or more in every mode. The scan shift simulation of the final
+netlist of 7698ed0 passed every bit through all 16 chains. Capture
+(scan_mode high, scan_en low) is not a signed-off mode (specification,
+section 8.4). A path inside the core or inside the APB domain runs through
+the same tree as in the functional modes, so its functional setup and its
+hold at ss and ff also bound it in capture at 40 ns. Paths between the APB
+domain and the core are not checked for capture, since no mode times their
+hold with both ends on scan_clk, and a pattern that captures across that
+boundary can fail on the tester. scan_en is a constant in every
+signed-off mode, so its own timing into the scan enables and the
+clock-gate test enables is not checked either.
+
+9 Open items
+============
+
+The sign-off command gave SIGNOFF PASS in run s3, but the design is not
+signed off while the pending list holds a row. The table gives each row.
+
+================  =======================================  =========  ====================================  ======
+Item              Figure                                   Limit      Run                                   State
+================  =======================================  =========  ====================================  ======
+clock_insertion   clk_core insertion at ss, 4.63 ns (ais)  4.5 ns     clock report, final layout of         open
+                  and 4.62 ns (vde); skew 0.47 ns, tt                 7698ed0 (s3), flow's extraction
+                  2.59 ns and ff 1.78 ns meet the limits
+================  =======================================  =========  ====================================  ======
+
+The insertion limit is not met. The figure was measured with the flow's
+extraction rules. The clock report of commit a5ece37, which extracts as
+sign-off does with the kit's via resistance, reads 4.81 ns on the same
+layout. That reading is not recorded as a run.
+
+The hand-off views of run v1 have these weaknesses (Hand-off views, run
+v1, section 4).
+
+- The SRAM has a typical Liberty view only. Every model and SPEF figure
+  through the macros at ss and ff is an estimate.
+- The models carry no OCV derate and leave out exceptions given with
+  ``-through`` or ``-to``, so their arcs can differ from the flat timing in
+  either direction.
+- The abstract blocks the keep-out, and only abutment reaches the clock
+  pins (section 5).
+- With the hand-off SPEF the worst setup slack in ais at ss is +0.039 ns,
+  against +0.178 ns in s3 on an earlier build of the same sources. The
+  difference was not traced.
+- check_setup lists four unconstrained endpoints (apb_paddr[0],
+  apb_paddr[1] and the first stages of the two plan-acknowledge
+  synchronizers) and, in sta, 21,823 register clock pins with several
+  clocks in ais and vde. The same holds with the project's constraints.
