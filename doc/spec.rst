@@ -745,8 +745,8 @@ over 2,087,582 um2 of open regions).
 
 Each interface has its pins together on the edge that faces its partner,
 as the table shows. An offset is the position of a pin centre along its
-edge, from the south end of the west and east edges and of the keep-out
-face, and from the west end of the north and south edges.
+edge, measured from the die's origin: its y on the west and east edges and
+on the keep-out face, and its x on the north and south edges.
 
 ======================  ===========================  =======================  =====  ====  ======================
 Interface               Ports                        Edge                     Layer  Pins  Offsets (um)
