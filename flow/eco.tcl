@@ -22,244 +22,260 @@ read_extracted_wires before {ss ff}
 report_corner_slack "eco before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_file electrical_before.rpt]
 
-# ---------------------------------------------------------------- placement before the edits
-# Cells that stand now are locked, so only new and resized cells move in
-# legalization; their pins and wires are recorded to find what changed.
-set standing [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set standing [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+# The taps are balanced on extracted wires in two rounds, each routed and
+# extracted again, since a resized cell and its rerouted wires come out
+# somewhat off the estimate. Timing is repaired in the last round.
+set eco_rounds 2
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    read_extracted_wires round$round {ss ff}
+    report_corner_slack "eco round $round"
   }
-}
 
-# ---------------------------------------------------------------- repair
-# The routes stay open in one incremental session, so only the nets that
-# the repair touches are routed again.
-global_route -start_incremental
-
-# Routed wires move the taps apart again. Only taps that would stretch
-# the skew get one delay cell each, up to 0.35 ns below the latest tap,
-# which leaves room for the trees' own skew within 0.6 ns. A cell at the
-# end of a long wire adds more than planned, and every one adds to the
-# insertion delay.
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match clock_tap_*_buffer [$inst getName]]} {
-    lappend taps [list $inst [leaf_pins [[$inst findITerm X] getNet]]]
+  # ---------------------------------------------------------------- placement before the edits
+  # Cells that stand now are locked, so only new and resized cells move in
+  # legalization; their pins and wires are recorded to find what changed.
+  set standing [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set standing [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    }
   }
-}
-if {[llength $taps] == 0} {
-  error "eco: no clock taps"
-}
-set latencies {}
-foreach tap $taps {
-  lappend latencies [latest_leaf [lindex $tap 1]]
-}
-# A delay cell from the tree stage comes out slower after routing than
-# planned, most at the far end of a long wire, and a cell shared by a gate
-# or a branch delays every tap below it. Each tap's natural latency is its
-# latency less all delay cells on its path, and the latest of these is the
-# target. Cells are made smaller or taken out from the root down, each by
-# no more than the smallest excess of the taps below it.
-proc path_delay_cells {buffer} {
-  set cells {}
-  set iterm [$buffer findITerm A]
-  while {1} {
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
+
+  # ---------------------------------------------------------------- repair
+  # The routes stay open in one incremental session, so only the nets that
+  # the repair touches are routed again.
+  global_route -start_incremental
+
+  # Routed wires move the taps apart again. Only taps that would stretch
+  # the skew get one delay cell each, up to 0.35 ns below the latest tap,
+  # which leaves room for the trees' own skew within 0.6 ns. A cell at the
+  # end of a long wire adds more than planned, and every one adds to the
+  # insertion delay.
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_tap_*_buffer [$inst getName]]} {
+      lappend taps [list $inst [leaf_pins [[$inst findITerm X] getNet]]]
+    }
+  }
+  if {[llength $taps] == 0} {
+    error "eco: no clock taps"
+  }
+  set latencies {}
+  foreach tap $taps {
+    lappend latencies [latest_leaf [lindex $tap 1]]
+  }
+  # A delay cell from the tree stage comes out slower after routing than
+  # planned, most at the far end of a long wire, and a cell shared by a gate
+  # or a branch delays every tap below it. Each tap's natural latency is its
+  # latency less all delay cells on its path, and the latest of these is the
+  # target. Cells are made smaller or taken out from the root down, each by
+  # no more than the smallest excess of the taps below it.
+  proc path_delay_cells {buffer} {
+    set cells {}
+    set iterm [$buffer findITerm A]
+    while {1} {
+      set driver ""
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
       }
-    }
-    if {$driver eq "" || [$driver getName] eq "u_clkrst.u_core_scan_mux.u_mux"} {
-      return $cells
-    }
-    if {[string match clock_delay* [$driver getName]]} {
-      lappend cells [$driver getName]
-    }
-    set master [[$driver getMaster] getName]
-    set iterm [$driver findITerm [expr {[string match *dlclkp* $master] ? "CLK" : "A"}]]
-  }
-}
-
-proc cell_delay {name} {
-  return [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-}
-
-set delay_taps [dict create]
-set naturals {}
-set tap_index 0
-foreach tap $taps latency $latencies {
-  set shared 0.0
-  foreach name [path_delay_cells [lindex $tap 0]] {
-    dict lappend delay_taps $name $tap_index
-    set shared [expr {$shared + [cell_delay $name]}]
-  }
-  lappend naturals [expr {$latency - $shared}]
-  incr tap_index
-}
-set natural [tcl::mathfunc::max {*}$naturals]
-set excesses [lmap latency $latencies {expr {$latency - $natural}}]
-
-set order {}
-foreach name [dict keys $delay_taps] {
-  lappend order [list $name [get_property [get_pins $name/A] arrival_max_rise]]
-}
-set undershoot 0.45
-set shrunk 0
-set removed_cells 0
-set rerouted_nets {}
-foreach item [lsort -real -index 1 $order] {
-  set name [lindex $item 0]
-  set members [dict get $delay_taps $name]
-  set room Inf
-  foreach member $members {
-    set room [expr {min($room, [lindex $excesses $member])}]
-  }
-  if {$room < 0.05} {
-    continue
-  }
-
-  # The step nearest the room: a smaller cell in proportion to its planned
-  # delay, or none. A step may pass the target by up to undershoot, since
-  # taps that end far below the latest are padded again further down.
-  set driver  [$block findInst $name]
-  set actual  [cell_delay $name]
-  set current [[$driver getMaster] getName]
-  set planned [lindex $delay_cells [expr {[lsearch -exact $delay_cells $current] - 1}]]
-  set steps   [list remove $actual]
-  foreach {delay cell} $delay_cells {
-    if {$delay < $planned} {
-      lappend steps $cell [expr {$actual * (1.0 - $delay / $planned)}]
-    }
-  }
-  set choice ""
-  set cut    0.0
-  set miss   Inf
-  foreach {step_choice step} $steps {
-    if {$step <= $room + $undershoot && abs($step - $room) < $miss} {
-      set choice $step_choice
-      set cut    $step
-      set miss   [expr {abs($step - $room)}]
-    }
-  }
-  if {$choice eq ""} {
-    continue
-  }
-
-  set input  [[$driver findITerm A] getNet]
-  set output [[$driver findITerm X] getNet]
-  unset_dont_touch [list $name [$input getName] [$output getName]]
-  if {$choice eq "remove"} {
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
+      if {$driver eq "" || [$driver getName] eq "u_clkrst.u_core_scan_mux.u_mux"} {
+        return $cells
       }
+      if {[string match clock_delay* [$driver getName]]} {
+        lappend cells [$driver getName]
+      }
+      set master [[$driver getMaster] getName]
+      set iterm [$driver findITerm [expr {[string match *dlclkp* $master] ? "CLK" : "A"}]]
     }
-    set load_cells [lmap iterm $loads {[$iterm getInst] getName}]
-    unset_dont_touch $load_cells
-    foreach iterm $loads {
-      $iterm disconnect
+  }
+
+  proc cell_delay {name} {
+    return [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  }
+
+  set delay_taps [dict create]
+  set naturals {}
+  set tap_index 0
+  foreach tap $taps latency $latencies {
+    set shared 0.0
+    foreach name [path_delay_cells [lindex $tap 0]] {
+      dict lappend delay_taps $name $tap_index
+      set shared [expr {$shared + [cell_delay $name]}]
     }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $output
-    foreach iterm $loads {
-      $iterm connect $input
+    lappend naturals [expr {$latency - $shared}]
+    incr tap_index
+  }
+  set natural [tcl::mathfunc::max {*}$naturals]
+  set excesses [lmap latency $latencies {expr {$latency - $natural}}]
+
+  set order {}
+  foreach name [dict keys $delay_taps] {
+    lappend order [list $name [get_property [get_pins $name/A] arrival_max_rise]]
+  }
+  set undershoot 0.45
+  set shrunk 0
+  set removed_cells 0
+  set rerouted_nets {}
+  foreach item [lsort -real -index 1 $order] {
+    set name [lindex $item 0]
+    set members [dict get $delay_taps $name]
+    set room Inf
+    set latest -Inf
+    foreach member $members {
+      set room   [expr {min($room, [lindex $excesses $member])}]
+      set latest [expr {max($latest, [lindex $excesses $member])}]
     }
-    lappend rerouted_nets $input
-    set_dont_touch [concat [list [$input getName]] $load_cells]
-    incr removed_cells
-  } else {
-    $driver swapMaster [$db findMaster $choice]
-    set_dont_touch [list $name [$input getName] [$output getName]]
-  }
-  foreach member $members {
-    lset excesses $member [expr {[lindex $excesses $member] - $cut}]
-  }
-  incr shrunk
-}
-# Resized cells are timed on their routed wires; a removed cell's net is
-# timed without wire until it is routed again.
-set latencies {}
-foreach tap $taps {
-  lappend latencies [latest_leaf [lindex $tap 1]]
-}
-puts [format "eco: %d delay cells made smaller, %d of them taken out, target %.3f ns" $shrunk $removed_cells $natural]
-
-set latest [tcl::mathfunc::max {*}$latencies]
-set target [expr {$latest - 0.35}]
-set padded 0
-foreach tap $taps latency $latencies {
-  set deficit [expr {$target - $latency}]
-  if {$deficit >= 0.2} {
-    set buffer [lindex $tap 0]
-    set input  [[$buffer findITerm A] getNet]
-    unset_dont_touch [list [$buffer getName] [$input getName]]
-    set delay [add_delay $deficit [$buffer getName]/A]
-    set_dont_touch [list [$buffer getName] [$input getName] [$delay getName]]
-    incr padded
-  }
-}
-puts [format "eco: tap latencies %.3f to %.3f ns, %d taps padded" \
-        [tcl::mathfunc::min {*}$latencies] $latest $padded]
-
-# New wires are estimated until they are routed and extracted, so setup
-# keeps a small margin.
-repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-
-foreach name [dict keys $standing] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach name [dict keys $standing] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Nets on a new, resized or moved cell lose their wires and are routed
-# again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $standing $name]} {
-    lassign [dict get $standing $name] master location
-    if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} {
+    if {$latest < 0.05} {
       continue
     }
-  } elseif {[$inst getPlacementStatus] ni {PLACED LOCKED}} {
-    continue
+
+    # The step that brings the latest tap below nearest to the target: a
+    # smaller cell in proportion to its planned delay, or none. No tap may
+    # end more than undershoot below the target, since taps far below the
+    # latest are padded again further down.
+    set driver  [$block findInst $name]
+    set actual  [cell_delay $name]
+    set current [[$driver getMaster] getName]
+    set planned [lindex $delay_cells [expr {[lsearch -exact $delay_cells $current] - 1}]]
+    set steps   [list remove $actual]
+    foreach {delay cell} $delay_cells {
+      if {$delay < $planned} {
+        lappend steps $cell [expr {$actual * (1.0 - $delay / $planned)}]
+      }
+    }
+    set choice ""
+    set cut    0.0
+    set miss   Inf
+    foreach {step_choice step} $steps {
+      if {$step <= $room + $undershoot && abs($step - $latest) < $miss} {
+        set choice $step_choice
+        set cut    $step
+        set miss   [expr {abs($step - $latest)}]
+      }
+    }
+    if {$choice eq ""} {
+      continue
+    }
+
+    set input  [[$driver findITerm A] getNet]
+    set output [[$driver findITerm X] getNet]
+    unset_dont_touch [list $name [$input getName] [$output getName]]
+    if {$choice eq "remove"} {
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set load_cells [lmap iterm $loads {[$iterm getInst] getName}]
+      unset_dont_touch $load_cells
+      foreach iterm $loads {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+      foreach iterm $loads {
+        $iterm connect $input
+      }
+      lappend rerouted_nets $input
+      set_dont_touch [concat [list [$input getName]] $load_cells]
+      incr removed_cells
+    } else {
+      $driver swapMaster [$db findMaster $choice]
+      set_dont_touch [list $name [$input getName] [$output getName]]
+    }
+    foreach member $members {
+      lset excesses $member [expr {[lindex $excesses $member] - $cut}]
+    }
+    incr shrunk
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # A net that lost its delay cell has no extracted wire until it is routed
+  # again, so the latencies are predicted from the cuts.
+  set latencies [lmap excess $excesses {expr {$natural + $excess}}]
+  puts [format "eco: %d delay cells made smaller, %d of them taken out, target %.3f ns" $shrunk $removed_cells $natural]
+
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set target [expr {$latest - 0.35}]
+  set padded 0
+  foreach tap $taps latency $latencies {
+    set deficit [expr {$target - $latency}]
+    if {$deficit >= 0.2} {
+      set buffer [lindex $tap 0]
+      set input  [[$buffer findITerm A] getNet]
+      unset_dont_touch [list [$buffer getName] [$input getName]]
+      set delay [add_delay $deficit [$buffer getName]/A]
+      set_dont_touch [list [$buffer getName] [$input getName] [$delay getName]]
+      incr padded
     }
   }
-}
-foreach net $rerouted_nets {
-  dict set touched [$net getName] $net
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts [format "eco: tap latencies %.3f to %.3f ns, %d taps padded" \
+          [tcl::mathfunc::min {*}$latencies] $latest $padded]
+
+  # New wires are estimated until they are routed and extracted, so setup
+  # keeps a small margin.
+  if {$round == $eco_rounds} {
+    repair_design
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.05
+  }
+
+  foreach name [dict keys $standing] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach name [dict keys $standing] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Nets on a new, resized or moved cell lose their wires and are routed
+  # again.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name]} {
+      lassign [dict get $standing $name] master location
+      if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} {
+        continue
+      }
+    } elseif {[$inst getPlacementStatus] ni {PLACED LOCKED}} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net $rerouted_nets {
+    dict set touched [$net getName] $net
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  # ---------------------------------------------------------------- route the edits
+  detailed_route -output_drc [stage_file drc.rpt] -verbose 1
+  if {$round == $eco_rounds} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc [stage_file drc.rpt] -verbose 1
   }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
 
-# ---------------------------------------------------------------- route the edits
-detailed_route -output_drc [stage_file drc.rpt] -verbose 1
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-detailed_route -output_drc [stage_file drc.rpt] -verbose 1
 check_antennas -report_file [stage_file antenna.rpt]
 
 write_db  [stage_file illampu_bf.odb]
