@@ -20,7 +20,7 @@ below names the run and the commit that made it.
 
 ``make views`` builds every view from the final layout database, the
 repository and the installed tools, into build/illampu_bf/views/. Run v1
-built them at commit f9f3bed from the layout of run t9, which sign-off run
+built them at commit 5996cfe from the layout of run t9, which sign-off run
 s3 checked on commit 7698ed0. The table lists the files.
 
 =====================  ========================================  ==================================================
@@ -281,7 +281,7 @@ streaming, with the figures below.
 Direction     Reopen edge    Beams resume      Shortest clk_core      Run
                              (cycles)          phase (ns)
 ============  =============  ================  =====================  =========================
-AIS to VDE    644            687               4.340                  mode switch of 58e1b91,
+AIS to VDE    644            687               4.340                  mode switch of f22b56f,
 VDE to AIS    644            739 to 740        4.340                  RTL and final netlist of
                                                                       7698ed0
 Limit         644            4,000             4.34                   specification

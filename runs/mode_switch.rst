@@ -18,9 +18,9 @@ and the core count differently or a word taken twice, and on any outcome
 of a switch that differs from section 8.2 of the specification and
 section 3 of the port and register behaviour.
 
-All runs below were made on commit 58e1b91, whose RTL is that of
+All runs below were made on commit f22b56f, whose RTL is that of
 7698ed0. The netlist run used the final netlist of the layout of 7698ed0
-(run t9, signed in s3), whose layout inputs are unchanged at 58e1b91.
+(run t9, signed in s3), whose layout inputs are unchanged at f22b56f.
 
 .. code-block:: text
 

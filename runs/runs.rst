@@ -263,7 +263,7 @@ overflow and DRC are given once a stage measures them.
      - 1.23
      - signoff3.rst
    * - v1
-     - f9f3bed (layout of t9)
+     - 5996cfe (layout of t9)
      - 3
      - hand-off views and their read-back
      - not counted

@@ -7,7 +7,7 @@ Hand-off views, run v1
 ============================
 
 Run v1 built the hand-off views with ``make views THREADS=4 -j2`` at commit
-f9f3bed, from the final layout of run t9 (layout sources unchanged since
+5996cfe, from the final layout of run t9 (layout sources unchanged since
 0d6f754, database rebuilt at a1b1e1b). The flow stages were up to date, so
 only the view sessions ran: fourteen layout sessions of a few seconds
 each, under a minute in all. Each view was then read back once by the tool that would

@@ -27,8 +27,8 @@ clock report is `scripts/clock_report.tcl` on the same layout.
 | Hold, every mode, ss / ff | >= 0 ns | +0.429 / +0.082 ns | s3 | met |
 | Sustained cycles per snapshot | <= 512 | 512 | s3 bench | met |
 | First beat to first beam sample | <= 44 cycles | 43 | s3 bench | met |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench), 687 to 740 (mode-switch test, eight switches) | s3 bench; mode switch of 58e1b91 on RTL and final netlist of 7698ed0 | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | mode switch of 58e1b91, RTL and final netlist of 7698ed0 | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench), 687 to 740 (mode-switch test, eight switches) | s3 bench; mode switch of f22b56f on RTL and final netlist of 7698ed0 | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | mode switch of f22b56f, RTL and final netlist of 7698ed0 | met |
 | clk_core skew, ss / tt / ff | <= 0.6 ns | 0.47 / 0.31 / 0.23 ns | clock report, 7698ed0 | met |
 | clk_core insertion, ss | <= 4.5 ns | 4.63 ns (ais), 4.62 ns (vde) | clock report, 7698ed0 | **open** |
 | clk_core insertion, tt / ff | <= 4.5 ns | 2.59 / 1.78 ns | clock report, 7698ed0 | met |
