@@ -19,25 +19,17 @@ module bf_clkrst (
   output logic vde_on
 );
 
-  logic clk_func;
-
   // ---------------------------------------------------------------- core clock
   bf_clock_mux u_plan_mux (
     .clk_a     (clk_ais),
     .clk_b     (clk_vde),
+    .clk_scan  (scan_clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .select_b  (select_vde),
-    .clk_out   (clk_func),
+    .clk_out   (clk_core),
     .a_on      (ais_on),
     .b_on      (vde_on)
-  );
-
-  bf_scan_mux u_core_scan_mux (
-    .clk_func  (clk_func),
-    .clk_scan  (scan_clk),
-    .scan_mode (scan_mode),
-    .clk_out   (clk_core)
   );
 
   // ---------------------------------------------------------------- APB clock

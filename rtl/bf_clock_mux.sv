@@ -1,10 +1,11 @@
 // ============================================================================
-// bf_clock_mux.sv : glitch-free two-leg clock multiplexer
+// bf_clock_mux.sv : glitch-free plan clock multiplexer with scan clock
 // ============================================================================
 
 module bf_clock_mux (
   input  logic clk_a,
   input  logic clk_b,
+  input  logic clk_scan,
   input  logic rst_n,
   input  logic scan_mode,
   input  logic select_b,
@@ -19,6 +20,8 @@ module bf_clock_mux (
   logic select_in_b;
   logic b_on_in_a;
   logic a_on_in_b;
+  logic enable_a;
+  logic enable_b;
   logic gated_a;
   logic gated_b;
 
@@ -87,25 +90,36 @@ module bf_clock_mux (
 
   // ---------------------------------------------------------------- gates
   // The gate latches its enable while its clock is low, so each leg
-  // starts and stops on a whole low phase.
+  // starts and stops on a whole low phase. Scan mode holds both legs off
+  // through the enables, which are timed as data, so that scan_clk alone
+  // reaches the merge.
+  assign enable_a = a_on & ~scan_mode;
+  assign enable_b = b_on & ~scan_mode;
+
   bf_clock_gate u_gate_a (
     .clk     (clk_a),
-    .enable  (a_on),
+    .enable  (enable_a),
     .test_en (1'b0),
     .gclk    (gated_a)
   );
 
   bf_clock_gate u_gate_b (
     .clk     (clk_b),
-    .enable  (b_on),
+    .enable  (enable_b),
     .test_en (1'b0),
     .gclk    (gated_b)
   );
 
-  sky130_fd_sc_hd__or2_4 u_merge (
-    .A (gated_a),
-    .B (gated_b),
-    .X (clk_out)
+  // ---------------------------------------------------------------- merge
+  // One AND-OR cell merges both legs and the scan clock, so the core clock
+  // passes a single stage here. scan_mode is static, and its AND term
+  // blocks scan_clk in the functional modes.
+  sky130_fd_sc_hd__a211o_4 u_merge (
+    .A1 (clk_scan),
+    .A2 (scan_mode),
+    .B1 (gated_a),
+    .C1 (gated_b),
+    .X  (clk_out)
   );
 
 endmodule
