@@ -6,9 +6,12 @@ set constraints_dir [file dirname [file normalize [info script]]]
 source [file join $constraints_dir clocks.sdc]
 
 # ---------------------------------------------------------------- mode
-# Shift mode selects scan_clk at both scan muxes, bypasses the reset
-# synchronizers and opens every scan enable and clock gate. Both legs of
-# the clock mux stay free, since they feed only the unscanned mux flops.
+# Shift mode opens the scan term of the clock merge and selects scan_clk
+# at the APB scan mux, bypasses the reset synchronizers and opens every
+# scan enable and unit clock gate. Each leg gate enable of the clock mux
+# is its leg flop ANDed with the inverted scan_mode, so the constant closes
+# both leg gates and scan_clk alone reaches the core. The leg clocks stay
+# free, since they feed only the unscanned mux flops.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

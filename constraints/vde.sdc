@@ -6,18 +6,18 @@ set constraints_dir [file dirname [file normalize [info script]]]
 source [file join $constraints_dir clocks.sdc]
 
 # ---------------------------------------------------------------- mode
-# Functional mode holds the scan muxes on their functional clocks, keeps
-# the reset synchronizers in the path and closes every scan enable and
-# clock gate test enable.
+# Functional mode closes the scan term of the clock merge, holds the APB
+# scan mux on pclk, keeps the reset synchronizers in the path and closes
+# every scan enable and clock gate test enable.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # The AIS leg is closed in this plan, because its gate enable (a_on) stays low
-# and clk_ais never reaches the OR gate that merges the legs. Disabling
+# and clk_ais never reaches the cell that merges the legs. Disabling
 # that input arc leaves clk_vde alone on every core register, while clk_ais
 # still times its own leg flops. Case analysis cannot stand in, because
 # the enable comes from a register.
-set_disable_timing -from A -to X [get_cells u_clkrst.u_plan_mux.u_merge]
+set_disable_timing -from B1 -to X [get_cells u_clkrst.u_plan_mux.u_merge]
 
 # ---------------------------------------------------------------- ports
 set link_clock clk_vde
