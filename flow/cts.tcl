@@ -47,8 +47,8 @@ proc move_to {inst x y} {
 }
 
 # ---------------------------------------------------------------- clock cells beside the pins
-# The leg gates, the merge and the core scan mux stand beside clk_ais and
-# clk_vde, east of the keep-out, with the leg flops next to them.
+# The leg gates and the merge stand beside clk_ais and clk_vde, east of
+# the keep-out, with the leg flops next to them.
 set pin_x 0.0
 set pin_y 0.0
 foreach port {clk_ais clk_vde} {
@@ -60,7 +60,6 @@ set mux_cells {
   u_clkrst.u_plan_mux.u_gate_a.u_gate
   u_clkrst.u_plan_mux.u_gate_b.u_gate
   u_clkrst.u_plan_mux.u_merge
-  u_clkrst.u_core_scan_mux.u_mux
 }
 set step 0
 foreach name $mux_cells {
@@ -84,9 +83,9 @@ foreach name {u_clkrst.u_plan_mux.u_gate_a.u_gate u_clkrst.u_plan_mux.u_gate_b.u
 }
 
 # ---------------------------------------------------------------- sinks of clk_core
-set core_mux  [inst_named u_clkrst.u_core_scan_mux.u_mux]
-set core_net  [[$core_mux findITerm X] getNet]
-set apb_net   [[[inst_named u_clkrst.u_apb_scan_mux.u_mux] findITerm X] getNet]
+set core_merge [inst_named u_clkrst.u_plan_mux.u_merge]
+set core_net   [[$core_merge findITerm X] getNet]
+set apb_net    [[[inst_named u_clkrst.u_apb_scan_mux.u_mux] findITerm X] getNet]
 
 # Sinks fall into domains: the free registers on clk_core, the SRAM clock
 # pins, and the registers behind each clock gate. The SRAM pins are kept
@@ -227,7 +226,7 @@ proc trunk_buffer {name xy input output} {
 # with one branch buffer for each branch; its enable is a register with
 # most of a cycle to spare. A gate over one branch stands at the centre of
 # its taps, near the logic of its enable.
-set root_xy [list [expr {$pin_x + 8.0 + 12.0 * 4}] $pin_y]
+set root_xy [list [expr {$pin_x + 8.0 + 12.0 * [llength $mux_cells]}] $pin_y]
 set plans {}
 foreach {domain sinks} $domains {
   set points {}
@@ -503,15 +502,15 @@ for {set round 1} {$round <= 8} {incr round} {
 puts "cts: $delay_count delay cells in front of taps and gates"
 
 # ---------------------------------------------------------------- APB tree depth
-# In shift mode scan_clk reaches the APB and core trees through their own
-# scan muxes, and the port registers of both must see it together. The APB
-# tree is therefore delayed at its root to the depth of the core tree,
-# counted from each mux output. pclk's own ports follow its registers'
-# mean arrival, so the added delay costs them nothing.
+# In shift mode scan_clk reaches the core tree through the merge and the
+# APB tree through its scan mux, and the port registers of both must see it
+# together. The APB tree is therefore delayed at its root to the depth of
+# the core tree, counted from the merge and mux outputs. pclk's own ports
+# follow its registers' mean arrival, so the added delay costs them nothing.
 estimate_parasitics -placement
-set core_mux_arrival [get_property [get_pins u_clkrst.u_core_scan_mux.u_mux/X] arrival_max_rise]
-set apb_mux_arrival  [get_property [get_pins u_clkrst.u_apb_scan_mux.u_mux/X] arrival_max_rise]
-set core_depth [expr {$target - $core_mux_arrival}]
+set core_merge_arrival [get_property [get_pins u_clkrst.u_plan_mux.u_merge/X] arrival_max_rise]
+set apb_mux_arrival    [get_property [get_pins u_clkrst.u_apb_scan_mux.u_mux/X] arrival_max_rise]
+set core_depth [expr {$target - $core_merge_arrival}]
 set apb_root_net [[[inst_named u_clkrst.u_apb_scan_mux.u_mux] findITerm X] getNet]
 set apb_leaves [leaf_pins $apb_root_net]
 for {set round 1} {$round <= 12} {incr round} {
@@ -563,9 +562,9 @@ foreach inst $trunk_cells {
   set_dont_touch [plain_name $inst]
 }
 
-# The scan clock runs on long wires of its own from its pin to both scan
-# muxes, which no tree covers and repair skips under case analysis, so a
-# buffer at the pin drives them.
+# The scan clock runs on long wires of its own from its pin to the merge
+# and the APB scan mux, which no tree covers and repair skips under case
+# analysis, so a buffer at the pin drives them.
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net scan_clk \
   -buffer_name scan_clk_buffer -net_name scan_clk_wire
 

@@ -81,7 +81,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
           set driver [$candidate getInst]
         }
       }
-      if {$driver eq "" || [$driver getName] eq "u_clkrst.u_core_scan_mux.u_mux"} {
+      if {$driver eq "" || [$driver getName] eq "u_clkrst.u_plan_mux.u_merge"} {
         return $cells
       }
       if {[string match clock_delay* [$driver getName]]} {

@@ -10,7 +10,7 @@ set band_height 40.0
 
 # ---------------------------------------------------------------- scan flops
 # A scan flop is a swapped sdf* cell outside the excluded hierarchy; its
-# clock domain is the scan mux that its clock traces back to.
+# clock domain is the clock merge or scan mux that its clock traces back to.
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
@@ -28,7 +28,7 @@ proc clock_root {iterm} {
     }
     set inst [$driver getInst]
     set name [string map {\\ {}} [$inst getName]]
-    if {[string match *scan_mux* $name]} {
+    if {[string match *scan_mux* $name] || $name eq "u_clkrst.u_plan_mux.u_merge"} {
       return $name
     }
     set next ""
@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   }
   set root [clock_root [$inst findITerm CLK]]
   if {$root eq ""} {
-    error "scan_stitch: clock of $name traces to no scan mux"
+    error "scan_stitch: clock of $name traces to no clock merge or scan mux"
   }
   dict lappend roots $root $inst
   lappend flops $inst

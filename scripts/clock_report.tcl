@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Reads a layout at one corner in one functional mode, finds every sink of
-# clk_core by tracing the net behind the core scan mux, and measures the
+# clk_core by tracing the net behind the clock merge, and measures the
 # latest rising arrival at each from the mode's clock pin, with the
 # constraints' derates. Skew is the spread of those arrivals, and insertion
 # delay their largest value. Routed wires are extracted as sign-off
@@ -16,7 +16,7 @@ set mode       $::env(MODE)
 set corner     $::env(CORNER)
 set max_skew   0.6
 set max_insert 4.5
-set core_mux   u_clkrst.u_core_scan_mux.u_mux
+set merge      u_clkrst.u_plan_mux.u_merge
 set lib_dir    [file dirname $::env(CELL_LIB)]
 set report     [open $::env(REPORT_FILE) w]
 
@@ -70,11 +70,11 @@ switch $::env(PARASITICS) {
 # antenna diodes; any other cell on the clock network is an error, since
 # its sinks would be missed.
 set block [ord::get_db_block]
-set mux   [$block findInst $core_mux]
-if {$mux eq "NULL"} {
-  fail "no instance $core_mux"
+set root  [$block findInst $merge]
+if {$root eq "NULL"} {
+  fail "no instance $merge"
 }
-set pending [list [[$mux findITerm X] getNet]]
+set pending [list [[$root findITerm X] getNet]]
 set sinks {}
 set seen [dict create]
 while {[llength $pending] > 0} {
@@ -108,7 +108,7 @@ while {[llength $pending] > 0} {
   }
 }
 if {[llength $sinks] == 0} {
-  fail "no sink found behind $core_mux"
+  fail "no sink found behind $merge"
 }
 
 # ---------------------------------------------------------------- arrivals
