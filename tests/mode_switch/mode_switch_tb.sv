@@ -3,11 +3,11 @@
 // ============================================================================
 
 // The clock is probed at the core multiplexer output. Synthesis keeps the
-// scan multiplexer cell under a flattened name, so NETLIST moves the probe to
-// its output pin; CLOCK_PROBE overrides both for a netlist kept in hierarchy.
+// merge cell under a flattened name, so NETLIST moves the probe to its
+// output pin; CLOCK_PROBE overrides both for a netlist kept in hierarchy.
 `ifndef CLOCK_PROBE
 `ifdef NETLIST
-`define CLOCK_PROBE dut.\u_clkrst.u_core_scan_mux.u_mux .X
+`define CLOCK_PROBE dut.\u_clkrst.u_plan_mux.u_merge .X
 `else
 `define CLOCK_PROBE dut.u_clkrst.clk_core
 `endif

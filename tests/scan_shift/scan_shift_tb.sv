@@ -10,12 +10,18 @@ module scan_shift_tb;
   `include "scan_chains.svh"
 
   // ---------------------------------------------------------------- constants
-  localparam realtime PERIOD = 40.0ns;
-  localparam int      PORTS  = 16;
-  localparam int      SEARCH = 8;
+  localparam realtime PERIOD      = 40.0ns;
+  localparam realtime PERIOD_AIS  = 8.680ns;
+  localparam realtime PERIOD_VDE  = 9.765ns;
+  localparam realtime PERIOD_PCLK = 20.0ns;
+  localparam int      PORTS       = 16;
+  localparam int      SEARCH      = 8;
 
   // ---------------------------------------------------------------- design
   logic        scan_clk  = 1'b0;
+  logic        clk_ais   = 1'b0;
+  logic        clk_vde   = 1'b0;
+  logic        pclk      = 1'b0;
   logic        scan_mode = 1'b1;
   logic        scan_en   = 1'b1;
   logic [15:0] scan_in   = '0;
@@ -31,12 +37,17 @@ module scan_shift_tb;
   logic        apb_pslverr;
   logic        apb_irq;
 
-  // Functional clocks stay low and both resets stay released, because the
-  // scan multiplexers and the reset bypass act on scan_mode alone.
+  // The functional clocks run and both resets stay released throughout.
+  // scan_mode alone must hold both clock legs and pclk off the trees, and
+  // bypass the reset synchronizers.
+  always #(PERIOD_AIS / 2) clk_ais = ~clk_ais;
+  always #(PERIOD_VDE / 2) clk_vde = ~clk_vde;
+  always #(PERIOD_PCLK / 2) pclk = ~pclk;
+
   illampu_bf dut (
-    .clk_ais      (1'b0),
-    .clk_vde      (1'b0),
-    .pclk         (1'b0),
+    .clk_ais      (clk_ais),
+    .clk_vde      (clk_vde),
+    .pclk         (pclk),
     .scan_clk     (scan_clk),
     .rst_n        (1'b1),
     .presetn      (1'b1),
