@@ -126,8 +126,8 @@ $(SIM_CHECK_DIR)/mode_switch_rtl.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SIM_KIT) $(SIM_RTL) $(SIM_HELPERS) $(MODE_SWITCH_BENCH) > $@
 
-# The netlist runs in zero delay, with the probe on the scan multiplexer
-# cell; MODE_SWITCH_PROBE names it where the netlist is flattened.
+# The netlist runs in zero delay, with the probe on the clock merge cell;
+# MODE_SWITCH_PROBE names it where the netlist is flattened.
 $(SIM_CHECK_DIR)/mode_switch_netlist.f: FORCE
 	@mkdir -p $(@D)
 	@test -f "$(NETLIST)" || { echo "mode-switch-netlist: no netlist at '$(NETLIST)'"; exit 1; }

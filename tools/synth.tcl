@@ -68,7 +68,7 @@ read_rtl -top illampu_bf {*}$sources
 link_design illampu_bf
 
 # Instantiated clock gates and clock-path cells stay as written.
-set clock_cells [get_cells -hierarchical -quiet -filter {ref_name =~ sky130_fd_sc_hd__sdlclkp_* || ref_name =~ sky130_fd_sc_hd__mux2_* || ref_name =~ sky130_fd_sc_hd__or2_*}]
+set clock_cells [get_cells -hierarchical -quiet -filter {ref_name =~ sky130_fd_sc_hd__sdlclkp_* || ref_name =~ sky130_fd_sc_hd__mux2_* || ref_name =~ sky130_fd_sc_hd__a211o_*}]
 if {[llength $clock_cells] > 0} {
   set_dont_touch $clock_cells
 }
