@@ -434,9 +434,17 @@ Burst state     1      state write-back, initialization  state reads
 ----------
 
 The core clock is the output of a glitch-free multiplexer of clk_ais and
-clk_vde followed by a scan multiplexer. The APB domain has its own scan
-multiplexer. In scan mode scan_clk clocks every scanned flip-flop; the
-multiplexer and reset-synchronizer flip-flops are not scanned.
+clk_vde. Each leg passes a latching clock gate, and one AND-OR cell
+(a211o) merges the two gated legs with scan_clk ANDed with scan_mode. The
+gate enables are held low while scan_mode is high, so in scan mode
+scan_clk alone reaches the core, and in the functional modes scan_clk is
+blocked at the merge. The APB domain has its own scan multiplexer. In scan
+mode scan_clk clocks every scanned flip-flop. The multiplexer and
+reset-synchronizer flip-flops are not scanned.
+
+scan_mode is a static test setting. It may change only while the tester
+holds scan_clk low. When it rises, each leg stops in its own low phase,
+as in a plan change.
 
 8.2 Plan change
 ---------------
@@ -495,14 +503,14 @@ Scan capture (scan_mode high, scan_en low) is not one of the signed-off
 modes. In capture both domains run on scan_clk, every scanned flip-flop
 takes D, and the clock-gate test enables, which follow scan_en, leave the
 gates to their functional enables. A path inside the core, or inside the
-APB domain, therefore runs through the same tree below its scan
-multiplexer as in the functional modes, and its setup at the functional
-period and its hold at ss and ff cover capture at 40 ns. Paths between the
-APB domain and the core are not covered. They are asynchronous in the
-functional modes, bounded with no hold check, while in capture both ends
-run on scan_clk through trees of different insertion delay, and no mode
-checks their hold. A pattern that captures across that boundary can fail
-on the tester for that reason.
+APB domain, therefore runs through the same tree below the clock merge or
+the APB scan multiplexer as in the functional modes, and its setup at the
+functional period and its hold at ss and ff cover capture at 40 ns. Paths
+between the APB domain and the core are not covered. They are asynchronous
+in the functional modes, bounded with no hold check, while in capture both
+ends run on scan_clk through trees of different insertion delay, and no
+mode checks their hold. A pattern that captures across that boundary can
+fail on the tester for that reason.
 
 8.5 Timing exceptions
 ---------------------
@@ -522,7 +530,7 @@ the table. A core period is 8.68 ns in ais and 9.765 ns in vde.
      - Clocks
      - Reason
      - Proof or kind
-   * - Arc B to X of ``u_clkrst.u_plan_mux.u_merge`` disabled
+   * - Arc C1 to X of ``u_clkrst.u_plan_mux.u_merge`` disabled
      - ais
      - clk_vde into the core tree
      - The VDE gate is closed in the AIS plan, so only clk_ais reaches the
@@ -530,7 +538,7 @@ the table. A core period is 8.68 ns in ais and 9.765 ns in vde.
        register.
      - Mode setting. b_on is registered as the synchronized select_vde and
        not the synchronized a_on, and select_vde is low in the AIS plan.
-   * - Arc A to X of ``u_clkrst.u_plan_mux.u_merge`` disabled
+   * - Arc B1 to X of ``u_clkrst.u_plan_mux.u_merge`` disabled
      - vde
      - clk_ais into the core tree
      - The AIS gate is closed in the VDE plan, as above.
@@ -773,20 +781,19 @@ the keep-out face and lie 20 um apart.
 10.2 Clock distribution
 -----------------------
 
-The core clock leaves the two multiplexers beside the keep-out's east
-face and reaches two root buffers beside them. Each buffer stage costs
-about 0.4 ns at the slow corner, more than the long wires between them,
-so the trunk has as few stages as it can. Fan buffers in a block beside
-the roots each drive one branch of long wire, on met3 and met4 with
-double spacing, to the taps of up to three sink clusters of about
-600 x 600 um. The tree builder balances the leaves below each tap, SRAM
-clock pins included, with its skew bounded at 0.15 ns, and its root
-buffer serves as the tap. A clock gate over several branches (engine,
-covariance unit, lane 0) stands beside the roots in place of a fan buffer
-and drives one branch buffer for each branch. Timing covers the enable
-paths into these gates at their early clock. A gate over one branch (lanes 1 and
-2, ingress) stands at the centre of its taps, near the logic of its
-enable.
+The core clock leaves the clock merge beside the keep-out's east face and
+reaches two root buffers beside it. Each buffer stage costs about 0.4 ns
+at the slow corner, more than the long wires between them, so the trunk
+has as few stages as it can. Fan buffers in a block beside the roots each
+drive one branch of long wire, on met3 and met4 with double spacing, to
+the taps of up to three sink clusters of about 600 x 600 um. The tree
+builder balances the leaves below each tap, SRAM clock pins included, with
+its skew bounded at 0.15 ns, and its root buffer serves as the tap. A
+clock gate over several branches (engine, covariance unit, lane 0) stands
+beside the roots in place of a fan buffer and drives one branch buffer for
+each branch. Timing covers the enable paths into these gates at their
+early clock. A gate over one branch (lanes 1 and 2, ingress) stands at the
+centre of its taps, near the logic of its enable.
 
 Early taps get delay cells up to the latest tap. The delay that all taps
 of a gate or of a branch share goes ahead of the gate or the branch
@@ -806,13 +813,19 @@ gate.
 ============================================  ===========  ===========
 Part of the clock path                        Budget (ss)  Final (ss)
 ============================================  ===========  ===========
-Port buffer, leg gate, merge gate, scan mux   0.8 ns       1.13 ns
+Port buffer, leg gate, merge                  0.8 ns       1.13 ns
 Root buffer                                   (trunk)      0.40 ns
 Trunk to the taps, gate and delay included    1.8 ns       1.8 ns
 Taps to the leaves                            1.4 ns       1.25 ns
 Margin                                        0.5 ns       none
 Total                                         4.5 ns       4.58 ns
 ============================================  ===========  ===========
+
+In the layout of commit fea309f the merge was an or2 gate followed by the
+core scan mux. The a211o merge that replaced both reaches the root buffers
+0.37 ns earlier at ss (run record "One-stage clock merge, runs m0 and
+m1"), but the final layout of that run misses insertion and skew because
+of its ECO stage, so the table keeps the earlier figures.
 
 10.3 Power grid
 ---------------

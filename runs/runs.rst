@@ -275,3 +275,29 @@ overflow and DRC are given once a stage measures them.
      - not run
      - not counted
      - views.rst
+   * - m0
+     - a5ece37 (rebuilt for m1)
+     - 3
+     - detailed route, ECO, GDS
+     - 97,062
+     - not counted
+     - +0.081 / not run (ECO)
+     - 0
+     - +0.485 (ss), +0.117 (ff)
+     - 0 gcell edges
+     - 0 router markers
+     - not counted
+     - mux1.rst
+   * - m1
+     - b284b54
+     - 3
+     - detailed route, ECO, GDS
+     - 97,628
+     - not counted
+     - -1.071 / not run (ECO)
+     - -147.7
+     - -0.044 (ss), -0.072 (ff)
+     - 0 gcell edges
+     - 0 router markers
+     - not counted
+     - mux1.rst
