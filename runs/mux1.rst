@@ -9,14 +9,14 @@ One-stage clock merge, runs m0 and m1
 The clock report of commit a5ece37 read 4.69 ns of clk_core insertion at
 ss against the 4.5 ns limit. Between the clk_ais pin and the root buffers
 the clock passed the port buffer, the leg gate, the or2_4 leg merge and
-the core scan mux (mux2_4). Commit 04f38bf merges the two gated legs and
+the core scan mux (mux2_4). Commit 97f2014 merges the two gated legs and
 scan_clk ANDed with scan_mode in one a211o_4, and holds both leg gates
 closed in scan mode through their enables, so the core scan mux drops out
 of the clock path. The APB scan mux stays.
 
 Run m0 is the flow of commit a5ece37 rebuilt from synthesis in a folder of
 its own, so that both runs come from the same flow. Run m1 is the same
-flow on commits 04f38bf to b284b54 (the layout was built before a comment in
+flow on commits 97f2014 to 3099cf0 (the layout was built before a comment in
 the clock tree script was rewrapped). Both ran synthesis to GDS at eight
 threads.
 

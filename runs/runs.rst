@@ -289,7 +289,7 @@ overflow and DRC are given once a stage measures them.
      - not counted
      - mux1.rst
    * - m1
-     - b284b54
+     - 3099cf0
      - 3
      - detailed route, ECO, GDS
      - 97,628
