@@ -418,9 +418,19 @@ set trunk_cells [lmap inst $trunk_cells {expr {[lsearch -exact $removed $inst] >
 set tap_buffers $kept_taps
 puts "cts: $merged tap buffers merged into their tree roots"
 
-# The leg clocks drive a few flops each beside the pins; a buffer of the
-# same cell on both keeps the legs matched.
+# The leg clocks also drive a few flops each beside the pins. Those hang
+# on a buffer of their own, so the port buffer in front of the leg gate
+# drives little more than the gate, and both legs get the same cells.
 foreach port {clk_ais clk_vde} {
+  set flop_pins {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend flop_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $flop_pins] \
+    -buffer_name ${port}_flop_buffer -net_name ${port}_flops
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $port \
     -buffer_name ${port}_buffer -net_name ${port}_leg
 }

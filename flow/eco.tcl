@@ -69,8 +69,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # planned, most at the far end of a long wire, and a cell shared by a gate
   # or a branch delays every tap below it. Each tap's natural latency is its
   # latency less all delay cells on its path, and the latest of these is the
-  # target. Cells are made smaller or taken out from the root down, each by
-  # no more than the smallest excess of the taps below it.
+  # target. Cells are made smaller or taken out from the root down.
   proc path_delay_cells {buffer} {
     set cells {}
     set iterm [$buffer findITerm A]
@@ -92,8 +91,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
+  # A delay cell at the far end of a long wire also restores the slow edge
+  # there, which the next cell takes over once the delay cell goes: about
+  # half of the edge's excess over 0.3 ns, from the taps of the route stage.
+  # A cell counts only with what its removal would save.
   proc cell_delay {name} {
     return [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  }
+
+  proc removable_delay {name} {
+    set edge [get_property [get_pins $name/A] slew_max_rise]
+    return [expr {max(0.0, [cell_delay $name] - 0.5 * max(0.0, $edge - 0.3))}]
   }
 
   set delay_taps [dict create]
@@ -103,7 +111,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set shared 0.0
     foreach name [path_delay_cells [lindex $tap 0]] {
       dict lappend delay_taps $name $tap_index
-      set shared [expr {$shared + [cell_delay $name]}]
+      set shared [expr {$shared + [removable_delay $name]}]
     }
     lappend naturals [expr {$latency - $shared}]
     incr tap_index
@@ -128,7 +136,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       set room   [expr {min($room, [lindex $excesses $member])}]
       set latest [expr {max($latest, [lindex $excesses $member])}]
     }
-    if {$latest < 0.05} {
+    if {$latest < 0.02} {
       continue
     }
 
@@ -140,7 +148,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set actual  [cell_delay $name]
     set current [[$driver getMaster] getName]
     set planned [lindex $delay_cells [expr {[lsearch -exact $delay_cells $current] - 1}]]
-    set steps   [list remove $actual]
+    set steps   [list remove [removable_delay $name]]
     foreach {delay cell} $delay_cells {
       if {$delay < $planned} {
         lappend steps $cell [expr {$actual * (1.0 - $delay / $planned)}]
@@ -150,7 +158,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set cut    0.0
     set miss   Inf
     foreach {step_choice step} $steps {
-      if {$step <= $room + $undershoot && abs($step - $latest) < $miss} {
+      if {$step > 0.05 && $step <= $room + $undershoot && abs($step - $latest) < $miss} {
         set choice $step_choice
         set cut    $step
         set miss   [expr {abs($step - $latest)}]
