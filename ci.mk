@@ -212,15 +212,17 @@ check-scan-enable-fault: scripts/check_scan_enable.py
 	$(call scan_enable_expect,inverted,is the inverse of scan_en)
 
 # ---------------------------------------------------------------- whole sign-off
-# Rebuilds every stage to GDS, then runs the sign-off command and the
-# project's own checks; each runs even when an earlier one fails.
+# Rebuilds every stage to GDS, then runs the sign-off command, which
+# records its figures in runs/signoff.csv, the project's own checks and the
+# hand-off views; each runs even when an earlier one fails.
 OWN_CHECKS := check-floorplan check-floorplan-fault check-route check-route-fault scan-shift scan-shift-fault check-scan-enable \
-              check-scan-enable-fault equiv equiv-place equiv-final mode-switch-rtl reset-x sim-fault-checks clock-report
+              check-scan-enable-fault equiv equiv-place equiv-final mode-switch-rtl reset-x sim-fault-checks clock-report views
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

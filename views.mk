@@ -20,7 +20,7 @@ RC_CORNERS    = min nom max
 VIEW_MODES    = ais vde shift
 MODEL_CORNERS = ais:ss ais:tt ais:ff vde:ss vde:tt vde:ff shift:ss
 
-VIEW_COPIES   = $(addprefix $(VIEWS_DIR)/$(DESIGN),.odb .def .gds)
+VIEW_COPIES   = $(addprefix $(VIEWS_DIR)/$(DESIGN),.odb .def .gds _scan_chains.txt)
 VIEW_SPEF     = $(foreach rc,$(RC_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(rc).spef)
 VIEW_SDC      = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 VIEW_LIBS     = $(foreach pair,$(MODEL_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(subst :,_,$(pair)).lib)
@@ -43,6 +43,11 @@ $(VIEWS_DIR)/$(DESIGN).def: $(FINAL_DEF)
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The chains as the placement stitched them, in shift order.
+$(VIEWS_DIR)/$(DESIGN)_scan_chains.txt: $(PLACED)
+	@mkdir -p $(@D)
+	cp $(BUILD)/place/scan_chains.txt $@
 
 # ---------------------------------------------------------------- abstract and netlists
 $(VIEW_LAYOUT) &: $(FINAL_DB) flow/common.tcl flow/settings.tcl flow/views_layout.tcl

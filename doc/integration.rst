@@ -35,8 +35,7 @@ Timing model           illampu_bf_MODE_CORNER.lib                ais and vde at 
 Parasitics             illampu_bf_RC.spef                        RC corners min, nom and max
 Constraints            illampu_bf_MODE.sdc                       ais, vde and shift after the clock tree
 Pin order              flow/pin_order.txt (committed)            every port's edge, order, layer and offset
-Scan chain order       build/illampu_bf/place/scan_chains.txt    every chain's ports and flops in shift order
-                       (placement stage, not copied by views)
+Scan chain order       illampu_bf_scan_chains.txt                every chain's ports and flops in shift order
 =====================  ========================================  ==================================================
 
 The SPEF goes with the physical netlist, because it names the antenna
