@@ -781,51 +781,60 @@ the keep-out face and lie 20 um apart.
 10.2 Clock distribution
 -----------------------
 
-The core clock leaves the clock merge beside the keep-out's east face and
-reaches two root buffers beside it. Each buffer stage costs about 0.4 ns
-at the slow corner, more than the long wires between them, so the trunk
-has as few stages as it can. Fan buffers in a block beside the roots each
-drive one branch of long wire, on met3 and met4 with double spacing, to
-the taps of up to three sink clusters of about 600 x 600 um. The tree
-builder balances the leaves below each tap, SRAM clock pins included, with
-its skew bounded at 0.15 ns, and its root buffer serves as the tap. A
-clock gate over several branches (engine, covariance unit, lane 0) stands
-beside the roots in place of a fan buffer and drives one branch buffer for
-each branch. Timing covers the enable paths into these gates at their
-early clock. A gate over one branch (lanes 1 and 2, ingress) stands at the
-centre of its taps, near the logic of its enable.
+The two legs of the glitch-free multiplexer and its merge stand beside the
+keep-out's east face. Each clock pin drives a port buffer in front of its
+leg gate, and the leg's flops hang on a second buffer, so the gate sees a
+sharp edge early. One a211o cell merges both gated legs and, through its
+AND input, scan_clk in scan mode, and drives two root buffers beside it.
+Each buffer stage costs about 0.3 to 0.4 ns at the slow corner, more than
+the long wires between them, so the trunk has as few stages as it can.
+Fan buffers in a block beside the roots each drive one branch of long
+wire, on met3 and met4 with double spacing, to the taps of up to three
+sink clusters of about 600 x 600 um. The tree builder balances the leaves
+below each tap, SRAM clock pins included, with its skew bounded at
+0.15 ns, and its root buffer serves as the tap. A clock gate over several
+branches (engine, covariance unit, lane 0) stands beside the roots in
+place of a fan buffer and drives one branch buffer for each branch. Timing
+covers the enable paths into these gates at their early clock. A gate over
+one branch (lanes 1 and 2, ingress) stands at the centre of its taps, near
+the logic of its enable. Both plans see the same tree below the merge.
 
 Early taps get delay cells up to the latest tap. The delay that all taps
 of a gate or of a branch share goes ahead of the gate or the branch
 buffer, where the edge is still sharp, and only the rest goes at the tap.
-After routing, a tap that came out late behind a delay cell gets a
-smaller cell or none, and only a tap more than 0.35 ns early is padded.
-The two legs of the glitch-free multiplexer use the same cells, so both
-plans see the same tree.
+After routing, the ECO stage takes each tap's latency less what its delay
+cells add (a delay cell at the far end of a long wire counts with what its
+removal would save, since the tap buffer then takes the slow edge) and
+makes the cells smaller or takes them out, from the root down, until the
+latest tap is the latest one that needs no delay. It does so in three
+rounds, each routed and extracted again, and pads only a tap more than
+0.35 ns early. From the second round on it also cuts the delay ahead of
+the APB tree until the APB registers see scan_clk in shift mode no later
+than the core registers, since the port budgets count from the core's
+mean arrival there, and it gives the largest buffer to a driver whose
+wire the router took far round its pins.
 
 The budget from the clk_ais and clk_vde pins to a sink is 4.5 ns of
-insertion and 0.6 ns of skew in both plans, at every corner.
+insertion and 0.6 ns of skew in both plans, at every corner. The insertion
+limit holds the latest rising arrival at a sink at ss with the
+constraints' 5 % late derate, on wires extracted as sign-off extracts
+them. The clock report also gives the earliest and latest arrival without
+derates, against which chip integration balances.
 
 The table gives the budget of the plan and the latest path of the final
-layout of commit fea309f (extracted, ss), through the covariance unit's
-gate.
+layout of run k12 (commit fb8f348, extracted, ss, derated), through the
+engine's gate.
 
 ============================================  ===========  ===========
 Part of the clock path                        Budget (ss)  Final (ss)
 ============================================  ===========  ===========
-Port buffer, leg gate, merge                  0.8 ns       1.13 ns
-Root buffer                                   (trunk)      0.40 ns
-Trunk to the taps, gate and delay included    1.8 ns       1.8 ns
-Taps to the leaves                            1.4 ns       1.25 ns
-Margin                                        0.5 ns       none
-Total                                         4.5 ns       4.58 ns
+Port buffer, leg gate, merge                  0.8 ns       0.81 ns
+Root buffer                                   (trunk)      0.28 ns
+Trunk to the taps, gate included              1.8 ns       1.33 ns
+Taps to the leaves                            1.4 ns       1.98 ns
+Margin                                        0.5 ns       0.10 ns
+Total                                         4.5 ns       4.40 ns
 ============================================  ===========  ===========
-
-In the layout of commit fea309f the merge was an or2 gate followed by the
-core scan mux. The a211o merge that replaced both reaches the root buffers
-0.37 ns earlier at ss (run record "One-stage clock merge, runs m0 and
-m1"), but the final layout of that run misses insertion and skew because
-of its ECO stage, so the table keeps the earlier figures.
 
 10.3 Power grid
 ---------------

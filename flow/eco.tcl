@@ -22,10 +22,90 @@ read_extracted_wires before {ss ff}
 report_corner_slack "eco before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_file electrical_before.rpt]
 
-# The taps are balanced on extracted wires in two rounds, each routed and
+# ---------------------------------------------------------------- delay cell edits
+# The cuts a delay cell offers: a smaller cell in proportion to its planned
+# delay, or none. The one nearest the wanted cut is taken, up to a bound.
+proc choose_cut {name wanted bound} {
+  global delay_cells block
+  set actual  [cell_delay $name]
+  set current [[[$block findInst $name] getMaster] getName]
+  set planned [lindex $delay_cells [expr {[lsearch -exact $delay_cells $current] - 1}]]
+  # A cell whose input edge is near the slew limit stays, or the cell
+  # behind it would take that edge.
+  set steps {}
+  if {[get_property [get_pins $name/A] slew_max_rise] < 1.2} {
+    lappend steps remove [removable_delay $name]
+  }
+  foreach {delay cell} $delay_cells {
+    if {$delay < $planned} {
+      lappend steps $cell [expr {$actual * (1.0 - $delay / $planned)}]
+    }
+  }
+  set choice ""
+  set cut    0.0
+  set miss   Inf
+  foreach {step_choice step} $steps {
+    if {$step > 0.05 && $step <= $bound && abs($step - $wanted) < $miss} {
+      set choice $step_choice
+      set cut    $step
+      set miss   [expr {abs($step - $wanted)}]
+    }
+  }
+  return [list $choice $cut]
+}
+
+# Resizes a delay cell, or takes it out and joins its loads to its input
+# net, which is then routed again. Returns 1 for a cell taken out.
+proc apply_cut {name choice} {
+  global block db rerouted_nets
+  set driver [$block findInst $name]
+  set input  [[$driver findITerm A] getNet]
+  set output [[$driver findITerm X] getNet]
+  unset_dont_touch [list $name [$input getName] [$output getName]]
+  if {$choice ne "remove"} {
+    $driver swapMaster [$db findMaster $choice]
+    set_dont_touch [list $name [$input getName] [$output getName]]
+    return 0
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set load_cells [lmap iterm $loads {[$iterm getInst] getName}]
+  unset_dont_touch $load_cells
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  lappend rerouted_nets $input
+  set_dont_touch [concat [list [$input getName]] $load_cells]
+  return 1
+}
+
+# A signal wire routed far round its pins' box.
+proc far_routed {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    return 0
+  }
+  set box [$net getTermBBox]
+  set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 1000.0}]
+  set length [expr {[$wire getLength] / 1000.0}]
+  return [expr {$length > 300.0 && $length > 3.0 * $span}]
+}
+
+# The taps are balanced on extracted wires in rounds, each routed and
 # extracted again, since a resized cell and its rerouted wires come out
-# somewhat off the estimate. Timing is repaired in the last round.
-set eco_rounds 2
+# somewhat off the estimate. Timing and slew are repaired from the second
+# round on, and the third round mends what the second one's new wires
+# left over.
+set eco_rounds 3
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     read_extracted_wires round$round {ss ff}
@@ -33,8 +113,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   # ---------------------------------------------------------------- placement before the edits
-  # Cells that stand now are locked, so only new and resized cells move in
-  # legalization; their pins and wires are recorded to find what changed.
+  # Cells that stand now and keep their size are locked, so only new and
+  # resized cells move in legalization; their pins and wires are recorded
+  # to find what changed.
   set standing [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -65,6 +146,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach tap $taps {
     lappend latencies [latest_leaf [lindex $tap 1]]
   }
+
+  # In shift mode scan_clk reaches the core tree through the merge and the
+  # APB tree through its own mux. The latest arrival on each is taken with
+  # the scan mode held for a moment, before any cut.
+  set apb_mux u_clkrst.u_apb_scan_mux.u_mux
+  set apb_delays {}
+  set apb_net [[[$block findInst $apb_mux] findITerm X] getNet]
+  while {1} {
+    set loads [lmap iterm [$apb_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+    if {[llength $loads] != 1 || ![string match apb_clock_delay* [[lindex $loads 0] getName]]} {
+      break
+    }
+    lappend apb_delays [[lindex $loads 0] getName]
+    set apb_net [[[lindex $loads 0] findITerm X] getNet]
+  }
+  set apb_leaves [leaf_pins $apb_net]
+  set_case_analysis 1 [get_ports scan_mode]
+  set core_shift -Inf
+  foreach tap $taps {
+    set core_shift [expr {max($core_shift, [latest_leaf [lindex $tap 1]])}]
+  }
+  set apb_shift [latest_leaf $apb_leaves]
+  set_case_analysis 0 [get_ports scan_mode]
+  set core_latest_before [tcl::mathfunc::max {*}$latencies]
   # A delay cell from the tree stage comes out slower after routing than
   # planned, most at the far end of a long wire, and a cell shared by a gate
   # or a branch delays every tap below it. Each tap's natural latency is its
@@ -144,56 +249,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # smaller cell in proportion to its planned delay, or none. No tap may
     # end more than undershoot below the target, since taps far below the
     # latest are padded again further down.
-    set driver  [$block findInst $name]
-    set actual  [cell_delay $name]
-    set current [[$driver getMaster] getName]
-    set planned [lindex $delay_cells [expr {[lsearch -exact $delay_cells $current] - 1}]]
-    set steps   [list remove [removable_delay $name]]
-    foreach {delay cell} $delay_cells {
-      if {$delay < $planned} {
-        lappend steps $cell [expr {$actual * (1.0 - $delay / $planned)}]
-      }
-    }
-    set choice ""
-    set cut    0.0
-    set miss   Inf
-    foreach {step_choice step} $steps {
-      if {$step > 0.05 && $step <= $room + $undershoot && abs($step - $latest) < $miss} {
-        set choice $step_choice
-        set cut    $step
-        set miss   [expr {abs($step - $latest)}]
-      }
-    }
+    lassign [choose_cut $name $latest [expr {$room + $undershoot}]] choice cut
     if {$choice eq ""} {
       continue
     }
-
-    set input  [[$driver findITerm A] getNet]
-    set output [[$driver findITerm X] getNet]
-    unset_dont_touch [list $name [$input getName] [$output getName]]
-    if {$choice eq "remove"} {
-      set loads {}
-      foreach iterm [$output getITerms] {
-        if {![$iterm isOutputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      set load_cells [lmap iterm $loads {[$iterm getInst] getName}]
-      unset_dont_touch $load_cells
-      foreach iterm $loads {
-        $iterm disconnect
-      }
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $output
-      foreach iterm $loads {
-        $iterm connect $input
-      }
-      lappend rerouted_nets $input
-      set_dont_touch [concat [list [$input getName]] $load_cells]
+    if {[apply_cut $name $choice]} {
       incr removed_cells
-    } else {
-      $driver swapMaster [$db findMaster $choice]
-      set_dont_touch [list $name [$input getName] [$output getName]]
     }
     foreach member $members {
       lset excesses $member [expr {[lindex $excesses $member] - $cut}]
@@ -222,17 +283,58 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts [format "eco: tap latencies %.3f to %.3f ns, %d taps padded" \
           [tcl::mathfunc::min {*}$latencies] $latest $padded]
 
+  # The port registers of both trees must see scan_clk together, so the
+  # delay ahead of the APB tree comes down as far as its latest register
+  # in shift mode is later than the core's, the core's cuts above counted.
+  if {$round >= 2} {
+    set core_drop [expr {$core_latest_before - [tcl::mathfunc::max {*}$latencies]}]
+    set apb_excess [expr {$apb_shift - ($core_shift - $core_drop)}]
+    foreach name $apb_delays {
+      if {$apb_excess < 0.05} {
+        break
+      }
+      lassign [choose_cut $name $apb_excess [expr {$apb_excess + 0.2}]] choice cut
+      if {$choice ne ""} {
+        apply_cut $name $choice
+        set apb_excess [expr {$apb_excess - $cut}]
+      }
+    }
+    puts [format "eco: APB tree %.3f ns later than the core tree in shift mode, %d delay cells ahead of it" \
+            $apb_excess [llength $apb_delays]]
+  }
+
   # New wires are estimated until they are routed and extracted, so setup
   # keeps a small margin.
-  if {$round == $eco_rounds} {
+  if {$round >= 2} {
     repair_design
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
   }
 
+  # A driver whose wire the router took far round its pins' box gets the
+  # largest buffer after repair, which sizes against the wire it estimates.
+  if {$round >= 2} {
+    set upsized 0
+    set large [$db findMaster sky130_fd_sc_hd__buf_16]
+    foreach net [$block getNets] {
+      if {![far_routed $net]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [regexp {__buf_(1|2|4|6|8|12)$} [$master getName]]} {
+          [$iterm getInst] swapMaster $large
+          incr upsized
+        }
+      }
+    }
+    puts "eco: $upsized drivers of far-routed wires made larger"
+  }
+
+
   foreach name [dict keys $standing] {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
+    if {$inst ne "NULL" && [$inst getMaster] eq [lindex [dict get $standing $name] 0]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -267,6 +369,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach net $rerouted_nets {
     dict set touched [$net getName] $net
   }
+
+  # A signal wire that the router took far round its pins' box keeps the
+  # slew that repair sizes against too slow, so it is routed afresh.
+  set detours 0
+  if {$round >= 2} {
+    foreach net [$block getNets] {
+      if {[far_routed $net]} {
+        dict set touched [$net getName] $net
+        incr detours
+      }
+    }
+  }
+  puts "eco: $detours signal wires far round their pins"
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
