@@ -11,9 +11,10 @@ Illampu-BF is delivered to chip integration as one hard macro,
 450 x 450 um belongs to the clock synthesizer, which drives clk_ais and
 clk_vde into the block on that corner's east face. The other pins stand on
 the die edges that face the partners, and the grid is fed at its strap ends
-on the edges. The block is not signed off, because its clock insertion
-delay at ss is over the specification's limit (section 9). Each figure
-below names the run and the commit that made it.
+on the edges. The block is not signed off: sign-off run s4 on commit
+da2cad2 failed on clock slew at three SRAM taps and on six contact
+markers (section 9). Each figure below names the run and the commit that
+made it.
 
 1 Hand-off views
 ================
@@ -146,29 +147,29 @@ The specification limits the clk_core tree, from the clk_ais and clk_vde
 pins to every sink, to 4.5 ns of insertion delay and 0.6 ns of skew in both
 plans. The limits hold the latest rising arrival and the spread of arrivals
 with the constraints' 5 % late derate, and ss binds. The table gives the
-clock report over all 20,943 sinks (18 SRAM clock pins), in ns, with the
-flow's own extraction. A top balances against the underated arrivals,
-which the clock report of s3 did not print.
+clock report of run s4 (commit da2cad2) over all clk_core sinks, in ns,
+with wires extracted as sign-off extracts them. A top balances against
+the underated arrivals.
 
-====  ======  ==============  ==============  ==============  ==============  =====  ==============
-Plan  Corner  Underated       Underated       Derated         Derated         Skew   Run
-              earliest        latest          earliest        latest
-====  ======  ==============  ==============  ==============  ==============  =====  ==============
-ais   ss      not reported    not reported    4.166           **4.631**       0.465  s3, 7698ed0
-vde   ss      not reported    not reported    4.157           **4.622**       0.465  s3, 7698ed0
-ais   tt      not reported    not reported    2.284           2.592           0.308  s3, 7698ed0
-vde   tt      not reported    not reported    2.279           2.587           0.308  s3, 7698ed0
-ais   ff      not reported    not reported    1.548           1.776           0.228  s3, 7698ed0
-vde   ff      not reported    not reported    1.545           1.773           0.228  s3, 7698ed0
-====  ======  ==============  ==============  ==============  ==============  =====  ==============
+====  ======  ==============  ==============  ==============  =====  ==============
+Plan  Corner  Underated       Underated       Derated         Skew   Run
+              earliest        latest          latest
+====  ======  ==============  ==============  ==============  =====  ==============
+ais   ss      3.738           4.189           **4.398**       0.473  s4, da2cad2
+vde   ss      3.714           4.165           **4.373**       0.473  s4, da2cad2
+ais   tt      2.012           2.281           2.395           0.282  s4, da2cad2
+vde   tt      2.004           2.272           2.386           0.282  s4, da2cad2
+ais   ff      1.316           1.499           1.574           0.192  s4, da2cad2
+vde   ff      1.312           1.495           1.569           0.192  s4, da2cad2
+====  ======  ==============  ==============  ==============  =====  ==============
 
-The skew meets its limit at every corner, and so does the insertion delay
-at tt and ff. At ss the insertion delay is 0.13 ns over (section 9). The
+The skew and the insertion delay meet their limits at every corner. The
 pclk and scan_clk trees are timed by sign-off, but their latency is not
 reported.
 
 Each timing model holds the routed tree in its arcs (clk_ais tree path
-4.51 ns at ss, 2.43 ns at tt and 1.60 ns at ff, without derate, run v1), so
+4.51 ns at ss, 2.43 ns at tt and 1.60 ns at ff, without derate, run v1 on
+the layout of 7698ed0; s4 rebuilt the models on its own layout), so
 a top must time the models with propagated clocks. With ideal clocks the
 timer takes the longest tree path out of the late arcs and the shortest out
 of the early ones, and an early arrival can then lie after the late one
@@ -335,21 +336,22 @@ clock-gate test enables is not checked either.
 9 Open items
 ============
 
-The sign-off command gave SIGNOFF PASS in run s3, but the design is not
+Sign-off run s4 gave SIGNOFF FAIL on two items, and the design is not
 signed off while the pending list holds a row. The table gives each row.
 
-================  =======================================  =========  ====================================  ======
-Item              Figure                                   Limit      Run                                   State
-================  =======================================  =========  ====================================  ======
-clock_insertion   clk_core insertion at ss, 4.63 ns (ais)  4.5 ns     clock report, final layout of         open
-                  and 4.62 ns (vde); skew 0.47 ns, tt                 7698ed0 (s3), flow's extraction
-                  2.59 ns and ff 1.78 ns meet the limits
-================  =======================================  =========  ====================================  ======
+===========================  =======================================  =========  ===========  ======
+Item                         Figure                                   Limit      Run          State
+===========================  =======================================  =========  ===========  ======
+electrical, slew at ss       1.556 ns at clock_tap_29_buffer/A,       1.5 ns     s4, da2cad2  open
+                             1.536 ns at tap 26, 1.525 ns at tap 28
+drc, rule ct.1_b             6 markers of mcon longer than 0.17 um    0          s4, da2cad2  open
+                             at register reset pins
+===========================  =======================================  =========  ===========  ======
 
-The insertion limit is not met. The figure was measured with the flow's
-extraction rules. The clock report of commit a5ece37, which extracts as
-sign-off does with the kit's via resistance, reads 4.81 ns on the same
-layout. That reading is not recorded as a run.
+The slow taps are SRAM clock pins at the far end of long macro branch
+wires. The contact markers lie on reset nets that the ECO stage rerouted,
+where the router's contact to a pin overlaps another contact; the router
+reports none. Both are recorded in the run record of s4.
 
 The hand-off views of run v1 have these weaknesses (Hand-off views, run
 v1, section 4).

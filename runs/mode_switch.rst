@@ -177,3 +177,10 @@ fail.
 
 Not run: a timing simulation with back-annotated delays, and seeds other
 than 1.
+
+Sign-off run s4 ran both targets again on commit da2cad2, whose clock
+merge is one a211o cell in place of the OR merge and the core scan mux,
+on its RTL and on its own final netlist. Every switch point gave the
+figures of the table above (shortest high and low phase 4.340 ns, reopen
+on edge 644, resume after 687 to 740 cycles, no framing error), and both
+targets ended in MODE SWITCH PASS.

@@ -301,3 +301,263 @@ overflow and DRC are given once a stage measures them.
      - 0 router markers
      - not counted
      - mux1.rst
+   * - k1
+     - 6e411a7 and ECO changes
+     - 3
+     - detailed route, ECO, GDS
+     - not counted
+     - not counted
+     - +0.077 (platform rules; sign-off -0.092)
+     - 0
+     - +0.469 (ss), +0.126 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k2
+     - a5ece37
+     - 3
+     - detailed route, ECO, GDS
+     - not counted
+     - not counted
+     - +0.081 / not run (ECO)
+     - 0
+     - +0.485 (ss), +0.117 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k3
+     - a5ece37 and branch repeaters
+     - 3
+     - detailed route, ECO, GDS
+     - not counted
+     - not counted
+     - +0.047 / not run (ECO)
+     - 0
+     - +0.499 (ss), +0.109 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k4
+     - a5ece37 and gate clones
+     - 3
+     - detailed route, ECO, GDS
+     - not counted
+     - not counted
+     - +0.055 / not run (ECO)
+     - 0
+     - +0.370 (ss), +0.084 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k5
+     - a5ece37 and wide trunk wires
+     - 3
+     - detailed route, ECO
+     - not counted
+     - not counted
+     - -0.234 / not run (ECO)
+     - -0.533
+     - +0.417 (ss), +0.075 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k6
+     - a5ece37 and two taps a branch
+     - 3
+     - detailed route, ECO, GDS
+     - not counted
+     - not counted
+     - -0.495 / not run (ECO)
+     - -24.836
+     - -0.004 (ss), -0.049 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k7
+     - a5ece37 and ECO step rule
+     - 3
+     - detailed route, ECO, GDS
+     - not counted
+     - not counted
+     - -0.013 / not run (ECO)
+     - -0.013
+     - +0.350 (ss), +0.046 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k8
+     - a604e2e
+     - 3
+     - detailed route, ECO, GDS, slack and electrical
+     - not counted
+     - not counted
+     - +0.234 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k9
+     - a604e2e and one tap a gated branch
+     - 3
+     - detailed route, ECO, GDS
+     - not counted
+     - not counted
+     - +0.192 / not run (ECO)
+     - 0
+     - +0.156 (ss), +0.033 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k10
+     - 40b07a4 and far-end guard
+     - 3
+     - detailed route, ECO, GDS
+     - not counted
+     - not counted
+     - +0.352 / not run (ECO)
+     - 0
+     - +0.438 (ss), +0.134 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k11
+     - 40b07a4 and far-end cut model
+     - 3
+     - detailed route, ECO, GDS
+     - not counted
+     - not counted
+     - +0.221 / not run (ECO)
+     - 0
+     - +0.438 (ss), +0.134 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k12
+     - fb8f348
+     - 3
+     - detailed route, ECO, GDS, slack and electrical
+     - not counted
+     - not counted
+     - +0.071 (ECO); sign-off: shift removal -0.102
+     - 0
+     - +0.493 (ss), +0.126 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k13
+     - fb8f348 and three ECO rounds
+     - 3
+     - detailed route, ECO, GDS, slack and electrical
+     - not counted
+     - not counted
+     - +0.045 (sign-off)
+     - 0
+     - -0.012 (sign-off, shift, ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k14
+     - k13 and APB target at the clock tree
+     - 3
+     - global route
+     - not counted
+     - not counted
+     - -0.247 at global route
+     - -0.247 (global route)
+     - +0.449 (ss), +0.124 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k15
+     - da2cad2
+     - 3
+     - detailed route, ECO, GDS, slack and electrical
+     - not counted
+     - not counted
+     - +0.041 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k16
+     - da2cad2 and split slow taps
+     - 3
+     - detailed route, ECO, GDS
+     - not counted
+     - not counted
+     - +0.029 / not run (ECO)
+     - 0
+     - +0.491 (ss), +0.124 (ff)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k17
+     - da2cad2 and one SRAM tap a branch
+     - 3
+     - global route
+     - not counted
+     - not counted
+     - -1.957 (global route)
+     - -9.109
+     - +0.348 (ss), +0.126 (ff)
+     - 0 gcell edges
+     - not run
+     - not counted
+     - clock3.rst
+   * - k18
+     - da2cad2 and two SRAM taps a branch
+     - 3
+     - detailed route, ECO, GDS, slack and electrical
+     - not counted
+     - not counted
+     - +0.309 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - not recorded
+     - not recorded
+     - not counted
+     - clock3.rst
+   * - k19
+     - k18 and far-branch buffers
+     - 3
+     - global route
+     - not counted
+     - not counted
+     - not reached
+     - not reached
+     - not reached
+     - 1 gcell edge
+     - not run
+     - not counted
+     - clock3.rst
+   * - s4
+     - da2cad2 (layout of k15)
+     - 3
+     - whole sign-off from a clean checkout
+     - 97,619
+     - 109,845
+     - +0.041 / +0.498
+     - 0
+     - +0.314 (ss), +0.042 (ff)
+     - 0 gcell edges
+     - 6 (deck), 0 (router)
+     - 1.23
+     - signoff4.rst

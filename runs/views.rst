@@ -179,3 +179,7 @@ KLayout read the GDS: one top cell, illampu_bf, 422 cells, bounding box
 - clk_ais and clk_vde enter on met3 pins at the east face of the clock
   synthesizer's corner, inside the met3 obstruction, so only abutment
   reaches them.
+
+Sign-off run s4 built every view again with ``make views`` from the final
+layout of commit da2cad2, together with the scan chain order. The
+read-back above was not repeated on those views.

@@ -9,44 +9,76 @@ descriptors and samples to the demodulators. It is one flat block on
 sky130hd (sky130_fd_sc_hd cells, nine sky130_sram_2kbyte_1rw1r_32x512_8
 memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout, run t9](runs/illampu_bf_route.png)
+![Routed layout, run s4 (commit da2cad2)](runs/illampu_bf_route.png)
 
-The design is **not signed off**. It is routed to GDS on its derived
-floorplan, and its open items stand in `signoff/pending` with their figures.
-The RTL is frozen (see below).
+Release 1.0 of the block is the commit that adds this README's figures of
+sign-off run s4. The design is **not signed off**: the whole sign-off run
+s4, `make signoff` from a clean checkout of commit da2cad2, ended in
+SIGNOFF FAIL on two items, which stand in `signoff/pending` with their
+figures. Every project check of that run passed, the clk_core insertion
+limit among them.
 
 ## Targets and results
 
 Each figure names the run that produced it; the runs are listed in
-`runs/runs.rst`. s3 is the whole sign-off run on commit 7698ed0, and the
-clock report is `scripts/clock_report.tcl` on the same layout.
+`runs/runs.rst`, and s4 is recorded in `runs/signoff4.rst`. The clock
+report is `scripts/clock_report.tcl` on the final layout of s4, with wires
+extracted as sign-off extracts them.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, ais / vde / shift, ss | >= 0 ns | +0.178 / +0.868 / +4.433 ns | s3 | met |
-| Hold, every mode, ss / ff | >= 0 ns | +0.429 / +0.082 ns | s3 | met |
-| Sustained cycles per snapshot | <= 512 | 512 | s3 bench | met |
-| First beat to first beam sample | <= 44 cycles | 43 | s3 bench | met |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench), 687 to 740 (mode-switch test, eight switches) | s3 bench; mode switch of f22b56f on RTL and final netlist of 7698ed0 | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | mode switch of f22b56f, RTL and final netlist of 7698ed0 | met |
-| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.47 / 0.31 / 0.23 ns | clock report, 7698ed0 | met |
-| clk_core insertion, ss | <= 4.5 ns | 4.63 ns (ais), 4.62 ns (vde) | clock report, 7698ed0 | **open** |
-| clk_core insertion, tt / ff | <= 4.5 ns | 2.59 / 1.78 ns | clock report, 7698ed0 | met |
-| Static IR drop per rail | <= 2 % | 0.70 % | s3 | met |
-| Power, sustained workload | none | 197.3 mW (111.4 mW in the memories) | s3 | recorded |
-| Router DRC, deck DRC, LVS | clean | 0, 0, clean | s3 | met |
-| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | s3 | met |
-| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | s3 | met |
-| Scan shift, 16 chains | every bit through | pass | scan-shift, 7698ed0 | met |
-| Equivalence of the final netlist | proved | equivalent | equiv-final, 7698ed0 | met |
-| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5.222 mm2 | s3 | met |
+| Setup, ais / vde / shift, ss | >= 0 ns | +0.041 / +0.498 / +5.981 ns | s4 | met |
+| Hold, every mode, ss / ff | >= 0 ns | +0.314 / +0.042 ns | s4 | met |
+| Sustained cycles per snapshot | <= 512 | 512 | s4 bench | met |
+| First beat to first beam sample | <= 44 cycles | 43 | s4 bench | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench), 687 to 740 (mode-switch test, eight switches) | s4 bench and mode switch, RTL and final netlist | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | s4 mode switch, RTL and final netlist | met |
+| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.47 / 0.28 / 0.19 ns | clock report, s4 | met |
+| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.398 ns (ais), 4.373 ns (vde) | clock report, s4 | met |
+| clk_core insertion, tt / ff | <= 4.5 ns | 2.395 / 1.574 ns | clock report, s4 | met |
+| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | s4 | met |
+| Power, sustained workload | none | 195.4 mW | s4 | recorded |
+| Slew, capacitance, fanout | library and SDC limits | 3 clock pins at 1.525 to 1.556 ns against 1.5 ns at ss | s4 | **open** |
+| Router DRC, deck DRC, LVS | clean | 0, 6 markers (ct.1_b), clean | s4 | **open** |
+| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | s4 | met |
+| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | s4 | met |
+| Scan shift, 16 chains | every bit through | pass | s4 | met |
+| Equivalence of the synthesized, placed and final netlists | proved | equivalent | s4 | met |
+| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | s4 | met |
 | Starting utilization (open regions) | 55 % | 54.4 % | floorplan of 7698ed0 | met |
-| Placed cells | about 90,000 | 109,769 at LANES = 3 | s3 | 22 % over |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | s3 | met |
+| Placed cells | about 90,000 | 109,845 at LANES = 3 | s4 | 22 % over |
+| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL (27 passed, electrical and drc failed) | s4 | **open** |
 
-The sign-off command passes, but the design is not signed off: the
-project's clock report fails the clk_core insertion limit at ss by 0.13 ns
-(`runs/clock2.rst`), and that item stays in `signoff/pending`.
+## What is signed off and what is open
+
+Nothing is signed off, since the sign-off command did not pass. The open
+items, each a row of `signoff/pending`:
+
+- `illampu_bf:electrical:slew/*`: clock slew at ss of 1.556 ns at
+  clock_tap_29_buffer/A, 1.536 ns at tap 26 and 1.525 ns at tap 28,
+  against 1.5 ns. These SRAM clock taps sit at the far end of long macro
+  branch wires, each driven by one clkbuf_16; attempts k16 to k19
+  (`runs/clock3.rst`) to shorten those branches moved the SRAM clocks or
+  overflowed global routing and were not kept.
+- `illampu_bf:drc:rule/ct.1_b`: six markers of mcon longer than 0.17 um,
+  pairs of overlapping contacts at register reset pins on nets that the ECO
+  stage rerouted; the router reports none.
+
+The clk_core insertion limit, open since run s1, is met: the clock report
+of s4 reads 4.398 ns at ss (limit 4.5 ns), after the attempts recorded in
+`runs/clock3.rst`.
+
+## Hand-off views
+
+`make views` builds every hand-off view from the final layout into
+`build/illampu_bf/views/`: the routed database (odb and DEF), the merged
+GDS, the netlist with and without physical cells, the abstract LEF, a
+Liberty model for ais and vde at ss, tt and ff and for shift at ss, SPEF at
+the min, nom and max RC corners, one stand-alone SDC per mode and the scan
+chain order. The pin order is `flow/pin_order.txt`, and the mode-switch
+results are in `runs/mode_switch.rst`. `doc/integration.rst` is the
+integrator's datasheet; `runs/views.rst` records how each view was read
+back.
 
 ## RTL freeze
 
@@ -54,9 +86,10 @@ The RTL is frozen from commit 7698ed0. The outline derived by the
 floorplan stage at LANES = 3 is 2,798.88 x 1,865.92 um (3:2), a die area
 of 5.222 mm2. The starting utilization, as the specification defines it
 (section 10.1: cell area after the scan swap over the open regions), is
-54.4 % (1,134,710 um2 over 2,087,582 um2). From here on an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit.
+54.4 % (1,134,710 um2 over 2,087,582 um2). One change has been made
+since, for the clock report: commit 97f2014 merges both gated legs and
+the scan clock in one a211o cell, in place of the OR merge and the core
+scan mux, which brings clk_core to its root buffers 0.37 ns earlier.
 
 ## Building and testing
 
@@ -84,12 +117,15 @@ every scan flop's SCE pin back to scan_en (`check-scan-enable`, and
 synthesized, placed and final netlists with the RTL.
 `.ci/run` runs these steps one by one and counts them.
 
-`make signoff` rebuilds every stage to GDS and runs the sign-off command
-and the project's own checks (floorplan, route, scan shift, scan enable,
-equivalence, mode switch on RTL and final netlist, four-state reset, clock
-insertion and skew). It runs outside CI. Other targets: `make synth`, `floorplan`,
-`place`, `cts`, `route`, `eco`, `final`, `gds`, `clock-report`,
-`route-picture`, and the simulator targets of `tools/sim.mk`.
+`make signoff` rebuilds every stage to GDS and runs the sign-off command,
+which writes its figures to `runs/signoff.csv` (`SIGNOFF_FLAGS=` leaves
+the file as it is and compares the run with it), then the project's own
+checks (floorplan, route, scan shift, scan enable, equivalence, mode
+switch on RTL and final netlist, four-state reset, clock insertion and
+skew in both plans at ss, tt and ff) and the hand-off views. It runs
+outside CI. Other targets: `make synth`, `floorplan`, `place`, `cts`,
+`route`, `eco`, `final`, `gds`, `views`, `clock-report`, `route-picture`,
+and the simulator targets of `tools/sim.mk`.
 
 `build/` is a scratch folder; every result rebuilds from the committed
 files.
