@@ -561,3 +561,16 @@ overflow and DRC are given once a stage measures them.
      - 6 (deck), 0 (router)
      - 1.23
      - signoff4.rst
+   * - s5
+     - fb9107d (v1.0, layout of k15)
+     - 3
+     - whole sign-off from a clean checkout, release
+     - 97,619
+     - 109,845
+     - +0.041 / +0.498
+     - 0
+     - +0.314 (ss), +0.042 (ff)
+     - 0 gcell edges
+     - 6 (deck), 0 (router)
+     - 1.23
+     - signoff4.rst

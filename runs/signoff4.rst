@@ -98,3 +98,23 @@ reports no marker. Run s3 on commit 7698ed0, with one ECO round, had none.
 Both items stand in ``signoff/pending`` with these figures. The clock
 insertion limit, open since run s1, is met in this run and its row is
 gone.
+
+4 Release run s5
+================
+
+Run s5 is ``make signoff THREADS=8 CI_JOBS=10 SIGNOFF_FLAGS=`` in a fresh
+clone of the release commit fb9107d (tag v1.0), with an empty build folder
+and the pending list of that commit. Without ``--record`` the sign-off
+command compares its figures with ``runs/signoff.csv`` of s4.
+
+.. code-block:: text
+
+   OPEN  electrical   25 of 28 items passed   (the same three taps, 1.556 ns worst)
+   OPEN  drc          3 of 4 items passed     (the same six ct.1_b markers)
+   PASS  record       21 of 21 items passed
+   SIGNOFF OPEN illampu_bf (not signed off): 28 passed; open: drc, electrical
+
+Every figure matched s4: the record check passed on all 21 figures, the
+clock report read 4.398 / 4.373 ns at ss again, and every project check
+and the views passed as in s4. The README's figures therefore stand for
+the release commit.

@@ -16,7 +16,10 @@ sign-off run s4. The design is **not signed off**: the whole sign-off run
 s4, `make signoff` from a clean checkout of commit da2cad2, ended in
 SIGNOFF FAIL on two items, which stand in `signoff/pending` with their
 figures. Every project check of that run passed, the clk_core insertion
-limit among them.
+limit among them. The release run s5, `make signoff` from a clean checkout
+of the release commit, reproduced every figure of s4 (the sign-off
+command's record check passed on all 21 figures) and ended in SIGNOFF OPEN
+with the same two items.
 
 ## Targets and results
 
