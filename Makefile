@@ -22,6 +22,9 @@ SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB  := $(BUILD)/kit/$(SRAM_NAME).lib
 SRAM_LEF  := $(BUILD)/kit/$(SRAM_NAME).lef
+CELL_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+ROUTE_CELL_LEF := $(BUILD)/kit/sky130_fd_sc_hd_merged.lef
+KIT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # Sign-off's extraction rules and the kit's resistance per cut.
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -39,7 +42,7 @@ PLACED    := $(BUILD)/place/$(DESIGN).odb
 PICTURE   ?= runs/$(DESIGN)_place.png
 
 export FLOW_DIR := $(CURDIR)/flow
-export PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIB SRAM_LIB SRAM_LEF RC_RULES_DIR CUT_LEF
+export PLATFORM_DIR TECH_LEF CELL_LEF ROUTE_CELL_LEF CELL_LIB SRAM_LIB SRAM_LEF RC_RULES_DIR CUT_LEF
 
 .PHONY: all synth floorplan place check-floorplan picture versions clean FORCE
 .DELETE_ON_ERROR:
@@ -71,6 +74,13 @@ $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' \
 	    -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
+# The layout stages read a cell LEF in which the contacts that a few cells
+# draw but their LEF leaves out stand as obstructions, so that the router
+# keeps its own contacts clear of them. The GDS and sign-off read the kit's.
+$(ROUTE_CELL_LEF): $(CELL_LEF) $(CELL_GDS) scripts/cell_lef_cuts.py
+	@mkdir -p $(@D)
+	$(KIT_PYTHON) scripts/cell_lef_cuts.py --lef $(CELL_LEF) --gds $(CELL_GDS) --out $@
+
 # ---------------------------------------------------------------- synthesis
 $(BUILD)/synth/rtl.f: FORCE
 	@mkdir -p $(@D)
@@ -89,9 +99,10 @@ synth: $(NETLIST)
 
 # ---------------------------------------------------------------- floorplan
 FLOORPLAN_INPUTS := $(NETLIST) flow/common.tcl flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                    flow/pdn.tcl flow/pin_order.txt $(SDC_AIS) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF)
+                    flow/pdn.tcl flow/pin_order.txt $(SDC_AIS) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF) \
+                    $(ROUTE_CELL_LEF)
 
-$(call stamp,floorplan): FORCE $(NETLIST) $(SRAM_LEF)
+$(call stamp,floorplan): FORCE $(NETLIST) $(SRAM_LEF) $(ROUTE_CELL_LEF)
 	$(call write_stamp,$(FLOORPLAN_INPUTS))
 
 $(FLOORPLAN): export STAGE_DIR = $(BUILD)/floorplan

@@ -9,9 +9,11 @@ proc read_libraries {} {
   read_liberty $::env(SRAM_LIB)
 }
 
+# The cell LEF is the run-time copy that also blocks the contacts a few
+# cells draw but the kit's LEF leaves out.
 proc read_layout_views {} {
   read_lef $::env(TECH_LEF)
-  read_lef $::env(CELL_LEF)
+  read_lef $::env(ROUTE_CELL_LEF)
   read_lef $::env(SRAM_LEF)
 }
 
