@@ -106,6 +106,7 @@ proc far_routed {net} {
 # round on, and the third round mends what the second one's new wires
 # left over.
 set eco_rounds 3
+set repeater_count 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     read_extracted_wires round$round {ss ff}
@@ -122,6 +123,80 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       dict set standing [$inst getName] [list [$inst getMaster] [$inst getLocation]]
     }
   }
+
+  # ---------------------------------------------------------------- far branch repeaters
+  # A trunk buffer beside the root drives the whole wire of its branch, and
+  # on the longest branches its own output edge is already near the limit.
+  # Where a load's input edge is slower than repeat_slew, a clkbuf_16 takes
+  # over the far part: it stands on the way from the driver to the centre
+  # of the loads, where the wire behind it about equals the wire ahead of
+  # it. Sign-off's extraction reads these wires about 12 % heavier than the
+  # flow's, so the bound stays 15 % below the 1.5 ns limit. The branch's
+  # taps come out later, and the next round takes that out of the delay
+  # cells ahead of the branch, so only rounds before the last add one.
+  # The repeater and its net come before the incremental routing session
+  # opens, so that the router takes the new net for a clock net and keeps
+  # it to the clock layers.
+  set repeat_slew 1.275
+  set repeaters 0
+  if {$round < $eco_rounds} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![regexp {^clock_(trunk_\d+_(fan|gate)_buffer|repeater_\d+)$} $name]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      set loads {}
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lappend loads $iterm
+        set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_rise])}]
+      }
+      if {$worst <= $repeat_slew} {
+        continue
+      }
+      lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+      set centre_x 0.0
+      set centre_y 0.0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set centre_x [expr {$centre_x + double($x) / [llength $loads]}]
+        set centre_y [expr {$centre_y + double($y) / [llength $loads]}]
+      }
+      set ahead 0.0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set ahead [expr {$ahead + abs($x - $centre_x) + abs($y - $centre_y)}]
+      }
+      set behind [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      set share [expr {$behind > 0 ? min(0.9, max(0.5, ($ahead + $behind) / (2.0 * $behind))) : 0.5}]
+      set far_net [odb::dbNet_create $block clock_repeater_$repeater_count]
+      $far_net setSigType CLOCK
+      set repeater [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] clock_repeater_$repeater_count]
+      set load_names [lmap iterm $loads {[$iterm getInst] getName}]
+      unset_dont_touch [concat $load_names [list [$net getName]]]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm X] connect $far_net
+      $repeater setLocation [expr {round($driver_x + $share * ($centre_x - $driver_x))}] \
+                            [expr {round($driver_y + $share * ($centre_y - $driver_y))}]
+      $repeater setPlacementStatus PLACED
+      assign_ndr -ndr clock_trunk -net [$far_net getName]
+      set_dont_touch [concat $load_names [list [$net getName] [$far_net getName] [$repeater getName]]]
+      puts [format "eco: %s drives %d loads through %s, %.3f ns edge before" \
+              $name [llength $loads] [$repeater getName] $worst]
+      incr repeaters
+      incr repeater_count
+    }
+  }
+  puts "eco: $repeaters far branch repeaters"
 
   # ---------------------------------------------------------------- repair
   # The routes stay open in one incremental session, so only the nets that
@@ -149,12 +224,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # In shift mode scan_clk reaches the core tree through the merge and the
   # APB tree through its own mux. The latest arrival on each is taken with
-  # the scan mode held for a moment, before any cut.
+  # the scan mode held for a moment, before any cut. Antenna diodes on the
+  # chain's nets are no loads.
   set apb_mux u_clkrst.u_apb_scan_mux.u_mux
   set apb_delays {}
   set apb_net [[[$block findInst $apb_mux] findITerm X] getNet]
   while {1} {
-    set loads [lmap iterm [$apb_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+    set loads {}
+    foreach iterm [$apb_net getITerms] {
+      if {![$iterm isOutputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads [$iterm getInst]
+      }
+    }
     if {[llength $loads] != 1 || ![string match apb_clock_delay* [[lindex $loads 0] getName]]} {
       break
     }
@@ -311,24 +392,56 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing -hold -hold_margin 0.05
   }
 
-  # A driver whose wire the router took far round its pins' box gets the
-  # largest buffer after repair, which sizes against the wire it estimates.
+  # A buffer or inverter whose wire the router took far round its pins' box
+  # gets the largest of its kind after repair, which sizes against the wire
+  # it estimates.
+  # So does one whose loads see an edge slower than repeat_slew, since
+  # sign-off reads such wires heavier than the flow does.
   if {$round >= 2} {
     set upsized 0
+    set slow 0
     set large [$db findMaster sky130_fd_sc_hd__buf_16]
+    set large_inverter [$db findMaster sky130_fd_sc_hd__inv_16]
     foreach net [$block getNets] {
-      if {![far_routed $net]} {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match clknet_* [$net getName]]} {
         continue
       }
+      set driver ""
       foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal] && [regexp {__buf_(1|2|4|6|8|12)$} [$master getName]]} {
-          [$iterm getInst] swapMaster $large
-          incr upsized
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
         }
       }
+      set driver_master [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
+      if {[regexp {__(clk)?buf_(1|2|4|6|8|12)$} $driver_master]} {
+        set larger $large
+      } elseif {[regexp {__inv_(1|2|4|6|8|12)$} $driver_master]} {
+        set larger $large_inverter
+      } else {
+        continue
+      }
+      if {[regexp {^(clk|clock_|apb_clock)} [[$driver getInst] getName]]} {
+        continue
+      }
+      set far [far_routed $net]
+      if {!$far} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property [get_pins $pin] slew_max] > $repeat_slew} {
+              set far 1
+              incr slow
+              break
+            }
+          }
+        }
+      }
+      if {$far} {
+        [$driver getInst] swapMaster $larger
+        incr upsized
+      }
     }
-    puts "eco: $upsized drivers of far-routed wires made larger"
+    puts "eco: $upsized drivers of far-routed or slow wires made larger, $slow of them for slew"
   }
 
 
