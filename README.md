@@ -54,22 +54,21 @@ extracted as sign-off extracts them.
 
 ## What is signed off and what is open
 
-Nothing is signed off, since the sign-off command did not pass. The open
-items, each a row of `signoff/pending`:
+Nothing is signed off: no whole sign-off run has passed. The two items
+that s4 left open are closed in partial sign-off runs on commit f088678
+(`runs/signoff5.rst`), and `signoff/pending` is empty:
 
-- `illampu_bf:electrical:slew/*`: clock slew at ss of 1.556 ns at
-  clock_tap_29_buffer/A, 1.536 ns at tap 26 and 1.525 ns at tap 28,
-  against 1.5 ns. These SRAM clock taps sit at the far end of long macro
-  branch wires, each driven by one clkbuf_16; attempts k16 to k19
-  (`runs/clock3.rst`) to shorten those branches moved the SRAM clocks or
-  overflowed global routing and were not kept.
-- `illampu_bf:drc:rule/ct.1_b`: six markers of mcon longer than 0.17 um,
-  pairs of overlapping contacts at register reset pins on nets that the ECO
-  stage rerouted; the router reports none.
+- Clock slew at the SRAM taps: a repeater on the far macro branch, and
+  larger drivers for slow data wires, in the ECO stage. Run e4:
+  electrical and slack pass (setup +0.091 ns, hold +0.044 ns).
+- ct.1_b: the layout stages read a cell LEF that blocks the contacts
+  that sdfstp and 21 other cells draw but the kit's LEF omits. Run d5:
+  the DRC deck is clean.
 
-The clk_core insertion limit, open since run s1, is met: the clock report
-of s4 reads 4.398 ns at ss (limit 4.5 ns), after the attempts recorded in
-`runs/clock3.rst`.
+The clock report on that layout reads 4.392 ns (ais) and 4.368 ns (vde)
+at ss against 4.5 ns. The table above still gives run s4. Not yet run on
+f088678: `make signoff` from a clean checkout, the project's own checks
+and CI.
 
 ## Hand-off views
 
