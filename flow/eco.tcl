@@ -174,7 +174,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
       set behind [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
       set share [expr {$behind > 0 ? min(0.9, max(0.5, ($ahead + $behind) / (2.0 * $behind))) : 0.5}]
-      set far_net [odb::dbNet_create $block clock_repeater_$repeater_count]
+      # The net takes its own name: a netlist may not declare a wire and an
+      # instance under one name.
+      set far_net [odb::dbNet_create $block clock_repeater_${repeater_count}_out]
       $far_net setSigType CLOCK
       set repeater [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] clock_repeater_$repeater_count]
       set load_names [lmap iterm $loads {[$iterm getInst] getName}]
