@@ -11,10 +11,9 @@ Illampu-BF is delivered to chip integration as one hard macro,
 450 x 450 um belongs to the clock synthesizer, which drives clk_ais and
 clk_vde into the block on that corner's east face. The other pins stand on
 the die edges that face the partners, and the grid is fed at its strap ends
-on the edges. The block is not signed off: sign-off run s4 on commit
-da2cad2 failed on clock slew at three SRAM taps and on six contact
-markers (section 9). Each figure below names the run and the commit that
-made it.
+on the edges. The block is signed off: whole sign-off run s7 on commit
+940bc1c gave SIGNOFF PASS with every project check passing (section 9).
+Each figure below names the run and the commit that made it.
 
 1 Hand-off views
 ================
@@ -147,7 +146,7 @@ The specification limits the clk_core tree, from the clk_ais and clk_vde
 pins to every sink, to 4.5 ns of insertion delay and 0.6 ns of skew in both
 plans. The limits hold the latest rising arrival and the spread of arrivals
 with the constraints' 5 % late derate, and ss binds. The table gives the
-clock report of run s4 (commit da2cad2) over all clk_core sinks, in ns,
+clock report of run s7 (commit 940bc1c) over all clk_core sinks, in ns,
 with wires extracted as sign-off extracts them. A top balances against
 the underated arrivals.
 
@@ -155,12 +154,12 @@ the underated arrivals.
 Plan  Corner  Underated       Underated       Derated         Skew   Run
               earliest        latest          latest
 ====  ======  ==============  ==============  ==============  =====  ==============
-ais   ss      3.738           4.189           **4.398**       0.473  s4, da2cad2
-vde   ss      3.714           4.165           **4.373**       0.473  s4, da2cad2
-ais   tt      2.012           2.281           2.395           0.282  s4, da2cad2
-vde   tt      2.004           2.272           2.386           0.282  s4, da2cad2
-ais   ff      1.316           1.499           1.574           0.192  s4, da2cad2
-vde   ff      1.312           1.495           1.569           0.192  s4, da2cad2
+ais   ss      3.748           4.183           **4.392**       0.457  s7, 940bc1c
+vde   ss      3.725           4.160           **4.368**       0.457  s7, 940bc1c
+ais   tt      2.022           2.279           2.393           0.270  s7, 940bc1c
+vde   tt      2.014           2.272           2.385           0.270  s7, 940bc1c
+ais   ff      1.330           1.500           1.575           0.178  s7, 940bc1c
+vde   ff      1.326           1.496           1.571           0.178  s7, 940bc1c
 ====  ======  ==============  ==============  ==============  =====  ==============
 
 The skew and the insertion delay meet their limits at every corner. The
@@ -169,7 +168,7 @@ reported.
 
 Each timing model holds the routed tree in its arcs (clk_ais tree path
 4.51 ns at ss, 2.43 ns at tt and 1.60 ns at ff, without derate, run v1 on
-the layout of 7698ed0; s4 rebuilt the models on its own layout), so
+the layout of 7698ed0; s7 rebuilt the models on its own layout), so
 a top must time the models with propagated clocks. With ideal clocks the
 timer takes the longest tree path out of the late arcs and the shortest out
 of the early ones, and an early arrival can then lie after the late one
@@ -336,22 +335,13 @@ clock-gate test enables is not checked either.
 9 Open items
 ============
 
-Sign-off run s4 gave SIGNOFF FAIL on two items, and the design is not
-signed off while the pending list holds a row. The table gives each row.
-
-===========================  =======================================  =========  ===========  ======
-Item                         Figure                                   Limit      Run          State
-===========================  =======================================  =========  ===========  ======
-electrical, slew at ss       1.556 ns at clock_tap_29_buffer/A,       1.5 ns     s4, da2cad2  open
-                             1.536 ns at tap 26, 1.525 ns at tap 28
-drc, rule ct.1_b             6 markers of mcon longer than 0.17 um    0          s4, da2cad2  open
-                             at register reset pins
-===========================  =======================================  =========  ===========  ======
-
-The slow taps are SRAM clock pins at the far end of long macro branch
-wires. The contact markers lie on reset nets that the ECO stage rerouted,
-where the router's contact to a pin overlaps another contact; the router
-reports none. Both are recorded in the run record of s4.
+Whole sign-off run s7 on commit 940bc1c gave SIGNOFF PASS, and the pending
+list is empty. The two items that run s4 (commit da2cad2) left open are
+closed there: clock slew at three SRAM taps (1.556 ns against 1.5 ns), by
+a repeater on the far macro branch in the ECO stage, and six ct.1_b contact
+markers, by a cell LEF for the layout stages that blocks contacts the
+kit's cells draw but its LEF omits. Both are recorded in the run record of
+s6 and s7.
 
 The hand-off views of run v1 have these weaknesses (Hand-off views, run
 v1, section 4).

@@ -574,3 +574,29 @@ overflow and DRC are given once a stage measures them.
      - 6 (deck), 0 (router)
      - 1.23
      - signoff4.rst
+   * - s6
+     - b851ab0 (layout of f088678)
+     - 3
+     - whole sign-off from a clean checkout, SIGNOFF FAIL (netlist names)
+     - 97,619
+     - 110,017
+     - +0.091 / +0.565
+     - 0
+     - +0.214 (ss), +0.044 (ff)
+     - 0 gcell edges
+     - 0 (deck), 0 (router)
+     - 1.23
+     - signoff6.rst
+   * - s7
+     - 940bc1c
+     - 3
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - 97,619
+     - 110,016
+     - +0.108 / +0.565
+     - 0
+     - +0.214 (ss), +0.044 (ff)
+     - 0 gcell edges
+     - 0 (deck), 0 (router)
+     - 1.23
+     - signoff6.rst

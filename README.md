@@ -9,66 +9,70 @@ descriptors and samples to the demodulators. It is one flat block on
 sky130hd (sky130_fd_sc_hd cells, nine sky130_sram_2kbyte_1rw1r_32x512_8
 memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout, run s4 (commit da2cad2)](runs/illampu_bf_route.png)
+![Routed layout, run s7 (commit 940bc1c)](runs/illampu_bf_route.png)
 
-Release 1.0 of the block is the commit that adds this README's figures of
-sign-off run s4. The design is **not signed off**: the whole sign-off run
-s4, `make signoff` from a clean checkout of commit da2cad2, ended in
-SIGNOFF FAIL on two items, which stand in `signoff/pending` with their
-figures. Every project check of that run passed, the clk_core insertion
-limit among them. The release run s5, `make signoff` from a clean checkout
-of the release commit, reproduced every figure of s4 (the sign-off
-command's record check passed on all 21 figures) and ended in SIGNOFF OPEN
-with the same two items.
+The design is **signed off** at commit 940bc1c: whole sign-off run s7,
+`make signoff` from a clean checkout of that commit with an empty build
+folder, rebuilt every stage to GDS and ended in SIGNOFF PASS (29 groups
+passed, five not applicable), and every project check of the run passed
+(`runs/signoff6.rst`). `signoff/pending` is empty. The run before it, s6
+on commit b851ab0, failed only because the ECO stage gave a repeater and
+its net one name, which commit 940bc1c corrects.
+
+Release 1.0 (tag v1.0, runs s4 and s5) was not signed off; the two items
+it left open, clock slew at three SRAM taps and six ct.1_b contact
+markers, are closed in s7.
 
 ## Targets and results
 
 Each figure names the run that produced it; the runs are listed in
-`runs/runs.rst`, and s4 is recorded in `runs/signoff4.rst`. The clock
-report is `scripts/clock_report.tcl` on the final layout of s4, with wires
+`runs/runs.rst`, and s7 is recorded in `runs/signoff6.rst`. The clock
+report is `scripts/clock_report.tcl` on the final layout of s7, with wires
 extracted as sign-off extracts them.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, ais / vde / shift, ss | >= 0 ns | +0.041 / +0.498 / +5.981 ns | s4 | met |
-| Hold, every mode, ss / ff | >= 0 ns | +0.314 / +0.042 ns | s4 | met |
-| Sustained cycles per snapshot | <= 512 | 512 | s4 bench | met |
-| First beat to first beam sample | <= 44 cycles | 43 | s4 bench | met |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench), 687 to 740 (mode-switch test, eight switches) | s4 bench and mode switch, RTL and final netlist | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | s4 mode switch, RTL and final netlist | met |
-| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.47 / 0.28 / 0.19 ns | clock report, s4 | met |
-| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.398 ns (ais), 4.373 ns (vde) | clock report, s4 | met |
-| clk_core insertion, tt / ff | <= 4.5 ns | 2.395 / 1.574 ns | clock report, s4 | met |
-| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | s4 | met |
-| Power, sustained workload | none | 195.4 mW | s4 | recorded |
-| Slew, capacitance, fanout | library and SDC limits | 3 clock pins at 1.525 to 1.556 ns against 1.5 ns at ss | s4 | **open** |
-| Router DRC, deck DRC, LVS | clean | 0, 6 markers (ct.1_b), clean | s4 | **open** |
-| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | s4 | met |
-| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | s4 | met |
-| Scan shift, 16 chains | every bit through | pass | s4 | met |
-| Equivalence of the synthesized, placed and final netlists | proved | equivalent | s4 | met |
-| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | s4 | met |
+| Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | s7 | met |
+| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | s7 | met |
+| Sustained cycles per snapshot | <= 512 | 512 | s7 bench | met |
+| First beat to first beam sample | <= 44 cycles | 43 | s7 bench | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench), 687 to 740 (mode-switch test, eight switches) | s7 bench and mode switch, RTL and final netlist | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | s7 mode switch, RTL and final netlist | met |
+| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.457 / 0.270 / 0.178 ns | clock report, s7 | met |
+| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.392 ns (ais), 4.368 ns (vde) | clock report, s7 | met |
+| clk_core insertion, tt / ff | <= 4.5 ns | 2.393 / 1.575 ns | clock report, s7 | met |
+| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | s7 | met |
+| Power, sustained workload | none | 195.5 mW | s7 | recorded |
+| Slew, capacitance, fanout | library and SDC limits | every limit met (28 of 28 items) | s7 | met |
+| Router DRC, deck DRC, LVS | clean | 0, clean, clean | s7 | met |
+| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | s7 | met |
+| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | s7 | met |
+| Scan shift, 16 chains | every bit through | pass | s7 | met |
+| Equivalence of the synthesized, placed and final netlists | proved | equivalent | s7 | met |
+| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | s7 | met |
 | Starting utilization (open regions) | 55 % | 54.4 % | floorplan of 7698ed0 | met |
-| Placed cells | about 90,000 | 109,845 at LANES = 3 | s4 | 22 % over |
-| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL (27 passed, electrical and drc failed) | s4 | **open** |
+| Placed cells | about 90,000 | 110,016 at LANES = 3 | s7 | 22 % over |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | s7 | met |
 
 ## What is signed off and what is open
 
-Nothing is signed off: no whole sign-off run has passed. The two items
-that s4 left open are closed in partial sign-off runs on commit f088678
-(`runs/signoff5.rst`), and `signoff/pending` is empty:
+Signed off, by run s7 on commit 940bc1c: every group of the sign-off
+command that applies to the block, and the project's own checks listed
+under Building and testing. Nothing stands in `signoff/pending`.
 
-- Clock slew at the SRAM taps: a repeater on the far macro branch, and
-  larger drivers for slow data wires, in the ECO stage. Run e4:
-  electrical and slack pass (setup +0.091 ns, hold +0.044 ns).
-- ct.1_b: the layout stages read a cell LEF that blocks the contacts
-  that sdfstp and 21 other cells draw but the kit's LEF omits. Run d5:
-  the DRC deck is clean.
+Limits of what that covers, as the sign-off command itself notes them:
+the SRAM macros have typical timing views only, so paths through them are
+estimates, and they are black boxes to LVS and DRC; equivalence is proved
+with scan_en and scan_mode low; the deck's density rules are not checked;
+power leaves glitches out. CI was not run on commit 940bc1c.
 
-The clock report on that layout reads 4.392 ns (ais) and 4.368 ns (vde)
-at ss against 4.5 ns. The table above still gives run s4. Not yet run on
-f088678: `make signoff` from a clean checkout, the project's own checks
-and CI.
+Known weaknesses:
+
+- The far branch repeaters that the ECO stage adds route partly on met2,
+  since the incremental global router does not hold new nets to the clock
+  layers, so the branch takes a second repeater.
+- The project's own netlist readers accepted a wire and an instance of one
+  name (run s6); only the sign-off command's reader rejects it.
 
 ## Hand-off views
 
