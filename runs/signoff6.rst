@@ -134,10 +134,12 @@ vde   ff      1.571 ns    1.393 ns  0.178  1.326 / 1.496 ns
 
 Limits: insertion at most 4.5 ns, skew at most 0.6 ns; all met.
 
-5 What s7 did not run
-=====================
+5 After s7
+==========
 
-- CI (``.ci/run``) was not run on commit 940bc1c in this record.
+- CI (``.ci/run``, the README's test command step by step) was run on
+  commit d15ba98, which adds only this record to 940bc1c, in a fresh clone
+  with an empty HOME: 15 passed, 0 failed, in 15 minutes.
 - ``signoff/pending`` is empty; no item of the specification is left open
   by this run.
 - The ECO's far branch repeaters route partly on met2, because the

@@ -64,7 +64,8 @@ Limits of what that covers, as the sign-off command itself notes them:
 the SRAM macros have typical timing views only, so paths through them are
 estimates, and they are black boxes to LVS and DRC; equivalence is proved
 with scan_en and scan_mode low; the deck's density rules are not checked;
-power leaves glitches out. CI was not run on commit 940bc1c.
+power leaves glitches out. CI (`.ci/run`) passed on commit d15ba98,
+which adds only the run record to 940bc1c: 15 steps passed, none failed.
 
 Known weaknesses:
 
