@@ -1,5 +1,5 @@
 // ============================================================================
-// mode_switch_tb.sv : mid-stream plan switches, clock phases and transfers
+// mode_switch_tb.sv : mid-stream plan switches, clock phases and beams
 // ============================================================================
 
 // The clock is probed at the core multiplexer output. Synthesis keeps the
@@ -32,13 +32,20 @@ module mode_switch_tb;
   localparam realtime PERIOD_PCLK = 20.0ns;
   localparam realtime RESET_MIN   = 100.0ns;
   localparam int      ELEMENTS    = 32;
+  localparam int      MAX_CELLS   = 144;
 
-  localparam logic [11:0] ID         = 12'h000;
-  localparam logic [11:0] CTRL       = 12'h004;
-  localparam logic [11:0] STATUS     = 12'h008;
-  localparam logic [11:0] IRQ_STATUS = 12'h00C;
-
+  localparam logic [11:0] ID           = 12'h000;
+  localparam logic [11:0] CTRL         = 12'h004;
+  localparam logic [11:0] STATUS       = 12'h008;
+  localparam logic [11:0] IRQ_STATUS   = 12'h00C;
+  localparam logic [11:0] WEIGHT_ADDR  = 12'h060;
+  localparam logic [11:0] WEIGHT_DATA  = 12'h064;
+  localparam logic [11:0] CLUSTERS     = 12'h090;
+  localparam logic [11:0] UPDATES      = 12'h0A8;
   localparam logic [11:0] FRAME_ERRORS = 12'h0AC;
+
+  localparam logic [31:0] CTRL_RAW    = 32'h2;
+  localparam logic [31:0] CTRL_ENGINE = 32'h4;
 
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_AIS  = 1;
@@ -49,14 +56,66 @@ module mode_switch_tb;
   localparam int REOPEN_EDGE    = 644;
   localparam int PLAN_WORD_EDGE = 700;
 
+  // ---------------------------------------------------------------- model data
+  // Directory words of the generated file, then the lists it points to.
+  localparam int DATA_WORDS  = 1 << 15;
+  localparam int D_LANES     = 0;
+  localparam int D_CELLS     = 1;
+  localparam int D_POOL      = 2;
+  localparam int D_BANK      = 3;
+  localparam int D_REG_BASE  = 4;
+  localparam int D_REG_COUNT = 5;
+  localparam int D_POOL_BASE = 6;
+  localparam int D_WEIGHTS   = 7;
+  localparam int D_BEAMS     = 8;
+  localparam int D_CLUSTERS  = 9;
+  localparam int D_TOTAL     = 10;
+  localparam int D_REWRITTEN = 11;
+  localparam int D_SETS      = 12;
+
+  localparam int SET_LOADED    = 0;
+  localparam int SET_REWRITTEN = 1;
+  localparam int SET_ENGINE    = 2;
+
+  logic [31:0] data_mem [0:DATA_WORDS-1];
+  int          cells;
+  int          pool_size;
+  int          bank_size;
+
+  function automatic logic [31:0] pool_word(input int snapshot, input int element);
+    return data_mem[data_mem[D_POOL_BASE] + snapshot * ELEMENTS + element];
+  endfunction
+
+  function automatic logic [31:0] weight_word(input int set, input int beam_cell, input int element);
+    return data_mem[data_mem[D_WEIGHTS] + (set * cells + beam_cell) * ELEMENTS + element];
+  endfunction
+
+  function automatic logic [31:0] model_beam(input int set, input int snapshot, input int beam_cell);
+    return data_mem[data_mem[D_BEAMS] + (set * pool_size + snapshot) * cells + beam_cell];
+  endfunction
+
+  // Every epoch starts with the engine's bank snapshots, so an update on
+  // the first bank of any epoch gives the weights of the engine set. The
+  // rest of the pool is taken from an offset that moves with the epoch.
+  function automatic int pool_of(input int epoch, input int index);
+    if (index < bank_size) return index;
+    return bank_size + (index - bank_size + 5 * epoch) % (pool_size - bank_size);
+  endfunction
+
   // ---------------------------------------------------------------- switch points
-  // Switches alternate between VDE and AIS, so each point is taken in both
-  // directions. The first two are requested after the last beat of a
-  // snapshot; the others after beat MID_BEAT, with the next beat offered.
-  // On the east link a word is held by a stall, or the link streams with
-  // dmd_ready high, or dmd_ready toggles at random.
-  localparam int SWITCHES = 8;
-  localparam int MID_BEAT = 13;
+  // Twelve switches alternate between VDE and AIS. The seed orders ten
+  // units: six plain switches that take every pair of west and east points
+  // once, one with WEIGHT_DATA writes in flight, one during an engine
+  // update, and two pairs in which the switch back is requested while the
+  // first switch settles, before or after its new clock starts.
+  localparam int SWITCHES = 12;
+  localparam int UNITS    = 10;
+
+  localparam int KIND_PLAIN  = 0;
+  localparam int KIND_WEIGHT = 1;
+  localparam int KIND_ENGINE = 2;
+  localparam int KIND_FIRST  = 3;
+  localparam int KIND_RETURN = 4;
 
   localparam int WEST_IDLE = 0;
   localparam int WEST_MID  = 1;
@@ -65,17 +124,146 @@ module mode_switch_tb;
   localparam int EAST_STREAM = 1;
   localparam int EAST_BUSY   = 2;
 
+  localparam int ENGINE_SEARCH  = 0;
+  localparam int ENGINE_WRITING = 1;
+  localparam int ENGINE_DONE    = 2;
+
+  localparam int RETURN_BEFORE_CLOCK = 0;
+  localparam int RETURN_AFTER_CLOCK  = 1;
+
+  int seed;
+  int unsigned draw_state;
+  int kinds          [SWITCHES];
+  int west_points    [SWITCHES];
+  int east_points    [SWITCHES];
+  int mid_beats      [SWITCHES];
+  int return_modes   [SWITCHES];
+  int return_offsets [SWITCHES];
+  int engine_state;
+  int engine_delay;
+  int rewritten_cell;
+
+  // The engine update's timing on this bank, in core cycles from the busy
+  // flag, as the RTL gives it: the first cell is written after the search,
+  // the last one shortly before the end.
+  localparam int ENGINE_FIRST_WRITE = 34500;
+  localparam int ENGINE_LAST_WRITE  = 51200;
+  localparam int ENGINE_END         = 51300;
+
   function automatic logic switch_plan_of(input int number);
     return (number % 2) == 0;
   endfunction
 
-  function automatic int west_point_of(input int number);
-    return number < 2 ? WEST_IDLE : WEST_MID;
+  function automatic int draw(input int low, input int high);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return low + int'(draw_state % (high - low + 1));
   endfunction
 
-  function automatic int east_point_of(input int number);
-    return number < 4 ? EAST_HELD : number < 6 ? EAST_STREAM : EAST_BUSY;
+  function automatic string kind_name(input int number);
+    case (kinds[number])
+      KIND_PLAIN:  return "plain";
+      KIND_WEIGHT: return "weight";
+      KIND_ENGINE: return "engine";
+      KIND_FIRST:  return "first";
+      default:     return "return";
+    endcase
   endfunction
+
+  function automatic string west_name(input int number);
+    if (kinds[number] == KIND_RETURN) return "reopen";
+    return west_points[number] == WEST_IDLE ? "idle" : $sformatf("mid%0d", mid_beats[number]);
+  endfunction
+
+  function automatic string east_name(input int number);
+    if (kinds[number] == KIND_RETURN) return "any";
+    return east_points[number] == EAST_HELD ? "held" : east_points[number] == EAST_STREAM ? "stream" : "busy";
+  endfunction
+
+  task automatic draw_points();
+    int units [UNITS];
+    int combos [6];
+    int number;
+    int plain;
+    draw_state = 32'h9E37_79B9 ^ (32'(seed) * 32'd2654435761);
+    if (draw_state == 0) draw_state = 32'h1234_5678;
+    repeat (8) void'(draw(0, 1));
+
+    // units in seed order: 0 to 5 plain, 6 weight, 7 engine, 8 and 9 pairs
+    for (int k = 0; k < UNITS; k++) units[k] = k;
+    for (int k = UNITS - 1; k > 0; k--) begin
+      int other;
+      int held;
+      other        = draw(0, k);
+      held         = units[k];
+      units[k]     = units[other];
+      units[other] = held;
+    end
+    // The rewrite goes before the update, so that its cell still holds
+    // the loaded weights above the rewritten elements.
+    for (int k = 0; k < UNITS; k++) for (int j = k + 1; j < UNITS; j++)
+      if (units[k] == 7 && units[j] == 6) begin
+        units[k] = 6;
+        units[j] = 7;
+      end
+    for (int k = 0; k < 6; k++) combos[k] = k;
+    for (int k = 5; k > 0; k--) begin
+      int other;
+      int held;
+      other         = draw(0, k);
+      held          = combos[k];
+      combos[k]     = combos[other];
+      combos[other] = held;
+    end
+
+    number = 0;
+    plain  = 0;
+    foreach (units[k]) begin
+      return_modes[number]   = 0;
+      return_offsets[number] = 0;
+      mid_beats[number]      = draw(2, 16);
+      if (units[k] < 6) begin
+        kinds[number]       = KIND_PLAIN;
+        west_points[number] = combos[plain] / 3;
+        east_points[number] = combos[plain] % 3;
+        plain++;
+      end else begin
+        kinds[number]       = units[k] == 6 ? KIND_WEIGHT : units[k] == 7 ? KIND_ENGINE : KIND_FIRST;
+        west_points[number] = draw(0, 1);
+        east_points[number] = units[k] >= 8 ? draw(EAST_STREAM, EAST_BUSY) : draw(EAST_HELD, EAST_BUSY);
+      end
+      if (units[k] >= 8) begin
+        number++;
+        kinds[number]          = KIND_RETURN;
+        west_points[number]    = WEST_IDLE;
+        east_points[number]    = EAST_STREAM;
+        mid_beats[number]      = 0;
+        return_modes[number]   = units[k] == 8 ? RETURN_BEFORE_CLOCK : RETURN_AFTER_CLOCK;
+        return_offsets[number] = units[k] == 8 ? draw(0, 40) : draw(0, 560);
+      end
+      number++;
+    end
+
+    engine_state = draw(ENGINE_SEARCH, ENGINE_DONE);
+    case (engine_state)
+      ENGINE_SEARCH:  engine_delay = draw(200, ENGINE_FIRST_WRITE - 2500);
+      ENGINE_WRITING: engine_delay = draw(ENGINE_FIRST_WRITE, ENGINE_LAST_WRITE - 2500);
+      default:        engine_delay = draw(ENGINE_END + 500, ENGINE_END + 3000);
+    endcase
+    rewritten_cell = draw(0, cells - 1);
+    void'($value$plusargs("engine_delay=%d", engine_delay));
+
+    $display("FIGURE seed %0d", seed);
+    for (int k = 0; k < SWITCHES; k++)
+      $display("FIGURE point %0d %s %s west %s east %s%s", k, switch_plan_of(k) ? "to_vde" : "to_ais", kind_name(k),
+               west_name(k), east_name(k), kinds[k] != KIND_RETURN ? "" :
+               $sformatf(" requested %0d %s", return_offsets[k],
+                         return_modes[k] == RETURN_BEFORE_CLOCK ? "cycles after the close" : "edges after the new clock"));
+    $display("FIGURE engine %s, delay %0d cycles after busy; rewritten cell %0d",
+             engine_state == ENGINE_SEARCH ? "search" : engine_state == ENGINE_WRITING ? "writing" : "done",
+             engine_delay, rewritten_cell);
+  endtask
 
   // ---------------------------------------------------------------- clocks and resets
   real     period_ns;
@@ -209,8 +397,6 @@ module mode_switch_tb;
   int resume_limit;
   real min_phase;
 
-  int cells;
-
   task automatic fail(input string message);
     errors++;
     if (reported < 40) $display("ERROR: %0.1f ns: %s", $realtime, message);
@@ -239,8 +425,8 @@ module mode_switch_tb;
   // ---------------------------------------------------------------- clock probe
   wire clk_probe = `CLOCK_PROBE;
 
-  // Phases are also kept for each switch, from the CTRL write to the
-  // STATUS read that ends it, and apart for the time outside switches.
+  // Phases are kept for each switch from its close to its reopen, when the
+  // clock changes, and apart for the time outside switches.
   localparam int WINDOW_RUN = 0;
   localparam int WINDOWS    = SWITCHES + 1;
 
@@ -387,24 +573,32 @@ module mode_switch_tb;
   int      core_beats;
   int      core_words;
   bit      counting;
-  int      target_source;
-  int      new_edges;
-  bit      resume_open;
   int      snapshot_beats;
   int      epoch_snapshots [2];
 
   // link states are {chn_valid, chn_ready, dmd_valid, dmd_ready}
   logic [3:0]  links_before;
 
-  // the switch in progress and what each switch gave
-  int          current;
-  bit          close_watch;
-  bit          closed;
+  // Switch k is the k-th close of the links, so requests, closes and
+  // reopens are matched by number even while two switches overlap.
+  int          requested;
+  int          closes;
+  bit          links_closed;
   bit          east_watch;
+  int          east_switch;
   bit          word_held;
   logic [63:0] held_word;
+  realtime     request_time       [SWITCHES];
+  realtime     close_time         [SWITCHES];
+  realtime     reopen_time        [SWITCHES];
+  int          target_source      [SWITCHES];
+  bit          started            [SWITCHES];
+  bit          reopened           [SWITCHES];
+  bit          resumed            [SWITCHES];
+  int          edge_count         [SWITCHES];
   int          request_beats      [SWITCHES];
   logic [3:0]  request_links      [SWITCHES];
+  int          request_edge       [SWITCHES];
   int          close_beats        [SWITCHES];
   logic [3:0]  last_open_links    [SWITCHES];
   logic [3:0]  close_links        [SWITCHES];
@@ -418,17 +612,21 @@ module mode_switch_tb;
     core_beats         = 0;
     core_words         = 0;
     counting           = 1'b0;
-    target_source      = SOURCE_NONE;
-    new_edges          = 0;
-    resume_open        = 1'b0;
     snapshot_beats     = 0;
     epoch_snapshots    = '{0, 0};
     links_before       = '0;
-    current            = -1;
-    close_watch        = 1'b0;
-    closed             = 1'b0;
+    requested          = 0;
+    closes             = 0;
+    links_closed       = 1'b0;
     east_watch         = 1'b0;
+    east_switch        = 0;
     word_held          = 1'b0;
+    target_source      = '{default: SOURCE_NONE};
+    started            = '{default: 1'b0};
+    reopened           = '{default: 1'b0};
+    resumed            = '{default: 1'b0};
+    edge_count         = '{default: 0};
+    request_edge       = '{default: -1};
     close_beats        = '{default: -1};
     words_after_close  = '{default: 0};
     complete_snapshots = '{default: '{0, 0}};
@@ -440,7 +638,6 @@ module mode_switch_tb;
   // The probe rises in the same time step as the leg that drives it.
   always @(core_edge) if (counting) begin
     int source;
-    int edge_number;
     logic [3:0] links;
     if (ais_rise == $realtime) source = SOURCE_AIS;
     else if (vde_rise == $realtime) source = SOURCE_VDE;
@@ -448,7 +645,6 @@ module mode_switch_tb;
       source = SOURCE_NONE;
       fail("core clock edge that neither leg made");
     end
-    edge_number = (resume_open && source == target_source) ? new_edges : -1;
     links = {core_edge.chn_valid, core_edge.chn_ready, core_edge.dmd_valid, core_edge.dmd_ready};
 
     if ($isunknown(links)) fail("link handshake unknown at a core clock edge");
@@ -459,82 +655,187 @@ module mode_switch_tb;
     end
     if (core_edge.dmd_valid === 1'b1 && core_edge.dmd_ready === 1'b1) core_words++;
 
-    // links close: the first edge after the CTRL write with chn_ready low
-    if (close_watch && core_edge.chn_ready === 1'b0) begin
-      close_watch                 = 1'b0;
-      closed                      = 1'b1;
-      east_watch                  = 1'b1;
-      close_beats[current]        = snapshot_beats;
-      last_open_links[current]    = links_before;
-      close_links[current]        = links;
-      complete_snapshots[current] = epoch_snapshots;
-      epoch_snapshots             = '{0, 0};
-      word_held                   = core_edge.dmd_valid;
-      held_word                   = core_edge.dmd_data;
+    // Edges of each switch's new clock are counted from its first one,
+    // through a later switch too, until the switch's beams resume.
+    for (int k = 0; k < closes; k++) if (!resumed[k]) begin
+      if (started[k]) edge_count[k]++;
+      else if (source == target_source[k]) started[k] = 1'b1;
+    end
+
+    // links close: the first edge after a request with chn_ready low
+    if (requested > closes && !links_closed && core_edge.chn_ready === 1'b0) begin
+      int k;
+      k                     = closes;
+      closes                = k + 1;
+      links_closed          = 1'b1;
+      east_watch            = 1'b1;
+      east_switch           = k;
+      close_time[k]         = $realtime;
+      close_beats[k]        = snapshot_beats;
+      last_open_links[k]    = links_before;
+      close_links[k]        = links;
+      complete_snapshots[k] = epoch_snapshots;
+      epoch_snapshots       = '{0, 0};
+      word_held             = core_edge.dmd_valid;
+      held_word             = core_edge.dmd_data;
+      target_source[k]      = switch_plan_of(k) ? SOURCE_VDE : SOURCE_AIS;
+      window                = k + 1;
     end
 
     // Once the links are closed, only the word offered at the close may be
     // taken, and then nothing is offered up to the plan-change word.
     if (east_watch && core_edge.dmd_valid === 1'b1) begin
-      if (core_edge.dmd_data[63:62] === 2'b10) begin
-        if (word_held) fail($sformatf("switch %0d: plan-change word offered before the held word was taken", current));
-        plan_word_cycles[current] = edge_number;
-        east_watch                = 1'b0;
-      end else if (!word_held || core_edge.dmd_data !== held_word) begin
-        fail($sformatf("switch %0d: word %016h offered after the links closed", current, core_edge.dmd_data));
-      end else if (core_edge.dmd_ready === 1'b1) begin
-        words_after_close[current]++;
-        word_held = 1'b0;
+      if (word_held && core_edge.dmd_data === held_word) begin
+        if (core_edge.dmd_ready === 1'b1) begin
+          words_after_close[east_switch]++;
+          word_held = 1'b0;
+        end
+      end else if (core_edge.dmd_data[63:62] === 2'b10 && core_edge.dmd_data[61] === switch_plan_of(east_switch)) begin
+        if (word_held)
+          fail($sformatf("switch %0d: plan-change word offered before the held word was taken", east_switch));
+        plan_word_cycles[east_switch] = started[east_switch] ? edge_count[east_switch] : -1;
+        east_watch                    = 1'b0;
+      end else begin
+        fail($sformatf("switch %0d: word %016h offered after the links closed", east_switch, core_edge.dmd_data));
       end
     end
 
     // no beat between the close and the reopen on the new clock
-    if (closed && core_edge.chn_ready === 1'b1) begin
-      if (edge_number < 0) fail($sformatf("switch %0d: chn_ready rose before the new clock", current));
-      else reopen_cycles[current] = edge_number;
-      closed = 1'b0;
+    if (links_closed && core_edge.chn_ready === 1'b1) begin
+      int k;
+      k = closes - 1;
+      if (!started[k]) fail($sformatf("switch %0d: chn_ready rose before the new clock", k));
+      else reopen_cycles[k] = edge_count[k];
+      reopen_time[k] = $realtime;
+      reopened[k]    = 1'b1;
+      links_closed   = 1'b0;
+      window         = WINDOW_RUN;
+      if (core_edge.chn_valid !== 1'b1) snapshot_beats = 0;
     end
 
-    if (edge_number >= 0) begin
-      if (core_edge.dmd_valid === 1'b1 && core_edge.dmd_ready === 1'b1 && core_edge.dmd_data[63:62] === 2'b00) begin
-        resume_cycles[current] = edge_number;
-        resume_open            = 1'b0;
+    // beams resume: the first sample taken after a switch's reopen
+    if (core_edge.dmd_valid === 1'b1 && core_edge.dmd_ready === 1'b1 && core_edge.dmd_data[63:62] === 2'b00)
+      for (int k = 0; k < closes; k++) if (reopened[k] && !resumed[k]) begin
+        resume_cycles[k] = edge_count[k];
+        resumed[k]       = 1'b1;
       end
-      new_edges++;
-    end
     links_before = links;
   end
 
   // ---------------------------------------------------------------- snapshot feed
-  // Whole snapshots of noise at the nominal spacing of the plan the
-  // channelizer runs on, channels alternating in AIS.
+  // Snapshots of the model's pool at the nominal spacing of the plan the
+  // channelizer runs on, channels alternating in AIS from channel 0. Each
+  // partner switch starts a new epoch at the first snapshot of its list.
   bit feeding;
-  bit next_chan;
+  int feed_epoch;
+  int feed_index;
 
   initial begin
-    feeding   = 1'b0;
-    next_chan = 1'b0;
+    feeding    = 1'b0;
+    feed_epoch = 0;
+    feed_index = 0;
   end
 
   task automatic push_snapshot();
     int spacing;
+    int snapshot;
     logic chan;
-    spacing = u_west.on_vde ? 640 : 750;
-    chan    = u_west.on_vde ? 1'b0 : next_chan;
-    for (int e = 0; e < ELEMENTS; e++) begin
-      logic [15:0] i;
-      logic [15:0] q;
-      i = 16'($urandom_range(4095)) - 16'd2048;
-      q = 16'($urandom_range(4095)) - 16'd2048;
-      u_west.push({16'(e == 0 ? spacing - ELEMENTS : 0), 14'h0, e == 0, chan, i, q});
-    end
-    if (!u_west.on_vde) next_chan = ~next_chan;
+    spacing  = u_west.on_vde ? 640 : 750;
+    chan     = u_west.on_vde ? 1'b0 : 1'(feed_index % 2);
+    snapshot = pool_of(feed_epoch, feed_index);
+    for (int e = 0; e < ELEMENTS; e++)
+      u_west.push({16'(e == 0 ? spacing - ELEMENTS : 0), 14'h0, e == 0, chan, pool_word(snapshot, e)});
+    feed_index++;
   endtask
 
   initial forever begin
     @(posedge clk_ais);
+    if (u_west.switches != feed_epoch) begin
+      feed_epoch = u_west.switches;
+      feed_index = 0;
+    end
     if (feeding && !u_west.changing && u_west.beats.size() < 2 * ELEMENTS) push_snapshot();
   end
+
+  // ---------------------------------------------------------------- weights over APB
+  // WEIGHT_ADDR steps the element only, so each cell starts with its own
+  // address write.
+  task automatic write_cell(input int beam_cell, input int set, input int count, input bit corrupt);
+    apb_write(WEIGHT_ADDR, 32'(beam_cell << 5));
+    for (int e = 0; e < count; e++) begin
+      logic [31:0] word;
+      word = weight_word(set, beam_cell, e);
+      if (corrupt && e == 3) word ^= 32'h0100_0000;
+      apb_write(WEIGHT_DATA, word);
+    end
+  endtask
+
+  // The rewrite of one cell runs from the request through the switch.
+  realtime rewrite_start;
+  realtime rewrite_end;
+  int      rewrite_switch;
+
+  initial rewrite_switch = -1;
+
+  // ---------------------------------------------------------------- engine
+  int      engine_switch;
+  bit      engine_busy_at_point;
+  int      updates_after;
+  int      clusters_after;
+  realtime engine_busy_time;
+
+  initial begin
+    engine_switch        = -1;
+    engine_busy_at_point = 1'b0;
+    updates_after        = -1;
+  end
+
+`ifndef NETLIST
+  // Engine progress, from the RTL only, to place the switch in the update.
+  int      engine_cells;
+  realtime engine_first_write;
+  realtime engine_last_write;
+  realtime engine_rise;
+
+  initial begin
+    engine_cells       = 0;
+    engine_first_write = 0;
+    engine_last_write  = 0;
+    engine_rise        = 0;
+  end
+
+  always @(posedge dut.u_engine.engine_busy) engine_rise = $realtime;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.u_engine.weight_write && !dut.u_engine.writer_command && dut.u_engine.weight_element == 5'd31) begin
+      if (engine_cells == 0) engine_first_write = $realtime;
+      engine_last_write = $realtime;
+      engine_cells++;
+    end
+    if (dut.flush)
+      $display("INFO: %0.1f ns: flush with the engine in state %0d, writer %0d, %0d cells written, busy %0d",
+               $realtime, dut.u_engine.state, dut.u_engine.writer_state, engine_cells, dut.u_engine.engine_busy);
+  end
+`endif
+
+  task automatic engine_wait(input int number, input logic plan_now);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    do begin
+      ais_cycles(50);
+      waited += 50;
+      apb_read(STATUS, status);
+    end while (status[3] !== 1'b1 && waited < 20000);
+    if (status[3] !== 1'b1) fail($sformatf("switch %0d: no engine update within %0d cycles", number, waited));
+    engine_busy_time = $realtime;
+
+    // no update on a later bank, so the weights stay those of this one
+    apb_write(CTRL, CTRL_RAW | 32'(plan_now));
+    repeat (engine_delay) @(posedge clk_probe);
+    apb_read(STATUS, status);
+    engine_busy_at_point = status[3];
+  endtask
 
   // ---------------------------------------------------------------- plan switch
   int epoch_first [SWITCHES + 1];
@@ -546,86 +847,169 @@ module mode_switch_tb;
     end while (snapshot_beats != beats);
   endtask
 
-  task automatic switch_plan(input int number);
-    logic plan;
+  function automatic logic [31:0] ctrl_of(input int number);
+    logic engine;
+    engine = number + 1 < SWITCHES && kinds[number + 1] == KIND_ENGINE;
+    return CTRL_RAW | (engine ? CTRL_ENGINE : 32'h0) | 32'(switch_plan_of(number));
+  endfunction
+
+  task automatic record_request(input int number);
+    requested             = number + 1;
+    request_time[number]  = $realtime;
+    request_beats[number] = snapshot_beats;
+    request_links[number] = {chn_valid, chn_ready, dmd_valid, dmd_ready};
+  endtask
+
+  // Reaches the switch's west and east point with the east link stalled,
+  // then requests the switch. The stall ends 400 cycles after the write.
+  task automatic request_at_point(input int number);
     int west_point;
     int east_point;
     int snapshots;
     int waited;
-    string name;
-    logic [31:0] status;
-    plan       = switch_plan_of(number);
-    west_point = west_point_of(number);
-    east_point = east_point_of(number);
-    name       = plan ? "to_vde" : "to_ais";
+    west_point = west_points[number];
+    east_point = east_points[number];
 
+    // the egress queue fills behind the stalled east link for a whole
+    // snapshot, from its first beat
     snapshots = u_west.accepted_first;
-    while (!(u_west.accepted_first >= snapshots + 5)) @(posedge clk_ais);
+    while (!(u_west.accepted_first > snapshots)) @(posedge clk_ais);
     u_east.stall = 1'b1;
+    snapshots    = u_west.accepted_first;
+    while (!(u_west.accepted_first > snapshots)) @(posedge clk_ais);
     waited = 0;
     if (west_point == WEST_IDLE) begin
-      // after the last beat, with a word held on the stalled east link
+      // after its last beat, with a word held
+      wait_core_beats(ELEMENTS);
       ais_cycles(12);
       while (dmd_valid !== 1'b1 && waited < 2000) begin
         @(posedge clk_ais);
         waited++;
       end
     end else begin
-      // after beat MID_BEAT of the next snapshot, the egress queue filled
-      // behind the stalled east link for a whole snapshot
-      snapshots = u_west.accepted_first;
-      while (!(u_west.accepted_first > snapshots)) @(posedge clk_ais);
-      wait_core_beats(MID_BEAT);
+      // after a drawn beat, with the next one offered
+      wait_core_beats(mid_beats[number]);
       #1ns;
-      if (chn_valid !== 1'b1) fail($sformatf("switch %0d: no beat offered after beat %0d", number, MID_BEAT));
+      if (chn_valid !== 1'b1)
+        fail($sformatf("switch %0d: no beat offered after beat %0d", number, mid_beats[number]));
     end
     if (dmd_valid !== 1'b1) fail($sformatf("switch %0d: no word offered to stall", number));
 
-    current       = number;
-    target_source = plan ? SOURCE_VDE : SOURCE_AIS;
-    new_edges     = 0;
-    resume_open   = 1'b1;
-    window        = number + 1;
-    request_beats[number] = snapshot_beats;
-    request_links[number] = {chn_valid, chn_ready, dmd_valid, dmd_ready};
+    record_request(number);
     if (east_point == EAST_BUSY) u_east.busy_percent = 50;
     if (east_point != EAST_HELD) u_east.stall = 1'b0;
-    close_watch = 1'b1;
-    apb_write(CTRL, {30'h0, 1'b1, plan});
-    ais_cycles(400);
-    if (east_point == EAST_HELD && dmd_valid !== 1'b1)
-      fail($sformatf("switch %0d: no word held on the stalled east link", number));
-    u_east.stall        = 1'b0;
-    u_east.busy_percent = 0;
+    apb_write(CTRL, ctrl_of(number));
+    fork
+      begin
+        ais_cycles(400);
+        if (east_point == EAST_HELD && dmd_valid !== 1'b1)
+          fail($sformatf("switch %0d: no word held on the stalled east link", number));
+        u_east.stall        = 1'b0;
+        u_east.busy_percent = 0;
+      end
+    join_none
+  endtask
+
+  // The switch back is requested while the first switch settles: a drawn
+  // number of cycles after its close, or of edges after its new clock starts.
+  task automatic request_return(input int number);
+    int first;
+    first = number - 1;
+    while (closes <= first) @(posedge clk_ais);
+    if (return_modes[number] == RETURN_BEFORE_CLOCK) begin
+      ais_cycles(return_offsets[number]);
+    end else begin
+      while (!started[first]) @(posedge clk_ais);
+      while (edge_count[first] < return_offsets[number] && !reopened[first]) @(posedge clk_probe);
+    end
+    request_edge[number] = started[first] ? edge_count[first] : -1;
+    record_request(number);
+    apb_write(CTRL, ctrl_of(number));
+  endtask
+
+  task automatic switch_plan(input int number);
+    logic plan;
+    int last;
+    int snapshots;
+    int waited;
+    logic [31:0] status;
+    plan = switch_plan_of(number);
+    last = kinds[number] == KIND_FIRST ? number + 1 : number;
+
+    // start of the point: five snapshots on, or a drawn time into the update
+    if (kinds[number] == KIND_ENGINE) begin
+      engine_switch = number;
+      engine_wait(number, ~plan);
+    end else begin
+      snapshots = u_west.accepted_first;
+      while (!(u_west.accepted_first >= snapshots + 5)) @(posedge clk_ais);
+    end
+    request_at_point(number);
+
+    // one cell rewritten from the request through the switch
+    if (kinds[number] == KIND_WEIGHT) begin
+      rewrite_switch = number;
+      rewrite_start  = $realtime;
+      write_cell(rewritten_cell, SET_REWRITTEN, int'(data_mem[D_REWRITTEN]), 1'b0);
+      rewrite_end = $realtime;
+    end
+    if (kinds[number] == KIND_FIRST) request_return(number + 1);
 
     // partners change their clocks, then the beams resume
     waited = 0;
-    while ((chn_plan_ack !== plan || dmd_plan_ack !== plan || u_west.changing || u_east.changing)
-           && waited < 20000) begin
+    while ((chn_plan_ack !== switch_plan_of(last) || dmd_plan_ack !== switch_plan_of(last) || u_west.changing ||
+            u_east.changing || closes <= last) && waited < 40000) begin
       @(posedge clk_ais);
       waited++;
     end
-    if (waited >= 20000) fail($sformatf("switch %0d: partners never acknowledged", number));
-    epoch_first[number + 1] = u_west.accepted_first;
+    if (waited >= 40000) fail($sformatf("switch %0d: partners never acknowledged", last));
+    for (int k = number; k <= last; k++) epoch_first[k + 1] = u_west.accepted_first;
 
     waited = 0;
-    while (resume_open && waited < 3 * resume_limit) begin
+    while (!resumed[last] && waited < 3 * resume_limit) begin
       @(posedge clk_ais);
       waited++;
     end
     apb_read(STATUS, status);
-    if (status[0] !== plan || status[1] !== 1'b0 || status[2] !== 1'b1)
-      fail($sformatf("switch %0d: STATUS 0x%08h after the switch", number, status));
-    window = WINDOW_RUN;
+    if (status[0] !== switch_plan_of(last) || status[1] !== 1'b0 || status[2] !== 1'b1)
+      fail($sformatf("switch %0d: STATUS 0x%08h after the switch", last, status));
+    if (kinds[number] == KIND_ENGINE) begin
+      apb_read(UPDATES, status);
+      updates_after = int'(status[15:0]);
+      apb_read(CLUSTERS, status);
+      clusters_after = int'(status[2:0]);
+    end
+    if (kinds[number] == KIND_WEIGHT && (!reopened[number] || rewrite_end > reopen_time[number]))
+      fail($sformatf("switch %0d: WEIGHT_DATA writes still running at the reopen", number));
+
+    for (int k = number; k <= last; k++) check_switch(k);
+  endtask
+
+  task automatic check_switch(input int number);
+    string name;
+    int west_point;
+    int east_point;
+    name       = switch_plan_of(number) ? "to_vde" : "to_ais";
+    west_point = west_points[number];
+    east_point = east_points[number];
 
     // the point must be the one asked for
     if (close_beats[number] < 0) fail($sformatf("switch %0d: the links never closed", number));
-    else if (west_point == WEST_MID && (close_beats[number] >= ELEMENTS || close_links[number][3] !== 1'b1))
+    else if (kinds[number] == KIND_RETURN) begin
+      if (request_time[number] <= close_time[number - 1] || request_time[number] >= reopen_time[number - 1])
+        fail($sformatf("switch %0d: requested at %0.1f ns, not between the close and reopen of switch %0d",
+                       number, request_time[number], number - 1));
+      else if (return_modes[number] == RETURN_BEFORE_CLOCK && request_edge[number] >= 0)
+        fail($sformatf("switch %0d: requested on edge %0d of the new clock, not before it", number,
+                       request_edge[number]));
+      else if (return_modes[number] == RETURN_AFTER_CLOCK && request_edge[number] < 0)
+        fail($sformatf("switch %0d: requested before the new clock, not after it", number));
+    end else if (west_point == WEST_MID && (close_beats[number] >= ELEMENTS || close_links[number][3] !== 1'b1))
       fail($sformatf("switch %0d: links closed after beat %0d, chn_valid %b, not inside a snapshot", number,
                      close_beats[number], close_links[number][3]));
     else if (west_point == WEST_IDLE && close_beats[number] != ELEMENTS)
       fail($sformatf("switch %0d: links closed after beat %0d, not after the last", number, close_beats[number]));
-    case (east_point)
+    if (kinds[number] != KIND_RETURN) case (east_point)
       EAST_HELD:
         if (close_links[number][1:0] !== 2'b10)
           fail($sformatf("switch %0d: east valid %b ready %b at the close, not a held word", number,
@@ -638,6 +1022,15 @@ module mode_switch_tb;
         if (last_open_links[number][1] !== 1'b1)
           fail($sformatf("switch %0d: no word offered in the last open cycle", number));
     endcase
+    if (kinds[number] == KIND_ENGINE && engine_state != ENGINE_DONE && (engine_busy_at_point !== 1'b1 || updates_after != 0))
+      fail($sformatf("switch %0d: engine update over before the request, busy %0d, %0d updates", number,
+                     engine_busy_at_point, updates_after));
+    if (kinds[number] == KIND_ENGINE && engine_state == ENGINE_DONE && (engine_busy_at_point !== 1'b0 || updates_after != 1))
+      fail($sformatf("switch %0d: engine update not over before the request, busy %0d, %0d updates", number,
+                     engine_busy_at_point, updates_after));
+    if (kinds[number] == KIND_ENGINE && updates_after == 1 && clusters_after != int'(data_mem[D_CLUSTERS]))
+      fail($sformatf("switch %0d: CLUSTER_COUNT %0d after the update, engine model %0d", number, clusters_after,
+                     data_mem[D_CLUSTERS]));
 
     // outcome from the plan change rules
     if (words_after_close[number] != int'(close_links[number][1]))
@@ -654,36 +1047,72 @@ module mode_switch_tb;
       fail($sformatf("switch %0d: beams resumed %0d cycles after the first new edge, limit %0d", number,
                      resume_cycles[number], resume_limit));
 
-    $display("FIGURE switch %0d %s west %s east %s: request after beat %0d links %b, close after beat %0d links %b, last open %b",
-             number, name, west_point == WEST_IDLE ? "idle" : "mid", east_point == EAST_HELD ? "held" :
-             east_point == EAST_STREAM ? "stream" : "busy", request_beats[number], request_links[number],
-             close_beats[number], close_links[number], last_open_links[number]);
+    $display("FIGURE switch %0d %s %s west %s east %s: request after beat %0d links %b, close after beat %0d links %b, last open %b",
+             number, name, kind_name(number), west_name(number), east_name(number), request_beats[number],
+             request_links[number], close_beats[number], close_links[number], last_open_links[number]);
     $display("FIGURE switch %0d %s phases high %0.3f low %0.3f, stop %0.3f between highs of %0.3f and %0.3f",
              number, name, window_high[number + 1], window_low[number + 1], window_stop[number + 1],
              stop_before[number + 1], stop_after[number + 1]);
     $display("FIGURE switch %0d %s words after close %0d, plan word %0d, reopen %0d, resume %0d, complete snapshots %0d %0d",
              number, name, words_after_close[number], plan_word_cycles[number], reopen_cycles[number],
              resume_cycles[number], complete_snapshots[number][0], complete_snapshots[number][1]);
+    if (kinds[number] == KIND_RETURN)
+      $display("FIGURE switch %0d %s requested %0.0f ns after the close of switch %0d, on edge %0d of its clock, closed %0.0f ns after its reopen",
+               number, name, request_time[number] - close_time[number - 1], number - 1, request_edge[number],
+               close_time[number] - reopen_time[number - 1]);
+    if (kinds[number] == KIND_WEIGHT)
+      $display("FIGURE switch %0d %s rewrite of cell %0d from %0.0f to %0.0f ns after the request, reopen %0.0f ns after it",
+               number, name, rewritten_cell, rewrite_start - request_time[number], rewrite_end - request_time[number],
+               reopen_time[number] - request_time[number]);
+    if (kinds[number] == KIND_ENGINE)
+      $display("FIGURE switch %0d %s request %0.0f ns after the busy flag, busy %0d before the point, updates %0d and clusters %0d after",
+               number, name, request_time[number] - engine_busy_time, engine_busy_at_point, updates_after,
+               clusters_after);
   endtask
 
   // ---------------------------------------------------------------- word checks
-  // Plan words split the east stream into epochs. Samples of one channel
-  // never go back in time stamp within an epoch, no word is taken twice in a
-  // row, and every snapshot of the last epoch gives every beam. A sample of
-  // an earlier epoch comes from a snapshot complete when the links closed,
-  // so its stamp is below the count of those; the snapshot cut by the close
-  // gives none.
+  // Plan words split the east stream into epochs. In each epoch the samples
+  // must be exactly the model's sequence from its first snapshot, in beam
+  // order (snapshot, pass, lane), cut short anywhere. A sample of an earlier
+  // epoch comes from a snapshot complete when the links closed, so its stamp
+  // is below the count of those, and the snapshot cut by the close gives
+  // none. Each cell's beam is the model's for the weights the cell holds. A
+  // cell may take the engine's weights at any beam of the engine epoch and
+  // holds one set from the next epoch on. The rewritten cell holds its new
+  // set from the epoch after its switch.
+  int compared   [SWITCHES + 1];
+  int mismatches [SWITCHES + 1];
+  int engine_cells_seen;
+
+  function automatic logic epoch_plan(input int epoch);
+    return epoch == 0 ? 1'b0 : switch_plan_of(epoch - 1);
+  endfunction
+
   task automatic check_words();
     int epoch;
     int plan_words;
     int last_samples;
+    int position;
     int last_stamp [2];
+    int weight_now [MAX_CELLS];
+    int weight_next [MAX_CELLS];
     logic [63:0] previous;
     epoch        = 0;
     plan_words   = 0;
     last_samples = 0;
+    position     = 0;
     previous     = 'x;
     last_stamp   = '{-1, -1};
+    compared     = '{default: 0};
+    mismatches   = '{default: 0};
+    engine_cells_seen = -1;
+    for (int c = 0; c < MAX_CELLS; c++) begin
+      weight_now[c]  = SET_LOADED;
+      weight_next[c] = -1;
+    end
+    if (engine_switch == 0)
+      for (int c = 0; c < cells; c++) weight_next[c] = SET_ENGINE;
+
     foreach (u_east.words[k]) begin
       logic [63:0] word;
       word = u_east.words[k];
@@ -696,11 +1125,34 @@ module mode_switch_tb;
           if (epoch < SWITCHES)
             $display("FIGURE epoch %0d last stamps %0d %0d of complete snapshots %0d %0d", epoch, last_stamp[0],
                      last_stamp[1], complete_snapshots[epoch][0], complete_snapshots[epoch][1]);
+          if (epoch == engine_switch + 1) begin
+            engine_cells_seen = 0;
+            for (int c = 0; c < cells; c++) if (weight_now[c] == SET_ENGINE && weight_next[c] < 0) engine_cells_seen++;
+          end
           plan_words++;
           epoch++;
+          position   = 0;
           last_stamp = '{-1, -1};
+
+          // weight sets from this epoch on
+          if (epoch == rewritten_epoch()) begin
+            weight_now[rewritten_cell]  = SET_REWRITTEN;
+            weight_next[rewritten_cell] = -1;
+          end
+          if (epoch == engine_switch)
+            for (int c = 0; c < cells; c++) weight_next[c] = SET_ENGINE;
         end
         2'b00: begin
+          int index;
+          int slot;
+          int beam_cell;
+          int snapshot;
+          logic chan;
+          logic [19:0] stamp;
+          logic [63:0] expected;
+          logic [63:0] expected_next;
+          logic [31:0] beam_now;
+          logic [31:0] beam_next;
           if (int'(word[51:32]) < last_stamp[word[61]])
             fail($sformatf("east word %0d: stamp %0d of channel %0d after %0d", k, word[51:32], word[61],
                            last_stamp[word[61]]));
@@ -709,26 +1161,77 @@ module mode_switch_tb;
                            k, word[51:32], word[61], complete_snapshots[epoch][word[61]], epoch));
           last_stamp[word[61]] = int'(word[51:32]);
           if (epoch == SWITCHES) last_samples++;
+
+          // the model's sample at this place of the epoch
+          index    = position / cells;
+          slot     = position % cells;
+          beam_cell     = (slot % (cells / 16)) * 16 + slot / (cells / 16);
+          chan     = epoch_plan(epoch) ? 1'b0 : 1'(index % 2);
+          stamp    = epoch_plan(epoch) ? 20'(index) : 20'(index / 2);
+          snapshot = pool_of(epoch, index);
+          beam_now = model_beam(weight_now[beam_cell], snapshot, beam_cell);
+          expected = {2'b00, chan, 8'(beam_cell), 1'b0, stamp, beam_now};
+          if (weight_next[beam_cell] >= 0) begin
+            beam_next     = model_beam(weight_next[beam_cell], snapshot, beam_cell);
+            expected_next = {2'b00, chan, 8'(beam_cell), 1'b0, stamp, beam_next};
+            if (word === expected_next && beam_next !== beam_now) begin
+              weight_now[beam_cell]  = weight_next[beam_cell];
+              weight_next[beam_cell] = -1;
+              expected          = expected_next;
+            end else if (word === expected && beam_next !== beam_now && epoch > engine_switch) begin
+              weight_next[beam_cell] = -1;
+            end
+          end
+          compared[epoch]++;
+          if (word !== expected) begin
+            mismatches[epoch]++;
+            if (mismatches[epoch] <= 4)
+              fail($sformatf("beam mismatch, epoch %0d sample %0d (snapshot %0d pool %0d, channel %0d, cell %0d, set %0d), taken at %0.1f ns: %016h, model %016h",
+                             epoch, position, index, snapshot, chan, beam_cell, weight_now[beam_cell], u_east.times[k], word,
+                             expected));
+          end
+          position++;
         end
-        2'b01: fail($sformatf("descriptor %016h with no weights loaded", word));
+        2'b01: fail($sformatf("descriptor %016h where the model opens no burst", word));
         default: fail($sformatf("east word of kind 11: %016h", word));
       endcase
       previous = word;
     end
+
     if (plan_words != SWITCHES) fail($sformatf("%0d plan-change descriptors, expected %0d", plan_words, SWITCHES));
-    for (int number = 0; number < SWITCHES; number++)
-      $display("FIGURE epoch %0d snapshots %0d", number, epoch_first[number + 1] - epoch_first[number]);
-    $display("FIGURE epoch %0d snapshots %0d", SWITCHES, u_west.accepted_first - epoch_first[SWITCHES]);
+    if (engine_cells_seen < 0) begin
+      engine_cells_seen = 0;
+      for (int c = 0; c < cells; c++) if (weight_now[c] == SET_ENGINE && weight_next[c] < 0) engine_cells_seen++;
+    end
+    for (int number = 0; number <= SWITCHES; number++) begin
+      $display("FIGURE epoch %0d snapshots %0d, beams compared %0d, mismatches %0d", number,
+               (number < SWITCHES ? epoch_first[number + 1] : u_west.accepted_first) - epoch_first[number],
+               compared[number], mismatches[number]);
+      if (mismatches[number] > 4)
+        fail($sformatf("epoch %0d: %0d beams differ from the model in all", number, mismatches[number]));
+    end
+    $display("FIGURE engine cells with the engine's weights after the update %0d of %0d", engine_cells_seen, cells);
     $display("FIGURE last_epoch_samples %0d", last_samples);
     if (last_samples != cells * (u_west.accepted_first - epoch_first[SWITCHES]))
       fail($sformatf("%0d samples after the last switch, expected %0d", last_samples,
                      cells * (u_west.accepted_first - epoch_first[SWITCHES])));
+    if (engine_state == ENGINE_SEARCH && engine_cells_seen != 0)
+      fail($sformatf("%0d cells took the engine's weights, but the update was cut in its search", engine_cells_seen));
+    if (engine_state == ENGINE_DONE && engine_cells_seen != cells)
+      fail($sformatf("%0d of %0d cells took the engine's weights after a complete update", engine_cells_seen, cells));
+    if (engine_state == ENGINE_WRITING && (engine_cells_seen <= 0 || engine_cells_seen >= cells))
+      fail($sformatf("%0d of %0d cells took the engine's weights, but the update was cut in its writes",
+                     engine_cells_seen, cells));
   endtask
+
+  function automatic int rewritten_epoch();
+    return rewrite_switch + 1;
+  endfunction
 
   // ---------------------------------------------------------------- run
   initial begin
     real limit_ms;
-    limit_ms = 5.0;
+    limit_ms = 20.0;
     void'($value$plusargs("limit_ms=%f", limit_ms));
     #(limit_ms * 1ms);
     fail($sformatf("watchdog: run still going after %0.1f ms", limit_ms));
@@ -737,6 +1240,7 @@ module mode_switch_tb;
 
   initial begin
     logic [31:0] data;
+    string path;
     int waited;
     errors       = 0;
     reported     = 0;
@@ -744,6 +1248,28 @@ module mode_switch_tb;
     void'($value$plusargs("resume_limit=%d", resume_limit));
     min_phase = 4.34;
     void'($value$plusargs("min_phase_ns=%f", min_phase));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+
+    // model data
+    path = "tests/mode_switch/mode_switch.hex";
+    void'($value$plusargs("data=%s", path));
+    data_mem = '{default: 'x};
+    $readmemh(path, data_mem);
+    if ($isunknown(data_mem[D_TOTAL]) || data_mem[D_TOTAL] == 0 || data_mem[D_TOTAL] > DATA_WORDS ||
+        $isunknown(data_mem[data_mem[D_TOTAL] - 1]) || data_mem[D_SETS] != 3) begin
+      fail({"model data ", path, " not read whole"});
+      finish_bench();
+    end
+    cells     = int'(data_mem[D_CELLS]);
+    pool_size = int'(data_mem[D_POOL]);
+    bank_size = int'(data_mem[D_BANK]);
+    if ($test$plusargs("corrupt_beam")) begin
+      data_mem[data_mem[D_BEAMS] + 5] ^= 32'h0000_0001;
+      $display("INFO: model beam of cell 5 in pool snapshot 0 corrupted");
+    end
+    draw_points();
+
     // partners are set after their own start values
     #(RESET_MIN);
     enable_quiet = period_ns;
@@ -793,17 +1319,23 @@ module mode_switch_tb;
     end while (data[2] !== 1'b1 && waited < 3000);
     if (data[2] !== 1'b1) fail("links never opened after reset");
 
-    // beams per snapshot from the lane count in ID
+    // lane count in ID against the model data
     apb_read(ID, data);
-    cells = 16 * int'(data[7:0]);
-    if (data[31:8] !== 24'h1BF001 || cells < 48 || cells > 144) fail($sformatf("ID reads 0x%08h", data));
+    if (data[31:8] !== 24'h1BF001 || data[7:0] !== data_mem[D_LANES][7:0])
+      fail($sformatf("ID reads 0x%08h, the model data has %0d lanes", data, data_mem[D_LANES]));
 
-    apb_write(CTRL, 32'h2);
+    // registers and weights of the model, then the stream
+    for (int k = 0; k < int'(data_mem[D_REG_COUNT]); k++)
+      apb_write(12'(data_mem[data_mem[D_REG_BASE] + 2 * k]), data_mem[data_mem[D_REG_BASE] + 2 * k + 1]);
+    for (int c = 0; c < cells; c++) write_cell(c, SET_LOADED, ELEMENTS, $test$plusargs("corrupt_weight") && c == 7);
+    if ($test$plusargs("corrupt_weight")) $display("INFO: weight of cell 7 element 3 written corrupted");
+    apb_write(CTRL, kinds[0] == KIND_ENGINE ? CTRL_RAW | CTRL_ENGINE : CTRL_RAW);
     ais_cycles(300);
     epoch_first[0] = u_west.accepted_first;
     feeding = 1'b1;
 
-    for (int number = 0; number < SWITCHES; number++) switch_plan(number);
+    for (int number = 0; number < SWITCHES; number++)
+      if (kinds[number] != KIND_RETURN) switch_plan(number);
 
     while (!(u_west.accepted_first >= epoch_first[SWITCHES] + 6)) @(posedge clk_ais);
     feeding = 1'b0;
@@ -838,6 +1370,10 @@ module mode_switch_tb;
     $display("FIGURE phases_running_ns shortest high %0.3f low %0.3f, longest low %0.3f",
              window_high[WINDOW_RUN], window_low[WINDOW_RUN], window_stop[WINDOW_RUN]);
     $display("FIGURE leg_enable_changes ais_on %0d vde_on %0d", enable_changes[0], enable_changes[1]);
+`ifndef NETLIST
+    $display("INFO: engine busy at %0.1f ns, first cell written %0.0f ns later, last %0.0f ns, %0d cells",
+             engine_rise, engine_first_write - engine_rise, engine_last_write - engine_rise, engine_cells);
+`endif
     // AIS on after reset, then each leg off and on once per switch pair
     if (enable_changes[0] < SWITCHES + 1 || enable_changes[1] < SWITCHES)
       fail($sformatf("leg enables changed %0d and %0d times, the probes see too few",
@@ -847,6 +1383,7 @@ module mode_switch_tb;
     if (u_east.taken != core_words)
       fail($sformatf("east link: partner took %0d words, core gave %0d", u_east.taken, core_words));
     errors += u_east.errors + u_apb.errors;
+    $display("FIGURE seed %0d errors %0d", seed, errors);
     if (errors == 0) $display("MODE SWITCH PASS");
     else begin
       $display("MODE SWITCH FAIL: %0d errors", errors);
