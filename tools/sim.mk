@@ -122,6 +122,43 @@ define poppy_fault
 	[ $$status -ne 0 ] && echo "$$last" | grep -q FAIL
 endef
 
+# Every seed draws its own switch points and must pass. Seeds 1 to 5
+# place no switch in the engine's search, so seed 6 is run as well. Seeds
+# run MODE_SWITCH_JOBS at a time and share SIM_THREADS; a seed that leaves
+# no exit status has failed.
+MODE_SWITCH_SEEDS ?= 1 2 3 4 6
+MODE_SWITCH_JOBS  ?= 4
+MODE_SWITCH_THREADS = $(shell t=$$(( $(SIM_THREADS) / $(MODE_SWITCH_JOBS) )); [ $$t -gt 0 ] && echo $$t || echo 1)
+
+# $(1) run name, $(2) file list
+define mode_switch_seeds
+	@mkdir -p $(SIM_CHECK_DIR)
+	@count=0; \
+	for seed in $(MODE_SWITCH_SEEDS); do \
+	  rm -f $(SIM_CHECK_DIR)/$(1)_seed$$seed.status; \
+	  ( start=$$(date +%s.%N); \
+	    poppy sim -f $(2) --top mode_switch_tb --seed $$seed --threads $(MODE_SWITCH_THREADS) \
+	      --build-threads $(MODE_SWITCH_THREADS) +seed=$$seed \
+	      > $(SIM_CHECK_DIR)/$(1)_seed$$seed.log 2>&1; \
+	    echo "$$? $$start $$(date +%s.%N)" > $(SIM_CHECK_DIR)/$(1)_seed$$seed.status ) & \
+	  count=$$((count + 1)); \
+	  [ $$count -lt $(MODE_SWITCH_JOBS) ] || { wait; count=0; }; \
+	done; \
+	wait; \
+	fails=0; \
+	for seed in $(MODE_SWITCH_SEEDS); do \
+	  log=$(SIM_CHECK_DIR)/$(1)_seed$$seed.log; \
+	  status=1; start=0; end=0; \
+	  [ ! -f $(SIM_CHECK_DIR)/$(1)_seed$$seed.status ] || \
+	    read status start end < $(SIM_CHECK_DIR)/$(1)_seed$$seed.status; \
+	  grep -h '^ERROR' $$log | head -20; \
+	  last=$$(grep -h 'PASS$$\|FAIL' $$log | tail -1); \
+	  printf '%-20s seed %-3s %-32s exit %d %7.1f s\n' $(1) $$seed "$$last" $$status $$(echo "$$end - $$start" | bc); \
+	  [ $$status -eq 0 ] && [ "$$last" = "MODE SWITCH PASS" ] || fails=$$((fails + 1)); \
+	done; \
+	[ $$fails -eq 0 ]
+endef
+
 $(SIM_CHECK_DIR)/mode_switch_rtl.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SIM_KIT) $(SIM_RTL) $(SIM_HELPERS) $(MODE_SWITCH_BENCH) > $@
@@ -142,10 +179,10 @@ $(SIM_CHECK_DIR)/reset_x.f: FORCE
 .PHONY: mode-switch-rtl mode-switch-netlist reset-x sim-fault-checks
 
 mode-switch-rtl: $(SIM_CHECK_DIR)/mode_switch_rtl.f
-	$(call poppy_check,mode_switch_rtl,$<,mode_switch_tb,MODE SWITCH PASS,)
+	$(call mode_switch_seeds,mode_switch_rtl,$<)
 
 mode-switch-netlist: $(SIM_CHECK_DIR)/mode_switch_netlist.f
-	$(call poppy_check,mode_switch_netlist,$<,mode_switch_tb,MODE SWITCH PASS,)
+	$(call mode_switch_seeds,mode_switch_netlist,$<)
 
 # Four states throughout: no start value is given to registers or memories.
 reset-x: $(SIM_CHECK_DIR)/reset_x.f
@@ -158,6 +195,10 @@ sim-fault-checks: $(SIM_CHECK_DIR)/mode_switch_rtl.f $(SIM_CHECK_DIR)/reset_x.f
 	$(call poppy_fault,mode_switch_enable_quiet,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+enable_quiet_ns=20)
 	$(call poppy_fault,mode_switch_plain_gate,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+gate_without_latch,seen at the edge)
 	$(call poppy_fault,mode_switch_open_gate,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+vde_gate_open +min_phase_ns=0 +enable_quiet_ns=0,seen at the enable)
+	$(call poppy_fault,mode_switch_bad_beam,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+corrupt_beam,beam mismatch)
+	$(call poppy_fault,mode_switch_bad_weight,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+corrupt_weight,beam mismatch)
+	$(call poppy_fault,mode_switch_late_engine,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+engine_delay=60000,engine update over before the request)
+	$(call poppy_fault,mode_switch_no_data,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+data=tests/mode_switch/missing.hex,not read whole)
 	$(call poppy_fault,reset_x_skip_reset,$(SIM_CHECK_DIR)/reset_x.f,reset_x_tb,+skip_reset)
 
 # ---------------------------------------------------------------- scan shift
