@@ -216,7 +216,8 @@ check-scan-enable-fault: scripts/check_scan_enable.py
 # records its figures in runs/signoff.csv, the project's own checks and the
 # hand-off views; each runs even when an earlier one fails.
 OWN_CHECKS := check-floorplan check-floorplan-fault check-route check-route-fault scan-shift scan-shift-fault check-scan-enable \
-              check-scan-enable-fault equiv equiv-place equiv-final mode-switch-rtl reset-x sim-fault-checks clock-report views
+              check-scan-enable-fault equiv equiv-place equiv-final mode-switch-rtl reset-x sim-fault-checks clock-report views \
+              views-compare views-compare-fault views-readback views-readback-fault
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
