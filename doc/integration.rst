@@ -11,17 +11,21 @@ Illampu-BF is delivered to chip integration as one hard macro,
 450 x 450 um belongs to the clock synthesizer, which drives clk_ais and
 clk_vde into the block on that corner's east face. The other pins stand on
 the die edges that face the partners, and the grid is fed at its strap ends
-on the edges. The block is signed off: whole sign-off run s7 on commit
-940bc1c gave SIGNOFF PASS with every project check passing (section 9).
+on the edges. The block is signed off as release 1.1: whole sign-off run s8
+on commit 67d4c12 gave SIGNOFF PASS with every project check passing
+(section 9).
 Each figure below names the run and the commit that made it.
 
 1 Hand-off views
 ================
 
 ``make views`` builds every view from the final layout database, the
-repository and the installed tools, into build/illampu_bf/views/. Run v1
-built them at commit 5996cfe from the layout of run t9, which sign-off run
-s3 checked on commit 7698ed0. The table lists the files.
+repository and the installed tools, into build/illampu_bf/views/.
+``make views-readback`` reads each view back with the open tool that
+consumes it, and ``make views-compare`` times a top over each ais and vde
+model against the final netlist and its SPEF. Run v2 built, read and
+compared them within whole sign-off run s8 (commit 67d4c12), and the record
+Hand-off views, run v2, gives the figures. The table lists the files.
 
 =====================  ========================================  ==================================================
 View                   File                                      Content
@@ -146,7 +150,7 @@ The specification limits the clk_core tree, from the clk_ais and clk_vde
 pins to every sink, to 4.5 ns of insertion delay and 0.6 ns of skew in both
 plans. The limits hold the latest rising arrival and the spread of arrivals
 with the constraints' 5 % late derate, and ss binds. The table gives the
-clock report of run s7 (commit 940bc1c) over all clk_core sinks, in ns,
+clock report of run s8 (commit 67d4c12, equal to s7) over all clk_core sinks, in ns,
 with wires extracted as sign-off extracts them. A top balances against
 the underated arrivals.
 
@@ -154,27 +158,49 @@ the underated arrivals.
 Plan  Corner  Underated       Underated       Derated         Skew   Run
               earliest        latest          latest
 ====  ======  ==============  ==============  ==============  =====  ==============
-ais   ss      3.748           4.183           **4.392**       0.457  s7, 940bc1c
-vde   ss      3.725           4.160           **4.368**       0.457  s7, 940bc1c
-ais   tt      2.022           2.279           2.393           0.270  s7, 940bc1c
-vde   tt      2.014           2.272           2.385           0.270  s7, 940bc1c
-ais   ff      1.330           1.500           1.575           0.178  s7, 940bc1c
-vde   ff      1.326           1.496           1.571           0.178  s7, 940bc1c
+ais   ss      3.748           4.183           **4.392**       0.457  s8, 67d4c12
+vde   ss      3.725           4.160           **4.368**       0.457  s8, 67d4c12
+ais   tt      2.022           2.279           2.393           0.270  s8, 67d4c12
+vde   tt      2.014           2.272           2.385           0.270  s8, 67d4c12
+ais   ff      1.330           1.500           1.575           0.178  s8, 67d4c12
+vde   ff      1.326           1.496           1.571           0.178  s8, 67d4c12
 ====  ======  ==============  ==============  ==============  =====  ==============
 
 The skew and the insertion delay meet their limits at every corner. The
 pclk and scan_clk trees are timed by sign-off, but their latency is not
 reported.
 
-Each timing model holds the routed tree in its arcs (clk_ais tree path
-4.51 ns at ss, 2.43 ns at tt and 1.60 ns at ff, without derate, run v1 on
-the layout of 7698ed0; s7 rebuilt the models on its own layout), so
-a top must time the models with propagated clocks. With ideal clocks the
-timer takes the longest tree path out of the late arcs and the shortest out
-of the early ones, and an early arrival can then lie after the late one
-(clk_ais to ``dmd_valid`` at ss, 6.04 and 1.89 ns against 6.25 and 6.40 ns
-propagated). The models have no OCV derate and no driving cells, so the
-top applies its own.
+The timing models hold the routed tree in their arcs, so a top must time
+them with propagated clocks. With ideal clocks the timer takes the tree
+path out of each arc, the longest out of the late ones and the shortest
+out of the early ones, and an early arrival can then lie after the late
+one. Each model's clock tree path arcs give the span of rising and falling
+arrivals, without derate, at the registers behind the functional ports,
+so a top balances its tree on them. The table gives the rising span of
+run v2 at the top, with the buf_4 driver at the clock pin.
+
+=======  ======  =========  ==================  ==================
+Plan     Corner  Clock      Earliest (ns)       Latest (ns)
+=======  ======  =========  ==================  ==================
+ais      ss      clk_ais    3.790               3.927
+vde      ss      clk_vde    3.767               3.904
+ais      ff      clk_ais    1.332               1.394
+vde      ff      clk_vde    1.328               1.391
+either   ss      pclk       4.098               4.133
+either   ff      pclk       1.457               1.472
+=======  ======  =========  ==================  ==================
+
+The models carry sign-off's derates in their setup, hold, period and
+pulse-width arcs, and none in their clock-to-output and clock tree path
+arcs. A top applies ``set_timing_derate -early 0.95`` and ``-late 1.05``
+to cell and net delays, the block instance included, and no further
+derate to the block's check arcs. Read so, every functional port group of
+the models agreed with the final netlist and its SPEF within 11 ps, in ais
+and vde at ss and ff (run v2). Without the top's derate the outputs read
+0.10 to 0.33 ns optimistic. The models have no driving cells, so the top
+applies its own. In ais and vde the scan ports' bounds ignore clock
+latency, which a model's arcs contain, so a top times scan_in and scan_out
+with the shift model.
 
 5 Clock synthesizer keep-out
 ============================
@@ -273,21 +299,31 @@ The partial snapshot, the window and the words not yet offered are
 dropped. Weights and configuration are kept. The acknowledges are levels
 taken by synchronizers and may change at any time, and a partner with no
 clock to change may tie its acknowledge to the plan output. The
-mode-switch test switched eight times, four each way, while beams were
-streaming, with the figures below.
+mode-switch test ran five seeds of twelve switches each, alternately to
+VDE and to AIS, while beams were streaming, with every cell's weights
+loaded and every beam sample after each resume compared with the
+reference model. Its points include a switch during an engine update,
+one during WEIGHT_DATA writes, one with the east link held by
+``dmd_ready`` low, and a switch back requested while the previous switch
+settles. The table gives its figures (Mode-switch results).
 
 ============  =============  ================  =====================  =========================
 Direction     Reopen edge    Beams resume      Shortest clk_core      Run
                              (cycles)          phase (ns)
 ============  =============  ================  =====================  =========================
-AIS to VDE    644            687               4.340                  mode switch of f22b56f,
+AIS to VDE    644            687               4.340                  mode switch of 1079a61,
 VDE to AIS    644            739 to 740        4.340                  RTL and final netlist of
-                                                                      7698ed0
+Switch back   644            1,412 to 1,451    4.340                  940bc1c's layout
+while settling
 Limit         644            4,000             4.34                   specification
 ============  =============  ================  =====================  =========================
 
-Both runs are in zero delay, with seed 1 only. No switch met a full
-window, a CTRL write during the change or a reset.
+The switch-back row counts from the first edge of the first switch's
+clock through the second switch. All 30,304 beam samples compared equal
+the model's. Both runs are in zero delay. No switch met a full window, a
+reset or a CTRL write of the same plan during the change, and bursts are
+held off by the detection floor, so no burst descriptor is in flight at a
+switch.
 
 8 Scan
 ======
@@ -300,28 +336,28 @@ and the reset synchronizers is scanned. The clock gates take their test
 enables from scan_en. The 21,801 scan flops (20,923 on the core tree and
 878 on the APB tree) are stitched by placed location into 16 chains, core
 flops first. The chains pair the ports by position along the south edge,
-not by index, as the stitch report of the layout of 7698ed0 lists them.
+not by index, as the stitch report of the layout of run s8 lists them.
 
 =====  ===========  ============  =====  =====  ===========  ============  =====
 Chain  Input        Output        Flops  Chain  Input        Output        Flops
 =====  ===========  ============  =====  =====  ===========  ============  =====
-0      scan_in[1]   scan_out[9]   1,362  8      scan_in[2]   scan_out[6]   1,363
-1      scan_in[9]   scan_out[10]  1,363  9      scan_in[6]   scan_out[12]  1,362
-2      scan_in[10]  scan_out[4]   1,362  10     scan_in[12]  scan_out[0]   1,363
-3      scan_in[4]   scan_out[2]   1,363  11     scan_in[0]   scan_out[5]   1,362
-4      scan_in[3]   scan_out[7]   1,362  12     scan_in[5]   scan_out[13]  1,363
-5      scan_in[7]   scan_out[14]  1,363  13     scan_in[13]  scan_out[11]  1,362
-6      scan_in[14]  scan_out[8]   1,362  14     scan_in[11]  scan_out[15]  1,363
-7      scan_in[8]   scan_out[1]   1,363  15     scan_in[15]  scan_out[3]   1,363
+0      scan_in[0]   scan_out[8]   1,362  8      scan_in[9]   scan_out[1]   1,363
+1      scan_in[8]   scan_out[10]  1,363  9      scan_in[2]   scan_out[14]  1,362
+2      scan_in[10]  scan_out[5]   1,362  10     scan_in[14]  scan_out[2]   1,363
+3      scan_in[5]   scan_out[0]   1,363  11     scan_in[3]   scan_out[6]   1,362
+4      scan_in[1]   scan_out[7]   1,362  12     scan_in[6]   scan_out[12]  1,363
+5      scan_in[7]   scan_out[13]  1,363  13     scan_in[12]  scan_out[11]  1,362
+6      scan_in[13]  scan_out[15]  1,362  14     scan_in[11]  scan_out[3]   1,363
+7      scan_in[15]  scan_out[9]   1,363  15     scan_in[4]   scan_out[4]   1,363
 =====  ===========  ============  =====  =====  ===========  ============  =====
 
 The pairing and the order follow the placement, so they hold for this
 layout only and are taken from the stitch report of the layout delivered.
 
-Shift is one of the three timing modes of sign-off. In s3 it has
-+4.433 ns of setup and +0.429 ns of hold at ss, and hold at ff is
-+0.082 ns or more in every mode. The scan shift simulation of the final
-netlist of 7698ed0 passed every bit through all 16 chains. Capture
+Shift is one of the three timing modes of sign-off. In s7 and s8 it has
++5.417 ns of setup and +0.214 ns of hold at ss, and hold at ff is
++0.044 ns or more in every mode. The scan shift simulation of the final
+netlist passed every bit through all 16 chains in s7 and s8. Capture
 (scan_mode high, scan_en low) is not a signed-off mode (specification,
 section 8.4). A path inside the core or inside the APB domain runs through
 the same tree as in the functional modes, so its functional setup and its
@@ -335,28 +371,26 @@ clock-gate test enables is not checked either.
 9 Open items
 ============
 
-Whole sign-off run s7 on commit 940bc1c gave SIGNOFF PASS, and the pending
-list is empty. The two items that run s4 (commit da2cad2) left open are
+Whole sign-off run s8 on commit 67d4c12 gave SIGNOFF PASS, as s7 on
+940bc1c did with the same layout, and the pending list is empty. The two items that run s4 (commit da2cad2) left open are
 closed there: clock slew at three SRAM taps (1.556 ns against 1.5 ns), by
 a repeater on the far macro branch in the ECO stage, and six ct.1_b contact
 markers, by a cell LEF for the layout stages that blocks contacts the
 kit's cells draw but its LEF omits. Both are recorded in the run record of
 s6 and s7.
 
-The hand-off views of run v1 have these weaknesses (Hand-off views, run
-v1, section 4).
+The hand-off views of run v2 have these weaknesses (Hand-off views, run
+v2, section 4).
 
 - The SRAM has a typical Liberty view only. Every model and SPEF figure
   through the macros at ss and ff is an estimate.
-- The models carry no OCV derate and leave out exceptions given with
-  ``-through`` or ``-to``, so their arcs can differ from the flat timing in
-  either direction.
+- The model writer leaves out exceptions given with ``-through`` or
+  ``-to``. The functional ports agree with the netlist within 11 ps, but
+  the scan ports of the ais and vde models do not (section 4).
 - The abstract blocks the keep-out, and only abutment reaches the clock
   pins (section 5).
-- With the hand-off SPEF the worst setup slack in ais at ss is +0.039 ns,
-  against +0.178 ns in s3 on an earlier build of the same sources. The
+- With the hand-off SPEF and SDC the worst setup slack in ais at ss is
+  +0.018 ns, against +0.108 ns in sign-off on the same layout. The
   difference was not traced.
-- check_setup lists four unconstrained endpoints (apb_paddr[0],
-  apb_paddr[1] and the first stages of the two plan-acknowledge
-  synchronizers) and, in sta, 21,823 register clock pins with several
-  clocks in ais and vde. The same holds with the project's constraints.
+- The tt and shift models were read back but not compared with the
+  netlist.

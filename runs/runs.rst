@@ -600,3 +600,16 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.23
      - signoff6.rst
+   * - s8
+     - 67d4c12
+     - 3
+     - whole sign-off from a clean checkout, SIGNOFF PASS, views read back (v2); release 1.1
+     - 97,619
+     - 110,016
+     - +0.108 / +0.565
+     - 0
+     - +0.214 (ss), +0.044 (ff)
+     - 0 gcell edges
+     - 0 (deck), 0 (router)
+     - 1.23
+     - signoff7.rst, views.rst

@@ -1,185 +1,226 @@
 .. ============================================================================
-.. views.rst : hand-off views of the final layout, run v1
+.. views.rst : hand-off views of the final layout, run v2
 .. ============================================================================
 
 ============================
-Hand-off views, run v1
+Hand-off views, run v2
 ============================
 
-Run v1 built the hand-off views with ``make views THREADS=4 -j2`` at commit
-5996cfe, from the final layout of run t9 (layout sources unchanged since
-0d6f754, database rebuilt at a1b1e1b). The flow stages were up to date, so
-only the view sessions ran: fourteen layout sessions of a few seconds
-each, under a minute in all. Each view was then read back once by the tool that would
-consume it. These read-backs are not part of CI.
+Run v2 built the hand-off views with ``make views`` from the final layout
+of whole sign-off run s8, a clean checkout of commit 67d4c12, whose layout
+sources are those of 940bc1c. ``make views-readback`` then read each view
+once with the open tool that consumes it, and ``make views-compare`` timed
+a top over each timing model against the final netlist and its SPEF. Both
+targets and their must-fail runs are part of ``make signoff``. The views
+of run v1 (commit 5996cfe) came from an earlier layout and are replaced.
 
 1 Views built
 =============
 
-The target writes into build/illampu_bf/views/ the files below.
+The target writes the files below into build/illampu_bf/views/. The
+sizes and digests are those of run v2.
 
-===============================  ========================================  ==================
-File                             Content                                   Size
-===============================  ========================================  ==================
-illampu_bf.odb, .def, .gds       copies of the final layout                271, 163, 190 MB
-illampu_bf.v                     109,579 instances, no supplies            18 MB
-illampu_bf_physical.v            294,968 instances, VPWR and VGND          44 MB
-illampu_bf.lef                   230 pins, obstructions                    160 kB
-illampu_bf_{min,nom,max}.spef    kit RC rules and via resistance           222 to 235 MB
-illampu_bf_{ais,vde}.sdc         807 lines each                            97 kB
+===============================  ========================================  ============  ==================
+File                             Content                                   Size          sha256, first 16
+===============================  ========================================  ============  ==================
+illampu_bf.def                   copy of the final layout                  168 MB        cf2c30523049eb0e
+illampu_bf.odb                   copy of the final database                275 MB        f11f83ff3f0d129c
+illampu_bf.gds                   merged GDS                                196 MB        733b320b22b1900a
+illampu_bf.v                     109,770 instances, no supplies            18 MB         f21e340c80866d8e
+illampu_bf_physical.v            295,323 instances, VPWR and VGND          44 MB         14ebd5efacd85288
+illampu_bf.lef                   230 pins, obstructions                    164 kB        ef8c25f778e332c2
+illampu_bf_{min,nom,max}.spef    kit RC rules and via resistance           230 to 243 MB
+illampu_bf_{ais,vde}.sdc         807 lines each                            104 kB
 illampu_bf_shift.sdc             44,409 lines                              3.1 MB
-illampu_bf_MODE_CORNER.lib       ais and vde at ss, tt, ff; shift at ss    0.5 to 0.6 MB
-===============================  ========================================  ==================
+illampu_bf_MODE_CORNER.lib       ais and vde at ss, tt, ff; shift at ss    0.54 to 0.63 MB
+illampu_bf_scan_chains.txt       16 chains, 21,801 flops in shift order    0.97 MB       8360f2124d4d1438
+===============================  ========================================  ============  ==================
 
-The logical netlist equals the final netlist of the finish stage with its
-199 antenna diodes removed, line for line, which is the netlist that the
-equivalence check of the final layout reads. The physical netlist has as
-many instances as the DEF has components.
+The summary of the read-back lists the digest of every view. The DEF,
+database and GDS equal the final layout byte for byte.
 
-Every SDC holds no ``source`` line and no path (``grep -nE '^ *source|/(opt|work|var|home|tmp|usr)/|\.(tcl|lib|lef|spef)\b'``
-finds nothing; the target fails on a hit). The port budgets are written as
-numbers against one register clock pin, the one nearest the mean clock
-arrival at ss: 372 such delays in ais and vde, 444 in shift. The models are
-written from a copy of each SDC without its 109 ``set_driving_cell`` lines.
-
-2 Via resistance
-================
-
-The first SPEF files came out of the database as it stands, whose
-technology LEF gives the cut layers no resistance, so every via was a
-short. The parasitics session now sets each cut layer to the kit's nominal
-resistance per cut (mcon 9.30, via 4.50, via2 3.41, via3 3.41, via4 0.38 ohm)
-before extraction. The table gives the worst slack of the final database
-with the project's constraints, read by the layout tool on each SPEF.
-
-=====================  =====================  =====================
-Mode, corner           Vias as shorts         Kit via resistance
-=====================  =====================  =====================
-ais, ss (max RC)       +0.030 / +0.457 ns     +0.039 / +0.461 ns
-vde, ss (max RC)       +0.856 / +0.458 ns     +0.854 / +0.461 ns
-shift, ss (max RC)     +4.532 / +0.433 ns     +4.518 / +0.436 ns
-ais, ff (min RC)       +2.628 / +0.101 ns     +2.613 / +0.093 ns
-=====================  =====================  =====================
-
-Figures are setup / hold slack with 5 % OCV, as the constraints set it.
-
-3 Read-back
+2 Read-back
 ===========
 
-3.1 Abstract
+2.1 Abstract
 ------------
 
-A fresh openroad session read the technology, cell and SRAM LEFs and then
-the abstract, and compared each pin with the pins of the final DEF read into
-the same session:
+openroad read the technology, cell and SRAM LEFs and then the abstract,
+and in a second session the same LEFs and the DEF view. Every signal pin
+was compared by name, layer and shape.
 
 .. code-block:: text
 
    macro illampu_bf class BLOCK size 2798.88 x 1865.92 um
-   pins 230 (signal 228)
+   pins 230 (signal 228, supply 2)
    supply pin shapes VPWR met5: 190
    supply pin shapes VPWR met4: 511
    supply pin shapes VGND met5: 188
    supply pin shapes VGND met4: 508
    obstruction met1   0.00 0.00 2798.88 1865.92
-   ...
-   obstruction met4   0.00 0.00 2798.88 1865.92
-   layout pins 230, compared 230, missing 0, shapes differ 0
+   layout pins 230, compared 230 (signal 228), missing 0, shapes differ 0
 
-The writer's own abstract blocks every layer in use over the whole outline,
-met5 included, which would have hidden the gaps between the supply straps.
-The met5 obstruction is removed, so met5 holds only the VPWR and VGND
-straps, as pins. Nwell, pwell, li1 and met1 to met4 stay blocked over the
-whole outline, the clock synthesizer's corner included.
+Nwell, pwell, li1 and met1 to met4 are blocked over the whole outline,
+and met5 holds only the supply straps.
 
-3.2 Constraints, netlist and parasitics
+2.2 Constraints, netlist and parasitics
 ---------------------------------------
 
-Each written SDC was read by the layout tool on the final database and the
-hand-off SPEF, beside the project's constraints read as in sign-off. The
-worst slack was equal in every mode at ss. At ff the setup slack differs by
-6 ps (ais +2.607 against +2.613 ns, vde +3.062 against +3.068 ns), because
-the written budgets count from the register chosen at ss. Hold at ff was
-+0.093 ns for both.
+sta read the physical netlist, the corner's cell Liberty and the SRAM
+view, the mode's written SDC and the SPEF of the corner's RC. The table
+gives the worst slack in ns. TNS was 0 in every row.
 
-sta read the physical netlist, the ss or ff Liberty and the SRAM view, the
-written SDC and the matching SPEF:
+=====  ======  ==========  ==========  =================================
+Mode   Corner  Setup       Hold        SPEF
+=====  ======  ==========  ==========  =================================
+ais    ss      +0.018      +0.493      max
+ais    tt      +1.810      +0.249      nom
+ais    ff      +2.497      +0.138      min
+vde    ss      +0.500      +0.493      max
+vde    ff      +2.952      +0.138      min
+shift  ss      +5.510      +0.188      max
+=====  ======  ==========  ==========  =================================
 
-.. code-block:: text
+Each reading left 530 drivers unannotated. They have open outputs
+(unused SRAM read bits, tie cells, antenna loads) or are supply ports. The
+fill and tap cells have no Liberty cell and are read as black boxes.
 
-   ais ss    worst setup 0.042 tns 0.000   worst hold 0.457 tns 0.000
-   ais ff    worst setup 2.605 tns 0.000   worst hold 0.093 tns 0.000
-   vde ss    worst setup 0.848 tns 0.000   worst hold 0.457 tns 0.000
-   shift ss  worst setup 4.522 tns 0.000   worst hold 0.430 tns 0.000
-   Found 522 unannotated drivers.
+The worst setup path in ais at ss is ``dmd_ready`` into
+``u_egress.dmd_data[44]``, at +0.018 ns. Sign-off run s8 read +0.108 ns
+on the same layout, with its own extraction and its own choice of the
+budgets' reference register (``u_engine.u_basis`` against
+``u_sequencer`` in the written SDC). The difference of 90 ps was not
+traced further, and the hand-off views are the tighter of the two.
 
-The unannotated drivers have open outputs (unused SRAM read bits, tie
-cells, antenna load buffers and the supply ports). With the logical
-netlist, sta warns about each SPEF line that names an antenna diode, so the
-SPEF goes with the physical netlist. sta has no Liberty cell for fill_1,
-fill_2 and tapvpwrvgnd_1 and takes them as black boxes.
-
-3.3 Timing models
+2.3 Timing models
 -----------------
 
-sta read every model with a top (chip_top, written into the build folder)
-that instantiates the block with its 31 ports wired out, and a top SDC of
-the four clocks and the AIS budgets counted from the clock pins. Every
-model linked, with 235 library pins (228 bits, 7 buses). The layout tool
-read the ais models at ss and ff the same way and gave the same figures.
-The models carry the routed tree in their arcs: clk_ais has a clock tree
-path of 4.51 ns at ss, 2.43 ns at tt and 1.60 ns at ff, and the clock to
-dmd_valid arc follows its corner.
+sta linked each of the seven models under a top that wires every port
+out. Every model has 235 library pins (228 bits in 7 buses), and its pin
+set equals the abstract's signal pins.
 
-=====================  ==================  ==================
-Clock to dmd_valid     Propagated clocks   Ideal clocks
-=====================  ==================  ==================
-ais, ss model          6.25 / 6.40 ns      6.04 / 1.89 ns
-ais, tt model          3.28 / 3.41 ns      not run
-ais, ff model          2.14 / 2.22 ns      2.05 / 0.63 ns
-=====================  ==================  ==================
+2.4 GDS and netlists
+--------------------
 
-Figures are the early (fall) / late (rise) arrival at 50 fF. With propagated
-clocks and no tree at the top, the budgets counted from the clock pins fail
-by the insertion delay (ss: -2.68 ns at dmd_valid, -3.59 ns hold at
-chn_data[29]), as they must, since the specification counts them from the
-mean arrival at the port registers. With ideal clocks the timer takes the
-model's clock tree path out of each arc, the late one with the longest
-path and the early one with the shortest (0.21 ns at ss), so the early
-arrival can lie after the late one. A chip top should read the models with
-its clocks propagated.
+KLayout read one top cell, illampu_bf, with 418 cells and a bounding box
+of (0, 0) to (2798.88, 1865.92) um, equal to the DEF die area. The logical
+netlist equals the final netlist with its 255 antenna diodes removed,
+instance for instance (cell and connections). The physical netlist has
+295,323 instances, as many as the DEF's components.
 
-3.4 GDS
--------
+3 Timing models against the netlist
+===================================
 
-KLayout read the GDS: one top cell, illampu_bf, 422 cells, bounding box
-(0, 0) to (2798.88, 1865.92) um, the same bytes as the final GDS.
+3.1 Method
+----------
+
+For ais and vde at ss and ff, one session timed a top that instantiates
+the model once, and another the final netlist with the SPEF of the
+corner's RC. Both read the same clocks, uncertainties, driving cell, loads
+and port budgets. The budgets are numbers counted from the arrival at
+the reference register that the written SDC names, as the netlist session
+measures it at that corner, late for the latest input and the earliest
+output and early for the others. The netlist session links the block
+itself, because through an instance the timer does not annotate the
+block's port nets (pclk has 110 fF of wire and no buffer at its pin).
+The netlist session carries sign-off's derates (5 % early and late on
+cells and wires, 10 % on the SRAM cells). The model is read once with the
+top's own 5 % derate and once without it.
+
+3.2 Derates
+-----------
+
+The model writer applies the derates of the constraints it reads to the
+setup, hold, period and pulse-width arcs, and leaves them out of the
+clock-to-output arcs and the clock tree path arcs. A top must therefore
+apply ``set_timing_derate -early 0.95`` and ``-late 1.05`` to cell and net
+delays, the block instance included, and must not derate the block's
+check arcs again. The table shows that choice at ais, ss. Without the
+top's derate the outputs read 0.10 to 0.33 ns optimistic, while the
+inputs change by at most 20 ps, since their check arcs already carry the
+derate. No port path passes through a memory, so its 10 % does not enter
+the models.
+
+=========  =====================  =====================  =====================  ==========
+Group      Setup, netlist /       Hold, netlist /        Model without top      Difference
+           model (ns)             model (ns)             derate, setup / hold   (ps)
+=========  =====================  =====================  =====================  ==========
+west_in    +0.689 / +0.689        +0.874 / +0.882        +0.692 / +0.885        0, 9
+west_out   +2.145 / +2.147        +1.000 / +1.002        +2.438 / +1.276        1, 2
+east_in    +0.043 / +0.046        +1.341 / +1.346        +0.049 / +1.350        2, 5
+east_out   +1.451 / +1.451        +0.599 / +0.602        +1.738 / +0.855        1, 3
+apb_in     +3.103 / +3.112        +0.539 / +0.532        +3.132 / +0.551        9, 8
+apb_out    +8.349 / +8.338        +0.965 / +0.973        +8.670 / +1.254        11, 8
+scan_in    +3.336 / +7.110        none                   +7.110 / none          3,774
+scan_out   +5.319 / +1.088        none                   +1.449 / none          4,232
+=========  =====================  =====================  =====================  ==========
+
+3.3 All four readings
+---------------------
+
+The table gives the largest difference between model and netlist, setup
+or hold, for each functional port group. Every one is within 20 ps.
+
+=========  ==========  ==========  ==========  ==========
+Group      ais, ss     ais, ff     vde, ss     vde, ff
+=========  ==========  ==========  ==========  ==========
+west_in    9 ps        2 ps        9 ps        1 ps
+west_out   2 ps        1 ps        2 ps        1 ps
+east_in    5 ps        2 ps        6 ps        2 ps
+east_out   3 ps        1 ps        3 ps        0 ps
+apb_in     9 ps        2 ps        9 ps        2 ps
+apb_out    11 ps       2 ps        11 ps       2 ps
+=========  ==========  ==========  ==========  ==========
+
+The scan groups differ by the insertion delay (1.3 to 4.2 ns) at every
+corner. In ais and vde the constraints bound scan_in and scan_out with
+``set_max_delay -ignore_clock_latency``, and a Liberty arc holds the
+block's clock latency inside it, so no top can take it out. These ports
+carry nothing in the functional modes. They are printed and not judged,
+and a top times them with the shift model.
+
+3.4 Clock latency
+-----------------
+
+The model writer gave each clock's tree path arcs the earliest and latest
+sink of the whole clock: for clk_ais at ss, 0.50 ns at the leg enable flops
+beside the multiplexer and 4.19 ns at the latest core register, against
+3.79 to 3.93 ns at the registers behind the ports. A top that balances its
+tree on those arcs would have been misled by up to 3.3 ns. The views now
+rewrite the arcs from the rising and falling arrivals at the registers
+behind the functional ports, taken midway between early and late, which is
+the underated arrival. The timing arcs themselves are unchanged. The table
+compares the model's latency at the top, without derate, with the
+underated arrivals at those registers in the netlist.
+
+=======  ======  =========  ===================  ===================  ==========
+Plan     Corner  Clock      Model, min / max     Registers, min /     Difference
+                            (ns)                 max (ns)             (ps)
+=======  ======  =========  ===================  ===================  ==========
+ais      ss      clk_ais    3.790 / 3.927        3.793 / 3.928        -4, -1
+ais      ss      pclk       4.098 / 4.133        4.089 / 4.124        +9, +9
+ais      ff      clk_ais    1.332 / 1.394        1.332 / 1.394        0, +1
+ais      ff      pclk       1.457 / 1.472        1.456 / 1.471        +2, +2
+vde      ss      clk_vde    3.767 / 3.904        3.771 / 3.905        -4, -2
+vde      ff      clk_vde    1.328 / 1.391        1.328 / 1.390        0, +1
+=======  ======  =========  ===================  ===================  ==========
+
+pclk in vde equals pclk in ais. The ff model read against the ss netlist
+fails the comparison in every group (``make views-compare-fault``).
 
 4 Open points
 =============
 
-- The SRAM has a typical Liberty view only. Every model and every SPEF
-  figure at ss and ff through the macros is an estimate.
-- The models carry no OCV derate, which the model writer sets aside, and
-  leave out exceptions with ``-through`` or ``-to``, as every model session
-  warns, so they may be tighter than the flat timing.
-- In shift mode the timer warns that the ``rst_n`` bound into the mux legs
-  also ends on inputs of the clock gates, the merge gate and the reset
-  bypass muxes of u_clkrst.u_plan_mux, from which paths go on. The
-  project's shift constraints give the same warning, since their cell
-  pattern takes every cell of the mux.
-- check_setup lists four unconstrained endpoints with the project's
-  constraints and with the written SDC alike (apb_paddr[0], apb_paddr[1]
-  and the first stages of the two plan-acknowledge synchronizers), and sta
-  also reports 21,823 register clock pins with several clocks in ais and
-  vde. Neither comes from the hand-off files.
-- Sign-off run s3 read +0.178 ns of setup in ais at ss on an earlier build
-  of the same sources (its DEF differs in size), against +0.039 ns here.
-  The difference was not traced.
-- clk_ais and clk_vde enter on met3 pins at the east face of the clock
-  synthesizer's corner, inside the met3 obstruction, so only abutment
+- The SRAM has a typical Liberty view only. Every figure through the
+  macros at ss and ff is an estimate.
+- The model writer leaves out exceptions given with ``-through`` or
+  ``-to``. For the functional ports the comparison above shows no effect
+  beyond 11 ps; the scan ports in ais and vde are not modelled usefully.
+- The tt models and the shift model were linked and read, but not
+  compared with the netlist.
+- The database view is written in a schema that openroad does not read,
+  so it is checked by its bytes only. The DEF is the view for open tools.
+- The abstract's first line names the program that wrote it.
+- clk_ais and clk_vde enter on met3 pins inside the met3 obstruction at
+  the east face of the clock synthesizer's corner, so only abutment
   reaches them.
-
-Sign-off run s4 built every view again with ``make views`` from the final
-layout of commit da2cad2, together with the scan chain order. The
-read-back above was not repeated on those views.

@@ -9,71 +9,103 @@ descriptors and samples to the demodulators. It is one flat block on
 sky130hd (sky130_fd_sc_hd cells, nine sky130_sram_2kbyte_1rw1r_32x512_8
 memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout, run s7 (commit 940bc1c)](runs/illampu_bf_route.png)
+![Routed layout, run s8 (commit 67d4c12)](runs/illampu_bf_route.png)
 
-The design is **signed off** at commit 940bc1c: whole sign-off run s7,
-`make signoff` from a clean checkout of that commit with an empty build
-folder, rebuilt every stage to GDS and ended in SIGNOFF PASS (29 groups
-passed, five not applicable), and every project check of the run passed
-(`runs/signoff6.rst`). `signoff/pending` is empty. The run before it, s6
-on commit b851ab0, failed only because the ECO stage gave a repeater and
-its net one name, which commit 940bc1c corrects.
+The design is **signed off** as release 1.1 at commit 67d4c12: whole
+sign-off run s8, `make signoff` from a clean checkout of that commit with
+an empty build folder, rebuilt every stage to GDS and ended in SIGNOFF
+PASS, and every project check of the run passed (`runs/signoff7.rst`).
+`signoff/pending` is empty. Its layout sources are those of 940bc1c,
+which run s7 signed off, and the layout and its figures are the same.
 
-Release 1.0 (tag v1.0, runs s4 and s5) was not signed off; the two items
-it left open, clock slew at three SRAM taps and six ct.1_b contact
-markers, are closed in s7.
+## Releases
+
+Each release is named by its commit. The signing run is a whole `make
+signoff` from a clean checkout of that commit.
+
+| Release | Commit | Signing run | State |
+|---|---|---|---|
+| 1.0 | fb9107d | none (partial runs s4 and s5) | not signed off; open: clock slew at three SRAM taps (1.556 ns against 1.5 ns) and six ct.1_b contact markers, both closed in 1.1 |
+| 1.1 | 67d4c12 | s8 | signed off; hand-off views read back from its layout (run v2), widened mode-switch test |
+
+The design of 1.1 (RTL, constraints, flow and limits) differs from that of
+940bc1c, signed off by s7, only in the scripts that write and check the
+hand-off views.
 
 ## Targets and results
 
-Each figure names the run that produced it; the runs are listed in
-`runs/runs.rst`, and s7 is recorded in `runs/signoff6.rst`. The clock
-report is `scripts/clock_report.tcl` on the final layout of s7, with wires
-extracted as sign-off extracts them.
+Each figure names the run that produced it. The runs are listed in
+`runs/runs.rst`, s8 is recorded in `runs/signoff7.rst` and s7 in
+`runs/signoff6.rst`. The clock report is `scripts/clock_report.tcl` on
+the final layout, with wires extracted as sign-off extracts them.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | s7 | met |
-| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | s7 | met |
-| Sustained cycles per snapshot | <= 512 | 512 | s7 bench | met |
-| First beat to first beam sample | <= 44 cycles | 43 | s7 bench | met |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench), 687 to 740 (mode-switch test, eight switches) | s7 bench and mode switch, RTL and final netlist | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | s7 mode switch, RTL and final netlist | met |
-| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.457 / 0.270 / 0.178 ns | clock report, s7 | met |
-| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.392 ns (ais), 4.368 ns (vde) | clock report, s7 | met |
-| clk_core insertion, tt / ff | <= 4.5 ns | 2.393 / 1.575 ns | clock report, s7 | met |
-| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | s7 | met |
-| Power, sustained workload | none | 195.5 mW | s7 | recorded |
-| Slew, capacitance, fanout | library and SDC limits | every limit met (28 of 28 items) | s7 | met |
-| Router DRC, deck DRC, LVS | clean | 0, clean, clean | s7 | met |
-| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | s7 | met |
-| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | s7 | met |
-| Scan shift, 16 chains | every bit through | pass | s7 | met |
-| Equivalence of the synthesized, placed and final netlists | proved | equivalent | s7 | met |
-| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | s7 | met |
+| Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | s8 | met |
+| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | s8 | met |
+| Sustained cycles per snapshot | <= 512 | 512 | s8 bench | met |
+| First beat to first beam sample | <= 44 cycles | 43 | s8 bench | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (mode-switch test, five seeds of twelve switches) | s8 bench and mode switch, RTL and final netlist | met |
+| Beams after resume equal the model's | every sample | 30,304 of 30,304 | s8 mode switch, RTL and final netlist | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | s8 mode switch, RTL and final netlist | met |
+| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.457 / 0.270 / 0.178 ns | clock report, s8 | met |
+| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.392 ns (ais), 4.368 ns (vde) | clock report, s8 | met |
+| clk_core insertion, tt / ff | <= 4.5 ns | 2.393 / 1.575 ns | clock report, s8 | met |
+| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | s8 | met |
+| Power, sustained workload | none | 195.5 mW | s8 | recorded |
+| Slew, capacitance, fanout | library and SDC limits | every limit met (28 of 28 items) | s8 | met |
+| Router DRC, deck DRC, LVS | clean | 0, clean, clean | s8 | met |
+| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | s8 | met |
+| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | s8 | met |
+| Scan shift, 16 chains | every bit through | pass | s8 | met |
+| Equivalence of the synthesized, placed and final netlists | proved | equivalent | s8 | met |
+| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | s8 | met |
 | Starting utilization (open regions) | 55 % | 54.4 % | floorplan of 7698ed0 | met |
-| Placed cells | about 90,000 | 110,016 at LANES = 3 | s7 | 22 % over |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | s7 | met |
+| Placed cells | about 90,000 | 110,016 at LANES = 3 | s8 | 22 % over |
+| Timing models against the final netlist, functional port groups | within 20 ps | within 11 ps, ais and vde at ss and ff | v2 in s8 | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | s8 | met |
 
 ## What is signed off and what is open
 
-Signed off, by run s7 on commit 940bc1c: every group of the sign-off
+Signed off, by run s8 on commit 67d4c12: every group of the sign-off
 command that applies to the block, and the project's own checks listed
-under Building and testing. Nothing stands in `signoff/pending`.
+under Building and testing, the hand-off read-back and the comparison of
+the timing models with the netlist included. Nothing stands in
+`signoff/pending`.
 
 Limits of what that covers, as the sign-off command itself notes them:
 the SRAM macros have typical timing views only, so paths through them are
 estimates, and they are black boxes to LVS and DRC; equivalence is proved
 with scan_en and scan_mode low; the deck's density rules are not checked;
-power leaves glitches out. CI (`.ci/run`) passed on commit d15ba98,
-which adds only the run record to 940bc1c: 15 steps passed, none failed.
+power leaves glitches out.
 
-Known weaknesses:
+Known weaknesses, each met today, with the figures of the ais mode at ss
+in run s8:
 
+- The core reset from `u_clkrst.u_core_reset.stage2` reaches the ingress
+  time-stamp flops through the reset bypass mux and 21 buffers in series
+  that timing repair placed, from 4.07 ns to 11.09 ns of arrival. Recovery
+  is met with 1.474 ns, but the reset net is a repeater chain and not a
+  planned distribution.
+- The clock trunk's fan buffers drive far more than the leaves:
+  `clock_trunk_4_fan_buffer` 741 fF at 1.100 ns of slew and
+  `clock_trunk_16_gate_buffer` 603 fF at 0.905 ns, within the 1.5 ns limit,
+  where the leaf buffers see 0.11 to 0.15 ns.
+- The worst setup path starts at `dmd_ready` (4.7 ns budget), passes an
+  inv_16 that fans out to eleven loads (244 fF) and a nor2b_2 that drives
+  a long wire at 0.715 ns of slew into the egress data enables, and ends at
+  `u_egress.dmd_data[28]` with +0.108 ns.
 - The far branch repeaters that the ECO stage adds route partly on met2,
   since the incremental global router does not hold new nets to the clock
   layers, so the branch takes a second repeater.
 - The project's own netlist readers accepted a wire and an instance of one
   name (run s6); only the sign-off command's reader rejects it.
+- With the hand-off SPEF and SDC the worst setup slack in ais at ss reads
+  +0.018 ns, 90 ps below sign-off's own extraction of the same layout. The
+  difference was not traced.
+- The mode-switch test holds bursts off, so no burst descriptor is in
+  flight at a switch, and an engine update cut in the middle of a cell's
+  weight write was not reached (`runs/mode_switch.rst`).
 
 ## Hand-off views
 
@@ -82,10 +114,13 @@ Known weaknesses:
 GDS, the netlist with and without physical cells, the abstract LEF, a
 Liberty model for ais and vde at ss, tt and ff and for shift at ss, SPEF at
 the min, nom and max RC corners, one stand-alone SDC per mode and the scan
-chain order. The pin order is `flow/pin_order.txt`, and the mode-switch
-results are in `runs/mode_switch.rst`. `doc/integration.rst` is the
-integrator's datasheet; `runs/views.rst` records how each view was read
-back.
+chain order. `make views-readback` reads each view back with the open
+tool that would consume it, and `make views-compare` times a top over the
+ais and vde models at ss and ff against the final netlist and its SPEF;
+`runs/views.rst` records both for the layout of release 1.1 (run v2). The
+pin order is `flow/pin_order.txt`, and the mode-switch results are in
+`runs/mode_switch.rst`. `doc/integration.rst` is the integrator's
+datasheet, with the derates a top applies to the models.
 
 ## RTL freeze
 
