@@ -235,3 +235,29 @@ scan-shift: $(SIM_CHECK_DIR)/scan_shift.f
 
 scan-shift-fault: $(SIM_CHECK_DIR)/scan_shift_fault.f
 	$(call poppy_fault,scan_shift_fault,$<,scan_shift_tb,)
+
+# ---------------------------------------------------------------- bank activity
+# The workload run with enable counters bound into the units. Verilator
+# runs it because the sign-off activity comes from Verilator runs of the
+# same bench.
+POWER_DIR   ?= $(BUILD)/power
+POWER_BENCH := tests/power/bf_power_count.sv tests/power/bf_power_binds.sv
+POWER_BIN   := $(POWER_DIR)/verilator/$(SIM_TOP)
+
+$(POWER_BIN): $(SIM_RTL) $(SIM_BENCH) $(POWER_BENCH)
+	@mkdir -p $(POWER_DIR)/verilator
+	verilator --binary --timing -j $(SIM_THREADS) --top-module $(SIM_TOP) \
+	  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --Mdir $(POWER_DIR)/verilator -o $(SIM_TOP) \
+	  $(SIM_KIT) $(SIM_RTL) $(SIM_BENCH) $(POWER_BENCH) > $(POWER_DIR)/verilator/build.log 2>&1 \
+	  || { tail -30 $(POWER_DIR)/verilator/build.log; exit 1; }
+
+.PHONY: power-activity
+
+# The run fails without BENCH PASS or without counter lines.
+power-activity: $(POWER_BIN)
+	$(POWER_BIN) +test=workload +period_ns=$(SIM_PERIOD) > $(POWER_DIR)/workload.log 2>&1; \
+	status=$$?; \
+	grep -q '^BENCH PASS' $(POWER_DIR)/workload.log && [ $$status -eq 0 ] \
+	  || { tail -20 $(POWER_DIR)/workload.log; exit 1; }; \
+	grep -c '^POWER ' $(POWER_DIR)/workload.log
