@@ -44,7 +44,7 @@ PICTURE   ?= runs/$(DESIGN)_place.png
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR TECH_LEF CELL_LEF ROUTE_CELL_LEF CELL_LIB SRAM_LIB SRAM_LEF RC_RULES_DIR CUT_LEF
 
-.PHONY: all synth floorplan place check-floorplan picture versions clean FORCE
+.PHONY: all synth floorplan place check-floorplan picture power-breakdown power-savings versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -149,6 +149,22 @@ $(PICTURE): $(PLACED) scripts/layout_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place/$(DESIGN).def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# ---------------------------------------------------------------- power analysis
+# POWER_RUN is the output folder of a sign-off run whose power group ran on
+# the layout that POWER_NETLIST comes from.
+POWER_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+
+power-breakdown:
+	@test -n "$(POWER_RUN)" || { echo "power-breakdown: POWER_RUN names no sign-off output"; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv \
+	  --report $(POWER_RUN)/report.json --netlist $(POWER_NETLIST)
+
+power-savings: power-activity
+	@test -n "$(POWER_RUN)" || { echo "power-savings: POWER_RUN names no sign-off output"; exit 1; }
+	$(PYTHON) scripts/power_savings.py --instances $(POWER_RUN)/power/instances.tsv \
+	  --netlist $(POWER_NETLIST) --activity $(POWER_DIR)/workload.log \
+	  --annotated $(POWER_RUN)/activity/activity.tcl
 
 # ---------------------------------------------------------------- hand-off views
 include views.mk
