@@ -115,3 +115,10 @@ reason = "Scan mode bypasses every reset synchronizer, so the tester's rst_n rea
 # ---------------------------------------------------------------- power
 # The power sources are the strap ends on the die edges, written by the
 # floorplan stage into signoff/illampu_bf.power.toml.
+
+# ---------------------------------------------------------------- goals
+# Power on the sustained workload, 15 % below the 195.5 mW of release 1.1,
+# with every other target of that release held.
+[[goal]]
+figure = "power_mw"
+max = 166
