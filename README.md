@@ -15,7 +15,7 @@ The design is **signed off** as release 1.1 at commit 67d4c12: whole
 sign-off run s8, `make signoff` from a clean checkout of that commit with
 an empty build folder, rebuilt every stage to GDS and ended in SIGNOFF
 PASS, and every project check of the run passed (`runs/signoff7.rst`).
-`signoff/pending` is empty. Its layout sources are those of 940bc1c,
+`signoff/pending` was empty at that commit. Its layout sources are those of 940bc1c,
 which run s7 signed off, and the layout and its figures are the same.
 
 ## Releases
@@ -31,6 +31,13 @@ signoff` from a clean checkout of that commit.
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
 940bc1c, signed off by s7, only in the scripts that write and check the
 hand-off views.
+
+Commits after 1.1 work toward release 1.2, which must bring the power on
+the sustained workload from 195.5 mW to at most 166 mW with every other
+target of 1.1 held. The sign-off configuration holds that goal, and
+`signoff/pending` lists it with its figure until it is met. The power
+analysis of the 1.1 layout is `runs/power1.rst`. Release 1.1 builds from a
+checkout of its commit.
 
 ## Targets and results
 
@@ -70,8 +77,9 @@ the final layout, with wires extracted as sign-off extracts them.
 Signed off, by run s8 on commit 67d4c12: every group of the sign-off
 command that applies to the block, and the project's own checks listed
 under Building and testing, the hand-off read-back and the comparison of
-the timing models with the netlist included. Nothing stands in
-`signoff/pending`.
+the timing models with the netlist included. Nothing stood in
+`signoff/pending` at that commit. Open now: the power goal of release 1.2,
+listed in `signoff/pending` with its figure.
 
 Limits of what that covers, as the sign-off command itself notes them:
 the SRAM macros have typical timing views only, so paths through them are
