@@ -133,6 +133,8 @@ meets recovery with +1.474 ns. The clock trunk's fan buffers drive up to
 5 Not run
 =========
 
-CI was run after this record (README). The tt and shift timing models
+CI (``.ci/run``, the README's test command step by step) passed on
+commit 0a6a4fb, which adds only this record to 67d4c12, in a fresh clone
+with an empty HOME: 15 passed, 0 failed. The tt and shift timing models
 were read back but not compared with the netlist. No timing simulation
 with back-annotated delays was run.

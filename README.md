@@ -85,7 +85,8 @@ Limits of what that covers, as the sign-off command itself notes them:
 the SRAM macros have typical timing views only, so paths through them are
 estimates, and they are black boxes to LVS and DRC; equivalence is proved
 with scan_en and scan_mode low; the deck's density rules are not checked;
-power leaves glitches out.
+power leaves glitches out. CI (`.ci/run`) passed on commit 0a6a4fb, which adds
+only the run record to 67d4c12: 15 steps passed, none failed.
 
 Known weaknesses, each met today, with the figures of the ais mode at ss
 in run s8:
