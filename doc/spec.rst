@@ -418,6 +418,13 @@ sky130_sram_2kbyte_1rw1r_32x512_8 (512 x 32, one read-write and one read
 port). Read data follows the falling edge and is
 captured at the next rising edge.
 
+Each port has its own clock gate, which passes only the edges at which
+the port is selected. A port whose clock stops keeps its select and write
+registers, so port 0 also gets the edge after each access and samples
+itself deselected there. Without that edge a port 1 read of the word last
+written would collide with a write that ended long before. In shift mode
+the test enable opens every gate.
+
 ==============  =====  ================================  ==================================
 Memory          Count  Port 0 (read-write)               Port 1 (read)
 ==============  =====  ================================  ==================================
@@ -791,8 +798,10 @@ the long wires between them, so the trunk has as few stages as it can.
 Fan buffers in a block beside the roots each drive one branch of long
 wire, on met3 and met4 with double spacing, to the taps of up to three
 sink clusters of about 600 x 600 um. The tree builder balances the leaves
-below each tap, SRAM clock pins included, with its skew bounded at
-0.15 ns, and its root buffer serves as the tap. A clock gate over several
+below each tap with its skew bounded at 0.15 ns, and its root buffer
+serves as the tap. The clock gate of each memory port stands beside the
+port's clock pin and is a tap itself, three to a branch, so a memory clock
+passes the same number of stages as a tap buffer's. A clock gate over several
 branches (engine, covariance unit, lane 0) stands beside the roots in
 place of a fan buffer and drives one branch buffer for each branch. Timing
 covers the enable paths into these gates at their early clock. A gate over

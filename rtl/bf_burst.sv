@@ -7,6 +7,7 @@ module bf_burst
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_en,
   input  logic                  flush,
   input  logic                  clear_start,
   input  logic                  plan,
@@ -61,15 +62,16 @@ module bf_burst
   logic [31:0] unused_port0_data;
 
   bf_sram u_state (
-    .clk    (clk),
-    .en0    (write_enable),
-    .we0    (write_enable),
-    .addr0  (write_address),
-    .wdata0 (write_data),
-    .rdata0 (unused_port0_data),
-    .en1    (read_enable),
-    .addr1  (read_address),
-    .rdata1 (read_data)
+    .clk     (clk),
+    .test_en (test_en),
+    .en0     (write_enable),
+    .we0     (write_enable),
+    .addr0   (write_address),
+    .wdata0  (write_data),
+    .rdata0  (unused_port0_data),
+    .en1     (read_enable),
+    .addr1   (read_address),
+    .rdata1  (read_data)
   );
 
   // ---------------------------------------------------------------- prefetch

@@ -452,27 +452,29 @@ module bf_covariance (
 
     /* verilator lint_off PINCONNECTEMPTY */
     bf_sram u_real (
-      .clk    (clk),
-      .en0    (write_en),
-      .we0    (write_en),
-      .addr0  (write_address),
-      .wdata0 (write_re),
-      .rdata0 (),
-      .en1    (read_en),
-      .addr1  (read_address),
-      .rdata1 (read_re[bank])
+      .clk     (clk),
+      .test_en (test_en),
+      .en0     (write_en),
+      .we0     (write_en),
+      .addr0   (write_address),
+      .wdata0  (write_re),
+      .rdata0  (),
+      .en1     (read_en),
+      .addr1   (read_address),
+      .rdata1  (read_re[bank])
     );
 
     bf_sram u_imaginary (
-      .clk    (clk),
-      .en0    (write_en),
-      .we0    (write_en),
-      .addr0  (write_address),
-      .wdata0 (write_im),
-      .rdata0 (),
-      .en1    (read_en),
-      .addr1  (read_address),
-      .rdata1 (read_im[bank])
+      .clk     (clk),
+      .test_en (test_en),
+      .en0     (write_en),
+      .we0     (write_en),
+      .addr0   (write_address),
+      .wdata0  (write_im),
+      .rdata0  (),
+      .en1     (read_en),
+      .addr1   (read_address),
+      .rdata1  (read_im[bank])
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end

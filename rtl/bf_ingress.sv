@@ -258,15 +258,16 @@ module bf_ingress
   // ---------------------------------------------------------------- window memory
   /* verilator lint_off PINCONNECTEMPTY */
   bf_sram u_window (
-    .clk    (clk),
-    .en0    (beat_valid),
-    .we0    (beat_valid),
-    .addr0  ({snap_slot, beat_element}),
-    .wdata0 (beat_data),
-    .rdata0 (),
-    .en1    (window_read_en),
-    .addr1  (window_read_addr),
-    .rdata1 (window_read_data)
+    .clk     (clk),
+    .test_en (test_en),
+    .en0     (beat_valid),
+    .we0     (beat_valid),
+    .addr0   ({snap_slot, beat_element}),
+    .wdata0  (beat_data),
+    .rdata0  (),
+    .en1     (window_read_en),
+    .addr1   (window_read_addr),
+    .rdata1  (window_read_data)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

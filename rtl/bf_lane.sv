@@ -70,15 +70,16 @@ module bf_lane #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   bf_sram u_weights (
-    .clk    (clk),
-    .en0    (write_en_q),
-    .we0    (write_en_q),
-    .addr0  (write_addr_q),
-    .wdata0 (write_data_q),
-    .rdata0 (),
-    .en1    (read_en_q),
-    .addr1  (read_addr_q),
-    .rdata1 (weight)
+    .clk     (clk),
+    .test_en (test_en),
+    .en0     (write_en_q),
+    .we0     (write_en_q),
+    .addr0   (write_addr_q),
+    .wdata0  (write_data_q),
+    .rdata0  (),
+    .en1     (read_en_q),
+    .addr1   (read_addr_q),
+    .rdata1  (weight)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

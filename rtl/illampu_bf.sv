@@ -411,6 +411,7 @@ module illampu_bf
   bf_burst u_burst (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .test_en            (scan_en),
     .flush              (flush),
     .clear_start        (clear_start),
     .plan               (plan),
