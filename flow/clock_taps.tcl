@@ -27,6 +27,43 @@ proc leaf_pins {net} {
   return $leaves
 }
 
+# Clock gates of the memory ports. Each drives the clock pin of one macro
+# port, and stands in the trunk where a tap buffer would.
+proc port_gates {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend gates $inst
+        break
+      }
+    }
+  }
+  return $gates
+}
+
+proc macro_clock_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  error "clock_taps: [$gate getName] drives no macro clock pin"
+}
+
+# Clock input and output of a tap, which is a buffer or a port gate.
+proc tap_input_pin {inst} {
+  return [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc tap_output_net {inst} {
+  set pin [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+  return [[$inst findITerm $pin] getNet]
+}
+
 proc latest_leaf {pins} {
   set latest -Inf
   foreach pin $pins {

@@ -87,17 +87,21 @@ set core_merge [inst_named u_clkrst.u_plan_mux.u_merge]
 set core_net   [[$core_merge findITerm X] getNet]
 set apb_net    [[[inst_named u_clkrst.u_apb_scan_mux.u_mux] findITerm X] getNet]
 
-# Sinks fall into domains: the free registers on clk_core, the SRAM clock
-# pins, and the registers behind each clock gate. The SRAM pins are kept
-# apart, since they would stretch a cluster of registers across a macro.
+# Sinks fall into domains: the free registers on clk_core, the memory
+# port gates, and the registers behind each unit clock gate. The port gates
+# are kept apart, since they would stretch a cluster of registers across a
+# macro.
 set domains [dict create free {} macros {}]
 set gates {}
+set memory_gates [port_gates $block]
 foreach iterm [$core_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
   }
   set inst [$iterm getInst]
-  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+  if {[lsearch -exact $memory_gates $inst] >= 0} {
+    dict lappend domains macros $iterm
+  } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
     lappend gates $inst
     set gclk [[$inst findITerm GCLK] getNet]
     foreach load [$gclk getITerms] {
@@ -106,7 +110,7 @@ foreach iterm [$core_net getITerms] {
       }
     }
   } elseif {[[$inst getMaster] isBlock]} {
-    dict lappend domains macros $iterm
+    error "cts: macro clock pin [plain_name $inst]/[[$iterm getMTerm] getName] has no port gate"
   } else {
     dict lappend domains free $iterm
   }
@@ -226,6 +230,9 @@ proc trunk_buffer {name xy input output} {
 # with one branch buffer for each branch; its enable is a register with
 # most of a cycle to spare. A gate over one branch stands at the centre of
 # its taps, near the logic of its enable.
+#
+# A memory port gate stands beside its macro's clock pin and is a tap of
+# its own, in place of a tap buffer, so the macro clocks keep their depth.
 set root_xy [list [expr {$pin_x + 8.0 + 12.0 * [llength $mux_cells]}] $pin_y]
 set plans {}
 foreach {domain sinks} $domains {
@@ -233,7 +240,15 @@ foreach {domain sinks} $domains {
   foreach iterm $sinks {
     lappend points [pin_xy $iterm]
   }
-  lassign [cluster $points [tap_count_for $points]] centres members
+  if {$domain eq "macros"} {
+    set centres $points
+    set members {}
+    for {set index 0} {$index < [llength $sinks]} {incr index} {
+      lappend members $index
+    }
+  } else {
+    lassign [cluster $points [tap_count_for $points]] centres members
+  }
   set taps {}
   foreach centre $centres {
     lappend taps [dict create centre $centre sinks {}]
@@ -318,6 +333,16 @@ foreach {domain branches} $plans {
       incr branch
     }
     foreach tap [dict get $item children] {
+      if {$domain eq "macros"} {
+        set sink [lindex [dict get $tap sinks] 0]
+        $sink connect $branch_net
+        lappend tap_buffers [$sink getInst]
+        lappend tap_gates $gate
+        lappend tap_entries $entry
+        lappend tap_branches $driver
+        lappend trunk_cells [$sink getInst]
+        continue
+      }
       set net [odb::dbNet_create $block clock_tap_[llength $tap_nets]]
       $net setSigType CLOCK
       lappend tap_buffers [trunk_buffer clock_tap_[llength $tap_nets]_buffer [dict get $tap centre] $branch_net $net]
@@ -331,7 +356,7 @@ foreach {domain branches} $plans {
     }
   }
 }
-puts "cts: trunk of $count branches and [llength $tap_nets] taps"
+puts "cts: trunk of $count branches, [llength $tap_nets] tap buffers and [llength $memory_gates] port gates"
 
 # Two root buffers share the fan buffers and gates, each half of them.
 set second_root [trunk_net clock_trunk_root_second]
@@ -384,13 +409,17 @@ clock_tree_synthesis \
 
 # ---------------------------------------------------------------- tap buffers into tree roots
 # Each tree's own root buffer stands at its tap, beside the tap buffer, so
-# the tap buffer goes and the root takes its name. Taps of one or two SRAM
-# pins have no tree and keep their buffer.
+# the tap buffer goes and the root takes its name. A port gate drives its
+# macro pin directly and has no tree.
 set merged 0
 set kept_taps {}
 set removed {}
 foreach buffer $tap_buffers {
   set name [plain_name $buffer]
+  if {[lsearch -exact $memory_gates $buffer] >= 0} {
+    lappend kept_taps $buffer
+    continue
+  }
   set tap_net [[$buffer findITerm X] getNet]
   set loads {}
   foreach iterm [$tap_net getITerms] {
@@ -450,7 +479,7 @@ read_mode_constraints $::env(SDC_FILE)
 set balance_tolerance 0.12
 set tap_leaves {}
 foreach buffer $tap_buffers {
-  lappend tap_leaves [leaf_pins [[$buffer findITerm X] getNet]]
+  lappend tap_leaves [leaf_pins [tap_output_net $buffer]]
 }
 
 proc shared_deficits {keys deficits} {
@@ -501,7 +530,7 @@ for {set round 1} {$round <= 8} {incr round} {
         || [dict get $branch_deficits $driver] >= 0.2} {
       continue
     }
-    lappend trunk_cells [add_delay $deficit [plain_name $buffer]/A]
+    lappend trunk_cells [add_delay $deficit [plain_name $buffer]/[tap_input_pin $buffer]]
     incr added
   }
   incr delay_count $added

@@ -124,6 +124,26 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
+  # ---------------------------------------------------------------- registers on port gates
+  # A register on the gated clock of a memory port joins its gate, so that
+  # the gated clock wire stays short. It leaves the standing cells, so that
+  # legalization moves it and its nets are routed again.
+  if {$round == 1} {
+    set joined 0
+    foreach gate [port_gates $block] {
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isOutputSignal] && ![[$load getMaster] isBlock]} {
+          $load setLocation {*}[$gate getLocation]
+          $load setPlacementStatus PLACED
+          dict unset standing [$load getName]
+          incr joined
+        }
+      }
+    }
+    puts "eco: $joined registers moved beside their port gates"
+  }
+
   # ---------------------------------------------------------------- far branch repeaters
   # A trunk buffer beside the root drives the whole wire of its branch, and
   # on the longest branches its own output edge is already near the limit.
@@ -216,6 +236,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       lappend taps [list $inst [leaf_pins [[$inst findITerm X] getNet]]]
     }
   }
+  foreach gate [port_gates $block] {
+    lappend taps [list $gate [leaf_pins [tap_output_net $gate]]]
+  }
   if {[llength $taps] == 0} {
     error "eco: no clock taps"
   }
@@ -260,7 +283,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # target. Cells are made smaller or taken out from the root down.
   proc path_delay_cells {buffer} {
     set cells {}
-    set iterm [$buffer findITerm A]
+    set iterm [$buffer findITerm [tap_input_pin $buffer]]
     while {1} {
       set driver ""
       foreach candidate [[$iterm getNet] getITerms] {
@@ -356,9 +379,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set deficit [expr {$target - $latency}]
     if {$deficit >= 0.2} {
       set buffer [lindex $tap 0]
-      set input  [[$buffer findITerm A] getNet]
+      set pin    [tap_input_pin $buffer]
+      set input  [[$buffer findITerm $pin] getNet]
       unset_dont_touch [list [$buffer getName] [$input getName]]
-      set delay [add_delay $deficit [$buffer getName]/A]
+      set delay [add_delay $deficit [string map {\\ {}} [$buffer getName]]/$pin]
       set_dont_touch [list [$buffer getName] [$input getName] [$delay getName]]
       incr padded
     }
@@ -444,6 +468,80 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
     puts "eco: $upsized drivers of far-routed or slow wires made larger, $slow of them for slew"
+  }
+
+  # A tie cell comes in one size and has no drive to speak of, so a tie net
+  # whose loads see an edge slower than repeat_slew is split: the loads are
+  # grouped in squares of tie_span, the tie cell moves to the centre of the
+  # first group, and every other group gets a tie cell of its own at its
+  # centre.
+  set tie_span 300.0
+  if {$round >= 2} {
+    set split_nets 0
+    set new_ties 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set worst 0.0
+      set groups [dict create]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups [list [expr {int($x / 1000.0 / $tie_span)}] [expr {int($y / 1000.0 / $tie_span)}]] $iterm
+      }
+      if {$worst <= $repeat_slew} {
+        continue
+      }
+      set tie_master [[$driver getInst] getMaster]
+      set tie_pin [[$driver getMTerm] getName]
+      set first 1
+      foreach {key loads} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $loads {
+          lassign [$iterm getAvgXY] found x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        if {$first} {
+          set tie [$driver getInst]
+          $tie setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+          $tie setPlacementStatus PLACED
+          dict unset standing [$tie getName]
+          set first 0
+          continue
+        }
+        set tie_net [odb::dbNet_create $block tie_split_${new_ties}_net]
+        set tie [odb::dbInst_create $block $tie_master tie_split_$new_ties]
+        [$tie findITerm $tie_pin] connect $tie_net
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $tie_net
+        }
+        $tie setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+        $tie setPlacementStatus PLACED
+        lappend rerouted_nets $tie_net
+        incr new_ties
+      }
+      lappend rerouted_nets $net
+      puts [format "eco: tie net %s split into %d groups, %.3f ns edge before" [$net getName] [dict size $groups] $worst]
+      incr split_nets
+    }
+    puts "eco: $split_nets tie nets split, $new_ties tie cells added"
   }
 
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_taps.tcl
 
 read_libraries
 read_db $::env(INPUT_DB)
@@ -25,6 +26,39 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# ---------------------------------------------------------------- memory port gates
+# Each port gate stands just outside its macro at the port's clock pin, so
+# that the gated clock wire stays short and the enable and scan enable nets
+# are repaired to where the gate will stay.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set gate_offset 4.0
+set moved 0
+foreach gate [port_gates $block] {
+  set pin [macro_clock_pin $gate]
+  lassign [$pin getAvgXY] found x y
+  set box [[$pin getInst] getBBox]
+  set edges [list \
+    [expr {$x - [$box xMin]}] [list -1 0] \
+    [expr {[$box xMax] - $x}] [list 1 0] \
+    [expr {$y - [$box yMin]}] [list 0 -1] \
+    [expr {[$box yMax] - $y}] [list 0 1]]
+  set nearest Inf
+  foreach {distance direction} $edges {
+    if {$distance < $nearest} {
+      set nearest $distance
+      lassign $direction dx dy
+    }
+  }
+  set master [$gate getMaster]
+  set x [expr {$dx < 0 ? [$box xMin] - $gate_offset * $dbu - [$master getWidth] : ($dx > 0 ? [$box xMax] + $gate_offset * $dbu : $x)}]
+  set y [expr {$dy < 0 ? [$box yMin] - $gate_offset * $dbu - [$master getHeight] : ($dy > 0 ? [$box yMax] + $gate_offset * $dbu : $y)}]
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  $gate setPlacementStatus PLACED
+  incr moved
+}
+puts "place: $moved memory port gates beside their clock pins"
 
 # ---------------------------------------------------------------- electrical repair
 # The scan enable sits under case analysis in the functional modes, yet
