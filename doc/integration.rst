@@ -11,9 +11,10 @@ Illampu-BF is delivered to chip integration as one hard macro,
 450 x 450 um belongs to the clock synthesizer, which drives clk_ais and
 clk_vde into the block on that corner's east face. The other pins stand on
 the die edges that face the partners, and the grid is fed at its strap ends
-on the edges. The block is signed off as release 1.1: whole sign-off run s8
-on commit 67d4c12 gave SIGNOFF PASS with every project check passing
-(section 9).
+on the edges. The block is signed off as release 1.2: whole sign-off run s9
+on commit 5224629 gave SIGNOFF PASS with every project check passing
+(section 9). Release 1.2 gates the clock of every memory port, and its
+power on the sustained workload is 141.4 mW (section 6).
 Each figure below names the run and the commit that made it.
 
 1 Hand-off views
@@ -23,9 +24,9 @@ Each figure below names the run and the commit that made it.
 repository and the installed tools, into build/illampu_bf/views/.
 ``make views-readback`` reads each view back with the open tool that
 consumes it, and ``make views-compare`` times a top over each ais and vde
-model against the final netlist and its SPEF. Run v2 built, read and
-compared them within whole sign-off run s8 (commit 67d4c12), and the record
-Hand-off views, run v2, gives the figures. The table lists the files.
+model against the final netlist and its SPEF. Run v3 built, read and
+compared them within whole sign-off run s9 (commit 5224629), and the record
+Hand-off views gives the figures of v3 and of v2, the views of release 1.1. The table lists the files.
 
 =====================  ========================================  ==================================================
 View                   File                                      Content
@@ -150,7 +151,7 @@ The specification limits the clk_core tree, from the clk_ais and clk_vde
 pins to every sink, to 4.5 ns of insertion delay and 0.6 ns of skew in both
 plans. The limits hold the latest rising arrival and the spread of arrivals
 with the constraints' 5 % late derate, and ss binds. The table gives the
-clock report of run s8 (commit 67d4c12, equal to s7) over all clk_core sinks, in ns,
+clock report of run s9 (commit 5224629) over all clk_core sinks, in ns,
 with wires extracted as sign-off extracts them. A top balances against
 the underated arrivals.
 
@@ -158,13 +159,17 @@ the underated arrivals.
 Plan  Corner  Underated       Underated       Derated         Skew   Run
               earliest        latest          latest
 ====  ======  ==============  ==============  ==============  =====  ==============
-ais   ss      3.748           4.183           **4.392**       0.457  s8, 67d4c12
-vde   ss      3.725           4.160           **4.368**       0.457  s8, 67d4c12
-ais   tt      2.022           2.279           2.393           0.270  s8, 67d4c12
-vde   tt      2.014           2.272           2.385           0.270  s8, 67d4c12
-ais   ff      1.330           1.500           1.575           0.178  s8, 67d4c12
-vde   ff      1.326           1.496           1.571           0.178  s8, 67d4c12
+ais   ss      3.731           4.229           **4.441**       0.523  s9, 5224629
+vde   ss      3.721           4.219           **4.430**       0.523  s9, 5224629
+ais   tt      2.029           2.287           2.401           0.270  s9, 5224629
+vde   tt      2.028           2.285           2.400           0.270  s9, 5224629
+ais   ff      1.305           1.506           1.581           0.210  s9, 5224629
+vde   ff      1.305           1.506           1.581           0.210  s9, 5224629
 ====  ======  ==============  ==============  ==============  =====  ==============
+
+The memory clock pins are among the sinks, each behind its port's clock
+gate, which stands beside the pin in place of a tap buffer. Release 1.1
+had 4.392 ns of insertion and 0.457 ns of skew at ss.
 
 The skew and the insertion delay meet their limits at every corner. The
 pclk and scan_clk trees are timed by sign-off, but their latency is not
@@ -177,17 +182,17 @@ out of the early ones, and an early arrival can then lie after the late
 one. Each model's clock tree path arcs give the span of rising and falling
 arrivals, without derate, at the registers behind the functional ports,
 so a top balances its tree on them. The table gives the rising span of
-run v2 at the top, with the buf_4 driver at the clock pin.
+run v3 at the top, with the buf_4 driver at the clock pin.
 
 =======  ======  =========  ==================  ==================
 Plan     Corner  Clock      Earliest (ns)       Latest (ns)
 =======  ======  =========  ==================  ==================
-ais      ss      clk_ais    3.790               3.927
-vde      ss      clk_vde    3.767               3.904
-ais      ff      clk_ais    1.332               1.394
-vde      ff      clk_vde    1.328               1.391
-either   ss      pclk       4.098               4.133
-either   ff      pclk       1.457               1.472
+ais      ss      clk_ais    3.937               4.168
+vde      ss      clk_vde    3.926               4.158
+ais      ff      clk_ais    1.420               1.497
+vde      ff      clk_vde    1.420               1.497
+either   ss      pclk       3.883               3.919
+either   ff      pclk       1.400               1.415
 =======  ======  =========  ==================  ==================
 
 The models carry sign-off's derates in their setup, hold, period and
@@ -195,9 +200,9 @@ pulse-width arcs, and none in their clock-to-output and clock tree path
 arcs. A top applies ``set_timing_derate -early 0.95`` and ``-late 1.05``
 to cell and net delays, the block instance included, and no further
 derate to the block's check arcs. Read so, every functional port group of
-the models agreed with the final netlist and its SPEF within 11 ps, in ais
-and vde at ss and ff (run v2). Without the top's derate the outputs read
-0.10 to 0.33 ns optimistic. The models have no driving cells, so the top
+the models agreed with the final netlist and its SPEF within 8 ps, in ais
+and vde at ss and ff (run v3; 11 ps in v2). Without the top's derate the outputs read
+0.10 to 0.37 ns optimistic. The models have no driving cells, so the top
 applies its own. In ais and vde the scan ports' bounds ignore clock
 latency, which a model's arcs contain, so a top times scan_in and scan_out
 with the shift model.
@@ -249,7 +254,27 @@ counted from its strap ends with every end held at the supply. Sign-off
 run s3 measured 0.70 % (12.7 mV) on the layout of 7698ed0. In a hierarchy
 the drops of the levels add, so the chip's own limit must be shared out
 between them. The drop of the SoC's ring and grid up to the strap ends and
-the block's share, up to 2 %, must fit it together.
+the block's share, up to 2 %, must fit it together. Run s9 measured
+0.43 % on VPWR and 0.41 % on VGND on the layout of release 1.2.
+
+The block draws 141.4 mW on the sustained workload at tt (run s9), against
+195.5 mW in release 1.1. The table gives the sign-off command's split.
+
+==============================  ==============  ==============
+Part                            Release 1.1     Release 1.2
+==============================  ==============  ==============
+Memory arrays, 6 mW each        54.0 mW         54.0 mW
+Memory view (clock pins)        57.4 mW         3.9 mW
+Flip-flops                      47.3 mW         47.3 mW
+Clock tree buffers and gates    32.0 mW         31.6 mW
+Other cells                     4.8 mW          4.6 mW
+Total                           195.5 mW        141.4 mW
+==============================  ==============  ==============
+
+Each memory port is clocked only on the edges at which it is selected,
+and port 0 on the edge after each access as well. The memory view charges
+its energy on every clock edge, so the saving rests on that typical-only
+view, and the power of a real macro whose clock stops is not modelled.
 
 7 Resets and plan changes
 =========================
@@ -371,26 +396,29 @@ clock-gate test enables is not checked either.
 9 Open items
 ============
 
-Whole sign-off run s8 on commit 67d4c12 gave SIGNOFF PASS, as s7 on
-940bc1c did with the same layout, and the pending list is empty. The two items that run s4 (commit da2cad2) left open are
-closed there: clock slew at three SRAM taps (1.556 ns against 1.5 ns), by
-a repeater on the far macro branch in the ECO stage, and six ct.1_b contact
-markers, by a cell LEF for the layout stages that blocks contacts the
-kit's cells draw but its LEF omits. Both are recorded in the run record of
-s6 and s7.
+Whole sign-off run s9 on commit 5224629 (release 1.2) gave SIGNOFF PASS
+with the power goal of 166 mW met, and the pending list is empty. Release
+1.1 (commit 67d4c12, run s8) stays buildable from its commit. The two
+items that run s4 (commit da2cad2) left open were closed in 1.1: clock
+slew at three SRAM taps (1.556 ns against 1.5 ns), by a repeater on the
+far macro branch in the ECO stage, and six ct.1_b contact markers, by a
+cell LEF for the layout stages that blocks contacts the kit's cells draw
+but its LEF omits.
 
-The hand-off views of run v2 have these weaknesses (Hand-off views, run
-v2, section 4).
+The hand-off views of run v3 have these weaknesses (Hand-off views,
+section 6).
 
 - The SRAM has a typical Liberty view only. Every model and SPEF figure
-  through the macros at ss and ff is an estimate.
+  through the macros at ss and ff is an estimate, and so is the memory
+  power with its clock gated.
 - The model writer leaves out exceptions given with ``-through`` or
-  ``-to``. The functional ports agree with the netlist within 11 ps, but
+  ``-to``. The functional ports agree with the netlist within 8 ps, but
   the scan ports of the ais and vde models do not (section 4).
 - The abstract blocks the keep-out, and only abutment reaches the clock
   pins (section 5).
 - With the hand-off SPEF and SDC the worst setup slack in ais at ss is
-  +0.018 ns, against +0.108 ns in sign-off on the same layout. The
+  +0.043 ns, against +0.177 ns in sign-off on the same layout. The
   difference was not traced.
 - The tt and shift models were read back but not compared with the
   netlist.
+- Insertion at ss keeps 0.059 ns to its limit.

@@ -105,8 +105,10 @@ The locked testbench passed on the changed RTL (18 runs), with lines
 98.7 %, branches 97.0 % and mutants 100 % (30 of 30) and 100 % in control
 (20 of 20), and so did the four-state reset, the mode-switch test on five
 seeds, the scan shift through 16 chains (21,810 flops) and the
-equivalence of the final netlist. The whole run on the integrated sources
-is recorded in its own run record.
+equivalence of the final netlist. Whole sign-off run s9 on the integrated
+sources (commit 5224629) confirmed the layout and its figures: SIGNOFF
+PASS with 141.4 mW against the goal of 166 mW, and every project check
+passing.
 
 2 Attempt 2: register bank gates
 ================================

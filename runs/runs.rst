@@ -613,3 +613,16 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.23
      - signoff7.rst, views.rst
+   * - s9
+     - 5224629
+     - 3
+     - whole sign-off from a clean checkout, SIGNOFF PASS, power 141.4 mW with gated memory ports, views read back (v3); release 1.2
+     - 97,632
+     - 109,403
+     - +0.177 / +0.633
+     - 0
+     - +0.453 (ss), +0.053 (ff)
+     - 0 gcell edges
+     - 0 (deck), 0 (router)
+     - 1.22
+     - signoff8.rst, power2.rst, views.rst

@@ -1,10 +1,13 @@
 .. ============================================================================
-.. views.rst : hand-off views of the final layout, run v2
+.. views.rst : hand-off views of the final layout, runs v2 and v3
 .. ============================================================================
 
-============================
-Hand-off views, run v2
-============================
+==================================
+Hand-off views, runs v2 and v3
+==================================
+
+Sections 1 to 5 record run v2, the views of release 1.1. Section 6
+records run v3, the views of release 1.2, read and compared the same way.
 
 Run v2 built the hand-off views with ``make views`` from the final layout
 of whole sign-off run s8, a clean checkout of commit 67d4c12, whose layout
@@ -224,3 +227,75 @@ fails the comparison in every group (``make views-compare-fault``).
 - clk_ais and clk_vde enter on met3 pins inside the met3 obstruction at
   the east face of the clock synthesizer's corner, so only abutment
   reaches them.
+
+6 Run v3, release 1.2
+=====================
+
+Run v3 built, read back and compared the views within whole sign-off run
+s9, a clean checkout of commit 5224629, whose layout gates the clock of
+every memory port. Every read-back passed (``VIEWS READBACK PASS``), and
+every spoiled copy failed its read-back.
+
+6.1 Read-back
+-------------
+
+The abstract has 230 pins, all 230 compared with the DEF, none missing
+and no shape different. Each of the seven models links with 235 library
+pins and the abstract's pin set. KLayout read one top cell with 411
+cells and the DEF's die area. The logical netlist equals the final netlist
+less its 169 antenna diodes (109,243 instances), and the physical netlist
+has as many instances as the DEF's 295,168 components. The scan chains
+hold 21,810 flops. The table gives the timing read by sta from the
+written SDC, the physical netlist and the SPEF, in ns. TNS was 0 in every
+row, and each reading left 518 drivers unannotated.
+
+=====  ======  ==========  ==========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  ==========
+ais    ss      +0.043      +0.478
+ais    tt      +1.822      +0.244
+ais    ff      +2.496      +0.138
+vde    ss      +0.603      +0.478
+vde    ff      +2.977      +0.138
+shift  ss      +5.779      +0.398
+=====  ======  ==========  ==========
+
+Sign-off run s9 read +0.177 ns of setup in ais at ss on the same layout,
+134 ps more than the hand-off views give. The difference was not traced.
+
+6.2 Models against the netlist
+------------------------------
+
+The table gives the largest difference between model and netlist, setup
+or hold, for each functional port group, with the top's 5 % derate on the
+model. Every one is within 20 ps. The scan groups differ by the insertion
+delay, as in v2, and are not judged.
+
+=========  ==========  ==========  ==========  ==========
+Group      ais, ss     ais, ff     vde, ss     vde, ff
+=========  ==========  ==========  ==========  ==========
+west_in    8 ps        1 ps        8 ps        1 ps
+west_out   3 ps        1 ps        2 ps        1 ps
+east_in    6 ps        1 ps        6 ps        1 ps
+east_out   2 ps        0 ps        3 ps        0 ps
+apb_in     6 ps        1 ps        6 ps        1 ps
+apb_out    5 ps        1 ps        5 ps        1 ps
+=========  ==========  ==========  ==========  ==========
+
+The next table compares the models' clock tree path span, without
+derate, with the underated arrivals at the registers behind the
+functional ports.
+
+=======  ======  =========  ===================  ===================  ==========
+Plan     Corner  Clock      Model, min / max     Registers, min /     Difference
+                            (ns)                 max (ns)             (ps)
+=======  ======  =========  ===================  ===================  ==========
+ais      ss      clk_ais    3.937 / 4.168        3.939 / 4.170        -3, -2
+ais      ss      pclk       3.883 / 3.919        3.876 / 3.913        +6, +6
+ais      ff      clk_ais    1.420 / 1.497        1.420 / 1.498        0, 0
+ais      ff      pclk       1.400 / 1.415        1.400 / 1.415        0, 0
+vde      ss      clk_vde    3.926 / 4.158        3.929 / 4.160        -3, -2
+vde      ff      clk_vde    1.420 / 1.497        1.419 / 1.498        0, 0
+=======  ======  =========  ===================  ===================  ==========
+
+The open points of section 4 hold for v3 as well.
