@@ -93,6 +93,25 @@ Port gate enables, ais                 none                    setup +2.195 ns a
                                                                hold +0.370 ns at ff
 =====================================  ======================  ======================
 
+The next table gives the power by unit, flip-flops and memory view
+together, from the sign-off command's per-instance power of runs s8 and
+s9 (``make power-breakdown``). The clock tree, the memory arrays and the
+cells without a unit name are given as in the class table.
+
+============  ==============  ==============
+Unit          Release 1.1     Release 1.2
+============  ==============  ==============
+u_covariance  27.57 mW        3.00 mW
+u_sequencer   25.47 mW        8.54 mW
+u_engine      14.01 mW        14.00 mW
+u_burst       13.91 mW        7.67 mW
+u_egress      10.00 mW        10.01 mW
+u_ingress     8.70 mW         2.94 mW
+u_regs        4.79 mW         4.79 mW
+u_control     0.23 mW         0.23 mW
+u_clkrst      0.08 mW         0.08 mW
+============  ==============  ==============
+
 Memory power falls from 57.4 to 3.9 mW because the memory view charges
 its energy on every clock edge, selected or not. The memory paths are
 estimates on the typical-only view, and the power of a real macro whose

@@ -147,6 +147,9 @@ of 5.222 mm2. The starting utilization, as the specification defines it
 since, for the clock report: commit 97f2014 merges both gated legs and
 the scan clock in one a211o cell, in place of the OR merge and the core
 scan mux, which brings clk_core to its root buffers 0.37 ns earlier.
+Release 1.2 makes the second, for power: commit 0776744 gives each
+memory port a test-enabled clock gate in the memory wrapper, and the
+outline is kept.
 
 ## Building and testing
 
