@@ -125,7 +125,9 @@ loads are ``clock_trunk_18_gate_buffer`` (685 fF, 1.019 ns of slew) and
 5 Not run
 =========
 
-CI was run after this record (README). The tt and shift models were read
+CI (``.ci/run``, the README's test command step by step) passed on
+commit 29858ce, which adds only this record to 5224629, in a fresh clone
+with an empty HOME: 15 passed, 0 failed. The tt and shift models were read
 back but not compared with the netlist. No timing simulation with
 back-annotated delays was run, and no power figure exists for a real
 macro whose clock stops.

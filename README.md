@@ -82,8 +82,9 @@ Limits of what that covers, as the sign-off command itself notes them:
 the SRAM macros have typical timing views only, so paths through them and
 their power are estimates, and they are black boxes to LVS and DRC;
 equivalence is proved with scan_en and scan_mode low; the deck's density
-rules are not checked; power leaves glitches out. Release 1.1 passed CI
-(`.ci/run`) on commit 0a6a4fb: 15 steps passed, none failed.
+rules are not checked; power leaves glitches out. CI (`.ci/run`) passed
+on commit 29858ce, which adds only the run record to 5224629, and on
+0a6a4fb for release 1.1: 15 steps passed, none failed, each time.
 
 Known weaknesses, each met today, with the figures of the ais mode at ss
 in run s9 (run s8 for release 1.1):
