@@ -358,31 +358,31 @@ scan_out[15:0]. Shift runs with scan_mode and scan_en high, scan_clk at
 25 MHz, and rst_n and presetn held high, since in scan mode they act
 directly on every flop. Every flop except those of the clock multiplexer
 and the reset synchronizers is scanned. The clock gates take their test
-enables from scan_en. The 21,801 scan flops (20,923 on the core tree and
+enables from scan_en. The 21,810 scan flops (20,932 on the core tree, the nine memory port registers included, and
 878 on the APB tree) are stitched by placed location into 16 chains, core
 flops first. The chains pair the ports by position along the south edge,
-not by index, as the stitch report of the layout of run s8 lists them.
+not by index, as the stitch report of the layout of run s9 lists them.
 
 =====  ===========  ============  =====  =====  ===========  ============  =====
 Chain  Input        Output        Flops  Chain  Input        Output        Flops
 =====  ===========  ============  =====  =====  ===========  ============  =====
-0      scan_in[0]   scan_out[8]   1,362  8      scan_in[9]   scan_out[1]   1,363
-1      scan_in[8]   scan_out[10]  1,363  9      scan_in[2]   scan_out[14]  1,362
-2      scan_in[10]  scan_out[5]   1,362  10     scan_in[14]  scan_out[2]   1,363
-3      scan_in[5]   scan_out[0]   1,363  11     scan_in[3]   scan_out[6]   1,362
-4      scan_in[1]   scan_out[7]   1,362  12     scan_in[6]   scan_out[12]  1,363
-5      scan_in[7]   scan_out[13]  1,363  13     scan_in[12]  scan_out[11]  1,362
-6      scan_in[13]  scan_out[15]  1,362  14     scan_in[11]  scan_out[3]   1,363
-7      scan_in[15]  scan_out[9]   1,363  15     scan_in[4]   scan_out[4]   1,363
+0      scan_in[0]   scan_out[8]   1,363  8      scan_in[4]   scan_out[2]   1,362
+1      scan_in[8]   scan_out[11]  1,363  9      scan_in[3]   scan_out[15]  1,363
+2      scan_in[11]  scan_out[5]   1,363  10     scan_in[15]  scan_out[1]   1,363
+3      scan_in[6]   scan_out[0]   1,363  11     scan_in[2]   scan_out[4]   1,363
+4      scan_in[1]   scan_out[7]   1,363  12     scan_in[5]   scan_out[9]   1,363
+5      scan_in[7]   scan_out[13]  1,363  13     scan_in[9]   scan_out[10]  1,363
+6      scan_in[13]  scan_out[12]  1,363  14     scan_in[10]  scan_out[14]  1,363
+7      scan_in[12]  scan_out[3]   1,365  15     scan_in[14]  scan_out[6]   1,364
 =====  ===========  ============  =====  =====  ===========  ============  =====
 
 The pairing and the order follow the placement, so they hold for this
 layout only and are taken from the stitch report of the layout delivered.
 
-Shift is one of the three timing modes of sign-off. In s7 and s8 it has
-+5.417 ns of setup and +0.214 ns of hold at ss, and hold at ff is
-+0.044 ns or more in every mode. The scan shift simulation of the final
-netlist passed every bit through all 16 chains in s7 and s8. Capture
+Shift is one of the three timing modes of sign-off. In s9 it has
++5.781 ns of setup and +0.453 ns of hold at ss, and hold at ff is
++0.053 ns or more in every mode. The scan shift simulation of the final
+netlist passed every bit through all 16 chains in s8 and s9. Capture
 (scan_mode high, scan_en low) is not a signed-off mode (specification,
 section 8.4). A path inside the core or inside the APB domain runs through
 the same tree as in the functional modes, so its functional setup and its
