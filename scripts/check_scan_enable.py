@@ -9,6 +9,7 @@ import itertools
 import re
 import sys
 
+from netlist_names import NetlistNameError, check_text
 from scan_chains import TOKEN, KEYWORDS, ScanError, parse_instance, unescape
 
 # A scan flop in shift mode must take SCD whatever D holds. Its SCE pin is
@@ -151,6 +152,10 @@ def read_netlist(path, top):
             text = handle.read()
     except OSError as error:
         raise ScanError(f"cannot read the netlist: {error}")
+    try:
+        check_text(text, path)
+    except NetlistNameError as error:
+        raise ScanError(str(error))
 
     modules = []
     inputs = set()

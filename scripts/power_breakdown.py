@@ -10,6 +10,8 @@ import re
 import sys
 import tomllib
 
+from netlist_names import NetlistNameError, check_text
+
 KIT_PREFIX = "sky130_fd_sc_hd__"
 MEMORY_PREFIX = "sky130_sram_"
 FLOP_CELL = re.compile(r"^(s?e?df|dfb)")
@@ -107,6 +109,10 @@ class Netlist:
         self.driver = {}
         with open(path) as source:
             text = source.read()
+        try:
+            check_text(text, path)
+        except NetlistNameError as error:
+            fail(str(error))
         body = text.split(");", 1)[1] if text.lstrip().startswith("module") else text
         for statement in body.split(";"):
             statement = statement.strip()

@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from netlist_names import NetlistNameError, check_text
+
 KEYWORDS = ("module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1")
 DIODE_CELL = "sky130_fd_sc_hd__diode_2"
 
@@ -154,7 +156,12 @@ def read_netlist(path):
     if not os.path.isfile(path):
         raise ReadbackError(f"{path}: missing")
     with open(path) as handle:
-        text = re.sub(r"//[^\n]*", "", handle.read())
+        text = handle.read()
+    try:
+        check_text(text, path)
+    except NetlistNameError as error:
+        raise ReadbackError(str(error))
+    text = re.sub(r"//[^\n]*", "", text)
     instances = {}
     ports = set()
     statements = text.split(";")

@@ -7,6 +7,8 @@ import argparse
 import re
 import sys
 
+from netlist_names import NetlistNameError, check_text
+
 CHAIN_COUNT = 16
 PORT_COUNT = 16
 
@@ -190,6 +192,10 @@ def write_broken(chains, chain_number, netlist, path):
             text = handle.read()
     except OSError as error:
         raise ScanError(f"cannot read the netlist: {error}")
+    try:
+        check_text(text, netlist)
+    except NetlistNameError as error:
+        raise ScanError(str(error))
 
     instances = read_instances(text, {bypassed, follower})
     for name in (bypassed, follower):
