@@ -168,6 +168,7 @@ $(SIM_CHECK_DIR)/mode_switch_rtl.f: FORCE
 $(SIM_CHECK_DIR)/mode_switch_netlist.f: FORCE
 	@mkdir -p $(@D)
 	@test -f "$(NETLIST)" || { echo "mode-switch-netlist: no netlist at '$(NETLIST)'"; exit 1; }
+	@$(call netlist_names,$(NETLIST))
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -DNETLIST -nospecify \
 	  $(if $(MODE_SWITCH_PROBE),-DCLOCK_PROBE=$(MODE_SWITCH_PROBE)) \
 	  $(SIM_KIT) $(NETLIST) $(SIM_HELPERS) $(MODE_SWITCH_BENCH) > $@
@@ -220,12 +221,14 @@ $(SCAN_SHIFT_DIR)/scan_chains.svh: FORCE
 
 $(SIM_CHECK_DIR)/scan_shift.f: $(SCAN_SHIFT_DIR)/scan_chains.svh
 	@test -f "$(SCAN_SHIFT_NETLIST)" || { echo "scan-shift: no netlist at '$(SCAN_SHIFT_NETLIST)'"; exit 1; }
+	@$(call netlist_names,$(SCAN_SHIFT_NETLIST))
 	@$(call scan_shift_files,$(SCAN_SHIFT_NETLIST)) > $@
 
 # One flop in the middle of a chain is bypassed, so that chain is one
 # flop shorter than the stitch report says.
 $(SIM_CHECK_DIR)/scan_shift_fault.f: $(SCAN_SHIFT_DIR)/scan_chains.svh
 	$(PYTHON) scripts/scan_chains.py $(SCAN_SHIFT_CHAINS) --netlist $(SCAN_SHIFT_NETLIST) --broken $(SCAN_SHIFT_BROKEN)
+	@$(call netlist_names,$(SCAN_SHIFT_BROKEN))
 	@$(call scan_shift_files,$(SCAN_SHIFT_BROKEN)) > $@
 
 .PHONY: scan-shift scan-shift-fault

@@ -63,8 +63,12 @@ $(EQUIV_DIR)/reference/$(DESIGN)_functional.v: $(EQUIV_SYNTH)
 	@mkdir -p $(@D)
 	$(call equiv_reference,$@,$(SCAN_OUTPUTS))
 
+# Each job first checks the netlist that eqcheck will read for a net and an
+# instance of one name, which eqcheck accepts (run s6).
+
 # Synthesized netlist
 equiv: $(EQUIV_SYNTH) $(EQUIV_DIR)/reference/$(DESIGN).v
+	$(call netlist_names,$(EQUIV_SYNTH))
 	$(call equiv_job,$(EQUIV_DIR)/synth.yaml,$(EQUIV_DIR)/reference/$(DESIGN).v,$(EQUIV_SYNTH),)
 	$(call equiv_run,$(EQUIV_DIR)/synth.yaml)
 
@@ -79,6 +83,7 @@ $(EQUIV_DIR)/place/$(DESIGN).v: $(EQUIV_DIR)/place/$(DESIGN)_placed.v tools/remo
 	$(PYTHON) tools/remove_ports.py --top $(DESIGN) $(addprefix --port ,$(SCAN_OUTPUTS)) $< $@
 
 equiv-place: $(EQUIV_DIR)/place/$(DESIGN).v $(EQUIV_DIR)/reference/$(DESIGN)_functional.v
+	$(call netlist_names,$<)
 	$(call equiv_job,$(EQUIV_DIR)/place.yaml,$(EQUIV_DIR)/reference/$(DESIGN)_functional.v,$<,$(SCAN_HOLD))
 	$(call equiv_run,$(EQUIV_DIR)/place.yaml)
 
@@ -99,6 +104,7 @@ $(EQUIV_DIR)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb tools/remove_ports.
 	$(PYTHON) tools/remove_ports.py --top $(DESIGN) $(addprefix --port ,$(SCAN_OUTPUTS)) $(@D)/$(DESIGN)_routed.v $@
 
 equiv-final: $(EQUIV_DIR)/final/$(DESIGN).v $(EQUIV_DIR)/reference/$(DESIGN)_functional.v
+	$(call netlist_names,$<)
 	$(call equiv_job,$(EQUIV_DIR)/final.yaml,$(EQUIV_DIR)/reference/$(DESIGN)_functional.v,$<,$(SCAN_HOLD))
 	$(call equiv_run,$(EQUIV_DIR)/final.yaml)
 
