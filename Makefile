@@ -81,6 +81,13 @@ $(ROUTE_CELL_LEF): $(CELL_LEF) $(CELL_GDS) scripts/cell_lef_cuts.py
 	@mkdir -p $(@D)
 	$(KIT_PYTHON) scripts/cell_lef_cuts.py --lef $(CELL_LEF) --gds $(CELL_GDS) --out $@
 
+# ---------------------------------------------------------------- netlist names
+# A tool is kept from reading a netlist in which a module gives a net and
+# an instance the same name, since the simulator and the equivalence
+# checker accepted one in run s6.
+# $(call netlist_names,NETLIST...)
+netlist_names = $(PYTHON) scripts/netlist_names.py $(1)
+
 # ---------------------------------------------------------------- synthesis
 $(BUILD)/synth/rtl.f: FORCE
 	@mkdir -p $(@D)
@@ -109,6 +116,7 @@ $(FLOORPLAN): export STAGE_DIR = $(BUILD)/floorplan
 $(FLOORPLAN): export NETLIST_FILE = $(NETLIST)
 $(FLOORPLAN): export SDC_FILE = $(SDC_AIS)
 $(FLOORPLAN): $(call stamp,floorplan)
+	$(call netlist_names,$(NETLIST))
 	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
 
 floorplan: $(FLOORPLAN)

@@ -5,11 +5,12 @@
 SIGNOFF_CONFIG := signoff/illampu_bf.toml
 CI_JOBS        ?= 8
 
-.PHONY: ci ci-function ci-early check-floorplan-fault check-route check-route-fault check-scan-enable check-scan-enable-fault
+.PHONY: ci ci-function ci-early check-floorplan-fault check-route check-route-fault check-scan-enable check-scan-enable-fault \
+        check-netlist-names-fault
 
 # ---------------------------------------------------------------- every landing
 ci: ci-function place check-floorplan check-floorplan-fault ci-early final check-route check-route-fault scan-shift scan-shift-fault \
-    check-scan-enable check-scan-enable-fault equiv equiv-place equiv-final
+    check-scan-enable check-scan-enable-fault equiv equiv-place equiv-final check-netlist-names-fault
 
 # Lock, design description, testbench, coverage and mutants on the RTL.
 ci-function:
@@ -211,12 +212,74 @@ check-scan-enable-fault: scripts/check_scan_enable.py
 	$(call scan_enable_expect,logic,which is neither a buffer nor an inverter)
 	$(call scan_enable_expect,inverted,is the inverse of scan_en)
 
+# ---------------------------------------------------------------- netlist names on spoiled copies
+# The synthesized and final netlists are copied with one net renamed, in
+# escaped form, after the instance that drives it. Each reader of a netlist
+# is run on a copy, through its own target where that takes the netlist
+# as a variable, and must fail with the clash message. A tool target must
+# stop at its name check, since every input that would lead to the tool is
+# marked as made (-o) and the simulator writes only below the fault folder.
+# Readers of the placed netlist and of the views are given the final copy.
+NAMES_FAULT = $(BUILD)/netlist_names_fault
+NAMES_SYNTH = $(NAMES_FAULT)/synth.v
+NAMES_FINAL = $(NAMES_FAULT)/final.v
+NAMES_CLASH = names both a net and an instance
+names_make  = $(MAKE) --no-print-directory -o $(NAMES_SYNTH) -o $(NAMES_FINAL)
+
+# $(call names_expect,CASE,COMMAND)
+define names_expect
+	@output=$(NAMES_FAULT)/$(1).out; \
+	( $(2) ) > $$output 2>&1; status=$$?; \
+	[ $$status -ne 0 ] && grep -qF -- '$(NAMES_CLASH)' $$output \
+	  || { echo "check-netlist-names-fault: $(1) should fail with '$(NAMES_CLASH)'"; tail -n 15 $$output; exit 1; }; \
+	echo "check-netlist-names-fault: $(1), fail as expected: $$(grep -m 1 -o 'module .*$(NAMES_CLASH).*' $$output)"
+endef
+
+check-netlist-names-fault: scripts/netlist_names.py
+	@for input in $(NETLIST) $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.txt; do \
+	  test -f $$input || { echo "check-netlist-names-fault: no file at $$input"; exit 1; }; \
+	done
+	@rm -rf $(NAMES_FAULT)
+	@mkdir -p $(NAMES_FAULT)/equiv/place $(NAMES_FAULT)/equiv/final $(NAMES_FAULT)/views
+	$(call netlist_names,$(NETLIST) $(BUILD)/final/$(DESIGN).v)
+	$(PYTHON) scripts/netlist_names.py $(NETLIST) --spoil $(NAMES_SYNTH)
+	$(PYTHON) scripts/netlist_names.py $(BUILD)/final/$(DESIGN).v --spoil $(NAMES_FINAL)
+	@for copy in equiv/place/$(DESIGN).v equiv/final/$(DESIGN).v views/$(DESIGN).v views/$(DESIGN)_physical.v; do \
+	  cp $(NAMES_FINAL) $(NAMES_FAULT)/$$copy; \
+	done
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n%s\t%s\t%s\t%s\t%s\t%s\n' \
+	  u_burst.u_state.u_macro $(SRAM_NAME) 0.0001 0.0 0.0 0.0001 > $(NAMES_FAULT)/instances.tsv
+
+	$(call names_expect,floorplan,$(names_make) $(NAMES_FAULT)/floorplan.odb FLOORPLAN=$(NAMES_FAULT)/floorplan.odb \
+	  NETLIST=$(NAMES_SYNTH) -o $(call stamp,floorplan))
+	$(call names_expect,equiv,$(names_make) equiv EQUIV_SYNTH=$(NAMES_SYNTH) EQUIV_DIR=$(NAMES_FAULT)/equiv \
+	  -o $(NAMES_FAULT)/equiv/reference/$(DESIGN).v)
+	$(call names_expect,equiv_place,$(names_make) equiv-place EQUIV_DIR=$(NAMES_FAULT)/equiv \
+	  -o $(NAMES_FAULT)/equiv/place/$(DESIGN).v -o $(NAMES_FAULT)/equiv/reference/$(DESIGN)_functional.v)
+	$(call names_expect,equiv_final,$(names_make) equiv-final EQUIV_DIR=$(NAMES_FAULT)/equiv \
+	  -o $(NAMES_FAULT)/equiv/final/$(DESIGN).v -o $(NAMES_FAULT)/equiv/reference/$(DESIGN)_functional.v)
+	$(call names_expect,mode_switch_netlist,$(names_make) mode-switch-netlist NETLIST=$(NAMES_FINAL) \
+	  SIM_BUILD=$(NAMES_FAULT)/tb)
+	$(call names_expect,scan_shift,$(names_make) scan-shift NETLIST=$(NAMES_FINAL) SIM_BUILD=$(NAMES_FAULT)/tb \
+	  CHAINS=$(BUILD)/place/scan_chains.txt)
+	$(call names_expect,scan_shift_fault,$(names_make) scan-shift-fault NETLIST=$(NAMES_FINAL) SIM_BUILD=$(NAMES_FAULT)/tb \
+	  CHAINS=$(BUILD)/place/scan_chains.txt)
+	$(call names_expect,scan_enable,$(names_make) check-scan-enable SCAN_ENABLE_NETLIST=$(NAMES_FINAL))
+	$(call names_expect,power_breakdown,$(PYTHON) scripts/power_breakdown.py $(NAMES_FAULT)/instances.tsv \
+	  --netlist $(NAMES_FINAL))
+	$(call names_expect,views_sta,$(names_make) $(NAMES_FAULT)/views/netlist_names.txt VIEWS_DIR=$(NAMES_FAULT)/views \
+	  -o $(NAMES_FAULT)/views/$(DESIGN).v -o $(NAMES_FAULT)/views/$(DESIGN)_physical.v)
+	$(call names_expect,views_readback,$(PYTHON) scripts/readback_views.py netlists --logical $(NAMES_FINAL) \
+	  --final $(NAMES_FINAL) --physical $(NAMES_FINAL) --layout $(READBACK_DIR)/layout.txt \
+	  --chains $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt --def $(VIEWS_DIR)/$(DESIGN).def)
+	@echo "check-netlist-names-fault: every reader refused the spoiled netlists"
+
 # ---------------------------------------------------------------- whole sign-off
 # Rebuilds every stage to GDS, then runs the sign-off command, which
 # records its figures in runs/signoff.csv, the project's own checks and the
 # hand-off views; each runs even when an earlier one fails.
 OWN_CHECKS := check-floorplan check-floorplan-fault check-route check-route-fault scan-shift scan-shift-fault check-scan-enable \
-              check-scan-enable-fault equiv equiv-place equiv-final mode-switch-rtl reset-x sim-fault-checks clock-report views \
+              check-scan-enable-fault equiv equiv-place equiv-final check-netlist-names-fault mode-switch-rtl reset-x sim-fault-checks clock-report views \
               views-compare views-compare-fault views-readback views-readback-fault
 SIGNOFF_FLAGS ?= --record
 

@@ -56,6 +56,15 @@ $(VIEW_LAYOUT) &: $(FINAL_DB) flow/common.tcl flow/settings.tcl flow/views_layou
 	  PHYSICAL_NETLIST_FILE=$(VIEWS_DIR)/$(DESIGN)_physical.v \
 	  $(call layout,flow/views_layout.tcl,$(VIEWS_LOG)/layout.log)
 
+# Every reading of the physical netlist by sta waits for the name check of
+# both netlists.
+VIEW_NAMES = $(VIEWS_DIR)/netlist_names.txt
+
+$(VIEW_NAMES): $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v
+	@$(call netlist_names,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
 # ---------------------------------------------------------------- parasitics
 # The PDK's rules for each RC corner, as sign-off extracts them.
 $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_DB) $(RC_RULES_DIR)/rules.openrcx.sky130A.%.calibre $(CUT_LEF) \
@@ -122,7 +131,8 @@ views-compare: $(COMPARE_FILES)
 # $(call compare_rule,MODE,CORNER)
 define compare_rule
 $(COMPARE_DIR)/$(1)_$(2).done: $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib $(VIEWS_DIR)/$(DESIGN)_$(1).sdc \
-                               $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEWS_DIR)/$(DESIGN)_$(rc_$(2)).spef $(COMPARE_SCRIPTS)
+                               $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEWS_DIR)/$(DESIGN)_$(rc_$(2)).spef $(COMPARE_SCRIPTS) \
+                               $(VIEW_NAMES)
 	@mkdir -p $(COMPARE_DIR)
 	@rm -f $$@
 	$$(call compare_session,netlist,$(1),$(2),1,,$(COMPARE_DIR))
@@ -216,7 +226,8 @@ $(READBACK_DIR)/abstract.txt: $(READBACK_DIR)/abstract_lef.txt $(READBACK_DIR)/l
 # $(call readback_timing_rule,MODE,CORNER)
 define readback_timing_rule
 $(READBACK_DIR)/timing_$(1)_$(2).txt: $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEWS_DIR)/$(DESIGN)_$(1).sdc \
-                                      $(VIEWS_DIR)/$(DESIGN)_$(rc_$(2)).spef $(SRAM_LIB) scripts/readback_timing.tcl
+                                      $(VIEWS_DIR)/$(DESIGN)_$(rc_$(2)).spef $(SRAM_LIB) scripts/readback_timing.tcl \
+                                      $(VIEW_NAMES)
 	@mkdir -p $$(@D)
 	@$$(call readback_log,$$(call readback_sta,$(1),$(2),$(VIEWS_DIR)/$(DESIGN)_$(1).sdc,$$@),$$(@D)/timing_$(1)_$(2).log)
 	@tail -n 1 $$(@D)/timing_$(1)_$(2).log
@@ -267,7 +278,7 @@ fault_top_renamed = $(call readback_gds,$(READBACK_FAULT)/top_renamed.gds,$(READ
 fault_cell_deleted = $(call readback_netlists,$(READBACK_FAULT)/cell_deleted.v,$(READBACK_FAULT)/cell_deleted.txt)
 fault_short_period = $(call readback_sta,ais,ss,$(READBACK_FAULT)/short_period.sdc,$(READBACK_FAULT)/short_period.txt)
 
-views-readback-fault: $(READBACK_DIR)/abstract_lef.txt $(READBACK_DIR)/layout.txt $(READBACK_VIEWS) \
+views-readback-fault: $(READBACK_DIR)/abstract_lef.txt $(READBACK_DIR)/layout.txt $(READBACK_VIEWS) $(VIEW_NAMES) \
                       scripts/readback_spoil.py scripts/readback_views.py scripts/readback_gds.py
 	@rm -rf $(READBACK_FAULT) && mkdir -p $(READBACK_FAULT)
 	$(readback_spoil) lef-move $(VIEWS_DIR)/$(DESIGN).lef $(READBACK_FAULT)/pin_moved.lef dmd_valid 1.0
