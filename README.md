@@ -115,7 +115,14 @@ in run s9 (run s8 for release 1.1):
   since the incremental global router does not hold new nets to the clock
   layers, so the branch takes a second repeater.
 - The project's own netlist readers accepted a wire and an instance of one
-  name (run s6); only the sign-off command's reader rejects it.
+  name in run s6. Since commit 20884b9 each of them refuses it: the Python
+  readers check the netlist themselves, and the floorplan, equivalence,
+  simulator and sta targets run the same check before the tool reads it.
+  `check-netlist-names-fault` shows every reader failing on spoiled copies
+  of the run s9 netlists. The check rests on the project's own netlist
+  parser, which stops on any statement it does not understand. DEF readers
+  are not checked, because DEF keeps nets and components in separate
+  sections, where one name may serve both.
 - With the hand-off SPEF and SDC the worst setup slack in ais at ss reads
   +0.043 ns, 134 ps below sign-off's own extraction of the same layout
   (+0.018 ns and 90 ps in 1.1). The difference was not traced.
@@ -174,19 +181,21 @@ DRC, antennas, open nets and supplies, and negative slack that
 inputs (`check-route-fault`), the scan shift through all 16 chains
 (`scan-shift`, and `scan-shift-fault` on a broken chain), the trace of
 every scan flop's SCE pin back to scan_en (`check-scan-enable`, and
-`check-scan-enable-fault` on a moved SCE pin), and the equivalence of the
-synthesized, placed and final netlists with the RTL.
+`check-scan-enable-fault` on a moved SCE pin), the equivalence of the
+synthesized, placed and final netlists with the RTL, and the run of every
+netlist reader on copies in which a net takes the name of an instance
+(`check-netlist-names-fault`), which each reader must refuse.
 `.ci/run` runs these steps one by one and counts them.
 
 `make signoff` rebuilds every stage to GDS and runs the sign-off command,
 which writes its figures to `runs/signoff.csv` (`SIGNOFF_FLAGS=` leaves
 the file as it is and compares the run with it), then the project's own
-checks (floorplan, route, scan shift, scan enable, equivalence, mode
-switch on RTL and final netlist, four-state reset, clock insertion and
-skew in both plans at ss, tt and ff) and the hand-off views. It runs
-outside CI. Other targets: `make synth`, `floorplan`, `place`, `cts`,
-`route`, `eco`, `final`, `gds`, `views`, `clock-report`, `route-picture`,
-and the simulator targets of `tools/sim.mk`.
+checks (floorplan, route, scan shift, scan enable, equivalence, netlist
+names, mode switch on RTL and final netlist, four-state reset, clock
+insertion and skew in both plans at ss, tt and ff) and the hand-off
+views. It runs outside CI. Other targets: `make synth`, `floorplan`,
+`place`, `cts`, `route`, `eco`, `final`, `gds`, `views`, `clock-report`,
+`route-picture`, and the simulator targets of `tools/sim.mk`.
 
 `build/` is a scratch folder; every result rebuilds from the committed
 files.
