@@ -13,13 +13,22 @@
 `endif
 `endif
 
-// The leg enables keep their RTL names in the flattened netlist.
+// The leg enables and the memory instances keep their RTL names in the
+// flattened netlist.
 `ifdef NETLIST
 `define AIS_ON_PROBE dut.\u_clkrst.u_plan_mux.a_on
 `define VDE_ON_PROBE dut.\u_clkrst.u_plan_mux.b_on
+`define WEIGHTS_0 dut.\u_sequencer.g_lane[0].u_lane.u_weights.u_macro
+`define WEIGHTS_1 dut.\u_sequencer.g_lane[1].u_lane.u_weights.u_macro
+`define WEIGHTS_2 dut.\u_sequencer.g_lane[2].u_lane.u_weights.u_macro
+`define BURST_STATES dut.\u_burst.u_state.u_macro
 `else
 `define AIS_ON_PROBE dut.u_clkrst.u_plan_mux.a_on
 `define VDE_ON_PROBE dut.u_clkrst.u_plan_mux.b_on
+`define WEIGHTS_0 dut.u_sequencer.g_lane[0].u_lane.u_weights.u_macro
+`define WEIGHTS_1 dut.u_sequencer.g_lane[1].u_lane.u_weights.u_macro
+`define WEIGHTS_2 dut.u_sequencer.g_lane[2].u_lane.u_weights.u_macro
+`define BURST_STATES dut.u_burst.u_state.u_macro
 `endif
 
 module mode_switch_tb;
@@ -32,12 +41,17 @@ module mode_switch_tb;
   localparam realtime PERIOD_PCLK = 20.0ns;
   localparam realtime RESET_MIN   = 100.0ns;
   localparam int      ELEMENTS    = 32;
-  localparam int      MAX_CELLS   = 144;
+
+  // The weight memories are probed by name, three lanes of them.
+  localparam int      PROBED_LANES = 3;
 
   localparam logic [11:0] ID           = 12'h000;
   localparam logic [11:0] CTRL         = 12'h004;
   localparam logic [11:0] STATUS       = 12'h008;
   localparam logic [11:0] IRQ_STATUS   = 12'h00C;
+  localparam logic [11:0] GRID_ORIGIN  = 12'h028;
+  localparam logic [11:0] BURST_FLOOR  = 12'h048;
+  localparam logic [11:0] NOISE_INIT   = 12'h04C;
   localparam logic [11:0] WEIGHT_ADDR  = 12'h060;
   localparam logic [11:0] WEIGHT_DATA  = 12'h064;
   localparam logic [11:0] CLUSTERS     = 12'h090;
@@ -72,10 +86,14 @@ module mode_switch_tb;
   localparam int D_TOTAL     = 10;
   localparam int D_REWRITTEN = 11;
   localparam int D_SETS      = 12;
+  localparam int D_CUT_GRID  = 13;
+  localparam int D_GRID      = 14;
 
   localparam int SET_LOADED    = 0;
   localparam int SET_REWRITTEN = 1;
   localparam int SET_ENGINE    = 2;
+  localparam int SET_CUT       = 3;
+  localparam int SETS          = 4;
 
   logic [31:0] data_mem [0:DATA_WORDS-1];
   int          cells;
@@ -90,10 +108,6 @@ module mode_switch_tb;
     return data_mem[data_mem[D_WEIGHTS] + (set * cells + beam_cell) * ELEMENTS + element];
   endfunction
 
-  function automatic logic [31:0] model_beam(input int set, input int snapshot, input int beam_cell);
-    return data_mem[data_mem[D_BEAMS] + (set * pool_size + snapshot) * cells + beam_cell];
-  endfunction
-
   // Every epoch starts with the engine's bank snapshots, so an update on
   // the first bank of any epoch gives the weights of the engine set. The
   // rest of the pool is taken from an offset that moves with the epoch.
@@ -103,19 +117,23 @@ module mode_switch_tb;
   endfunction
 
   // ---------------------------------------------------------------- switch points
-  // Twelve switches alternate between VDE and AIS. The seed orders ten
+  // Fourteen switches alternate between VDE and AIS. The seed orders twelve
   // units: six plain switches that take every pair of west and east points
   // once, one with WEIGHT_DATA writes in flight, one during an engine
-  // update, and two pairs in which the switch back is requested while the
-  // first switch settles, before or after its new clock starts.
-  localparam int SWITCHES = 12;
-  localparam int UNITS    = 10;
+  // update, two pairs in which the switch back is requested while the first
+  // switch settles, before or after its new clock starts, one that stops
+  // the clock inside an engine cell write, and one with a burst descriptor
+  // held on the east link.
+  localparam int SWITCHES = 14;
+  localparam int UNITS    = 12;
 
-  localparam int KIND_PLAIN  = 0;
-  localparam int KIND_WEIGHT = 1;
-  localparam int KIND_ENGINE = 2;
-  localparam int KIND_FIRST  = 3;
-  localparam int KIND_RETURN = 4;
+  localparam int KIND_PLAIN      = 0;
+  localparam int KIND_WEIGHT     = 1;
+  localparam int KIND_ENGINE     = 2;
+  localparam int KIND_FIRST      = 3;
+  localparam int KIND_RETURN     = 4;
+  localparam int KIND_CUT        = 5;
+  localparam int KIND_DESCRIPTOR = 6;
 
   localparam int WEST_IDLE = 0;
   localparam int WEST_MID  = 1;
@@ -142,6 +160,8 @@ module mode_switch_tb;
   int engine_state;
   int engine_delay;
   int rewritten_cell;
+  int cut_cells;
+  int cut_offset;
 
   // The engine update's timing on this bank, in core cycles from the busy
   // flag, as the RTL gives it: the first cell is written after the search,
@@ -167,17 +187,23 @@ module mode_switch_tb;
       KIND_WEIGHT: return "weight";
       KIND_ENGINE: return "engine";
       KIND_FIRST:  return "first";
+      KIND_CUT:    return "cut";
+      KIND_DESCRIPTOR: return "descriptor";
       default:     return "return";
     endcase
   endfunction
 
   function automatic string west_name(input int number);
     if (kinds[number] == KIND_RETURN) return "reopen";
+    if (kinds[number] == KIND_DESCRIPTOR) return "any";
+    if (kinds[number] == KIND_CUT) return "paused";
     return west_points[number] == WEST_IDLE ? "idle" : $sformatf("mid%0d", mid_beats[number]);
   endfunction
 
   function automatic string east_name(input int number);
     if (kinds[number] == KIND_RETURN) return "any";
+    if (kinds[number] == KIND_DESCRIPTOR) return "descriptor";
+    if (kinds[number] == KIND_CUT) return "drained";
     return east_points[number] == EAST_HELD ? "held" : east_points[number] == EAST_STREAM ? "stream" : "busy";
   endfunction
 
@@ -190,7 +216,8 @@ module mode_switch_tb;
     if (draw_state == 0) draw_state = 32'h1234_5678;
     repeat (8) void'(draw(0, 1));
 
-    // units in seed order: 0 to 5 plain, 6 weight, 7 engine, 8 and 9 pairs
+    // units in seed order: 0 to 5 plain, 6 weight, 7 engine, 8 and 9 pairs,
+    // 10 cut, 11 descriptor
     for (int k = 0; k < UNITS; k++) units[k] = k;
     for (int k = UNITS - 1; k > 0; k--) begin
       int other;
@@ -228,12 +255,16 @@ module mode_switch_tb;
         west_points[number] = combos[plain] / 3;
         east_points[number] = combos[plain] % 3;
         plain++;
+      end else if (units[k] >= 10) begin
+        kinds[number]       = units[k] == 10 ? KIND_CUT : KIND_DESCRIPTOR;
+        west_points[number] = WEST_IDLE;
+        east_points[number] = units[k] == 10 ? EAST_STREAM : EAST_HELD;
       end else begin
         kinds[number]       = units[k] == 6 ? KIND_WEIGHT : units[k] == 7 ? KIND_ENGINE : KIND_FIRST;
         west_points[number] = draw(0, 1);
         east_points[number] = units[k] >= 8 ? draw(EAST_STREAM, EAST_BUSY) : draw(EAST_HELD, EAST_BUSY);
       end
-      if (units[k] >= 8) begin
+      if (units[k] == 8 || units[k] == 9) begin
         number++;
         kinds[number]          = KIND_RETURN;
         west_points[number]    = WEST_IDLE;
@@ -252,7 +283,10 @@ module mode_switch_tb;
       default:        engine_delay = draw(ENGINE_END + 500, ENGINE_END + 3000);
     endcase
     rewritten_cell = draw(0, cells - 1);
+    cut_cells      = draw(1, 40);
+    cut_offset     = draw(0, 12);
     void'($value$plusargs("engine_delay=%d", engine_delay));
+    void'($value$plusargs("cut_offset=%d", cut_offset));
 
     $display("FIGURE seed %0d", seed);
     for (int k = 0; k < SWITCHES; k++)
@@ -263,6 +297,7 @@ module mode_switch_tb;
     $display("FIGURE engine %s, delay %0d cycles after busy; rewritten cell %0d",
              engine_state == ENGINE_SEARCH ? "search" : engine_state == ENGINE_WRITING ? "writing" : "done",
              engine_delay, rewritten_cell);
+    $display("FIGURE cut after %0d cells of the update, %0d edges into a cell write", cut_cells, cut_offset);
   endtask
 
   // ---------------------------------------------------------------- clocks and resets
@@ -607,6 +642,12 @@ module mode_switch_tb;
   int          plan_word_cycles   [SWITCHES];
   int          reopen_cycles      [SWITCHES];
   int          resume_cycles      [SWITCHES];
+  int          bursts_open        [SWITCHES];
+  logic [63:0] close_word         [SWITCHES];
+  int          states_not_cleared [SWITCHES];
+  bit          offer_pending;
+  logic [63:0] offer_word;
+  int          offers_across      [SWITCHES];
 
   initial begin
     core_beats         = 0;
@@ -633,7 +674,77 @@ module mode_switch_tb;
     plan_word_cycles   = '{default: -1};
     reopen_cycles      = '{default: -1};
     resume_cycles      = '{default: -1};
+    bursts_open        = '{default: -1};
+    states_not_cleared = '{default: -1};
+    offer_pending      = 1'b0;
+    offers_across      = '{default: 0};
   end
+
+  // ---------------------------------------------------------------- memory probes
+  function automatic logic [31:0] weight_memory(input int beam_cell, input int element);
+    logic [8:0] address;
+    address = 9'((beam_cell % 16) * ELEMENTS + element);
+    case (beam_cell / 16)
+      0:       return `WEIGHTS_0.memory[address];
+      1:       return `WEIGHTS_1.memory[address];
+      default: return `WEIGHTS_2.memory[address];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] state_memory(input int chan, input int beam_cell);
+    return `BURST_STATES.memory[9'(chan * cells + beam_cell)];
+  endfunction
+
+  function automatic int open_states();
+    int count;
+    count = 0;
+    for (int chan = 0; chan < 2; chan++)
+      for (int c = 0; c < cells; c++) if (state_memory(chan, c) [13] === 1'b1) count++;
+    return count;
+  endfunction
+
+  // Every state of both channels must hold the new plan's NOISE_INIT field
+  // and zero elsewhere once the links reopen.
+  logic [9:0] noise_init [2];
+
+  function automatic int states_left(input logic plan);
+    int count;
+    count = 0;
+    for (int chan = 0; chan < 2; chan++)
+      for (int c = 0; c < cells; c++) if (state_memory(chan, c) !== {22'h0, noise_init[plan]}) count++;
+    return count;
+  endfunction
+
+  // Port 0 writes of the weight memories, taken at the falling edge on which
+  // the memory stores the word.
+  int      cells_written;
+  int      last_write_cell;
+  int      last_write_element;
+  int      last_write_edge;
+  int      cell_starts;
+
+  initial begin
+    cells_written      = 0;
+    last_write_cell    = -1;
+    last_write_element = -1;
+    last_write_edge    = -1;
+    cell_starts        = 0;
+  end
+
+  task automatic weight_written(input int lane, input logic [8:0] address);
+    last_write_cell    = lane * 16 + int'(address[8:5]);
+    last_write_element = int'(address[4:0]);
+    last_write_edge    = (closes > 0 && started[closes - 1] && !resumed[closes - 1]) ? edge_count[closes - 1] : -1;
+    if (address[4:0] == 5'd31) cells_written++;
+    if (address[4:0] == 5'd0) cell_starts++;
+  endtask
+
+  always @(negedge `WEIGHTS_0.clk0) if (`WEIGHTS_0.select0 === 1'b1 && `WEIGHTS_0.write0 === 1'b1)
+    weight_written(0, `WEIGHTS_0.address0);
+  always @(negedge `WEIGHTS_1.clk0) if (`WEIGHTS_1.select0 === 1'b1 && `WEIGHTS_1.write0 === 1'b1)
+    weight_written(1, `WEIGHTS_1.address0);
+  always @(negedge `WEIGHTS_2.clk0) if (`WEIGHTS_2.select0 === 1'b1 && `WEIGHTS_2.write0 === 1'b1)
+    weight_written(2, `WEIGHTS_2.address0);
 
   // The probe rises in the same time step as the leg that drives it.
   always @(core_edge) if (counting) begin
@@ -654,6 +765,15 @@ module mode_switch_tb;
       if (snapshot_beats == ELEMENTS) epoch_snapshots[core_edge.chn_chan]++;
     end
     if (core_edge.dmd_valid === 1'b1 && core_edge.dmd_ready === 1'b1) core_words++;
+
+    // a word once offered stays, unchanged, until it is taken
+    if (offer_pending && (core_edge.dmd_valid !== 1'b1 || core_edge.dmd_data !== offer_word))
+      fail($sformatf("east word %016h offered and not taken, then valid %b word %016h: changed before it was taken",
+                     offer_word, core_edge.dmd_valid, core_edge.dmd_data));
+    if (offer_pending && closes > 0 && !reopened[closes - 1] && started[closes - 1] && edge_count[closes - 1] == 0)
+      offers_across[closes - 1]++;
+    offer_pending = core_edge.dmd_valid === 1'b1 && core_edge.dmd_ready !== 1'b1;
+    offer_word    = core_edge.dmd_data;
 
     // Edges of each switch's new clock are counted from its first one,
     // through a later switch too, until the switch's beams resume.
@@ -678,8 +798,10 @@ module mode_switch_tb;
       epoch_snapshots       = '{0, 0};
       word_held             = core_edge.dmd_valid;
       held_word             = core_edge.dmd_data;
+      close_word[k]         = core_edge.dmd_data;
       target_source[k]      = switch_plan_of(k) ? SOURCE_VDE : SOURCE_AIS;
       window                = k + 1;
+      bursts_open[k]        = open_states();
     end
 
     // Once the links are closed, only the word offered at the close may be
@@ -708,6 +830,7 @@ module mode_switch_tb;
       else reopen_cycles[k] = edge_count[k];
       reopen_time[k] = $realtime;
       reopened[k]    = 1'b1;
+      states_not_cleared[k] = states_left(switch_plan_of(k));
       links_closed   = 1'b0;
       window         = WINDOW_RUN;
       if (core_edge.chn_valid !== 1'b1) snapshot_beats = 0;
@@ -818,6 +941,74 @@ module mode_switch_tb;
   end
 `endif
 
+  // The cut update is stopped once a drawn number of its cells are written:
+  // the acknowledge of the east partner is held at the old plan after the
+  // close, and let go a drawn number of core edges after the next cell write
+  // starts, so that the old clock stops inside that write.
+  int      cut_switch;
+  int      cut_base;
+  realtime cut_release_time;
+  int      cut_write_cell;
+  int      cut_write_element;
+  int      cut_write_edge;
+  int      cut_cells_before;
+  int      cut_updates [2];
+  logic    held_ack;
+
+  initial begin
+    cut_switch        = -1;
+    cut_write_cell    = -1;
+    cut_write_element = -1;
+    cut_write_edge    = -1;
+  end
+
+  task automatic cut_wait(input int number, input logic plan_now);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    do begin
+      ais_cycles(50);
+      waited += 50;
+      apb_read(STATUS, status);
+    end while (status[3] !== 1'b1 && waited < 20000);
+    if (status[3] !== 1'b1) fail($sformatf("switch %0d: no engine update within %0d cycles", number, waited));
+    cut_base = cells_written;
+    apb_read(UPDATES, status);
+    cut_updates[0] = int'(status[15:0]);
+    apb_write(CTRL, CTRL_RAW | 32'(plan_now));
+    waited = 0;
+    while (cells_written - cut_base < cut_cells && waited < 400000) begin
+      @(posedge clk_ais);
+      waited++;
+    end
+    if (cells_written - cut_base < cut_cells)
+      fail($sformatf("switch %0d: %0d cells written by the update, %0d drawn", number, cells_written - cut_base,
+                     cut_cells));
+    held_ack = ~switch_plan_of(number);
+    force dmd_plan_ack = held_ack;
+  endtask
+
+  task automatic cut_release(input int number);
+    int waited;
+    int starts;
+    waited = 0;
+    while ((closes <= number || u_east.changing || u_east.switches <= number) && waited < 20000) begin
+      @(posedge clk_ais);
+      waited++;
+    end
+    starts = cell_starts;
+    waited = 0;
+    while (cell_starts == starts && waited < 40000) begin
+      @(posedge clk_probe);
+      waited++;
+    end
+    if (cell_starts == starts) fail($sformatf("switch %0d: no cell write started while the clock was held", number));
+    cut_cells_before = cells_written - cut_base;
+    repeat (cut_offset) @(posedge clk_probe);
+    cut_release_time = $realtime;
+    release dmd_plan_ack;
+  endtask
+
   task automatic engine_wait(input int number, input logic plan_now);
     logic [31:0] status;
     int waited;
@@ -849,7 +1040,7 @@ module mode_switch_tb;
 
   function automatic logic [31:0] ctrl_of(input int number);
     logic engine;
-    engine = number + 1 < SWITCHES && kinds[number + 1] == KIND_ENGINE;
+    engine = number + 1 < SWITCHES && (kinds[number + 1] == KIND_ENGINE || kinds[number + 1] == KIND_CUT);
     return CTRL_RAW | (engine ? CTRL_ENGINE : 32'h0) | 32'(switch_plan_of(number));
   endfunction
 
@@ -870,6 +1061,25 @@ module mode_switch_tb;
     west_point = west_points[number];
     east_point = east_points[number];
 
+    // The weight writer takes a cell only while the sequencer is idle or
+    // two passes away from it, and after a close the stalled egress queue
+    // keeps the sequencer busy. So the cut switch is requested with the feed
+    // paused and every beam taken, and the feed resumes after the close.
+    if (kinds[number] == KIND_CUT) begin
+      feeding = 1'b0;
+      while (u_west.beats.size() > 0 || chn_valid === 1'b1) @(posedge clk_ais);
+      ais_cycles(1000);
+      record_request(number);
+      apb_write(CTRL, ctrl_of(number));
+      fork
+        begin
+          while (closes <= number) @(posedge clk_ais);
+          feeding = 1'b1;
+        end
+      join_none
+      return;
+    end
+
     // the egress queue fills behind the stalled east link for a whole
     // snapshot, from its first beat
     snapshots = u_west.accepted_first;
@@ -878,7 +1088,20 @@ module mode_switch_tb;
     snapshots    = u_west.accepted_first;
     while (!(u_west.accepted_first > snapshots)) @(posedge clk_ais);
     waited = 0;
-    if (west_point == WEST_IDLE) begin
+    if (kinds[number] == KIND_DESCRIPTOR) begin
+      // words are taken one at a time until a descriptor is offered
+      force u_east.dmd_ready = 1'b0;
+      @(posedge clk_probe);
+      #2ns;
+      while (!(dmd_valid === 1'b1 && dmd_data[63:62] === 2'b01) && waited < 8000) begin
+        if (dmd_valid === 1'b1) force u_east.dmd_ready = 1'b1;
+        @(posedge clk_probe);
+        #2ns;
+        force u_east.dmd_ready = 1'b0;
+        waited++;
+      end
+      if (dmd_data[63:62] !== 2'b01) fail($sformatf("switch %0d: no descriptor offered within %0d cycles", number, waited));
+    end else if (west_point == WEST_IDLE) begin
       // after its last beat, with a word held
       wait_core_beats(ELEMENTS);
       ais_cycles(12);
@@ -904,6 +1127,7 @@ module mode_switch_tb;
         ais_cycles(400);
         if (east_point == EAST_HELD && dmd_valid !== 1'b1)
           fail($sformatf("switch %0d: no word held on the stalled east link", number));
+        release u_east.dmd_ready;
         u_east.stall        = 1'b0;
         u_east.busy_percent = 0;
       end
@@ -936,13 +1160,16 @@ module mode_switch_tb;
     plan = switch_plan_of(number);
     last = kinds[number] == KIND_FIRST ? number + 1 : number;
 
-    // start of the point: five snapshots on, or a drawn time into the update
+    // start of the point: eight snapshots on, or a drawn time into the update
     if (kinds[number] == KIND_ENGINE) begin
       engine_switch = number;
       engine_wait(number, ~plan);
+    end else if (kinds[number] == KIND_CUT) begin
+      cut_switch = number;
+      cut_wait(number, ~plan);
     end else begin
       snapshots = u_west.accepted_first;
-      while (!(u_west.accepted_first >= snapshots + 5)) @(posedge clk_ais);
+      while (!(u_west.accepted_first >= snapshots + 8)) @(posedge clk_ais);
     end
     request_at_point(number);
 
@@ -954,6 +1181,7 @@ module mode_switch_tb;
       rewrite_end = $realtime;
     end
     if (kinds[number] == KIND_FIRST) request_return(number + 1);
+    if (kinds[number] == KIND_CUT) cut_release(number);
 
     // partners change their clocks, then the beams resume
     waited = 0;
@@ -981,6 +1209,18 @@ module mode_switch_tb;
     end
     if (kinds[number] == KIND_WEIGHT && (!reopened[number] || rewrite_end > reopen_time[number]))
       fail($sformatf("switch %0d: WEIGHT_DATA writes still running at the reopen", number));
+    if (kinds[number] == KIND_CUT) begin
+      apb_read(UPDATES, status);
+      cut_updates[1]    = int'(status[15:0]);
+      cut_write_cell    = last_write_cell;
+      cut_write_element = last_write_element;
+      cut_write_edge    = last_write_edge;
+    end
+
+    // weights held from the next epoch on, and the grid of the next update
+    for (int k = number; k <= last; k++) dump_weights(k + 1);
+    if (kinds[number] == KIND_CUT) apb_write(GRID_ORIGIN, data_mem[D_GRID]);
+    if (last + 1 < SWITCHES && kinds[last + 1] == KIND_CUT) apb_write(GRID_ORIGIN, data_mem[D_CUT_GRID]);
 
     for (int k = number; k <= last; k++) check_switch(k);
   endtask
@@ -1004,12 +1244,16 @@ module mode_switch_tb;
                        request_edge[number]));
       else if (return_modes[number] == RETURN_AFTER_CLOCK && request_edge[number] < 0)
         fail($sformatf("switch %0d: requested before the new clock, not after it", number));
+    end else if (kinds[number] == KIND_DESCRIPTOR) begin
+      if (close_links[number][1:0] !== 2'b10 || close_word[number][63:62] !== 2'b01)
+        fail($sformatf("switch %0d: east valid %b ready %b word %016h at the close, not a held descriptor", number,
+                       close_links[number][1], close_links[number][0], close_word[number]));
     end else if (west_point == WEST_MID && (close_beats[number] >= ELEMENTS || close_links[number][3] !== 1'b1))
       fail($sformatf("switch %0d: links closed after beat %0d, chn_valid %b, not inside a snapshot", number,
                      close_beats[number], close_links[number][3]));
     else if (west_point == WEST_IDLE && close_beats[number] != ELEMENTS)
       fail($sformatf("switch %0d: links closed after beat %0d, not after the last", number, close_beats[number]));
-    if (kinds[number] != KIND_RETURN) case (east_point)
+    if (kinds[number] != KIND_RETURN && kinds[number] != KIND_DESCRIPTOR && kinds[number] != KIND_CUT) case (east_point)
       EAST_HELD:
         if (close_links[number][1:0] !== 2'b10)
           fail($sformatf("switch %0d: east valid %b ready %b at the close, not a held word", number,
@@ -1032,7 +1276,19 @@ module mode_switch_tb;
       fail($sformatf("switch %0d: CLUSTER_COUNT %0d after the update, engine model %0d", number, clusters_after,
                      data_mem[D_CLUSTERS]));
 
+    if (kinds[number] != KIND_RETURN && bursts_open[number] < 1)
+      fail($sformatf("switch %0d: no burst open at the close", number));
+    if (kinds[number] == KIND_CUT && cut_updates[1] != cut_updates[0])
+      fail($sformatf("switch %0d: UPDATES %0d after the cut update, %0d while it ran", number, cut_updates[1],
+                     cut_updates[0]));
+    if (kinds[number] == KIND_CUT && (cut_write_cell < 0 || cut_write_element == ELEMENTS - 1))
+      fail($sformatf("switch %0d: last weight write before the reopen to cell %0d element %0d, not inside a cell", number,
+                     cut_write_cell, cut_write_element));
+
     // outcome from the plan change rules
+    if (states_not_cleared[number] != 0)
+      fail($sformatf("switch %0d: %0d burst states differ from the new plan's initial state at the reopen", number,
+                     states_not_cleared[number]));
     if (words_after_close[number] != int'(close_links[number][1]))
       fail($sformatf("switch %0d: %0d words taken after the links closed, %0d offered at the close", number,
                      words_after_close[number], close_links[number][1]));
@@ -1064,6 +1320,12 @@ module mode_switch_tb;
       $display("FIGURE switch %0d %s rewrite of cell %0d from %0.0f to %0.0f ns after the request, reopen %0.0f ns after it",
                number, name, rewritten_cell, rewrite_start - request_time[number], rewrite_end - request_time[number],
                reopen_time[number] - request_time[number]);
+    $display("FIGURE switch %0d %s bursts open at the close %0d, word offered at the close %016h (valid %b), words waiting on the new clock %0d",
+             number, name, bursts_open[number], close_word[number], close_links[number][1], offers_across[number]);
+    if (kinds[number] == KIND_CUT)
+      $display("FIGURE switch %0d %s cut after %0d cells, clock released %0d edges into the next write at %0.1f ns, last write cell %0d element %0d on new edge %0d, updates %0d and %0d",
+               number, name, cut_cells_before, cut_offset, cut_release_time, cut_write_cell, cut_write_element,
+               cut_write_edge, cut_updates[0], cut_updates[1]);
     if (kinds[number] == KIND_ENGINE)
       $display("FIGURE switch %0d %s request %0.0f ns after the busy flag, busy %0d before the point, updates %0d and clusters %0d after",
                number, name, request_time[number] - engine_busy_time, engine_busy_at_point, updates_after,
@@ -1071,162 +1333,75 @@ module mode_switch_tb;
   endtask
 
   // ---------------------------------------------------------------- word checks
-  // Plan words split the east stream into epochs. In each epoch the samples
-  // must be exactly the model's sequence from its first snapshot, in beam
-  // order (snapshot, pass, lane), cut short anywhere. A sample of an earlier
+  // Plan words split the east stream into epochs. A word of an earlier
   // epoch comes from a snapshot complete when the links closed, so its stamp
   // is below the count of those, and the snapshot cut by the close gives
-  // none. Each cell's beam is the model's for the weights the cell holds. A
-  // cell may take the engine's weights at any beam of the engine epoch and
-  // holds one set from the next epoch on. The rewritten cell holds its new
-  // set from the epoch after its switch.
-  int compared   [SWITCHES + 1];
-  int mismatches [SWITCHES + 1];
-  int engine_cells_seen;
-
-  function automatic logic epoch_plan(input int epoch);
-    return epoch == 0 ? 1'b0 : switch_plan_of(epoch - 1);
-  endfunction
+  // none. The words themselves, the weights each cell holds and the burst
+  // states are judged against the reference model from the trace below.
+  task automatic dump_weights(input int epoch);
+    for (int c = 0; c < cells; c++) begin
+      string line;
+      line = "";
+      for (int e = 0; e < ELEMENTS; e++) line = {line, $sformatf(" %08h", weight_memory(c, e))};
+      $display("TRACE weights %0d %0d%s", epoch, c, line);
+    end
+  endtask
 
   task automatic check_words();
     int epoch;
     int plan_words;
     int last_samples;
-    int position;
     int last_stamp [2];
-    int weight_now [MAX_CELLS];
-    int weight_next [MAX_CELLS];
     logic [63:0] previous;
     epoch        = 0;
     plan_words   = 0;
     last_samples = 0;
-    position     = 0;
     previous     = 'x;
     last_stamp   = '{-1, -1};
-    compared     = '{default: 0};
-    mismatches   = '{default: 0};
-    engine_cells_seen = -1;
-    for (int c = 0; c < MAX_CELLS; c++) begin
-      weight_now[c]  = SET_LOADED;
-      weight_next[c] = -1;
-    end
-    if (engine_switch == 0)
-      for (int c = 0; c < cells; c++) weight_next[c] = SET_ENGINE;
 
     foreach (u_east.words[k]) begin
       logic [63:0] word;
       word = u_east.words[k];
+      $display("TRACE word %016h", word);
       if ($isunknown(word)) fail($sformatf("east word %0d has unknown bits: %016h", k, word));
       else if (word === previous) fail($sformatf("east word %0d taken twice: %016h", k, word));
-      else case (word[63:62])
-        2'b10: begin
-          if (word !== {2'b10, switch_plan_of(plan_words), 61'h0})
-            fail($sformatf("plan-change descriptor %0d reads %016h", plan_words, word));
-          if (epoch < SWITCHES)
-            $display("FIGURE epoch %0d last stamps %0d %0d of complete snapshots %0d %0d", epoch, last_stamp[0],
-                     last_stamp[1], complete_snapshots[epoch][0], complete_snapshots[epoch][1]);
-          if (epoch == engine_switch + 1) begin
-            engine_cells_seen = 0;
-            for (int c = 0; c < cells; c++) if (weight_now[c] == SET_ENGINE && weight_next[c] < 0) engine_cells_seen++;
-          end
-          plan_words++;
-          epoch++;
-          position   = 0;
-          last_stamp = '{-1, -1};
-
-          // weight sets from this epoch on
-          if (epoch == rewritten_epoch()) begin
-            weight_now[rewritten_cell]  = SET_REWRITTEN;
-            weight_next[rewritten_cell] = -1;
-          end
-          if (epoch == engine_switch)
-            for (int c = 0; c < cells; c++) weight_next[c] = SET_ENGINE;
-        end
-        2'b00: begin
-          int index;
-          int slot;
-          int beam_cell;
-          int snapshot;
-          logic chan;
-          logic [19:0] stamp;
-          logic [63:0] expected;
-          logic [63:0] expected_next;
-          logic [31:0] beam_now;
-          logic [31:0] beam_next;
+      else if (word[63:62] == 2'b10) begin
+        if (word !== {2'b10, switch_plan_of(plan_words), 61'h0})
+          fail($sformatf("plan-change descriptor %0d reads %016h", plan_words, word));
+        if (epoch < SWITCHES)
+          $display("FIGURE epoch %0d last stamps %0d %0d of complete snapshots %0d %0d", epoch, last_stamp[0],
+                   last_stamp[1], complete_snapshots[epoch][0], complete_snapshots[epoch][1]);
+        plan_words++;
+        epoch++;
+        last_stamp = '{-1, -1};
+      end else if (word[63:62] == 2'b11) begin
+        fail($sformatf("east word of kind 11: %016h", word));
+      end else begin
+        if (epoch < SWITCHES && int'(word[51:32]) >= complete_snapshots[epoch][word[61]])
+          fail($sformatf("east word %0d: stamp %0d of channel %0d, but %0d snapshots were complete at close %0d",
+                         k, word[51:32], word[61], complete_snapshots[epoch][word[61]], epoch));
+        if (word[63:62] == 2'b00) begin
           if (int'(word[51:32]) < last_stamp[word[61]])
             fail($sformatf("east word %0d: stamp %0d of channel %0d after %0d", k, word[51:32], word[61],
                            last_stamp[word[61]]));
-          if (epoch < SWITCHES && int'(word[51:32]) >= complete_snapshots[epoch][word[61]])
-            fail($sformatf("east word %0d: stamp %0d of channel %0d, but %0d snapshots were complete at close %0d",
-                           k, word[51:32], word[61], complete_snapshots[epoch][word[61]], epoch));
           last_stamp[word[61]] = int'(word[51:32]);
           if (epoch == SWITCHES) last_samples++;
-
-          // the model's sample at this place of the epoch
-          index    = position / cells;
-          slot     = position % cells;
-          beam_cell     = (slot % (cells / 16)) * 16 + slot / (cells / 16);
-          chan     = epoch_plan(epoch) ? 1'b0 : 1'(index % 2);
-          stamp    = epoch_plan(epoch) ? 20'(index) : 20'(index / 2);
-          snapshot = pool_of(epoch, index);
-          beam_now = model_beam(weight_now[beam_cell], snapshot, beam_cell);
-          expected = {2'b00, chan, 8'(beam_cell), 1'b0, stamp, beam_now};
-          if (weight_next[beam_cell] >= 0) begin
-            beam_next     = model_beam(weight_next[beam_cell], snapshot, beam_cell);
-            expected_next = {2'b00, chan, 8'(beam_cell), 1'b0, stamp, beam_next};
-            if (word === expected_next && beam_next !== beam_now) begin
-              weight_now[beam_cell]  = weight_next[beam_cell];
-              weight_next[beam_cell] = -1;
-              expected          = expected_next;
-            end else if (word === expected && beam_next !== beam_now && epoch > engine_switch) begin
-              weight_next[beam_cell] = -1;
-            end
-          end
-          compared[epoch]++;
-          if (word !== expected) begin
-            mismatches[epoch]++;
-            if (mismatches[epoch] <= 4)
-              fail($sformatf("beam mismatch, epoch %0d sample %0d (snapshot %0d pool %0d, channel %0d, cell %0d, set %0d), taken at %0.1f ns: %016h, model %016h",
-                             epoch, position, index, snapshot, chan, beam_cell, weight_now[beam_cell], u_east.times[k], word,
-                             expected));
-          end
-          position++;
         end
-        2'b01: fail($sformatf("descriptor %016h where the model opens no burst", word));
-        default: fail($sformatf("east word of kind 11: %016h", word));
-      endcase
+      end
       previous = word;
     end
 
     if (plan_words != SWITCHES) fail($sformatf("%0d plan-change descriptors, expected %0d", plan_words, SWITCHES));
-    if (engine_cells_seen < 0) begin
-      engine_cells_seen = 0;
-      for (int c = 0; c < cells; c++) if (weight_now[c] == SET_ENGINE && weight_next[c] < 0) engine_cells_seen++;
-    end
-    for (int number = 0; number <= SWITCHES; number++) begin
-      $display("FIGURE epoch %0d snapshots %0d, beams compared %0d, mismatches %0d", number,
+    for (int number = 0; number <= SWITCHES; number++)
+      $display("TRACE epoch %0d snapshots %0d complete %0d %0d", number,
                (number < SWITCHES ? epoch_first[number + 1] : u_west.accepted_first) - epoch_first[number],
-               compared[number], mismatches[number]);
-      if (mismatches[number] > 4)
-        fail($sformatf("epoch %0d: %0d beams differ from the model in all", number, mismatches[number]));
-    end
-    $display("FIGURE engine cells with the engine's weights after the update %0d of %0d", engine_cells_seen, cells);
+               number < SWITCHES ? complete_snapshots[number][0] : -1,
+               number < SWITCHES ? complete_snapshots[number][1] : -1);
     $display("FIGURE last_epoch_samples %0d", last_samples);
     if (last_samples != cells * (u_west.accepted_first - epoch_first[SWITCHES]))
       fail($sformatf("%0d samples after the last switch, expected %0d", last_samples,
                      cells * (u_west.accepted_first - epoch_first[SWITCHES])));
-    if (engine_state == ENGINE_SEARCH && engine_cells_seen != 0)
-      fail($sformatf("%0d cells took the engine's weights, but the update was cut in its search", engine_cells_seen));
-    if (engine_state == ENGINE_DONE && engine_cells_seen != cells)
-      fail($sformatf("%0d of %0d cells took the engine's weights after a complete update", engine_cells_seen, cells));
-    if (engine_state == ENGINE_WRITING && (engine_cells_seen <= 0 || engine_cells_seen >= cells))
-      fail($sformatf("%0d of %0d cells took the engine's weights, but the update was cut in its writes",
-                     engine_cells_seen, cells));
   endtask
-
-  function automatic int rewritten_epoch();
-    return rewrite_switch + 1;
-  endfunction
 
   // ---------------------------------------------------------------- run
   initial begin
@@ -1242,6 +1417,7 @@ module mode_switch_tb;
     logic [31:0] data;
     string path;
     int waited;
+    int noise_offset;
     errors       = 0;
     reported     = 0;
     resume_limit = 4000;
@@ -1252,23 +1428,36 @@ module mode_switch_tb;
     void'($value$plusargs("seed=%d", seed));
 
     // model data
-    path = "tests/mode_switch/mode_switch.hex";
+    path = "tests/cases/mode_switch_bursts.hex";
     void'($value$plusargs("data=%s", path));
     data_mem = '{default: 'x};
     $readmemh(path, data_mem);
     if ($isunknown(data_mem[D_TOTAL]) || data_mem[D_TOTAL] == 0 || data_mem[D_TOTAL] > DATA_WORDS ||
-        $isunknown(data_mem[data_mem[D_TOTAL] - 1]) || data_mem[D_SETS] != 3) begin
+        $isunknown(data_mem[data_mem[D_TOTAL] - 1]) || data_mem[D_SETS] != SETS) begin
       fail({"model data ", path, " not read whole"});
       finish_bench();
     end
     cells     = int'(data_mem[D_CELLS]);
     pool_size = int'(data_mem[D_POOL]);
     bank_size = int'(data_mem[D_BANK]);
-    if ($test$plusargs("corrupt_beam")) begin
-      data_mem[data_mem[D_BEAMS] + 5] ^= 32'h0000_0001;
-      $display("INFO: model beam of cell 5 in pool snapshot 0 corrupted");
+    $display("TRACE data %s", path);
+    if ($test$plusargs("corrupt_beam")) $display("TRACE fault corrupt_beam");
+    if ($test$plusargs("wrong_partial")) $display("TRACE fault wrong_partial");
+    noise_init = '{10'h0, 10'h0};
+    for (int k = 0; k < int'(data_mem[D_REG_COUNT]); k++)
+      if (data_mem[data_mem[D_REG_BASE] + 2 * k] == 32'(NOISE_INIT)) begin
+        noise_init[0] = data_mem[data_mem[D_REG_BASE] + 2 * k + 1][9:0];
+        noise_init[1] = data_mem[data_mem[D_REG_BASE] + 2 * k + 1][25:16];
+      end
+    if ($value$plusargs("noise_init_offset=%d", noise_offset)) begin
+      noise_init[0] += 10'(noise_offset);
+      noise_init[1] += 10'(noise_offset);
+      $display("INFO: burst states expected with NOISE_INIT %0d higher", noise_offset);
     end
     draw_points();
+    for (int k = 0; k < SWITCHES; k++) $display("TRACE switch %0d %s", k, kind_name(k));
+    if (int'(data_mem[D_LANES]) != PROBED_LANES)
+      fail($sformatf("model data has %0d lanes, the memory probes cover %0d", data_mem[D_LANES], PROBED_LANES));
 
     // partners are set after their own start values
     #(RESET_MIN);
@@ -1325,12 +1514,21 @@ module mode_switch_tb;
       fail($sformatf("ID reads 0x%08h, the model data has %0d lanes", data, data_mem[D_LANES]));
 
     // registers and weights of the model, then the stream
-    for (int k = 0; k < int'(data_mem[D_REG_COUNT]); k++)
-      apb_write(12'(data_mem[data_mem[D_REG_BASE] + 2 * k]), data_mem[data_mem[D_REG_BASE] + 2 * k + 1]);
+    for (int k = 0; k < int'(data_mem[D_REG_COUNT]); k++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      address = 12'(data_mem[data_mem[D_REG_BASE] + 2 * k]);
+      value   = data_mem[data_mem[D_REG_BASE] + 2 * k + 1];
+      if (address == BURST_FLOOR && $value$plusargs("burst_floor=%d", value))
+        $display("INFO: BURST_FLOOR written as %0d", value);
+      apb_write(address, value);
+    end
     for (int c = 0; c < cells; c++) write_cell(c, SET_LOADED, ELEMENTS, $test$plusargs("corrupt_weight") && c == 7);
     if ($test$plusargs("corrupt_weight")) $display("INFO: weight of cell 7 element 3 written corrupted");
-    apb_write(CTRL, kinds[0] == KIND_ENGINE ? CTRL_RAW | CTRL_ENGINE : CTRL_RAW);
+    if (kinds[0] == KIND_CUT) apb_write(GRID_ORIGIN, data_mem[D_CUT_GRID]);
+    apb_write(CTRL, kinds[0] == KIND_ENGINE || kinds[0] == KIND_CUT ? CTRL_RAW | CTRL_ENGINE : CTRL_RAW);
     ais_cycles(300);
+    dump_weights(0);
     epoch_first[0] = u_west.accepted_first;
     feeding = 1'b1;
 
@@ -1357,10 +1555,51 @@ module mode_switch_tb;
     finish_bench();
   end
 
+  // ---------------------------------------------------------------- faults
+  // A held word changed for one core cycle after the first close with a
+  // word offered.
+  logic [63:0] changed_word;
+
+  initial if ($test$plusargs("change_held")) begin
+    int k;
+    k = 0;
+    forever begin
+      @(posedge clk_probe);
+      if (closes > k) begin
+        if (close_links[k][1] === 1'b1 && kinds[k] != KIND_RETURN) break;
+        k++;
+      end
+    end
+    repeat (2) @(posedge clk_probe);
+    #1ns;
+    changed_word = dmd_data ^ 64'h1;
+    force dmd_data = changed_word;
+    $display("INFO: %0.1f ns: held word changed to %016h for one core cycle", $realtime, changed_word);
+    @(posedge clk_probe);
+    #1ns;
+    release dmd_data;
+  end
+
+`ifndef NETLIST
+  // One descriptor lost at the egress input after the first reopen.
+  initial if ($test$plusargs("drop_descriptor")) begin
+    while (!reopened[0]) @(posedge clk_probe);
+    do @(negedge clk_probe); while (dut.u_egress.descriptor_valid !== 1'b1);
+    force dut.u_egress.descriptor_valid = 1'b0;
+    $display("INFO: %0.1f ns: descriptor %016h dropped at the egress", $realtime, dut.u_egress.descriptor_word);
+    @(negedge clk_probe);
+    release dut.u_egress.descriptor_valid;
+  end
+`endif
+
   task automatic finish_bench();
     counting    = 1'b0;
     phase_watch = 1'b0;
     check_words();
+    $display("TRACE engine %0d %s", engine_switch,
+             engine_state == ENGINE_SEARCH ? "search" : engine_state == ENGINE_WRITING ? "writing" : "done");
+    $display("TRACE rewrite %0d %0d %0d", rewrite_switch, rewritten_cell, data_mem[D_REWRITTEN]);
+    $display("TRACE cut %0d %0d %0d", cut_switch, cut_write_cell, cut_write_element);
     $display("FIGURE west_beats_partner %0d", u_west.accepted);
     $display("FIGURE west_beats_core %0d", core_beats);
     $display("FIGURE east_words_partner %0d", u_east.taken);
@@ -1384,9 +1623,9 @@ module mode_switch_tb;
       fail($sformatf("east link: partner took %0d words, core gave %0d", u_east.taken, core_words));
     errors += u_east.errors + u_apb.errors;
     $display("FIGURE seed %0d errors %0d", seed, errors);
-    if (errors == 0) $display("MODE SWITCH PASS");
+    if (errors == 0) $display("BENCH CHECKS PASS");
     else begin
-      $display("MODE SWITCH FAIL: %0d errors", errors);
+      $display("BENCH CHECKS FAIL: %0d errors", errors);
       $fatal(1, "mode switch test failed");
     end
     $finish;
