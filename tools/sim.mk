@@ -122,13 +122,15 @@ define poppy_fault
 	[ $$status -ne 0 ] && echo "$$last" | grep -q FAIL
 endef
 
-# Every seed draws its own switch points and must pass. Seeds 1 to 5
-# place no switch in the engine's search, so seed 6 is run as well. Seeds
-# run MODE_SWITCH_JOBS at a time and share SIM_THREADS; a seed that leaves
-# no exit status has failed.
-MODE_SWITCH_SEEDS ?= 1 2 3 4 6
+# Every seed draws its own switch points and must pass, seeds 1 to 6 at
+# least. Seeds run MODE_SWITCH_JOBS at a time and share SIM_THREADS; a seed
+# that leaves no exit status has failed. After each simulation the reference
+# model judges the words and weights that the log traces, and its verdict
+# ends the log; a seed passes only when both exit with 0.
+MODE_SWITCH_SEEDS ?= 1 2 3 4 5 6
 MODE_SWITCH_JOBS  ?= 4
 MODE_SWITCH_THREADS = $(shell t=$$(( $(SIM_THREADS) / $(MODE_SWITCH_JOBS) )); [ $$t -gt 0 ] && echo $$t || echo 1)
+MODE_SWITCH_CHECK  := $(PYTHON) model/check_mode_switch.py
 
 # $(1) run name, $(2) file list
 define mode_switch_seeds
@@ -137,10 +139,13 @@ define mode_switch_seeds
 	for seed in $(MODE_SWITCH_SEEDS); do \
 	  rm -f $(SIM_CHECK_DIR)/$(1)_seed$$seed.status; \
 	  ( start=$$(date +%s.%N); \
+	    log=$(SIM_CHECK_DIR)/$(1)_seed$$seed.log; \
 	    poppy sim -f $(2) --top mode_switch_tb --seed $$seed --threads $(MODE_SWITCH_THREADS) \
-	      --build-threads $(MODE_SWITCH_THREADS) +seed=$$seed \
-	      > $(SIM_CHECK_DIR)/$(1)_seed$$seed.log 2>&1; \
-	    echo "$$? $$start $$(date +%s.%N)" > $(SIM_CHECK_DIR)/$(1)_seed$$seed.status ) & \
+	      --build-threads $(MODE_SWITCH_THREADS) +seed=$$seed > $$log 2>&1; \
+	    status=$$?; \
+	    $(MODE_SWITCH_CHECK) $$log > $$log.model 2>&1 || status=$$((status + 2)); \
+	    cat $$log.model >> $$log; \
+	    echo "$$status $$start $$(date +%s.%N)" > $(SIM_CHECK_DIR)/$(1)_seed$$seed.status ) & \
 	  count=$$((count + 1)); \
 	  [ $$count -lt $(MODE_SWITCH_JOBS) ] || { wait; count=0; }; \
 	done; \
@@ -189,17 +194,40 @@ mode-switch-netlist: $(SIM_CHECK_DIR)/mode_switch_netlist.f
 reset-x: $(SIM_CHECK_DIR)/reset_x.f
 	$(call poppy_check,reset_x,$<,reset_x_tb,RESET X PASS,)
 
+# $(1) run name, $(2) extra arguments, $(3) message that the log must hold;
+# the mode-switch bench on seed 1 of the RTL, with the model's verdict
+define mode_switch_fault
+	@mkdir -p $(SIM_CHECK_DIR)
+	@log=$(SIM_CHECK_DIR)/$(1).log; \
+	poppy sim -f $(SIM_CHECK_DIR)/mode_switch_rtl.f --top mode_switch_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	  +seed=$(SIM_SEED) $(2) > $$log 2>&1; \
+	status=$$?; \
+	$(MODE_SWITCH_CHECK) $$log > $$log.model 2>&1 || status=$$((status + 2)); \
+	cat $$log.model >> $$log; \
+	last=$$(grep -h 'PASS$$\|FAIL' $$log | tail -1); \
+	printf '%-28s %-48s exit %d (must fail)\n' $(1) "$$last" $$status; \
+	hits=$$(grep -c -- "$(3)" $$log); \
+	printf '%-28s %d lines with "%s"\n' $(1) $$hits "$(3)"; \
+	[ $$hits -gt 0 ] && [ $$status -ne 0 ] && echo "$$last" | grep -q FAIL
+endef
+
 sim-fault-checks: $(SIM_CHECK_DIR)/mode_switch_rtl.f $(SIM_CHECK_DIR)/reset_x.f
-	$(call poppy_fault,mode_switch_resume_limit,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+resume_limit=500)
-	$(call poppy_fault,mode_switch_ack_first,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+ack_first)
-	$(call poppy_fault,mode_switch_phase_limit,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+min_phase_ns=4.5)
-	$(call poppy_fault,mode_switch_enable_quiet,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+enable_quiet_ns=20)
-	$(call poppy_fault,mode_switch_plain_gate,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+gate_without_latch,seen at the edge)
-	$(call poppy_fault,mode_switch_open_gate,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+vde_gate_open +min_phase_ns=0 +enable_quiet_ns=0,seen at the enable)
-	$(call poppy_fault,mode_switch_bad_beam,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+corrupt_beam,beam mismatch)
-	$(call poppy_fault,mode_switch_bad_weight,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+corrupt_weight,beam mismatch)
-	$(call poppy_fault,mode_switch_late_engine,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+engine_delay=60000,engine update over before the request)
-	$(call poppy_fault,mode_switch_no_data,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+data=tests/mode_switch/missing.hex,not read whole)
+	$(call mode_switch_fault,mode_switch_resume_limit,+resume_limit=500,beams resumed)
+	$(call mode_switch_fault,mode_switch_ack_first,+ack_first,ERROR)
+	$(call mode_switch_fault,mode_switch_phase_limit,+min_phase_ns=4.5,at the core clock)
+	$(call mode_switch_fault,mode_switch_enable_quiet,+enable_quiet_ns=20,limit 20.000 ns)
+	$(call mode_switch_fault,mode_switch_plain_gate,+gate_without_latch,seen at the edge)
+	$(call mode_switch_fault,mode_switch_open_gate,+vde_gate_open +min_phase_ns=0 +enable_quiet_ns=0,seen at the enable)
+	$(call mode_switch_fault,mode_switch_bad_beam,+corrupt_beam,beam mismatch)
+	$(call mode_switch_fault,mode_switch_bad_weight,+corrupt_weight,beam mismatch)
+	$(call mode_switch_fault,mode_switch_late_engine,+engine_delay=60000,engine update over before the request)
+	$(call mode_switch_fault,mode_switch_no_data,+data=tests/mode_switch/missing.hex,not read whole)
+	$(call mode_switch_fault,mode_switch_changed_word,+change_held,changed before it was taken)
+	$(call mode_switch_fault,mode_switch_lost_descriptor,+drop_descriptor,descriptor mismatch)
+	$(call mode_switch_fault,mode_switch_wrong_partial,+wrong_partial,differ from the rule)
+	$(call mode_switch_fault,mode_switch_late_cut,+cut_offset=40,not inside a cell)
+	$(call mode_switch_fault,mode_switch_quiet_bursts,+burst_floor=1023,no burst open at the close)
+	$(call mode_switch_fault,mode_switch_stale_states,+noise_init_offset=1,differ from the new plan's initial state)
 	$(call poppy_fault,reset_x_skip_reset,$(SIM_CHECK_DIR)/reset_x.f,reset_x_tb,+skip_reset)
 
 # ---------------------------------------------------------------- scan shift
