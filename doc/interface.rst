@@ -117,8 +117,10 @@ ports:
 The partial snapshot at the ingress, snapshots waiting in the window and
 words in the egress FIFO that were not yet offered are dropped. The
 dropped partial snapshot is not a framing error. Weights
-and configuration are kept. A CTRL[0] write during a plan change is
-acted on when the change ends.
+and configuration are kept. An engine update in progress ends without
+publishing, and a cell whose weight write it cuts keeps some old and
+some new weights, as the specification's section 6.3 gives. A CTRL[0]
+write during a plan change is acted on when the change ends.
 
 4 Resets against traffic
 ========================

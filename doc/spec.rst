@@ -397,6 +397,20 @@ Directions are accurate to 1/64 of the grid pitch for one source at
 cluster outside a cell is at least 30 dB below the beam's center gain, and
 the gain at a cell center is within 0.5 dB of unity.
 
+A plan change ends an update in progress (section 8.2). Nothing of it
+is published: UPDATES, the directions, their count and IRQ_STATUS[0]
+stay as they were. Cells written before the change hold the update's
+weights and the others their earlier ones. If the change falls inside a
+cell's weight write (section 6.4), the write stops after the last element
+that the engine issued before the flush, and that cell holds the
+update's weights in elements 0 to k and its earlier weights in elements
+k + 1 to 31, where k is 0 to 30. Its valid flag is unchanged. Until the
+cell is written again, by WEIGHT_DATA or by a later update, its beams and
+burst decisions are formed from these mixed weights. The cell and k are
+not visible at the ports, so software that needs whole cells rewrites
+the weights or starts a new update after a plan change that left UPDATES
+unchanged while an update was running.
+
 .. include:: spec_engine.rst
 
 6.4 Weight writes
@@ -472,8 +486,8 @@ A write of CTRL[0] that differs from the active plan, or presetn alone
    every snapshot and word in flight, clears the window, initializes
    every burst state to NOISE_INIT of the new plan (noise) and zero
    (other fields), restarts the time stamps and accumulation (both banks
-   start empty; an engine update in progress ends without writing more
-   weights), and sends one plan-change descriptor.
+   start empty; an engine update in progress ends as section 6.3
+   describes), and sends one plan-change descriptor.
 6. The links reopen 640 cycles after the cycle in which the control unit
    sees the new clock. With the edges of the new clock numbered from 0,
    its leg enable passes the control unit's two-stage synchronizer on
