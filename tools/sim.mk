@@ -122,12 +122,14 @@ define poppy_fault
 	[ $$status -ne 0 ] && echo "$$last" | grep -q FAIL
 endef
 
-# Every seed draws its own switch points and must pass, seeds 1 to 6 at
-# least. Seeds run MODE_SWITCH_JOBS at a time and share SIM_THREADS; a seed
-# that leaves no exit status has failed. After each simulation the reference
-# model judges the words and weights that the log traces, and its verdict
-# ends the log; a seed passes only when both exit with 0.
-MODE_SWITCH_SEEDS ?= 1 2 3 4 5 6
+# Every seed draws its own switch points and must pass. None of seeds 1 to
+# 6 lets the engine update end before its switch, which seed 13 does, so
+# seeds 1 to 16 run. Seeds run MODE_SWITCH_JOBS at a time and share
+# SIM_THREADS; a seed that leaves no exit status has failed. After each
+# simulation the reference model judges the words and weights that the log
+# traces, and its verdict ends the log; a seed passes only when both exit
+# with 0.
+MODE_SWITCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 MODE_SWITCH_JOBS  ?= 4
 MODE_SWITCH_THREADS = $(shell t=$$(( $(SIM_THREADS) / $(MODE_SWITCH_JOBS) )); [ $$t -gt 0 ] && echo $$t || echo 1)
 MODE_SWITCH_CHECK  := $(PYTHON) model/check_mode_switch.py
