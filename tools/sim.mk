@@ -123,7 +123,7 @@ define poppy_fault
 endef
 
 # Every seed draws its own switch points and must pass. None of seeds 1 to
-# 6 lets the engine update end before its switch, which seed 13 does, so
+# 6 lets the engine update end before its switch, which seed 8 does, and
 # seeds 1 to 16 run. Seeds run MODE_SWITCH_JOBS at a time and share
 # SIM_THREADS; a seed that leaves no exit status has failed. After each
 # simulation the reference model judges the words and weights that the log
