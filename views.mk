@@ -31,6 +31,11 @@ VIEW_LAYOUT   = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)
 views: $(VIEW_COPIES) $(VIEW_LAYOUT) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_LIBS)
 	@ls -l $^
 
+# The parasitics and the stand-alone constraints are written by the open
+# timer from the final DEF, as sign-off reads the layout.
+# $(call open_layout,SCRIPT,LOG)
+open_layout = $(OPENROAD) -no_init -no_splash -threads 4 -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+
 # ---------------------------------------------------------------- layout
 $(VIEWS_DIR)/$(DESIGN).odb: $(FINAL_DB)
 	@mkdir -p $(@D)
@@ -66,31 +71,35 @@ $(VIEW_NAMES): $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v
 	@cat $@
 
 # ---------------------------------------------------------------- parasitics
-# The PDK's rules for each RC corner, as sign-off extracts them.
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_DB) $(RC_RULES_DIR)/rules.openrcx.sky130A.%.calibre $(CUT_LEF) \
+# The PDK's rules for each RC corner, as sign-off extracts them, from the
+# final DEF.
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_DEF) $(RC_RULES_DIR)/rules.openrcx.sky130A.%.calibre $(CUT_LEF) \
                                flow/views_parasitics.tcl
 	@mkdir -p $(VIEWS_LOG)
-	INPUT_DB=$(FINAL_DB) RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$*.calibre CUT_LEF=$(CUT_LEF) SPEF_FILE=$@ \
-	  $(call layout,flow/views_parasitics.tcl,$(VIEWS_LOG)/parasitics_$*.log)
+	DEF_FILE=$(FINAL_DEF) RC_CORNER=$* RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$*.calibre \
+	  CUT_LEF=$(CUT_LEF) SPEF_FILE=$@ \
+	  $(call open_layout,flow/views_parasitics.tcl,$(VIEWS_LOG)/parasitics_$*.log)
 
 # ---------------------------------------------------------------- constraints
-# Each mode is written at the slow corner, with its budgets against the
-# arrivals of the final tree.
+# Each mode is written with ss, tt and ff loaded, with its budgets against
+# the arrivals of the final tree.
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/clocks.sdc constraints/ports.sdc \
-                              $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN)_max.spef flow/views_constraints.tcl
+                              $(FINAL_DEF) $(VIEW_SPEF) flow/views_constraints.tcl
 	@mkdir -p $(VIEWS_LOG)
-	MODE=$* INPUT_DB=$(FINAL_DB) SDC_FILE=$< SDC_OUT=$@ SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)_max.spef \
-	  CORNER_CELL_LIB=$(CELL_LIB_DIR)$(lib_ss) \
-	  $(call layout,flow/views_constraints.tcl,$(VIEWS_LOG)/constraints_$*.log)
+	MODE=$* DEF_FILE=$(FINAL_DEF) SDC_FILE=$< SDC_OUT=$@ \
+	  CELL_LIB_ss=$(CELL_LIB_DIR)$(lib_ss) CELL_LIB_tt=$(CELL_LIB_DIR)$(lib_tt) CELL_LIB_ff=$(CELL_LIB_DIR)$(lib_ff) \
+	  SPEF_ss=$(VIEWS_DIR)/$(DESIGN)_$(rc_ss).spef SPEF_tt=$(VIEWS_DIR)/$(DESIGN)_$(rc_tt).spef \
+	  SPEF_ff=$(VIEWS_DIR)/$(DESIGN)_$(rc_ff).spef \
+	  $(call open_layout,flow/views_constraints.tcl,$(VIEWS_LOG)/constraints_$*.log)
+	@grep "^reference " $(VIEWS_LOG)/constraints_$*.log
 	@if grep -nE '^ *source|/(opt|work|var|home|tmp|usr)/|\.(tcl|lib|lef|spef)\b' $@; then \
 	  echo "views: $@ reads or names a file"; rm -f $@; exit 1; fi
 
 # The models are written without the driving cells, which would count
-# into every arc.
-$(MODEL_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.sdc
+# into every arc, and the functional models without the scan ports.
+$(MODEL_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.sdc scripts/model_constraints.py
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell /d' $< > $@
-	@if grep -q set_driving_cell $@; then echo "views: driving cell left in $@"; rm -f $@; exit 1; fi
+	$(PYTHON) scripts/model_constraints.py --mode $* --sdc $< --out $@
 
 # ---------------------------------------------------------------- timing models
 # $(call model_rule,MODE,CORNER)
@@ -109,11 +118,11 @@ endef
 $(foreach pair,$(MODEL_CORNERS),$(eval $(call model_rule,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 # ---------------------------------------------------------------- model against netlist
-# A top over each ais and vde model at ss and ff is timed against the
-# final netlist and its SPEF under the same clocks and port budgets. The
-# model is read with the top's 5 % derate and without it.
+# A top over every model is timed against the final netlist and its SPEF
+# under the same clocks and port budgets. The model is read with the top's
+# 5 % derate and without it.
 COMPARE_DIR     = $(VIEWS_DIR)/compare
-COMPARE_PAIRS   = ais:ss ais:ff vde:ss vde:ff
+COMPARE_PAIRS   = ais:ss ais:tt ais:ff vde:ss vde:tt vde:ff shift:ss
 COMPARE_FILES   = $(foreach pair,$(COMPARE_PAIRS),$(COMPARE_DIR)/$(subst :,_,$(pair)).done)
 COMPARE_SCRIPTS = scripts/views_compare.tcl scripts/views_compare.py
 
@@ -126,7 +135,7 @@ compare_session = KIND=$(1) MODE=$(2) CORNER=$(3) DERATE=$(4) MODEL_LIB=$(5) OUT
 .PHONY: views-compare views-compare-fault
 
 views-compare: $(COMPARE_FILES)
-	$(PYTHON) scripts/views_compare.py --dir $(COMPARE_DIR) --out $(COMPARE_DIR)/compare.txt
+	$(PYTHON) scripts/views_compare.py --dir $(COMPARE_DIR) --pairs $(COMPARE_PAIRS) --out $(COMPARE_DIR)/compare.txt
 
 # $(call compare_rule,MODE,CORNER)
 define compare_rule
@@ -143,18 +152,29 @@ endef
 
 $(foreach pair,$(COMPARE_PAIRS),$(eval $(call compare_rule,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
-# The ais ss netlist reading against the ff model must fail the comparison.
-views-compare-fault: $(COMPARE_DIR)/ais_ss.done
-	@rm -rf $(COMPARE_DIR)/fault && mkdir -p $(COMPARE_DIR)/fault
+# The ais ss netlist reading must fail the comparison against the ff
+# model, and against an ss model that times scan_in[0] as dmd_ready.
+views-compare-fault: $(COMPARE_DIR)/ais_ss.done scripts/readback_spoil.py
+	@rm -rf $(COMPARE_DIR)/fault $(COMPARE_DIR)/fault_scan && mkdir -p $(COMPARE_DIR)/fault $(COMPARE_DIR)/fault_scan
 	cp $(COMPARE_DIR)/slack_netlist_ais_ss_d1.tsv $(COMPARE_DIR)/registers_ais_ss_d1.tsv \
 	  $(COMPARE_DIR)/reference_ais_ss.tsv $(COMPARE_DIR)/fault/
 	$(call compare_session,model,ais,ss,1,$(VIEWS_DIR)/$(DESIGN)_ais_ff.lib,$(COMPARE_DIR)/fault)
 	$(call compare_session,model,ais,ss,0,$(VIEWS_DIR)/$(DESIGN)_ais_ff.lib,$(COMPARE_DIR)/fault)
-	@if $(PYTHON) scripts/views_compare.py --dir $(COMPARE_DIR)/fault --modes ais --corners ss \
+	@if $(PYTHON) scripts/views_compare.py --dir $(COMPARE_DIR)/fault --pairs ais:ss \
 	    --out $(COMPARE_DIR)/fault/compare.txt > $(COMPARE_DIR)/fault/compare.log 2>&1; then \
 	  echo "views-compare-fault: the ff model passed against the ss netlist"; exit 1; fi
 	@tail -1 $(COMPARE_DIR)/fault/compare.log
 	@grep -q "VIEWS COMPARE FAIL" $(COMPARE_DIR)/fault/compare.log
+	cp $(COMPARE_DIR)/slack_netlist_ais_ss_d1.tsv $(COMPARE_DIR)/registers_ais_ss_d1.tsv \
+	  $(COMPARE_DIR)/reference_ais_ss.tsv $(COMPARE_DIR)/fault_scan/
+	$(PYTHON) scripts/readback_spoil.py lib-arcs $(VIEWS_DIR)/$(DESIGN)_ais_ss.lib \
+	  $(COMPARE_DIR)/fault_scan/scan_arc.lib 'scan_in[0]' dmd_ready
+	$(call compare_session,model,ais,ss,1,$(COMPARE_DIR)/fault_scan/scan_arc.lib,$(COMPARE_DIR)/fault_scan)
+	$(call compare_session,model,ais,ss,0,$(COMPARE_DIR)/fault_scan/scan_arc.lib,$(COMPARE_DIR)/fault_scan)
+	@if $(PYTHON) scripts/views_compare.py --dir $(COMPARE_DIR)/fault_scan --pairs ais:ss \
+	    --out $(COMPARE_DIR)/fault_scan/compare.txt > $(COMPARE_DIR)/fault_scan/compare.log 2>&1; then \
+	  echo "views-compare-fault: a scan arc in the functional model passed"; exit 1; fi
+	@grep "scan_in .*MISS (a scan path through the functional model)" $(COMPARE_DIR)/fault_scan/compare.log
 
 # ---------------------------------------------------------------- read-back
 # Each view is read once by the open tool that consumes it. The database
@@ -163,7 +183,7 @@ views-compare-fault: $(COMPARE_DIR)/ais_ss.done
 # one that reads the nom SPEF.
 READBACK_DIR     = $(VIEWS_DIR)/readback
 READBACK_FAULT   = $(READBACK_DIR)/fault
-READBACK_TIMING  = ais:ss ais:ff vde:ss vde:ff shift:ss ais:tt
+READBACK_TIMING  = ais:ss ais:ff vde:ss vde:ff shift:ss shift:ff ais:tt
 READBACK_MODELS  = $(subst :,_,$(MODEL_CORNERS))
 READBACK_VIEWS   = $(VIEW_COPIES) $(VIEW_LAYOUT) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_LIBS)
 FINAL_NETLIST    = $(BUILD)/final/$(DESIGN).v

@@ -23,10 +23,12 @@ Each figure below names the run and the commit that made it.
 ``make views`` builds every view from the final layout database, the
 repository and the installed tools, into build/illampu_bf/views/.
 ``make views-readback`` reads each view back with the open tool that
-consumes it, and ``make views-compare`` times a top over each ais and vde
-model against the final netlist and its SPEF. Run v3 built, read and
-compared them within whole sign-off run s9 (commit 5224629), and the record
-Hand-off views gives the figures of v3 and of v2, the views of release 1.1. The table lists the files.
+consumes it, and ``make views-compare`` times a top over every timing
+model (ais and vde at ss, tt and ff, shift at ss) against the final
+netlist and its SPEF. Run v4 built, read and compared them from the layout
+of whole sign-off run s9 (release 1.2, commit 5224629) with the view
+scripts of release 1.3, and the record Hand-off views gives its figures
+beside those of v3 and v2. The table lists the files.
 
 =====================  ========================================  ==================================================
 View                   File                                      Content
@@ -44,7 +46,9 @@ Scan chain order       illampu_bf_scan_chains.txt                every chain's p
 =====================  ========================================  ==================================================
 
 The SPEF goes with the physical netlist, because it names the antenna
-diodes, which the logical netlist leaves out.
+diodes, which the logical netlist leaves out. It is extracted from the
+final DEF as sign-off extracts it, and equals the sign-off command's own
+SPEF of the same layout but for its date line (run v4).
 
 2 Pins
 ======
@@ -120,15 +124,39 @@ scan_clk    40.000 ns   1.20 ns             0.05 ns
 ==========  ==========  ==================  =================
 
 The constraints count every delay of a clock from the clock pin of one
-register, the one whose arrival (midway between early and late) lies
-nearest the mean over the clock's rising-edge registers. A partner meets
-its budget when its own registers see the same edge, that is, when its
-clock latency is balanced to the block's mean arrival. A partner clocked
-with less latency gains the difference for setup and must add it as hold
-margin, since the smallest delay at the port is 0 ns. The written
-constraints of the views stand alone and hold the budgets as numbers
-against the register chosen at ss, which moves setup slack at ff by 6 ps
-(run v1).
+register, the reference pin, whose arrival (midway between early and
+late) lies nearest the mean over the clock's rising-edge registers. The
+written constraints name that pin in each ``set_input_delay`` and
+``set_output_delay`` (``-reference_pin``), so a stand-alone timer counts
+the budget from the pin's propagated arrival, late for the largest delay
+and early for the smallest, with the constraints' derates and no
+reconvergence credit, as sign-off does. Sign-off chooses the pin at each
+corner on its own. The views are written with ss, tt and ff loaded, and
+name the pin nearest the mean at all three, which lies within 4 ps of each
+corner's mean. In ais and vde scan_clk reaches no register, so its
+budgets count from the clock's edge. The table gives the pins of run v4
+and their arrival against the mean at each corner.
+
+=========  =========  ==========================================================  ==================
+Clock      Modes      Reference pin                                               ss / tt / ff (ps)
+=========  =========  ==========================================================  ==================
+clk_ais    ais        ``u_engine.coef_im[3][14]$_DFFE_PP_/CLK``                   +4.0 / +1.3 / -4.0
+clk_vde    vde        ``u_engine.coef_im[3][14]$_DFFE_PP_/CLK``                   +4.0 / +1.3 / -4.0
+pclk       ais, vde   ``u_regs.u_status.destination_data[17]$_DFFE_PN0P_/CLK``    +0.8 / -0.6 / -1.0
+scan_clk   shift      ``u_egress.dmd_data[54]$_DFFE_PN0P_/CLK``                   -0.1 / +3.4 / -3.3
+=========  =========  ==========================================================  ==================
+
+A top that times the block's netlist with these constraints must
+propagate its clocks into the block, so that the reference pin sees the
+block's own tree, and apply the block's derates to it. A partner meets its
+budget when its own registers see the same edge as the reference pin,
+that is, when its clock latency is balanced to the block's mean arrival.
+A partner clocked with less latency gains the difference for setup and
+must add it as hold margin, since the smallest delay at the port is 0 ns.
+Read so, with the hand-off SPEF, every port group's worst setup and hold
+path in ais, vde and shift at ss and ff is the one that sign-off's own reading of the layout finds, with
+the same start and end, within 4.3 ps of its slack, and the worst setup
+and hold of each mode and corner are within 4.5 ps of sign-off's (run v4).
 
 4 Clocks
 ========
@@ -199,13 +227,19 @@ The models carry sign-off's derates in their setup, hold, period and
 pulse-width arcs, and none in their clock-to-output and clock tree path
 arcs. A top applies ``set_timing_derate -early 0.95`` and ``-late 1.05``
 to cell and net delays, the block instance included, and no further
-derate to the block's check arcs. Read so, every functional port group of
-the models agreed with the final netlist and its SPEF within 8 ps, in ais
-and vde at ss and ff (run v3; 11 ps in v2). Without the top's derate the outputs read
-0.10 to 0.37 ns optimistic. The models have no driving cells, so the top
-applies its own. In ais and vde the scan ports' bounds ignore clock
-latency, which a model's arcs contain, so a top times scan_in and scan_out
-with the shift model.
+derate to the block's check arcs. Read so, every port group of every
+model agreed with the final netlist and its SPEF within 11 ps, in ais and
+vde at ss, tt and ff and in shift at ss (run v4). Without the top's derate
+the outputs read 0.10 to 0.37 ns optimistic. The models have no driving
+cells, so the top applies its own.
+
+The ais and vde models have no timing arc on ``scan_in`` and
+``scan_out``. In those modes scan_en holds every scan flop on its D
+input, and the block's own constraints bound the scan ports without
+clock latency, which a Liberty arc always contains. A top over a
+functional model therefore sees no scan path, and times scan_in and
+scan_out with the shift model, whose scan groups agreed with the netlist
+within 10 ps at ss (run v4).
 
 5 Clock synthesizer keep-out
 ============================

@@ -45,6 +45,41 @@ def lib_delete(lines, pin):
     sys.exit(f"readback_spoil: pin {pin} group does not close")
 
 
+def lib_pin_range(lines, pin):
+    start = next((index for index, line in enumerate(lines) if re.match(rf'\s*pin\s*\(\s*"?{re.escape(pin)}"?\s*\)', line)), None)
+    if start is None:
+        sys.exit(f"readback_spoil: no pin {pin}")
+    depth = 0
+    for index in range(start, len(lines)):
+        depth += lines[index].count("{") - lines[index].count("}")
+        if depth == 0 and index > start:
+            return start, index
+    sys.exit(f"readback_spoil: pin {pin} group does not close")
+
+
+# The timing groups of one pin are copied into another, which then takes
+# the same arcs.
+def lib_arcs(lines, pin, source):
+    start, end = lib_pin_range(lines, source)
+    arcs = []
+    index = start + 1
+    while index < end:
+        if re.match(r"\s*timing\s*\(\s*\)", lines[index]):
+            depth = 0
+            first = index
+            while True:
+                depth += lines[index].count("{") - lines[index].count("}")
+                if depth == 0 and index > first:
+                    break
+                index += 1
+            arcs.extend(lines[first:index + 1])
+        index += 1
+    if not arcs:
+        sys.exit(f"readback_spoil: pin {source} has no timing group")
+    start, end = lib_pin_range(lines, pin)
+    return lines[:end] + arcs + lines[end:]
+
+
 def sdc_period(lines, clock, period):
     pattern = re.compile(rf"(create_clock -name {re.escape(clock)} -period )\S+")
     changed = [pattern.sub(rf"\g<1>{period}", line) for line in lines]
@@ -74,8 +109,8 @@ def gds_rename(source, target, name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("lef-move", "lef-delete", "lib-delete", "sdc-period", "verilog-delete",
-                                         "gds-rename"))
+    parser.add_argument("kind", choices=("lef-move", "lef-delete", "lib-delete", "lib-arcs", "sdc-period",
+                                         "verilog-delete", "gds-rename"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("name")
@@ -93,6 +128,8 @@ def main():
         lines = lef_delete(lines, args.name)
     elif args.kind == "lib-delete":
         lines = lib_delete(lines, args.name)
+    elif args.kind == "lib-arcs":
+        lines = lib_arcs(lines, args.name, args.value)
     elif args.kind == "sdc-period":
         lines = sdc_period(lines, args.name, args.value)
     else:

@@ -96,15 +96,31 @@ if {$derate} {
 }
 
 # ---------------------------------------------------------------- mode
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Each mode is set as its own constraints set it. In shift mode scan_clk
+# alone reaches the core and the APB registers, and the tester drives
+# every port against it.
+if {$mode == "shift"} {
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  set link_clock scan_clk
+  set apb_clock  scan_clk
+  set period     8.680
+  set west_delay 16.0
+  set east_delay 16.0
+  set apb_delay  16.0
+} else {
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set apb_clock  pclk
+  set apb_delay  8.0
+}
 if {$mode == "ais"} {
   set link_clock clk_ais
   set period     8.680
   set west_delay 3.9
   set east_delay 4.7
   set idle_leg   C1
-} else {
+} elseif {$mode == "vde"} {
   set link_clock clk_vde
   set period     9.765
   set west_delay 4.4
@@ -114,15 +130,22 @@ if {$mode == "ais"} {
 
 # The idle leg is cut at the merge cell as the mode's own constraints cut
 # it. The model carries that cut in its arcs.
-if {$kind == "netlist"} {
+if {$kind == "netlist" && $mode != "shift"} {
   set_disable_timing -from $idle_leg -to X [get_cells ${block}u_clkrst.u_plan_mux.u_merge]
 }
 
-# Crossings between the core and APB, bounded as in the mode's constraints
-set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks $link_clock]
-set_max_delay $period -ignore_clock_latency -from [get_clocks $link_clock] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks $link_clock]
-set_false_path -hold -from [get_clocks $link_clock] -to [get_clocks pclk]
+# Crossings, bounded as in the mode's constraints
+if {$mode == "shift"} {
+  set_max_delay $period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {clk_ais clk_vde}]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks {clk_ais clk_vde}] -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_ais clk_vde}]
+  set_false_path -hold -from [get_clocks {clk_ais clk_vde}] -to [get_clocks scan_clk]
+} else {
+  set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks $link_clock]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks $link_clock] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks $link_clock]
+  set_false_path -hold -from [get_clocks $link_clock] -to [get_clocks pclk]
+}
 
 # ---------------------------------------------------------------- port groups
 set groups [dict create \
@@ -135,7 +158,7 @@ set groups [dict create \
   scan_in  [get_ports {scan_in[*]}] \
   scan_out [get_ports {scan_out[*]}]]
 set group_clock [dict create west_in $link_clock west_out $link_clock east_in $link_clock \
-  east_out $link_clock apb_in pclk apb_out pclk scan_in scan_clk scan_out scan_clk]
+  east_out $link_clock apb_in $apb_clock apb_out $apb_clock scan_in scan_clk scan_out scan_clk]
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [get_ports {chn_ready chn_plan}]
@@ -163,7 +186,7 @@ proc rising_arrival {pin clock} {
 }
 
 set reference_file [file join $out_dir reference_${mode}_$::env(CORNER).tsv]
-set budget_clocks [list $link_clock pclk scan_clk]
+set budget_clocks [lsort -unique [list $link_clock $apb_clock scan_clk]]
 if {$kind == "netlist"} {
   set written [open $::env(VIEW_SDC) r]
   set text [read $written]
@@ -222,19 +245,30 @@ budget_in  [dict get $groups west_in]  $link_clock $west_delay
 budget_out [dict get $groups west_out] $link_clock $west_delay
 budget_in  [dict get $groups east_in]  $link_clock $east_delay
 budget_out [dict get $groups east_out] $link_clock $east_delay
-budget_in  [dict get $groups apb_in]   pclk 8.0
-budget_out [dict get $groups apb_out]  pclk 8.0
+budget_in  [dict get $groups apb_in]   $apb_clock $apb_delay
+budget_out [dict get $groups apb_out]  $apb_clock $apb_delay
 budget_in  [dict get $groups scan_in]  scan_clk 16.0
 budget_out [dict get $groups scan_out] scan_clk 16.0
 
-# Asynchronous inputs and the scan ports, as the mode's constraints bound them
+# Asynchronous inputs and the scan ports, as the mode's constraints bound
+# them. In shift mode the tester drives the resets and acknowledges too.
 set async_inputs [get_ports {chn_plan_ack dmd_plan_ack rst_n presetn}]
-set_max_delay $period -ignore_clock_latency -from $async_inputs
-set_false_path -hold -from $async_inputs
-set_max_delay [expr {16.0 + $period}] -ignore_clock_latency -from [dict get $groups scan_in]
-set_false_path -hold -from [dict get $groups scan_in]
-set_max_delay [expr {16.0 + $period}] -ignore_clock_latency -to [dict get $groups scan_out]
-set_false_path -hold -to [dict get $groups scan_out]
+if {$mode == "shift"} {
+  budget_in $async_inputs scan_clk 16.0
+} else {
+  set_max_delay $period -ignore_clock_latency -from $async_inputs
+  set_false_path -hold -from $async_inputs
+}
+
+# The functional models carry no scan arc. Their reading leaves the scan
+# ports to the budgets alone, so that a scan path there can only come from
+# an arc of the model, and not from a bound that ends at its pin.
+if {$mode != "shift" && $kind == "netlist"} {
+  set_max_delay [expr {16.0 + $period}] -ignore_clock_latency -from [dict get $groups scan_in]
+  set_false_path -hold -from [dict get $groups scan_in]
+  set_max_delay [expr {16.0 + $period}] -ignore_clock_latency -to [dict get $groups scan_out]
+  set_false_path -hold -to [dict get $groups scan_out]
+}
 
 # ---------------------------------------------------------------- register arrivals
 # Early and late rising arrival at the clock pins of the registers behind
@@ -324,7 +358,7 @@ close $result
 # ---------------------------------------------------------------- clock latency
 # With the model, the internal latency is that of its clock tree path arcs
 with_output_to_variable text [list report_clock_latency -include_internal_latency -digits 4 \
-  -clock [list $link_clock pclk]]
+  -clock [lsort -unique [list $link_clock $apb_clock]]]
 set latency [open [file join $out_dir latency_${tag}.rpt] w]
 puts $latency $text
 close $latency
