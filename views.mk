@@ -176,6 +176,40 @@ views-compare-fault: $(COMPARE_DIR)/ais_ss.done scripts/readback_spoil.py
 	  echo "views-compare-fault: a scan arc in the functional model passed"; exit 1; fi
 	@grep "scan_in .*MISS (a scan path through the functional model)" $(COMPARE_DIR)/fault_scan/compare.log
 
+# ---------------------------------------------------------------- hand-off against sign-off
+# Each port group's worst path, read as the sign-off session reads the
+# layout and as a stand-alone timer reads the hand-off views, at one
+# corner per session. A report for the record, and no check.
+PATHS_DIR   = $(VIEWS_DIR)/paths
+PATHS_PAIRS = ais:ss ais:ff vde:ss vde:ff shift:ss shift:ff
+
+# $(call paths_session,KIND,MODE,CORNER,SDC,TOOL)
+paths_session = KIND=$(1) MODE=$(2) CORNER=$(3) SDC=$(4) CELL_LIB=$(CELL_LIB_DIR)$(lib_$(3)) \
+  SPEF=$(VIEWS_DIR)/$(DESIGN)_$(rc_$(3)).spef DEF_FILE=$(FINAL_DEF) NETLIST=$(VIEWS_DIR)/$(DESIGN)_physical.v \
+  OUT_FILE=$(PATHS_DIR)/$(1)_$(2)_$(3).tsv \
+  $(5) -no_init -no_splash -threads 4 -exit scripts/views_paths.tcl > $(PATHS_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+  || { tail -n 20 $(PATHS_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+
+PATHS_FILES = $(foreach pair,$(PATHS_PAIRS),$(PATHS_DIR)/$(subst :,_,$(pair)).done)
+
+.PHONY: views-paths
+
+views-paths: $(PATHS_FILES) scripts/views_paths.py
+	$(PYTHON) scripts/views_paths.py --dir $(PATHS_DIR) --pairs $(PATHS_PAIRS) --out $(PATHS_DIR)/paths.txt
+
+# $(call paths_rule,MODE,CORNER)
+define paths_rule
+$(PATHS_DIR)/$(1)_$(2).done: $(VIEWS_DIR)/$(DESIGN)_$(1).sdc $(VIEWS_DIR)/$(DESIGN)_physical.v \
+                             $(VIEWS_DIR)/$(DESIGN)_$(rc_$(2)).spef $(FINAL_DEF) scripts/views_paths.tcl $(VIEW_NAMES)
+	@mkdir -p $(PATHS_DIR)
+	@rm -f $$@
+	@$$(call paths_session,signoff,$(1),$(2),constraints/$(1).sdc,$$(OPENROAD))
+	@$$(call paths_session,handoff,$(1),$(2),$(VIEWS_DIR)/$(DESIGN)_$(1).sdc,$$(STA))
+	@touch $$@
+endef
+
+$(foreach pair,$(PATHS_PAIRS),$(eval $(call paths_rule,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
 # ---------------------------------------------------------------- read-back
 # Each view is read once by the open tool that consumes it. The database
 # copy is written in a schema that openroad does not read, so it is held
