@@ -154,9 +154,10 @@ that is, when its clock latency is balanced to the block's mean arrival.
 A partner clocked with less latency gains the difference for setup and
 must add it as hold margin, since the smallest delay at the port is 0 ns.
 Read so, with the hand-off SPEF, every port group's worst setup and hold
-path in ais, vde and shift at ss and ff is the one that sign-off's own reading of the layout finds, with
-the same start and end, within 4.3 ps of its slack, and the worst setup
-and hold of each mode and corner are within 4.5 ps of sign-off's (run v4).
+path in ais, vde and shift at ss and ff is the one that sign-off's own
+reading of the layout finds, with the same start and end, within 4.3 ps of
+its slack, so the worst setup and hold of each mode and corner are within
+4.3 ps of sign-off's (run v4).
 
 4 Clocks
 ========
@@ -358,31 +359,38 @@ The partial snapshot, the window and the words not yet offered are
 dropped. Weights and configuration are kept. The acknowledges are levels
 taken by synchronizers and may change at any time, and a partner with no
 clock to change may tie its acknowledge to the plan output. The
-mode-switch test ran five seeds of twelve switches each, alternately to
-VDE and to AIS, while beams were streaming, with every cell's weights
-loaded and every beam sample after each resume compared with the
-reference model. Its points include a switch during an engine update,
-one during WEIGHT_DATA writes, one with the east link held by
-``dmd_ready`` low, and a switch back requested while the previous switch
-settles. The table gives its figures (Mode-switch results).
+mode-switch test ran sixteen seeds of fourteen switches each, alternately
+to VDE and to AIS, while beams were streaming and bursts were opening and
+closing on many cells of both plans, with every cell's weights loaded.
+Every east-link word after each switch (beam samples, burst descriptors
+and plan-change words) was compared with the reference model, and every
+word once offered stayed unchanged until it was taken. Its points include
+a switch during an engine update, one that stops the old clock inside an
+engine cell write, one during WEIGHT_DATA writes, one with a burst
+descriptor held by ``dmd_ready`` low, one with the east link held, and a
+switch back requested while the previous switch settles. The table gives
+its figures (Mode-switch results).
 
 ============  =============  ================  =====================  =========================
 Direction     Reopen edge    Beams resume      Shortest clk_core      Run
                              (cycles)          phase (ns)
 ============  =============  ================  =====================  =========================
-AIS to VDE    644            687               4.340                  mode switch of 1079a61,
-VDE to AIS    644            739 to 740        4.340                  RTL and final netlist of
-Switch back   644            1,412 to 1,451    4.340                  940bc1c's layout
-while settling
+Either way    644            687 to 740        4.340                  mode switch of 80ac96c,
+Switch back   644            1,412 to 1,451    4.340                  RTL and final netlist of
+while settling                                                        run s9 (5224629)
 Limit         644            4,000             4.34                   specification
 ============  =============  ================  =====================  =========================
 
 The switch-back row counts from the first edge of the first switch's
-clock through the second switch. All 30,304 beam samples compared equal
-the model's. Both runs are in zero delay. No switch met a full window, a
-reset or a CTRL write of the same plan during the change, and bursts are
-held off by the detection floor, so no burst descriptor is in flight at a
-switch.
+clock through the second switch. All 155,152 beam samples, 11,686 burst
+descriptors and 224 plan-change words equalled the model's. A switch that
+ends an engine update publishes nothing, and may leave one cell with new
+weights in its first elements and old ones in the rest, whose beams use
+those mixed weights until the cell is written again (specification,
+section 6.3). Software therefore rewrites the weights, or starts a new
+update, after a plan change that left UPDATES unchanged while an update
+was running. Both runs are in zero delay. No switch met a full window, a
+reset or a CTRL write of the same plan during the change.
 
 8 Scan
 ======

@@ -626,3 +626,16 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.22
      - signoff8.rst, power2.rst, views.rst
+   * - v4
+     - 451c8cc on the layout of 5224629 (s9)
+     - 3
+     - hand-off views rebuilt, read back and compared; SPEF equal to sign-off's, port groups within 4.3 ps of sign-off; release 1.3
+     - 97,632
+     - 109,403
+     - +0.173 / +0.628 (hand-off reading)
+     - 0
+     - +0.453 (ss), +0.050 (ff, shift)
+     - not rerun
+     - not rerun
+     - 1.22
+     - views.rst

@@ -1,13 +1,16 @@
 .. ============================================================================
-.. views.rst : hand-off views of the final layout, runs v2 and v3
+.. views.rst : hand-off views of the final layout, runs v2 to v4
 .. ============================================================================
 
 ==================================
-Hand-off views, runs v2 and v3
+Hand-off views, runs v2 to v4
 ==================================
 
 Sections 1 to 5 record run v2, the views of release 1.1. Section 6
 records run v3, the views of release 1.2, read and compared the same way.
+Section 7 records run v4, the views of release 1.3 on the layout of
+release 1.2, whose parasitics and constraints now time the block as
+sign-off does, and whose comparison covers every model.
 
 Run v2 built the hand-off views with ``make views`` from the final layout
 of whole sign-off run s8, a clean checkout of commit 67d4c12, whose layout
@@ -261,7 +264,8 @@ shift  ss      +5.779      +0.398
 =====  ======  ==========  ==========
 
 Sign-off run s9 read +0.177 ns of setup in ais at ss on the same layout,
-134 ps more than the hand-off views give. The difference was not traced.
+134 ps more than the hand-off views give. Run v4 traced the difference
+(section 7.1).
 
 6.2 Models against the netlist
 ------------------------------
@@ -299,3 +303,163 @@ vde      ff      clk_vde    1.420 / 1.497        1.419 / 1.498        0, 0
 =======  ======  =========  ===================  ===================  ==========
 
 The open points of section 4 hold for v3 as well.
+
+7 Run v4, release 1.3
+=====================
+
+Run v4 built, read back and compared the views from the final layout of
+whole sign-off run s9 (commit 5224629) with the view scripts of commit
+673df3e, in a fresh clone of commit de3dbdc: ``make views views-readback
+views-compare views-readback-fault views-compare-fault`` (10 minutes at
+four jobs), and ``make views-paths`` after the clone was brought to commit
+451c8cc, which adds that target. The layout stages were not rerun. Every read-back passed, every model agreed
+with the netlist within 11 ps, and every spoiled view and model failed as
+required.
+
+7.1 Cause of the v3 difference
+------------------------------
+
+The worst setup path of the v3 hand-off reading in ais at ss was not a
+port path. It ran from ``u_sequencer.g_lane[1].u_lane.u_product_re.total1[16]``
+to ``accumulator_re[35]`` of the same lane, at +0.043 ns, where sign-off
+reads +0.180 ns. Read with the v3 constraints and sign-off's own SPEF of
+the same layout, the path gave +0.180 ns and the whole reading +0.180 ns
+of setup and +0.453 ns of hold, which are sign-off's figures. The
+difference therefore lay in the parasitics. The table gives the path in
+both readings, in ns.
+
+=================================  ==============  ==============  ==========
+Part of the path                   v3 SPEF         Sign-off SPEF   Difference
+=================================  ==============  ==============  ==========
+Launch clock at the register       4.3203          4.3533          -33 ps
+Data arrival                       12.1518         12.0481         +104 ps
+Capture clock at the register      12.5800         12.6082         -28 ps
+Reconvergence credit               0.3501          0.3531          -3 ps
+Setup time                         0.4750          0.4732          +2 ps
+Slack                              +0.0433         +0.1800         -137 ps
+=================================  ==============  ==============  ==========
+
+The v3 SPEF, written by the router's own extractor, gave the short nets of
+the path about 7 % more capacitance (the launch register's Q net 16.8
+against 15.5 fF) and the long trunk net of ``clock_trunk_12_fan_buffer``
+11 % less (213 against 240 fF). It held 4.93 million coupling
+capacitances in 240 MB, against 3.17 million in 184 MB. The router's
+extractor gave the same file from the database or from the DEF, and with
+or without a process corner defined. The open timer's extraction of the
+final DEF with the same rules and cut resistances is the sign-off SPEF of
+s9 byte for byte, but for its date line, at all three RC corners.
+
+The v3 constraints also named other reference pins than sign-off: for
+clk_ais ``u_covariance.write_re[5]`` against sign-off's
+``u_covariance.capture[0][721]``, and for pclk
+``u_regs.u_status.destination_data[56]`` against ``u_regs.apb_prdata[13]``.
+They were written in the router, which lacks the timer's inner commands,
+and there the sign-off helper ranks the registers by its reduced rule. On
+the ``dmd_ready`` path that moved the launch reference from 4.2597 to
+4.2101 ns. The fix is the same for both: the parasitics and the
+constraints are written by the open timer from the final DEF. The
+constraints are written with ss, tt and ff loaded, so that one pin serves
+every corner. The pins and their offsets from each corner's mean stand in
+the integration notes (section 3); the largest offset is 4.0 ps.
+
+7.2 Port groups against sign-off
+--------------------------------
+
+``make views-paths`` reads each port group's worst setup and hold path
+twice at each corner: once as the sign-off session reads the layout (the
+DEF, the mode's own constraints, one corner and the extracted SPEF), and
+once as a stand-alone timer reads the hand-off views (the physical
+netlist, the written constraints and the SPEF). Both readings found the
+same start and end point for every group, and the worst slacks of the
+first equal those of the sign-off report of s9. The table gives the
+largest difference of each mode and corner over all port groups and the
+whole design, hand-off minus sign-off, in ps.
+
+=====  ======  ========  =============  =============  ====================
+Mode   Corner  Paths     Setup          Hold           Worst setup / hold,
+                                                       sign-off (ns)
+=====  ======  ========  =============  =============  ====================
+ais    ss      17        4.3            3.9            +0.177 / +0.453
+ais    ff      17        4.2            3.8            +2.505 / +0.137
+vde    ss      17        4.3            3.9            +0.633 / +0.453
+vde    ff      17        4.2            3.8            +2.960 / +0.137
+shift  ss      20        0.2            0.2            +5.781 / +0.453
+shift  ff      20        3.5            3.2            +7.720 / +0.053
+=====  ======  ========  =============  =============  ====================
+
+In ais and vde the scan and asynchronous groups have no hold path, since
+their hold is not checked. Every remaining difference is the offset of
+the hand-off reference pin from the mean at that corner, where sign-off
+takes the pin nearest that corner's mean: +4.0 ps for clk_ais and clk_vde
+at ss moves every link path by 4.2 ps, and -3.3 ps for scan_clk at ff
+every shift path by 3.5 ps. Paths between registers agree exactly.
+
+7.3 Read-back
+-------------
+
+The table gives the timing read by sta from the written SDC, the physical
+netlist and the SPEF, in ns, beside sign-off's report of s9.
+
+=====  ======  ====================  ====================
+Mode   Corner  Hand-off, v4          Sign-off, s9
+               setup / hold          setup / hold
+=====  ======  ====================  ====================
+ais    ss      +0.173 / +0.453       +0.177 / +0.453
+ais    tt      +1.816 / +0.233       +1.818 / +0.233
+ais    ff      +2.509 / +0.137       +2.505 / +0.137
+vde    ss      +0.628 / +0.453       +0.633 / +0.453
+vde    ff      +2.964 / +0.137       +2.960 / +0.137
+shift  ss      +5.781 / +0.453       +5.781 / +0.453
+shift  ff      +7.720 / +0.050       +7.720 / +0.053
+=====  ======  ====================  ====================
+
+7.4 Models against the netlist
+------------------------------
+
+The comparison now covers the tt models and the shift model as well. The
+ais and vde models have no arc on the scan ports (Hand-off views in the
+integration notes), so a top over them must see no scan path, and every
+such row reads none for the model. The netlist reading still times the
+unused scan inputs against their latency-free bounds. In the shift model
+the scan groups are compared as the others. The table gives the largest
+difference between model and netlist, setup or hold, with the top's 5 %
+derate on the model, in ps.
+
+=========  =========  =========  =========  =========  =========  =========  =========
+Group      ais, ss    ais, tt    ais, ff    vde, ss    vde, tt    vde, ff    shift, ss
+=========  =========  =========  =========  =========  =========  =========  =========
+west_in    7 ps       3 ps       2 ps       7 ps       3 ps       2 ps       10 ps
+west_out   3 ps       1 ps       1 ps       2 ps       1 ps       1 ps       11 ps
+east_in    7 ps       3 ps       1 ps       7 ps       3 ps       1 ps       11 ps
+east_out   2 ps       1 ps       1 ps       2 ps       1 ps       1 ps       10 ps
+apb_in     7 ps       4 ps       1 ps       7 ps       4 ps       1 ps       3 ps
+apb_out    10 ps      5 ps       2 ps       10 ps      5 ps       2 ps       5 ps
+scan_in    none       none       none       none       none       none       10 ps
+scan_out   none       none       none       none       none       none       10 ps
+=========  =========  =========  =========  =========  =========  =========  =========
+
+The models' clock tree path arcs agreed with the underated arrivals at
+the registers behind the ports within 8 ps in every reading.
+
+7.5 Must-fail runs
+------------------
+
+``make views-compare-fault`` times the ais ss netlist reading against the
+ff model, which failed (8 rows missed), and against a copy of the ss
+model in which ``scan_in[0]`` carries the arcs of ``dmd_ready``, which
+failed on that row (``MISS (a scan path through the functional model)``).
+``make views-readback-fault`` failed each of its seven spoiled views with
+its own message, as in v3.
+
+7.6 Open points
+---------------
+
+- The hand-off constraints name one pin for all corners, so a stand-alone
+  reading differs from sign-off's by up to 4.3 ps.
+- The flow's own stage reports (route, ECO, route check) still extract
+  with the router's extractor, and read ais at ss about 120 ps worse than
+  sign-off.
+- The SRAM has a typical Liberty view only, so every figure through the
+  macros is an estimate, as in v2 and v3.
+- The tt models and the shift model have no must-fail run of their own;
+  the comparison fault runs use the ais models at ss and ff.

@@ -11,13 +11,20 @@ memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
 ![Routed layout, run s9 (commit 5224629)](runs/illampu_bf_route.png)
 
-The design is **signed off** as release 1.2 at commit 5224629: whole
-sign-off run s9, `make signoff` from a clean checkout of that commit with
-an empty build folder, rebuilt every stage to GDS and ended in SIGNOFF
-PASS, and every project check of the run passed (`runs/signoff8.rst`).
-Release 1.2 gates the clock of every memory port, which brings the power
-on the sustained workload from 195.5 mW to 141.4 mW against the goal of
-166 mW (`runs/power2.rst`). `signoff/pending` is empty.
+The design is **signed off** as release 1.3, whose design (RTL,
+constraints, limits and every flow stage up to the final layout) is that
+of release 1.2 at commit 5224629. Its signing run is therefore whole
+sign-off run s9, `make signoff` from a clean checkout of 5224629 with an
+empty build folder, which rebuilt every stage to GDS and ended in SIGNOFF
+PASS, with every project check of the run passing (`runs/signoff8.rst`).
+Release 1.3 changes the hand-off views, the mode-switch test and the
+project's netlist readers. Its views were rebuilt from the s9 layout, read
+back and compared in run v4 (`runs/views.rst`), and the mode-switch test
+with bursts open passed on the RTL and on the s9 final netlist
+(`runs/mode_switch.rst`). Release 1.2 gates the clock of every memory
+port, which brings the power on the sustained workload from 195.5 mW to
+141.4 mW against the goal of 166 mW (`runs/power2.rst`).
+`signoff/pending` is empty.
 
 ## Releases
 
@@ -33,8 +40,12 @@ from a checkout of its commit.
 
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
 940bc1c, signed off by s7, only in the scripts that write and check the
-hand-off views. Release 1.2 changes the memory wrapper and the clock plan
-of 1.1; the reason is the power analysis of the 1.1 layout
+hand-off views. The same holds for 1.3 against 1.2: between 5224629 and
+the 1.3 commit the RTL, constraints, limits and the flow scripts up to the
+final layout are unchanged, and the make recipes gain only the netlist
+name check ahead of the floorplan stage and the equivalence jobs, which
+writes no file of the flow. Release 1.2 changes the memory wrapper and the
+clock plan of 1.1; the reason is the power analysis of the 1.1 layout
 (`runs/power1.rst`).
 
 ## Targets and results
@@ -44,31 +55,32 @@ Each figure names the run that produced it. The runs are listed in
 `runs/signoff7.rst`. The clock report is `scripts/clock_report.tcl` on
 the final layout, with wires extracted as sign-off extracts them.
 
-| Target | Limit | Release 1.1, s8 | Release 1.2, s9 | State (1.2) |
-|---|---|---|---|---|
-| Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | +0.177 / +0.633 / +5.781 ns | met |
-| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | +0.453 / +0.179 / +0.053 ns | met |
-| Sustained cycles per snapshot | <= 512 | 512 | 512 | met |
-| First beat to first beam sample | <= 44 cycles | 43 | 43 | met |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (mode-switch test) | the same | met |
-| Beams after resume equal the model's | every sample | 30,304 of 30,304 | 30,304 of 30,304 | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns | met |
-| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.457 / 0.270 / 0.178 ns | 0.523 / 0.270 / 0.210 ns | met |
-| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.392 ns (ais), 4.368 ns (vde) | 4.441 ns (ais), 4.430 ns (vde) | met |
-| clk_core insertion, tt / ff | <= 4.5 ns | 2.393 / 1.575 ns | 2.401 / 1.581 ns | met |
-| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | 0.43 % (VPWR), 0.41 % (VGND) | met |
-| Power, sustained workload | <= 166 mW (1.2) | 195.5 mW | 141.4 mW | met |
-| Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items | met |
-| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean | met |
-| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | 100 % / 100 % | met |
-| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | 98.7 % / 97.0 % | met |
-| Scan shift, 16 chains | every bit through | pass (21,801 flops) | pass (21,810 flops) | met |
-| Equivalence of the synthesized, placed and final netlists | proved | equivalent | equivalent | met |
-| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | the same | met |
-| Starting utilization (open regions) | 55 % | 54.4 % at the freeze (7698ed0); floorplan check 0.537 | floorplan check 0.541 | met |
-| Placed cells | about 90,000 | 110,016 at LANES = 3 | 109,403 at LANES = 3 | 22 % over |
-| Timing models against the final netlist, functional port groups | within 20 ps | within 11 ps (v2) | within 8 ps (v3) | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | met |
+| Target | Limit | Release 1.1, s8 | Release 1.2, s9 | Release 1.3, s9 and v4 | State (1.3) |
+| --- | --- | --- | --- | --- | --- |
+| Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | +0.177 / +0.633 / +5.781 ns | the same | met |
+| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | +0.453 / +0.179 / +0.053 ns | the same | met |
+| Sustained cycles per snapshot | <= 512 | 512 | 512 | the same | met |
+| First beat to first beam sample | <= 44 cycles | 43 | 43 | the same | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (mode-switch test) | the same | 687 to 740, and 1,412 to 1,451 (16 seeds) | met |
+| Beams after resume equal the model's | every sample | 30,304 of 30,304 | 30,304 of 30,304 | 155,152 of 155,152, with 11,686 burst descriptors (16 seeds, bursts open) | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns | the same | met |
+| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.457 / 0.270 / 0.178 ns | 0.523 / 0.270 / 0.210 ns | the same | met |
+| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.392 ns (ais), 4.368 ns (vde) | 4.441 ns (ais), 4.430 ns (vde) | the same | met |
+| clk_core insertion, tt / ff | <= 4.5 ns | 2.393 / 1.575 ns | 2.401 / 1.581 ns | the same | met |
+| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | 0.43 % (VPWR), 0.41 % (VGND) | the same | met |
+| Power, sustained workload | <= 166 mW (1.2) | 195.5 mW | 141.4 mW | the same | met |
+| Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items | the same | met |
+| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean | the same | met |
+| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | 100 % / 100 % | the same | met |
+| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | 98.7 % / 97.0 % | the same | met |
+| Scan shift, 16 chains | every bit through | pass (21,801 flops) | pass (21,810 flops) | the same | met |
+| Equivalence of the synthesized, placed and final netlists | proved | equivalent | equivalent | the same | met |
+| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | the same | the same | met |
+| Starting utilization (open regions) | 55 % | 54.4 % at the freeze (7698ed0); floorplan check 0.537 | floorplan check 0.541 | the same | met |
+| Placed cells | about 90,000 | 110,016 at LANES = 3 | 109,403 at LANES = 3 | the same | 22 % over |
+| Timing models against the final netlist | within 20 ps | within 11 ps (v2) | within 8 ps (v3) | within 11 ps, every port group of every model | met |
+| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | 90 ps at ais ss (v2) | 134 ps at ais ss (v3) | within 4.3 ps (v4) | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | the same | met |
 
 ## What is signed off and what is open
 
@@ -78,13 +90,36 @@ among them, and the project's own checks listed under Building and
 testing, the hand-off read-back and the comparison of the timing models
 with the netlist included. Nothing stands in `signoff/pending`.
 
-Limits of what that covers, as the sign-off command itself notes them:
-the SRAM macros have typical timing views only, so paths through them and
-their power are estimates, and they are black boxes to LVS and DRC;
-equivalence is proved with scan_en and scan_mode low; the deck's density
-rules are not checked; power leaves glitches out. CI (`.ci/run`) passed
-on commit 29858ce, which adds only the run record to 5224629, and on
-0a6a4fb for release 1.1: 15 steps passed, none failed, each time.
+The sign-off command printed the notes below in run s9, the signing run
+of releases 1.2 and 1.3. Each names a limit of what its group covers; the
+right column gives what the project does beside it.
+
+| Group | Note of the sign-off command | Beside it |
+|---|---|---|
+| rtl | not a full proof: 259 of 66,126 compare points rest on 20,000 random cycles (`u_burst.u_energy.cross_i[10]` and 258 more) | `make equiv`, `equiv-place` and `equiv-final` prove the synthesized, placed and final netlists equal to the RTL (exit 0) |
+| rtl, equiv | compared only with scan_en = 0 and scan_mode = 0; the 16 `scan_out` outputs not compared | the scan shift simulation passes every chain of the final netlist |
+| crossings | listed with a reason, and not verified: `other/*` (the chain ends at `scan_out` in ais and vde) and `other/rst_n` | the reasons stand in `signoff/illampu_bf.toml`; no project check verifies them |
+| crossings | mode shift only shifts scan chains, and was not searched | scan shift simulation |
+| crossings | an input timed against a clock is taken as synchronous unless a crossing names it | the asynchronous inputs are named as crossings |
+| crossings | structure only: Gray coding, pulse widths and the data's stability are left to the bench | the testbench and the mode-switch test |
+| mutants | control: 110 set aside by rule, without proof, and redrawn; each changes only a RAM's idle pins, unused reads or the order of words, or scan mode | none; the set-aside mutants are not tested |
+| coverage | 11 points in constant functions, or in code that constants switch off, are not counted | none |
+| bench | no run toggles the clock scan_clk | scan shift simulation |
+| structure | unread inputs that are listed: 2 (`apb_paddr[1:0]`, word-aligned registers) | none needed |
+| slack | paths that touch the SRAM are estimates: its timing views are typical only | none; the SRAM cells carry a 10 % derate |
+| electrical | 198 listed macro pins are held to the SDC's limits in place of their own; antenna diodes count as capacitance and not as fanout | none |
+| exceptions | paths through the arcs disabled at `constraints/ais.sdc:20` and `vde.sdc:20` (the idle leg of the clock merge) are not timed | section 8 of the specification; the mode-switch test |
+| exceptions | the false paths inside one clock at `ais.sdc:66`, `vde.sdc:66` and `shift.sdc:63` need the project's proof or assertion | proofs 1 and 2 of the specification's constraints section, with their assertions and `make check-scan-enable` |
+| power | activity from a run without cell delays, so glitch power is left out; no period compared at scan_clk; SRAM power only as Liberty states it | the power figures are estimates |
+| ir | static, with ideal supplies at the 308 VGND and 310 VPWR points of `power.sources` | none |
+| routing | the router's checker skips some LEF58_ENCLOSURE rules; nets with a non-default rule were held to the LEF's spacing | the deck DRC is clean |
+| drc | the SRAMs are black boxes; density was not checked | none |
+| lvs | the SRAMs are black boxes | none |
+| record | 19 figures written to `runs/signoff.csv`, not compared | none |
+
+CI (`.ci/run`) passed on commit 29858ce, which adds only the run record to
+5224629, and on 0a6a4fb for release 1.1: 15 steps passed, none failed,
+each time.
 
 Known weaknesses, each met today, with the figures of the ais mode at ss
 in run s9 (run s8 for release 1.1):
@@ -114,21 +149,30 @@ in run s9 (run s8 for release 1.1):
 - The far branch repeaters that the ECO stage adds route partly on met2,
   since the incremental global router does not hold new nets to the clock
   layers, so the branch takes a second repeater.
-- The project's own netlist readers accepted a wire and an instance of one
-  name in run s6. Since commit 20884b9 each of them refuses it: the Python
-  readers check the netlist themselves, and the floorplan, equivalence,
-  simulator and sta targets run the same check before the tool reads it.
-  `check-netlist-names-fault` shows every reader failing on spoiled copies
-  of the run s9 netlists. The check rests on the project's own netlist
-  parser, which stops on any statement it does not understand. DEF readers
-  are not checked, because DEF keeps nets and components in separate
-  sections, where one name may serve both.
-- With the hand-off SPEF and SDC the worst setup slack in ais at ss reads
-  +0.043 ns, 134 ps below sign-off's own extraction of the same layout
-  (+0.018 ns and 90 ps in 1.1). The difference was not traced.
-- The mode-switch test holds bursts off, so no burst descriptor is in
-  flight at a switch, and an engine update cut in the middle of a cell's
-  weight write was not reached (`runs/mode_switch.rst`).
+- The project's netlist readers refuse a net and an instance of one name
+  (since commit 20884b9): the Python readers check the netlist
+  themselves, and the floorplan, equivalence, simulator and sta targets
+  run the same check before the tool reads it. The check rests on the
+  project's own netlist parser, which stops on any statement it does not
+  understand. DEF readers are not checked, because DEF keeps nets and
+  components in separate sections, where one name may serve both.
+- The hand-off constraints name one reference pin for ss, tt and ff, so a
+  stand-alone reading differs from sign-off's, which picks its pin at each
+  corner, by up to 4.3 ps (run v4). The flow's own stage reports still
+  extract with the router's extractor, which reads the worst setup of ais
+  at ss about 120 ps worse than sign-off (+0.055 against +0.177 ns in
+  run s9).
+- In the mode-switch test a plan change can cut an engine cell write only
+  with the west feed paused and the egress drained, since a close with
+  the egress FIFO full stalls the weight writer until the flush. The test
+  sets that up by holding `dmd_plan_ack`. Which cell was cut, and where,
+  shows at no port or register.
+- In the mode-switch test no word is offered while the old clock stops,
+  because the plan outputs change only after the held word is taken, so
+  the hold rule is checked at every edge but never across a clock stop.
+  The rule that a descriptor is taken once a sample two passes later is
+  taken is the test's own, from the egress queue order. AIS channel 1
+  closes bursts on only 4 or 5 cells in seeds 4, 14 and 15.
 
 ## Hand-off views
 
@@ -138,9 +182,9 @@ GDS, the netlist with and without physical cells, the abstract LEF, a
 Liberty model for ais and vde at ss, tt and ff and for shift at ss, SPEF at
 the min, nom and max RC corners, one stand-alone SDC per mode and the scan
 chain order. `make views-readback` reads each view back with the open
-tool that would consume it, and `make views-compare` times a top over the
-ais and vde models at ss and ff against the final netlist and its SPEF;
-`runs/views.rst` records both for the layout of release 1.2 (run v3). The
+tool that would consume it, and `make views-compare` times a top over
+every model against the final netlist and its SPEF; `runs/views.rst`
+records both for the layout of releases 1.2 and 1.3 (runs v3 and v4). The
 pin order is `flow/pin_order.txt`, and the mode-switch results are in
 `runs/mode_switch.rst`. `doc/integration.rst` is the integrator's
 datasheet, with the derates a top applies to the models.
@@ -194,7 +238,7 @@ checks (floorplan, route, scan shift, scan enable, equivalence, netlist
 names, mode switch on RTL and final netlist, four-state reset, clock
 insertion and skew in both plans at ss, tt and ff) and the hand-off
 views. It runs outside CI. Other targets: `make synth`, `floorplan`,
-`place`, `cts`, `route`, `eco`, `final`, `gds`, `views`, `clock-report`,
+`place`, `cts`, `route`, `eco`, `final`, `gds`, `views`, `views-paths`, `clock-report`,
 `route-picture`, and the simulator targets of `tools/sim.mk`.
 
 `build/` is a scratch folder; every result rebuilds from the committed
