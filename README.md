@@ -11,19 +11,19 @@ memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
 ![Routed layout, run s9 (commit 5224629)](runs/illampu_bf_route.png)
 
-The design is **signed off** as release 1.3, whose design (RTL,
-constraints, limits and every flow stage up to the final layout) is that
-of release 1.2 at commit 5224629. Its signing run is therefore whole
-sign-off run s9, `make signoff` from a clean checkout of 5224629 with an
-empty build folder, which rebuilt every stage to GDS and ended in SIGNOFF
-PASS, with every project check of the run passing (`runs/signoff8.rst`).
-Release 1.3 changes the hand-off views, the mode-switch test and the
-project's netlist readers. Its views were rebuilt from the s9 layout, read
-back and compared in run v4 (`runs/views.rst`), and the mode-switch test
-with bursts open passed on the RTL and on the s9 final netlist
-(`runs/mode_switch.rst`). Release 1.2 gates the clock of every memory
-port, which brings the power on the sustained workload from 195.5 mW to
-141.4 mW against the goal of 166 mW (`runs/power2.rst`).
+The design is **signed off** as release 1.3 at commit 5f36984, whose
+design (RTL, constraints, limits and every flow stage up to the final
+layout) is that of release 1.2 at commit 5224629. Its signing run is
+therefore whole sign-off run s9, `make signoff` from a clean checkout of
+5224629 with an empty build folder, which rebuilt every stage to GDS and
+ended in SIGNOFF PASS, with every project check of the run passing
+(`runs/signoff8.rst`). Release 1.3 changes the hand-off views, the mode-
+switch test and the project's netlist readers. Its views were rebuilt from
+the s9 layout, read back and compared in run v4 (`runs/views.rst`), and
+the mode-switch test with bursts open passed on the RTL and on the s9
+final netlist (`runs/mode_switch.rst`). Release 1.2 gates the clock of
+every memory port, which brings the power on the sustained workload from
+195.5 mW to 141.4 mW against the goal of 166 mW (`runs/power2.rst`).
 `signoff/pending` is empty.
 
 ## Releases
@@ -37,6 +37,7 @@ from a checkout of its commit.
 | 1.0 | fb9107d | none (partial runs s4 and s5) | not signed off; open: clock slew at three SRAM taps (1.556 ns against 1.5 ns) and six ct.1_b contact markers, both closed in 1.1 |
 | 1.1 | 67d4c12 | s8 | signed off; hand-off views read back from its layout (run v2), widened mode-switch test |
 | 1.2 | 5224629 | s9 | signed off; a clock gate on each memory port, 141.4 mW; views read back from its layout (run v3) |
+| 1.3 | 5f36984 | s9 (design of 1.2) | signed off; hand-off SPEF and constraints time the block as sign-off does, every model compared, mode-switch test with bursts open, netlist readers refuse a name clash; views run v4 on the s9 layout |
 
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
 940bc1c, signed off by s7, only in the scripts that write and check the
@@ -117,9 +118,10 @@ right column gives what the project does beside it.
 | lvs | the SRAMs are black boxes | none |
 | record | 19 figures written to `runs/signoff.csv`, not compared | none |
 
-CI (`.ci/run`) passed on commit 29858ce, which adds only the run record to
-5224629, and on 0a6a4fb for release 1.1: 15 steps passed, none failed,
-each time.
+CI (`.ci/run`) passed on commit 5f36984 for release 1.3, in a fresh clone
+with an empty HOME: 16 steps passed, none failed, in 19 minutes. It passed
+on 29858ce, which adds only the run record to 5224629, and on 0a6a4fb for
+release 1.1, with 15 steps each time.
 
 Known weaknesses, each met today, with the figures of the ais mode at ss
 in run s9 (run s8 for release 1.1):
