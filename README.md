@@ -17,10 +17,10 @@ layout) is that of release 1.2 at commit 5224629. Its signing run is
 therefore whole sign-off run s9, `make signoff` from a clean checkout of
 5224629 with an empty build folder, which rebuilt every stage to GDS and
 ended in SIGNOFF PASS, with every project check of the run passing
-(`runs/signoff8.rst`). Release 1.3 changes the hand-off views, the mode-
-switch test and the project's netlist readers. Its views were rebuilt from
-the s9 layout, read back and compared in run v4 (`runs/views.rst`), and
-the mode-switch test with bursts open passed on the RTL and on the s9
+(`runs/signoff8.rst`). Release 1.3 changes the hand-off views, the
+mode-switch test and the project's netlist readers. Its views were rebuilt
+from the s9 layout, read back and compared in run v4 (`runs/views.rst`),
+and the mode-switch test with bursts open passed on the RTL and on the s9
 final netlist (`runs/mode_switch.rst`). Release 1.2 gates the clock of
 every memory port, which brings the power on the sustained workload from
 195.5 mW to 141.4 mW against the goal of 166 mW (`runs/power2.rst`).
