@@ -280,7 +280,7 @@ check-netlist-names-fault: scripts/netlist_names.py
 # hand-off views; each runs even when an earlier one fails.
 OWN_CHECKS := check-floorplan check-floorplan-fault check-route check-route-fault scan-shift scan-shift-fault check-scan-enable \
               check-scan-enable-fault equiv equiv-place equiv-final check-netlist-names-fault mode-switch-rtl reset-x sim-fault-checks clock-report views \
-              views-compare views-compare-fault views-readback views-readback-fault
+              views-compare views-compare-fault views-readback views-readback-fault views-paths
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
