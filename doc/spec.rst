@@ -792,21 +792,79 @@ The two legs of the glitch-free multiplexer and its merge stand beside the
 keep-out's east face. Each clock pin drives a port buffer in front of its
 leg gate, and the leg's flops hang on a second buffer, so the gate sees a
 sharp edge early. One a211o cell merges both gated legs and, through its
-AND input, scan_clk in scan mode, and drives two root buffers beside it.
-Each buffer stage costs about 0.3 to 0.4 ns at the slow corner, more than
-the long wires between them, so the trunk has as few stages as it can.
-Fan buffers in a block beside the roots each drive one branch of long
-wire, on met3 and met4 with double spacing, to the taps of up to three
-sink clusters of about 600 x 600 um. The tree builder balances the leaves
-below each tap with its skew bounded at 0.15 ns, and its root buffer
-serves as the tap. The clock gate of each memory port stands beside the
-port's clock pin and is a tap itself, three to a branch, so a memory clock
-passes the same number of stages as a tap buffer's. A clock gate over several
-branches (engine, covariance unit, lane 0) stands beside the roots in
-place of a fan buffer and drives one branch buffer for each branch. Timing
-covers the enable paths into these gates at their early clock. A gate over
-one branch (lanes 1 and 2, ingress) stands at the centre of its taps, near
-the logic of its enable. Both plans see the same tree below the merge.
+AND input, scan_clk in scan mode, and drives the root buffers beside it.
+Fan buffers in a block beside the roots each start one branch to the taps
+of up to three sink clusters of at most 600 x 600 um and 600 registers.
+The tree builder balances the leaves below each tap with its skew bounded
+at 0.15 ns, and its root buffer serves as the tap. The clock gate of each
+memory port stands beside the port's clock pin and is a tap itself. A
+clock gate over several branches (engine, covariance unit, lane 0) stands
+beside the roots in place of a fan buffer and drives one branch buffer
+for each branch; the engine's gate, over eight branches, has a root buffer
+of its own. Timing covers the enable paths into these gates at their early
+clock. A gate over one branch (lanes 1 and 2, ingress) stands at the
+centre of its taps, near the logic of its enable. Both plans see the same
+tree below the merge.
+
+10.2.1 Levels and transition targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock net must reach its loads within 0.5 ns of slew at ss, and the
+register clock pins within sign-off's 150 ps at typical. The levels of the
+tree, from the clock pins down, are listed below with the cell, the load
+and the transition aimed at in the flow at ss.
+
+====================  ==========================  ===============================  ==========
+Level                 Cells                       Load of one driver               Target
+====================  ==========================  ===============================  ==========
+Legs and merge        clkbuf_16, sdlclkp_4,       the next cell, under 30 um       0.15 ns
+                      a211o_4
+Roots                 clkbuf_16, two shared and   fan buffers and gates beside     0.20 ns
+                      one for the engine gate     the roots, under 150 um
+Fan and gate buffers  clkbuf_16; unit gates       first segment, up to 900 um      0.40 ns
+                      sdlclkp_4
+Branch repeaters      clkinv_16 in pairs          one segment, up to 1,200 um,     0.40 ns
+                                                  the last with its taps
+Taps                  clkbuf_16 tree roots,       top of the tree, or the macro    0.35 ns
+                      port gates sdlclkp_4        clock pin
+Tree and leaves       clkbuf_4, 8 and 16 (tree    about 20 registers a leaf        0.35 ns
+                      builder)                                                     (0.15 ns
+                                                                                   at tt)
+====================  ==========================  ===============================  ==========
+
+The segment lengths follow from the library tables at ss and the trunk
+wire. A clkbuf_16 makes an edge of 0.30 ns into 0.18 pF and 1.17 ns into
+0.79 pF, about 1.44 ns per pF; a clkinv_16 makes 0.23 ns into 0.23 pF and
+1.01 ns into 1.06 pF, about 0.94 ns per pF, with an input of 38 fF. The
+trunk runs on met3 and met4 with triple spacing, which the extraction at
+the maximum RC corner reads at 0.16 to 0.20 fF per um of routed wire
+(0.19 fF per um median over the branches of run c4, against 0.23 fF per
+um with the double spacing of release 1.2). A target of 0.40 ns leaves
+0.10 ns under the limit for the wire's own resistance, which adds up to
+0.08 ns at the far end of a 1.6 mm segment. It allows a clkbuf_16 about
+0.25 pF, 1,300 um of routed wire, and a clkinv_16 about 0.36 pF beside the
+next inverter's input, 1,900 um. Routes run about 1.3 times the distance
+between the cells, since the branches go round the macros through the
+channels, so the flow plans at most 900 um for a fan or gate buffer and
+1,200 um for an inverter, measured between the cell places.
+
+A branch longer than 900 um gets inverters in pairs along the line from
+its driver to the centre of its taps, so every way from the root to a
+register passes an even number of them. The fan or gate buffer keeps its
+7.5 fF input, which the root or the gate drives; it takes the length that
+the inverters leave, at least 30 um. An inverter that would land on a
+macro or the keep-out moves to the nearest free point, in the channels
+between the macros. A clkinv_16 takes a segment in about 0.35 ns at ss
+(late derate included), against about 0.5 ns for a clkbuf_16 over 900 um,
+so a branch of 3 mm costs about the same as the single buffer of release
+1.2 that drove it unrepeated, without its slow edge. Taps are grouped
+three to a branch, and a branch whose taps lie more than 700 um of wire
+from their centre, summed, is split, because its last inverter drives
+that star whole. The scan clock's wire from its pin buffer to the merge
+and the APB scan multiplexer is repeated the same way.
+
+10.2.2 Balancing
+~~~~~~~~~~~~~~~~
 
 Early taps get delay cells up to the latest tap. The delay that all taps
 of a gate or of a branch share goes ahead of the gate or the branch
@@ -817,33 +875,42 @@ removal would save, since the tap buffer then takes the slow edge) and
 makes the cells smaller or takes them out, from the root down, until the
 latest tap is the latest one that needs no delay. It does so in three
 rounds, each routed and extracted again, and pads only a tap more than
-0.35 ns early. From the second round on it also cuts the delay ahead of
+0.25 ns early. From the second round on it also cuts the delay ahead of
 the APB tree until the APB registers see scan_clk in shift mode no later
 than the core registers, since the port budgets count from the core's
 mean arrival there, and it gives the largest buffer to a driver whose
-wire the router took far round its pins.
+wire the router took far round its pins. A clock net whose loads still
+see an edge over 0.45 ns gets a clkbuf_16 repeater in the ECO stage,
+routed on the clock layers like the tree.
 
-The budget from the clk_ais and clk_vde pins to a sink is 4.5 ns of
-insertion and 0.6 ns of skew in both plans, at every corner. The insertion
-limit holds the latest rising arrival at a sink at ss with the
-constraints' 5 % late derate, on wires extracted as sign-off extracts
-them. The clock report also gives the earliest and latest arrival without
-derates, against which chip integration balances.
+10.2.3 Budget
+~~~~~~~~~~~~~
 
-The table gives the budget of the plan and the latest path of the final
-layout of run k12 (commit fb8f348, extracted, ss, derated), through the
-engine's gate.
+The specification's limits from the clk_ais and clk_vde pins to a sink
+are 4.5 ns of insertion and 0.6 ns of skew in both plans, at every corner.
+The insertion limit holds the latest rising arrival at a sink at ss with
+the constraints' 5 % late derate, on wires extracted as sign-off extracts
+them. The plan aims at 4.25 ns and 0.5 ns, and every clock net at 0.5 ns
+of slew at ss. The clock report gives all three, with the worst nets of
+each level, and also the earliest and latest arrival without derates,
+against which chip integration balances.
 
-============================================  ===========  ===========
-Part of the clock path                        Budget (ss)  Final (ss)
-============================================  ===========  ===========
-Port buffer, leg gate, merge                  0.8 ns       0.81 ns
-Root buffer                                   (trunk)      0.28 ns
-Trunk to the taps, gate included              1.8 ns       1.33 ns
-Taps to the leaves                            1.4 ns       1.98 ns
-Margin                                        0.5 ns       0.10 ns
-Total                                         4.5 ns       4.40 ns
-============================================  ===========  ===========
+The table gives the budget of the plan along the latest way to a tap, from
+the clk_ais pin through the engine's gate to its far east taps (ss, late
+derate, extracted).
+
+============================================  ===========
+Part of the clock path                        Budget (ss)
+============================================  ===========
+Port buffer, leg gate, merge                  0.85 ns
+Root buffer of the engine gate                0.25 ns
+Engine gate over eight gate buffers           0.50 ns
+Gate buffer and its first segment             0.50 ns
+Two inverters over the branch                 0.80 ns
+Tap and the tree below it                     1.20 ns
+Margin to the plan's 4.25 ns                  0.15 ns
+Total                                         4.25 ns
+============================================  ===========
 
 10.3 Power grid
 ---------------
@@ -862,8 +929,8 @@ memory has no via on met5 or any via on met3.
 10.4 Scan
 ---------
 
-Every flop outside the clock multiplexer and the reset synchronizers is a
-scan flop. After global placement the flops are stitched by location into
+Every flop outside the clock multiplexer, the reset synchronizers and the
+spare cells (section 10.6) is a scan flop. After global placement the flops are stitched by location into
 16 chains of 1,362 or 1,363 flops, core flops first, and the chains are
 assigned to scan_in and scan_out by position along the south edge. No
 chain ends on the first stage of a synchronizer. Each chain head sits
@@ -871,6 +938,67 @@ behind a port buffer and a delay cell, which hold the first bit against
 the scan clock's insertion delay in shift mode. The stitch report lists
 every chain in shift order, and the scan shift simulation of the final
 netlist checks each chain against it.
+
+10.5 Reset distribution
+-----------------------
+
+Each synchronized reset leaves its synchronizer through the scan bypass
+multiplexer, whose output drives every reset pin of the domain: 2,494 pins
+for the core reset (u_clkrst.u_core_reset) and 648 for the APB reset
+(u_clkrst.u_apb_reset). The placement stage builds a buffer tree on each
+before any repair, so that repair does not string buffers along the net.
+Synthesis and global placement leave buffers and inverter pairs on these
+nets; the flow takes them out, requires every pin behind them to see the
+reset uninverted, and builds the tree from the pin places as the table
+gives.
+
+=============  ===============================================  ==========
+Level          Placement                                        Cell
+=============  ===============================================  ==========
+Entry          beside the bypass multiplexer                    buf_16
+Upper levels   centre of up to 4 buffers of the level below     buf_16
+Leaves         centre of a k-means cluster of up to 32 pins     buf_16
+=============  ===============================================  ==========
+
+A buffer that would land on a macro or the keep-out moves to the nearest
+free point. The levels are counted from the pins: the core reset gets 121
+leaves and 6 levels above the multiplexer, the APB reset 31 leaves and 5
+levels. The tree's nets and buffers are kept from repair and resizing. The
+synchronizers and the order in which the units leave reset are those of
+section 9. Recovery and removal are checked at ss, tt and ff in every mode.
+
+10.6 Spare cells
+----------------
+
+Spare cells let a later fix be made in the metal layers alone. The
+placement stage lays clusters of them on a square grid over the core,
+after the scan chains are stitched, so that no chain takes a spare flop.
+A grid point on a macro, the keep-out, or within 40 um of a macro (its
+pin-access strip) gets no cluster. The pitch is set so that the clusters
+take 1 % of the cell area. Each cluster holds the cells below, named
+spare_N_CELL_I, with every input tied low through its own tie cell
+(spare_N_tie, net spare_N_low) and every output left open.
+
+=============  =====  ============================================
+Cell           Count  Use in a fix
+=============  =====  ============================================
+dfrtp_1        2      register with reset
+mux2_1         2      select
+nand2_1        2      gate, inverting
+nor2_1         2      gate, inverting
+a21oi_1        2      and-or-invert
+xor2_1         1      compare, parity
+inv_2          2      inversion
+buf_2          2      drive, delay
+dlclkp_1       1      clock gate
+conb_1         1      tie cell of the cluster
+=============  =====  ============================================
+
+The spare cells and their tie nets are kept from repair. They are not
+scan flops and are in no chain, the floorplan check fails if a spare cell
+is a scan flop or none is found, and every stage keeps them to the final
+netlist, where equivalence, LVS and the sign-off checks see them as cells
+without a load.
 
 11 Sizes and margins
 ====================
