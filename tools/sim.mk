@@ -176,7 +176,13 @@ $(SIM_CHECK_DIR)/reset_x.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SIM_KIT) $(SIM_RTL) $(SIM_HELPERS) $(RESET_X_BENCH) > $@
 
-.PHONY: mode-switch-rtl mode-switch-netlist reset-x sim-fault-checks
+$(SIM_CHECK_DIR)/reset_x_netlist.f: FORCE
+	@mkdir -p $(@D)
+	@test -f "$(NETLIST)" || { echo "reset-x-netlist: no netlist at '$(NETLIST)'"; exit 1; }
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -DNETLIST -nospecify \
+	  $(SIM_KIT) $(NETLIST) $(SIM_HELPERS) $(RESET_X_BENCH) > $@
+
+.PHONY: mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist sim-fault-checks
 
 mode-switch-rtl: $(SIM_CHECK_DIR)/mode_switch_rtl.f
 	$(call mode_switch_seeds,mode_switch_rtl,$<)
@@ -187,6 +193,9 @@ mode-switch-netlist: $(SIM_CHECK_DIR)/mode_switch_netlist.f
 # Four states throughout: no start value is given to registers or memories.
 reset-x: $(SIM_CHECK_DIR)/reset_x.f
 	$(call poppy_check,reset_x,$<,reset_x_tb,RESET X PASS,)
+
+reset-x-netlist: $(SIM_CHECK_DIR)/reset_x_netlist.f
+	$(call poppy_check,reset_x_netlist,$<,reset_x_tb,RESET X PASS,)
 
 sim-fault-checks: $(SIM_CHECK_DIR)/mode_switch_rtl.f $(SIM_CHECK_DIR)/reset_x.f
 	$(call poppy_fault,mode_switch_resume_limit,$(SIM_CHECK_DIR)/mode_switch_rtl.f,mode_switch_tb,+resume_limit=500)
