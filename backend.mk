@@ -27,7 +27,8 @@ CLOCK_CORNERS = ss tt ff
 backend: gds clock-report route-picture
 
 # ---------------------------------------------------------------- clock tree
-CTS_INPUTS = $(PLACED) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/clock_taps.tcl flow/cts.tcl $(SDC_AIS) \
+CTS_INPUTS = $(PLACED) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/clock_taps.tcl flow/clusters.tcl \
+              flow/cts.tcl $(SDC_AIS) \
               $(CELL_LIB) $(SRAM_LIB)
 
 $(BUILD)/cts/inputs.sha256: FORCE $$(PLACED)

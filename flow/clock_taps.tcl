@@ -35,7 +35,12 @@ proc port_gates {block} {
     if {![string match *dlclkp* [[$inst getMaster] getName]]} {
       continue
     }
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    # A spare gate has no output net.
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    foreach iterm [$gclk getITerms] {
       if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
         lappend gates $inst
         break

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clock_taps.tcl
+source $::env(FLOW_DIR)/clusters.tcl
 
 read_corner_libraries
 read_db $::env(INPUT_DB)
@@ -119,53 +120,15 @@ foreach {domain sinks} $domains {
   puts [format "cts: %-48s %6d sinks" $domain [llength $sinks]]
 }
 
-# ---------------------------------------------------------------- clustering
-# Plain k-means on locations, seeded along the points sorted by x.
-proc cluster {points count} {
-  set count [expr {min($count, [llength $points])}]
-  set sorted [lsort -real -index 0 $points]
-  set centres {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend centres [lrange [lindex $sorted [expr {(2 * $index + 1) * [llength $sorted] / (2 * $count)}]] 0 1]
-  }
-  for {set pass 0} {$pass < 25} {incr pass} {
-    set sums [lrepeat $count {0.0 0.0 0}]
-    set members {}
-    foreach point $points {
-      lassign $point x y
-      set best 0
-      set best_distance Inf
-      set index 0
-      foreach centre $centres {
-        lassign $centre cx cy
-        set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
-        if {$distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-        incr index
-      }
-      lappend members $best
-      lassign [lindex $sums $best] sx sy n
-      lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [incr n]]
-    }
-    set centres {}
-    foreach sum $sums {
-      lassign $sum sx sy n
-      lappend centres [expr {$n ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : {0.0 0.0}}]
-    }
-  }
-  return [list $centres $members]
-}
-
-# A tap serves about a square of tap_span on a side, so a spread domain
-# gets more taps; a branch drives up to branch_fanout taps. Smaller taps
-# load the branches more than they save below the taps.
+# A tap serves about a square of tap_span on a side and at most tap_sinks
+# registers, so a spread or dense domain gets more taps; a branch drives up
+# to branch_fanout taps. A tree over more registers takes one level more.
 set tap_span      600.0
+set tap_sinks     700
 set branch_fanout 3
 
 proc tap_count_for {points} {
-  global tap_span
+  global tap_span tap_sinks
   set xs {}
   set ys {}
   foreach point $points {
@@ -174,18 +137,37 @@ proc tap_count_for {points} {
   }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [expr {max(1, int(ceil($width / $tap_span) * ceil($height / $tap_span)))}]
+  set by_span  [expr {int(ceil($width / $tap_span) * ceil($height / $tap_span))}]
+  set by_sinks [expr {int(ceil([llength $points] / double($tap_sinks)))}]
+  return [expr {max(1, $by_span, $by_sinks)}]
 }
 
 # Groups the items (dicts with a centre) under parents at the centres of
-# k-means clusters, branch_fanout items to a parent.
-proc group {items} {
-  global branch_fanout
+# k-means clusters, branch_fanout items to a parent. A parent whose items
+# lie more than branch_star of wire from its centre, summed, is split
+# again, since the last driver of a branch drives that star whole.
+set branch_star 700.0
+
+proc star_of {centre items} {
+  lassign $centre x y
+  set star 0.0
+  foreach item $items {
+    lassign [dict get $item centre] item_x item_y
+    set star [expr {$star + abs($item_x - $x) + abs($item_y - $y)}]
+  }
+  return $star
+}
+
+proc group {items {count 0}} {
+  global branch_fanout branch_star
   set points {}
   foreach item $items {
     lappend points [dict get $item centre]
   }
-  lassign [cluster $points [expr {int(ceil([llength $items] / double($branch_fanout)))}]] centres members
+  if {$count == 0} {
+    set count [expr {int(ceil([llength $items] / double($branch_fanout)))}]
+  }
+  lassign [cluster $points $count] centres members
   set parents {}
   foreach centre $centres {
     lappend parents [dict create centre $centre children {}]
@@ -195,7 +177,18 @@ proc group {items} {
     dict lappend parent children $item
     lset parents $member $parent
   }
-  return $parents
+  # A split into two that leaves one part empty stops there.
+  set result {}
+  foreach parent $parents {
+    set children [dict get $parent children]
+    if {[llength $children] > 1 && [star_of [dict get $parent centre] $children] > $branch_star
+        && !($count == 2 && [llength $children] == [llength $items])} {
+      lappend result {*}[group $children 2]
+    } elseif {[llength $children] > 0} {
+      lappend result $parent
+    }
+  }
+  return $result
 }
 
 # ---------------------------------------------------------------- trunk cells
@@ -222,10 +215,9 @@ proc trunk_buffer {name xy input output} {
 }
 
 # ---------------------------------------------------------------- trunk plan
-# Every level costs about 0.4 ns at the slow corner, more than the long
-# wires, so the trunk has as few as it can: fan buffers beside the root,
-# each driving one branch of long wire to the tap buffers at the centres
-# of its sink clusters, below which the tree builder takes over. A gate
+# Fan buffers beside the root each start one branch to the tap buffers at
+# the centres of its sink clusters, below which the tree builder takes
+# over; a long branch is repeated below (branch repeaters). A gate
 # over several branches stands beside the root in place of a fan buffer,
 # with one branch buffer for each branch; its enable is a register with
 # most of a cycle to spare. A gate over one branch stands at the centre of
@@ -248,6 +240,34 @@ foreach {domain sinks} $domains {
     }
   } else {
     lassign [cluster $points [tap_count_for $points]] centres members
+    # A cluster over tap_sinks registers is split again on its own.
+    set split_centres {}
+    set split_members [lrepeat [llength $points] 0]
+    for {set index 0} {$index < [llength $centres]} {incr index} {
+      set own {}
+      set own_points {}
+      set position 0
+      foreach member $members point $points {
+        if {$member == $index} {
+          lappend own $position
+          lappend own_points $point
+        }
+        incr position
+      }
+      if {[llength $own] <= $tap_sinks} {
+        set parts [list [lindex $centres $index]]
+        set part_members [lrepeat [llength $own] 0]
+      } else {
+        lassign [cluster $own_points [expr {int(ceil([llength $own] / double($tap_sinks)))}]] parts part_members
+      }
+      set base [llength $split_centres]
+      lappend split_centres {*}$parts
+      foreach position $own part $part_members {
+        lset split_members $position [expr {$base + $part}]
+      }
+    }
+    set centres $split_centres
+    set members $split_members
   }
   set taps {}
   foreach centre $centres {
@@ -328,7 +348,8 @@ foreach {domain branches} $plans {
     } else {
       set branch_net [trunk_net ${name}_branch]
       set driver ${name}_gate_buffer
-      trunk_buffer $driver [list [expr {[lindex $gate_xy 0] + 6.0 + 8.0 * $branch}] [lindex $gate_xy 1]] \
+      trunk_buffer $driver [list [expr {[lindex $gate_xy 0] + 6.0 + 8.0 * ($branch / 3)}] \
+                                 [expr {[lindex $gate_xy 1] + 5.44 * ($branch % 3 - 1)}]] \
         $gclk $branch_net
       incr branch
     }
@@ -358,10 +379,28 @@ foreach {domain branches} $plans {
 }
 puts "cts: trunk of $count branches, [llength $tap_nets] tap buffers and [llength $memory_gates] port gates"
 
-# Two root buffers share the fan buffers and gates, each half of them.
+# Two root buffers share the fan buffers and gates, each half of them. A
+# gate beside the root over gate_root_branches branches or more drives a
+# load that would slow the shared root, so it gets a root buffer of its
+# own.
+set gate_root_branches 6
 set second_root [trunk_net clock_trunk_root_second]
 trunk_buffer clock_trunk_root_second_buffer [list [lindex $root_xy 0] [expr {[lindex $root_xy 1] - 6.0}]] \
   $core_net $second_root
+set own_roots 0
+foreach gate $root_gates {
+  set branch_count [llength [dict get $plans [plain_name $gate]]]
+  if {$branch_count < $gate_root_branches} {
+    continue
+  }
+  incr own_roots
+  set own_net [trunk_net clock_trunk_root_${own_roots}]
+  trunk_buffer clock_trunk_root_${own_roots}_buffer \
+    [list [lindex $root_xy 0] [expr {[lindex $root_xy 1] + 6.0 * $own_roots}]] $core_net $own_net
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $own_net
+  puts "cts: [plain_name $gate] over $branch_count branches on a root buffer of its own"
+}
 set index 0
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -374,6 +413,94 @@ foreach iterm [$root_net getITerms] {
   incr index
 }
 
+# ---------------------------------------------------------------- branch repeaters
+# A branch longer than one buffer segment is repeated by pairs of
+# inverters along the line from its driver to the centre of its loads,
+# each inverter driving up to one inverter segment. The driver keeps its
+# small input and takes the rest of the length. Lengths are the wire
+# estimated from the cell places; a repeater that would land on a macro or
+# the keep-out moves to the nearest free point.
+set buffer_segment   900.0
+set inverter_segment 1200.0
+set first_segment    30.0
+set repeater_master  [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set repeater_count   0
+
+read_obstacles 4.0
+
+proc repeat_branch {name} {
+  global block buffer_segment inverter_segment first_segment repeater_master repeater_count
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  lassign [pin_xy $driver] driver_x driver_y
+  set centre_x 0.0
+  set centre_y 0.0
+  foreach iterm $loads {
+    lassign [pin_xy $iterm] x y
+    set centre_x [expr {$centre_x + $x / [llength $loads]}]
+    set centre_y [expr {$centre_y + $y / [llength $loads]}]
+  }
+  set star 0.0
+  foreach iterm $loads {
+    lassign [pin_xy $iterm] x y
+    set star [expr {$star + abs($x - $centre_x) + abs($y - $centre_y)}]
+  }
+  set path [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+  set length [expr {$path + $star}]
+  if {$length <= $buffer_segment} {
+    return {}
+  }
+
+  # Inverters go in pairs, so the branch keeps its polarity.
+  set count 2
+  while {$length - $count * $inverter_segment > $buffer_segment} {
+    incr count 2
+  }
+  set first [expr {max($first_segment, $length - $count * $inverter_segment)}]
+  set segment [expr {($length - $first) / $count}]
+
+  set cells {}
+  set input_net $net
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    set along [expr {min($path, $first + $step * $segment)}]
+    set fraction [expr {$path > 0 ? $along / $path : 0.0}]
+    set xy [free_point [expr {$driver_x + $fraction * ($centre_x - $driver_x)}] \
+                       [expr {$driver_y + $fraction * ($centre_y - $driver_y)}]]
+    set output_net [trunk_net ${name}_$step]
+    set inverter [odb::dbInst_create $block $repeater_master ${name}_repeater_$step]
+    move_to $inverter {*}$xy
+    [$inverter findITerm A] connect $input_net
+    [$inverter findITerm Y] connect $output_net
+    lappend cells $inverter
+    set input_net $output_net
+  }
+  foreach iterm $loads {
+    $iterm connect $input_net
+  }
+  incr repeater_count $count
+  puts [format "cts: %-22s %6.0f um to its loads, %d inverters at %4.0f um, first segment %4.0f um" \
+          $name $length $count $segment $first]
+  return $cells
+}
+
+foreach name [lsort -dictionary [lmap net $trunk_nets {$net getName}]] {
+  if {[regexp {^clock_trunk_\d+_(fan|branch)$} $name]} {
+    lappend trunk_cells {*}[repeat_branch $name]
+  }
+}
+puts "cts: $repeater_count branch repeaters"
+
 # ---------------------------------------------------------------- legal trunk
 detailed_placement
 foreach inst $trunk_cells {
@@ -383,9 +510,9 @@ foreach name $mux_cells {
   [inst_named $name] setPlacementStatus FIRM
 }
 
-# The trunk gets double spacing. Its wires are long, and their delay
+# The trunk gets triple spacing. Its wires are long, and their delay
 # follows their capacitance, so they keep the narrow width.
-create_ndr -name clock_trunk -spacing *2
+create_ndr -name clock_trunk -spacing *3
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -604,8 +731,21 @@ foreach inst $trunk_cells {
 # The scan clock runs on long wires of its own from its pin to the merge
 # and the APB scan mux, which no tree covers and repair skips under case
 # analysis, so a buffer at the pin drives them.
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net scan_clk \
-  -buffer_name scan_clk_buffer -net_name scan_clk_wire
+set scan_buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net scan_clk \
+                   -buffer_name scan_clk_buffer -net_name scan_clk_wire]
+
+# Those wires are repeated as the trunk's branches are.
+set scan_net [[$scan_buffer findITerm X] getNet]
+set scan_cells [repeat_branch [$scan_net getName]]
+foreach inst $scan_cells {
+  set_dont_touch [plain_name $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      set_dont_touch [[$iterm getNet] getName]
+      assign_ndr -ndr clock_trunk -net [[$iterm getNet] getName]
+    }
+  }
+}
 
 # ---------------------------------------------------------------- APB reset removal
 # In shift mode the APB tree is delayed to the core tree's depth, so the

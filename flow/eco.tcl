@@ -145,27 +145,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   # ---------------------------------------------------------------- far branch repeaters
-  # A trunk buffer beside the root drives the whole wire of its branch, and
-  # on the longest branches its own output edge is already near the limit.
-  # Where a load's input edge is slower than repeat_slew, a clkbuf_16 takes
-  # over the far part: it stands on the way from the driver to the centre
-  # of the loads, where the wire behind it about equals the wire ahead of
-  # it. Sign-off's extraction reads these wires about 12 % heavier than the
-  # flow's, so the bound stays 15 % below the 1.5 ns limit. The branch's
-  # taps come out later, and the next round takes that out of the delay
-  # cells ahead of the branch, so only rounds before the last add one.
-  # The repeater and its net come before the incremental routing session
-  # opens, so that the router takes the new net for a clock net and keeps
-  # it to the clock layers.
+  # The clock tree stage repeats every long branch, so its nets should
+  # reach their loads within the plan's transition target. Where a load's
+  # input edge is still slower than clock_repeat_slew, 10 % below that
+  # target, a clkbuf_16 takes over the far part: it stands on the way from
+  # the driver to the centre of the loads, where the wire behind it about
+  # equals the wire ahead of it. The branch's taps come out later, and the
+  # next round takes that out of the delay cells ahead of the branch, so
+  # only rounds before the last add one. The repeater and its net come
+  # before the incremental routing session opens, so that the router takes
+  # the new net for a clock net and keeps it to the clock layers. Signal
+  # wires keep repeat_slew, 15 % below the 1.5 ns limit, since sign-off's
+  # extraction reads them about 12 % heavier than the flow's.
   set repeat_slew 1.275
+  set clock_repeat_slew 0.45
   set repeaters 0
   if {$round < $eco_rounds} {
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {![regexp {^clock_(trunk_\d+_(fan|gate)_buffer|repeater_\d+)$} $name]} {
+      if {![regexp {^clock_(trunk_\d+_(fan|gate)_buffer|trunk_\d+_\w+_repeater_\d+|repeater_\d+)$} $name]} {
         continue
       }
-      set net [[$inst findITerm X] getNet]
+      set output [$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+      set net [$output getNet]
       set loads {}
       set worst 0.0
       foreach iterm [$net getITerms] {
@@ -176,10 +178,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_rise])}]
       }
-      if {$worst <= $repeat_slew} {
+      if {$worst <= $clock_repeat_slew} {
         continue
       }
-      lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+      lassign [$output getAvgXY] found driver_x driver_y
       set centre_x 0.0
       set centre_y 0.0
       foreach iterm $loads {
@@ -226,8 +228,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
 
   # Routed wires move the taps apart again. Only taps that would stretch
-  # the skew get one delay cell each, up to 0.35 ns below the latest tap,
-  # which leaves room for the trees' own skew within 0.6 ns. A cell at the
+  # the skew get one delay cell each, up to 0.25 ns below the latest tap,
+  # which leaves room for the trees' own skew within 0.5 ns. A cell at the
   # end of a long wire adds more than planned, and every one adds to the
   # insertion delay.
   set taps {}
@@ -373,7 +375,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts [format "eco: %d delay cells made smaller, %d of them taken out, target %.3f ns" $shrunk $removed_cells $natural]
 
   set latest [tcl::mathfunc::max {*}$latencies]
-  set target [expr {$latest - 0.35}]
+  set target [expr {$latest - 0.25}]
   set padded 0
   foreach tap $taps latency $latencies {
     set deficit [expr {$target - $latency}]
