@@ -114,7 +114,8 @@ $(FLOORPLAN): $(call stamp,floorplan)
 floorplan: $(FLOORPLAN)
 
 # ---------------------------------------------------------------- placement
-PLACE_INPUTS := $(FLOORPLAN) flow/common.tcl flow/settings.tcl flow/clock_taps.tcl flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS := $(FLOORPLAN) flow/common.tcl flow/settings.tcl flow/clock_taps.tcl flow/clusters.tcl flow/reset_tree.tcl \
+                flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl \
                 $(SDC_AIS)
 
 $(call stamp,place): FORCE $(FLOORPLAN)

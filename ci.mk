@@ -228,4 +228,5 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory mode-switch-netlist NETLIST=$(BUILD)/final/$(DESIGN).v || { echo "signoff: mode-switch-netlist failed"; status=1; }; \
+	$(MAKE) --no-print-directory reset-x-netlist NETLIST=$(BUILD)/final/$(DESIGN).v || { echo "signoff: reset-x-netlist failed"; status=1; }; \
 	exit $$status

@@ -4,6 +4,9 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_taps.tcl
+source $::env(FLOW_DIR)/clusters.tcl
+source $::env(FLOW_DIR)/reset_tree.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 read_libraries
 read_db $::env(INPUT_DB)
@@ -26,6 +29,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# ---------------------------------------------------------------- reset trees
+read_obstacles 4.0
+build_reset_tree u_clkrst.u_core_reset.u_bypass core_reset
+build_reset_tree u_clkrst.u_apb_reset.u_bypass apb_reset
+
+# ---------------------------------------------------------------- spare cells
+# The chains are stitched by now, so no spare flop joins one.
+place_spares
 
 # ---------------------------------------------------------------- memory port gates
 # Each port gate stands just outside its macro at the port's clock pin, so

@@ -83,3 +83,6 @@ set scan_enable_port  scan_en
 # ---------------------------------------------------------------- placement
 set place_density     0.62
 set place_seed        1
+
+# Spare cells are named from this prefix, and no chain takes them.
+set spare_prefix      spare_

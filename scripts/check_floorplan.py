@@ -491,14 +491,27 @@ def check_layers(design):
         passed("grid on met1 rails and met4, met5 straps")
 
 
-def check_scan(design):
+def check_scan(design, settings):
+    prefix = settings.get("spare_prefix", [""])[0]
+    if not prefix:
+        fail("settings give no spare_prefix")
+        return
+    spares = {name: values for name, values in design["components"].items() if name.startswith(prefix)}
     plain = [name for name, values in design["components"].items()
-             if re.match(r"sky130_fd_sc_hd__df", values[0]) and not UNSCANNED.match(name)]
+             if re.match(r"sky130_fd_sc_hd__df", values[0]) and not UNSCANNED.match(name) and name not in spares]
     if plain:
         fail(f"{len(plain)} flops not swapped to scan, such as {plain[0]}")
     else:
         scanned = sum(1 for values in design["components"].values() if re.match(r"sky130_fd_sc_hd__sdf", values[0]))
-        passed(f"{scanned} scan flops; clock-mux and reset-synchronizer flops plain")
+        passed(f"{scanned} scan flops; clock-mux, reset-synchronizer and spare flops plain")
+    scan_spares = sorted(name for name, values in spares.items() if re.match(r"sky130_fd_sc_hd__sdf", values[0]))
+    if not spares:
+        fail(f"no spare cells named {prefix}*")
+    elif scan_spares:
+        fail(f"{len(scan_spares)} spare cells are scan flops, such as {scan_spares[0]}")
+    else:
+        flops = sum(1 for values in spares.values() if re.match(r"sky130_fd_sc_hd__df", values[0]))
+        passed(f"{len(spares)} spare cells, {flops} of them plain flops")
 
 
 def check_sources(path, design):
@@ -551,7 +564,7 @@ def main():
     check_pins(design, regions, read_pin_order(args.pin_order))
     check_macros(design, sizes, settings, read_outer_ring(args.lef, SRAM, "vccd1"))
     check_layers(design)
-    check_scan(design)
+    check_scan(design, settings)
     check_sources(args.sources, design)
 
     print(f"{len(failures)} failed")
