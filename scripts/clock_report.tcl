@@ -1,14 +1,15 @@
 # ============================================================================
-# clock_report.tcl : clk_core skew and insertion delay at one corner
+# clock_report.tcl : clock skew, insertion delay and slew at one corner
 # ============================================================================
 
 # Reads a layout at one corner in one functional mode, finds every sink of
 # clk_core by tracing the net behind the clock merge, and measures the
 # latest rising arrival at each from the mode's clock pin, with the
 # constraints' derates. Skew is the spread of those arrivals, and insertion
-# delay their largest value. Routed wires are extracted as sign-off
-# extracts them. Any sink without an arrival, or a figure over its limit,
-# fails the run.
+# delay their largest value. The slowest edge on every clock net is listed
+# by level of the plan. Routed wires are extracted as sign-off extracts
+# them. Any sink without an arrival, or a figure over its limit, fails the
+# run.
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -16,6 +17,12 @@ set mode       $::env(MODE)
 set corner     $::env(CORNER)
 set max_skew   0.6
 set max_insert 4.5
+set max_slew   0.5
+
+# The clock plan aims below the limits; a figure over its aim is printed,
+# and the pending list carries it.
+set plan_skew   0.5
+set plan_insert 4.25
 set merge      u_clkrst.u_plan_mux.u_merge
 set lib_dir    [file dirname $::env(CELL_LIB)]
 set report     [open $::env(REPORT_FILE) w]
@@ -149,13 +156,120 @@ foreach iterm $sinks {
 
 say "mode $mode corner $corner parasitics $::env(PARASITICS)"
 say [format "sinks      %6d (%d macro clock pins)" [llength $sinks] $macro_count]
-say [format "insertion  %6.3f ns  limit %.3f  at %s" $latest $max_insert $latest_pin]
+say [format "insertion  %6.3f ns  limit %.3f  plan %.3f  at %s" $latest $max_insert $plan_insert $latest_pin]
 say [format "earliest   %6.3f ns  at %s" $earliest $earliest_pin]
-say [format "skew       %6.3f ns  limit %.3f" $skew $max_skew]
+say [format "skew       %6.3f ns  limit %.3f  plan %.3f" $skew $max_skew $plan_skew]
 say [format "underated  %6.3f ns earliest, %.3f ns latest" $plain_earliest $plain_latest]
+
+# ---------------------------------------------------------------- clock net slew
+# Every net from the clock pins to the register and macro clock pins, by
+# level of the plan, with the slowest edge at any of its loads. The trace
+# runs through buffers, inverters, clock gates, the merge and the APB scan
+# mux; other loads of a clock net take no clock.
+proc clock_level {driver net} {
+  if {$driver eq ""} {
+    return root
+  }
+  set name   [$driver getName]
+  set master [[$driver getMaster] getName]
+  if {[regexp {^(u_clkrst\.|clock_trunk_root|clk_(ais|vde)_|scan_clk_buffer)} $name]} {
+    return root
+  }
+  if {[regexp {^(clock_trunk_\d+_\w+|clock|scan_clk_wire\d*)_repeater_\d+$} $name]} {
+    return repeater
+  }
+  if {[string match clock_tap_*_buffer $name]} {
+    return tap
+  }
+  if {[string match *dlclkp* $master]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        return tap
+      }
+    }
+  }
+  if {[regexp {^(clock_|apb_clock_delay)} $name] || [string match *dlclkp* $master]} {
+    return trunk
+  }
+  foreach iterm [$net getITerms] {
+    set load_master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && ([$load_master isBlock] || [regexp {__s?df} [$load_master getName]])} {
+      return leaf
+    }
+  }
+  return tree
+}
+
+set slew_levels {root trunk repeater tap tree leaf}
+set level_nets [dict create]
+set pending {}
+foreach port {clk_ais clk_vde pclk scan_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+set traced [dict create]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL" || [dict exists $traced [$net getId]]} {
+    continue
+  }
+  dict set traced [$net getId] 1
+  set driver ""
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    if {[string match *__diode_* $master]} {
+      continue
+    }
+    set name [string map {\\ {}} "[$inst getName]/$pin"]
+    set slew [get_property [get_pins $name] slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+    if {[regexp {__(clk)?(buf|inv|dlybuf)} $master] && $pin eq "A"} {
+      lappend pending [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+    } elseif {[string match *dlclkp* $master] && $pin eq "CLK"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    } elseif {[$inst getName] in {u_clkrst.u_plan_mux.u_merge u_clkrst.u_apb_scan_mux.u_mux}} {
+      lappend pending [[$inst findITerm X] getNet]
+    }
+  }
+  if {$worst_pin ne ""} {
+    dict lappend level_nets [clock_level $driver $net] [list $worst [$net getName] $worst_pin]
+  }
+}
+
+say [format "clock slew by level, limit %.3f ns" $max_slew]
+set slew_worst 0.0
+foreach level $slew_levels {
+  if {![dict exists $level_nets $level]} {
+    continue
+  }
+  set nets [lsort -real -decreasing -index 0 [dict get $level_nets $level]]
+  foreach item [lrange $nets 0 2] {
+    lassign $item slew net pin
+    say [format "  %-9s %5d nets  %6.3f ns  %-36s at %s" $level [llength $nets] $slew $net $pin]
+  }
+  set slew_worst [expr {max($slew_worst, [lindex $nets 0 0])}]
+}
 
 if {$macro_count == 0} {
   fail "no SRAM clock pin among the sinks"
+}
+if {$slew_worst > $max_slew} {
+  fail [format "clock slew %.3f ns over %.3f ns" $slew_worst $max_slew]
+}
+foreach {figure value aim} [list insertion $latest $plan_insert skew $skew $plan_skew] {
+  if {$value > $aim} {
+    say [format "over plan  %s %.3f ns, plan %.3f ns" $figure $value $aim]
+  }
 }
 if {$latest > $max_insert} {
   fail [format "insertion delay %.3f ns over %.3f ns" $latest $max_insert]
