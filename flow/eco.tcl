@@ -89,13 +89,35 @@ proc apply_cut {name choice} {
 }
 
 # A signal wire routed far round its pins' box.
+# Antenna diodes stand where the router's wire went, so they are left out
+# of the box.
 proc far_routed {net} {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     return 0
   }
-  set box [$net getTermBBox]
-  set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 1000.0}]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
   set length [expr {[$wire getLength] / 1000.0}]
   return [expr {$length > 300.0 && $length > 3.0 * $span}]
 }
@@ -103,9 +125,10 @@ proc far_routed {net} {
 # The taps are balanced on extracted wires in rounds, each routed and
 # extracted again, since a resized cell and its rerouted wires come out
 # somewhat off the estimate. Timing and slew are repaired from the second
-# round on, and the third round mends what the second one's new wires
-# left over.
-set eco_rounds 3
+# round on, and each later round mends what the one before it left over;
+# the fourth catches signal wires that the third one's routing took far
+# round their pins.
+set eco_rounds 4
 set repeater_count 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
