@@ -13,6 +13,7 @@ FINAL_DB   = $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF  = $(BUILD)/final/$(DESIGN).def
 FINAL_GDS  = $(BUILD)/final/$(DESIGN).gds
 ROUTE_PICTURE ?= runs/$(DESIGN)_route.png
+CLOCK_PICTURE ?= runs/$(DESIGN)_clock.png
 
 CELL_GDS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS   = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
@@ -22,9 +23,9 @@ GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CLOCK_MODES   = ais vde
 CLOCK_CORNERS = ss tt ff
 
-.PHONY: cts route eco final gds clock-report clock-report-cts route-picture backend
+.PHONY: cts route eco final gds clock-report clock-report-cts route-picture clock-picture backend
 
-backend: gds clock-report route-picture
+backend: gds clock-report route-picture clock-picture
 
 # ---------------------------------------------------------------- clock tree
 CTS_INPUTS = $(PLACED) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/clock_taps.tcl flow/clusters.tcl \
@@ -114,10 +115,17 @@ clock-report-cts: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS
 clock-report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/final/clock_$(mode)_$(corner).rpt))
 	@cat $^
 
-# ---------------------------------------------------------------- picture
+# ---------------------------------------------------------------- pictures
 route-picture: $(ROUTE_PICTURE)
 
 $(ROUTE_PICTURE): $$(FINAL_DB) $$(FINAL_DEF) scripts/route_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_splash -exit scripts/route_picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+clock-picture: $(CLOCK_PICTURE)
+
+$(CLOCK_PICTURE): $$(FINAL_DB) $$(FINAL_DEF) scripts/clock_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ \
+	  $(OPENROAD) -no_splash -exit scripts/clock_picture.tcl > $(BUILD)/final/clock_picture.log 2>&1
