@@ -47,7 +47,12 @@ proc reset_groups {items size} {
     if {[llength $group] == 0} {
       continue
     }
-    if {[llength $group] > $size} {
+    if {[llength $group] > $size && [llength $group] == [llength $items]} {
+      # Where k-means finds no split, halves keep the recursion finite.
+      set half [expr {[llength $group] / 2}]
+      lappend result {*}[reset_groups [lrange $group 0 [expr {$half - 1}]] $size]
+      lappend result {*}[reset_groups [lrange $group $half end] $size]
+    } elseif {[llength $group] > $size} {
       lappend result {*}[reset_groups $group $size]
     } else {
       lappend result $group
