@@ -167,6 +167,40 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco: $joined registers moved beside their port gates"
   }
 
+  # ---------------------------------------------------------------- leaf drivers
+  # The tree builder drives most leaves with a clkbuf_16, which takes about
+  # six times the internal power of a clkbuf_8. Each leaf gets a clkbuf_8
+  # and keeps it where its registers then see at most leaf_slew at ss,
+  # which keeps them under sign-off's 150 ps at typical. The taps come out
+  # later together, and the balancing below reads them after the change.
+  set leaf_slew 0.19
+  if {$round == 1} {
+    set small_leaf [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+    set large_leaf [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+    set swapped {}
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_leaf_* [$inst getName]] && [$inst getMaster] eq $large_leaf} {
+        $inst swapMaster $small_leaf
+        lappend swapped $inst
+      }
+    }
+    set kept 0
+    foreach inst $swapped {
+      set worst 0.0
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+        }
+      }
+      if {$worst > $leaf_slew} {
+        $inst swapMaster $large_leaf
+        incr kept
+      }
+    }
+    puts "eco: [expr {[llength $swapped] - $kept}] leaf drivers made clkbuf_8, $kept kept as clkbuf_16"
+  }
+
   # ---------------------------------------------------------------- far branch repeaters
   # The clock tree stage repeats every long branch, so its nets should
   # reach their loads within the plan's transition target. Where a load's
