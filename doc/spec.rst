@@ -794,7 +794,7 @@ leg gate, and the leg's flops hang on a second buffer, so the gate sees a
 sharp edge early. One a211o cell merges both gated legs and, through its
 AND input, scan_clk in scan mode, and drives the root buffers beside it.
 Fan buffers in a block beside the roots each start one branch to the taps
-of up to three sink clusters of at most 600 x 600 um and 600 registers.
+of up to three sink clusters of at most 600 x 600 um and 700 registers.
 The tree builder balances the leaves below each tap with its skew bounded
 at 0.15 ns, and its root buffer serves as the tap. The clock gate of each
 memory port stands beside the port's clock pin and is a tap itself. A
@@ -827,9 +827,9 @@ Branch repeaters      clkinv_16 in pairs          one segment, up to 1,200 um,  
                                                   the last with its taps
 Taps                  clkbuf_16 tree roots,       top of the tree, or the macro    0.35 ns
                       port gates sdlclkp_4        clock pin
-Tree and leaves       clkbuf_4, 8 and 16 (tree    about 20 registers a leaf        0.35 ns
-                      builder)                                                     (0.15 ns
-                                                                                   at tt)
+Tree and leaves       clkbuf_4, 8 and 16 (tree    about 20 registers a leaf;       0.35 ns
+                      builder); clkbuf_8 leaves   a clkbuf_8 leaf up to 0.19 ns    (0.15 ns
+                      after routing               at its registers                 at tt)
 ====================  ==========================  ===============================  ==========
 
 The segment lengths follow from the library tables at ss and the trunk
@@ -837,16 +837,17 @@ wire. A clkbuf_16 makes an edge of 0.30 ns into 0.18 pF and 1.17 ns into
 0.79 pF, about 1.44 ns per pF; a clkinv_16 makes 0.23 ns into 0.23 pF and
 1.01 ns into 1.06 pF, about 0.94 ns per pF, with an input of 38 fF. The
 trunk runs on met3 and met4 with triple spacing, which the extraction at
-the maximum RC corner reads at 0.16 to 0.20 fF per um of routed wire
-(0.19 fF per um median over the branches of run c4, against 0.23 fF per
-um with the double spacing of release 1.2). A target of 0.40 ns leaves
-0.10 ns under the limit for the wire's own resistance, which adds up to
-0.08 ns at the far end of a 1.6 mm segment. It allows a clkbuf_16 about
-0.25 pF, 1,300 um of routed wire, and a clkinv_16 about 0.36 pF beside the
-next inverter's input, 1,900 um. Routes run about 1.3 times the distance
-between the cells, since the branches go round the macros through the
-channels, so the flow plans at most 900 um for a fan or gate buffer and
-1,200 um for an inverter, measured between the cell places.
+the maximum RC corner reads at 0.14 to 0.21 fF per um of routed wire (0.18
+fF per um median over the 86 trunk nets longer than 300 um in run c10 of
+commit 24f7bd1, against about 0.23 fF per um with the double spacing of
+release 1.2). A target of 0.40 ns leaves 0.10 ns under the limit for the
+wire's own resistance, which adds up to 0.08 ns at the far end of a 1.6 mm
+segment. It allows a clkbuf_16 about 0.25 pF, 1,300 um of routed wire, and
+a clkinv_16 about 0.36 pF beside the next inverter's input, 1,900 um.
+Routes run about 1.3 times the distance between the cells, since the
+branches go round the macros through the channels, so the flow plans at
+most 900 um for a fan or gate buffer and 1,200 um for an inverter,
+measured between the cell places.
 
 A branch longer than 900 um gets inverters in pairs along the line from
 its driver to the centre of its taps, so every way from the root to a
@@ -854,14 +855,15 @@ register passes an even number of them. The fan or gate buffer keeps its
 7.5 fF input, which the root or the gate drives; it takes the length that
 the inverters leave, at least 30 um. An inverter that would land on a
 macro or the keep-out moves to the nearest free point, in the channels
-between the macros. A clkinv_16 takes a segment in about 0.35 ns at ss
-(late derate included), against about 0.5 ns for a clkbuf_16 over 900 um,
-so a branch of 3 mm costs about the same as the single buffer of release
-1.2 that drove it unrepeated, without its slow edge. Taps are grouped
-three to a branch, and a branch whose taps lie more than 700 um of wire
-from their centre, summed, is split, because its last inverter drives
-that star whole. The scan clock's wire from its pin buffer to the merge
-and the APB scan multiplexer is repeated the same way.
+between the macros. A clkinv_16 takes its segment in about 0.38 ns at ss
+(late derate included) and a clkbuf_16 a first segment of 700 um in about
+0.54 ns, so a branch of 2.9 mm takes about 1.3 ns where the unrepeated
+buffer of release 1.2 took 0.75 ns. The tap behind it then sees an edge of
+0.25 ns in place of 1.14 ns, and it and its tree take about 0.6 ns less.
+Taps are grouped three to a branch, and a branch whose taps lie more than
+700 um of wire from their centre, summed, is split, because its last
+inverter drives that star whole. The scan clock's wire from its pin buffer
+to the merge and the APB scan multiplexer is repeated the same way.
 
 10.2.2 Balancing
 ~~~~~~~~~~~~~~~~
@@ -881,7 +883,12 @@ than the core registers, since the port budgets count from the core's
 mean arrival there, and it gives the largest buffer to a driver whose
 wire the router took far round its pins. A clock net whose loads still
 see an edge over 0.45 ns gets a clkbuf_16 repeater in the ECO stage,
-routed on the clock layers like the tree.
+routed on the clock layers like the tree. Before its first round the ECO
+stage also gives each leaf of the trees a clkbuf_8 in place of the tree
+builder's clkbuf_16 where the leaf's registers then see at most 0.19 ns
+at ss (0.13 ns at typical); a clkbuf_16 takes about six times the
+internal power of a clkbuf_8, and the repeated trunk's wire costs power
+that the leaves give back.
 
 10.2.3 Budget
 ~~~~~~~~~~~~~
@@ -896,21 +903,26 @@ each level, and also the earliest and latest arrival without derates,
 against which chip integration balances.
 
 The table gives the budget of the plan along the latest way to a tap, from
-the clk_ais pin through the engine's gate to its far east taps (ss, late
-derate, extracted).
+the clk_ais pin through the engine's gate to its far east taps, beside the
+latest path without delay cells of the final layout of run c12 (commit
+4d87135; ss, late derate, extracted as sign-off extracts), to tap 32.
 
-============================================  ===========
-Part of the clock path                        Budget (ss)
-============================================  ===========
-Port buffer, leg gate, merge                  0.85 ns
-Root buffer of the engine gate                0.25 ns
-Engine gate over eight gate buffers           0.50 ns
-Gate buffer and its first segment             0.50 ns
-Two inverters over the branch                 0.80 ns
-Tap and the tree below it                     1.20 ns
-Margin to the plan's 4.25 ns                  0.15 ns
-Total                                         4.25 ns
-============================================  ===========
+============================================  ===========  ===========
+Part of the clock path                        Budget (ss)  Final (ss)
+============================================  ===========  ===========
+Port buffer, leg gate, merge                  0.85 ns      0.85 ns
+Root buffer of the engine gate                0.25 ns      0.26 ns
+Engine gate over eight gate buffers           0.50 ns      0.56 ns
+Gate buffer and its first segment             0.50 ns      0.54 ns
+Two inverters over the branch                 0.80 ns      0.76 ns
+Tap and the tree below it                     1.20 ns      1.28 ns
+Margin to the plan's 4.25 ns                  0.15 ns      -0.01 ns
+Total                                         4.25 ns      4.26 ns
+============================================  ===========  ===========
+
+The clock report of that layout reads 4.269 ns in ais and 4.245 ns in vde
+at ss, so the plan's 4.25 ns is missed by 0.019 ns in ais; the pending
+list carries it.
 
 10.3 Power grid
 ---------------

@@ -626,3 +626,159 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.22
      - signoff8.rst, power2.rst, views.rst
+   * - c1
+     - working state after 79cc832
+     - 3
+     - final layout, clock report ais ss
+     - 97,632
+     - not read
+     - +0.04 (ECO stage) / not read
+     - 0
+     - not recorded
+     - 0 gcell edges
+     - not read
+     - not read
+     - clock4.rst
+   * - c2
+     - working state after 79cc832
+     - 3
+     - final layout, clock report ais ss
+     - 97,632
+     - not read
+     - +0.050 (ECO stage) / not read
+     - 0
+     - +0.368 (ss), +0.115 (ff)
+     - 0 gcell edges
+     - not read
+     - not read
+     - clock4.rst
+   * - c3
+     - working state after 79cc832
+     - 3
+     - final layout, no clock report
+     - 97,632
+     - not read
+     - +0.146 (ECO stage) / not read
+     - 0
+     - +0.413 (ss), +0.128 (ff)
+     - 0 gcell edges
+     - not read
+     - not read
+     - clock4.rst
+   * - c4
+     - working state after 79cc832
+     - 3
+     - final layout, clock report ais ss
+     - 97,632
+     - not read
+     - +0.061 (ECO stage) / not read
+     - 0
+     - +0.357 (ss), +0.110 (ff)
+     - 0 gcell edges
+     - 0 (router)
+     - not read
+     - clock4.rst
+   * - c5
+     - working state after 79cc832
+     - 3
+     - global route, overflow after the second repair
+     - 97,632
+     - not read
+     - -1.510 (global route) / not read
+     - -6.537
+     - +0.317 (ss), +0.123 (ff)
+     - 2 gcell edges
+     - not run
+     - not read
+     - clock4.rst
+   * - c6
+     - working state after 79cc832
+     - 3
+     - final layout, sign-off slack and electrical groups
+     - 97,632
+     - not read
+     - +0.063 (ECO stage) / not read
+     - 0
+     - +0.456 (ss), +0.132 (ff)
+     - 0 gcell edges
+     - 0 (router)
+     - not read
+     - clock4.rst
+   * - c7
+     - working state after 79cc832
+     - 3
+     - clock tree, stopped
+     - 97,632
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - clock4.rst
+   * - c8
+     - working state after 79cc832
+     - 3
+     - final layout, sign-off groups, electrical failed on one net
+     - 97,632
+     - not read
+     - +0.258 / +1.000 (sign-off)
+     - 0
+     - +0.444 (ss), +0.124 (ff)
+     - 0 gcell edges
+     - 0 (router)
+     - not read
+     - clock4.rst
+   * - c9
+     - working state after 79cc832
+     - 3
+     - ECO stage, stopped in its last round
+     - 97,632
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 gcell edges
+     - not read
+     - not read
+     - clock4.rst
+   * - c10
+     - 24f7bd1
+     - 3
+     - final layout, sign-off groups clocks, electrical, slack, structure, equiv, crossings, constrained
+     - 97,632
+     - not read
+     - +0.258 / +1.000 (sign-off)
+     - 0
+     - +0.444 (ss), +0.124 (ff)
+     - 0 gcell edges
+     - 0 (router)
+     - not read
+     - clock4.rst
+   * - c11
+     - working state after 6add609
+     - 3
+     - global route, overflow after the second repair
+     - 97,632
+     - not read
+     - -1.096 (global route) / not read
+     - -8.576
+     - +0.335 (ss), +0.128 (ff)
+     - 2 gcell edges
+     - not run
+     - not read
+     - clock4.rst
+   * - c12
+     - 4d87135
+     - 3
+     - final layout, sign-off groups power, clocks, electrical, slack, ir; power 144.66 mW
+     - 97,632
+     - not read
+     - +0.249 / +1.285 (sign-off)
+     - 0
+     - +0.447 (ss), +0.121 (ff)
+     - 0 gcell edges
+     - 0 (router)
+     - not read
+     - clock4.rst
