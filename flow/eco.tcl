@@ -89,13 +89,35 @@ proc apply_cut {name choice} {
 }
 
 # A signal wire routed far round its pins' box.
+# Antenna diodes stand where the router's wire went, so they are left out
+# of the box.
 proc far_routed {net} {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     return 0
   }
-  set box [$net getTermBBox]
-  set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 1000.0}]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
   set length [expr {[$wire getLength] / 1000.0}]
   return [expr {$length > 300.0 && $length > 3.0 * $span}]
 }
@@ -103,9 +125,10 @@ proc far_routed {net} {
 # The taps are balanced on extracted wires in rounds, each routed and
 # extracted again, since a resized cell and its rerouted wires come out
 # somewhat off the estimate. Timing and slew are repaired from the second
-# round on, and the third round mends what the second one's new wires
-# left over.
-set eco_rounds 3
+# round on, and each later round mends what the one before it left over;
+# the fourth catches signal wires that the third one's routing took far
+# round their pins.
+set eco_rounds 4
 set repeater_count 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
@@ -144,28 +167,64 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco: $joined registers moved beside their port gates"
   }
 
+  # ---------------------------------------------------------------- leaf drivers
+  # The tree builder drives most leaves with a clkbuf_16, which takes about
+  # six times the internal power of a clkbuf_8. Each leaf gets a clkbuf_8
+  # and keeps it where its registers then see at most leaf_slew at ss,
+  # which keeps them under sign-off's 150 ps at typical. The taps come out
+  # later together, and the balancing below reads them after the change.
+  set leaf_slew 0.19
+  if {$round == 1} {
+    set small_leaf [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+    set large_leaf [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+    set swapped {}
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_leaf_* [$inst getName]] && [$inst getMaster] eq $large_leaf} {
+        $inst swapMaster $small_leaf
+        lappend swapped $inst
+      }
+    }
+    set kept 0
+    foreach inst $swapped {
+      set worst 0.0
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+        }
+      }
+      if {$worst > $leaf_slew} {
+        $inst swapMaster $large_leaf
+        incr kept
+      }
+    }
+    puts "eco: [expr {[llength $swapped] - $kept}] leaf drivers made clkbuf_8, $kept kept as clkbuf_16"
+  }
+
   # ---------------------------------------------------------------- far branch repeaters
-  # A trunk buffer beside the root drives the whole wire of its branch, and
-  # on the longest branches its own output edge is already near the limit.
-  # Where a load's input edge is slower than repeat_slew, a clkbuf_16 takes
-  # over the far part: it stands on the way from the driver to the centre
-  # of the loads, where the wire behind it about equals the wire ahead of
-  # it. Sign-off's extraction reads these wires about 12 % heavier than the
-  # flow's, so the bound stays 15 % below the 1.5 ns limit. The branch's
-  # taps come out later, and the next round takes that out of the delay
-  # cells ahead of the branch, so only rounds before the last add one.
-  # The repeater and its net come before the incremental routing session
-  # opens, so that the router takes the new net for a clock net and keeps
-  # it to the clock layers.
+  # The clock tree stage repeats every long branch, so its nets should
+  # reach their loads within the plan's transition target. Where a load's
+  # input edge is still slower than clock_repeat_slew, 10 % below that
+  # target, a clkbuf_16 takes over the far part: it stands on the way from
+  # the driver to the centre of the loads, where the wire behind it about
+  # equals the wire ahead of it. The branch's taps come out later, and the
+  # next round takes that out of the delay cells ahead of the branch, so
+  # only rounds before the last add one. The repeater and its net come
+  # before the incremental routing session opens, so that the router takes
+  # the new net for a clock net and keeps it to the clock layers. Signal
+  # wires keep repeat_slew, 15 % below the 1.5 ns limit, since sign-off's
+  # extraction reads them about 12 % heavier than the flow's.
   set repeat_slew 1.275
+  set clock_repeat_slew 0.45
   set repeaters 0
   if {$round < $eco_rounds} {
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {![regexp {^clock_(trunk_\d+_(fan|gate)_buffer|repeater_\d+)$} $name]} {
+      if {![regexp {^clock_(trunk_\d+_(fan|gate)_buffer|trunk_\d+_\w+_repeater_\d+|repeater_\d+)$} $name]} {
         continue
       }
-      set net [[$inst findITerm X] getNet]
+      set output [$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+      set net [$output getNet]
       set loads {}
       set worst 0.0
       foreach iterm [$net getITerms] {
@@ -176,10 +235,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_rise])}]
       }
-      if {$worst <= $repeat_slew} {
+      if {$worst <= $clock_repeat_slew} {
         continue
       }
-      lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+      lassign [$output getAvgXY] found driver_x driver_y
       set centre_x 0.0
       set centre_y 0.0
       foreach iterm $loads {
@@ -226,8 +285,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
 
   # Routed wires move the taps apart again. Only taps that would stretch
-  # the skew get one delay cell each, up to 0.35 ns below the latest tap,
-  # which leaves room for the trees' own skew within 0.6 ns. A cell at the
+  # the skew get one delay cell each, up to 0.25 ns below the latest tap,
+  # which leaves room for the trees' own skew within 0.5 ns. A cell at the
   # end of a long wire adds more than planned, and every one adds to the
   # insertion delay.
   set taps {}
@@ -373,7 +432,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts [format "eco: %d delay cells made smaller, %d of them taken out, target %.3f ns" $shrunk $removed_cells $natural]
 
   set latest [tcl::mathfunc::max {*}$latencies]
-  set target [expr {$latest - 0.35}]
+  set target [expr {$latest - 0.25}]
   set padded 0
   foreach tap $taps latency $latencies {
     set deficit [expr {$target - $latency}]

@@ -184,7 +184,13 @@ $(SIM_CHECK_DIR)/reset_x.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SIM_KIT) $(SIM_RTL) $(SIM_HELPERS) $(RESET_X_BENCH) > $@
 
-.PHONY: mode-switch-rtl mode-switch-netlist reset-x sim-fault-checks
+$(SIM_CHECK_DIR)/reset_x_netlist.f: FORCE
+	@mkdir -p $(@D)
+	@test -f "$(NETLIST)" || { echo "reset-x-netlist: no netlist at '$(NETLIST)'"; exit 1; }
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -DNETLIST -nospecify \
+	  $(SIM_KIT) $(NETLIST) $(SIM_HELPERS) $(RESET_X_BENCH) > $@
+
+.PHONY: mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist sim-fault-checks
 
 mode-switch-rtl: $(SIM_CHECK_DIR)/mode_switch_rtl.f
 	$(call mode_switch_seeds,mode_switch_rtl,$<)
@@ -195,6 +201,9 @@ mode-switch-netlist: $(SIM_CHECK_DIR)/mode_switch_netlist.f
 # Four states throughout: no start value is given to registers or memories.
 reset-x: $(SIM_CHECK_DIR)/reset_x.f
 	$(call poppy_check,reset_x,$<,reset_x_tb,RESET X PASS,)
+
+reset-x-netlist: $(SIM_CHECK_DIR)/reset_x_netlist.f
+	$(call poppy_check,reset_x_netlist,$<,reset_x_tb,RESET X PASS,)
 
 # $(1) run name, $(2) extra arguments, $(3) message that the log must hold;
 # the mode-switch bench on seed 1 of the RTL, with the model's verdict
