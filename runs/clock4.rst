@@ -1,9 +1,9 @@
 .. ============================================================================
-.. clock4.rst : clock transition plan, reset trees, spare cells, c1-c12
+.. clock4.rst : clock transition plan, reset trees, spare cells, c1-c14
 .. ============================================================================
 
 ====================================================================
-Clock transition plan, reset distribution and spare cells, c1-c12
+Clock transition plan, reset distribution and spare cells, c1-c14
 ====================================================================
 
 Release 1.2 (run s9) met the clock limits with a slow trunk: clk_core
@@ -75,6 +75,10 @@ c11    c10, the tree builder's leaves clkbuf_8         4.035     stopped     -- 
 c12    c10, leaves made clkbuf_8 in the ECO stage      3.987     4.269       0.418   0.393
        where their edge stays within 0.19 ns (commit
        4d87135)
+c13    c12, a leaf also keeps its clkbuf_16 where its  3.987     4.261       0.448   --
+       registers would come within 0.03 ns of the
+       latest before the change (24 leaves)
+c14    c13 with 0.12 ns (131 leaves)                   3.987     4.264       0.445   --
 =====  ==============================================  ========  ==========  ======  ==============
 
 (a) The ECO stage's own reading; no clock report was run.
@@ -153,6 +157,19 @@ makes each leaf a clkbuf_8 in the ECO stage where its registers then see
 at most 0.19 ns at ss (404 of 1,069), keeping the rest. The instances
 draw 1.78 mW less than in c10, the insertion rises by 0.020 ns to 4.269 ns
 in ais, and every other figure holds (section 6).
+
+c13 and c14, late leaves kept. The ECO stage of c12 made the leaf of
+the latest registers a clkbuf_8 as well, so these two runs kept the
+clkbuf_16 on every leaf whose registers would then come within a guard
+of the latest register before the change, by the stage's own reading
+(4.420 ns, placement-based). With a guard of 0.03 ns 24 leaves kept it
+and the insertion read 4.261 ns, now at ``u_engine.u_cmac.ri_part[2][0]``
+behind a clkbuf_8 leaf of tap 32; with 0.12 ns 131 leaves kept it and the
+insertion read 4.264 ns at ``u_engine.u_basis.g_slot[1].words[17][18]``.
+Each ECO run routes the changed nets again, and the latest register moves
+among the engine's far east taps by about 15 ps from run to run, so the
+guard does not reach the 4.25 ns. Neither run was kept, and the ECO stage
+stays that of c12.
 
 3 Result
 ========

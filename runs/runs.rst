@@ -795,3 +795,29 @@ overflow and DRC are given once a stage measures them.
      - 0 (router)
      - not read
      - clock4.rst
+   * - c13
+     - 4d87135 with late leaves kept (guard 0.03 ns)
+     - 3
+     - final layout and clock report; insertion 4.261 ns in ais at ss, not kept
+     - 97,632
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 gcell edges
+     - not read
+     - not read
+     - clock4.rst
+   * - c14
+     - 4d87135 with late leaves kept (guard 0.12 ns)
+     - 3
+     - final layout and clock report; insertion 4.264 ns in ais at ss, not kept
+     - 97,632
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 gcell edges
+     - not read
+     - not read
+     - clock4.rst
