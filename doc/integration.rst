@@ -180,20 +180,21 @@ The specification limits the clk_core tree, from the clk_ais and clk_vde
 pins to every sink, to 4.5 ns of insertion delay and 0.6 ns of skew in both
 plans. The limits hold the latest rising arrival and the spread of arrivals
 with the constraints' 5 % late derate, and ss binds. The table gives the
-clock report of run s9 (commit 5224629) over all clk_core sinks, in ns,
-with wires extracted as sign-off extracts them. A top balances against
-the underated arrivals.
+clock report of run s10 (release 1.4, commit 1b1df06) over all clk_core
+sinks, in ns, with wires extracted as sign-off extracts them. A top
+balances against the underated arrivals. The layout of release 1.3 (run
+s9) read 4.441 and 4.430 ns of insertion at ss.
 
 ====  ======  ==============  ==============  ==============  =====  ==============
 Plan  Corner  Underated       Underated       Derated         Skew   Run
               earliest        latest          latest
 ====  ======  ==============  ==============  ==============  =====  ==============
-ais   ss      3.731           4.229           **4.441**       0.523  s9, 5224629
-vde   ss      3.721           4.219           **4.430**       0.523  s9, 5224629
-ais   tt      2.029           2.287           2.401           0.270  s9, 5224629
-vde   tt      2.028           2.285           2.400           0.270  s9, 5224629
-ais   ff      1.305           1.506           1.581           0.210  s9, 5224629
-vde   ff      1.305           1.506           1.581           0.210  s9, 5224629
+ais   ss      3.667           4.065           **4.269**       0.418  s10, 1b1df06
+vde   ss      3.644           4.043           **4.245**       0.418  s10, 1b1df06
+ais   tt      1.976           2.255           2.367           0.293  s10, 1b1df06
+vde   tt      1.969           2.248           2.360           0.293  s10, 1b1df06
+ais   ff      1.300           1.511           1.586           0.222  s10, 1b1df06
+vde   ff      1.296           1.507           1.583           0.222  s10, 1b1df06
 ====  ======  ==============  ==============  ==============  =====  ==============
 
 The memory clock pins are among the sinks, each behind its port's clock

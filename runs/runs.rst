@@ -821,3 +821,16 @@ overflow and DRC are given once a stage measures them.
      - not read
      - not read
      - clock4.rst
+   * - s10
+     - 1b1df06
+     - 3
+     - whole sign-off from a clean checkout, SIGNOFF PASS at 144.7 mW; views v5; model comparison missed east_in hold by 49 to 56 ps at ss; release 1.4, not signed off
+     - 97,632
+     - 110,996 (final netlist)
+     - +0.249 / +1.285
+     - 0
+     - +0.446 (ss), +0.121 (ff)
+     - 0 gcell edges
+     - 0 (deck), 0 (router)
+     - 1.25
+     - signoff9.rst, clock4.rst

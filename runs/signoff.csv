@@ -5,16 +5,16 @@ illampu_bf,bench_snapshot_cycles,512
 illampu_bf,bench_stream_end_ns,608333
 illampu_bf,bench_stream_start_ns,501517
 illampu_bf,bench_weight_write_cycles,501
-illampu_bf,cell_area_um2,1.22293e+06
+illampu_bf,cell_area_um2,1.25155e+06
 illampu_bf,core_area_um2,5.19654e+06
 illampu_bf,die_area_um2,5.22249e+06
-illampu_bf,excepted_endpoints,24207
+illampu_bf,excepted_endpoints,24211
 illampu_bf,exceptions,51
-illampu_bf,hold_slack_ns,0.05345
+illampu_bf,hold_slack_ns,0.121122
 illampu_bf,max_delays_ns,98.07
 illampu_bf,period_ns,8.68
-illampu_bf,power_mw,141.437
-illampu_bf,setup_slack_ns,0.177302
+illampu_bf,power_mw,144.66
+illampu_bf,setup_slack_ns,0.249143
 illampu_bf,synth_cells,97632
-illampu_bf,timed_endpoints,141921
-illampu_bf,wire_length_um,6.08123e+06
+illampu_bf,timed_endpoints,141923
+illampu_bf,wire_length_um,6.08478e+06

@@ -9,22 +9,23 @@ descriptors and samples to the demodulators. It is one flat block on
 sky130hd (sky130_fd_sc_hd cells, nine sky130_sram_2kbyte_1rw1r_32x512_8
 memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout, run s9 (commit 5224629)](runs/illampu_bf_route.png)
+![Routed layout, run s10 (commit 1b1df06)](runs/illampu_bf_route.png)
+
+![Clock tree routing, run s10 (commit 1b1df06)](runs/illampu_bf_clock.png)
 
 The design is **signed off** as release 1.3 at commit 5f36984, whose
 design (RTL, constraints, limits and every flow stage up to the final
-layout) is that of release 1.2 at commit 5224629. Its signing run is
-therefore whole sign-off run s9, `make signoff` from a clean checkout of
-5224629 with an empty build folder, which rebuilt every stage to GDS and
-ended in SIGNOFF PASS, with every project check of the run passing
-(`runs/signoff8.rst`). Release 1.3 changes the hand-off views, the
-mode-switch test and the project's netlist readers. Its views were rebuilt
-from the s9 layout, read back and compared in run v4 (`runs/views.rst`),
-and the mode-switch test with bursts open passed on the RTL and on the s9
-final netlist (`runs/mode_switch.rst`). Release 1.2 gates the clock of
-every memory port, which brings the power on the sustained workload from
-195.5 mW to 141.4 mW against the goal of 166 mW (`runs/power2.rst`).
-`signoff/pending` is empty.
+layout) is that of release 1.2 at commit 5224629, signed by whole sign-off
+run s9 (`runs/signoff8.rst`), with its views rebuilt and compared in run
+v4 (`runs/views.rst`). Release 1.4 at commit 1b1df06 builds the clock tree
+to a transition plan, gives both synchronized resets a buffer tree and
+lays spare cells into the base layers. Its whole sign-off run s10, `make
+signoff` from a clean checkout with an empty build folder, ended in
+SIGNOFF PASS with power at 144.7 mW, but one project check failed: the
+east_in hold of the timing models differs from the netlist by 49 to 56 ps
+at ss, against 20 ps. The clock plan's insertion target of 4.25 ns is
+missed by 19 ps in ais (4.269 ns). Both stand in `signoff/pending`, so
+release 1.4 is not signed off (`runs/signoff9.rst`, `runs/clock4.rst`).
 
 ## Releases
 
@@ -38,6 +39,7 @@ from a checkout of its commit.
 | 1.1 | 67d4c12 | s8 | signed off; hand-off views read back from its layout (run v2), widened mode-switch test |
 | 1.2 | 5224629 | s9 | signed off; a clock gate on each memory port, 141.4 mW; views read back from its layout (run v3) |
 | 1.3 | 5f36984 | s9 (design of 1.2) | signed off; hand-off SPEF and constraints time the block as sign-off does, every model compared, mode-switch test with bursts open, netlist readers refuse a name clash; views run v4 on the s9 layout |
+| 1.4 | 1b1df06 | s10 | not signed off: SIGNOFF PASS, but the model comparison misses east_in hold by 49 to 56 ps at ss and the 4.25 ns insertion target by 19 ps; clock tree to a transition plan, reset trees, 1,343 spare cells |
 
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
 940bc1c, signed off by s7, only in the scripts that write and check the
@@ -56,32 +58,32 @@ Each figure names the run that produced it. The runs are listed in
 `runs/signoff7.rst`. The clock report is `scripts/clock_report.tcl` on
 the final layout, with wires extracted as sign-off extracts them.
 
-| Target | Limit | Release 1.1, s8 | Release 1.2, s9 | Release 1.3, s9 and v4 | State (1.3) |
-| --- | --- | --- | --- | --- | --- |
-| Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | +0.177 / +0.633 / +5.781 ns | the same | met |
-| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | +0.453 / +0.179 / +0.053 ns | the same | met |
-| Sustained cycles per snapshot | <= 512 | 512 | 512 | the same | met |
-| First beat to first beam sample | <= 44 cycles | 43 | 43 | the same | met |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (mode-switch test) | the same | 687 to 740, and 1,412 to 1,451 (16 seeds) | met |
-| Beams after resume equal the model's | every sample | 30,304 of 30,304 | 30,304 of 30,304 | 155,152 of 155,152, with 11,686 burst descriptors (16 seeds, bursts open) | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns | the same | met |
-| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.457 / 0.270 / 0.178 ns | 0.523 / 0.270 / 0.210 ns | the same | met |
-| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.392 ns (ais), 4.368 ns (vde) | 4.441 ns (ais), 4.430 ns (vde) | the same | met |
-| clk_core insertion, tt / ff | <= 4.5 ns | 2.393 / 1.575 ns | 2.401 / 1.581 ns | the same | met |
-| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | 0.43 % (VPWR), 0.41 % (VGND) | the same | met |
-| Power, sustained workload | <= 166 mW (1.2) | 195.5 mW | 141.4 mW | the same | met |
-| Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items | the same | met |
-| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean | the same | met |
-| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | 100 % / 100 % | the same | met |
-| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | 98.7 % / 97.0 % | the same | met |
-| Scan shift, 16 chains | every bit through | pass (21,801 flops) | pass (21,810 flops) | the same | met |
-| Equivalence of the synthesized, placed and final netlists | proved | equivalent | equivalent | the same | met |
-| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | the same | the same | met |
-| Starting utilization (open regions) | 55 % | 54.4 % at the freeze (7698ed0); floorplan check 0.537 | floorplan check 0.541 | the same | met |
-| Placed cells | about 90,000 | 110,016 at LANES = 3 | 109,403 at LANES = 3 | the same | 22 % over |
-| Timing models against the final netlist | within 20 ps | within 11 ps (v2) | within 8 ps (v3) | within 11 ps, every port group of every model | met |
-| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | 90 ps at ais ss (v2) | 134 ps at ais ss (v3) | within 4.3 ps (v4) | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | the same | met |
+| Target | Limit | Release 1.1, s8 | Release 1.2, s9 | Release 1.3, s9 and v4 | Release 1.4, s10 | State (1.4) |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | +0.177 / +0.633 / +5.781 ns | the same | +0.249 / +1.285 / +5.635 ns | met |
+| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | +0.453 / +0.179 / +0.053 ns | the same | +0.446 / +0.245 / +0.121 ns | met |
+| Sustained cycles per snapshot | <= 512 | 512 | 512 | the same | the same | met |
+| First beat to first beam sample | <= 44 cycles | 43 | 43 | the same | the same | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (mode-switch test) | the same | 687 to 740, and 1,412 to 1,451 (16 seeds) | the same (16 seeds, final netlist of s10) | met |
+| Beams after resume equal the model's | every sample | 30,304 of 30,304 | 30,304 of 30,304 | 155,152 of 155,152, with 11,686 burst descriptors (16 seeds, bursts open) | every sample (16 seeds, final netlist of s10) | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns | the same | the same | met |
+| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.457 / 0.270 / 0.178 ns | 0.523 / 0.270 / 0.210 ns | the same | 0.418 / 0.293 / 0.222 ns | met |
+| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.392 ns (ais), 4.368 ns (vde) | 4.441 ns (ais), 4.430 ns (vde) | the same | 4.269 ns (ais), 4.245 ns (vde); plan 4.25 ns missed by 19 ps in ais | met (4.5 ns); plan missed, pending |
+| clk_core insertion, tt / ff | <= 4.5 ns | 2.393 / 1.575 ns | 2.401 / 1.581 ns | the same | 2.367 / 1.586 ns | met |
+| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | 0.43 % (VPWR), 0.41 % (VGND) | the same | 0.44 % (worst rail) | met |
+| Power, sustained workload | <= 166 mW (1.2) | 195.5 mW | 141.4 mW | the same | 144.7 mW (at most 145.6 mW, 3 % over 1.2) | met |
+| Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items | the same | the same | met |
+| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean | the same | the same | met |
+| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | 100 % / 100 % | the same | the same | met |
+| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | 98.7 % / 97.0 % | the same | the same | met |
+| Scan shift, 16 chains | every bit through | pass (21,801 flops) | pass (21,810 flops) | the same | pass (21,810 flops, no spare flop in a chain) | met |
+| Equivalence of the synthesized, placed and final netlists | proved | equivalent | equivalent | the same | the same | met |
+| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | the same | the same | the same | met |
+| Starting utilization (open regions) | 55 % | 54.4 % at the freeze (7698ed0); floorplan check 0.537 | floorplan check 0.541 | the same | floorplan check 0.549 | met |
+| Placed cells | about 90,000 | 110,016 at LANES = 3 | 109,403 at LANES = 3 | the same | 110,996 in the final netlist, 1,343 of them spare cells | 23 % over |
+| Timing models against the final netlist | within 20 ps | within 11 ps (v2) | within 8 ps (v3) | within 11 ps, every port group of every model | east_in hold 49 / 56 ps at ss (missed); every other group within 8 ps | missed, pending |
+| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | 90 ps at ais ss (v2) | 134 ps at ais ss (v3) | within 4.3 ps (v4) | within 3.0 ps (v5) | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | the same | SIGNOFF PASS (29 passed) | met |
 
 ## What is signed off and what is open
 
@@ -124,7 +126,11 @@ on 29858ce, which adds only the run record to 5224629, and on 0a6a4fb for
 release 1.1, with 15 steps each time.
 
 Known weaknesses, each met today, with the figures of the ais mode at ss
-in run s9 (run s8 for release 1.1):
+in run s9 (run s8 for release 1.1). Release 1.4 (run s10) closes the
+insertion margin to 0.231 ns, the trunk slew (0.393 ns at worst), the
+reset chain (a buffer tree, recovery +3.493 ns), the ECO stage's branch
+repeaters (none) and the lack of spare cells, as `runs/clock4.rst`
+records; its open items stand in the release paragraph above.
 
 - The memory view charges its energy on every clock edge of a port,
   selected or not, so most of the 54 mW saved by the port gates rests on
