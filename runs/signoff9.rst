@@ -102,7 +102,15 @@ In ais at ss the netlist's worst hold path from ``dmd_ready`` ends at
 ``u_egress.dmd_data[51]`` with +0.718 ns, where in s9 it read +1.104 ns;
 the model's hold arc gives +0.668 ns. The model is pessimistic, so a top
 over it is safe for hold, but the difference is over the 20 ps bar and
-its cause was not traced. It stands in the pending list. Every other row,
+its cause was not traced. A first look: the model writer's own session
+(router timer, final database, the model constraints without driving
+cells) finds the worst hold path from ``dmd_ready`` through
+``rebuffer4740`` and ``remap12753`` (o22ai_1) with +0.618 ns, while the
+netlist reading, with the top's buf_4 driver on the port, ranks the path
+through ``remap12628`` (nor2_4) first. The two readings thus take
+different branches of the ``dmd_ready`` fan-out as the fastest, and the
+model's single arc follows the writer's. The miss stands in the pending
+list. Every other row,
 the clock tree path arcs included (within 8 ps), passed.
 
 4 Views, run v5
