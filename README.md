@@ -120,12 +120,12 @@ right column gives what the project does beside it.
 | lvs | the SRAMs are black boxes | none |
 | record | 19 figures written to `runs/signoff.csv`, not compared | none |
 
-CI (`.ci/run`) passed on commit b293e92, the record commit of release
-1.4 (design of 1b1df06), with 16 of 16 steps in 17 minutes, and on commit
-5f36984 for release 1.3, in a fresh clone
-with an empty HOME: 16 steps passed, none failed, in 19 minutes. It passed
-on 29858ce, which adds only the run record to 5224629, and on 0a6a4fb for
-release 1.1, with 15 steps each time.
+CI (`.ci/run`) passed on commit b293e92, the record commit of release 1.4
+(design of 1b1df06), with 16 of 16 steps in 17 minutes, and on commit
+5f36984 for release 1.3, in a fresh clone with an empty HOME: 16 steps
+passed, none failed, in 19 minutes. It passed on 29858ce, which adds only
+the run record to 5224629, and on 0a6a4fb for release 1.1, with 15 steps
+each time.
 
 Known weaknesses, each met today, with the figures of the ais mode at ss
 in run s9 (run s8 for release 1.1). Release 1.4 (run s10) closes the
