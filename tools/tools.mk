@@ -21,6 +21,9 @@ synthesize = gatesyn tools/synth.tcl \
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
 
+# Timer settings that the hand-off timing models are written with.
+MODEL_TIMER_SETTINGS := tools/model_timer.tcl
+
 # ---------------------------------------------------------------- versions
 tool_versions = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
