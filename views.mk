@@ -105,9 +105,11 @@ $(MODEL_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.sdc scripts/model_constra
 # $(call model_rule,MODE,CORNER)
 define model_rule
 $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(MODEL_DIR)/$(DESIGN)_$(1).sdc $(VIEWS_DIR)/$(DESIGN)_$(rc_$(2)).spef \
-                                      $(FINAL_DB) flow/views_timing.tcl scripts/model_tree_path.py
+                                      $(FINAL_DB) flow/views_timing.tcl $(MODEL_TIMER_SETTINGS) \
+                                      scripts/model_tree_path.py
 	@mkdir -p $(VIEWS_LOG)
 	MODE=$(1) CORNER=$(2) INPUT_DB=$(FINAL_DB) SDC_FILE=$(MODEL_DIR)/$(DESIGN)_$(1).sdc \
+	  TIMER_SETTINGS=$(MODEL_TIMER_SETTINGS) \
 	  SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)_$(rc_$(2)).spef CORNER_CELL_LIB=$(CELL_LIB_DIR)$(lib_$(2)) \
 	  LIB_FILE=$(MODEL_DIR)/$(DESIGN)_$(1)_$(2).written.lib PORT_ARRIVALS=$(MODEL_DIR)/$(DESIGN)_$(1)_$(2).ports.tsv \
 	  $$(call layout,flow/views_timing.tcl,$(VIEWS_LOG)/timing_$(1)_$(2).log)

@@ -15,6 +15,10 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
 
+# The timer's settings for a model, kept with the tool's own files: each
+# input of a gate is timed alone, as sign-off and a flat top time it.
+source $::env(TIMER_SETTINGS)
+
 write_timing_model -library_name illampu_bf_$::env(MODE)_$::env(CORNER) -cell_name illampu_bf \
   $::env(LIB_FILE)
 
