@@ -230,8 +230,12 @@ pulse-width arcs, and none in their clock-to-output and clock tree path
 arcs. A top applies ``set_timing_derate -early 0.95`` and ``-late 1.05``
 to cell and net delays, the block instance included, and no further
 derate to the block's check arcs. Read so, every port group of every
-model agreed with the final netlist and its SPEF within 11 ps, in ais and
-vde at ss, tt and ff and in shift at ss (run v4). Without the top's derate
+model agreed with the final netlist and its SPEF within 9 ps, in ais and
+vde at ss, tt and ff and in shift at ss (run s11, commit b130039). The
+models time each input of a gate alone, as sign-off and a flat reading of
+the block do; a writer that takes two inputs carrying one signal as
+switching together read the hold of ``dmd_ready`` up to 56 ps tighter
+(run s10). Without the top's derate
 the outputs read 0.10 to 0.37 ns optimistic. The models have no driving
 cells, so the top applies its own.
 
@@ -241,7 +245,7 @@ input, and the block's own constraints bound the scan ports without
 clock latency, which a Liberty arc always contains. A top over a
 functional model therefore sees no scan path, and times scan_in and
 scan_out with the shift model, whose scan groups agreed with the netlist
-within 10 ps at ss (run v4).
+within 9 ps at ss (run s11).
 
 5 Clock synthesizer keep-out
 ============================

@@ -834,3 +834,29 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.25
      - signoff9.rst, clock4.rst
+   * - v6
+     - b130039 on the layout of 1b1df06 (s10)
+     - 3
+     - hand-off views rebuilt and compared with each gate input timed alone in the model writer; every model within 9 ps of the netlist (east_in hold was 49 to 56 ps off in s10)
+     - 97,632
+     - 110,996 (final netlist)
+     - +0.249 / +1.285 (hand-off reading)
+     - 0
+     - +0.446 (ss), +0.121 (ff)
+     - not rerun
+     - not rerun
+     - 1.25
+     - views.rst
+   * - s11
+     - b130039
+     - 3
+     - whole sign-off from a clean checkout, SIGNOFF PASS at 144.7 mW, final DEF equal to s10's; every project check passed, the model comparison within 9 ps; release 1.4, signed off
+     - 97,632
+     - 110,996 (final netlist)
+     - +0.249 / +1.285
+     - 0
+     - +0.446 (ss), +0.121 (ff)
+     - 0 gcell edges
+     - 0 (deck), 0 (router)
+     - 1.25
+     - signoff10.rst, views.rst

@@ -463,3 +463,77 @@ its own message, as in v3.
   macros is an estimate, as in v2 and v3.
 - The tt models and the shift model have no must-fail run of their own;
   the comparison fault runs use the ais models at ss and ff.
+
+8 Run v6, release 1.4
+=====================
+
+Run v6 rebuilt and compared the views from the final layout of whole
+sign-off run s10 (commit 1b1df06; its own views are run v5) with the view scripts of commit
+b130039, in a fresh clone of that commit: ``make views views-compare
+views-compare-fault views-paths`` (9 minutes at six jobs). The layout
+stages were not rerun. Every model agreed with the netlist within 9 ps,
+and both must-fail runs failed as required.
+
+8.1 Cause of the s10 difference
+-------------------------------
+
+In s10 the ais and vde models at ss read the hold of ``dmd_ready`` 49 ps
+tighter than the netlist, and the shift model 56 ps. The model writer's
+session, timed alone on the s10 layout, found the earliest path from
+``dmd_ready`` through the o22ai_1 ``remap12753`` (pin B2 to Y) to
+``u_egress.dmd_data[51]``, with +0.948 ns of hold slack at a fixed input
+delay. The netlist reading gave the same path +1.023 ns, and its worst path
+ran through the nor2_4 ``remap12628`` to the same register at +1.000 ns.
+Every stage of the two readings agreed within 0.3 ps but one: the early
+arc B2 to Y of ``remap12753`` took 0.113 ns in the writer's path and
+0.194 ns in the netlist's, at the same input slew (0.074 ns) and load
+(3.6 fF). The writer's own delay report of that arc gives 0.194 ns, the
+table's value.
+
+The writer's timer takes the inputs of a gate that carry one signal as
+switching together, and the two inputs of ``remap12753`` were taken so.
+Sign-off, and a top that times the block flat, take each input alone. With
+each input timed alone in the writer's session the path reads +1.007 ns,
+the netlist's path within the 7 ps by which the clock trees of the two
+readings differ there. The models are now written so; the setting stands
+with the tool's other files, as the tool notes describe.
+
+A second writer, that of the open timer, was tried on the same layout for
+the ais model at ss. It wrote scalar setup and hold constraints, without
+the slew axes, and the model read 0.23 to 0.36 ns more slack than the
+netlist on the input groups and the clock latencies 30 to 118 ps early. It
+is not used.
+
+8.2 Models against the netlist
+------------------------------
+
+The table gives the largest difference between model and netlist over all
+port groups of each model, setup and hold, with the top's 5 % derate on the
+model, in ps, and that of ``east_in`` hold in s10 beside it.
+
+=====  ======  =========  =========  ===================
+Mode   Corner  Setup      Hold       east_in hold in s10
+=====  ======  =========  =========  ===================
+ais    ss      -6         +7         -49
+ais    tt      -3         +2         -16
+ais    ff      -2         +1         -6
+vde    ss      -6         +7         -49
+vde    tt      -3         +2         -16
+vde    ff      -2         +1         -6
+shift  ss      -9         +7         -56
+=====  ======  =========  =========  ===================
+
+``east_in`` hold now reads +7 ps in ais and vde at ss and +1 ps in shift.
+The scan rows of the ais and vde models read no path through the model,
+as in v4. The clock tree path arcs agreed with the underated arrivals at
+the port registers within 8 ps in every reading.
+
+8.3 Must-fail runs and port groups
+----------------------------------
+
+``make views-compare-fault`` failed against the ff model (8 rows missed)
+and against the copy of the ss model with a scan arc, on that row.
+``make views-paths`` found the same start and end point for every port
+group in both readings, with the largest difference 0.6 ps in ais and vde
+at ss, 2.3 ps at ff, 3.0 ps in shift at ss and 2.6 ps at ff. The read-back
+targets were not run in v6; whole sign-off run s11 runs them.

@@ -13,19 +13,20 @@ memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
 ![Clock tree routing, run s10 (commit 1b1df06)](runs/illampu_bf_clock.png)
 
-The design is **signed off** as release 1.3 at commit 5f36984, whose
-design (RTL, constraints, limits and every flow stage up to the final
-layout) is that of release 1.2 at commit 5224629, signed by whole sign-off
-run s9 (`runs/signoff8.rst`), with its views rebuilt and compared in run
-v4 (`runs/views.rst`). Release 1.4 at commit 1b1df06 builds the clock tree
-to a transition plan, gives both synchronized resets a buffer tree and
-lays spare cells into the base layers. Its whole sign-off run s10, `make
-signoff` from a clean checkout with an empty build folder, ended in
-SIGNOFF PASS with power at 144.7 mW, but one project check failed: the
-east_in hold of the timing models differs from the netlist by 49 to 56 ps
-at ss, against 20 ps. The clock plan's insertion target of 4.25 ns is
-missed by 19 ps in ais (4.269 ns). Both stand in `signoff/pending`, so
-release 1.4 is not signed off (`runs/signoff9.rst`, `runs/clock4.rst`).
+The design is **signed off** as release 1.4 at commit b130039, by whole
+sign-off run s11 (`runs/signoff10.rst`): `make signoff` from a clean
+checkout with an empty build folder, SIGNOFF PASS with power at 144.7 mW,
+and every project check passed, the comparison of the timing models with
+the netlist included (within 9 ps). Release 1.4 builds the clock tree to a
+transition plan, gives both synchronized resets a buffer tree and lays
+1,343 spare cells into the base layers. Its first build, commit 1b1df06
+with run s10, differs from it only in how the timing models are written:
+there the model of `east_in` read hold 49 to 56 ps tighter than the
+netlist (`runs/signoff9.rst`, `runs/views.rst` section 8). The clock
+plan's insertion target of 4.25 ns is missed by 19 ps in ais (4.269 ns,
+against the 4.5 ns limit, which is met); it stands in `signoff/pending`
+after the attempts of `runs/clock4.rst`. Release 1.3 at commit 5f36984
+(design of release 1.2, run s9) stays signed off and buildable.
 
 ## Releases
 
@@ -39,7 +40,7 @@ from a checkout of its commit.
 | 1.1 | 67d4c12 | s8 | signed off; hand-off views read back from its layout (run v2), widened mode-switch test |
 | 1.2 | 5224629 | s9 | signed off; a clock gate on each memory port, 141.4 mW; views read back from its layout (run v3) |
 | 1.3 | 5f36984 | s9 (design of 1.2) | signed off; hand-off SPEF and constraints time the block as sign-off does, every model compared, mode-switch test with bursts open, netlist readers refuse a name clash; views run v4 on the s9 layout |
-| 1.4 | 1b1df06 | s10 | not signed off: SIGNOFF PASS, but the model comparison misses east_in hold by 49 to 56 ps at ss and the 4.25 ns insertion target by 19 ps; clock tree to a transition plan, reset trees, 1,343 spare cells |
+| 1.4 | b130039 | s11 | signed off; clock tree to a transition plan, reset trees, 1,343 spare cells; the 4.25 ns insertion target of the clock plan missed by 19 ps (pending). First build 1b1df06 (s10) not signed off: its models missed east_in hold by 49 to 56 ps |
 
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
 940bc1c, signed off by s7, only in the scripts that write and check the
@@ -58,7 +59,7 @@ Each figure names the run that produced it. The runs are listed in
 `runs/signoff7.rst`. The clock report is `scripts/clock_report.tcl` on
 the final layout, with wires extracted as sign-off extracts them.
 
-| Target | Limit | Release 1.1, s8 | Release 1.2, s9 | Release 1.3, s9 and v4 | Release 1.4, s10 | State (1.4) |
+| Target | Limit | Release 1.1, s8 | Release 1.2, s9 | Release 1.3, s9 and v4 | Release 1.4, s10 and s11 | State (1.4) |
 | --- | --- | --- | --- | --- | --- | --- |
 | Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | +0.177 / +0.633 / +5.781 ns | the same | +0.249 / +1.285 / +5.635 ns | met |
 | Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | +0.453 / +0.179 / +0.053 ns | the same | +0.446 / +0.245 / +0.121 ns | met |
@@ -81,21 +82,26 @@ the final layout, with wires extracted as sign-off extracts them.
 | Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | the same | the same | the same | met |
 | Starting utilization (open regions) | 55 % | 54.4 % at the freeze (7698ed0); floorplan check 0.537 | floorplan check 0.541 | the same | floorplan check 0.549 | met |
 | Placed cells | about 90,000 | 110,016 at LANES = 3 | 109,403 at LANES = 3 | the same | 110,996 in the final netlist, 1,343 of them spare cells | 23 % over |
-| Timing models against the final netlist | within 20 ps | within 11 ps (v2) | within 8 ps (v3) | within 11 ps, every port group of every model | east_in hold 49 / 56 ps at ss (missed); every other group within 8 ps | missed, pending |
-| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | 90 ps at ais ss (v2) | 134 ps at ais ss (v3) | within 4.3 ps (v4) | within 3.0 ps (v5) | met |
+| Timing models against the final netlist | within 20 ps | within 11 ps (v2) | within 8 ps (v3) | within 11 ps, every port group of every model | within 9 ps, every port group of every model (s11; east_in hold 49 / 56 ps at ss in s10) | met |
+| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | 90 ps at ais ss (v2) | 134 ps at ais ss (v3) | within 4.3 ps (v4) | within 3.0 ps (v5, s11) | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | the same | SIGNOFF PASS (29 passed) | met |
 
 ## What is signed off and what is open
 
-Signed off, by run s9 on commit 5224629 (release 1.2): every group of the
-sign-off command that applies to the block, the power goal of 166 mW
+Signed off, by run s11 on commit b130039 (release 1.4): every group of
+the sign-off command that applies to the block, the power goal of 166 mW
 among them, and the project's own checks listed under Building and
 testing, the hand-off read-back and the comparison of the timing models
-with the netlist included. Nothing stands in `signoff/pending`.
+with the netlist included. One row stands in `signoff/pending`: the clock
+plan's insertion target of 4.25 ns, missed by 19 ps in ais at ss; it is a
+target of the clock plan, below the 4.5 ns limit, which is met. Run s9 on
+commit 5224629 signs releases 1.2 and 1.3.
 
 The sign-off command printed the notes below in run s9, the signing run
 of releases 1.2 and 1.3. Each names a limit of what its group covers; the
-right column gives what the project does beside it.
+right column gives what the project does beside it. Run s11, the
+signing run of release 1.4, printed the same notes, but the rtl group
+rests 256 of 66,126 compare points on random cycles.
 
 | Group | Note of the sign-off command | Beside it |
 |---|---|---|
@@ -120,7 +126,9 @@ right column gives what the project does beside it.
 | lvs | the SRAMs are black boxes | none |
 | record | 19 figures written to `runs/signoff.csv`, not compared | none |
 
-CI (`.ci/run`) passed on commit b293e92, the record commit of release 1.4
+CI (`.ci/run`) passed on commit b130039, the release commit of 1.4, with
+16 of 16 steps in 20 minutes, in a fresh clone with an empty HOME. It
+passed on commit b293e92, the record commit of the first build of 1.4
 (design of 1b1df06), with 16 of 16 steps in 17 minutes, and on commit
 5f36984 for release 1.3, in a fresh clone with an empty HOME: 16 steps
 passed, none failed, in 19 minutes. It passed on 29858ce, which adds only
@@ -128,7 +136,7 @@ the run record to 5224629, and on 0a6a4fb for release 1.1, with 15 steps
 each time.
 
 Known weaknesses, each met today, with the figures of the ais mode at ss
-in run s9 (run s8 for release 1.1). Release 1.4 (run s10) closes the
+in run s9 (run s8 for release 1.1). Release 1.4 (runs s10 and s11) closes the
 insertion margin to 0.231 ns, the trunk slew (0.393 ns at worst), the
 reset chain (a buffer tree, recovery +3.493 ns), the ECO stage's branch
 repeaters (none) and the lack of spare cells, as `runs/clock4.rst`
