@@ -174,6 +174,10 @@ records; its open items stand in the release paragraph above.
   project's own netlist parser, which stops on any statement it does not
   understand. DEF readers are not checked, because DEF keeps nets and
   components in separate sections, where one name may serve both.
+- The layout stages time gate inputs that carry one signal as switching
+  together, which sign-off does not, so their hold repair may add buffers
+  that sign-off would not need; only the timing models are written with
+  each input alone (since commit b130039). The cost was not measured.
 - The hand-off constraints name one reference pin for ss, tt and ff, so a
   stand-alone reading differs from sign-off's, which picks its pin at each
   corner, by up to 4.3 ps (run v4). The flow's own stage reports still
