@@ -247,7 +247,7 @@ sim-fault-checks: $(SIM_CHECK_DIR)/mode_switch_rtl.f $(SIM_CHECK_DIR)/reset_x.f
 SCAN_SHIFT_BENCH   := tests/scan_shift/scan_shift_tb.sv
 SCAN_SHIFT_DIR     := $(SIM_CHECK_DIR)/scan_shift
 SCAN_SHIFT_NETLIST  = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/illampu_bf/final/illampu_bf.v)
-SCAN_SHIFT_CHAINS   = $(if $(CHAINS),$(CHAINS),build/illampu_bf/place/scan_chains.txt)
+SCAN_SHIFT_CHAINS   = $(if $(CHAINS),$(CHAINS),$(BASE_BUILD)/place/scan_chains.txt)
 SCAN_SHIFT_BROKEN  := $(SCAN_SHIFT_DIR)/broken.v
 
 # $(1) netlist
