@@ -13,7 +13,7 @@ clk_vde into the block on that corner's east face. The other pins stand on
 the die edges that face the partners, and the grid is fed at its strap ends
 on the edges. The block is signed off as release 1.2: whole sign-off run s9
 on commit 5224629 gave SIGNOFF PASS with every project check passing
-(section 9). Release 1.2 gates the clock of every memory port, and its
+(section 10). Release 1.2 gates the clock of every memory port, and its
 power on the sustained workload is 141.4 mW (section 6).
 Each figure below names the run and the commit that made it.
 
@@ -392,12 +392,68 @@ descriptors and 224 plan-change words equalled the model's. A switch that
 ends an engine update publishes nothing, and may leave one cell with new
 weights in its first elements and old ones in the rest, whose beams use
 those mixed weights until the cell is written again (specification,
-section 6.3). Software therefore rewrites the weights, or starts a new
-update, after a plan change that left UPDATES unchanged while an update
-was running. Both runs are in zero delay. No switch met a full window, a
-reset or a CTRL write of the same plan during the change.
+section 6.3). Software learns of it from STATUS[6] (section 8.1). Both
+runs are in zero delay. No switch met a full window, a reset or a CTRL
+write of the same plan during the change.
 
-8 Scan
+8 Registers and software
+========================
+
+The registers are those of the specification, section 4, and their
+behaviour against traffic is given in port and register behaviour,
+section 2. Release 1.5 adds STATUS[6] and keeps every other field and
+register of release 1.4.
+
+8.1 Update cut
+--------------
+
+STATUS[6], update cut, reads 1 from a plan change that ends an engine
+update in progress, with or without a cell's weight write cut, until the
+next engine update completes, the one that UPDATES counts, and it reads 0
+after rst_n. A plan change outside any update leaves it as it is. It lags
+the core by up to 200 core cycles, as the other read-only bits do, and
+raises no interrupt.
+
+Software that needs whole cells reads STATUS after every plan change, once
+STATUS[0] shows the new plan and STATUS[1] is low, or once IRQ_STATUS[2]
+is set. Such a read includes the change (port and register behaviour,
+section 2.6). When STATUS[6] reads 1, the cells may hold the weights of
+two updates and one cell may hold mixed weights. Software then rewrites
+the weights, or leaves CTRL[2] set so that the engine runs a new update at
+the next bank swap. A WEIGHT_DATA write leaves STATUS[6] at 1, so software
+that rewrites the weights itself keeps its own record that it has done so.
+STATUS[6] is cleared only by a completed update or rst_n.
+
+Release 1.4 has no STATUS[6]. The bit reads 0 there, as every field not
+listed does, and the ID is the same (section 8.2), so on a block of
+unknown release a 0 in STATUS[6] does not show that no update was cut.
+Software that must also run on 1.4 keeps the inference from UPDATES and
+STATUS[3] that 1.4 required, or rewrites the weights after every plan
+change. A block that has once read STATUS[6] as 1 is of release 1.5 or
+later.
+
+8.2 Release identification
+--------------------------
+
+ID reads 0x1BF0_0103 in releases 1.4 and 1.5, with 0x1BF001 in [31:8]
+and LANES in [7:0]. It has no revision field, so software cannot tell
+release 1.5 from release 1.4 by reading it. Release 1.5 is a metal-only
+change of the layout of release 1.4. The value of ID comes from constants
+in the read logic, which stand in the cells of the base layers, and
+release 1.5 keeps it as it was. Every bit of ID is already assigned.
+
+A later release that changes the base layers can add a revision field
+and leave ID as it is, so that software that compares ID whole still
+matches. The offsets 0x014 to 0x01C are free. A read-only REVISION
+register at 0x014 can hold the base-layer release in [7:4] and the metal
+revision in [3:0]. Each bit of [3:0] should come from a tie cell laid in
+the base layers for it (a conb_1, whose HI or LO output the metal
+connects), so that each metal-only release can step the field in the
+metal masks alone. On releases 1.4 and 1.5 a read of 0x014 completes with
+``apb_pslverr`` high and reads 0, which tells them from any release that
+has the register.
+
+9 Scan
 ======
 
 The scan ports are scan_clk, scan_mode, scan_en, scan_in[15:0] and
@@ -440,8 +496,8 @@ boundary can fail on the tester. scan_en is a constant in every
 signed-off mode, so its own timing into the scan enables and the
 clock-gate test enables is not checked either.
 
-9 Open items
-============
+10 Open items
+=============
 
 Whole sign-off run s9 on commit 5224629 (release 1.2) gave SIGNOFF PASS
 with the power goal of 166 mW met, and the pending list is empty. Release

@@ -96,6 +96,62 @@ is carried out. With CTRL[2] clear the banks swap whenever the
 accumulating bank is full, so two debug reads may see different banks;
 STATUS[4] gives the frozen bank.
 
+2.6 Update cut
+--------------
+
+STATUS[6] is the APB copy of the engine's update cut flag, which the
+specification's section 6.3 defines. The edges of the new clock in a
+plan change are numbered as in the specification's section 8.2, where
+the active plan changes on edge 2 and the engine takes the flush on
+edge 3. An update is in progress while engine busy (STATUS[3]) is set in
+the core, from the bank swap that starts it until it is published, and
+a plan change ends an update when one is still in progress at edge 3.
+The flag changes only at the events in the table, at the core clock
+edges given.
+
+================================  ========================================================
+Event                             Flag in the core
+================================  ========================================================
+rst_n                             0 at once, and 0 after it ends
+Plan change, update ended         1 from edge 3 of the new clock, whether or not a cell's
+                                  weight write was cut
+Plan change, no update ended      unchanged
+Update completed                  0 from the edge at which UPDATES counts it
+WEIGHT_DATA or DEBUG_ADDR write   unchanged
+CTRL write, no plan change        unchanged
+presetn, no plan change           unchanged
+================================  ========================================================
+
+Events that meet resolve as follows.
+
+- A plan change and an update completion never fall on one edge. The
+  flush ends the update, so an update that would complete on edge 3 is
+  not counted and the flag is set.
+- An update that completes after the CTRL[0] write but before edge 3,
+  while the partners change their clocks, is counted and clears the
+  flag. The change then ends no update.
+- A second plan change while the flag is 1 leaves it at 1, whether or
+  not it ends an update.
+- rst_n clears the flag whatever else happens in that cycle.
+
+STATUS[6] lags the flag as section 2.3 gives, up to 200 core cycles. It
+reads 0 during rst_n and until the first status copy after rst_n ends,
+as STATUS[4:0] do, and the same after presetn ends. presetn does not
+change the flag in the core, so the first copy after presetn shows the
+flag as it was. A presetn that changes the plan from VDE to AIS while an
+update is in progress sets the flag as any plan change does.
+
+STATUS[6], STATUS[4:0] and UPDATES of one status copy come from one
+core cycle. The copy in which UPDATES first counts an update completed
+after a cut shows STATUS[6] at 0, unless a later plan change has ended
+another update before the copy was taken. A STATUS read that shows the
+new plan in STATUS[0] and STATUS[1] low comes from a copy taken after the
+links reopened, and so after edge 3, and its STATUS[6] includes that
+plan change. So does every STATUS read after IRQ_STATUS[2] is set for
+the change. A read with STATUS[1] high may show the flag from before
+edge 3. No IRQ_STATUS bit follows STATUS[6], and the flag has no effect
+on the block's function.
+
 3 Plan change against traffic
 =============================
 
@@ -119,8 +175,10 @@ words in the egress FIFO that were not yet offered are dropped. The
 dropped partial snapshot is not a framing error. Weights
 and configuration are kept. An engine update in progress ends without
 publishing, and a cell whose weight write it cuts keeps some old and
-some new weights, as the specification's section 6.3 gives. A CTRL[0]
-write during a plan change is acted on when the change ends.
+some new weights, as the specification's section 6.3 gives. Such a
+change sets STATUS[6] on edge 3 of the new clock, and a change while no
+update is in progress leaves it as it is (section 2.6). A CTRL[0] write
+during a plan change is acted on when the change ends.
 
 4 Resets against traffic
 ========================
@@ -133,6 +191,8 @@ rst_n alone, at any time:
   again, then the links open on AIS. An APB access during rst_n completes
   normally; registers keep their values; STATUS[5] reads 1; WEIGHT_DATA
   and DEBUG_ADDR writes complete with ``apb_pslverr`` high.
+- clears the update cut flag. STATUS[6] reads 0 from then on until a plan
+  change ends an update (section 2.6).
 
 presetn alone, at any time:
 
@@ -141,6 +201,8 @@ presetn alone, at any time:
 - after it ends, the reset configuration is sent to the core. If the core
   was on VDE it changes plan to AIS as in section 3. Links stay open
   otherwise.
+- leaves the update cut flag in the core as it is. STATUS[6] reads 0
+  until the first status copy after presetn ends, and then the flag.
 
 Both together act as rst_n followed by the configuration transfer. The
 minimum length of each reset is 100 ns. The first APB access in the
@@ -152,4 +214,4 @@ cycle after presetn ends completes normally.
 ``apb_irq`` is high while any bit of IRQ_STATUS is set whose bit in
 IRQ_ENABLE is set. IRQ_STATUS bits are set when the status copy shows an
 update done, a skipped snapshot, a finished plan change or a framing
-error, and are cleared by writing 1.
+error, and are cleared by writing 1. STATUS[6] raises no interrupt.

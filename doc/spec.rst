@@ -192,7 +192,8 @@ Offset  Register         Type  Reset        Fields
 0x000   ID               RO    0x1BF0_0103  [31:8] 0x1BF001, [7:0] LANES
 0x004   CTRL             RW    0x0000_0000  [0] plan (0 AIS, 1 VDE), [1] raw, [2] engine enable
 0x008   STATUS           RO    0x0000_0000  [0] active plan, [1] switching, [2] links open,
-                                            [3] engine busy, [4] frozen bank, [5] core in reset
+                                            [3] engine busy, [4] frozen bank,
+                                            [5] core in reset, [6] update cut
 0x00C   IRQ_STATUS       W1C   0x0000_0000  [0] update done, [1] snapshot skipped,
                                             [2] plan switch done, [3] frame error
 0x010   IRQ_ENABLE       RW    0x0000_0000  same bits as IRQ_STATUS
@@ -234,7 +235,8 @@ Every RW register and its core copy agree within 200 core cycles after a
 write, and again after either reset ends (section 9). The RO words are
 copies of core state and lag it by up to 200 core cycles. The counters
 wrap. During rst_n the RO words read their reset values and STATUS[5]
-reads 1.
+reads 1. STATUS[6] reports an engine update ended by a plan change
+(section 6.3).
 
 5 Data path
 ===========
@@ -407,9 +409,21 @@ update's weights in elements 0 to k and its earlier weights in elements
 k + 1 to 31, where k is 0 to 30. Its valid flag is unchanged. Until the
 cell is written again, by WEIGHT_DATA or by a later update, its beams and
 burst decisions are formed from these mixed weights. The cell and k are
-not visible at the ports, so software that needs whole cells rewrites
-the weights or starts a new update after a plan change that left UPDATES
-unchanged while an update was running.
+not visible at the ports.
+
+STATUS[6], update cut, reports an update ended in this way. It is set by
+a plan change that ends an update in progress, whether or not a cell's
+weight write is cut, and cleared in the cycle in which the next update
+completes and UPDATES counts it. An update is in progress from the bank
+swap that starts it until it is published, the interval in which
+STATUS[3] is set in the core. A plan change outside any update and a
+WEIGHT_DATA write leave STATUS[6] as it is, and rst_n clears it. Software
+that needs whole cells reads STATUS[6] once a plan change has ended, and
+when it reads 1, rewrites the weights or starts a new update. STATUS[6]
+lags the core as the other RO words do, but it holds its value until the
+next update completes. UPDATES and STATUS[3] cannot stand in for it,
+because their copies lag the core by up to 200 core cycles and cannot
+show reliably whether the change fell inside an update.
 
 .. include:: spec_engine.rst
 

@@ -211,6 +211,13 @@ is written (a cell in progress keeps the words already written), the
 bank is released and nothing is published. A command in progress
 completes. The datapath clock is gated off between updates.
 
+The update cut flag (STATUS[6]) is set at a flush while engine_busy is
+high and cleared at the edge at which an update is published and
+update_count increments. flush takes precedence over publishing, so an
+update that would be published at the edge of the flush is ended instead
+and sets the flag. A flush while engine_busy is low leaves the flag as
+it is.
+
 6.3.11 Cycle budget
 ~~~~~~~~~~~~~~~~~~~
 

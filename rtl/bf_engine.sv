@@ -48,6 +48,7 @@ module bf_engine
 
   // status
   output logic               engine_busy,
+  output logic               update_cut,
   output logic [127:0]       cluster_dirs,
   output logic [2:0]         cluster_count,
   output logic [15:0]        update_count
@@ -1726,6 +1727,24 @@ module bf_engine
   assign writer_takes_cell    = writer_state == W_IDLE && cell_pending;
   assign writer_takes_command = writer_state == W_IDLE && !cell_pending && weight_pending;
   assign writer_engine_busy   = cell_pending || (writer_state != W_IDLE && !writer_command);
+
+  // ---------------------------------------------------------------- update cut
+  // A plan change that ends an update in progress sets the flag, and the
+  // next update to complete, in the cycle that counts it, clears it. A plan
+  // change outside an update leaves it as it is.
+  logic update_done;
+
+  assign update_done = (state == S_FINISH) && !writer_engine_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_cut <= 1'b0;
+    end else if (flush) begin
+      update_cut <= update_cut | engine_busy;
+    end else if (update_done) begin
+      update_cut <= 1'b0;
+    end
+  end
   assign buffer_element       = (writer_state == W_REQUEST) ? 5'd0 : weight_element + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin

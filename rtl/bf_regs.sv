@@ -57,6 +57,7 @@ module bf_regs
   input  logic         st_switching,
   input  logic         st_links_open,
   input  logic         st_engine_busy,
+  input  logic         st_update_cut,
   input  logic         st_frozen_bank,
   input  logic [127:0] st_clusters,
   input  logic [2:0]   st_cluster_count,
@@ -124,7 +125,7 @@ module bf_regs
   localparam logic [9:0]  RESET_NOISE_INIT     = 10'd8;
 
   localparam int CONFIG_BITS = 185;
-  localparam int STATUS_BITS = 256;
+  localparam int STATUS_BITS = 257;
 
   localparam logic [CONFIG_BITS-1:0] CONFIG_RESET = {
     PLAN_AIS,
@@ -216,6 +217,7 @@ module bf_regs
   logic         copy_switching;
   logic         copy_links_open;
   logic         copy_engine_busy;
+  logic         copy_update_cut;
   logic         copy_frozen_bank;
   logic [127:0] copy_clusters;
   logic [2:0]   copy_cluster_count;
@@ -283,7 +285,7 @@ module bf_regs
   assign respond = apb_psel & ~responded;
 
   assign status_fields = {copy_frozen_bank, copy_engine_busy, copy_links_open, copy_switching, copy_plan};
-  assign status_value  = {26'd0, core_down, status_valid ? status_fields : 5'd0};
+  assign status_value  = {25'd0, status_valid & copy_update_cut, core_down, status_valid ? status_fields : 5'd0};
   assign debug_value_re = debug_valid ? debug_re : 32'd0;
   assign debug_value_im = debug_valid ? debug_im : 32'd0;
 
@@ -656,7 +658,10 @@ module bf_regs
   end
 
   // ---------------------------------------------------------------- status to the APB side
+  // The update cut flag leads the word, so that the other fields keep
+  // their places in it.
   assign status_word = {
+    st_update_cut,
     st_plan,
     st_switching,
     st_links_open,
@@ -691,6 +696,7 @@ module bf_regs
   );
 
   assign {
+    copy_update_cut,
     copy_plan,
     copy_switching,
     copy_links_open,

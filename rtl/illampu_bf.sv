@@ -156,6 +156,7 @@ module illampu_bf
 
   // ---------------------------------------------------------------- engine status
   logic                 engine_busy;
+  logic                 update_cut;
   logic [127:0]         cluster_dirs;
   logic [2:0]           cluster_count;
   logic [15:0]          update_count;
@@ -230,6 +231,7 @@ module illampu_bf
     .st_switching       (switching),
     .st_links_open      (links_open),
     .st_engine_busy     (engine_busy),
+    .st_update_cut      (update_cut),
     .st_frozen_bank     (frozen_bank),
     .st_clusters        (cluster_dirs),
     .st_cluster_count   (cluster_count),
@@ -403,6 +405,7 @@ module illampu_bf
     .weight_data          (weight_data),
     .weights_valid        (weights_valid),
     .engine_busy          (engine_busy),
+    .update_cut           (update_cut),
     .cluster_dirs         (cluster_dirs),
     .cluster_count        (cluster_count),
     .update_count         (update_count)

@@ -188,7 +188,16 @@ records; its open items stand in the release paragraph above.
   with the west feed paused and the egress drained, since a close with
   the egress FIFO full stalls the weight writer until the flush. The test
   sets that up by holding `dmd_plan_ack`. Which cell was cut, and where,
-  shows at no port or register.
+  shows at no port or register. From release 1.5, STATUS[6] reads 1 from
+  a plan change that ends an update until the next update completes, but
+  it lags the core by up to 200 core cycles as the other status bits do
+  and raises no interrupt, so software polls it after each plan change.
+- The ID register has no revision field, so software cannot tell release
+  1.5 from release 1.4 by reading it, and STATUS[6] reads 0 on 1.4 as an
+  unlisted field does. ID is made of constants in the cells of the base
+  layers, and a revision field that later metal-only releases can step
+  needs tie cells laid in the base layers for it, so it waits for a
+  base-layer release (integration notes, section 8.2).
 - In the mode-switch test no word is offered while the old clock stops,
   because the plan outputs change only after the held word is taken, so
   the hold rule is checked at every edge but never across a clock stop.
