@@ -11,6 +11,7 @@ from collections import defaultdict
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import illampu_model as m  # noqa: E402
+import update_cut_ref as cut  # noqa: E402
 
 SET_LOADED = 0
 SET_REWRITTEN = 1
@@ -41,6 +42,8 @@ class Trace:
         self.engine = (-1, "none")
         self.rewrite = (-1, -1, 0)
         self.cut = (-1, -1, -1)
+        self.status = {}
+        self.flushes = []
         self.bench = None
         for line in open(path, errors="replace"):
             fields = line.split()
@@ -67,6 +70,10 @@ class Trace:
                 self.rewrite = (int(fields[2]), int(fields[3]), int(fields[4]))
             elif kind == "cut":
                 self.cut = (int(fields[2]), int(fields[3]), int(fields[4]))
+            elif kind == "status":
+                self.status[int(fields[2])] = (int(fields[3]), int(fields[4], 16))
+            elif kind == "flush":
+                self.flushes.append(int(fields[2]))
 
 
 class Data:
@@ -311,7 +318,52 @@ class Checker:
                                         starts, len(descriptors) - starts, mismatches, descriptor_mismatches))
         return len(samples), len(descriptors)
 
+    # ------------------------------------------------------------ update cut
+    def update_cut(self):
+        """STATUS[6] after each switch against the flag model. The engine
+        runs only for the engine and cut switches: the engine switch falls
+        inside its update unless the update was done before the request, and
+        the cut switch always does."""
+        engine_switch, engine_state = self.trace.engine
+        cut_switch = self.trace.cut[0]
+        model = cut.UpdateCut()
+        model.step(cut.RESET)
+        inside = []
+        expected = []
+        for number in range(self.switches):
+            if number == cut_switch or number == engine_switch:
+                model.step(cut.START)
+            if number == engine_switch and engine_state == "done":
+                model.step(cut.COMPLETE)
+            inside.append(int(model.busy))
+            expected.append(model.step(cut.PLAN_CHANGE))
+
+        # On the RTL the engine's busy flag at each flush shows whether the
+        # switch fell inside an update, as the model takes it.
+        if self.trace.flushes and self.trace.flushes != inside:
+            self.fail("engine busy at the flushes %s, but the switch points give %s" % (
+                "".join(map(str, self.trace.flushes)), "".join(map(str, inside))))
+
+        cuts = 0
+        for number in range(self.switches):
+            if number not in self.trace.status:
+                self.fail("switch %d: no STATUS read after it" % number)
+                continue
+            last, status = self.trace.status[number]
+            if not number <= last < self.switches:
+                self.fail("switch %d: STATUS read after switch %d" % (number, last))
+                continue
+            flag = (status >> 6) & 1
+            cuts += expected[last]
+            if flag != expected[last]:
+                self.fail("switch %d: STATUS[6] reads %d after switch %d, model %d (update cut at switches %s)" % (
+                    number, flag, last, expected[last],
+                    ",".join(str(k) for k in range(self.switches) if inside[k]) or "none"))
+        print("FIGURE update cut: switches inside an update %s, STATUS[6] set after %d of %d switches" % (
+            ",".join(str(k) for k in range(self.switches) if inside[k]) or "none", cuts, self.switches))
+
     def run(self):
+        self.update_cut()
         held = self.held_weights()
         taken = self.epochs()
         statistics = defaultdict(set)

@@ -935,9 +935,11 @@ module mode_switch_tb;
       engine_last_write = $realtime;
       engine_cells++;
     end
-    if (dut.flush)
+    if (dut.flush) begin
       $display("INFO: %0.1f ns: flush with the engine in state %0d, writer %0d, %0d cells written, busy %0d",
                $realtime, dut.u_engine.state, dut.u_engine.writer_state, engine_cells, dut.u_engine.engine_busy);
+      $display("TRACE flush %0d", dut.u_engine.engine_busy);
+    end
   end
 `endif
 
@@ -1201,6 +1203,11 @@ module mode_switch_tb;
     apb_read(STATUS, status);
     if (status[0] !== switch_plan_of(last) || status[1] !== 1'b0 || status[2] !== 1'b1)
       fail($sformatf("switch %0d: STATUS 0x%08h after the switch", last, status));
+
+    // The reference model judges STATUS[6], update cut. The read follows
+    // the reopen, more than 200 core cycles after the flush, so the copy
+    // holds the core's flag. A pair gets one read, after its second switch.
+    for (int k = number; k <= last; k++) $display("TRACE status %0d %0d %08h", k, last, status);
     if (kinds[number] == KIND_ENGINE) begin
       apb_read(UPDATES, status);
       updates_after = int'(status[15:0]);
