@@ -303,3 +303,45 @@ power-activity: $(POWER_BIN)
 	grep -q '^BENCH PASS' $(POWER_DIR)/workload.log && [ $$status -eq 0 ] \
 	  || { tail -20 $(POWER_DIR)/workload.log; exit 1; }; \
 	grep -c '^POWER ' $(POWER_DIR)/workload.log
+
+# ---------------------------------------------------------------- update cut bench
+# Sign-off runs the update cut bench in coverage and mutants only, since
+# the locked bench takes all twelve runs of the design's bench. These
+# targets run it on the RTL, on a netlist in zero delay, and on the RTL of
+# release 1.4, which has no STATUS[6] and must fail.
+UPDATE_CUT_BENCH := tests/update_cut/update_cut_tb.sv
+UPDATE_CUT_OLD   ?= b130039
+
+$(SIM_CHECK_DIR)/update_cut_rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SIM_KIT) $(SIM_RTL) $(SIM_HELPERS) $(UPDATE_CUT_BENCH) > $@
+
+$(SIM_CHECK_DIR)/update_cut_netlist.f: FORCE
+	@mkdir -p $(@D)
+	@test -f "$(NETLIST)" || { echo "update-cut-netlist: no netlist at '$(NETLIST)'"; exit 1; }
+	@$(call netlist_names,$(NETLIST))
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -DNETLIST -nospecify \
+	  $(SIM_KIT) $(NETLIST) $(SIM_HELPERS) $(UPDATE_CUT_BENCH) > $@
+
+$(SIM_CHECK_DIR)/update_cut_old.f: FORCE
+	@rm -rf $(SIM_CHECK_DIR)/rtl_$(UPDATE_CUT_OLD)
+	@mkdir -p $(SIM_CHECK_DIR)/rtl_$(UPDATE_CUT_OLD)
+	@git archive $(UPDATE_CUT_OLD) rtl design.json | tar -x -C $(SIM_CHECK_DIR)/rtl_$(UPDATE_CUT_OLD)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SIM_KIT) \
+	  $$(cd $(SIM_CHECK_DIR)/rtl_$(UPDATE_CUT_OLD) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+	     | tr ' ' '\n' | sed 's|^|$(SIM_CHECK_DIR)/rtl_$(UPDATE_CUT_OLD)/|') \
+	  $(SIM_HELPERS) $(UPDATE_CUT_BENCH) > $@
+
+.PHONY: update-cut-rtl update-cut-netlist update-cut-fault
+
+update-cut-rtl: $(SIM_CHECK_DIR)/update_cut_rtl.f
+	$(call poppy_check,update_cut_rtl_flag,$<,update_cut_tb,BENCH PASS,+test=flag +period_ns=$(SIM_PERIOD))
+	$(call poppy_check,update_cut_rtl_cut_write,$<,update_cut_tb,BENCH PASS,+test=cut_write +period_ns=$(SIM_PERIOD))
+
+update-cut-netlist: $(SIM_CHECK_DIR)/update_cut_netlist.f
+	$(call poppy_check,update_cut_netlist_flag,$<,update_cut_tb,BENCH PASS,+test=flag +period_ns=$(SIM_PERIOD))
+	$(call poppy_check,update_cut_netlist_cut_write,$<,update_cut_tb,BENCH PASS,+test=cut_write +period_ns=$(SIM_PERIOD))
+
+update-cut-fault: $(SIM_CHECK_DIR)/update_cut_old.f
+	$(call poppy_fault,update_cut_old_flag,$<,update_cut_tb,+test=flag +period_ns=$(SIM_PERIOD),STATUS.6. reads 0)
+	$(call poppy_fault,update_cut_old_cut_write,$<,update_cut_tb,+test=cut_write +period_ns=$(SIM_PERIOD),STATUS.6. reads 0)
