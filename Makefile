@@ -12,7 +12,12 @@ OPENROAD     ?= openroad
 
 include tools/tools.mk
 include ci.mk
+include metal.mk
 -include backend.mk
+include wiring.mk
+
+# Stages of the base layers; metal.mk moves them to the base release's build.
+BASE_BUILD ?= $(BUILD)
 
 # ---------------------------------------------------------------- kit views
 TECH_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -37,8 +42,8 @@ SDC_AIS   ?= constraints/ais.sdc
 SDC_VDE   ?= constraints/vde.sdc
 
 NETLIST   := $(BUILD)/synth/$(DESIGN).v
-FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
-PLACED    := $(BUILD)/place/$(DESIGN).odb
+FLOORPLAN := $(BASE_BUILD)/floorplan/$(DESIGN).odb
+PLACED    := $(BASE_BUILD)/place/$(DESIGN).odb
 PICTURE   ?= runs/$(DESIGN)_place.png
 
 export FLOW_DIR := $(CURDIR)/flow
@@ -104,6 +109,8 @@ $(NETLIST): $(call stamp,synth)
 
 synth: $(NETLIST)
 
+ifeq ($(BASE_COMMIT),)
+
 # ---------------------------------------------------------------- floorplan
 FLOORPLAN_INPUTS := $(NETLIST) flow/common.tcl flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                     flow/pdn.tcl flow/pin_order.txt $(SDC_AIS) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF) \
@@ -145,10 +152,18 @@ $(BUILD)/place/timing_%.rpt: $(PLACED) flow/report.tcl
 
 place: $(PLACED) $(BUILD)/place/timing_ais.rpt $(BUILD)/place/timing_vde.rpt
 
+else
+
+$(FLOORPLAN) $(PLACED): $(BASE_FINAL).odb
+
+place: $(PLACED)
+
+endif
+
 # ---------------------------------------------------------------- checks and pictures
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
-  --regions $(BUILD)/floorplan/regions.txt --settings flow/settings.tcl \
-  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --sources $(BUILD)/floorplan/power_sources.toml
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(BASE_BUILD)/place/$(DESIGN).def \
+  --regions $(BASE_BUILD)/floorplan/regions.txt --settings flow/settings.tcl \
+  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --sources $(BASE_BUILD)/floorplan/power_sources.toml
 
 check-floorplan: $(PLACED) scripts/check_floorplan.py flow/pin_order.txt
 	$(FLOORPLAN_CHECK) --pin-order flow/pin_order.txt
@@ -157,8 +172,8 @@ picture: $(PICTURE)
 
 $(PICTURE): $(PLACED) scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place/$(DESIGN).def IMAGE_FILE=$@ \
-	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BASE_BUILD)/place/$(DESIGN).def IMAGE_FILE=$@ \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
 # ---------------------------------------------------------------- power analysis
 # POWER_RUN is the output folder of a sign-off run whose power group ran on

@@ -6,9 +6,9 @@
 # are expanded late and prerequisites a second time.
 .SECONDEXPANSION:
 
-CTS_DB     = $(BUILD)/cts/$(DESIGN).odb
-ROUTED     = $(BUILD)/route/$(DESIGN).odb
-ECO_DB     = $(BUILD)/eco/$(DESIGN).odb
+CTS_DB     = $(BASE_BUILD)/cts/$(DESIGN).odb
+ROUTED     = $(BASE_BUILD)/route/$(DESIGN).odb
+ECO_DB     = $(BASE_BUILD)/eco/$(DESIGN).odb
 FINAL_DB   = $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF  = $(BUILD)/final/$(DESIGN).def
 FINAL_GDS  = $(BUILD)/final/$(DESIGN).gds
@@ -26,6 +26,8 @@ CLOCK_CORNERS = ss tt ff
 .PHONY: cts route eco final gds clock-report clock-report-cts route-picture clock-picture backend
 
 backend: gds clock-report route-picture clock-picture
+
+ifeq ($(BASE_COMMIT),)
 
 # ---------------------------------------------------------------- clock tree
 CTS_INPUTS = $(PLACED) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/clock_taps.tcl flow/clusters.tcl \
@@ -83,6 +85,17 @@ $(FINAL_DB): export INPUT_DB = $(ECO_DB)
 $(FINAL_DB): $(BUILD)/final/inputs.sha256
 	$(call layout,flow/finish.tcl,$(BUILD)/final/finish.log)
 
+else
+
+cts: $(CTS_DB)
+route: $(ROUTED)
+eco: $(ECO_DB)
+$(CTS_DB) $(ROUTED) $(ECO_DB): $$(BASE_FINAL).odb
+
+endif
+
+final: $(FINAL_DB)
+
 $(FINAL_DEF): $$(FINAL_DB)
 
 # The cell views are read from the kit, never from the repository.
@@ -93,14 +106,14 @@ $(FINAL_GDS): $$(FINAL_DB) $$(FINAL_DEF) scripts/merge_gds.py
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) \
 	  --gds $(CELL_GDS) $(SRAM_GDS) --top $(DESIGN) --out $@ > $(BUILD)/final/gds.log 2>&1
 
-final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
 # ---------------------------------------------------------------- clock reports
 # $(call clock_rule,STAGE,DATABASE,PARASITICS,MODE,CORNER)
 define clock_rule
 $(BUILD)/$(1)/clock_$(4)_$(5).rpt: $(2) scripts/clock_report.tcl flow/common.tcl $(RC_RULES) $(CUT_LEF)
-	MODE=$(4) CORNER=$(5) INPUT_DB=$(2) PARASITICS=$(3) REPORT_FILE=$$@ \
+	@mkdir -p $$(@D)
+	MODE=$(4) CORNER=$(5) INPUT_DB=$(2) PARASITICS=$(3) REPORT_FILE=$$@ CLOCK_WATCH="$$(CLOCK_WATCH)" \
 	  SDC_FILE=$$(if $$(filter ais,$(4)),$$(SDC_AIS),$$(SDC_VDE)) \
 	  $$(call layout,scripts/clock_report.tcl,$(BUILD)/$(1)/clock_$(4)_$(5).log)
 endef
@@ -114,6 +127,15 @@ clock-report-cts: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS
 
 clock-report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/final/clock_$(mode)_$(corner).rpt))
 	@cat $^
+
+# The patched leaves are reported on the base layout as well, before the
+# patch joins its registers to them.
+ifneq ($(BASE_COMMIT),)
+$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS), \
+  $(eval $(call clock_rule,base,$(BASE_FINAL).odb,extracted,$(mode),$(corner)))))
+
+clock-report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/base/clock_$(mode)_$(corner).rpt))
+endif
 
 # ---------------------------------------------------------------- pictures
 route-picture: $(ROUTE_PICTURE)

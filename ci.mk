@@ -4,13 +4,18 @@
 
 SIGNOFF_CONFIG := signoff/illampu_bf.toml
 CI_JOBS        ?= 8
+ECO_REPORTS    ?= $(BUILD)/eco
 
 .PHONY: ci ci-function ci-early check-floorplan-fault check-route check-route-fault check-scan-enable check-scan-enable-fault \
         check-netlist-names-fault
 
 # ---------------------------------------------------------------- every landing
-ci: ci-function place check-floorplan check-floorplan-fault ci-early final check-route check-route-fault scan-shift scan-shift-fault \
-    check-scan-enable check-scan-enable-fault equiv equiv-place equiv-final check-netlist-names-fault
+# The base layers are release 1.4's, whose final DEF base-check proves
+# equal to that of its signing run, so the checks of its placed netlist
+# against its own RTL are not repeated here.
+ci: ci-function base base-check place check-floorplan check-floorplan-fault ci-early final check-wiring check-wiring-fault \
+    check-route check-route-fault scan-shift scan-shift-fault check-scan-enable check-scan-enable-fault equiv equiv-final \
+    check-netlist-names-fault update-cut-rtl update-cut-fault update-cut-final
 
 # Lock, design description, testbench, coverage and mutants on the RTL.
 ci-function:
@@ -18,7 +23,7 @@ ci-function:
 
 # Constraints and taps of every mode on the placed design.
 ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early $(BASE_BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
 
 # ---------------------------------------------------------------- floorplan check on bad pin orders
 # Each case copies the pin order and spoils one row, then checks the placed
@@ -76,7 +81,7 @@ check-floorplan-fault: $(PLACED) scripts/check_floorplan.py flow/pin_order.txt
 # Router DRC, antennas, open nets and supplies of the final layout, and the
 # slack after the ECO. Negative slack passes only while it is pending.
 check-route: $(ROUTE_COUNTS) scripts/check_route.py
-	$(PYTHON) scripts/check_route.py --design $(DESIGN) --eco $(BUILD)/eco --final $(BUILD)/final \
+	$(PYTHON) scripts/check_route.py --design $(DESIGN) --eco $(ECO_REPORTS) --final $(BUILD)/final \
 	  --pending signoff/pending
 
 # ---------------------------------------------------------------- route check on bad inputs
@@ -236,7 +241,7 @@ define names_expect
 endef
 
 check-netlist-names-fault: scripts/netlist_names.py
-	@for input in $(NETLIST) $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.txt; do \
+	@for input in $(NETLIST) $(BUILD)/final/$(DESIGN).v $(BASE_BUILD)/place/scan_chains.txt; do \
 	  test -f $$input || { echo "check-netlist-names-fault: no file at $$input"; exit 1; }; \
 	done
 	@rm -rf $(NAMES_FAULT)
@@ -261,9 +266,9 @@ check-netlist-names-fault: scripts/netlist_names.py
 	$(call names_expect,mode_switch_netlist,$(names_make) mode-switch-netlist NETLIST=$(NAMES_FINAL) \
 	  SIM_BUILD=$(NAMES_FAULT)/tb)
 	$(call names_expect,scan_shift,$(names_make) scan-shift NETLIST=$(NAMES_FINAL) SIM_BUILD=$(NAMES_FAULT)/tb \
-	  CHAINS=$(BUILD)/place/scan_chains.txt)
+	  CHAINS=$(BASE_BUILD)/place/scan_chains.txt)
 	$(call names_expect,scan_shift_fault,$(names_make) scan-shift-fault NETLIST=$(NAMES_FINAL) SIM_BUILD=$(NAMES_FAULT)/tb \
-	  CHAINS=$(BUILD)/place/scan_chains.txt)
+	  CHAINS=$(BASE_BUILD)/place/scan_chains.txt)
 	$(call names_expect,scan_enable,$(names_make) check-scan-enable SCAN_ENABLE_NETLIST=$(NAMES_FINAL))
 	$(call names_expect,power_breakdown,$(PYTHON) scripts/power_breakdown.py $(NAMES_FAULT)/instances.tsv \
 	  --netlist $(NAMES_FINAL))
@@ -274,12 +279,18 @@ check-netlist-names-fault: scripts/netlist_names.py
 	  --chains $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt --def $(VIEWS_DIR)/$(DESIGN).def)
 	@echo "check-netlist-names-fault: every reader refused the spoiled netlists"
 
+# ---------------------------------------------------------------- update cut bench on the final netlist
+.PHONY: update-cut-final
+
+update-cut-final:
+	$(MAKE) --no-print-directory update-cut-netlist NETLIST=$(BUILD)/final/$(DESIGN).v
+
 # ---------------------------------------------------------------- whole sign-off
 # Rebuilds every stage to GDS, then runs the sign-off command, which
 # records its figures in runs/signoff.csv, the project's own checks and the
 # hand-off views; each runs even when an earlier one fails.
-OWN_CHECKS := check-floorplan check-floorplan-fault check-route check-route-fault scan-shift scan-shift-fault check-scan-enable \
-              check-scan-enable-fault equiv equiv-place equiv-final check-netlist-names-fault mode-switch-rtl reset-x sim-fault-checks clock-report views \
+OWN_CHECKS := base-check check-floorplan check-floorplan-fault check-wiring check-wiring-fault check-route check-route-fault \
+              scan-shift scan-shift-fault check-scan-enable check-scan-enable-fault equiv equiv-final check-netlist-names-fault mode-switch-rtl reset-x sim-fault-checks update-cut-rtl update-cut-fault clock-report views \
               views-compare views-compare-fault views-readback views-readback-fault views-paths
 SIGNOFF_FLAGS ?= --record
 
@@ -292,4 +303,8 @@ signoff: gds
 	done; \
 	$(MAKE) --no-print-directory mode-switch-netlist NETLIST=$(BUILD)/final/$(DESIGN).v || { echo "signoff: mode-switch-netlist failed"; status=1; }; \
 	$(MAKE) --no-print-directory reset-x-netlist NETLIST=$(BUILD)/final/$(DESIGN).v || { echo "signoff: reset-x-netlist failed"; status=1; }; \
+	$(MAKE) --no-print-directory update-cut-netlist NETLIST=$(NETLIST) SIM_BUILD=build/tb/synth \
+	  || { echo "signoff: update-cut-netlist of the synthesized netlist failed"; status=1; }; \
+	$(MAKE) --no-print-directory update-cut-netlist NETLIST=$(BUILD)/final/$(DESIGN).v SIM_BUILD=build/tb/final \
+	  || { echo "signoff: update-cut-netlist of the final netlist failed"; status=1; }; \
 	exit $$status

@@ -260,6 +260,52 @@ foreach level $slew_levels {
   set slew_worst [expr {max($slew_worst, [lindex $nets 0 0])}]
 }
 
+# ---------------------------------------------------------------- patched leaves
+# CLOCK_WATCH names leaf nets and the clock pins that a metal patch joins
+# to them, in pairs. Each leaf is given with its sinks, the capacitance its
+# driver sees, its slowest edge and its arrivals, and the pin with its own
+# arrival where it is on that leaf.
+if {[info exists ::env(CLOCK_WATCH)] && [string trim $::env(CLOCK_WATCH)] ne ""} {
+  say "patched leaves"
+  foreach {net_name pin_name} $::env(CLOCK_WATCH) {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      fail "no leaf net $net_name"
+    }
+    set count 0
+    set slowest 0.0
+    set latest_leaf -Inf
+    set earliest_leaf Inf
+    set driver_pin ""
+    foreach iterm [$net getITerms] {
+      set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm isOutputSignal]} {
+        set driver_pin $name
+        continue
+      }
+      incr count
+      set pin [get_pins $name]
+      set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+      set latest_leaf [expr {max($latest_leaf, [get_property $pin arrival_max_rise])}]
+      set earliest_leaf [expr {min($earliest_leaf, [get_property $pin arrival_max_rise])}]
+    }
+    if {$driver_pin eq "" || $count == 0} {
+      fail "leaf net $net_name has no driver or no sink"
+    }
+    set load [get_property [get_nets $net_name] capacitance]
+    say [format "  %-30s %3d sinks  load %.4f pF  slew %.3f ns  arrivals %.3f to %.3f ns" \
+           $net_name $count $load $slowest $earliest_leaf $latest_leaf]
+    set sink [$block findITerm $pin_name]
+    if {$sink ne "NULL" && [$sink getNet] ne "NULL" && [[$sink getNet] getName] eq $net_name} {
+      set pin [get_pins $pin_name]
+      say [format "  %-30s on the leaf, arrival %.3f ns, slew %.3f ns" $pin_name \
+             [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+    } else {
+      say [format "  %-30s not on the leaf" $pin_name]
+    }
+  }
+}
+
 if {$macro_count == 0} {
   fail "no SRAM clock pin among the sinks"
 }

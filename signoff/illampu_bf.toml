@@ -4,14 +4,28 @@
 
 include = ["signoff/illampu_bf.limits.toml", "signoff/illampu_bf.power.toml"]
 
+# Release 1.5 is a metal-only patch of the final layout of release 1.4
+# (commit b130039), whose base layers are built again from that commit.
+# Release 1.4 is signed off with the configuration of its own commit.
+
 # One flat level of nine memories and 109,769 placed cells at LANES = 3,
 # as counted in the whole sign-off run s3 on commit 7698ed0.
 patience = 4
 
 [files]
+# The synthesized netlist is that of this release's RTL, which the patch
+# implements; the layout is the patched one.
 synth = "build/illampu_bf/synth/illampu_bf.v"
 def   = "build/illampu_bf/final/illampu_bf.def"
 gds   = "build/illampu_bf/final/illampu_bf.gds"
+
+# ---------------------------------------------------------------- metal-only patch
+[frozen]
+start  = "build/base/build/illampu_bf/final/illampu_bf.def"
+keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["via3", "met4", "via4", "met5"]
+except = ["spare_32_dfrtp_1_0", "spare_26_dfrtp_1_0", "spare_26_dfrtp_1_1"]
+reason = "The patch of release 1.5 joins three spare flip-flops to existing clock leaf nets, as registers of the update cut flag and its status crossing; no clock cell is added, moved or resized."
 
 # ---------------------------------------------------------------- modes
 # The first mode is the main one.
@@ -40,6 +54,15 @@ lef  = "build/illampu_bf/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[timing.macro_pin]]
 name   = ["*/addr0", "*/addr1", "*/wmask0"]
 reason = "The SRAM view limits these inputs to 0.04 ns, the end of its tables, which no cell drives at the slow corner. They are held to the SDC's 0.5 ns, as the SRAM's other inputs are."
+
+# ---------------------------------------------------------------- benches
+
+# STATUS[6] needs plan changes at chosen cycles of an update, which the locked bench does not make.
+[[extra_bench]]
+top      = "update_cut_tb"
+files    = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/bf_tb_apb.sv", "tb/bf_tb_west.sv", "tb/bf_tb_east.sv",
+            "tests/update_cut/update_cut_tb.sv"]
+plusargs = ["+test=flag", "+test=cut_write"]
 
 # ---------------------------------------------------------------- scan
 
@@ -86,7 +109,7 @@ reason = "Configuration, status and command words cross by toggle handshakes, an
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.*.held*", "u_regs.u_command.hold_*"]
+from   = ["u_regs.*.held*", "u_regs.u_command.hold_*", "spare_26_dfrtp_1_0"]
 reason = "Words held still by the sending side until acknowledged, and captured only when the synchronized request or acknowledge toggle enables the receiving register."
 
 [[crossing]]
