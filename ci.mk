@@ -295,7 +295,7 @@ OWN_CHECKS := base-check check-floorplan check-floorplan-fault check-wiring chec
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
-signoff: gds
+signoff: gds synth
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \

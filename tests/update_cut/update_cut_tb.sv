@@ -715,12 +715,15 @@ module update_cut_tb;
   task automatic finish_bench();
     errors += u_east.errors + u_apb.errors;
     $display("INFO: test %s, %0d errors", test, errors);
+    // Simulation goes on past $finish to the end of the time step, so the
+    // failing branch stands apart.
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "update cut bench: %0d errors", errors);
     end
-    $display("BENCH FAIL");
-    $fatal(1, "update cut bench: %0d errors", errors);
   endtask
 
 endmodule
