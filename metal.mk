@@ -111,4 +111,19 @@ $(METAL_FINAL): export SDC_FILE = $(SDC_AIS)
 $(METAL_FINAL): $(BUILD)/final/inputs.sha256
 	$(call layout,flow/metal_finish.tcl,$(METAL_DIR)/eco.log)
 
+# ---------------------------------------------------------------- picture
+# The patched nets over the routed layout around clusters 26, 29 and 32
+PATCH_PICTURE ?= runs/$(DESIGN)_patch.png
+PATCH_AREA    ?= 930 1140 1350 1350
+
+.PHONY: patch-picture
+
+patch-picture: $(PATCH_PICTURE)
+
+$(PATCH_PICTURE): $(METAL_FINAL) scripts/patch_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/$(DESIGN).def TOUCHED_NETS=$(METAL_DIR)/touched_nets.txt \
+	  PICTURE_AREA="$(PATCH_AREA)" IMAGE_FILE=$@ \
+	  $(OPENROAD) -gui -no_splash scripts/patch_picture.tcl > $(METAL_DIR)/picture.log 2>&1
+
 endif

@@ -460,7 +460,11 @@ The scan ports are scan_clk, scan_mode, scan_en, scan_in[15:0] and
 scan_out[15:0]. Shift runs with scan_mode and scan_en high, scan_clk at
 25 MHz, and rst_n and presetn held high, since in scan mode they act
 directly on every flop. Every flop except those of the clock multiplexer
-and the reset synchronizers is scanned. The clock gates take their test
+and the reset synchronizers is scanned. In release 1.5 the three
+registers of STATUS[6] are spare flip-flops joined by the metal patch,
+which are not scan flops either, so 21 functional flops stand outside the
+chains (18 in release 1.4), and the 155 unused spare flip-flops hold no
+function. The clock gates take their test
 enables from scan_en. The 21,810 scan flops (20,932 on the core tree, the nine memory port registers included, and
 878 on the APB tree) are stitched by placed location into 16 chains, core
 flops first. The chains pair the ports by position along the south edge,

@@ -1040,6 +1040,13 @@ is a scan flop or none is found, and every stage keeps them to the final
 netlist, where equivalence, LVS and the sign-off checks see them as cells
 without a load.
 
+Release 1.5 uses 15 of the 1,343 spare cells and the high output of one
+tie cell (clusters 26, 29 and 32) for STATUS[6], as a change of the
+metal layers alone. The cells it uses, and the nets they join, are listed
+in the patch file of the flow, whose comments name each part of the new
+logic. Three spare flip-flops then hold functional registers, and they
+stand in no scan chain.
+
 11 Sizes and margins
 ====================
 

@@ -244,33 +244,45 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/illampu_bf.toml --only
-lock,design,bench,coverage,mutants`, then the flow at full size from
-synthesis through detailed routing, the ECO stage and fill, with the
-floorplan check, which also holds the pins to the pin order and is seen
-to fail on spoiled copies of it (`check-floorplan-fault`), and `signoff
-run --early` on the placed design. On the final layout it runs the route
-check (`scripts/check_route.py`: router
-DRC, antennas, open nets and supplies, and negative slack that
-`signoff/pending` does not list), which is also seen to fail on spoiled
-inputs (`check-route-fault`), the scan shift through all 16 chains
-(`scan-shift`, and `scan-shift-fault` on a broken chain), the trace of
-every scan flop's SCE pin back to scan_en (`check-scan-enable`, and
-`check-scan-enable-fault` on a moved SCE pin), the equivalence of the
-synthesized, placed and final netlists with the RTL, and the run of every
-netlist reader on copies in which a net takes the name of an instance
-(`check-netlist-names-fault`), which each reader must refuse.
-`.ci/run` runs these steps one by one and counts them.
+Release 1.5 is a metal-only patch of the layout of release 1.4
+(`runs/metal1.rst`). `make ci` runs `signoff run signoff/illampu_bf.toml
+--only lock,design,bench,coverage,mutants`, then builds the base layers
+again from the sources of release 1.4 (commit b130039, `make base`) and
+checks that their final DEF equals that of run s11 byte for byte (`make
+base-check`). On the base's placed design it runs the floorplan check,
+which also holds the pins to the pin order and is seen to fail on
+spoiled copies of it (`check-floorplan-fault`), and `signoff run --early`.
+It then applies the patch (`make final`) and runs the wiring check
+(`scripts/check_wiring.py`: the nets whose wiring changed between the
+base and the final DEF are exactly those that the patch touches, the
+connections are the base's with the patch applied, and cells and supply
+nets are unchanged), with its fault cases (`check-wiring-fault`); the
+route check (`scripts/check_route.py`: router DRC, antennas, open nets
+and supplies, and negative slack that `signoff/pending` does not list),
+with `check-route-fault`; the scan shift through all 16 chains
+(`scan-shift`, and `scan-shift-fault` on a broken chain); the trace of
+every scan flop's SCE pin back to scan_en (`check-scan-enable`, with
+`check-scan-enable-fault`); the equivalence of the synthesized and final
+netlists with the RTL; the netlist readers on copies in which a net
+takes the name of an instance (`check-netlist-names-fault`); and the
+update cut bench on the RTL and the final netlist, with its run on the
+RTL of release 1.4, which must fail (`update-cut-rtl`, `update-cut-final`,
+`update-cut-fault`). `.ci/run` runs these steps one by one and counts
+them. A shallow checkout fetches the history that holds commit b130039.
 
-`make signoff` rebuilds every stage to GDS and runs the sign-off command,
-which writes its figures to `runs/signoff.csv` (`SIGNOFF_FLAGS=` leaves
-the file as it is and compares the run with it), then the project's own
-checks (floorplan, route, scan shift, scan enable, equivalence, netlist
-names, mode switch on RTL and final netlist, four-state reset, clock
-insertion and skew in both plans at ss, tt and ff) and the hand-off
-views. It runs outside CI. Other targets: `make synth`, `floorplan`,
-`place`, `cts`, `route`, `eco`, `final`, `gds`, `views`, `views-paths`, `clock-report`,
-`route-picture`, and the simulator targets of `tools/sim.mk`.
+`make signoff` builds the base layers, the patch and the GDS and runs the
+sign-off command, which writes its figures to `runs/signoff.csv`
+(`SIGNOFF_FLAGS=` leaves the file as it is and compares the run with it),
+then the project's own checks (base, floorplan, wiring, route, scan
+shift, scan enable, equivalence, netlist names, mode switch on RTL and
+final netlist, update cut bench on RTL, synthesized and final netlists,
+four-state reset, clock insertion and skew in both plans at ss, tt and ff
+with the patched leaves before and after) and the hand-off views. It runs
+outside CI. Other targets: `make synth`, `base`, `final`, `gds`, `views`,
+`views-paths`, `clock-report`, `route-picture`, `patch-picture`, and the
+simulator targets of `tools/sim.mk`. With `BASE_COMMIT=` the flow builds
+every stage from this checkout instead (`floorplan`, `place`, `cts`,
+`route`, `eco`), as the releases up to 1.4 did.
 
 `build/` is a scratch folder; every result rebuilds from the committed
 files.
