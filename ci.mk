@@ -225,6 +225,8 @@ check-scan-enable-fault: scripts/check_scan_enable.py
 # stop at its name check, since every input that would lead to the tool is
 # marked as made (-o) and the simulator writes only below the fault folder.
 # Readers of the placed netlist and of the views are given the final copy.
+# The floorplan stage is reached with the base layers built from this
+# checkout, since release 1.5 takes them from release 1.4.
 NAMES_FAULT = $(BUILD)/netlist_names_fault
 NAMES_SYNTH = $(NAMES_FAULT)/synth.v
 NAMES_FINAL = $(NAMES_FAULT)/final.v
@@ -256,7 +258,7 @@ check-netlist-names-fault: scripts/netlist_names.py
 	  u_burst.u_state.u_macro $(SRAM_NAME) 0.0001 0.0 0.0 0.0001 > $(NAMES_FAULT)/instances.tsv
 
 	$(call names_expect,floorplan,$(names_make) $(NAMES_FAULT)/floorplan.odb FLOORPLAN=$(NAMES_FAULT)/floorplan.odb \
-	  NETLIST=$(NAMES_SYNTH) -o $(call stamp,floorplan))
+	  NETLIST=$(NAMES_SYNTH) BASE_COMMIT= -o $(call stamp,floorplan))
 	$(call names_expect,equiv,$(names_make) equiv EQUIV_SYNTH=$(NAMES_SYNTH) EQUIV_DIR=$(NAMES_FAULT)/equiv \
 	  -o $(NAMES_FAULT)/equiv/reference/$(DESIGN).v)
 	$(call names_expect,equiv_place,$(names_make) equiv-place EQUIV_DIR=$(NAMES_FAULT)/equiv \

@@ -95,7 +95,7 @@ $(METAL_DIR)/spliced.def: $(METAL_DIR)/routed.def scripts/splice_def.py
 	  --touched $(METAL_DIR)/touched_nets.txt --out $@
 
 # ---------------------------------------------------------------- final layout
-METAL_FINISH_INPUTS = $(METAL_DIR)/spliced.def flow/common.tcl flow/settings.tcl flow/corners.tcl \
+METAL_FINISH_INPUTS = $(METAL_DIR)/spliced.def $(METAL_DIR)/route_markers.txt flow/common.tcl flow/settings.tcl flow/corners.tcl \
                       flow/metal_finish.tcl $(SDC_AIS) $(RC_RULES) $(CUT_LEF)
 
 $(BUILD)/final/inputs.sha256: FORCE $$(METAL_DIR)/spliced.def
@@ -107,6 +107,7 @@ $(METAL_FINAL): export STAGE_DIR = $(METAL_DIR)
 $(METAL_FINAL): export FINAL_DIR = $(BUILD)/final
 $(METAL_FINAL): export SPLICED_DEF = $(METAL_DIR)/spliced.def
 $(METAL_FINAL): export PATCH_CELLS = $(METAL_DIR)/patch_cells.txt
+$(METAL_FINAL): export ROUTE_MARKERS = $(METAL_DIR)/route_markers.txt
 $(METAL_FINAL): export SDC_FILE = $(SDC_AIS)
 $(METAL_FINAL): $(BUILD)/final/inputs.sha256
 	$(call layout,flow/metal_finish.tcl,$(METAL_DIR)/eco.log)

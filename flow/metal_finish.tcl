@@ -12,6 +12,18 @@ set ::clock_tree_built 1
 read_mode_constraints $::env(SDC_FILE)
 set_cut_resistance
 
+# ---------------------------------------------------------------- router markers
+# The route of the patched nets fails on any marker it leaves, and its
+# count stands in the route stage's file. The DEF carries no markers, so
+# the database gets the router's category back, with that count checked.
+set marker_file [open $::env(ROUTE_MARKERS) r]
+set marker_line [string trim [read $marker_file]]
+close $marker_file
+if {![regexp {^drc_markers (\d+)$} $marker_line -> drc_markers] || $drc_markers != 0} {
+  error "metal_finish: route stage left '$marker_line'"
+}
+odb::dbMarkerCategory_createOrReplace [ord::get_db_block] DRC
+
 # ---------------------------------------------------------------- outputs
 check_antennas -report_file [stage_file antenna.rpt]
 set final_dir $::env(FINAL_DIR)

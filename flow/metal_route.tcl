@@ -78,6 +78,21 @@ if {[file size [stage_file drc.rpt]] > 0} {
   error "metal_route: markers left in [stage_file drc.rpt]"
 }
 
+# The final database is read from a DEF, which carries no markers, so the
+# router's marker count of this session is handed on in a file.
+set drc_markers ""
+foreach category [$block getMarkerCategories] {
+  if {[$category getName] eq "DRC"} {
+    set drc_markers [$category getMarkerCount]
+  }
+}
+if {$drc_markers eq ""} {
+  error "metal_route: the router left no DRC marker category"
+}
+set marker_file [open [stage_file route_markers.txt] w]
+puts $marker_file "drc_markers $drc_markers"
+close $marker_file
+
 # ---------------------------------------------------------------- patched wires
 # The held shapes were only obstacles, so they go before the DEF is written.
 foreach net [$block getNets] {
