@@ -165,7 +165,7 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(BASE_BUILD)/place
   --regions $(BASE_BUILD)/floorplan/regions.txt --settings flow/settings.tcl \
   --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --sources $(BASE_BUILD)/floorplan/power_sources.toml
 
-check-floorplan: $(PLACED) scripts/check_floorplan.py flow/pin_order.txt
+check-floorplan: $(PLACED) $(SRAM_LEF) scripts/check_floorplan.py flow/pin_order.txt
 	$(FLOORPLAN_CHECK) --pin-order flow/pin_order.txt
 
 picture: $(PICTURE)

@@ -48,7 +48,7 @@ define pin_expect
 	echo "check-floorplan-fault: $(1), $(2) as expected: $$(grep -m 1 -F -- '$(3)' $$output)"
 endef
 
-check-floorplan-fault: $(PLACED) scripts/check_floorplan.py flow/pin_order.txt
+check-floorplan-fault: $(PLACED) $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef scripts/check_floorplan.py flow/pin_order.txt
 	@rm -rf $(PIN_FAULT)
 	@mkdir -p $(PIN_FAULT)
 	@$(call pin_case,clean,cat)
