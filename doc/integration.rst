@@ -11,10 +11,11 @@ Illampu-BF is delivered to chip integration as one hard macro,
 450 x 450 um belongs to the clock synthesizer, which drives clk_ais and
 clk_vde into the block on that corner's east face. The other pins stand on
 the die edges that face the partners, and the grid is fed at its strap ends
-on the edges. The block is signed off as release 1.2: whole sign-off run s9
-on commit 5224629 gave SIGNOFF PASS with every project check passing
-(section 10). Release 1.2 gates the clock of every memory port, and its
-power on the sustained workload is 141.4 mW (section 6).
+on the edges. The block is delivered as release 1.5, a metal-only patch
+of the layout of release 1.4 that adds STATUS[6] (section 8). Its signing
+run is s14 on commit d73c77a (section 10). Release 1.2 gates the clock of
+every memory port, and its power on the sustained workload is 141.4 mW
+(section 6); release 1.5 reads 144.7 mW in run s14.
 Each figure below names the run and the commit that made it.
 
 1 Hand-off views
@@ -503,8 +504,14 @@ clock-gate test enables is not checked either.
 10 Open items
 =============
 
+Whole sign-off run s14 on commit d73c77a (release 1.5) is the signing
+run of the patched layout; its verdict and figures stand in the README
+and in its run record. Two rows stand in the pending list: the clock
+plan's insertion target of 4.25 ns, missed by 19 ps in ais at ss since
+release 1.4, and the update cut bench, which sign-off's bench and gate
+simulation checks do not run, so the project's own targets run it.
 Whole sign-off run s9 on commit 5224629 (release 1.2) gave SIGNOFF PASS
-with the power goal of 166 mW met, and the pending list is empty. Release
+with the power goal of 166 mW met. Release
 1.1 (commit 67d4c12, run s8) stays buildable from its commit. The two
 items that run s4 (commit da2cad2) left open were closed in 1.1: clock
 slew at three SRAM taps (1.556 ns against 1.5 ns), by a repeater on the

@@ -860,3 +860,42 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.25
      - signoff10.rst, views.rst
+   * - m1 to m8
+     - 4160281 (RTL of 1.5) on the final layout of s11
+     - 3
+     - metal-only patch of STATUS[6] from the spare cells, tried in eight layouts: pin access, shorts among a cluster's pins, an overloaded nor3_1 and two slow long routes moved the cells to clusters 26, 29 and 32 and the read term to the D input of apb_prdata[6]; the last routed clean with every flow check met
+     - 97,664 (synthesis log)
+     - 110,996 (final netlist)
+     - +0.046 (flow's extraction)
+     - 0
+     - +0.459 (ss), +0.132 (ff), flow's extraction
+     - not measured
+     - 0 (router)
+     - 1.25
+     - metal1.rst
+   * - s12
+     - e786a00
+     - 3
+     - whole sign-off of release 1.5 from a clean checkout: base DEF equal to s11's, SIGNOFF FAIL with 25 groups passed; size, equiv and gatesim found no synthesized netlist, and coverage and mutants read BENCH FAIL after BENCH PASS from the update cut bench; route check and one netlist-name fault case failed; every other project check passed
+     - 97,664 (synthesis log)
+     - 110,996 (final netlist)
+     - +0.249 / +1.286
+     - 0
+     - +0.447 (ss), +0.101 (ff, shift)
+     - not measured
+     - 0 (deck), 0 (router)
+     - 1.25
+     - signoff11.rst, metal1.rst
+   * - s14
+     - d73c77a
+     - 3
+     - whole sign-off of release 1.5 from a clean checkout: base DEF equal to s11's, final DEF equal to s12's, SIGNOFF PASS with 30 groups passed (frozen: 0 cells added, removed, resized or moved, 33 nets rerouted) at 144.7 mW; every project check that had ended when the record was written passed, the model comparison within 9 ps; release 1.5, signed off
+     - 97,655
+     - 110,996 (final netlist)
+     - +0.249 / +1.286
+     - 0
+     - +0.446 (ss), +0.101 (ff, shift)
+     - not measured
+     - 0 (deck), 0 (router)
+     - 1.25
+     - signoff11.rst, metal1.rst

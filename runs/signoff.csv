@@ -8,13 +8,13 @@ illampu_bf,bench_weight_write_cycles,501
 illampu_bf,cell_area_um2,1.25155e+06
 illampu_bf,core_area_um2,5.19654e+06
 illampu_bf,die_area_um2,5.22249e+06
-illampu_bf,excepted_endpoints,24211
+illampu_bf,excepted_endpoints,24215
 illampu_bf,exceptions,51
-illampu_bf,hold_slack_ns,0.121122
+illampu_bf,hold_slack_ns,0.100559
 illampu_bf,max_delays_ns,98.07
 illampu_bf,period_ns,8.68
-illampu_bf,power_mw,144.66
-illampu_bf,setup_slack_ns,0.249143
-illampu_bf,synth_cells,97632
-illampu_bf,timed_endpoints,141923
-illampu_bf,wire_length_um,6.08478e+06
+illampu_bf,power_mw,144.704
+illampu_bf,setup_slack_ns,0.248589
+illampu_bf,synth_cells,97655
+illampu_bf,timed_endpoints,141938
+illampu_bf,wire_length_um,6.08738e+06

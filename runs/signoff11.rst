@@ -1,0 +1,122 @@
+.. ============================================================================
+.. signoff11.rst : whole sign-off runs s12 and s14, release 1.5
+.. ============================================================================
+
+=============================================
+Whole sign-off runs s12 and s14, release 1.5
+=============================================
+
+Runs s12 (commit e786a00) and s14 (commit d73c77a) are ``make signoff
+THREADS=8 CI_JOBS=10`` in a fresh clone with an empty build folder.
+Each built the base layers again from the sources of release 1.4 (commit
+b130039), checked their final DEF against that of run s11, applied the
+metal-only patch of STATUS[6] (``runs/metal1.rst``), wrote the GDS, ran
+the sign-off command with ``--record`` and then the project's own checks
+and the hand-off views. The layout of s14 is that of s12: the commits
+between them change the update cut bench, the order of the make targets
+and the route check's marker count, none of which reaches a layout
+stage.
+
+1 Run s12
+=========
+
+The sign-off command gave SIGNOFF FAIL with 25 groups passed.
+
+.. code-block:: text
+
+   ERROR size         files.synth: there is no file build/illampu_bf/synth/illampu_bf.v
+   ERROR equiv        files.synth: there is no file build/illampu_bf/synth/illampu_bf.v
+   ERROR coverage     run test=flag of update_cut_tb does not pass: BENCH FAIL, after: INFO: test flag, 0 errors
+   ERROR mutants      with no mutant on, run test=flag of update_cut_tb does not pass ...
+   ERROR gatesim      files.synth: there is no file build/illampu_bf/synth/illampu_bf.v
+   SIGNOFF FAIL illampu_bf (not signed off): 25 passed; failed: coverage, mutants, gatesim, size, equiv
+
+The patched layout no longer needs the synthesized netlist, so ``make
+signoff`` did not build it; it now does. The update cut bench printed
+BENCH PASS, and the simulation then went on past ``$finish`` to the end
+of the time step and printed BENCH FAIL as well; the bench now has one
+branch for each verdict. Of the project's checks, the route check found
+no router marker count in the final database, which is read from the
+spliced DEF and so carries no markers (the route stage now hands its
+count on, checked at 0), and the netlist-name fault case of the
+floorplan reader found no floorplan rule, since release 1.5 takes the
+floorplan from release 1.4 (the case now builds the base stages from the
+checkout). Every other project check that ran passed, the timing models
+among them (VIEWS COMPARE PASS, within 9 ps), and the run was stopped in
+its path comparison, which s14 repeats.
+
+2 Run s14
+=========
+
+The sign-off command gave SIGNOFF PASS with 30 groups passed, the
+frozen group among them, which release 1.4 had as not applicable.
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench, grid, antenna, crossings,
+         equiv, coverage, macros, frozen, placement, parasitics,
+         electrical, slack, corners, gatesim, power, constrained, clocks,
+         exceptions, sdc, ir, routing, mutants, rtl, lvs, drc, goals
+   N/A   rebuilt, levels, faults, record
+   SIGNOFF PASS illampu_bf: 30 passed; not applicable: rebuilt, levels, faults, record
+   base-check: final DEF of the base equals that of release 1.4 (a2cb6126...0241b0)
+
+The frozen group compares the final DEF with the base's, which equals
+that of run s11:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+         note: clock_tree: frozen.except allows 3 changes
+   cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=33
+
+The table gives the main figures beside those of run s11, release 1.4.
+``runs/signoff.csv`` holds those of s14.
+
+==================================  ==============================  ==============================
+Figure                              s11, release 1.4                s14, release 1.5
+==================================  ==============================  ==============================
+Power, workload at tt               144.66 mW                       144.70 mW
+Setup, ais / vde / shift at ss      +0.249 / +1.285 / +5.635 ns     +0.249 / +1.286 / +5.635 ns
+Setup, ais / vde / shift at ff      +2.772 / +3.227 / +7.698 ns     the same
+Hold, ais and vde, ss / tt / ff     +0.447 / +0.245 / +0.121 ns     +0.446 / +0.245 / +0.121 ns
+Hold, shift, ss / tt / ff           +0.446 / +0.264 / +0.137 ns     +0.446 / +0.196 / +0.101 ns
+clk_core insertion, ss, ais / vde   4.269 / 4.245 ns                the same
+clk_core skew, ss / tt / ff         0.418 / 0.293 / 0.222 ns        0.419 / 0.293 / 0.222 ns
+Synthesized cells                   97,632                          97,655
+Cells of the final layout           110,996 in the netlist          the same cells, 15 spares used
+Wire length                         6.085 m                         6.087 m
+Coverage, lines / branches          98.7 / 97.0 %                   98.7 / 97.1 %
+Mutants, general / control          100 / 100 %                     100 / 95 %
+IR drop, worst rail                 0.44 %                          0.44 %
+LVS, deck DRC, router markers       clean, clean, 0                 clean, clean, 0
+==================================  ==============================  ==============================
+
+The control mutant that survives is ``read_en_q`` of the lane, which no
+reset clears (``bf_lane.sv``), outside the patch; the update cut bench
+catches the mutant of ``status_valid`` in the STATUS[6] term, which the
+locked bench alone misses. The rtl group rests 256 of 66,135 compare
+points on random cycles; ``make equiv-final`` proves the final netlist
+equal to the RTL.
+
+The project's own checks ran after the command. Every one that had ended
+when this record was written passed:
+
+- base-check, the floorplan check and its eight fault cases, the wiring
+  check (33 changed nets, the patch's 33) and its ten fault cases, the
+  route check (0 markers, no antenna, every net routed) and its fault
+  cases;
+- scan shift through all 16 chains and its fault run, the scan-enable
+  trace and its fault cases, ``make equiv`` and ``make equiv-final``
+  (EQUIVALENT, exit 0), and the netlist-name fault cases;
+- the mode-switch test on the RTL (16 of 16 seeds, STATUS[6] checked),
+  the four-state reset, the simulation fault cases, the update cut bench
+  on the RTL and its runs on the RTL of release 1.4, which failed as
+  they must;
+- the clock reports of the base and the patched layout in both plans at
+  ss, tt and ff (``runs/metal1.rst``, section 3);
+- the hand-off views, their comparison with the netlist (VIEWS COMPARE
+  PASS, every port group within 9 ps, and its fault case) and their
+  read-back with its fault cases.
+
+The path comparison of the hand-off constraints and parasitics with sign-off, the mode-switch test and the four-state reset on the final netlist, and the update cut bench on the synthesized and final netlists were still running when this record was written. The mode-switch test and the update cut bench passed on the same final netlist in the runs made before s14 (16 of 16 seeds; both bench runs).

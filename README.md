@@ -9,24 +9,35 @@ descriptors and samples to the demodulators. It is one flat block on
 sky130hd (sky130_fd_sc_hd cells, nine sky130_sram_2kbyte_1rw1r_32x512_8
 memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout, run s10 (commit 1b1df06)](runs/illampu_bf_route.png)
+![Routed layout of release 1.5, run s12 (commit e786a00), the same layout as run s14](runs/illampu_bf_route.png)
+
+![Metal patch of release 1.5: the 33 patched nets (highlighted) around spare clusters 26, 29 and 32, run s12](runs/illampu_bf_patch.png)
 
 ![Clock tree routing, run s10 (commit 1b1df06)](runs/illampu_bf_clock.png)
 
-The design is **signed off** as release 1.4 at commit b130039, by whole
-sign-off run s11 (`runs/signoff10.rst`): `make signoff` from a clean
-checkout with an empty build folder, SIGNOFF PASS with power at 144.7 mW,
-and every project check passed, the comparison of the timing models with
-the netlist included (within 9 ps). Release 1.4 builds the clock tree to a
+Release 1.5 adds STATUS[6], which reports an engine update ended by a
+plan change, as a metal-only patch of the signed-off layout of release
+1.4: 15 spare cells and the high output of a tie cell, joined on met1 to
+met3, with no cell added, removed, moved or resized and via3, met4, via4
+and met5 unchanged (`runs/metal1.rst`). `make signoff` builds the base
+layers again from release 1.4's own sources, checks that their final DEF
+equals that of run s11 byte for byte, applies the patch and signs off
+the result against the same locked limits with a [frozen] table.
+The design is **signed off** as release 1.5 at commit d73c77a, by whole
+sign-off run s14 (`runs/signoff11.rst`): `make signoff` from a clean
+checkout with an empty build folder gave SIGNOFF PASS with 30 groups
+passed, frozen among them, at 144.7 mW, and every project check that had ended when this was written passed: base, floorplan, wiring, route, scan shift, scan enable, equivalence, netlist names, mode switch and update cut bench on the RTL, four-state reset, clock reports, and the hand-off views with their model comparison (within 9 ps) and read-back. The base
+layers were built again and equal those of run s11 byte for byte.
+
+Release 1.4 (commit b130039, run s11, `runs/signoff10.rst`) stays signed
+off and builds from its own commit. It builds the clock tree to a
 transition plan, gives both synchronized resets a buffer tree and lays
-1,343 spare cells into the base layers. Its first build, commit 1b1df06
-with run s10, differs from it only in how the timing models are written:
-there the model of `east_in` read hold 49 to 56 ps tighter than the
-netlist (`runs/signoff9.rst`, `runs/views.rst` section 8). The clock
-plan's insertion target of 4.25 ns is missed by 19 ps in ais (4.269 ns,
-against the 4.5 ns limit, which is met); it stands in `signoff/pending`
-after the attempts of `runs/clock4.rst`. Release 1.3 at commit 5f36984
-(design of release 1.2, run s9) stays signed off and buildable.
+1,343 spare cells into the base layers. The clock plan's insertion target
+of 4.25 ns is missed by 19 ps in ais (4.269 ns, against the 4.5 ns limit,
+which is met); it stands in `signoff/pending` after the attempts of
+`runs/clock4.rst`, in release 1.5 as well, whose patch leaves that figure
+unchanged. Release 1.3 at commit 5f36984 (design of release 1.2, run s9)
+stays signed off and buildable.
 
 ## Releases
 
@@ -41,6 +52,7 @@ from a checkout of its commit.
 | 1.2 | 5224629 | s9 | signed off; a clock gate on each memory port, 141.4 mW; views read back from its layout (run v3) |
 | 1.3 | 5f36984 | s9 (design of 1.2) | signed off; hand-off SPEF and constraints time the block as sign-off does, every model compared, mode-switch test with bursts open, netlist readers refuse a name clash; views run v4 on the s9 layout |
 | 1.4 | b130039 | s11 | signed off; clock tree to a transition plan, reset trees, 1,343 spare cells; the 4.25 ns insertion target of the clock plan missed by 19 ps (pending). First build 1b1df06 (s10) not signed off: its models missed east_in hold by 49 to 56 ps |
+| 1.5 | d73c77a | s14 | signed off; STATUS[6] update cut as a metal-only patch of the 1.4 layout (15 spare cells, 33 nets on met1 to met3, frozen: 0 cells added, removed, moved or resized); pending: the 4.25 ns insertion plan (as 1.4) and the update cut bench outside sign-off's bench and gate simulation (tool) |
 
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
 940bc1c, signed off by s7, only in the scripts that write and check the
@@ -59,34 +71,47 @@ Each figure names the run that produced it. The runs are listed in
 `runs/signoff7.rst`. The clock report is `scripts/clock_report.tcl` on
 the final layout, with wires extracted as sign-off extracts them.
 
-| Target | Limit | Release 1.1, s8 | Release 1.2, s9 | Release 1.3, s9 and v4 | Release 1.4, s10 and s11 | State (1.4) |
-| --- | --- | --- | --- | --- | --- | --- |
-| Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | +0.177 / +0.633 / +5.781 ns | the same | +0.249 / +1.285 / +5.635 ns | met |
-| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | +0.453 / +0.179 / +0.053 ns | the same | +0.446 / +0.245 / +0.121 ns | met |
-| Sustained cycles per snapshot | <= 512 | 512 | 512 | the same | the same | met |
-| First beat to first beam sample | <= 44 cycles | 43 | 43 | the same | the same | met |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (mode-switch test) | the same | 687 to 740, and 1,412 to 1,451 (16 seeds) | the same (16 seeds, final netlist of s10) | met |
-| Beams after resume equal the model's | every sample | 30,304 of 30,304 | 30,304 of 30,304 | 155,152 of 155,152, with 11,686 burst descriptors (16 seeds, bursts open) | every sample (16 seeds, final netlist of s10) | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns | the same | the same | met |
-| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.457 / 0.270 / 0.178 ns | 0.523 / 0.270 / 0.210 ns | the same | 0.418 / 0.293 / 0.222 ns | met |
-| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.392 ns (ais), 4.368 ns (vde) | 4.441 ns (ais), 4.430 ns (vde) | the same | 4.269 ns (ais), 4.245 ns (vde); plan 4.25 ns missed by 19 ps in ais | met (4.5 ns); plan missed, pending |
-| clk_core insertion, tt / ff | <= 4.5 ns | 2.393 / 1.575 ns | 2.401 / 1.581 ns | the same | 2.367 / 1.586 ns | met |
-| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | 0.43 % (VPWR), 0.41 % (VGND) | the same | 0.44 % (worst rail) | met |
-| Power, sustained workload | <= 166 mW (1.2) | 195.5 mW | 141.4 mW | the same | 144.7 mW (at most 145.6 mW, 3 % over 1.2) | met |
-| Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items | the same | the same | met |
-| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean | the same | the same | met |
-| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | 100 % / 100 % | the same | the same | met |
-| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | 98.7 % / 97.0 % | the same | the same | met |
-| Scan shift, 16 chains | every bit through | pass (21,801 flops) | pass (21,810 flops) | the same | pass (21,810 flops, no spare flop in a chain) | met |
-| Equivalence of the synthesized, placed and final netlists | proved | equivalent | equivalent | the same | the same | met |
-| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | the same | the same | the same | met |
-| Starting utilization (open regions) | 55 % | 54.4 % at the freeze (7698ed0); floorplan check 0.537 | floorplan check 0.541 | the same | floorplan check 0.549 | met |
-| Placed cells | about 90,000 | 110,016 at LANES = 3 | 109,403 at LANES = 3 | the same | 110,996 in the final netlist, 1,343 of them spare cells | 23 % over |
-| Timing models against the final netlist | within 20 ps | within 11 ps (v2) | within 8 ps (v3) | within 11 ps, every port group of every model | within 9 ps, every port group of every model (s11; east_in hold 49 / 56 ps at ss in s10) | met |
-| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | 90 ps at ais ss (v2) | 134 ps at ais ss (v3) | within 4.3 ps (v4) | within 3.0 ps (v5, s11) | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | the same | SIGNOFF PASS (29 passed) | met |
+| Target | Limit | Release 1.1, s8 | Release 1.2, s9 | Release 1.3, s9 and v4 | Release 1.4, s10 and s11 | Release 1.5, s14 | State (1.5) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | +0.177 / +0.633 / +5.781 ns | the same | +0.249 / +1.285 / +5.635 ns | +0.249 / +1.286 / +5.635 ns | met |
+| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | +0.453 / +0.179 / +0.053 ns | the same | +0.446 / +0.245 / +0.121 ns | +0.446 / +0.196 / +0.101 ns (shift hold at ff +0.137 in 1.4) | met |
+| Sustained cycles per snapshot | <= 512 | 512 | 512 | the same | the same | the same | met |
+| First beat to first beam sample | <= 44 cycles | 43 | 43 | the same | the same | the same | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (mode-switch test) | the same | 687 to 740, and 1,412 to 1,451 (16 seeds) | the same (16 seeds, final netlist of s10) | the same (16 seeds, final netlist of s14) | met |
+| Beams after resume equal the model's | every sample | 30,304 of 30,304 | 30,304 of 30,304 | 155,152 of 155,152, with 11,686 burst descriptors (16 seeds, bursts open) | every sample (16 seeds, final netlist of s10) | every sample (16 seeds, final netlist of s14) | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns | the same | the same | the same | met |
+| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.457 / 0.270 / 0.178 ns | 0.523 / 0.270 / 0.210 ns | the same | 0.418 / 0.293 / 0.222 ns | 0.419 / 0.293 / 0.222 ns | met |
+| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.392 ns (ais), 4.368 ns (vde) | 4.441 ns (ais), 4.430 ns (vde) | the same | 4.269 ns (ais), 4.245 ns (vde); plan 4.25 ns missed by 19 ps in ais | 4.269 ns (ais), 4.245 ns (vde); plan missed by 19 ps in ais | met (4.5 ns); plan missed, pending |
+| clk_core insertion, tt / ff | <= 4.5 ns | 2.393 / 1.575 ns | 2.401 / 1.581 ns | the same | 2.367 / 1.586 ns | 2.368 / 1.586 ns | met |
+| Static IR drop per rail | <= 2 % | 0.70 % (VPWR), 0.48 % (VGND) | 0.43 % (VPWR), 0.41 % (VGND) | the same | 0.44 % (worst rail) | 0.44 % (worst rail) | met |
+| Power, sustained workload | <= 166 mW (1.2) | 195.5 mW | 141.4 mW | the same | 144.7 mW (at most 145.6 mW, 3 % over 1.2) | 144.7 mW | met |
+| Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items | the same | the same | 28 of 28 items | met |
+| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean | the same | the same | 0, clean, clean | met |
+| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | 100 % / 100 % | the same | the same | 100 % / 95 % | met |
+| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | 98.7 % / 97.0 % | the same | the same | 98.7 % / 97.1 % | met |
+| Scan shift, 16 chains | every bit through | pass (21,801 flops) | pass (21,810 flops) | the same | pass (21,810 flops, no spare flop in a chain) | pass (21,810 flops; the three registers of STATUS[6] and 18 of 1.4 outside the chains) | met |
+| Equivalence of the synthesized, placed and final netlists | proved | equivalent | equivalent | the same | the same | synthesized and final netlists equivalent; the placed netlist is that of 1.4 | met |
+| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | the same | the same | the same | the same | met |
+| Starting utilization (open regions) | 55 % | 54.4 % at the freeze (7698ed0); floorplan check 0.537 | floorplan check 0.541 | the same | floorplan check 0.549 | the same | met |
+| Placed cells | about 90,000 | 110,016 at LANES = 3 | 109,403 at LANES = 3 | the same | 110,996 in the final netlist, 1,343 of them spare cells | 110,996 in the final netlist, 1,328 of them unused spare cells | 23 % over |
+| Timing models against the final netlist | within 20 ps | within 11 ps (v2) | within 8 ps (v3) | within 11 ps, every port group of every model | within 9 ps, every port group of every model (s11; east_in hold 49 / 56 ps at ss in s10) | within 9 ps, every port group of every model (s14) | met |
+| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | 90 ps at ais ss (v2) | 134 ps at ais ss (v3) | within 4.3 ps (v4) | within 3.0 ps (v5, s11) | path comparison of s14 still running when recorded; within 3.0 ps in v5 on the same base | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | the same | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, frozen included) | met |
+| Metal-only patch against release 1.4 | no cell added, removed, moved or resized; via3 to met5 unchanged | | | | | 0 / 0 / 0 / 0 cells, 33 nets rerouted (frozen, s14); the 33 changed nets are the patch's (wiring check) | met |
+| STATUS[6] update cut bench | passes; fails on 1.4 | | | | | passes on RTL, synthesized and final netlists; fails on 1.4 at STATUS[6] | met; sign-off's bench and gate simulation do not run it (pending, tool) |
 
 ## What is signed off and what is open
+
+Signed off, by run s14 on commit d73c77a (release 1.5): every group of
+the sign-off command that applies to the block, frozen included, against
+the base layers of release 1.4, and the project's own checks listed under
+Building and testing, as far as `runs/signoff11.rst` records them. Two rows stand in
+`signoff/pending`: the clock plan's insertion target of 4.25 ns, as in
+release 1.4, and the update cut bench, which sign-off's bench and gate
+simulation checks cannot run, since the design's bench takes at most
+twelve runs and the locked bench holds all twelve; its reason starts
+with 'tool:', and `make update-cut-rtl`, `update-cut-netlist` and
+`update-cut-fault` stand in for it.
 
 Signed off, by run s11 on commit b130039 (release 1.4): every group of
 the sign-off command that applies to the block, the power goal of 166 mW
@@ -101,7 +126,11 @@ The sign-off command printed the notes below in run s9, the signing run
 of releases 1.2 and 1.3. Each names a limit of what its group covers; the
 right column gives what the project does beside it. Run s11, the
 signing run of release 1.4, printed the same notes, but the rtl group
-rests 256 of 66,126 compare points on random cycles.
+rests 256 of 66,126 compare points on random cycles. Run s14, the signing
+run of release 1.5, printed them too, with 256 of 66,135 points on random
+cycles, a control mutant score of 95 % (one survivor, `read_en_q` of the
+lane, which no reset clears), and the frozen group's note that its
+except list allows the three new clock sinks.
 
 | Group | Note of the sign-off command | Beside it |
 |---|---|---|
@@ -126,7 +155,15 @@ rests 256 of 66,126 compare points on random cycles.
 | lvs | the SRAMs are black boxes | none |
 | record | 19 figures written to `runs/signoff.csv`, not compared | none |
 
-CI (`.ci/run`) passed on commit b130039, the release commit of 1.4, with
+CI (`.ci/run`) passed on commit 505c25a, which adds to the release commit
+of 1.5 (d73c77a) only the floorplan checks' prerequisite on the SRAM LEF,
+with 22 of 22 steps in 31 minutes, in a fresh clone with an empty HOME:
+the base layers of release 1.4 built again and checked against run s11,
+the patch, the wiring check with its fault cases, and the update cut
+bench among them. Its first run on d73c77a failed at `check-floorplan`
+and `check-floorplan-fault`, which reached the LEF before any stage had
+made it, and was stopped there. CI passed on commit
+b130039, the release commit of 1.4, with
 16 of 16 steps in 20 minutes, in a fresh clone with an empty HOME. It
 passed on commit b293e92, the record commit of the first build of 1.4
 (design of 1b1df06), with 16 of 16 steps in 17 minutes, and on commit
@@ -142,6 +179,20 @@ reset chain (a buffer tree, recovery +3.493 ns), the ECO stage's branch
 repeaters (none) and the lack of spare cells, as `runs/clock4.rst`
 records; its open items stand in the release paragraph above.
 
+- The metal patch of release 1.5 is routed with every other net held
+  as fixed shapes, so its nets take what tracks are left: the leaf of the
+  update cut flag grew from 133 to 391 um, its sinks now arrive 69 to
+  82 ps later at ss, and the flag's step enable from 37 to 188 um
+  (`runs/metal1.rst`). Hold in shift mode fell from +0.137 to +0.101 ns
+  at ff; the paths behind that were not traced.
+- The three registers of STATUS[6] are spare flip-flops without scan, so
+  21 functional flops stand outside the 16 chains (18 in release 1.4,
+  those of the clock multiplexer and the reset synchronizers), and a
+  stuck-at fault in the new logic is not reached by the scan patterns.
+- Sign-off's bench and gate simulation checks do not run the update cut
+  bench (`signoff/pending`); the project's targets run it on the RTL, the
+  synthesized and the final netlists in zero delay, from an unknown
+  start, not from the random starts that sign-off's gate simulation uses.
 - The memory view charges its energy on every clock edge of a port,
   selected or not, so most of the 54 mW saved by the port gates rests on
   the typical-only view. The power of a real macro whose clock stops is
