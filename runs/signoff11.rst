@@ -117,6 +117,8 @@ when this record was written passed:
   ss, tt and ff (``runs/metal1.rst``, section 3);
 - the hand-off views, their comparison with the netlist (VIEWS COMPARE
   PASS, every port group within 9 ps, and its fault case) and their
-  read-back with its fault cases.
+  read-back with its fault cases;
+- the path comparison of the hand-off constraints and parasitics with
+  sign-off, within 2.4 ps in every mode at ss and ff.
 
-The path comparison of the hand-off constraints and parasitics with sign-off, the mode-switch test and the four-state reset on the final netlist, and the update cut bench on the synthesized and final netlists were still running when this record was written. The mode-switch test and the update cut bench passed on the same final netlist in the runs made before s14 (16 of 16 seeds; both bench runs); the four-state reset had not been run on it.
+The mode-switch test and the four-state reset on the final netlist, and the update cut bench on the synthesized and final netlists were still running when this record was written. The mode-switch test and the update cut bench passed on the same final netlist in the runs made before s14 (16 of 16 seeds; both bench runs); the four-state reset had not been run on it.

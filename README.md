@@ -26,7 +26,7 @@ the result against the same locked limits with a [frozen] table.
 The design is **signed off** as release 1.5 at commit d73c77a, by whole
 sign-off run s14 (`runs/signoff11.rst`): `make signoff` from a clean
 checkout with an empty build folder gave SIGNOFF PASS with 30 groups
-passed, frozen among them, at 144.7 mW, and every project check that had ended when this was written passed: base, floorplan, wiring, route, scan shift, scan enable, equivalence, netlist names, mode switch and update cut bench on the RTL, four-state reset, clock reports, and the hand-off views with their model comparison (within 9 ps) and read-back. The base
+passed, frozen among them, at 144.7 mW, and every project check that had ended when this was written passed: base, floorplan, wiring, route, scan shift, scan enable, equivalence, netlist names, mode switch and update cut bench on the RTL, four-state reset, clock reports, and the hand-off views with their model comparison (within 9 ps) and read-back, and the comparison of the hand-off constraints and parasitics with sign-off (within 2.4 ps). The base
 layers were built again and equal those of run s11 byte for byte.
 
 Release 1.4 (commit b130039, run s11, `runs/signoff10.rst`) stays signed
@@ -95,7 +95,7 @@ the final layout, with wires extracted as sign-off extracts them.
 | Starting utilization (open regions) | 55 % | 54.4 % at the freeze (7698ed0); floorplan check 0.537 | floorplan check 0.541 | the same | floorplan check 0.549 | the same | met |
 | Placed cells | about 90,000 | 110,016 at LANES = 3 | 109,403 at LANES = 3 | the same | 110,996 in the final netlist, 1,343 of them spare cells | 110,996 in the final netlist, 1,328 of them unused spare cells | 23 % over |
 | Timing models against the final netlist | within 20 ps | within 11 ps (v2) | within 8 ps (v3) | within 11 ps, every port group of every model | within 9 ps, every port group of every model (s11; east_in hold 49 / 56 ps at ss in s10) | within 9 ps, every port group of every model (s14) | met |
-| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | 90 ps at ais ss (v2) | 134 ps at ais ss (v3) | within 4.3 ps (v4) | within 3.0 ps (v5, s11) | path comparison of s14 still running when recorded; within 3.0 ps in v5 on the same base | met |
+| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | 90 ps at ais ss (v2) | 134 ps at ais ss (v3) | within 4.3 ps (v4) | within 3.0 ps (v5, s11) | within 2.4 ps (s14) | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | the same | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, frozen included) | met |
 | Metal-only patch against release 1.4 | no cell added, removed, moved or resized; via3 to met5 unchanged | | | | | 0 / 0 / 0 / 0 cells, 33 nets rerouted (frozen, s14); the 33 changed nets are the patch's (wiring check) | met |
 | STATUS[6] update cut bench | passes; fails on 1.4 | | | | | passes on RTL, synthesized and final netlists; fails on 1.4 at STATUS[6] | met; sign-off's bench and gate simulation do not run it (pending, tool) |
