@@ -889,7 +889,7 @@ overflow and DRC are given once a stage measures them.
    * - s14
      - d73c77a
      - 3
-     - whole sign-off of release 1.5 from a clean checkout: base DEF equal to s11's, final DEF equal to s12's, SIGNOFF PASS with 30 groups passed (frozen: 0 cells added, removed, resized or moved, 33 nets rerouted) at 144.7 mW; every project check that had ended when the record was written passed, the model comparison within 9 ps; release 1.5, signed off
+     - whole sign-off of release 1.5 from a clean checkout: base DEF equal to s11's, final DEF equal to s12's, SIGNOFF PASS with 30 groups passed (frozen: 0 cells added, removed, resized or moved, 33 nets rerouted) at 144.7 mW; every project check passed (make exit 0), the model comparison within 9 ps and the path comparison within 2.4 ps; release 1.5, signed off
      - 97,655
      - 110,996 (final netlist)
      - +0.249 / +1.286

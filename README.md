@@ -26,7 +26,7 @@ the result against the same locked limits with a [frozen] table.
 The design is **signed off** as release 1.5 at commit d73c77a, by whole
 sign-off run s14 (`runs/signoff11.rst`): `make signoff` from a clean
 checkout with an empty build folder gave SIGNOFF PASS with 30 groups
-passed, frozen among them, at 144.7 mW, and every project check that had ended when this was written passed: base, floorplan, wiring, route, scan shift, scan enable, equivalence, netlist names, mode switch and update cut bench on the RTL, four-state reset, clock reports, and the hand-off views with their model comparison (within 9 ps) and read-back, and the comparison of the hand-off constraints and parasitics with sign-off (within 2.4 ps). The base
+passed, frozen among them, at 144.7 mW, and every project check passed, and make ended with exit 0: base, floorplan, wiring, route, scan shift, scan enable, equivalence, netlist names, mode switch (16 seeds) and update cut bench on the RTL and the final netlist, the update cut bench on the synthesized netlist, four-state reset, clock reports, and the hand-off views with their model comparison (within 9 ps) and read-back, and the comparison of the hand-off constraints and parasitics with sign-off (within 2.4 ps). The base
 layers were built again and equal those of run s11 byte for byte.
 
 Release 1.4 (commit b130039, run s11, `runs/signoff10.rst`) stays signed
@@ -105,7 +105,7 @@ the final layout, with wires extracted as sign-off extracts them.
 Signed off, by run s14 on commit d73c77a (release 1.5): every group of
 the sign-off command that applies to the block, frozen included, against
 the base layers of release 1.4, and the project's own checks listed under
-Building and testing, as far as `runs/signoff11.rst` records them. Two rows stand in
+Building and testing, every one of which passed in s14. Two rows stand in
 `signoff/pending`: the clock plan's insertion target of 4.25 ns, as in
 release 1.4, and the update cut bench, which sign-off's bench and gate
 simulation checks cannot run, since the design's bench takes at most
