@@ -100,7 +100,7 @@ points on random cycles; ``make equiv-final`` proves the final netlist
 equal to the RTL.
 
 The project's own checks ran after the command, and every one passed;
-make ended with exit 0 after 130 minutes:
+make ended with exit 0 after 128 minutes:
 
 - base-check, the floorplan check and its eight fault cases, the wiring
   check (33 changed nets, the patch's 33) and its ten fault cases, the
