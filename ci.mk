@@ -15,7 +15,7 @@ ECO_REPORTS    ?= $(BUILD)/eco
 # against its own RTL are not repeated here.
 ci: ci-function base base-check place check-floorplan check-floorplan-fault ci-early final check-wiring check-wiring-fault \
     check-route check-route-fault scan-shift scan-shift-fault check-scan-enable check-scan-enable-fault equiv equiv-final \
-    check-netlist-names-fault update-cut-rtl update-cut-fault update-cut-final
+    check-netlist-names-fault update-cut-rtl update-cut-fault update-cut-final patch-record
 
 # Lock, design description, testbench, coverage and mutants on the RTL.
 ci-function:
@@ -290,7 +290,8 @@ update-cut-final:
 # ---------------------------------------------------------------- whole sign-off
 # Rebuilds every stage to GDS, then runs the sign-off command, which
 # records its figures in runs/signoff.csv, the project's own checks and the
-# hand-off views; each runs even when an earlier one fails.
+# hand-off views, and last the patch's record tables and new paths, read
+# with the command's parasitics; each runs even when an earlier one fails.
 OWN_CHECKS := base-check check-floorplan check-floorplan-fault check-wiring check-wiring-fault check-route check-route-fault \
               scan-shift scan-shift-fault check-scan-enable check-scan-enable-fault equiv equiv-final check-netlist-names-fault mode-switch-rtl reset-x sim-fault-checks update-cut-rtl update-cut-fault clock-report views \
               views-compare views-compare-fault views-readback views-readback-fault views-paths
@@ -309,4 +310,6 @@ signoff: gds synth
 	  || { echo "signoff: update-cut-netlist of the synthesized netlist failed"; status=1; }; \
 	$(MAKE) --no-print-directory update-cut-netlist NETLIST=$(BUILD)/final/$(DESIGN).v SIM_BUILD=build/tb/final \
 	  || { echo "signoff: update-cut-netlist of the final netlist failed"; status=1; }; \
+	$(MAKE) --no-print-directory patch-record || { echo "signoff: patch-record failed"; status=1; }; \
+	$(MAKE) --no-print-directory -j 3 patch-paths || { echo "signoff: patch-paths failed"; status=1; }; \
 	exit $$status

@@ -112,19 +112,77 @@ $(METAL_FINAL): export SDC_FILE = $(SDC_AIS)
 $(METAL_FINAL): $(BUILD)/final/inputs.sha256
 	$(call layout,flow/metal_finish.tcl,$(METAL_DIR)/eco.log)
 
+# ---------------------------------------------------------------- new paths
+# The worst setup and hold path into each register of the patch, in every
+# mode at ss, tt and ff, read with the parasitics that the sign-off command
+# extracted from the final layout (the last whole run into its default
+# folder). A report for the record, and no check.
+PATCH_PATHS_DIR    := $(METAL_DIR)/paths
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+PATCH_MODES        := ais vde shift
+PATCH_CORNERS      := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+
+# $(call patch_paths_rule,MODE,CORNER,CORNER_NAME)
+define patch_paths_rule
+$(PATCH_PATHS_DIR)/$(1)_$(2).tsv: $(BUILD)/final/$(DESIGN).def $(SIGNOFF_PARASITICS)/$(3).spef \
+                                  $(METAL_DIR)/patch_cells.txt constraints/$(1).sdc scripts/patch_paths.tcl
+	@mkdir -p $(PATCH_PATHS_DIR)
+	MODE=$(1) CORNER=$(2) CELL_LIB=$$(dir $$(CELL_LIB))sky130_fd_sc_hd__$(3).lib \
+	  SPEF=$(SIGNOFF_PARASITICS)/$(3).spef DEF_FILE=$(BUILD)/final/$(DESIGN).def \
+	  PATCH_CELLS=$(METAL_DIR)/patch_cells.txt SDC=constraints/$(1).sdc OUT_FILE=$$@.new REPORT_FILE=$(PATCH_PATHS_DIR)/$(1)_$(2).rpt \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/patch_paths.tcl > $(PATCH_PATHS_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(PATCH_PATHS_DIR)/$(1)_$(2).log; exit 1; }
+	@mv $$@.new $$@
+endef
+
+$(foreach mode,$(PATCH_MODES),$(foreach pair,$(PATCH_CORNERS),\
+  $(eval $(call patch_paths_rule,$(mode),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
+
+PATCH_PATHS_FILES := $(foreach mode,$(PATCH_MODES),$(foreach pair,$(PATCH_CORNERS),\
+                       $(PATCH_PATHS_DIR)/$(mode)_$(word 1,$(subst :, ,$(pair))).tsv))
+
+.PHONY: patch-paths
+
+patch-paths: $(PATCH_PATHS_FILES)
+	@printf 'mode\tcorner\tendpoint\tdelay\tslack_ns\tstartpoint\n' > $(PATCH_PATHS_DIR)/paths.tsv
+	@cat $^ >> $(PATCH_PATHS_DIR)/paths.tsv
+	@awk -F '\t' 'NR > 1 && $$5 != "none" { key = $$1 " " $$2 " " ($$4 == "max" ? "setup" : "hold"); \
+	    if (!(key in worst) || $$5 < worst[key]) { worst[key] = $$5; at[key] = $$3 } } \
+	  END { for (key in worst) printf "%-18s %8.4f ns  %s\n", key, worst[key], at[key] }' \
+	  $(PATCH_PATHS_DIR)/paths.tsv | sort
+
+# ---------------------------------------------------------------- record tables
+# The patch's cells with their places, the spare cells left by kind and the
+# touched nets' wire by layer, for the record
+.PHONY: patch-record
+
+patch-record: $(METAL_DIR)/record.rst
+
+$(METAL_DIR)/record.rst: $(BASE_FINAL).def $(BUILD)/final/$(DESIGN).def $(ECO_PATCH) $(METAL_DIR)/touched_nets.txt \
+                         scripts/patch_record.py scripts/check_wiring.py
+	$(PYTHON) scripts/patch_record.py --start $(BASE_FINAL).def --final $(BUILD)/final/$(DESIGN).def \
+	  --patch $(ECO_PATCH) --touched $(METAL_DIR)/touched_nets.txt --out $@
+
 # ---------------------------------------------------------------- picture
-# The patched nets over the routed layout around clusters 26, 29 and 32
+# The region around clusters 26, 29 and 32 in release 1.4 (left) and after
+# the patch (right), with the touched nets highlighted
 PATCH_PICTURE ?= runs/$(DESIGN)_patch.png
 PATCH_AREA    ?= 930 1140 1350 1350
+
+# $(call patch_picture,DEF,IMAGE)
+patch_picture = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) TOUCHED_NETS=$(METAL_DIR)/touched_nets.txt \
+  PICTURE_AREA="$(PATCH_AREA)" IMAGE_FILE=$(2) \
+  $(OPENROAD) -gui -no_splash scripts/patch_picture.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 
 .PHONY: patch-picture
 
 patch-picture: $(PATCH_PICTURE)
 
-$(PATCH_PICTURE): $(METAL_FINAL) scripts/patch_picture.tcl
+$(PATCH_PICTURE): $(METAL_FINAL) $(BASE_FINAL).def scripts/patch_picture.tcl scripts/side_by_side.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/$(DESIGN).def TOUCHED_NETS=$(METAL_DIR)/touched_nets.txt \
-	  PICTURE_AREA="$(PATCH_AREA)" IMAGE_FILE=$@ \
-	  $(OPENROAD) -gui -no_splash scripts/patch_picture.tcl > $(METAL_DIR)/picture.log 2>&1
+	$(call patch_picture,$(BASE_FINAL).def,$(METAL_DIR)/picture_base.png)
+	$(call patch_picture,$(BUILD)/final/$(DESIGN).def,$(METAL_DIR)/picture_final.png)
+	$(KIT_PYTHON) scripts/side_by_side.py --left $(METAL_DIR)/picture_base.png \
+	  --right $(METAL_DIR)/picture_final.png --out $@
 
 endif
