@@ -899,3 +899,16 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.25
      - signoff11.rst, metal1.rst
+   * - q1
+     - 1a8d4f5
+     - 3
+     - record targets on the build folder of s14 (layouts of d73c77a): make patch-record, patch-paths (new paths in ais, vde and shift at ss, tt and ff with sign-off's parasitics of s14: worst setup +3.158 ns, worst hold +0.101 ns in shift at ff, from the held bit to the copy bit) and patch-picture
+     - not run
+     - 110,996 (final netlist of s14)
+     - not run
+     - not run
+     - +0.101 (ff, shift, new paths)
+     - not run
+     - not run
+     - 1.25
+     - metal1.rst

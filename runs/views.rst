@@ -1,9 +1,9 @@
 .. ============================================================================
-.. views.rst : hand-off views of the final layout, runs v2 to v4
+.. views.rst : hand-off views of the final layout, runs v2 to v6
 .. ============================================================================
 
 ==================================
-Hand-off views, runs v2 to v4
+Hand-off views, runs v2 to v6
 ==================================
 
 Sections 1 to 5 record run v2, the views of release 1.1. Section 6
@@ -11,6 +11,10 @@ records run v3, the views of release 1.2, read and compared the same way.
 Section 7 records run v4, the views of release 1.3 on the layout of
 release 1.2, whose parasitics and constraints now time the block as
 sign-off does, and whose comparison covers every model.
+Section 8 records run v6, the views of the first layout of release 1.4
+(run s10, whose own views are run v5). From release 1.4 on, the whole
+sign-off runs build, read back and compare the views of their layout
+(s11 in ``signoff10.rst``, s14 in ``signoff11.rst``).
 
 Run v2 built the hand-off views with ``make views`` from the final layout
 of whole sign-off run s8, a clean checkout of commit 67d4c12, whose layout

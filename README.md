@@ -11,7 +11,7 @@ memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
 ![Routed layout of release 1.5, run s12 (commit e786a00), the same layout as run s14](runs/illampu_bf_route.png)
 
-![Metal patch of release 1.5: the 33 patched nets (highlighted) around spare clusters 26, 29 and 32, run s12](runs/illampu_bf_patch.png)
+![Metal patch of release 1.5 around spare clusters 26, 29 and 32: release 1.4 on the left, the patch on the right, touched nets highlighted; layouts of run s14](runs/illampu_bf_patch.png)
 
 ![Clock tree routing, run s10 (commit 1b1df06)](runs/illampu_bf_clock.png)
 
@@ -64,6 +64,35 @@ writes no file of the flow. Release 1.2 changes the memory wrapper and the
 clock plan of 1.1; the reason is the power analysis of the 1.1 layout
 (`runs/power1.rst`).
 
+Release 1.4 closed these weaknesses of releases 1.1 to 1.3, with the
+figures of the ais mode at ss in run s9 (releases 1.2 and 1.3) and in
+run s11 (`runs/clock4.rst`, `runs/signoff10.rst`):
+
+- Insertion at ss kept 0.059 ns to its 4.5 ns limit (4.441 ns; 0.108 ns
+  in 1.1), and the gating of the engine's update registers and the
+  egress FIFO, which would save another 25 to 30 mW, broke that limit and
+  was not taken. Release 1.4 builds the trunk to a transition plan and
+  reads 4.269 ns, 0.231 ns inside the limit; the gating was not taken up
+  again.
+- The core reset from `u_clkrst.u_core_reset.stage2` reached its
+  farthest recovery checks through the reset bypass mux and a chain of
+  about twenty buffers that timing repair placed, arriving at 11.35 ns
+  (11.09 ns in 1.1), with recovery met by 1.054 ns. Release 1.4 gives
+  both synchronized resets a buffer tree: recovery +3.493 ns.
+- The clock trunk's fan buffers drove far more than the leaves:
+  `clock_trunk_18_gate_buffer` 685 fF at 1.019 ns of slew and
+  `clock_trunk_4_fan_buffer` 643 fF at 0.961 ns, where the leaf buffers
+  saw 0.11 to 0.15 ns, with no transition target for the tree. Release
+  1.4 holds every clock net within 0.393 ns at ss.
+- The far branch repeaters that the ECO stage added routed partly on
+  met2, since the incremental global router does not hold new nets to
+  the clock layers, so a branch took a second repeater. Release 1.4
+  repeats the trunk's branches with inverter pairs in the tree stage,
+  and its ECO stage adds no repeater.
+- The base layers held no spare cell, so any fix needed a new layout.
+  Release 1.4 lays 1,343 spare cells in 79 clusters; release 1.5 uses 15
+  of them and one tie output.
+
 ## Targets and results
 
 Each figure names the run that produced it. The runs are listed in
@@ -74,7 +103,7 @@ the final layout, with wires extracted as sign-off extracts them.
 | Target | Limit | Release 1.1, s8 | Release 1.2, s9 | Release 1.3, s9 and v4 | Release 1.4, s10 and s11 | Release 1.5, s14 | State (1.5) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | +0.177 / +0.633 / +5.781 ns | the same | +0.249 / +1.285 / +5.635 ns | +0.249 / +1.286 / +5.635 ns | met |
-| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | +0.453 / +0.179 / +0.053 ns | the same | +0.446 / +0.245 / +0.121 ns | +0.446 / +0.196 / +0.101 ns (shift hold at ff +0.137 in 1.4) | met |
+| Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | +0.453 / +0.179 / +0.053 ns | the same | +0.446 / +0.245 / +0.121 ns | +0.446 / +0.196 / +0.101 ns (shift at tt and ff: the new path from the held bit to the copy bit of STATUS[6]; +0.264 / +0.137 ns in 1.4) | met |
 | Sustained cycles per snapshot | <= 512 | 512 | 512 | the same | the same | the same | met |
 | First beat to first beam sample | <= 44 cycles | 43 | 43 | the same | the same | the same | met |
 | Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (mode-switch test) | the same | 687 to 740, and 1,412 to 1,451 (16 seeds) | the same (16 seeds, final netlist of s10) | the same (16 seeds, final netlist of s14) | met |
@@ -93,7 +122,7 @@ the final layout, with wires extracted as sign-off extracts them.
 | Equivalence of the synthesized, placed and final netlists | proved | equivalent | equivalent | the same | the same | synthesized and final netlists equivalent; the placed netlist is that of 1.4 | met |
 | Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | the same | the same | the same | the same | met |
 | Starting utilization (open regions) | 55 % | 54.4 % at the freeze (7698ed0); floorplan check 0.537 | floorplan check 0.541 | the same | floorplan check 0.549 | the same | met |
-| Placed cells | about 90,000 | 110,016 at LANES = 3 | 109,403 at LANES = 3 | the same | 110,996 in the final netlist, 1,343 of them spare cells | 110,996 in the final netlist, 1,328 of them unused spare cells | 23 % over |
+| Placed cells | about 90,000 | 110,016 at LANES = 3 | 109,403 at LANES = 3 | the same | 110,996 in the final netlist, 1,343 of them spare cells | 110,996 in the final netlist; 1,327 of the 1,343 spare cells left unused | 23 % over |
 | Timing models against the final netlist | within 20 ps | within 11 ps (v2) | within 8 ps (v3) | within 11 ps, every port group of every model | within 9 ps, every port group of every model (s11; east_in hold 49 / 56 ps at ss in s10) | within 9 ps, every port group of every model (s14) | met |
 | Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | 90 ps at ais ss (v2) | 134 ps at ais ss (v3) | within 4.3 ps (v4) | within 3.0 ps (v5, s11) | within 2.4 ps (s14) | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | the same | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, frozen included) | met |
@@ -172,19 +201,20 @@ passed, none failed, in 19 minutes. It passed on 29858ce, which adds only
 the run record to 5224629, and on 0a6a4fb for release 1.1, with 15 steps
 each time.
 
-Known weaknesses, each met today, with the figures of the ais mode at ss
-in run s9 (run s8 for release 1.1). Release 1.4 (runs s10 and s11) closes the
-insertion margin to 0.231 ns, the trunk slew (0.393 ns at worst), the
-reset chain (a buffer tree, recovery +3.493 ns), the ECO stage's branch
-repeaters (none) and the lack of spare cells, as `runs/clock4.rst`
-records; its open items stand in the release paragraph above.
+Known weaknesses of release 1.5, each within its limit, with the figures
+of run s14 unless another run is named. What release 1.4 closed is listed
+under Releases; the open items stand in the paragraphs above.
 
 - The metal patch of release 1.5 is routed with every other net held
   as fixed shapes, so its nets take what tracks are left: the leaf of the
   update cut flag grew from 133 to 391 um, its sinks now arrive 69 to
   82 ps later at ss, and the flag's step enable from 37 to 188 um
-  (`runs/metal1.rst`). Hold in shift mode fell from +0.137 to +0.101 ns
-  at ff; the paths behind that were not traced.
+  (`runs/metal1.rst`). In shift mode, where every clock is scan_clk, the
+  new path from the held bit to the copy bit of STATUS[6] joins two
+  flip-flops 9 um apart across the core and APB leaves, whose edges stand
+  0.202 ns apart at ff: it is the block's worst hold in shift mode at tt
+  (+0.196 ns) and ff (+0.101 ns), where release 1.4 read +0.264 and
+  +0.137 ns (`runs/metal1.rst`, section 5).
 - The three registers of STATUS[6] are spare flip-flops without scan, so
   21 functional flops stand outside the 16 chains (18 in release 1.4,
   those of the clock multiplexer and the reset synchronizers), and a
@@ -197,27 +227,14 @@ records; its open items stand in the release paragraph above.
   selected or not, so most of the 54 mW saved by the port gates rests on
   the typical-only view. The power of a real macro whose clock stops is
   not modelled (`runs/power2.rst`).
-- Insertion at ss keeps 0.059 ns to its 4.5 ns limit (0.108 ns in 1.1),
-  and the gating of the engine's update registers and the egress FIFO,
-  which would save another 25 to 30 mW, broke that limit and was not taken.
-- The core reset from `u_clkrst.u_core_reset.stage2` reaches its farthest
-  recovery checks through the reset bypass mux and a chain of about twenty
-  buffers that timing repair placed, arriving at 11.35 ns (11.09 ns in
-  1.1). Recovery is met with 1.054 ns (1.474 ns), but the reset net is a
-  repeater chain and not a planned distribution.
-- The clock trunk's fan buffers drive far more than the leaves:
-  `clock_trunk_18_gate_buffer` 685 fF at 1.019 ns of slew and
-  `clock_trunk_4_fan_buffer` 643 fF at 0.961 ns (741 fF at 1.100 ns in
-  1.1), within the 1.5 ns limit, where the leaf buffers see 0.11 to
-  0.15 ns. No transition target was set for the tree.
-- The worst setup path starts at `dmd_ready` (4.7 ns budget), passes a
-  clkinv_16 that fans out to fifteen loads (328 fF), and ends at
-  `u_egress.dmd_data[0]` with +0.177 ns. In 1.1 it passed an inv_16 with
-  eleven loads and a nor2b_2 driving a long wire at 0.715 ns of slew into
-  `u_egress.dmd_data[28]` (+0.108 ns).
-- The far branch repeaters that the ECO stage adds route partly on met2,
-  since the incremental global router does not hold new nets to the clock
-  layers, so the branch takes a second repeater.
+- The worst setup path, +0.249 ns in ais at ss, starts at
+  `u_engine.u_spectrum.hess_vv[39]`, whose sdfxtp_4 drives 41 loads
+  (190 fF) at 0.844 ns of slew and 1.360 ns from clock to Q, and ends at
+  `u_engine.newton_shift[3]`. Its launch comes from tap 31 behind the
+  engine's clock gate (4.278 ns) and its capture from tap 18 on the free
+  trunk (3.712 ns), so the skew between them takes 0.57 ns of the period
+  from it. In s9 the worst path started at `dmd_ready` and ended at
+  `u_egress.dmd_data[0]` with +0.177 ns.
 - The project's netlist readers refuse a net and an instance of one name
   (since commit 20884b9): the Python readers check the netlist
   themselves, and the floorplan, equivalence, simulator and sta targets
@@ -231,10 +248,11 @@ records; its open items stand in the release paragraph above.
   each input alone (since commit b130039). The cost was not measured.
 - The hand-off constraints name one reference pin for ss, tt and ff, so a
   stand-alone reading differs from sign-off's, which picks its pin at each
-  corner, by up to 4.3 ps (run v4). The flow's own stage reports still
-  extract with the router's extractor, which reads the worst setup of ais
-  at ss about 120 ps worse than sign-off (+0.055 against +0.177 ns in
-  run s9).
+  corner, by up to 2.4 ps (4.3 ps in run v4). The flow's own stage
+  reports still extract with the router's extractor, which reads the
+  worst setup of ais at ss about 200 ps worse than sign-off: the patch's
+  finishing stage read +0.046 ns where sign-off read +0.249 ns (+0.055
+  against +0.177 ns in run s9).
 - In the mode-switch test a plan change can cut an engine cell write only
   with the west feed paused and the egress drained, since a close with
   the egress FIFO full stalls the weight writer until the flush. The test
@@ -265,8 +283,16 @@ Liberty model for ais and vde at ss, tt and ff and for shift at ss, SPEF at
 the min, nom and max RC corners, one stand-alone SDC per mode and the scan
 chain order. `make views-readback` reads each view back with the open
 tool that would consume it, and `make views-compare` times a top over
-every model against the final netlist and its SPEF; `runs/views.rst`
-records both for the layout of releases 1.2 and 1.3 (runs v3 and v4). The
+every model against the final netlist and its SPEF. `runs/views.rst`
+records them for releases 1.1 to 1.3 (runs v2 to v4) and for the first
+layout of release 1.4 (run v6). `make signoff` builds, reads back and
+compares them on each signing layout: in run s14 (release 1.5) every port
+group of every model agreed with the final netlist within 9 ps, and `make
+views-paths` found the hand-off constraints and parasitics within 2.4 ps
+of sign-off's reading in every mode at ss and ff (`runs/signoff11.rst`);
+run s11 gave 9 ps and 3.0 ps for release 1.4 (`runs/signoff10.rst`).
+Each timing model is written in a session with its corner alone loaded,
+since with several the fast model takes the slow clock-to-output. The
 pin order is `flow/pin_order.txt`, and the mode-switch results are in
 `runs/mode_switch.rst`. `doc/integration.rst` is the integrator's
 datasheet, with the derates a top applies to the models.
@@ -318,8 +344,9 @@ netlists with the RTL; the netlist readers on copies in which a net
 takes the name of an instance (`check-netlist-names-fault`); and the
 update cut bench on the RTL and the final netlist, with its run on the
 RTL of release 1.4, which must fail (`update-cut-rtl`, `update-cut-final`,
-`update-cut-fault`). `.ci/run` runs these steps one by one and counts
-them. A shallow checkout fetches the history that holds commit b130039.
+`update-cut-fault`); last it writes the patch's record tables (`make
+patch-record`). `.ci/run` runs these steps one by one, counts them, and
+prints the free disk space before and after. A shallow checkout fetches the history that holds commit b130039.
 
 `make signoff` builds the base layers, the patch and the GDS and runs the
 sign-off command, which writes its figures to `runs/signoff.csv`
@@ -328,8 +355,11 @@ then the project's own checks (base, floorplan, wiring, route, scan
 shift, scan enable, equivalence, netlist names, mode switch on RTL and
 final netlist, update cut bench on RTL, synthesized and final netlists,
 four-state reset, clock insertion and skew in both plans at ss, tt and ff
-with the patched leaves before and after) and the hand-off views. It runs
-outside CI. Other targets: `make synth`, `base`, `final`, `gds`, `views`,
+with the patched leaves before and after) and the hand-off views, and
+last the patch's record tables and the worst paths into its registers in
+every mode at ss, tt and ff with the command's parasitics (`make
+patch-record`, `patch-paths`; `runs/metal1.rst`). It runs outside CI.
+Other targets: `make synth`, `base`, `final`, `gds`, `views`,
 `views-paths`, `clock-report`, `route-picture`, `patch-picture`, and the
 simulator targets of `tools/sim.mk`. With `BASE_COMMIT=` the flow builds
 every stage from this checkout instead (`floorplan`, `place`, `cts`,
