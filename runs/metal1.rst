@@ -17,7 +17,7 @@ clean checkout and are equal. The tables of sections 2, 4 and 5 and the
 picture were made by ``make patch-record``, ``patch-paths`` and
 ``patch-picture``, which were written after run s14 and run on its build
 folder (run q1, commit 1a8d4f5); ``make signoff`` runs the first two from
-then on.
+then on, and in run s15 (commit e0e344f) they gave the same tables.
 
 1 Flow
 ======

@@ -912,3 +912,16 @@ overflow and DRC are given once a stage measures them.
      - not run
      - 1.25
      - metal1.rst
+   * - s15
+     - e0e344f
+     - 3
+     - whole sign-off of release 1.5 from a clean checkout of its release commit: base DEF equal to s11's, final DEF equal to s14's, SIGNOFF PASS with 30 groups passed (frozen included) at 144.7 mW; every project check and both record targets passed (make exit 0, 128 minutes); release 1.5, signed off
+     - 97,655
+     - 110,996 (final netlist)
+     - +0.249 / +1.286
+     - 0
+     - +0.446 (ss), +0.101 (ff, shift)
+     - not measured
+     - 0 (deck), 0 (router)
+     - 1.25
+     - signoff11.rst, metal1.rst

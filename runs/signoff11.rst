@@ -1,12 +1,13 @@
 .. ============================================================================
-.. signoff11.rst : whole sign-off runs s12 and s14, release 1.5
+.. signoff11.rst : whole sign-off runs s12, s14 and s15, release 1.5
 .. ============================================================================
 
-=============================================
-Whole sign-off runs s12 and s14, release 1.5
-=============================================
+====================================================
+Whole sign-off runs s12, s14 and s15, release 1.5
+====================================================
 
-Runs s12 (commit e786a00) and s14 (commit d73c77a) are ``make signoff
+Runs s12 (commit e786a00), s14 (commit d73c77a) and s15 (commit
+e0e344f) are ``make signoff
 THREADS=8 CI_JOBS=10`` in a fresh clone with an empty build folder.
 Each built the base layers again from the sources of release 1.4 (commit
 b130039), checked their final DEF against that of run s11, applied the
@@ -125,3 +126,35 @@ The mode-switch test on the final netlist passed 16 of 16 seeds, with
 STATUS[6] checked after every switch, the four-state reset passed on the
 final netlist, and the update cut bench passed both runs on the
 synthesized and on the final netlist.
+
+3 Run s15
+=========
+
+Run s15 repeats the whole sign-off on commit e0e344f, the release commit
+of 1.5. Between d73c77a and e0e344f the design, constraints, limits and
+layout stages are unchanged: the commits add the floorplan checks'
+prerequisite on the SRAM LEF, the record targets ``patch-record`` and
+``patch-paths`` (now the last steps of ``make signoff``), the free disk
+report of ``.ci/run``, the clock_insertion row's text and the records.
+
+.. code-block:: text
+
+   SIGNOFF PASS illampu_bf: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       11 of 11 items passed, 801 s
+   base-check: final DEF of the base equals that of release 1.4 (a2cb6126...0241b0)
+
+Its final DEF equals that of s14 and s12 byte for byte (digest
+b377ccc2...), and every figure of ``runs/signoff.csv`` is that of s14
+(power 144.70 mW, setup +0.249 ns, hold +0.101 ns). Every project check
+passed and make ended with exit 0 after 128 minutes: base-check, the
+floorplan, wiring (33 changed nets, the patch's 33) and route checks with
+their fault cases, scan shift through 16 chains, the scan-enable trace,
+``make equiv`` and ``equiv-final`` (EQUIVALENT, exit 0), the
+netlist-name fault cases, the mode-switch test on the RTL and the final
+netlist (16 of 16 seeds each, STATUS[6] checked), the four-state reset on
+both, the update cut bench on the RTL, the synthesized and the final
+netlists and its failing runs on the RTL of release 1.4, the clock
+reports (4.269 ns at ``u_burst.read_address[6]``), the views with their
+comparison (every port group within 9 ps) and read-back, the path
+comparison (within 2.4 ps at ss and ff), and the record targets, whose
+tables and paths equal those of run q1 (``runs/metal1.rst``).

@@ -23,11 +23,20 @@ and met5 unchanged (`runs/metal1.rst`). `make signoff` builds the base
 layers again from release 1.4's own sources, checks that their final DEF
 equals that of run s11 byte for byte, applies the patch and signs off
 the result against the same locked limits with a [frozen] table.
-The design is **signed off** as release 1.5 at commit d73c77a, by whole
-sign-off run s14 (`runs/signoff11.rst`): `make signoff` from a clean
+The design is **signed off** as release 1.5 at commit e0e344f, by whole
+sign-off run s15 (`runs/signoff11.rst`): `make signoff` from a clean
 checkout with an empty build folder gave SIGNOFF PASS with 30 groups
-passed, frozen among them, at 144.7 mW, and every project check passed, and make ended with exit 0: base, floorplan, wiring, route, scan shift, scan enable, equivalence, netlist names, mode switch (16 seeds) and update cut bench on the RTL and the final netlist, the update cut bench on the synthesized netlist, four-state reset, clock reports, and the hand-off views with their model comparison (within 9 ps) and read-back, and the comparison of the hand-off constraints and parasitics with sign-off (within 2.4 ps). The base
-layers were built again and equal those of run s11 byte for byte.
+passed, frozen among them, at 144.7 mW; every project check passed and
+make ended with exit 0: base, floorplan, wiring, route, scan shift, scan
+enable, equivalence, netlist names, mode switch (16 seeds) and update
+cut bench on the RTL and the final netlist, the update cut bench on the
+synthesized netlist, four-state reset, clock reports, the hand-off views
+with their model comparison (within 9 ps) and read-back, the comparison
+of the hand-off constraints and parasitics with sign-off (within
+2.4 ps), and the patch's record tables and new paths. The base layers
+were built again and equal those of run s11 byte for byte, and the final
+layout equals that of run s14, which first signed off release 1.5 at
+commit d73c77a with the same figures.
 
 Release 1.4 (commit b130039, run s11, `runs/signoff10.rst`) stays signed
 off and builds from its own commit. It builds the clock tree to a
@@ -52,7 +61,7 @@ from a checkout of its commit.
 | 1.2 | 5224629 | s9 | signed off; a clock gate on each memory port, 141.4 mW; views read back from its layout (run v3) |
 | 1.3 | 5f36984 | s9 (design of 1.2) | signed off; hand-off SPEF and constraints time the block as sign-off does, every model compared, mode-switch test with bursts open, netlist readers refuse a name clash; views run v4 on the s9 layout |
 | 1.4 | b130039 | s11 | signed off; clock tree to a transition plan, reset trees, 1,343 spare cells; the 4.25 ns insertion target of the clock plan missed by 19 ps (pending). First build 1b1df06 (s10) not signed off: its models missed east_in hold by 49 to 56 ps |
-| 1.5 | d73c77a | s14 | signed off; STATUS[6] update cut as a metal-only patch of the 1.4 layout (15 spare cells, 33 nets on met1 to met3, frozen: 0 cells added, removed, moved or resized); pending: the 4.25 ns insertion plan (as 1.4) and the update cut bench outside sign-off's bench and gate simulation (tool) |
+| 1.5 | e0e344f | s15 | signed off (first at d73c77a by s14, the same layout); STATUS[6] update cut as a metal-only patch of the 1.4 layout (15 spare cells, 33 nets on met1 to met3, frozen: 0 cells added, removed, moved or resized); pending: the 4.25 ns insertion plan (as 1.4) and the update cut bench outside sign-off's bench and gate simulation (tool) |
 
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
 940bc1c, signed off by s7, only in the scripts that write and check the
@@ -100,7 +109,7 @@ Each figure names the run that produced it. The runs are listed in
 `runs/signoff7.rst`. The clock report is `scripts/clock_report.tcl` on
 the final layout, with wires extracted as sign-off extracts them.
 
-| Target | Limit | Release 1.1, s8 | Release 1.2, s9 | Release 1.3, s9 and v4 | Release 1.4, s10 and s11 | Release 1.5, s14 | State (1.5) |
+| Target | Limit | Release 1.1, s8 | Release 1.2, s9 | Release 1.3, s9 and v4 | Release 1.4, s10 and s11 | Release 1.5, s14 and s15 | State (1.5) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | Setup, ais / vde / shift, ss | >= 0 ns | +0.108 / +0.565 / +5.417 ns | +0.177 / +0.633 / +5.781 ns | the same | +0.249 / +1.285 / +5.635 ns | +0.249 / +1.286 / +5.635 ns | met |
 | Hold, every mode, ss / tt / ff | >= 0 ns | +0.214 / +0.103 / +0.044 ns | +0.453 / +0.179 / +0.053 ns | the same | +0.446 / +0.245 / +0.121 ns | +0.446 / +0.196 / +0.101 ns (shift at tt and ff: the new path from the held bit to the copy bit of STATUS[6]; +0.264 / +0.137 ns in 1.4) | met |
@@ -131,10 +140,11 @@ the final layout, with wires extracted as sign-off extracts them.
 
 ## What is signed off and what is open
 
-Signed off, by run s14 on commit d73c77a (release 1.5): every group of
-the sign-off command that applies to the block, frozen included, against
-the base layers of release 1.4, and the project's own checks listed under
-Building and testing, every one of which passed in s14. Two rows stand in
+Signed off, by run s15 on commit e0e344f (release 1.5; run s14 on
+d73c77a gave the same layout and figures): every group of the sign-off
+command that applies to the block, frozen included, against the base
+layers of release 1.4, and the project's own checks listed under
+Building and testing, every one of which passed in s15. Two rows stand in
 `signoff/pending`: the clock plan's insertion target of 4.25 ns, as in
 release 1.4, and the update cut bench, which sign-off's bench and gate
 simulation checks cannot run, since the design's bench takes at most
@@ -155,8 +165,8 @@ The sign-off command printed the notes below in run s9, the signing run
 of releases 1.2 and 1.3. Each names a limit of what its group covers; the
 right column gives what the project does beside it. Run s11, the
 signing run of release 1.4, printed the same notes, but the rtl group
-rests 256 of 66,126 compare points on random cycles. Run s14, the signing
-run of release 1.5, printed them too, with 256 of 66,135 points on random
+rests 256 of 66,126 compare points on random cycles. Runs s14 and s15, the
+signing runs of release 1.5, printed them too, with 256 of 66,135 points on random
 cycles, a control mutant score of 95 % (one survivor, `read_en_q` of the
 lane, which no reset clears), and the frozen group's note that its
 except list allows the three new clock sinks.
@@ -184,9 +194,13 @@ except list allows the three new clock sinks.
 | lvs | the SRAMs are black boxes | none |
 | record | 19 figures written to `runs/signoff.csv`, not compared | none |
 
-CI (`.ci/run`) passed on commit 505c25a, which adds to the release commit
-of 1.5 (d73c77a) only the floorplan checks' prerequisite on the SRAM LEF,
-with 22 of 22 steps in 31 minutes, in a fresh clone with an empty HOME:
+CI (`.ci/run`) passed on commit e0e344f, the release commit of 1.5,
+with 23 of 23 steps in 27 minutes, in a fresh clone with an
+empty HOME. It passed on commit 505c25a, which adds to d73c77a only the
+floorplan checks' prerequisite on the SRAM LEF, with 22 of 22 steps in
+31 minutes, and again on c02bbfb (records only) with 22 of 22, after a
+CI run on that commit had failed in every step for a full disk on the
+machine:
 the base layers of release 1.4 built again and checked against run s11,
 the patch, the wiring check with its fault cases, and the update cut
 bench among them. Its first run on d73c77a failed at `check-floorplan`
@@ -286,7 +300,7 @@ tool that would consume it, and `make views-compare` times a top over
 every model against the final netlist and its SPEF. `runs/views.rst`
 records them for releases 1.1 to 1.3 (runs v2 to v4) and for the first
 layout of release 1.4 (run v6). `make signoff` builds, reads back and
-compares them on each signing layout: in run s14 (release 1.5) every port
+compares them on each signing layout: in runs s14 and s15 (release 1.5) every port
 group of every model agreed with the final netlist within 9 ps, and `make
 views-paths` found the hand-off constraints and parasitics within 2.4 ps
 of sign-off's reading in every mode at ss and ff (`runs/signoff11.rst`);
