@@ -72,7 +72,11 @@ module bf_sequencer
   logic       predict_ok;
   logic [5:0] hold;
   logic       granted;
+  logic       yielded;
+  logic       yielded_cut;
+  logic       yield_now;
   logic       clearing;
+  logic       clear_due;
   logic [9:0] clear_count;
 
   logic       window_valid_d1;
@@ -85,12 +89,19 @@ module bf_sequencer
 
   // ---------------------------------------------------------------- element prediction
   // The weight address of a bypass sample must leave before the beat reaches
-  // the ingress register, so it follows the element that the ingress expects
-  // next. A first beat that cuts a snapshot short was not predicted and is
-  // never taken for bypass.
+  // the ingress register, so it follows the element that the bypass pass
+  // expects next. Without a bypass pass the next beat taken can only be a
+  // first beat, so element 0 is read, also while a snapshot formed from the
+  // window is still arriving.
   logic [4:0] element_expected;
 
-  assign element_expected = beat_valid ? beat_element + 5'd1 : next_element;
+  always_comb begin
+    if (bypass) begin
+      element_expected = beat_valid ? beat_element + 5'd1 : next_element;
+    end else begin
+      element_expected = {4'd0, snap_begin};
+    end
+  end
 
   // ---------------------------------------------------------------- pass decisions
   logic       last_issue;
@@ -101,6 +112,7 @@ module bf_sequencer
   logic       quiet;
   logic       take_bypass;
   logic       window_go;
+  logic       yield_waiting;
   logic [3:0] go_pass;
   logic       bypass_feed;
   logic       bypass_last;
@@ -117,8 +129,12 @@ module bf_sequencer
   assign take_bypass = snap_begin & ~run & ~fill & ~issue & ~window_valid_d1 & quiet & (slots_pending == '0)
                      & pass_credit & predict_ok & (snap_slot == slot);
 
-  assign window_go = issuer_free & ~bypass & ~fill & quiet & pass_credit & ~take_bypass
-                   & (more_passes | snapshot_waiting);
+  // A pass 0 given up to a weight write already holds its notice and
+  // credit, and is formed again once its snapshot is complete.
+  assign yield_waiting = yielded & (yielded_cut | (slots_pending == '0));
+
+  assign window_go = issuer_free & ~bypass & ~fill & quiet & (pass_credit | yielded) & ~yield_waiting
+                   & ~take_bypass & (more_passes | snapshot_waiting);
 
   assign go_pass = more_passes ? (last_issue ? pass + 4'd1 : pass) : 4'd0;
 
@@ -139,6 +155,8 @@ module bf_sequencer
       slot         <= '0;
       next_element <= '0;
       predict_ok   <= 1'b0;
+      yielded      <= 1'b0;
+      yielded_cut  <= 1'b0;
     end else if (flush) begin
       run          <= 1'b0;
       bypass       <= 1'b0;
@@ -149,6 +167,8 @@ module bf_sequencer
       slot         <= '0;
       next_element <= '0;
       predict_ok   <= 1'b0;
+      yielded      <= 1'b0;
+      yielded_cut  <= 1'b0;
     end else begin
       next_element <= element_expected;
       predict_ok   <= predict & (element_expected == '0);
@@ -161,6 +181,7 @@ module bf_sequencer
         pass    <= go_pass;
       end else if (issue) begin
         element <= element + 5'd1;
+        yielded <= 1'b0;
         if (last_issue) begin
           issue <= 1'b0;
           if (pass == 4'd15) begin
@@ -181,6 +202,10 @@ module bf_sequencer
         bypass <= 1'b1;
         run    <= 1'b1;
         pass   <= '0;
+      end else if (yield_now) begin
+        bypass  <= 1'b0;
+        yielded <= 1'b1;
+        element <= next_element;
       end else if (bypass & beat_abort) begin
         // Complete the cut pass with zero samples, so that its notice,
         // credit and beams stay paired downstream.
@@ -190,6 +215,15 @@ module bf_sequencer
       end else if (bypass_last) begin
         bypass <= 1'b0;
         pass   <= 4'd1;
+      end else if (yielded & ~yielded_cut & beat_abort) begin
+        yielded_cut <= 1'b1;
+      end else if (yielded_cut & quiet) begin
+        // The ring drops a cut snapshot, so a given-up pass is completed
+        // with zero samples from the element at which it stopped. The fill
+        // waits for the hold, since its reads may meet the granted writes.
+        yielded     <= 1'b0;
+        yielded_cut <= 1'b0;
+        fill        <= 1'b1;
       end
 
       if (fill) begin
@@ -239,7 +273,7 @@ module bf_sequencer
   logic [3:0]            beam_pass;
   logic                  notice;
 
-  assign meta_load = take_bypass | (issue & (element == 5'd0));
+  assign meta_load = take_bypass | (issue & (element == 5'd0) & ~yielded);
   assign beam_load = bypass_last | fill_last | last_issue;
 
   always_ff @(posedge clk) begin
@@ -309,17 +343,28 @@ module bf_sequencer
   logic       grant_now;
   logic       grant_at_pass;
   logic       grant_idle;
+  logic       grant_open;
+  logic       beams_clear;
   logic       pass_begins;
   logic [3:0] begin_pass;
 
+  // The burst detector reads a cell's valid bit about ten cycles after the
+  // lanes read its weights, so a cell of the pass that ended last is not
+  // granted until that pass has settled.
+  assign beams_clear = ~settling | (weight_request_index != beam_pass);
+
   assign pass_begins   = take_bypass | window_go;
   assign begin_pass    = take_bypass ? 4'd0 : go_pass;
+  assign grant_open    = weight_request & ~granted & ~clearing & ~clear_due & ~flush;
   assign grant_at_pass = pass_begins & (begin_pass == weight_request_index + 4'd2);
-  assign grant_idle    = ~pass_begins & ~run & ~bypass & ~fill & ~issue & ~window_valid_d1 & quiet;
-  assign grant_now     = weight_request & ~granted & ~clearing & ~flush & (grant_at_pass | grant_idle);
+  assign grant_idle    = ~pass_begins & ~bypass & ~fill & ~issue & ~window_valid_d1 & quiet & beams_clear;
+  assign yield_now     = grant_open & bypass & ~beat_valid & beams_clear;
+  assign grant_now     = grant_open & (grant_at_pass | grant_idle | yield_now);
 
-  // While idle the engine is granted at once, and passes and predicted
-  // reads wait until its writes have left the spine.
+  // With no pass reading weights, between passes or idle, the engine is
+  // granted at once, and passes and predicted reads wait until its writes
+  // have left the spine. A bypass pass 0 waiting for a beat gives way to a
+  // request in the same way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       granted      <= 1'b0;
@@ -336,7 +381,7 @@ module bf_sequencer
       end else if (~weight_request) begin
         granted <= 1'b0;
       end
-      if (grant_now & grant_idle) begin
+      if (grant_open & (grant_idle | yield_now)) begin
         hold <= 6'(HOLD_CYCLES);
       end else if (hold != '0) begin
         hold <= hold - 6'd1;
@@ -348,6 +393,16 @@ module bf_sequencer
   logic clear_write;
 
   assign clear_write = clearing & ~clear_count[9];
+
+  // A write that reaches the sequencer after rst_n waits until the clear
+  // that follows it has ended, so that the clear never overwrites it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_due <= 1'b1;
+    end else if (clear_start & clear_weights) begin
+      clear_due <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
