@@ -379,12 +379,17 @@ module bf_burst
 
   // ---------------------------------------------------------------- state memory writes
   // Port 0 takes the write-back of each beam and the initialization after
-  // clear_start. Both come from flops, in front of the macro pins.
+  // clear_start. Both come from flops, in front of the macro pins. The
+  // initial noise is taken once at clear_start and held for the whole clear.
   logic       clear_busy;
   logic [8:0] clear_address;
-  logic [9:0] noise_init;
+  logic [9:0] clear_noise;
 
-  assign noise_init = plan ? cfg_noise_init_vde : cfg_noise_init_ais;
+  always_ff @(posedge clk) begin
+    if (clear_start) begin
+      clear_noise <= plan ? cfg_noise_init_vde : cfg_noise_init_ais;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -404,7 +409,7 @@ module bf_burst
         clear_address <= clear_address + 9'd1;
         write_enable  <= 1'b1;
         write_address <= clear_address;
-        write_data    <= {22'd0, noise_init};
+        write_data    <= {22'd0, clear_noise};
         if (clear_address == LAST_ADDRESS) begin
           clear_busy <= 1'b0;
         end

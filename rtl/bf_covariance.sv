@@ -261,6 +261,26 @@ module bf_covariance (
     end
   end
 
+  // Each file keeps the product shift in force as its snapshot starts. The
+  // shift is taken in the cycle after the first beat, from capture_file, to
+  // keep these loads off the beat decode.
+  logic       shift_take;
+  logic [3:0] file_shift [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_take <= 1'b0;
+    end else begin
+      shift_take <= capture_start & ~flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift_take) begin
+      file_shift[capture_file] <= cfg_cov_shift;
+    end
+  end
+
   // ---------------------------------------------------------------- operands
   // Cross words take x_row and x_column; diagonal word 496 + m takes
   // x_2m and x_2m+1, whose powers go to the real and imaginary memories.
@@ -277,6 +297,7 @@ module bf_covariance (
   logic        diagonal_c1;
   logic        first_c1;
   logic [8:0]  address_c1;
+  logic [3:0]  shift_c1;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -306,6 +327,7 @@ module bf_covariance (
     diagonal_c1 <= diagonal;
     first_c1    <= first_pass;
     address_c1  <= address;
+    shift_c1    <= file_shift[product_file];
   end
 
   // ---------------------------------------------------------------- products
@@ -340,6 +362,8 @@ module bf_covariance (
   logic [8:0] address_c3;
   logic [8:0] address_c4;
   logic [8:0] address_c5;
+  logic [3:0] shift_c2;
+  logic [3:0] shift_c3;
 
   // The read data of the add is selected by registered flags, one copy per
   // part. No swap happens while c3 is valid, so the bank is known a cycle
@@ -359,6 +383,8 @@ module bf_covariance (
     address_c3 <= address_c2;
     address_c4 <= address_c3;
     address_c5 <= address_c4;
+    shift_c2   <= shift_c1;
+    shift_c3   <= shift_c2;
   end
 
   // ---------------------------------------------------------------- pre-shift
@@ -366,8 +392,8 @@ module bf_covariance (
   logic signed [32:0] shifted_im;
 
   always_ff @(posedge datapath_clk) begin
-    shifted_re <= product_re >>> cfg_cov_shift;
-    shifted_im <= product_im >>> cfg_cov_shift;
+    shifted_re <= product_re >>> shift_c3;
+    shifted_im <= product_im >>> shift_c3;
   end
 
   // ---------------------------------------------------------------- add and saturate

@@ -56,21 +56,26 @@ module bf_engine
 
   // ---------------------------------------------------------------- configuration
   // The configuration comes across the die from the register unit, so the
-  // engine keeps its own copy in registers.
+  // engine keeps its own copy in registers. The copy follows the inputs
+  // only while the engine is idle, so an update runs on the values of the
+  // cycle of the bank swap that starts it.
   logic [31:0] config_grid_origin;
   logic [31:0] config_grid_pitch;
   logic [31:0] config_detect_level;
   logic [7:0]  config_merge_limit;
   logic [15:0] config_residual_floor;
   logic [3:0]  config_newton_limit;
+  logic        config_load;
 
   always_ff @(posedge clk) begin
-    config_grid_origin    <= cfg_grid_origin;
-    config_grid_pitch     <= cfg_grid_pitch;
-    config_detect_level   <= cfg_detect_level;
-    config_merge_limit    <= cfg_merge_limit;
-    config_residual_floor <= cfg_residual_floor;
-    config_newton_limit   <= cfg_newton_limit;
+    if (config_load) begin
+      config_grid_origin    <= cfg_grid_origin;
+      config_grid_pitch     <= cfg_grid_pitch;
+      config_detect_level   <= cfg_detect_level;
+      config_merge_limit    <= cfg_merge_limit;
+      config_residual_floor <= cfg_residual_floor;
+      config_newton_limit   <= cfg_newton_limit;
+    end
   end
 
 
@@ -893,6 +898,7 @@ module bf_engine
   assign merge_square       = 16'(config_merge_limit) * 16'(config_merge_limit);
   assign floor_effective    = (config_residual_floor < 16'd32) ? 16'd32 : config_residual_floor;
   assign pipe_idle          = drain == 4'd0 && !issue.valid && !issue.read;
+  assign config_load        = state == S_IDLE;
   assign reading_state      = (state == S_NORM_ISSUE) || (state == S_SPEC_PASS);
 
   always_ff @(posedge clk or negedge rst_n) begin

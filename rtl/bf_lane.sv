@@ -161,12 +161,15 @@ module bf_lane #(
   // ---------------------------------------------------------------- configuration
   // The shift comes across the die from the register unit, so each lane
   // keeps its own copy, and the bias derived from it, in registers.
+  // bias_shift is the shift that the bias was derived from.
   logic [4:0]         shift_q;
+  logic [4:0]         bias_shift;
   logic signed [39:0] bias;
 
   always_ff @(posedge clk) begin
-    shift_q <= beam_shift;
-    bias    <= (shift_q == 5'd0) ? 40'sd0 : 40'sd1 <<< (shift_q - 5'd1);
+    shift_q    <= beam_shift;
+    bias_shift <= shift_q;
+    bias       <= (shift_q == 5'd0) ? 40'sd0 : 40'sd1 <<< (shift_q - 5'd1);
   end
 
   // ---------------------------------------------------------------- accumulate
@@ -187,19 +190,29 @@ module bf_lane #(
     end
   end
 
+  // The beam is rounded with the shift that its bias was loaded with, so a
+  // BEAM_SHIFT write between its first and last element cannot split it.
+  logic [4:0] round_shift;
+
+  always_ff @(posedge datapath_clk) begin
+    if (product_valid_m2 & product_first_m2) begin
+      round_shift <= bias_shift;
+    end
+  end
+
   // ---------------------------------------------------------------- round and gather
   logic [15:0] beam_re;
   logic [15:0] beam_im;
 
   bf_lane_round u_round_re (
     .value  (accumulator_re),
-    .shift  (shift_q),
+    .shift  (round_shift),
     .result (beam_re)
   );
 
   bf_lane_round u_round_im (
     .value  (accumulator_im),
-    .shift  (shift_q),
+    .shift  (round_shift),
     .result (beam_im)
   );
 
