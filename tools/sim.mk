@@ -247,7 +247,7 @@ sim-fault-checks: $(SIM_CHECK_DIR)/mode_switch_rtl.f $(SIM_CHECK_DIR)/reset_x.f
 SCAN_SHIFT_BENCH   := tests/scan_shift/scan_shift_tb.sv
 SCAN_SHIFT_DIR     := $(SIM_CHECK_DIR)/scan_shift
 SCAN_SHIFT_NETLIST  = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/illampu_bf/final/illampu_bf.v)
-SCAN_SHIFT_CHAINS   = $(if $(CHAINS),$(CHAINS),$(BASE_BUILD)/place/scan_chains.txt)
+SCAN_SHIFT_CHAINS   = $(if $(CHAINS),$(CHAINS),$(BUILD)/place/scan_chains.txt)
 SCAN_SHIFT_BROKEN  := $(SCAN_SHIFT_DIR)/broken.v
 
 # $(1) netlist
@@ -345,3 +345,9 @@ update-cut-netlist: $(SIM_CHECK_DIR)/update_cut_netlist.f
 update-cut-fault: $(SIM_CHECK_DIR)/update_cut_old.f
 	$(call poppy_fault,update_cut_old_flag,$<,update_cut_tb,+test=flag +period_ns=$(SIM_PERIOD),STATUS.6. reads 0)
 	$(call poppy_fault,update_cut_old_cut_write,$<,update_cut_tb,+test=cut_write +period_ns=$(SIM_PERIOD),STATUS.6. reads 0)
+
+# ---------------------------------------------------------------- weight grant bench
+include $(dir $(lastword $(MAKEFILE_LIST)))weight_grant.mk
+
+# ---------------------------------------------------------------- configuration sampling bench
+include $(dir $(lastword $(MAKEFILE_LIST)))config_sample.mk

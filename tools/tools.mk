@@ -33,7 +33,7 @@ tool_versions = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 # here because the Makefile sets its own names after this include.
 EQUIV_DIR     = $(BUILD)/equiv
 EQUIV_SYNTH  := $(BUILD)/synth/$(DESIGN).v
-EQUIV_PLACED  = $(BASE_BUILD)/place/$(DESIGN).odb
+EQUIV_PLACED  = $(BUILD)/place/$(DESIGN).odb
 EQUIV_WALL   ?= 600
 EQUIV_CLOCKS := clk_ais clk_vde pclk scan_clk
 SCAN_OUTPUTS := scan_out
