@@ -12,12 +12,7 @@ OPENROAD     ?= openroad
 
 include tools/tools.mk
 include ci.mk
-include metal.mk
 -include backend.mk
-include wiring.mk
-
-# Stages of the base layers; metal.mk moves them to the base release's build.
-BASE_BUILD ?= $(BUILD)
 
 # ---------------------------------------------------------------- kit views
 TECH_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -40,10 +35,11 @@ CUT_LEF      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_s
 RTL_LIST  ?= $(BUILD)/synth/rtl.f
 SDC_AIS   ?= constraints/ais.sdc
 SDC_VDE   ?= constraints/vde.sdc
+SDC_ALL   := $(SDC_AIS) constraints/clocks.sdc constraints/ports.sdc
 
 NETLIST   := $(BUILD)/synth/$(DESIGN).v
-FLOORPLAN := $(BASE_BUILD)/floorplan/$(DESIGN).odb
-PLACED    := $(BASE_BUILD)/place/$(DESIGN).odb
+FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
+PLACED    := $(BUILD)/place/$(DESIGN).odb
 PICTURE   ?= runs/$(DESIGN)_place.png
 
 export FLOW_DIR := $(CURDIR)/flow
@@ -66,13 +62,16 @@ define write_stamp
 endef
 
 # ---------------------------------------------------------------- run-time kit copies
-# The SRAM view drops its 0.04 ns pin slew limit, which no cell can meet,
-# so that repair works at the slow corner; the constraints bound the slew.
-# Its LEF gets a gate area on every input pin so that antenna repair sees
-# the long wires into it.
-$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+# The SRAM view limits its address and mask pins to 0.04 ns, where their
+# tables end, which no cell can meet at the slow corner. The copy that the
+# layout stages and sign-off read holds them to 0.5 ns, the view's default
+# for its other inputs. Its LEF gets a gate area on every input pin so that
+# antenna repair sees the long wires into it.
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
+	@test $$(grep -c 'max_transition : 0.5 ;' $@) -eq $$(grep -c 'max_transition *: *0\.04 *;' $<) \
+	  || { echo "$@: the address and mask pin limits were not all replaced"; rm -f $@; exit 1; }
 
 $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 	@mkdir -p $(@D)
@@ -101,7 +100,7 @@ $(BUILD)/synth/rtl.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(call stamp,synth): FORCE $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
-	$(call write_stamp,$$(cat $(RTL_LIST)) $(RTL_LIST) tools/synth.tcl $(SDC_AIS) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF))
+	$(call write_stamp,$$(cat $(RTL_LIST)) $(RTL_LIST) tools/synth.tcl $(SDC_ALL) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF))
 
 $(NETLIST): $(call stamp,synth)
 	$(call synthesize,$(RTL_LIST),$(SDC_AIS),$(BUILD)/synth)
@@ -109,11 +108,9 @@ $(NETLIST): $(call stamp,synth)
 
 synth: $(NETLIST)
 
-ifeq ($(BASE_COMMIT),)
-
 # ---------------------------------------------------------------- floorplan
 FLOORPLAN_INPUTS := $(NETLIST) flow/common.tcl flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                    flow/pdn.tcl flow/pin_order.txt $(SDC_AIS) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF) \
+                    flow/pdn.tcl flow/pin_order.txt $(SDC_ALL) $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF) \
                     $(ROUTE_CELL_LEF)
 
 $(call stamp,floorplan): FORCE $(NETLIST) $(SRAM_LEF) $(ROUTE_CELL_LEF)
@@ -131,7 +128,7 @@ floorplan: $(FLOORPLAN)
 # ---------------------------------------------------------------- placement
 PLACE_INPUTS := $(FLOORPLAN) flow/common.tcl flow/settings.tcl flow/clock_taps.tcl flow/clusters.tcl flow/reset_tree.tcl \
                 flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl \
-                $(SDC_AIS)
+                $(SDC_ALL)
 
 $(call stamp,place): FORCE $(FLOORPLAN)
 	$(call write_stamp,$(PLACE_INPUTS))
@@ -152,18 +149,10 @@ $(BUILD)/place/timing_%.rpt: $(PLACED) flow/report.tcl
 
 place: $(PLACED) $(BUILD)/place/timing_ais.rpt $(BUILD)/place/timing_vde.rpt
 
-else
-
-$(FLOORPLAN) $(PLACED): $(BASE_FINAL).odb
-
-place: $(PLACED)
-
-endif
-
 # ---------------------------------------------------------------- checks and pictures
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(BASE_BUILD)/place/$(DESIGN).def \
-  --regions $(BASE_BUILD)/floorplan/regions.txt --settings flow/settings.tcl \
-  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --sources $(BASE_BUILD)/floorplan/power_sources.toml
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
+  --regions $(BUILD)/floorplan/regions.txt --settings flow/settings.tcl \
+  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --sources $(BUILD)/floorplan/power_sources.toml
 
 check-floorplan: $(PLACED) $(SRAM_LEF) scripts/check_floorplan.py flow/pin_order.txt
 	$(FLOORPLAN_CHECK) --pin-order flow/pin_order.txt
@@ -172,7 +161,7 @@ picture: $(PICTURE)
 
 $(PICTURE): $(PLACED) scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BASE_BUILD)/place/$(DESIGN).def IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place/$(DESIGN).def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
 # ---------------------------------------------------------------- power analysis

@@ -6,9 +6,9 @@
 # are expanded late and prerequisites a second time.
 .SECONDEXPANSION:
 
-CTS_DB     = $(BASE_BUILD)/cts/$(DESIGN).odb
-ROUTED     = $(BASE_BUILD)/route/$(DESIGN).odb
-ECO_DB     = $(BASE_BUILD)/eco/$(DESIGN).odb
+CTS_DB     = $(BUILD)/cts/$(DESIGN).odb
+ROUTED     = $(BUILD)/route/$(DESIGN).odb
+ECO_DB     = $(BUILD)/eco/$(DESIGN).odb
 FINAL_DB   = $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF  = $(BUILD)/final/$(DESIGN).def
 FINAL_GDS  = $(BUILD)/final/$(DESIGN).gds
@@ -27,11 +27,9 @@ CLOCK_CORNERS = ss tt ff
 
 backend: gds clock-report route-picture clock-picture
 
-ifeq ($(BASE_COMMIT),)
-
 # ---------------------------------------------------------------- clock tree
 CTS_INPUTS = $(PLACED) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/clock_taps.tcl flow/clusters.tcl \
-              flow/cts.tcl $(SDC_AIS) \
+              flow/cts.tcl $(SDC_ALL) \
               $(CELL_LIB) $(SRAM_LIB)
 
 $(BUILD)/cts/inputs.sha256: FORCE $$(PLACED)
@@ -46,7 +44,7 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha256
 cts: $(CTS_DB)
 
 # ---------------------------------------------------------------- routing
-ROUTE_INPUTS = $(CTS_DB) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/route.tcl $(SDC_AIS)
+ROUTE_INPUTS = $(CTS_DB) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/route.tcl $(SDC_ALL)
 
 $(BUILD)/route/inputs.sha256: FORCE $$(CTS_DB)
 	$(call write_stamp,$(ROUTE_INPUTS))
@@ -60,7 +58,7 @@ $(ROUTED): $(BUILD)/route/inputs.sha256
 route: $(ROUTED)
 
 # ---------------------------------------------------------------- ECO
-ECO_INPUTS = $(ROUTED) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/clock_taps.tcl flow/eco.tcl $(SDC_AIS) \
+ECO_INPUTS = $(ROUTED) flow/common.tcl flow/settings.tcl flow/corners.tcl flow/clock_taps.tcl flow/eco.tcl $(SDC_ALL) \
              $(RC_RULES) $(CUT_LEF)
 
 $(BUILD)/eco/inputs.sha256: FORCE $$(ROUTED)
@@ -85,15 +83,6 @@ $(FINAL_DB): export INPUT_DB = $(ECO_DB)
 $(FINAL_DB): $(BUILD)/final/inputs.sha256
 	$(call layout,flow/finish.tcl,$(BUILD)/final/finish.log)
 
-else
-
-cts: $(CTS_DB)
-route: $(ROUTED)
-eco: $(ECO_DB)
-$(CTS_DB) $(ROUTED) $(ECO_DB): $$(BASE_FINAL).odb
-
-endif
-
 final: $(FINAL_DB)
 
 $(FINAL_DEF): $$(FINAL_DB)
@@ -113,7 +102,7 @@ gds: $(FINAL_GDS)
 define clock_rule
 $(BUILD)/$(1)/clock_$(4)_$(5).rpt: $(2) scripts/clock_report.tcl flow/common.tcl $(RC_RULES) $(CUT_LEF)
 	@mkdir -p $$(@D)
-	MODE=$(4) CORNER=$(5) INPUT_DB=$(2) PARASITICS=$(3) REPORT_FILE=$$@ CLOCK_WATCH="$$(CLOCK_WATCH)" \
+	MODE=$(4) CORNER=$(5) INPUT_DB=$(2) PARASITICS=$(3) REPORT_FILE=$$@ \
 	  SDC_FILE=$$(if $$(filter ais,$(4)),$$(SDC_AIS),$$(SDC_VDE)) \
 	  $$(call layout,scripts/clock_report.tcl,$(BUILD)/$(1)/clock_$(4)_$(5).log)
 endef
@@ -127,15 +116,6 @@ clock-report-cts: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS
 
 clock-report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/final/clock_$(mode)_$(corner).rpt))
 	@cat $^
-
-# The patched leaves are reported on the base layout as well, before the
-# patch joins its registers to them.
-ifneq ($(BASE_COMMIT),)
-$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS), \
-  $(eval $(call clock_rule,base,$(BASE_FINAL).odb,extracted,$(mode),$(corner)))))
-
-clock-report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/base/clock_$(mode)_$(corner).rpt))
-endif
 
 # ---------------------------------------------------------------- pictures
 route-picture: $(ROUTE_PICTURE)

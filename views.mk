@@ -52,7 +52,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 # The chains as the placement stitched them, in shift order.
 $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt: $(PLACED)
 	@mkdir -p $(@D)
-	cp $(BASE_BUILD)/place/scan_chains.txt $@
+	cp $(BUILD)/place/scan_chains.txt $@
 
 # ---------------------------------------------------------------- abstract and netlists
 $(VIEW_LAYOUT) &: $(FINAL_DB) flow/common.tcl flow/settings.tcl flow/views_layout.tcl

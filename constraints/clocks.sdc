@@ -29,8 +29,7 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells
 
 # ---------------------------------------------------------------- design rules
-# Cells keep their library limit of 1.5 ns. The SRAM address and mask pins
-# carry a 0.04 ns limit that no cell can drive, where their tables end; the
-# layout reads a copy of the view without it, so those pins fall back to the
-# view's default of 0.5 ns, as its other inputs have.
+# Cells keep their library limit of 1.5 ns. The SRAM inputs are held to
+# 0.5 ns by the view that the layout and sign-off read, since a limit here
+# would bind every pin of the design.
 set_max_transition 1.5 [current_design]

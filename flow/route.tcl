@@ -22,32 +22,53 @@ set_global_routing_layer_adjustment met1-met4 0.0
 
 # Where the tracks run short the router still ends, with overflowing
 # gcell edges written to the congestion report, which is written only
-# when there are any. Any of them stops the stage, since detailed routing
-# would not close.
-proc route_globally {} {
-  set report [stage_file congestion.rpt]
+# when there are any.
+proc global_overflow {report} {
   file delete -force $report
-  global_route -allow_congestion -congestion_report_file $report
+  global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $report
   if {![grt::have_routes]} {
     error "route: global routing left no routes"
   }
-  set overflow 0
+  set boxes {}
   if {[file exists $report]} {
     set congestion [open $report]
     while {[gets $congestion line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr overflow
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend boxes [list $x0 $y0 $x1 $y1]
       }
     }
     close $congestion
-    if {$overflow == 0} {
+    if {[llength $boxes] == 0} {
       error "route: congestion report without a readable violation"
     }
   }
-  puts "route: global routing overflow on $overflow gcell edges"
-  if {$overflow > 0} {
-    write_db [stage_file groute_failed.odb]
-    error "route: global routing overflows on $overflow gcell edges, see $report"
+  return $boxes
+}
+
+# Timing weights keep critical nets off detours, which left one track too
+# few at an edge beside the macro channels or a border of the power grid's
+# regions, so every net is routed by congestion alone. An edge that still
+# overflows has its gcell cleared of cells, which moves their pins' demand
+# to the gcells beside it, and the nets are routed again. Overflow left
+# after three such rounds stops the stage, since detailed routing would
+# not close.
+proc route_globally {} {
+  set report [stage_file congestion.rpt]
+  for {set round 1} {1} {incr round} {
+    set boxes [global_overflow $report]
+    puts "route: global routing overflow on [llength $boxes] gcell edges"
+    if {[llength $boxes] == 0} {
+      return
+    }
+    if {$round > 3} {
+      write_db [stage_file groute_failed.odb]
+      error "route: global routing overflows on [llength $boxes] gcell edges, see $report"
+    }
+    foreach box $boxes {
+      puts "route: cells moved out of the gcell at $box"
+      create_blockage -region $box
+    }
+    detailed_placement
   }
 }
 

@@ -4,28 +4,14 @@
 
 include = ["signoff/illampu_bf.limits.toml", "signoff/illampu_bf.power.toml"]
 
-# Release 1.5 is a metal-only patch of the final layout of release 1.4
-# (commit b130039), whose base layers are built again from that commit.
-# Release 1.4 is signed off with the configuration of its own commit.
-
 # One flat level of nine memories and 109,769 placed cells at LANES = 3,
 # as counted in the whole sign-off run s3 on commit 7698ed0.
 patience = 4
 
 [files]
-# The synthesized netlist is that of this release's RTL, which the patch
-# implements; the layout is the patched one.
 synth = "build/illampu_bf/synth/illampu_bf.v"
 def   = "build/illampu_bf/final/illampu_bf.def"
 gds   = "build/illampu_bf/final/illampu_bf.gds"
-
-# ---------------------------------------------------------------- metal-only patch
-[frozen]
-start  = "build/base/build/illampu_bf/final/illampu_bf.def"
-keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_32_dfrtp_1_0", "spare_26_dfrtp_1_0", "spare_26_dfrtp_1_1"]
-reason = "The patch of release 1.5 joins three spare flip-flops to existing clock leaf nets, as registers of the update cut flag and its status crossing; no clock cell is added, moved or resized."
 
 # ---------------------------------------------------------------- modes
 # The first mode is the main one.
@@ -44,16 +30,17 @@ sdc  = ["constraints/shift.sdc"]
 
 # ---------------------------------------------------------------- macros
 
-# The layout is made with a run-time copy of the kit's LEF that adds a gate
-# area to every input pin, so that antenna repair sees the wires into it.
+# The layout and sign-off read run-time copies of the kit's views. The LEF
+# adds a gate area to every input pin, so that antenna repair sees the
+# wires into it. The typical Liberty, the memory's only view, holds the
+# address and mask pins to 0.5 ns, the view's default for its other inputs,
+# in place of the 0.04 ns where their tables end, which no cell drives at
+# the slow corner.
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/illampu_bf/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[timing.macro_pin]]
-name   = ["*/addr0", "*/addr1", "*/wmask0"]
-reason = "The SRAM view limits these inputs to 0.04 ns, the end of its tables, which no cell drives at the slow corner. They are held to the SDC's 0.5 ns, as the SRAM's other inputs are."
+lib  = { slow = "build/illampu_bf/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib", typical = "build/illampu_bf/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib", fast = "build/illampu_bf/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
 
 # ---------------------------------------------------------------- benches
 
