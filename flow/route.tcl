@@ -23,9 +23,11 @@ set_global_routing_layer_adjustment met1-met4 0.0
 # Where the tracks run short the router still ends, with overflowing
 # gcell edges written to the congestion report, which is written only
 # when there are any.
+set route_options {}
+
 proc global_overflow {report} {
   file delete -force $report
-  global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $report
+  global_route -allow_congestion -congestion_report_file $report {*}$::route_options
   if {![grt::have_routes]} {
     error "route: global routing left no routes"
   }
@@ -45,22 +47,28 @@ proc global_overflow {report} {
   return $boxes
 }
 
-# Timing weights keep critical nets off detours, which left one track too
-# few at an edge beside the macro channels or a border of the power grid's
-# regions, so every net is routed by congestion alone. An edge that still
-# overflows has its gcell cleared of cells, which moves their pins' demand
-# to the gcells beside it, and the nets are routed again. Overflow left
-# after three such rounds stops the stage, since detailed routing would
-# not close.
+# Timing weights keep critical nets off detours, which can leave one track
+# too few at an edge beside the macro channels or a border of the power
+# grid's regions. After such an overflow every net is routed by congestion
+# alone, here and in the later global routes. An edge that still overflows
+# has its gcell cleared of cells, which moves their pins' demand to the
+# gcells beside it, and the nets are routed again. Overflow left after
+# three such rounds stops the stage, since detailed routing would not close.
 proc route_globally {} {
   set report [stage_file congestion.rpt]
-  for {set round 1} {1} {incr round} {
+  set cleared 0
+  while {1} {
     set boxes [global_overflow $report]
     puts "route: global routing overflow on [llength $boxes] gcell edges"
     if {[llength $boxes] == 0} {
       return
     }
-    if {$round > 3} {
+    if {$::route_options eq {}} {
+      puts "route: nets routed again by congestion alone"
+      set ::route_options {-critical_nets_percentage 0}
+      continue
+    }
+    if {$cleared == 3} {
       write_db [stage_file groute_failed.odb]
       error "route: global routing overflows on [llength $boxes] gcell edges, see $report"
     }
@@ -69,6 +77,7 @@ proc route_globally {} {
       create_blockage -region $box
     }
     detailed_placement
+    incr cleared
   }
 }
 
