@@ -126,8 +126,12 @@ module bf_sequencer
   assign issuer_free      = ~issue | last_issue;
   assign quiet            = (hold == '0) & ~clearing & ~flush;
 
+  // A bypass pass 0 never gives way while the beats come back to back, so
+  // no bypass starts while a weight request waits. Else snapshots cut by
+  // framing errors, each bypassed at once, could hold off a write to a
+  // cell of pass 0 for good.
   assign take_bypass = snap_begin & ~run & ~fill & ~issue & ~window_valid_d1 & quiet & (slots_pending == '0)
-                     & pass_credit & predict_ok & (snap_slot == slot);
+                     & pass_credit & predict_ok & (snap_slot == slot) & ~(weight_request & ~granted);
 
   // A pass 0 given up to a weight write already holds its notice and
   // credit, and is formed again once its snapshot is complete.
