@@ -471,8 +471,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # New wires are estimated until they are routed and extracted, so setup
   # keeps a small margin.
+  # The scan enable switches in shift mode, where its nets must meet the
+  # slew limit, yet the functional modes hold it constant, which hides
+  # their slew. Its case analysis is lifted for the electrical repair.
   if {$round >= 2} {
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
   }
