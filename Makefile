@@ -63,15 +63,17 @@ endef
 
 # ---------------------------------------------------------------- run-time kit copies
 # The SRAM view limits its address and mask pins to 0.04 ns, where their
-# tables end, which no cell can meet at the slow corner. The copy that the
-# layout stages and sign-off read holds them to 0.5 ns, the view's default
-# for its other inputs. Its LEF gets a gate area on every input pin so that
-# antenna repair sees the long wires into it.
+# tables end, which no cell can meet at the slow corner, and leaves its
+# other inputs to a library default that the timer does not apply to
+# inputs. The copy that the layout stages and sign-off read holds every
+# input to 0.5 ns, the view's default. Its LEF gets a gate area on every
+# input pin so that antenna repair sees the long wires into it.
 $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
-	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
-	@test $$(grep -c 'max_transition : 0.5 ;' $@) -eq $$(grep -c 'max_transition *: *0\.04 *;' $<) \
-	  || { echo "$@: the address and mask pin limits were not all replaced"; rm -f $@; exit 1; }
+	sed -e '/max_transition *: *0\.04 *;/d' \
+	    -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/' $< > $@
+	@test $$(grep -c 'max_transition : 0.5 ;' $@) -eq $$(grep -c 'direction *: *input' $<) \
+	  || { echo "$@: not every input is held to 0.5 ns"; rm -f $@; exit 1; }
 
 $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 	@mkdir -p $(@D)

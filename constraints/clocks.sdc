@@ -29,7 +29,7 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells
 
 # ---------------------------------------------------------------- design rules
-# Cells keep their library limit of 1.5 ns. The SRAM inputs are held to
-# 0.5 ns by the view that the layout and sign-off read, since a limit here
-# would bind every pin of the design.
+# Cells keep their library limit of 1.5 ns. Every SRAM input is held to
+# 0.5 ns by the copy of its view that the layout and sign-off read, since
+# a limit here would bind every pin of the design.
 set_max_transition 1.5 [current_design]

@@ -32,10 +32,10 @@ sdc  = ["constraints/shift.sdc"]
 
 # The layout and sign-off read run-time copies of the kit's views. The LEF
 # adds a gate area to every input pin, so that antenna repair sees the
-# wires into it. The typical Liberty, the memory's only view, holds the
-# address and mask pins to 0.5 ns, the view's default for its other inputs,
-# in place of the 0.04 ns where their tables end, which no cell drives at
-# the slow corner.
+# wires into it. The typical Liberty, the memory's only view, holds every
+# input to 0.5 ns, the view's default, which the timer applies to no input
+# pin; the address and mask pins lose the 0.04 ns where their tables end,
+# which no cell drives at the slow corner.
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -50,6 +50,14 @@ top      = "update_cut_tb"
 files    = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/bf_tb_apb.sv", "tb/bf_tb_west.sv", "tb/bf_tb_east.sv",
             "tests/update_cut/update_cut_tb.sv"]
 plusargs = ["+test=flag", "+test=cut_write"]
+
+# Configuration writes at chosen cycles of a pass, a snapshot, an update
+# and a state clear, which the locked bench does not make.
+[[extra_bench]]
+top      = "config_sample_tb"
+files    = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/bf_tb_apb.sv", "tb/bf_tb_west.sv", "tb/bf_tb_east.sv",
+            "tests/config_sample/config_sample_tb.sv"]
+plusargs = ["+test=beam_shift", "+test=engine_config", "+test=cov_shift", "+test=noise_init"]
 
 # ---------------------------------------------------------------- scan
 
@@ -96,7 +104,7 @@ reason = "Configuration, status and command words cross by toggle handshakes, an
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.*.held*", "u_regs.u_command.hold_*", "spare_26_dfrtp_1_0"]
+from   = ["u_regs.*.held*", "u_regs.u_command.hold_*"]
 reason = "Words held still by the sending side until acknowledged, and captured only when the synchronized request or acknowledge toggle enables the receiving register."
 
 [[crossing]]
