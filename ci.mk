@@ -4,18 +4,20 @@
 
 SIGNOFF_CONFIG := signoff/illampu_bf.toml
 CI_JOBS        ?= 8
-ECO_REPORTS    ?= $(BUILD)/eco
+
+# The update cut, weight grant and configuration sampling benches run on
+# the RTL, on the RTL of an earlier release, where they must fail, and on
+# the synthesized and final netlists.
+EXTRA_BENCHES := update-cut weight-grant config-sample
+BENCH_CHECKS  := $(foreach bench,$(EXTRA_BENCHES),$(bench)-rtl $(bench)-fault)
 
 .PHONY: ci ci-function ci-early check-floorplan-fault check-route check-route-fault check-scan-enable check-scan-enable-fault \
         check-netlist-names-fault
 
 # ---------------------------------------------------------------- every landing
-# The base layers are release 1.4's, whose final DEF base-check proves
-# equal to that of its signing run, so the checks of its placed netlist
-# against its own RTL are not repeated here.
-ci: ci-function base base-check place check-floorplan check-floorplan-fault ci-early final check-wiring check-wiring-fault \
-    check-route check-route-fault scan-shift scan-shift-fault check-scan-enable check-scan-enable-fault equiv equiv-final \
-    check-netlist-names-fault update-cut-rtl update-cut-fault update-cut-final patch-record
+ci: ci-function place check-floorplan check-floorplan-fault ci-early final check-route check-route-fault scan-shift scan-shift-fault \
+    check-scan-enable check-scan-enable-fault equiv equiv-place equiv-final check-netlist-names-fault $(BENCH_CHECKS) \
+    $(addsuffix -final,$(EXTRA_BENCHES))
 
 # Lock, design description, testbench, coverage and mutants on the RTL.
 ci-function:
@@ -23,7 +25,7 @@ ci-function:
 
 # Constraints and taps of every mode on the placed design.
 ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BASE_BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/ci_early
 
 # ---------------------------------------------------------------- floorplan check on bad pin orders
 # Each case copies the pin order and spoils one row, then checks the placed
@@ -81,7 +83,7 @@ check-floorplan-fault: $(PLACED) $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.
 # Router DRC, antennas, open nets and supplies of the final layout, and the
 # slack after the ECO. Negative slack passes only while it is pending.
 check-route: $(ROUTE_COUNTS) scripts/check_route.py
-	$(PYTHON) scripts/check_route.py --design $(DESIGN) --eco $(ECO_REPORTS) --final $(BUILD)/final \
+	$(PYTHON) scripts/check_route.py --design $(DESIGN) --eco $(BUILD)/eco --final $(BUILD)/final \
 	  --pending signoff/pending
 
 # ---------------------------------------------------------------- route check on bad inputs
@@ -225,8 +227,6 @@ check-scan-enable-fault: scripts/check_scan_enable.py
 # stop at its name check, since every input that would lead to the tool is
 # marked as made (-o) and the simulator writes only below the fault folder.
 # Readers of the placed netlist and of the views are given the final copy.
-# The floorplan stage is reached with the base layers built from this
-# checkout, since release 1.5 takes them from release 1.4.
 NAMES_FAULT = $(BUILD)/netlist_names_fault
 NAMES_SYNTH = $(NAMES_FAULT)/synth.v
 NAMES_FINAL = $(NAMES_FAULT)/final.v
@@ -243,7 +243,7 @@ define names_expect
 endef
 
 check-netlist-names-fault: scripts/netlist_names.py
-	@for input in $(NETLIST) $(BUILD)/final/$(DESIGN).v $(BASE_BUILD)/place/scan_chains.txt; do \
+	@for input in $(NETLIST) $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.txt; do \
 	  test -f $$input || { echo "check-netlist-names-fault: no file at $$input"; exit 1; }; \
 	done
 	@rm -rf $(NAMES_FAULT)
@@ -258,7 +258,7 @@ check-netlist-names-fault: scripts/netlist_names.py
 	  u_burst.u_state.u_macro $(SRAM_NAME) 0.0001 0.0 0.0 0.0001 > $(NAMES_FAULT)/instances.tsv
 
 	$(call names_expect,floorplan,$(names_make) $(NAMES_FAULT)/floorplan.odb FLOORPLAN=$(NAMES_FAULT)/floorplan.odb \
-	  NETLIST=$(NAMES_SYNTH) BASE_COMMIT= -o $(call stamp,floorplan))
+	  NETLIST=$(NAMES_SYNTH) -o $(call stamp,floorplan))
 	$(call names_expect,equiv,$(names_make) equiv EQUIV_SYNTH=$(NAMES_SYNTH) EQUIV_DIR=$(NAMES_FAULT)/equiv \
 	  -o $(NAMES_FAULT)/equiv/reference/$(DESIGN).v)
 	$(call names_expect,equiv_place,$(names_make) equiv-place EQUIV_DIR=$(NAMES_FAULT)/equiv \
@@ -268,9 +268,9 @@ check-netlist-names-fault: scripts/netlist_names.py
 	$(call names_expect,mode_switch_netlist,$(names_make) mode-switch-netlist NETLIST=$(NAMES_FINAL) \
 	  SIM_BUILD=$(NAMES_FAULT)/tb)
 	$(call names_expect,scan_shift,$(names_make) scan-shift NETLIST=$(NAMES_FINAL) SIM_BUILD=$(NAMES_FAULT)/tb \
-	  CHAINS=$(BASE_BUILD)/place/scan_chains.txt)
+	  CHAINS=$(BUILD)/place/scan_chains.txt)
 	$(call names_expect,scan_shift_fault,$(names_make) scan-shift-fault NETLIST=$(NAMES_FINAL) SIM_BUILD=$(NAMES_FAULT)/tb \
-	  CHAINS=$(BASE_BUILD)/place/scan_chains.txt)
+	  CHAINS=$(BUILD)/place/scan_chains.txt)
 	$(call names_expect,scan_enable,$(names_make) check-scan-enable SCAN_ENABLE_NETLIST=$(NAMES_FINAL))
 	$(call names_expect,power_breakdown,$(PYTHON) scripts/power_breakdown.py $(NAMES_FAULT)/instances.tsv \
 	  --netlist $(NAMES_FINAL))
@@ -281,20 +281,46 @@ check-netlist-names-fault: scripts/netlist_names.py
 	  --chains $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt --def $(VIEWS_DIR)/$(DESIGN).def)
 	@echo "check-netlist-names-fault: every reader refused the spoiled netlists"
 
-# ---------------------------------------------------------------- update cut bench on the final netlist
-.PHONY: update-cut-final
+# ---------------------------------------------------------------- extra benches on netlists
+.PHONY: $(addsuffix -final,$(EXTRA_BENCHES)) $(addsuffix -synth,$(EXTRA_BENCHES))
 
-update-cut-final:
-	$(MAKE) --no-print-directory update-cut-netlist NETLIST=$(BUILD)/final/$(DESIGN).v
+$(addsuffix -final,$(EXTRA_BENCHES)): %-final:
+	$(MAKE) --no-print-directory $*-netlist NETLIST=$(BUILD)/final/$(DESIGN).v SIM_BUILD=build/tb/final
+
+$(addsuffix -synth,$(EXTRA_BENCHES)): %-synth:
+	$(MAKE) --no-print-directory $*-netlist NETLIST=$(NETLIST) SIM_BUILD=build/tb/synth
+
+# ---------------------------------------------------------------- SRAM pin slew
+# The worst slew at each input bus of the memories in every mode at ss,
+# with the parasitics of the last whole sign-off run, against the 0.5 ns
+# that the constraints set on the memories' inputs. A record, and no check.
+SRAM_SLEW_DIR    := $(BUILD)/final/sram_slew
+SRAM_SLEW_MODES  := ais vde shift
+SRAM_SLEW_SPEF   ?= build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+
+$(SRAM_SLEW_DIR)/%.tsv: $(BUILD)/final/$(DESIGN).def $(SRAM_SLEW_SPEF) constraints/%.sdc scripts/sram_pin_slew.tcl
+	@mkdir -p $(@D)
+	MODE=$* CORNER=ss SPEF=$(SRAM_SLEW_SPEF) DEF_FILE=$(BUILD)/final/$(DESIGN).def SDC=constraints/$*.sdc \
+	  SRAM_NAME=$(SRAM_NAME) SLEW_LIMIT=0.5 OUT_FILE=$@.new \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/sram_pin_slew.tcl > $(SRAM_SLEW_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(SRAM_SLEW_DIR)/$*.log; exit 1; }
+	@mv $@.new $@
+
+.PHONY: sram-pin-slew
+
+sram-pin-slew: $(foreach mode,$(SRAM_SLEW_MODES),$(SRAM_SLEW_DIR)/$(mode).tsv)
+	@printf 'mode\tcorner\tpin\tworst_slew_ns\tover_0.5_ns\tat\n'
+	@cat $^
 
 # ---------------------------------------------------------------- whole sign-off
 # Rebuilds every stage to GDS, then runs the sign-off command, which
 # records its figures in runs/signoff.csv, the project's own checks and the
-# hand-off views, and last the patch's record tables and new paths, read
-# with the command's parasitics; each runs even when an earlier one fails.
-OWN_CHECKS := base-check check-floorplan check-floorplan-fault check-wiring check-wiring-fault check-route check-route-fault \
-              scan-shift scan-shift-fault check-scan-enable check-scan-enable-fault equiv equiv-final check-netlist-names-fault mode-switch-rtl reset-x sim-fault-checks update-cut-rtl update-cut-fault clock-report views \
-              views-compare views-compare-fault views-readback views-readback-fault views-paths
+# hand-off views, and last the slew table of the memories' inputs; each
+# runs even when an earlier one fails.
+OWN_CHECKS := check-floorplan check-floorplan-fault check-route check-route-fault scan-shift scan-shift-fault \
+              check-scan-enable check-scan-enable-fault equiv equiv-place equiv-final check-netlist-names-fault \
+              mode-switch-rtl reset-x sim-fault-checks $(BENCH_CHECKS) clock-report views views-compare \
+              views-compare-fault views-readback views-readback-fault views-paths
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
@@ -306,10 +332,10 @@ signoff: gds synth
 	done; \
 	$(MAKE) --no-print-directory mode-switch-netlist NETLIST=$(BUILD)/final/$(DESIGN).v || { echo "signoff: mode-switch-netlist failed"; status=1; }; \
 	$(MAKE) --no-print-directory reset-x-netlist NETLIST=$(BUILD)/final/$(DESIGN).v || { echo "signoff: reset-x-netlist failed"; status=1; }; \
-	$(MAKE) --no-print-directory update-cut-netlist NETLIST=$(NETLIST) SIM_BUILD=build/tb/synth \
-	  || { echo "signoff: update-cut-netlist of the synthesized netlist failed"; status=1; }; \
-	$(MAKE) --no-print-directory update-cut-netlist NETLIST=$(BUILD)/final/$(DESIGN).v SIM_BUILD=build/tb/final \
-	  || { echo "signoff: update-cut-netlist of the final netlist failed"; status=1; }; \
-	$(MAKE) --no-print-directory patch-record || { echo "signoff: patch-record failed"; status=1; }; \
-	$(MAKE) --no-print-directory -j 3 patch-paths || { echo "signoff: patch-paths failed"; status=1; }; \
+	for bench in $(EXTRA_BENCHES); do \
+	  for netlist in synth final; do \
+	    $(MAKE) --no-print-directory $$bench-$$netlist || { echo "signoff: $$bench-$$netlist failed"; status=1; }; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory sram-pin-slew || { echo "signoff: sram-pin-slew failed"; status=1; }; \
 	exit $$status

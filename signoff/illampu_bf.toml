@@ -51,6 +51,15 @@ files    = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/bf_tb_apb.sv", "tb/bf
             "tests/update_cut/update_cut_tb.sv"]
 plusargs = ["+test=flag", "+test=cut_write"]
 
+# Weight writes against paused, cut and back-pressured snapshots and
+# against rst_n, which the locked bench does not make.
+[[extra_bench]]
+top      = "weight_grant_tb"
+files    = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/bf_tb_apb.sv", "tb/bf_tb_west.sv", "tb/bf_tb_east.sv",
+            "tests/weight_grant/weight_grant_tb.sv"]
+plusargs = ["+test=pause_write", "+test=pause_engine", "+test=backpressure_write", "+test=reset_write",
+            "+test=cut_bypass", "+test=valid_late", "+test=framing_write"]
+
 # Configuration writes at chosen cycles of a pass, a snapshot, an update
 # and a state clear, which the locked bench does not make.
 [[extra_bench]]
