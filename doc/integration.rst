@@ -331,15 +331,20 @@ Reset    Minimum  Effect alone
 rst_n    100 ns   Clears the core and both multiplexer legs at once. ``dmd_valid``
                   and ``chn_ready`` fall and the word offered is lost. After the
                   release every memory is cleared (512 cycles, weights included),
-                  the configuration is sent again and the links open on AIS,
-                  within 700 cycles. APB accesses during rst_n complete normally,
-                  and WEIGHT_DATA and DEBUG_ADDR writes complete with
-                  ``apb_pslverr`` high.
+                  the configuration is sent again and the links open on AIS once
+                  both acknowledges equal AIS, at most 700 cycles after the later
+                  of the release and the acknowledges. If CTRL[0] asks for VDE,
+                  the core then changes plan as below and the links first open on
+                  VDE. APB accesses during rst_n complete normally, and
+                  WEIGHT_DATA and DEBUG_ADDR writes complete with
+                  ``apb_pslverr`` high. A WEIGHT_DATA write that reaches the
+                  core after the release waits until the weight clear has ended
+                  and is kept.
 presetn  100 ns   Holds ``apb_pready`` low, returns every register to its reset
                   value and clears IRQ_STATUS. A transfer in flight is lost. After
                   the release the reset configuration is sent to the core, and a
                   core on VDE changes plan to AIS. The first access in the cycle
-                  after the release completes normally.
+                  after the release completes normally after one wait state.
 =======  =======  ==================================================================
 
 Both together act as rst_n followed by the configuration transfer. In
@@ -377,15 +382,15 @@ descriptor held by ``dmd_ready`` low, one with the east link held, and a
 switch back requested while the previous switch settles. The table gives
 its figures (Mode-switch results).
 
-============  =============  ================  =====================  =========================
-Direction     Reopen edge    Beams resume      Shortest clk_core      Run
-                             (cycles)          phase (ns)
-============  =============  ================  =====================  =========================
-Either way    644            687 to 740        4.340                  mode switch of 80ac96c,
-Switch back   644            1,412 to 1,451    4.340                  RTL and final netlist of
-while settling                                                        run s9 (5224629)
-Limit         644            4,000             4.34                   specification
-============  =============  ================  =====================  =========================
+==========================  ===========  ==============  =================  ========================
+Direction                   Reopen edge  Beams resume    Shortest clk_core  Run
+                                         (cycles)        phase (ns)
+==========================  ===========  ==============  =================  ========================
+Either way                  644          687 to 740      4.340              mode switch of 80ac96c,
+Switch back while settling  644          1,412 to 1,451  4.340              RTL and final netlist of
+                                                                            run s9 (5224629)
+Limit                       644          4,000           4.34               specification
+==========================  ===========  ==============  =================  ========================
 
 The switch-back row counts from the first edge of the first switch's
 clock through the second switch. All 155,152 beam samples, 11,686 burst
@@ -461,15 +466,17 @@ The scan ports are scan_clk, scan_mode, scan_en, scan_in[15:0] and
 scan_out[15:0]. Shift runs with scan_mode and scan_en high, scan_clk at
 25 MHz, and rst_n and presetn held high, since in scan mode they act
 directly on every flop. Every flop except those of the clock multiplexer
-and the reset synchronizers is scanned. In release 1.5 the three
-registers of STATUS[6] are spare flip-flops joined by the metal patch,
-which are not scan flops either, so 21 functional flops stand outside the
-chains (18 in release 1.4), and the 155 unused spare flip-flops hold no
-function. The clock gates take their test
-enables from scan_en. The 21,810 scan flops (20,932 on the core tree, the nine memory port registers included, and
-878 on the APB tree) are stitched by placed location into 16 chains, core
-flops first. The chains pair the ports by position along the south edge,
-not by index, as the stitch report of the layout of run s9 lists them.
+and the reset synchronizers of the clock and reset unit is scanned, the
+two peer-reset synchronizers of the register unit included. In release 1.5
+the three registers of STATUS[6] are spare flip-flops joined by the metal
+patch, which are not scan flops either, so 21 functional flops stand
+outside the chains (18 in release 1.4), and the 155 unused spare
+flip-flops hold no function. The clock gates take their test enables from
+scan_en. The 21,810 scan flops (20,932 on the core tree, the nine memory
+port registers included, and 878 on the APB tree) are stitched by placed
+location into 16 chains, core flops first. The chains pair the ports by
+position along the south edge, not by index, as the stitch report of the
+layout of run s9 lists them.
 
 =====  ===========  ============  =====  =====  ===========  ============  =====
 Chain  Input        Output        Flops  Chain  Input        Output        Flops

@@ -21,8 +21,9 @@ rst_n drops it (sections 3 and 4 below).
 
 ``chn_ready`` is low:
 
-- while rst_n is low, and after it until the memories are cleared and the
-  configuration has arrived (at most 700 cycles);
+- while rst_n is low, and after it until the memories are cleared, the
+  configuration has arrived and both acknowledges equal AIS, at most 700
+  cycles after the later of the release and the acknowledges;
 - while the links are closed for a plan change;
 - while all 16 window slots hold snapshots whose beams are not finished,
   which is how back-pressure from the east link reaches the west link.
@@ -62,12 +63,26 @@ read 0 and change nothing.
 A write to a configuration register takes effect in the core within 200
 core cycles. Writes that arrive while a transfer to the core is in flight
 are merged: the core receives the latest value of every register, and
-never a mix of two writes to one register. Units sample their
-configuration at their own points (the burst detector per beam, the
-engine at the start of an update, the covariance unit at the start of
-each snapshot), so which beam or snapshot first sees a new value is free
-within the 200 cycles. A write of CTRL[0] starts a plan change once it
-reaches the core (section 3).
+never a mix of two writes to one register. A write of CTRL[0] starts a
+plan change once it reaches the core (section 3).
+
+Units take their configuration at their own points, listed below, so
+which beam, snapshot or update first sees a new value is free within the
+200 cycles.
+
+===============================================  ==========================================
+Point                                            Registers
+===============================================  ==========================================
+each beam, at its element 0, in each lane        BEAM_SHIFT
+each beam, in the burst detector                 CTRL[1], BURST_CTRL, BURST_FLOOR (the rise
+                                                 shift r one cycle before the other fields)
+each snapshot's start, in the covariance unit    COV_SHIFT
+every cycle, in the covariance unit              COV_COUNT
+each bank swap, in the engine                    CTRL[2], GRID_ORIGIN, GRID_PITCH,
+                                                 DETECT_LEVEL, MERGE_LIMIT, RESIDUAL_FLOOR,
+                                                 NEWTON_LIMIT
+the start of the burst state clear               NOISE_INIT
+===============================================  ==========================================
 
 2.3 Status against the core
 ---------------------------
@@ -80,12 +95,19 @@ come from one update.
 ------------------------------------
 
 A WEIGHT_DATA write holds ``apb_pready`` low until the word is in its
-weight memory, then increments WEIGHT_ADDR[4:0]. The engine's own writes
-and WEIGHT_DATA writes are carried out one after the other, in the order
-the engine receives them. A weight write, from either source, is never
-mixed into a beam: every beam of a pass uses the weights of a cell either
-all from before or all from after a write burst of that cell. Which
-snapshot first uses new weights is free.
+weight memory, then increments WEIGHT_ADDR[4:0]. The wait does not depend
+on when the channelizer sends its next beat or when the demodulators take
+words. The specification's section 6.4 gives its bound and the case that
+extends it, an engine update in progress.
+A write that reaches the core after rst_n ends waits until the weight
+clear has ended, and its word is kept. The engine's own writes and
+WEIGHT_DATA writes are carried out one after the other. A cell that the
+engine has ready when its weight writer is free goes ahead of a waiting
+WEIGHT_DATA write. A weight write, from either source, is never mixed into
+a beam: every beam of a pass uses the weights of a cell either all from
+before or all from after a write burst of that cell. Which snapshot first
+uses new weights is free. A beam formed from the weights of a cell before
+its element 31 was first written after rst_n opens no burst.
 
 2.5 Bank swap against engine reads
 ----------------------------------
@@ -188,9 +210,14 @@ rst_n alone, at any time:
 - clears the core at once. ``dmd_valid`` falls, and the word that was
   offered is lost. ``chn_ready`` falls.
 - after it ends, the memories are cleared and the configuration is sent
-  again, then the links open on AIS. An APB access during rst_n completes
-  normally; registers keep their values; STATUS[5] reads 1; WEIGHT_DATA
-  and DEBUG_ADDR writes complete with ``apb_pslverr`` high.
+  again, then the links open on AIS. If CTRL[0] asks for VDE, the core
+  then changes plan as in section 3 and the links first open on VDE. A
+  WEIGHT_DATA write that reaches the core before the weight clear has
+  ended waits for it and is kept (section 2.4).
+- leaves the registers as they are. An APB access during rst_n completes
+  normally and STATUS[5] reads 1. WEIGHT_DATA and DEBUG_ADDR writes
+  complete with ``apb_pslverr`` high and change no register, so
+  WEIGHT_ADDR does not step.
 - clears the update cut flag. STATUS[6] reads 0 from then on until a plan
   change ends an update (section 2.6).
 
@@ -206,12 +233,17 @@ presetn alone, at any time:
 
 Both together act as rst_n followed by the configuration transfer. The
 minimum length of each reset is 100 ns. The first APB access in the
-cycle after presetn ends completes normally.
+cycle after presetn ends completes normally after one wait state.
 
 5 Interrupt
 ===========
 
-``apb_irq`` is high while any bit of IRQ_STATUS is set whose bit in
-IRQ_ENABLE is set. IRQ_STATUS bits are set when the status copy shows an
-update done, a skipped snapshot, a finished plan change or a framing
-error, and are cleared by writing 1. STATUS[6] raises no interrupt.
+IRQ_STATUS bits are set when the status copy shows an update done, a
+skipped snapshot, a finished plan change or a framing error, and are
+cleared by writing 1. ``apb_irq`` is the OR of the IRQ_STATUS bits whose
+IRQ_ENABLE bit is set. It is registered and follows IRQ_STATUS and
+IRQ_ENABLE one pclk cycle later. STATUS[6] raises no interrupt.
+
+An event less than 200 core cycles before rst_n may set no IRQ_STATUS
+bit. An event that the first status copy after presetn ends already
+shows sets no IRQ_STATUS bit.

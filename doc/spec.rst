@@ -110,7 +110,8 @@ the same way.
 
 Every word carries its kind in [63:62]. The time stamp is the number of
 whole samples (snapshots) of that channel since the current plan
-started, modulo 2^20.
+started, before this one, modulo 2^20, so the first snapshot of each
+channel carries 0.
 
 =====  =====================  =================================================================
 Kind   Word                   Fields
@@ -128,11 +129,12 @@ Kind   Word                   Fields
 --------
 
 A beam sample of cell c is ``y = sum_e conj(w_c,e) * x_e`` over the 32
-elements of one snapshot, accumulated exactly in 40 bits for each of I
-and Q. ``conj(w) * x`` is ``(wi*xi + wq*xq) + j(wi*xq - wq*xi)``. The
-sample is then ``sat16((acc + 2^(s-1)) >>> s)`` for each part, with s the
-BEAM_SHIFT register (1 to 24), arithmetic shift, and saturation to
--32768 to 32767.
+elements of one snapshot, accumulated exactly in 40 bits for each of I and
+Q. ``conj(w) * x`` is ``(wi*xi + wq*xq) + j(wi*xq - wq*xi)``. The sample
+is then ``sat16((acc + 2^(s-1)) >>> s)`` for each part, with s the
+BEAM_SHIFT register (1 to 24), arithmetic shift, and saturation to -32768
+to 32767. Each lane takes s once per beam, at the beam's element 0, so
+every beam is rounded and shifted with one value of s.
 
 3.4 Weight word
 ---------------
@@ -146,13 +148,16 @@ every weight is 0.
 --------------------
 
 The covariance bank holds ``R_ij = sum_snapshots (x_i conj(x_j)) >>> k``
-for i < j and the diagonal powers ``|x_i|^2 >>> k``, with k the
-COV_SHIFT register (0 to 15). Each part of each product is formed exactly
-(33 bits), shifted right arithmetically by k, and added to its 32-bit
-word with saturation to -2^31 to 2^31 - 1. Word ``a(i, j) = i(63 - i)/2 +
-(j - i - 1)`` (0 to 495) holds the real part in the real memory and the
-imaginary part in the imaginary memory. Word ``496 + m`` holds
-``|x_2m|^2`` in the real memory and ``|x_2m+1|^2`` in the imaginary one.
+for i < j and the diagonal powers ``|x_i|^2 >>> k``, with k the COV_SHIFT
+register (0 to 15) as the covariance unit takes it in the cycle after the
+snapshot's first beat is captured. Every product of one snapshot is
+shifted by that one k. Each part of each product is formed exactly (33
+bits), shifted right arithmetically by k, and added to its 32-bit word
+with saturation to -2^31 to 2^31 - 1. Word
+``a(i, j) = i(63 - i)/2 + (j - i - 1)`` (0 to 495) holds the real part in
+the real memory and the imaginary part in the imaginary memory. Word
+``496 + m`` holds ``|x_2m|^2`` in the real memory and ``|x_2m+1|^2`` in
+the imaginary one.
 
 A bank of N snapshots at full scale cannot saturate when k is at least
 ``ceil(log2 N) + 1``, since one product part is at most 2^31. The bank
@@ -181,10 +186,12 @@ Bits     Field
 
 The APB3 slave decodes ``apb_paddr[11:2]``; byte lanes are not used.
 ``apb_pready`` is high except during a WEIGHT_DATA or DEBUG_ADDR write,
-which waits for the core (section 8.3), and while presetn is low.
-An access to an address not listed, or a write to a read-only register,
-completes with ``apb_pslverr`` high, reads 0 and changes nothing. Fields
-not listed read 0.
+which waits for the core (section 8.3), while presetn is low, and while
+the APB reset synchronizer still holds the domain after presetn rises. An
+access whose setup phase falls in the first pclk cycle after presetn ends
+takes one wait state and completes with correct data. An access to an
+address not listed, or a write to a read-only register, completes with
+``apb_pslverr`` high, reads 0 and changes nothing. Unlisted fields read 0.
 
 ======  ===============  ====  ===========  ==================================================
 Offset  Register         Type  Reset        Fields
@@ -211,7 +218,8 @@ Offset  Register         Type  Reset        Fields
 0x048   BURST_FLOOR      RW    0x0000_0004  [9:0] minimum sample energy to open
 0x04C   NOISE_INIT       RW    0x0008_0008  [9:0] AIS, [25:16] VDE initial noise energy
 0x060   WEIGHT_ADDR      RW    0x0000_0000  [4:0] element, [12:5] cell
-0x064   WEIGHT_DATA      WO    .            write: weight word to WEIGHT_ADDR, then element + 1
+0x064   WEIGHT_DATA      WO    .            write: weight word to WEIGHT_ADDR, then element + 1,
+                                            read: 0, without ``apb_pslverr``
 0x068   DEBUG_ADDR       RW    0x0000_0000  write: read word [8:0] of the frozen bank
 0x06C   DEBUG_DATA_RE    RO    0x0000_0000  real memory word of the last debug read
 0x070   DEBUG_DATA_IM    RO    0x0000_0000  imaginary memory word of the last debug read
@@ -224,12 +232,14 @@ Offset  Register         Type  Reset        Fields
 0x0A4   SKIPS            RO    0x0000_0000  [15:0] snapshots the covariance unit skipped
 0x0A8   UPDATES          RO    0x0000_0000  [15:0] engine updates completed
 0x0AC   FRAME_ERRORS     RO    0x0000_0000  [15:0] framing errors
-0x0B0   DESCRIPTORS      RO    0x0000_0000  [31:0] burst descriptors sent
+0x0B0   DESCRIPTORS      RO    0x0000_0000  [31:0] burst descriptors issued by the detector,
+                                            those that a plan change drops before they
+                                            are offered included
 ======  ===============  ====  ===========  ==================================================
 
 The reset grid spans the visible range in 16 columns and LANES rows: dv is
 65536 / LANES rounded, and v0 is dv / 2 - 1 (the values shown are for
-LANES = 3).
+LANES = 3). CLUSTER_k with k at or above CLUSTER_COUNT reads 0.
 
 Every RW register and its core copy agree within 200 core cycles after a
 write, and again after either reset ends (section 9). The RO words are
@@ -262,17 +272,28 @@ Each snapshot is beamformed in 16 passes of 32 cycles. In pass p, lane L
 forms the beam of cell ``L x 16 + p``, reading its weights at
 ``p x 32 + e`` while element e is broadcast. A snapshot whose first beat
 arrives while the sequencer is idle has its pass 0 fed from the ingress
-register, at the rate of the beats; passes 1 to 15 read the window. Any
-other snapshot is beamformed from the window once it is complete.
-Snapshots are beamformed in arrival order. A snapshot cut by a framing
-error after its bypass pass 0 has started still completes that
-one pass, with zero samples for the missing elements, and its beams are
-treated as any others; they carry the time stamp that the channel's next
-snapshot takes. Its other passes are dropped. Time stamps count complete
-snapshots only. The sequencer starts a pass
-only when the egress FIFO has room for LANES samples and LANES
-descriptors, so back-pressure from ``dmd_ready`` reaches ``chn_ready``
-and nothing is dropped.
+register, at the rate of the beats, also when that beat cuts an
+incomplete snapshot. Passes 1 to 15 read the window. The sequencer is
+idle when no pass runs or waits, no weight write waits for its grant or
+holds the passes (section 6.4) and the egress FIFO has room for a pass.
+Any other snapshot is beamformed from the window once it is complete.
+Snapshots are
+beamformed in arrival order. The sequencer starts a pass only when the
+egress FIFO has room for LANES samples and LANES descriptors, so
+back-pressure from ``dmd_ready`` reaches ``chn_ready`` and nothing is
+dropped.
+
+A snapshot cut by a framing error after its bypass pass 0 has started
+still completes that one pass, with zero samples for the missing
+elements, and its beams are treated as any others; they carry the time
+stamp that the channel's next snapshot takes. Its other passes are
+dropped. Time stamps count complete snapshots only.
+
+A bypass pass 0 that waits for a beat while a weight write is requested
+gives way to the write (section 6.4). That pass is then formed again from
+the window once its snapshot is complete, or, if a framing error cuts the
+snapshot first, completed with zero samples from the element at which it
+stopped.
 
 The beams of a pass leave the lanes together and reach the burst
 detector in lane order, so beams are taken per channel in the order
@@ -344,11 +365,12 @@ precedes every word of the new one.
 ----------------
 
 The covariance unit captures each snapshot into one of two 32-word
-register files and forms its 496 cross products and 32 powers, one
-memory word per cycle, in address order, once the snapshot is complete.
-A snapshot that arrives while both register files are busy is skipped
-and counted in SKIPS. At the snapshot spacing of either plan this never
-happens, whatever the gaps between beats.
+register files and forms its 496 cross products and 32 powers, one memory
+word per cycle, in address order, once the snapshot is complete. A
+snapshot that arrives while both register files are busy is skipped and
+counted in SKIPS at its first beat, also when a framing error later cuts
+it. At the snapshot spacing of either plan this never happens, whatever
+the gaps between beats.
 
 6.2 Banks
 ---------
@@ -360,15 +382,21 @@ accumulated (and not counted as skips) until the banks swap. The banks
 swap when the accumulating bank is full and the engine does not hold the
 frozen bank. The first snapshot of a bank writes its products without
 reading, which clears it. A swap starts an engine update when CTRL[2] is
-set; the engine holds the frozen bank until that update ends. With
-CTRL[2] clear the engine never holds a bank. A debug read of a word while
-the banks are being cleared after a reset or plan change returns an
-undefined value.
+set; the engine holds the frozen bank until that update ends. With CTRL[2]
+clear the engine never holds a bank. A COV_COUNT below the number of
+snapshots that the accumulating bank holds makes it full at once, and it
+swaps with what it holds. STATUS[4] reads 0 after rst_n, and a plan change
+leaves it as it is. A debug read of a word while the banks are being
+cleared after a reset or plan change returns an undefined value.
 
 6.3 Engine
 ----------
 
-An update reads the frozen bank and proceeds in four steps.
+An update reads the frozen bank and proceeds in four steps. It takes
+GRID_ORIGIN, GRID_PITCH, DETECT_LEVEL, MERGE_LIMIT, RESIDUAL_FLOOR and
+NEWTON_LIMIT at the bank swap that starts it and computes the directions
+and every cell with those values. A value written later acts from the next
+update.
 
 1. Grid search: P(u, v) = a^H R a at the center of every cell, with
    ``a_e = exp(j pi (col(e) u + row(e) v))``. Cell c has its center at
@@ -393,11 +421,12 @@ An update reads the frozen bank and proceeds in four steps.
    weights.
 
 The directions, their count and UPDATES are published when the update
-ends, and IRQ_STATUS[0] is set. An update takes at most 250,000 cycles.
-Directions are accurate to 1/64 of the grid pitch for one source at
-20 dB signal-to-noise ratio over 64 snapshots, the null toward a
-cluster outside a cell is at least 30 dB below the beam's center gain, and
-the gain at a cell center is within 0.5 dB of unity.
+ends, and IRQ_STATUS[0] is set. An update takes at most 250,000 cycles
+(sections 6.3.11 and 6.4).
+Directions are accurate to 1/64 of the grid pitch for one source at 20 dB
+signal-to-noise ratio over 64 snapshots, the null toward a cluster outside
+a cell is at least 30 dB below the beam's center gain, and the gain at a
+cell center is within 0.5 dB of unity.
 
 A plan change ends an update in progress (section 8.2). Nothing of it
 is published: UPDATES, the directions, their count and IRQ_STATUS[0]
@@ -431,12 +460,35 @@ show reliably whether the change fell inside an update.
 -----------------
 
 The engine writes the 32 weights of a cell in 32 consecutive cycles, and
-starts only at the start of a window in which the lanes do not read that
-cell (the pass two passes after the cell's own, or an idle sequencer
-held for the window). A weight write therefore never mixes into a beam.
-A WEIGHT_DATA write is carried out the same way, one word at a time.
+a WEIGHT_DATA write one word, once the beam sequencer grants the request.
+The sequencer grants it at the start of the pass two passes after the
+cell's own, or in any cycle in which no pass reads weights, whether the
+sequencer is idle or between two passes of a snapshot. A bypass pass 0
+that waits for a beat gives way to a request in the same way (section
+5.2). After a grant outside a pass start, passes and predicted reads wait
+36 cycles, until the writes have left the spine. A weight write therefore
+never mixes into a beam. After rst_n no write is granted until the weight
+clear that follows it has ended.
+
+Apart from the weight clear, a request is granted within 561 cycles of
+reaching the sequencer, however the channelizer spaces its beats and
+however long the demodulators hold ``dmd_ready`` low. The bound is the
+rest of the 36-cycle wait after a grant to a one-word write (34 cycles),
+15 passes (480), the settling of the cell's own pass (19), and two cycles
+at each of the 14 other pass boundaries, where the egress room may return
+just in time to start the next pass ahead of a grant (28). No bypass pass
+0 starts while a request waits, so a snapshot cut by a framing error
+shortens the wait rather than adding to it.
+
+During an engine update a WEIGHT_DATA write is sent to the sequencer only
+when no cell is ready to be written, so it can wait until the update has
+written its last cell.
+
 A cell's weights are valid once its element 31 has been written since
-the last rst_n.
+the last rst_n. A write to a cell is granted only once the burst detector
+has read the cell's valid flag for every beam formed from the cell's
+earlier weights, so a beam formed without element 31 never opens a
+burst.
 
 7 Memories
 ==========
@@ -474,8 +526,10 @@ clk_vde. Each leg passes a latching clock gate, and one AND-OR cell
 gate enables are held low while scan_mode is high, so in scan mode
 scan_clk alone reaches the core, and in the functional modes scan_clk is
 blocked at the merge. The APB domain has its own scan multiplexer. In scan
-mode scan_clk clocks every scanned flip-flop. The multiplexer and
-reset-synchronizer flip-flops are not scanned.
+mode scan_clk clocks every scanned flip-flop. The flip-flops of the clock
+and reset unit (the multiplexer and the two reset synchronizers) are not
+scanned. The two peer-reset synchronizers of the register unit are scan
+flops, and scan mode bypasses their outputs.
 
 scan_mode is a static test setting. It may change only while the tester
 holds scan_clk low. When it rises, each leg stops in its own low phase,
@@ -497,11 +551,14 @@ A write of CTRL[0] that differs from the active plan, or presetn alone
    stops in its low phase before the new one starts, so the switch makes
    no pulse shorter than 4.34 ns.
 5. Once the active plan is seen, the core drops the partial snapshot and
-   every snapshot and word in flight, clears the window, initializes
-   every burst state to NOISE_INIT of the new plan (noise) and zero
-   (other fields), restarts the time stamps and accumulation (both banks
-   start empty; an engine update in progress ends as section 6.3
-   describes), and sends one plan-change descriptor.
+   every snapshot and word in flight, clears the window, initializes every
+   burst state to NOISE_INIT of the new plan as it stands at the start of
+   the clear (noise) and zero (other fields), restarts the time stamps and
+   accumulation (both banks start empty; an engine update in progress ends
+   as section 6.3 describes), and sends one plan-change descriptor. A
+   snapshot whose products are still being formed is dropped with the
+   rest, so the bank that it would fill does not swap and no update
+   starts.
 6. The links reopen 640 cycles after the cycle in which the control unit
    sees the new clock. With the edges of the new clock numbered from 0,
    its leg enable passes the control unit's two-stage synchronizer on
@@ -704,17 +761,20 @@ bypassed and the resets act directly. clk_vde may stop in its low phase
 while rst_n is low; the reset turns the VDE leg off without it, and the
 core restarts on clk_ais.
 
-rst_n clears every counter. The burst states take NOISE_INIT as it is
-at the clear; a later NOISE_INIT write acts at the next plan change or
-rst_n. A WEIGHT_DATA write that completes without an error is never
-lost, also during the memory clear.
+rst_n clears every counter. Every burst state of one clear takes
+NOISE_INIT as it stands at the start of the clear, and a later NOISE_INIT
+write acts at the next plan change or rst_n. A WEIGHT_DATA write that
+completes without an error is never lost. One that reaches the core after
+rst_n ends waits until the weight clear has ended, and its word is in the
+memory after the clear.
 
-After rst_n ends, ``chn_ready`` stays low until the memories are cleared
-and the configuration has arrived, and at most 700 cycles. A handshake
+After rst_n ends, ``chn_ready`` stays low until the memories are cleared,
+the configuration has arrived and both acknowledges equal AIS, at most 700
+cycles after the later of the release and the acknowledges. A handshake
 between the domains returns to idle when either side is reset, and every
-configuration and status word is sent again when either reset ends. An
-APB transfer during rst_n completes normally; a WEIGHT_DATA or
-DEBUG_ADDR write then completes with ``apb_pslverr`` high.
+configuration and status word is sent again when either reset ends. An APB
+transfer during rst_n completes normally; a WEIGHT_DATA or DEBUG_ADDR
+write then completes with ``apb_pslverr`` high.
 
 10 Floorplan and clocking
 =========================
@@ -903,20 +963,20 @@ After routing, the ECO stage takes each tap's latency less what its delay
 cells add (a delay cell at the far end of a long wire counts with what its
 removal would save, since the tap buffer then takes the slow edge) and
 makes the cells smaller or takes them out, from the root down, until the
-latest tap is the latest one that needs no delay. It does so in three
-rounds, each routed and extracted again, and pads only a tap more than
-0.25 ns early. From the second round on it also cuts the delay ahead of
-the APB tree until the APB registers see scan_clk in shift mode no later
-than the core registers, since the port budgets count from the core's
-mean arrival there, and it gives the largest buffer to a driver whose
-wire the router took far round its pins. A clock net whose loads still
-see an edge over 0.45 ns gets a clkbuf_16 repeater in the ECO stage,
-routed on the clock layers like the tree. Before its first round the ECO
-stage also gives each leaf of the trees a clkbuf_8 in place of the tree
-builder's clkbuf_16 where the leaf's registers then see at most 0.19 ns
-at ss (0.13 ns at typical); a clkbuf_16 takes about six times the
-internal power of a clkbuf_8, and the repeated trunk's wire costs power
-that the leaves give back.
+latest tap is the latest one that needs no delay. It does so in four
+rounds, each routed and extracted again, and pads only a tap at least
+0.45 ns earlier than the latest, to 0.25 ns below the latest. From the
+second round on it also cuts the delay ahead of the APB tree until the APB
+registers see scan_clk in shift mode no later than the core registers,
+since the port budgets count from the core's mean arrival there, and it
+gives the largest buffer to a driver whose wire the router took far round
+its pins. A clock net whose loads still see an edge over 0.45 ns gets a
+clkbuf_16 repeater in the ECO stage, routed on the clock layers like the
+tree. Before its first round the ECO stage also gives each leaf of the
+trees a clkbuf_8 in place of the tree builder's clkbuf_16 where the leaf's
+registers then see at most 0.19 ns at ss (0.13 ns at typical); a clkbuf_16
+takes about six times the internal power of a clkbuf_8, and the repeated
+trunk's wire costs power that the leaves give back.
 
 10.2.3 Budget
 ~~~~~~~~~~~~~
@@ -969,15 +1029,17 @@ memory has no via on met5 or any via on met3.
 10.4 Scan
 ---------
 
-Every flop outside the clock multiplexer, the reset synchronizers and the
-spare cells (section 10.6) is a scan flop. After global placement the flops are stitched by location into
-16 chains of 1,362 or 1,363 flops, core flops first, and the chains are
-assigned to scan_in and scan_out by position along the south edge. No
-chain ends on the first stage of a synchronizer. Each chain head sits
-behind a port buffer and a delay cell, which hold the first bit against
-the scan clock's insertion delay in shift mode. The stitch report lists
-every chain in shift order, and the scan shift simulation of the final
-netlist checks each chain against it.
+Every flop outside the clock and reset unit (the clock multiplexer and its
+two reset synchronizers) and the spare cells (section 10.6) is a scan
+flop, the two peer-reset synchronizers of the register unit included.
+After global placement the flops are stitched by location into 16 chains
+of 1,362 or 1,363 flops, core flops first, and the chains are assigned to
+scan_in and scan_out by position along the south edge. No chain ends on
+the first stage of a synchronizer. Each chain head sits behind a port
+buffer and a delay cell, which hold the first bit against the scan clock's
+insertion delay in shift mode. The stitch report lists every chain in
+shift order, and the scan shift simulation of the final netlist checks
+each chain against it.
 
 10.5 Reset distribution
 -----------------------
@@ -1055,8 +1117,8 @@ stand in no scan chain.
 
 A snapshot needs 16 passes of 32 cycles, 512 cycles, against 640 cycles
 between snapshots in VDE and 750 in AIS. The 128 or 238 cycles left over
-absorb the pass held off for a weight write (34 cycles at most per cell
-written) and the gaps at the snapshot boundary.
+absorb the passes held off for weight writes (36 cycles at most for each
+grant outside a pass start) and the gaps at the snapshot boundary.
 
 The first beam sample of a snapshot whose first beat is accepted in cycle
 0 leaves as follows, with beats back to back.
