@@ -73,14 +73,22 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 eco: $(ECO_DB)
 
 # ---------------------------------------------------------------- final layout
-FINAL_INPUTS = $(ECO_DB) flow/common.tcl flow/settings.tcl flow/finish.tcl
+FINAL_INPUTS = $(ECO_DB) flow/common.tcl flow/settings.tcl flow/finish.tcl scripts/metal_holes.py
 
 $(BUILD)/final/inputs.sha256: FORCE $$(ECO_DB)
 	$(call write_stamp,$(FINAL_INPUTS))
 
+# Holes in the routed metal below the kit's minimum area, with their nets
+HOLES_FILE = $(BUILD)/final/metal_holes.txt
+
 $(FINAL_DB): export STAGE_DIR = $(BUILD)/final
 $(FINAL_DB): export INPUT_DB = $(ECO_DB)
+$(FINAL_DB): export HOLES_FILE = $(abspath $(BUILD)/final/metal_holes.txt)
 $(FINAL_DB): $(BUILD)/final/inputs.sha256
+	$(GDS_PYTHON) scripts/metal_holes.py --def $(BUILD)/eco/$(DESIGN).def \
+	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) --out $(HOLES_FILE) > $(BUILD)/final/metal_holes.log 2>&1 \
+	  || { cat $(BUILD)/final/metal_holes.log; exit 1; }
+	@grep '^metal_holes: ' $(BUILD)/final/metal_holes.log | tail -n 1
 	$(call layout,flow/finish.tcl,$(BUILD)/final/finish.log)
 
 final: $(FINAL_DB)

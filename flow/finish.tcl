@@ -61,6 +61,36 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 global_connect
 check_placement -verbose -report_file_name [stage_file check_placement.rpt]
 
+# ---------------------------------------------------------------- metal holes
+# The router does not check hole area, and a wire that loops back through
+# a via and a patch can enclose a hole below the kit's minimum. Each such
+# hole, found in the ECO stage's DEF, is filled with a patch of its net.
+set dbu [$block getDbUnitsPerMicron]
+set holes [open $::env(HOLES_FILE) r]
+set filled 0
+foreach line [split [string trim [read $holes]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line layer_name net_name x1 y1 x2 y2
+  set net [$block findNet $net_name]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$net eq "NULL" || $layer eq "NULL" || [$net getWire] eq "NULL"} {
+    error "finish: no routed net $net_name or layer $layer_name for the hole at $x1 $y1"
+  }
+  set x [expr {round($x1 * $dbu)}]
+  set y [expr {round($y1 * $dbu)}]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $x $y
+  $encoder addRect 0 0 [expr {round($x2 * $dbu) - $x}] [expr {round($y2 * $dbu) - $y}]
+  $encoder end
+  incr filled
+}
+close $holes
+puts "finish: $filled metal holes filled"
+
 # ---------------------------------------------------------------- outputs
 # The DEF is written before any extraction, which would drop the router's
 # patches.
