@@ -925,3 +925,68 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.25
      - signoff11.rst, metal1.rst
+   * - l0
+     - 50984f2, RTL of 1.5, with the flow of b274041
+     - 3
+     - trial of the flow on this machine from the RTL: one overflowing gcell edge at global route in two placements, none when routed without timing weights
+     - 97,664
+     - not reached
+     - not read
+     - not read
+     - not read
+     - 1 edge
+     - not run
+     - not recorded
+     - signoff12.rst
+   * - l1
+     - 373a496
+     - 3
+     - mended RTL routed without timing weights: setup -0.501 ns after two repairs at global route, so the route stage stopped
+     - 97,743
+     - not reached
+     - -0.501 (global route)
+     - not read
+     - +0.350 (ss)
+     - 0
+     - not run
+     - not recorded
+     - signoff12.rst
+   * - l2
+     - 7fac045
+     - 3
+     - timing weights kept: 0 router violations; partial sign-off k20 failed electrical on 103 scan-enable pins (2.373 ns) and showed SRAM data inputs up to 1.224 ns
+     - 97,743
+     - final layout
+     - +0.275 (k20)
+     - 0
+     - +0.109 (k20)
+     - 0
+     - 0 (router)
+     - not recorded
+     - signoff12.rst
+   * - l3
+     - 668f78d
+     - 3
+     - scan-enable nets repaired in the ECO stage, every SRAM input held to 0.5 ns, no bypass while a weight request waits: partial sign-off k21 passed electrical, slack, clocks and sdc
+     - 98,402
+     - final layout
+     - +0.218 / +0.712 (k21)
+     - 0
+     - +0.112 (k21)
+     - 0
+     - 0 (router)
+     - 1.25
+     - signoff12.rst
+   * - s16
+     - 7a71bc5, working tree
+     - 3
+     - whole sign-off of the l3 layout: SIGNOFF FAIL with 28 groups passed, drc failed on one m3.7 hole (0.0945 um2), which the final stage now fills (b9d0cda); own checks on the filled layout in signoff12.rst
+     - 98,393
+     - 111,992 (sign-off)
+     - +0.218 / +0.712
+     - 0
+     - +0.112 (ff)
+     - 0
+     - 1 (deck, m3.7), 0 (router)
+     - 1.25
+     - signoff12.rst
