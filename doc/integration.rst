@@ -11,11 +11,11 @@ Illampu-BF is delivered to chip integration as one hard macro,
 450 x 450 um belongs to the clock synthesizer, which drives clk_ais and
 clk_vde into the block on that corner's east face. The other pins stand on
 the die edges that face the partners, and the grid is fed at its strap ends
-on the edges. The block is delivered as release 1.5, a metal-only patch
-of the layout of release 1.4 that adds STATUS[6] (section 8). Its signing
-run is s14 on commit d73c77a (section 10). Release 1.2 gates the clock of
-every memory port, and its power on the sustained workload is 141.4 mW
-(section 6); release 1.5 reads 144.7 mW in run s14.
+on the edges. The block is delivered as release 1.6, whose base layers
+are laid out from its own RTL, with STATUS[6] (section 8). Its first whole
+sign-off run is s16 on commit 7a71bc5 (section 10). Release 1.2 gates the
+clock of every memory port, and its power on the sustained workload is
+141.4 mW (section 6); release 1.6 reads 145.3 mW in run s16.
 Each figure below names the run and the commit that made it.
 
 1 Hand-off views
@@ -407,8 +407,8 @@ write of the same plan during the change.
 
 The registers are those of the specification, section 4, and their
 behaviour against traffic is given in port and register behaviour,
-section 2. Release 1.5 adds STATUS[6] and keeps every other field and
-register of release 1.4.
+section 2. STATUS[6] came with release 1.5; every other field and
+register is that of release 1.4.
 
 8.1 Update cut
 --------------
@@ -441,12 +441,9 @@ later.
 8.2 Release identification
 --------------------------
 
-ID reads 0x1BF0_0103 in releases 1.4 and 1.5, with 0x1BF001 in [31:8]
+ID reads 0x1BF0_0103 in releases 1.4 to 1.6, with 0x1BF001 in [31:8]
 and LANES in [7:0]. It has no revision field, so software cannot tell
-release 1.5 from release 1.4 by reading it. Release 1.5 is a metal-only
-change of the layout of release 1.4. The value of ID comes from constants
-in the read logic, which stand in the cells of the base layers, and
-release 1.5 keeps it as it was. Every bit of ID is already assigned.
+the releases apart by reading it. Every bit of ID is already assigned.
 
 A later release that changes the base layers can add a revision field
 and leave ID as it is, so that software that compares ID whole still
@@ -467,14 +464,11 @@ scan_out[15:0]. Shift runs with scan_mode and scan_en high, scan_clk at
 25 MHz, and rst_n and presetn held high, since in scan mode they act
 directly on every flop. Every flop except those of the clock multiplexer
 and the reset synchronizers of the clock and reset unit is scanned, the
-two peer-reset synchronizers of the register unit included. In release 1.5
-the three registers of STATUS[6] are spare flip-flops joined by the metal
-patch, which are not scan flops either, so 21 functional flops stand
-outside the chains (18 in release 1.4), and the 155 unused spare
-flip-flops hold no function. The clock gates take their test enables from
-scan_en. The 21,810 scan flops (20,932 on the core tree, the nine memory
-port registers included, and 878 on the APB tree) are stitched by placed
-location into 16 chains, core flops first. The chains pair the ports by
+two peer-reset synchronizers of the register unit included, so 18
+functional flops stand outside the chains, and the 158 spare flip-flops
+hold no function. The clock gates take their test enables from scan_en.
+The 21,877 scan flops of release 1.6 are stitched by placed location into
+16 chains of 1,367 or 1,368 flops, core flops first. The chains pair the ports by
 position along the south edge, not by index, as the stitch report of the
 layout of run s9 lists them.
 
@@ -511,12 +505,13 @@ clock-gate test enables is not checked either.
 10 Open items
 =============
 
-Whole sign-off run s14 on commit d73c77a (release 1.5) is the signing
-run of the patched layout; its verdict and figures stand in the README
-and in its run record. Two rows stand in the pending list: the clock
-plan's insertion target of 4.25 ns, missed by 19 ps in ais at ss since
-release 1.4, and the update cut bench, which sign-off's bench and gate
-simulation checks do not run, so the project's own targets run it.
+Whole sign-off run s17 from a clean checkout is the signing run of
+release 1.6; its verdict and figures stand in the README and in its run
+record. Two rows stand in the pending list: the clock plan's insertion
+target of 4.25 ns, missed in ais at ss (4.411 ns in run s16), and the
+update cut, weight grant and configuration sampling benches, which
+sign-off's bench and gate simulation checks do not run, so the project's
+own targets run them.
 Whole sign-off run s9 on commit 5224629 (release 1.2) gave SIGNOFF PASS
 with the power goal of 166 mW met. Release
 1.1 (commit 67d4c12, run s8) stays buildable from its commit. The two

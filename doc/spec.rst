@@ -1033,7 +1033,7 @@ Every flop outside the clock and reset unit (the clock multiplexer and its
 two reset synchronizers) and the spare cells (section 10.6) is a scan
 flop, the two peer-reset synchronizers of the register unit included.
 After global placement the flops are stitched by location into 16 chains
-of 1,362 or 1,363 flops, core flops first, and the chains are assigned to
+of 1,367 or 1,368 flops, core flops first, and the chains are assigned to
 scan_in and scan_out by position along the south edge. No chain ends on
 the first stage of a synchronizer. Each chain head sits behind a port
 buffer and a delay cell, which hold the first bit against the scan clock's
@@ -1102,12 +1102,11 @@ is a scan flop or none is found, and every stage keeps them to the final
 netlist, where equivalence, LVS and the sign-off checks see them as cells
 without a load.
 
-Release 1.5 uses 15 of the 1,343 spare cells and the high output of one
-tie cell (clusters 26, 29 and 32) for STATUS[6], as a change of the
-metal layers alone. The cells it uses, and the nets they join, are listed
-in the patch file of the flow, whose comments name each part of the new
-logic. Three spare flip-flops then hold functional registers, and they
-stand in no scan chain.
+Release 1.5 used 15 of the 1,343 spare cells and the high output of one
+tie cell (clusters 26, 29 and 32) for STATUS[6], as a change of the metal
+layers alone. Release 1.6 lays the base layers out again with STATUS[6]
+in the RTL, so its registers are scan flops and every spare cell is
+unused.
 
 11 Sizes and margins
 ====================
