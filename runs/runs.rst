@@ -990,3 +990,16 @@ overflow and DRC are given once a stage measures them.
      - 1 (deck, m3.7), 0 (router)
      - 1.25
      - signoff12.rst
+   * - s17
+     - 3774418
+     - 3
+     - whole sign-off of release 1.6 from a clean checkout of its release commit: final DEF equal to s16's after the hole fill, SIGNOFF PASS with 29 groups passed (drc included) at 145.3 mW; every project check passed (make exit 0, 151 minutes); release 1.6, signed off
+     - 98,393
+     - 111,992 (sign-off)
+     - +0.218 / +0.712
+     - 0
+     - +0.112 (ff)
+     - 0
+     - 0 (deck), 0 (router)
+     - 1.25
+     - signoff12.rst

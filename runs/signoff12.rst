@@ -97,11 +97,109 @@ passed:
   PASS, every port group within 15 ps, and its fault cases) and their
   read-back with its fault cases.
 
-The path comparison, the runs on the final netlist and the SRAM slew
-table were still running and are recorded with run s17.
+The rest passed after the release commit was made:
+
+- the path comparison of the hand-off constraints and parasitics with
+  sign-off, within 5.5 ps in every mode at ss and ff;
+- the mode-switch test on the final netlist (16 of 16 seeds, the figures
+  of the RTL run), the four-state reset on the final netlist, and the
+  three extra benches on the synthesized and final netlists;
+- the SRAM slew table, below, read with s16's parasitics, which were
+  extracted before the fill, on the filled DEF.
+
+make ended with exit 1, for the sign-off command's verdict alone.
+
+The table gives the worst input slew of each memory bus at ss, the same
+in ais, vde and shift, against the 0.5 ns that every input is held to.
+The mask pins are tied.
+
+======  ==========  =============  ==================================================
+Bus     Worst (ns)  Over 0.5 ns    At
+======  ==========  =============  ==================================================
+addr0   0.3733      0              u_covariance.g_bank[0].u_imaginary.u_macro/addr0[8]
+addr1   0.3635      0              u_covariance.g_bank[0].u_real.u_macro/addr1[4]
+din0    0.4076      0              u_covariance.g_bank[0].u_real.u_macro/din0[0]
+csb0    0.3673      0              u_covariance.g_bank[1].u_imaginary.u_macro/csb0
+web0    0.3673      0              u_covariance.g_bank[1].u_imaginary.u_macro/web0
+csb1    0.2670      0              u_covariance.g_bank[1].u_real.u_macro/csb1
+clk0    0.1626      0              u_covariance.g_bank[1].u_imaginary.u_macro/clk0
+clk1    0.1225      0              u_covariance.g_bank[0].u_imaginary.u_macro/clk1
+wmask0  0.0009      0              u_covariance.g_bank[0].u_imaginary.u_macro/wmask0[2]
+======  ==========  =============  ==================================================
+
+On the layout of l2, before every input was held, the same reading gave
+0.366 ns at the address pins, 1.224 ns at din0 (193 pins over 0.5 ns)
+and 1.072 ns at csb0 and web0.
 
 3 Run s17
 =========
 
 Run s17 is ``make signoff THREADS=8 CI_JOBS=10`` in a fresh clone of the
-release commit of 1.6 with an empty build folder.
+release commit of 1.6 (3774418) with an empty build folder. It built
+every stage from the RTL, filled the one met3 hole in the final stage,
+and wrote a final DEF equal to that of s16 after the fill, byte for byte
+(SHA-256 9476adf16766...). The sign-off command gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, bench, coverage, crossings,
+         placement, grid, antenna, macros, power, parasitics, electrical,
+         slack, corners, gatesim, ir, constrained, clocks, sdc, exceptions,
+         routing, mutants, lvs, rtl, drc, goals
+   N/A   frozen, rebuilt, levels, faults, record
+   figures: synth_cells=98393 cell_area_um2=1.2494e+06 wire_length_um=6.1868e+06
+            power_mw=145.33 setup_slack_ns=0.21755 hold_slack_ns=0.11184
+   SIGNOFF PASS illampu_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds its figures. The table gives the main ones
+beside those of run s15, release 1.5.
+
+==================================  ==============================  ==============================
+Figure                              s15, release 1.5                s17, release 1.6
+==================================  ==============================  ==============================
+Power, workload at tt               144.70 mW                       145.33 mW
+Setup, ais / vde / shift at ss      +0.249 / +1.286 / +5.635 ns     +0.218 / +0.712 / +6.166 ns
+Setup, ais / vde / shift at ff      +2.772 / +3.227 / +7.698 ns     +2.549 / +3.004 / +7.732 ns
+Hold, every mode, ss / tt / ff      +0.446 / +0.196 / +0.101 ns     +0.418 / +0.190 / +0.112 ns
+clk_core insertion, ss, ais / vde   4.269 / 4.245 ns                4.411 / 4.384 ns
+clk_core skew, ss / tt / ff         0.419 / 0.293 / 0.222 ns        0.465 / 0.266 / 0.196 ns
+Synthesized cells                   97,655                          98,393
+Placed cells (sign-off's count)     110,996 in the final netlist    111,992
+Wire length                         6.087 m                         6.187 m
+Coverage, lines / branches          98.7 / 97.1 %                   98.4 / 96.9 %
+Mutants, general / control          100 / 95 %                      100 / 100 %
+IR drop, worst rail                 0.44 %                          0.43 %
+LVS, deck DRC, router markers       clean, clean, 0                 clean, clean, 0
+==================================  ==============================  ==============================
+
+The worst setup path runs from ``u_covariance.operand_b[20]`` to
+``u_covariance.u_product_im.total0[8]``. The rtl group rests 258 of
+66,327 compare points on random cycles; ``make equiv-final`` proves the
+final netlist equal to the RTL. Coverage and mutants count the three
+extra benches; the design's own bench alone reaches 98.2 % of lines,
+96.7 % of branches and 96.7 % of general mutants.
+
+The project's own checks ran after the command, and every one passed;
+make ended with exit 0 after 151 minutes. Their figures equal those of
+s16 on the filled layout (section 2): the floorplan and route checks with
+their fault cases, scan shift through all 16 chains and its fault run, the
+scan-enable trace, ``make equiv``, ``equiv-place`` and ``equiv-final``
+(EQUIVALENT, exit 0), the netlist-name fault cases, the mode-switch test
+on the RTL and the final netlist (16 of 16 seeds each, resume 687 to 740
+and 1,412 to 1,451 cycles, 155,195 samples and 11,697 descriptors equal
+to the model's), the four-state reset on both, the simulation fault
+cases, the update cut, weight grant and configuration sampling benches on
+the RTL, the synthesized and the final netlists and their runs on the
+earlier RTL, which failed as they must, the clock reports (insertion
+4.411 / 4.384 ns at ss, skew 0.465 / 0.266 / 0.196 ns), the hand-off
+views with their comparison (every port group within 15 ps) and
+read-back and their fault cases, the path comparison (within 5.5 ps in
+every mode at ss and ff) and the SRAM slew table, now with s17's own
+parasitics of the filled layout, which gave the figures of section 2.
+
+4 CI
+====
+
+``.ci/run`` in a fresh clone with an empty HOME passed 25 of 25 steps on
+commit 3774418 in 32 minutes, and on b9d0cda, which differs from it only
+in records and documents, in 26 minutes.

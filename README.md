@@ -30,16 +30,16 @@ configuration sampling bench (`tests/weight_grant/`,
 now. The base layers are laid out again from this RTL, and the metal-only
 patch of release 1.5 is no longer part of the build.
 
-Release 1.6 is this commit. Run s16, `make signoff` in the working tree
-of commit 7a71bc5, gave SIGNOFF FAIL with 28 groups passed: drc found
-one m3.7 marker, a met3 hole of 0.0945 um2 inside a loop that the
-router drew in the wire of one net. The final stage now fills such holes
-with a patch of the net (commit b9d0cda). Every project check of s16
-that had ended when this commit was made passed on the filled layout
-(`runs/signoff12.rst`, section 2). The signing run of release 1.6 is
-s17, a whole `make signoff` from a clean checkout of this commit with an
-empty build folder (`runs/signoff12.rst`, section 3). Releases 1.0 to
-1.5 are listed under Releases.
+The design is **signed off** as release 1.6 at commit 3774418, by whole
+sign-off run s17 (`runs/signoff12.rst`): `make signoff` from a clean
+checkout with an empty build folder gave SIGNOFF PASS with 29 groups
+passed, drc among them, at 145.3 mW, and every project check passed and make ended with exit 0 after 151 minutes: floorplan, route, scan shift, scan enable, equivalence of the synthesized, placed and final netlists, netlist names, mode switch (16 seeds) and four-state reset on the RTL and the final netlist, the update cut, weight grant and configuration sampling benches on the RTL, the earlier RTL and the synthesized and final netlists, clock reports, the hand-off views with their model comparison (within 15 ps) and read-back, the path comparison (within 5.5 ps) and the SRAM slew table. The first whole run
+of the mended RTL, s16 in the working tree of commit 7a71bc5, had failed
+drc on one m3.7 marker, a met3 hole of 0.0945 um2 inside a loop that the
+router drew in the wire of one net; the final stage now fills such holes
+with a patch of the net (commit b9d0cda), and s17's final DEF equals
+that of s16 after the fill byte for byte. Releases 1.0 to 1.5 are listed
+under Releases.
 
 ## Releases
 
@@ -55,7 +55,7 @@ from a checkout of its commit.
 | 1.3 | 5f36984 | s9 (design of 1.2) | signed off; hand-off SPEF and constraints time the block as sign-off does, every model compared, mode-switch test with bursts open, netlist readers refuse a name clash; views run v4 on the s9 layout |
 | 1.4 | b130039 | s11 | signed off; clock tree to a transition plan, reset trees, 1,343 spare cells; the 4.25 ns insertion target of the clock plan missed by 19 ps (pending). First build 1b1df06 (s10) not signed off: its models missed east_in hold by 49 to 56 ps |
 | 1.5 | e0e344f | s15 | signed off (first at d73c77a by s14, the same layout); STATUS[6] update cut as a metal-only patch of the 1.4 layout (15 spare cells, 33 nets on met1 to met3, frozen: 0 cells added, removed, moved or resized); pending: the 4.25 ns insertion plan (as 1.4) and the update cut bench outside sign-off's bench and gate simulation (tool) |
-| 1.6 | this commit | s17 | eight defects seen at the ports mended in the RTL (weight grant, bypass after a cut snapshot, valid bits against beams in flight, BEAM_SHIFT, engine parameters, COV_SHIFT, NOISE_INIT), every SRAM input held to 0.5 ns, base layers laid out again; run s16 on 7a71bc5 failed drc on one met3 hole, filled since; pending: the 4.25 ns insertion plan (4.411 ns) and the extra benches outside sign-off's bench and gate simulation (tool) |
+| 1.6 | 3774418 | s17 | signed off; eight defects seen at the ports mended in the RTL (weight grant, bypass after a cut snapshot, valid bits against beams in flight, BEAM_SHIFT, engine parameters, COV_SHIFT, NOISE_INIT), every SRAM input held to 0.5 ns, base layers laid out again; run s16 on 7a71bc5 failed drc on one met3 hole, filled since; pending: the 4.25 ns insertion plan (4.411 ns) and the extra benches outside sign-off's bench and gate simulation (tool) |
 
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
 940bc1c, signed off by s7, only in the scripts that write and check the
@@ -120,16 +120,16 @@ the final layout, with wires extracted as sign-off extracts them.
 | Hold, every mode, ss / tt / ff | >= 0 ns | +0.446 / +0.245 / +0.121 ns | +0.446 / +0.196 / +0.101 ns (shift at tt and ff: the new path from the held bit to the copy bit of STATUS[6]; +0.264 / +0.137 ns in 1.4) | +0.418 / +0.190 / +0.112 ns | met |
 | Sustained cycles per snapshot | <= 512 | 512 | 512 | 512 | met |
 | First beat to first beam sample | <= 44 cycles | 43 | 43 | 43 (also for a snapshot that cuts one formed from the window, weight grant bench) | met |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (16 seeds, final netlist of s10) | the same figures (16 seeds, final netlist of s14) | 756 (bench); 687 to 740, and 1,412 to 1,451 (mode-switch test, 16 seeds, RTL) | met |
-| Beams after resume equal the model's | every sample | every sample (16 seeds, final netlist of s10) | every sample (16 seeds, final netlist of s14) | 155,195 of 155,195, with 11,697 burst descriptors (16 seeds, RTL) | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns | 4.340 ns (16 seeds, RTL) | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (16 seeds, final netlist of s10) | the same figures (16 seeds, final netlist of s14) | 756 (bench); 687 to 740, and 1,412 to 1,451 (mode-switch test, 16 seeds, RTL and final netlist) | met |
+| Beams after resume equal the model's | every sample | every sample (16 seeds, final netlist of s10) | every sample (16 seeds, final netlist of s14) | 155,195 of 155,195, with 11,697 burst descriptors (16 seeds, RTL and final netlist) | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns | 4.340 ns (16 seeds, RTL and final netlist) | met |
 | clk_core skew, ss / tt / ff | <= 0.6 ns | 0.418 / 0.293 / 0.222 ns | 0.419 / 0.293 / 0.222 ns | 0.465 / 0.266 / 0.196 ns | met |
 | clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.269 ns (ais), 4.245 ns (vde); plan 4.25 ns missed by 19 ps in ais | 4.269 ns (ais), 4.245 ns (vde); plan missed by 19 ps in ais | 4.411 ns (ais), 4.384 ns (vde); plan 4.25 ns missed by 161 ps in ais | met (4.5 ns); plan missed, pending |
 | clk_core insertion, tt / ff | <= 4.5 ns | 2.367 / 1.586 ns | 2.368 / 1.586 ns | 2.428 / 1.620 ns | met |
 | Static IR drop per rail | <= 2 % | 0.44 % (worst rail) | 0.44 % (worst rail) | 0.43 % (worst rail) | met |
 | Power, sustained workload | <= 166 mW (1.2) | 144.7 mW (at most 145.6 mW, 3 % over 1.2) | 144.7 mW | 145.3 mW | met |
 | Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items | 28 of 28 items, every SRAM input held to 0.5 ns | met |
-| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean | 0, 1 marker (m3.7, a met3 hole of 0.0945 um2, filled since), clean | met after the fill (run s17) |
+| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean (s17; one m3.7 hole in s16, before the fill) | met |
 | Mutants, general / control | 85 % / 70 % | 100 % / 100 % | 100 % / 95 % | 100 % / 100 % | met |
 | Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | 98.7 % / 97.1 % | 98.4 % / 96.9 % | met |
 | Scan shift, 16 chains | every bit through | pass (21,810 flops, no spare flop in a chain) | pass (21,810 flops; the three registers of STATUS[6] and 18 of 1.4 outside the chains) | pass (21,877 scan flops; those of the clock multiplexer, the clock and reset unit's reset synchronizers and the spare cells plain) | met |
@@ -138,23 +138,21 @@ the final layout, with wires extracted as sign-off extracts them.
 | Starting utilization (open regions) | 55 % | floorplan check 0.549 | floorplan check 0.549 | floorplan check 0.546 | met |
 | Placed cells | about 90,000 | 110,996 in the final netlist, 1,343 of them spare cells | 110,996 in the final netlist; 1,327 of the 1,343 spare cells left unused | 111,992 (sign-off's count), 1,343 of them spare cells | 24 % over |
 | Timing models against the final netlist | within 20 ps | within 9 ps, every port group of every model (s11; east_in hold 49 / 56 ps at ss in s10) | within 9 ps, every port group of every model (s14) | within 15 ps, every port group of every model | met |
-| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | within 3.0 ps (v5, s11) | within 2.4 ps (s14) | in run s17 | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, frozen included) | SIGNOFF FAIL (28 passed; drc: one m3.7 hole, filled since) | met in run s17 |
+| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | within 3.0 ps (v5, s11) | within 2.4 ps (s14) | within 5.5 ps | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, frozen included) | SIGNOFF PASS (29 passed, s17); SIGNOFF FAIL in s16 (drc: one m3.7 hole, filled since) | met |
 | Metal-only patch against release 1.4 | no cell added, removed, moved or resized; via3 to met5 unchanged |  | 0 / 0 / 0 / 0 cells, 33 nets rerouted (frozen, s14); the 33 changed nets are the patch's (wiring check) | not applicable: the base layers are laid out again | not applicable |
 | STATUS[6] update cut bench | passes; fails on 1.4 |  | passes on RTL, synthesized and final netlists; fails on 1.4 at STATUS[6] | passes on RTL, synthesized and final netlists; fails on 1.4 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
-| SRAM input slew, every mode, ss | <= 0.5 ns | not checked (1.5 ns) | not checked (1.5 ns) | every input held to 0.5 ns by sign-off's electrical group (28 of 28 items); worst slew by bus in run s17 | met |
+| SRAM input slew, every mode, ss | <= 0.5 ns | not checked (1.5 ns) | not checked (1.5 ns) | 0.373 ns at the address pins, 0.408 ns at the data inputs, 0.367 ns at chip select and write enable, in ais, vde and shift alike (`make sram-pin-slew`) | met |
 | Weight write granted after a channelizer pause, east back-pressure, framing errors | bounded, without the partners | no bound | no bound | 23 to 69 cycles (weight grant bench); at most 561 cycles by the specification's section 6.4 | met |
 | Weight grant bench, 7 tests | passes; fails on 1.5 |  |  | passes on RTL, synthesized and final netlists; fails on 1.5 (framing_write on the first mend, 0c266b1) | met; sign-off's bench and gate simulation do not run it (pending, tool) |
 | Configuration sampling bench, 4 tests | passes; fails on 1.5 |  |  | passes on RTL, synthesized and final netlists; fails on 1.5 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
 
 ## What is signed off and what is open
 
-Release 1.6 is signed off when run s17, a whole `make signoff` from a
-clean checkout of its commit, gives SIGNOFF PASS (`runs/signoff12.rst`,
-section 3). Run s16, on the layout before the hole fill, passed every
-group of the sign-off command but drc, the power goal of 166 mW among
-them (145.3 mW), and failed drc on the one met3 hole that the final stage
-now fills.
+Signed off, by run s17 on commit 3774418 (release 1.6): every group of
+the sign-off command that applies to the block, the power goal of 166 mW
+among them (145.3 mW), and the project's own checks listed under
+Building and testing, every one of which passed in s17 (make exit 0).
 
 Two rows stand in `signoff/pending`. The clock plan's insertion target of
 4.25 ns is missed (4.411 ns in ais at ss, at a register of the engine's basis words behind its clock gate, 161 ps over the plan); it is a target of the clock plan, below
@@ -197,7 +195,7 @@ records give.
 | lvs | the SRAMs are black boxes | none |
 | record | 19 figures written to `runs/signoff.csv`, not compared | none |
 
-CI on this commit is recorded with run s17. CI passed on commit e0e344f, the release commit of 1.5, with 23 of
+CI (`.ci/run`) passed on commit 3774418, the release commit of 1.6, with 25 of 25 steps in 32 minutes, in a fresh clone with an empty HOME, and on b9d0cda, which differs from it only in records and documents, with 25 of 25 in 26 minutes. CI passed on commit e0e344f, the release commit of 1.5, with 23 of
 23 steps in 27 minutes, and on b130039, the release commit of 1.4, with
 16 of 16 steps in 20 minutes, each in a fresh clone with an empty HOME.
 
@@ -258,7 +256,7 @@ of run s16 unless another run is named:
   each input alone (since commit b130039). The cost was not measured.
 - The hand-off constraints name one reference pin for ss, tt and ff, so a
   stand-alone reading differs from sign-off's, which picks its pin at each
-  corner, by a few picoseconds (2.4 ps in run s14). The flow's own stage reports still
+  corner, by up to 5.5 ps (2.4 ps in run s14). The flow's own stage reports still
   extract with the router's extractor, which reads the worst setup of
   ais at ss about 150 ps worse than sign-off (+0.056 against +0.218 ns).
 - STATUS[6] reads 1 from a plan change that ends an update until the
@@ -285,7 +283,7 @@ every model against the final netlist and its SPEF. `runs/views.rst`
 records them for releases 1.1 to 1.3 (runs v2 to v4) and for the first
 layout of release 1.4 (run v6). `make signoff` builds, reads back and
 compares them on each signing layout: in run s16 (release 1.6)
-every port group of every model agreed with the final netlist within 15 ps (`runs/signoff12.rst`); runs s14 and s15 gave 9 ps and
+every port group of every model agreed with the final netlist within 15 ps, and `make views-paths` found the hand-off constraints and parasitics within 5.5 ps of sign-off's reading in every mode at ss and ff (`runs/signoff12.rst`); runs s14 and s15 gave 9 ps and
 2.4 ps for release 1.5 (`runs/signoff11.rst`), and run s11 9 ps and
 3.0 ps for release 1.4 (`runs/signoff10.rst`).
 Each timing model is written in a session with its corner alone loaded,
