@@ -140,10 +140,21 @@ module bf_burst
   end
 
   // ---------------------------------------------------------------- stage 1: beam and its state
+  // A beam takes the bank fetched for its own pass. Two passes of one
+  // channel and pass index can be fetched one after the other, a cut bypass
+  // pass 0 and the next pass 0 of its channel; both banks then carry the
+  // same tag, and the later fetch holds the words that the earlier pass's
+  // beams wrote back, since the sequencer sends the later notice only once
+  // those beams have settled.
+  logic                 latest_bank;
+  logic [1:0]           tag_match;
   logic                 beam_bank;
   logic [LANE_BITS-1:0] beam_lane;
 
-  assign beam_bank = upper_bank_valid && (bank_tag[1] == {beam_chan, beam_cell[3:0]});
+  assign latest_bank  = ~next_bank;
+  assign tag_match[0] = bank_tag[0] == {beam_chan, beam_cell[3:0]};
+  assign tag_match[1] = upper_bank_valid && (bank_tag[1] == {beam_chan, beam_cell[3:0]});
+  assign beam_bank    = tag_match[1] && !(tag_match[0] && !latest_bank);
   assign beam_lane = beam_cell[4+:LANE_BITS];
 
   logic                  s1_valid;
@@ -199,6 +210,8 @@ module bf_burst
   logic [31:0]           s2_data;
   state_t                s2_state;
   logic [16:0]           s2_threshold;
+  logic [2:0]            s2_noise_shift;
+  logic [2:0]            s2_hangover;
   logic                  s2_weights_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -217,7 +230,11 @@ module bf_burst
     s2_stamp         <= s1_stamp;
     s2_data          <= s1_data;
     s2_state         <= s1_state;
+    // Every field of BURST_CTRL is taken in the cycle that forms the
+    // threshold, so that each beam is decided with one value.
     s2_threshold     <= 17'(s1_state.noise) << cfg_rise_shift;
+    s2_noise_shift   <= cfg_noise_shift;
+    s2_hangover      <= cfg_hangover;
     s2_weights_valid <= weights_valid[s1_cell[$clog2(CELLS)-1:0]];
   end
 
@@ -230,6 +247,8 @@ module bf_burst
   logic [31:0]           s3_data;
   state_t                s3_state;
   logic [16:0]           s3_threshold;
+  logic [2:0]            s3_noise_shift;
+  logic [2:0]            s3_hangover;
   logic                  s3_weights_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,6 +268,8 @@ module bf_burst
     s3_data          <= s2_data;
     s3_state         <= s2_state;
     s3_threshold     <= s2_threshold;
+    s3_noise_shift   <= s2_noise_shift;
+    s3_hangover      <= s2_hangover;
     s3_weights_valid <= s2_weights_valid;
   end
 
@@ -267,7 +288,7 @@ module bf_burst
 
   // The smoothed noise lies between the old noise and the energy, both
   // 0 to 1023, so the clamp of the rule never acts and is left out.
-  assign noise_step = (signed'({1'b0, energy}) - signed'({1'b0, s3_state.noise})) >>> cfg_noise_shift;
+  assign noise_step = (signed'({1'b0, energy}) - signed'({1'b0, s3_state.noise})) >>> s3_noise_shift;
   assign noise_sum  = s3_state.noise + noise_step[9:0];
 
   always_comb begin
@@ -278,7 +299,7 @@ module bf_burst
     noise_next    = s3_state.noise;
     if (s3_state.open) begin
       if (above) begin
-        hangover_next = cfg_hangover;
+        hangover_next = s3_hangover;
       end else if (s3_state.hangover == 3'd0) begin
         closing   = 1'b1;
         open_next = 1'b0;
@@ -288,7 +309,7 @@ module bf_burst
     end else if (s3_weights_valid && above && energy >= cfg_burst_floor) begin
       opening       = 1'b1;
       open_next     = 1'b1;
-      hangover_next = cfg_hangover;
+      hangover_next = s3_hangover;
     end else begin
       noise_next = noise_sum;
     end
