@@ -71,6 +71,8 @@ module bf_sequencer
   logic [4:0] next_element;
   logic       predict_ok;
   logic [5:0] hold;
+  logic [3:0] hold_index;
+  logic       passed_over;
   logic       granted;
   logic       yielded;
   logic       yielded_cut;
@@ -110,6 +112,8 @@ module bf_sequencer
   logic       snapshot_waiting;
   logic       issuer_free;
   logic       quiet;
+  logic       bypass_clear;
+  logic       predict_clear;
   logic       take_bypass;
   logic       window_go;
   logic       yield_waiting;
@@ -126,12 +130,25 @@ module bf_sequencer
   assign issuer_free      = ~issue | last_issue;
   assign quiet            = (hold == '0) & ~clearing & ~flush;
 
+  // A write granted outside a pass start reaches the weight memories five
+  // cycles after its grant, element 0 first, one word a cycle. A bypass
+  // pass 0 reads element e one cycle after taking beat e, never sooner
+  // than one a cycle, and reads only cells of pass 0. It may therefore
+  // start during the hold of a write to a cell of another pass, and during
+  // that of a write to a cell of pass 0 once 32 or fewer hold cycles are
+  // left, since its reads then follow every word of the write. The
+  // predicted read of element 0 leads the bypass by one cycle.
+  assign bypass_clear  = (hold == '0) | (hold_index != 4'd0) | (hold <= 6'd32);
+  assign predict_clear = (hold == '0) | (hold_index != 4'd0) | (hold <= 6'd33);
+
   // A bypass pass 0 never gives way while the beats come back to back, so
-  // no bypass starts while a weight request waits. Else snapshots cut by
-  // framing errors, each bypassed at once, could hold off a write to a
+  // a bypass starts while a weight request waits only if no bypass has
+  // started since that request reached the sequencer. Else snapshots cut
+  // by framing errors, each bypassed at once, could hold off a write to a
   // cell of pass 0 for good.
-  assign take_bypass = snap_begin & ~run & ~fill & ~issue & ~window_valid_d1 & quiet & (slots_pending == '0)
-                     & pass_credit & predict_ok & (snap_slot == slot) & ~(weight_request & ~granted);
+  assign take_bypass = snap_begin & ~run & ~fill & ~issue & ~window_valid_d1 & bypass_clear & ~clearing & ~flush
+                     & (slots_pending == '0) & pass_credit & predict_ok & (snap_slot == slot)
+                     & ~(weight_request & ~granted & passed_over);
 
   // A pass 0 given up to a weight write already holds its notice and
   // credit, and is formed again once its snapshot is complete.
@@ -146,7 +163,7 @@ module bf_sequencer
   assign bypass_last = bypass & ~beat_abort & beat_valid & snap_done;
   assign fill_last   = fill & (element == 5'd31);
 
-  assign predict = ~run & ~fill & ~issue & ~window_valid_d1 & (hold == '0) & ~clearing;
+  assign predict = ~run & ~fill & ~issue & ~window_valid_d1 & predict_clear & ~clearing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -374,10 +391,14 @@ module bf_sequencer
       granted      <= 1'b0;
       weight_grant <= 1'b0;
       hold         <= '0;
+      hold_index   <= '0;
+      passed_over  <= 1'b0;
     end else if (flush) begin
       granted      <= 1'b0;
       weight_grant <= 1'b0;
       hold         <= '0;
+      hold_index   <= '0;
+      passed_over  <= 1'b0;
     end else begin
       weight_grant <= grant_now;
       if (grant_now) begin
@@ -386,9 +407,15 @@ module bf_sequencer
         granted <= 1'b0;
       end
       if (grant_open & (grant_idle | yield_now)) begin
-        hold <= 6'(HOLD_CYCLES);
+        hold       <= 6'(HOLD_CYCLES);
+        hold_index <= weight_request_index;
       end else if (hold != '0) begin
         hold <= hold - 6'd1;
+      end
+      if (grant_now | ~weight_request | granted) begin
+        passed_over <= 1'b0;
+      end else if (take_bypass) begin
+        passed_over <= 1'b1;
       end
     end
   end
