@@ -5,10 +5,10 @@
 SIGNOFF_CONFIG := signoff/illampu_bf.toml
 CI_JOBS        ?= 8
 
-# The update cut, weight grant and configuration sampling benches run on
-# the RTL, on the RTL of an earlier release, where they must fail, and on
-# the synthesized and final netlists.
-EXTRA_BENCHES := update-cut weight-grant config-sample
+# The update cut, weight grant, configuration sampling, burst state and
+# first sample benches run on the RTL, on the RTL of an earlier release,
+# where they must fail, and on the synthesized and final netlists.
+EXTRA_BENCHES := update-cut weight-grant config-sample burst-state first-sample
 BENCH_CHECKS  := $(foreach bench,$(EXTRA_BENCHES),$(bench)-rtl $(bench)-fault)
 
 .PHONY: ci ci-function ci-early check-floorplan-fault check-route check-route-fault check-scan-enable check-scan-enable-fault \

@@ -68,6 +68,23 @@ files    = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/bf_tb_apb.sv", "tb/bf
             "tests/config_sample/config_sample_tb.sv"]
 plusargs = ["+test=beam_shift", "+test=engine_config", "+test=cov_shift", "+test=noise_init"]
 
+# A pass 0 after a cut bypass pass 0 of its channel, and BURST_CTRL
+# writes while a snapshot's beams are decided, which the locked bench does
+# not make.
+[[extra_bench]]
+top      = "burst_state_tb"
+files    = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/bf_tb_apb.sv", "tb/bf_tb_west.sv", "tb/bf_tb_east.sv",
+            "tests/burst_state/burst_state_tb.sv"]
+plusargs = ["+test=cut_pass0", "+test=ctrl_whole"]
+
+# First beats during engine updates, WEIGHT_DATA writes and the wait after
+# a grant, which the locked bench does not make.
+[[extra_bench]]
+top      = "first_sample_tb"
+files    = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/bf_tb_apb.sv", "tb/bf_tb_west.sv", "tb/bf_tb_east.sv",
+            "tests/first_sample/first_sample_tb.sv"]
+plusargs = ["+test=update_ais", "+test=update_vde", "+test=hold_sweep"]
+
 # ---------------------------------------------------------------- scan
 
 [[inserted]]
