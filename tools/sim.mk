@@ -351,3 +351,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))weight_grant.mk
 
 # ---------------------------------------------------------------- configuration sampling bench
 include $(dir $(lastword $(MAKEFILE_LIST)))config_sample.mk
+
+# ---------------------------------------------------------------- burst state bench
+include $(dir $(lastword $(MAKEFILE_LIST)))burst_state.mk
+
+# ---------------------------------------------------------------- first sample bench
+include $(dir $(lastword $(MAKEFILE_LIST)))first_sample.mk
