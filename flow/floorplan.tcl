@@ -340,7 +340,13 @@ foreach row [$block getRows] {
 
 # ---------------------------------------------------------------- regions
 foreach {name box} $strips {
-  create_blockage -region $box -max_density $strip_max_density
+  set cap $strip_max_density
+  foreach pattern $edge_strips {
+    if {[string match $pattern $name]} {
+      set cap $edge_strip_max_density
+    }
+  }
+  create_blockage -region $box -max_density $cap
 }
 
 set region_file [open [stage_file regions.txt] w]

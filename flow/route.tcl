@@ -25,8 +25,18 @@ set_global_routing_layer_adjustment met1-met4 0.0
 # when there are any.
 set route_options {}
 
+# The router writes to the congestion report the markers it holds, and it
+# keeps those of an earlier global route when a later one stores none, so
+# the markers are dropped before each route and the report holds this
+# route's overflow only.
 proc global_overflow {report} {
   file delete -force $report
+  set block [ord::get_db_block]
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] eq "Global route"} {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
   global_route -allow_congestion -congestion_report_file $report {*}$::route_options
   if {![grt::have_routes]} {
     error "route: global routing left no routes"

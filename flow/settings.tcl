@@ -54,8 +54,18 @@ set macro_top_pitch   6.9
 set macro_top_offset  0.8
 
 # Pin-access strips and column gaps are capped so that only capture and
-# write registers stay beside the macro pins.
-set strip_max_density 40
+# write registers stay beside the macro pins. At 40 % global placement
+# also filled them with logic of other units, whose nets turned round the
+# macros' corners, where global routing overflowed.
+set strip_max_density 20
+
+# The north strip above the top macro row and the west gaps beside the
+# west macro column run between a macro and the die edge, so their cells
+# reach the rest of the logic only past their ends, at the macros'
+# corners. With them at 40 % global routing overflowed there, and a net
+# from a cell in a west gap ran round the macro (0.52 pF on a buf_2).
+set edge_strip_max_density 10
+set edge_strips {north_strip west_gap_*}
 
 # Macros by wrapper hierarchy; the lane index is the first number behind "lane".
 set weight_pattern    {u_sequencer.*lane*}
