@@ -74,8 +74,7 @@ which beam, snapshot or update first sees a new value is free within the
 Point                                            Registers
 ===============================================  ==========================================
 each beam, at its element 0, in each lane        BEAM_SHIFT
-each beam, in the burst detector                 CTRL[1], BURST_CTRL, BURST_FLOOR (the rise
-                                                 shift r one cycle before the other fields)
+each beam, in the burst detector                 CTRL[1], BURST_CTRL, BURST_FLOOR
 each snapshot's start, in the covariance unit    COV_SHIFT
 every cycle, in the covariance unit              COV_COUNT
 each bank swap, in the engine                    CTRL[2], GRID_ORIGIN, GRID_PITCH,

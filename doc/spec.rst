@@ -37,8 +37,14 @@ shift   scan_clk    40.0 ns    none                none                       no
 
 The block sustains one snapshot of beams every 512 cycles, and the first
 beam sample of a snapshot that starts while the beam sequencer is idle
-leaves on ``dmd_data`` at most 44 cycles after the snapshot's first beat
-is accepted, with beats back to back.
+(section 5.2) leaves on ``dmd_data`` at most 44 cycles after the
+snapshot's first beat is accepted, with beats back to back, also during
+engine updates and WEIGHT_DATA writes. The one exception is a snapshot
+whose first beat comes one to four cycles after a weight write to a cell
+of pass 0 has been granted outside a pass start (section 6.4); it is
+beamformed from the window once it is complete and the write's 36-cycle
+wait has ended, and its first sample leaves 79 to 82 cycles after its
+first beat.
 
 2 Ports
 =======
@@ -274,8 +280,10 @@ forms the beam of cell ``L x 16 + p``, reading its weights at
 arrives while the sequencer is idle has its pass 0 fed from the ingress
 register, at the rate of the beats, also when that beat cuts an
 incomplete snapshot. Passes 1 to 15 read the window. The sequencer is
-idle when no pass runs or waits, no weight write waits for its grant or
-holds the passes (section 6.4) and the egress FIFO has room for a pass.
+idle when no pass runs or waits, the egress FIFO has room for a pass,
+the weight clear after rst_n has ended, no write to a cell of pass 0
+was granted outside a pass start in the last four cycles, and no weight
+request waits that a bypass pass 0 has already passed (section 6.4).
 Any other snapshot is beamformed from the window once it is complete.
 Snapshots are
 beamformed in arrival order. The sequencer starts a pass only when the
@@ -334,7 +342,9 @@ when it closes (end). Descriptors carry S'.doppler, S'.noise and e.
 
 The burst detector prefetches the state words of a pass while the pass
 is being formed, so the decision, and a sample word, follow three cycles
-after the beam leaves its lane. A descriptor follows its sample about
+after the beam leaves its lane. Each beam reads the words fetched for its
+own pass, also when two passes of one channel and pass index follow each
+other, and takes r, a and h from one value of BURST_CTRL. A descriptor follows its sample about
 seven cycles later, once the phase is known.
 
 5.3.1 Phase
@@ -465,20 +475,32 @@ The sequencer grants it at the start of the pass two passes after the
 cell's own, or in any cycle in which no pass reads weights, whether the
 sequencer is idle or between two passes of a snapshot. A bypass pass 0
 that waits for a beat gives way to a request in the same way (section
-5.2). After a grant outside a pass start, passes and predicted reads wait
-36 cycles, until the writes have left the spine. A weight write therefore
-never mixes into a beam. After rst_n no write is granted until the weight
+5.2). After a grant outside a pass start, passes from the window wait
+36 cycles, until the writes have left the spine. The words of a write
+reach the weight memories from the fifth cycle after its grant, one a
+cycle. A bypass pass 0 reads only cells of pass 0, element e one cycle
+after beat e and never more than one element a cycle, and its element 0
+is read one cycle ahead. So a bypass pass 0 may start during those 36
+cycles when the write is to a cell of another pass, and when it is to a
+cell of pass 0 from the fifth cycle after the grant, since its reads
+then follow every word of the write. A weight write therefore never
+mixes into a beam. After rst_n no write is granted until the weight
 clear that follows it has ended.
 
-Apart from the weight clear, a request is granted within 561 cycles of
+A bypass pass 0 may start while a request waits, but only one: once a
+bypass has started while a request waits, no other starts until that
+request is granted. A snapshot cut by a framing error therefore adds at
+most one pass 0 to the wait.
+
+Apart from the weight clear, a request is granted within 594 cycles of
 reaching the sequencer, however the channelizer spaces its beats and
 however long the demodulators hold ``dmd_ready`` low. The bound is the
 rest of the 36-cycle wait after a grant to a one-word write (34 cycles),
-15 passes (480), the settling of the cell's own pass (19), and two cycles
-at each of the 14 other pass boundaries, where the egress room may return
-just in time to start the next pass ahead of a grant (28). No bypass pass
-0 starts while a request waits, so a snapshot cut by a framing error
-shortens the wait rather than adding to it.
+one bypass pass 0 that starts while the request waits and is cut by a
+framing error, with its zero samples (33), 15 passes (480), the settling
+of the cell's own pass (19), and two cycles at each of the 14 other pass
+boundaries, where the egress room may return just in time to start the
+next pass ahead of a grant (28).
 
 During an engine update a WEIGHT_DATA write is sent to the sequencer only
 when no cell is ready to be written, so it can wait until the update has
@@ -1104,9 +1126,9 @@ without a load.
 
 Release 1.5 used 15 of the 1,343 spare cells and the high output of one
 tie cell (clusters 26, 29 and 32) for STATUS[6], as a change of the metal
-layers alone. Release 1.6 lays the base layers out again with STATUS[6]
-in the RTL, so its registers are scan flops and every spare cell is
-unused.
+layers alone. Releases 1.6 and 1.7 lay the base layers out again with
+STATUS[6] in the RTL, so its registers are scan flops and every spare
+cell is unused.
 
 11 Sizes and margins
 ====================

@@ -223,7 +223,7 @@ it is.
 
 The bound below is taken at LANES = 9 (144 cells), four clusters, every
 refinement using all nine passes, and the worst basis rebuilds. The weight
-sequencer grants a request within 561 cycles whatever the channelizer and
+sequencer grants a request within 594 cycles whatever the channelizer and
 the demodulators do (section 6.4). A spectrum pass with its pipeline drain takes 529 cycles,
 and each grid cell, refinement, nearest-cell search and cell start waits
 one more cycle for its registered center.
@@ -236,18 +236,18 @@ Grid search                            144 x 530, window flush 36   76,356
 Refinement                             4 x (9 x 529 + 8 x 65 + 1)   21,128
 Merging and nearest cells              6 x 65, 4 x 46 + 1           575
 Basis rebuilds                         9 x 1,040                    9,360
-Cell weights                           144 x (561 + 34 + 176)       111,024
-Last cell written                      561 + 34                     595
-Whole update                                                        219,070
+Cell weights                           144 x (594 + 34 + 176)       115,776
+Last cell written                      594 + 34                     628
+Whole update                                                        223,855
 =====================================  ===========================  ========
 
 A cell's own computation (about 390 cycles with four basis vectors)
 overlaps the wait for the previous cell's grant, so the per-cell figure is
-the grant wait, the 32 writes and the final pass. The budget leaves 12%
+the grant wait, the 32 writes and the final pass. The budget leaves 10%
 margin against 250,000 cycles. The unit testbench measured 208,875 cycles
 at LANES = 9 with four clusters and every grant 546 cycles late. A grant
-at the bound of 561 cycles adds 15 cycles for each of the 145 grant waits,
-which gives 211,050 cycles; that case was not run.
+at the bound of 594 cycles adds 48 cycles for each of the 145 grant waits,
+which gives 215,835 cycles; that case was not run.
 
 6.3.12 Tolerances
 ~~~~~~~~~~~~~~~~~
