@@ -591,6 +591,24 @@ foreach port {clk_ais clk_vde} {
     -buffer_name ${port}_buffer -net_name ${port}_leg
 }
 
+# pclk enters on the north edge, and its scan mux stands where placement
+# put the register unit, a millimetre or more away. The constraints drive
+# each input from a buf_4, which gave that wire 1.1 ns of slew at the mux,
+# so a buffer beside the port drives it.
+set pclk_box [[$block findBTerm pclk] getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net pclk -buffer_name pclk_buffer -net_name pclk_root
+set pclk_buffer ""
+foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
+  if {[string match sky130_fd_sc_hd__clkbuf_16 [[[$iterm getInst] getMaster] getName]]} {
+    set pclk_buffer [$iterm getInst]
+  }
+}
+if {$pclk_buffer eq ""} {
+  error "cts: no buffer on pclk"
+}
+move_to $pclk_buffer [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2.0 / $dbu}] \
+  [expr {double([$pclk_box yMin]) / $dbu - 12.0}]
+
 # Port budgets follow the tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_mode_constraints $::env(SDC_FILE)
