@@ -11,11 +11,12 @@ Illampu-BF is delivered to chip integration as one hard macro,
 450 x 450 um belongs to the clock synthesizer, which drives clk_ais and
 clk_vde into the block on that corner's east face. The other pins stand on
 the die edges that face the partners, and the grid is fed at its strap ends
-on the edges. The block is delivered as release 1.6, whose base layers
-are laid out from its own RTL, with STATUS[6] (section 8). Its first whole
-sign-off run is s16 on commit 7a71bc5 (section 10). Release 1.2 gates the
-clock of every memory port, and its power on the sustained workload is
-141.4 mW (section 6); release 1.6 reads 145.3 mW in run s16.
+on the edges. The block is delivered as release 1.7, whose base layers
+are laid out from its own RTL, with STATUS[6] (section 8); its signing
+run is s18 (section 10). Release 1.2 gates the clock of every memory
+port, and its power on the sustained workload is 141.4 mW (section 6);
+release 1.6 reads 145.3 mW in run s16, and the layout before that of
+release 1.7 reads 154.0 mW in run k22.
 Each figure below names the run and the commit that made it.
 
 1 Hand-off views
@@ -408,7 +409,7 @@ write of the same plan during the change.
 The registers are those of the specification, section 4, and their
 behaviour against traffic is given in port and register behaviour,
 section 2. STATUS[6] came with release 1.5; every other field and
-register is that of release 1.4.
+register is that of release 1.4, also in release 1.7.
 
 8.1 Update cut
 --------------
@@ -441,7 +442,7 @@ later.
 8.2 Release identification
 --------------------------
 
-ID reads 0x1BF0_0103 in releases 1.4 to 1.6, with 0x1BF001 in [31:8]
+ID reads 0x1BF0_0103 in releases 1.4 to 1.7, with 0x1BF001 in [31:8]
 and LANES in [7:0]. It has no revision field, so software cannot tell
 the releases apart by reading it. Every bit of ID is already assigned.
 
@@ -467,22 +468,22 @@ and the reset synchronizers of the clock and reset unit is scanned, the
 two peer-reset synchronizers of the register unit included, so 18
 functional flops stand outside the chains, and the 158 spare flip-flops
 hold no function. The clock gates take their test enables from scan_en.
-The 21,877 scan flops of release 1.6 are stitched by placed location into
-16 chains of 1,367 or 1,368 flops, core flops first. The chains pair the ports by
-position along the south edge, not by index, as the stitch report of the
-layout of run s9 lists them.
+The 21,899 scan flops of release 1.7 are stitched by placed location into
+16 chains of 1,368 or 1,369 flops, core flops first. The chains pair the
+ports by position along the south edge, not by index, as the stitch
+report of layout run l13, the layout of release 1.7, lists them.
 
 =====  ===========  ============  =====  =====  ===========  ============  =====
 Chain  Input        Output        Flops  Chain  Input        Output        Flops
 =====  ===========  ============  =====  =====  ===========  ============  =====
-0      scan_in[0]   scan_out[8]   1,363  8      scan_in[4]   scan_out[2]   1,362
-1      scan_in[8]   scan_out[11]  1,363  9      scan_in[3]   scan_out[15]  1,363
-2      scan_in[11]  scan_out[5]   1,363  10     scan_in[15]  scan_out[1]   1,363
-3      scan_in[6]   scan_out[0]   1,363  11     scan_in[2]   scan_out[4]   1,363
-4      scan_in[1]   scan_out[7]   1,363  12     scan_in[5]   scan_out[9]   1,363
-5      scan_in[7]   scan_out[13]  1,363  13     scan_in[9]   scan_out[10]  1,363
-6      scan_in[13]  scan_out[12]  1,363  14     scan_in[10]  scan_out[14]  1,363
-7      scan_in[12]  scan_out[3]   1,365  15     scan_in[14]  scan_out[6]   1,364
+0      scan_in[1]   scan_out[4]   1,368  8      scan_in[6]   scan_out[6]   1,369
+1      scan_in[5]   scan_out[10]  1,369  9      scan_in[7]   scan_out[2]   1,368
+2      scan_in[10]  scan_out[8]   1,369  10     scan_in[3]   scan_out[15]  1,369
+3      scan_in[9]   scan_out[1]   1,368  11     scan_in[15]  scan_out[0]   1,369
+4      scan_in[2]   scan_out[7]   1,369  12     scan_in[0]   scan_out[3]   1,368
+5      scan_in[8]   scan_out[11]  1,369  13     scan_in[4]   scan_out[14]  1,369
+6      scan_in[11]  scan_out[13]  1,368  14     scan_in[14]  scan_out[12]  1,369
+7      scan_in[13]  scan_out[5]   1,369  15     scan_in[12]  scan_out[9]   1,369
 =====  ===========  ============  =====  =====  ===========  ============  =====
 
 The pairing and the order follow the placement, so they hold for this
@@ -505,13 +506,17 @@ clock-gate test enables is not checked either.
 10 Open items
 =============
 
-Whole sign-off run s17 from a clean checkout is the signing run of
-release 1.6; its verdict and figures stand in the README and in its run
-record. Two rows stand in the pending list: the clock plan's insertion
-target of 4.25 ns, missed in ais at ss (4.411 ns in run s16), and the
-update cut, weight grant and configuration sampling benches, which
-sign-off's bench and gate simulation checks do not run, so the project's
-own targets run them.
+Whole sign-off run s18 from a clean checkout of the release commit is
+the signing run of release 1.7; its verdict and figures stand in the
+README and in its run record. Three rows stand in the pending list: the
+clock plan's insertion target of 4.25 ns, missed in ais at ss (4.283 ns
+in layout run l13); the first beam sample of a snapshot whose first
+beat comes one to four cycles after a weight write to a cell of pass 0
+is granted outside a pass start, 79 to 82 cycles against 44; and the
+update cut, weight grant, configuration sampling, burst state and first
+sample benches, which sign-off's bench and gate simulation checks do not
+run, so the project's own targets run them. Release 1.6 was signed off
+by whole run s17 on commit 3774418.
 Whole sign-off run s9 on commit 5224629 (release 1.2) gave SIGNOFF PASS
 with the power goal of 166 mW met. Release
 1.1 (commit 67d4c12, run s8) stays buildable from its commit. The two

@@ -1003,3 +1003,68 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.25
      - signoff12.rst
+   * - l4
+     - fd6d546 (RTL of 1.7), flow of 1.6
+     - 3
+     - global route: 14 overflowing gcell edges at the macros' corners, 3 after three clearing rounds; stopped
+     - 97,858
+     - not reached
+     - not read
+     - not read
+     - not read
+     - 14 edges
+     - not run
+     - not recorded
+     - signoff13.rst
+   * - l5 to l10
+     - fd6d546 with strip caps and route variants
+     - 3
+     - global route: one edge left, or setup -0.8 to -3.3 ns after repair from detours round the macros; each stopped (runs signoff13.rst, section 2)
+     - 97,858
+     - not reached
+     - -0.786 to -3.254 (global route)
+     - not read
+     - not read
+     - 0 to 1 edge
+     - not run
+     - not recorded
+     - signoff13.rst
+   * - l11
+     - 0c3acc9
+     - 3
+     - final layout: strips at 20 %, edge strips at 10 %, no overflow with timing weights, +0.408 ns after repair at global route, ECO +0.354 / +0.476 ns
+     - 97,858
+     - 112,303 (sign-off)
+     - +0.481 / +0.961 (k22)
+     - 0
+     - +0.119 (ff, k22)
+     - 0
+     - 0 (router), 0 (deck, k22)
+     - 1.25
+     - signoff13.rst
+   * - k22
+     - 0c3acc9, layout l11
+     - 3
+     - signoff run on l11: SIGNOFF PASS with 28 groups passed (lock not compared), 154.0 mW; the project's clock report failed on the pclk wire (1.092 ns)
+     - 97,858
+     - 112,303 (sign-off)
+     - +0.481 / +0.961
+     - 0
+     - +0.119 (ff)
+     - 0
+     - 0 (deck), 0 (router)
+     - 1.25
+     - signoff13.rst
+   * - l13
+     - 589fa27
+     - 3
+     - final layout of release 1.7: a clkbuf_16 beside the pclk port; ECO +0.153 / +0.484 ns setup / hold at ss, +0.123 ns hold at ff (flow extraction); clock report passes, insertion 4.283 ns
+     - 97,858
+     - not counted
+     - +0.153 (ECO, flow extraction)
+     - 0
+     - +0.123 (ff, ECO)
+     - 0
+     - 0 (router)
+     - not recorded
+     - signoff13.rst

@@ -1,0 +1,154 @@
+.. ============================================================================
+.. signoff13.rst : layouts of release 1.7 and its sign-off runs
+.. ============================================================================
+
+=============================================
+Layouts of release 1.7 and its sign-off runs
+=============================================
+
+Release 1.7 mends two defects of the burst detector and the first-sample
+target during engine updates in the RTL of release 1.6 (commit 3774418)
+and lays the base layers out again. The runs below took the flow from
+that RTL to sign-off with the tool versions of ``tools/README.rst``, on
+the same machine and in one session. Layout runs are ``make final`` or
+``make route`` in a build folder of their own; runs with seven and with
+eight threads gave equal databases wherever both were made.
+
+1 RTL checks
+============
+
+The RTL of commits 845e62d (burst detector) and fd6d546 (beam sequencer)
+passes, in the working tree:
+
+- the locked bench, twelve runs (``signoff run --only lock,design,bench``):
+  first beam 43 cycles, 512 cycles per snapshot, resume 756 cycles,
+  weight write 501 cycles;
+- the update cut, weight grant and configuration sampling benches, 13
+  tests;
+- the burst state bench (``cut_pass0``, ``ctrl_whole``) and the first
+  sample bench (``update_ais``, ``update_vde``, ``hold_sweep``), which
+  fail on the RTL of 6cba1c1 (release 1.6) on their own messages:
+  ``cut_pass0`` on 21 lines ("reads the state from before"),
+  ``ctrl_whole`` on 2 lines ("fields of two BURST_CTRL writes"),
+  ``update_ais`` on 4 snapshots over 44 cycles (worst 83),
+  ``update_vde`` on 17 (worst 109) and ``hold_sweep`` on 38 offsets
+  ("while another pass is written");
+- coverage and mutants with the five extra benches (``signoff run --only
+  lock,design,bench,coverage,mutants``): lines 98.1 % and branches 96.6 %
+  by the design's own bench alone, mutants 96.7 % (general) and 100 %
+  (control) by that bench alone, and both checks passed with the extra
+  benches.
+
+The first sample bench on the mended RTL:
+
+=====================================  ==============================================
+Test                                   Result
+=====================================  ==============================================
+update_ais                             52 snapshots, 46 during the update, worst 43
+                                       cycles; 21 WEIGHT_DATA writes, none to a cell
+                                       of pass 0
+update_vde                             65 snapshots, 57 during the update, worst 43
+                                       cycles; 18 writes, one to a cell of pass 0
+hold_sweep, write to cell 21 (pass 5)  no offset over 44 cycles, worst 43
+hold_sweep, write to cell 16 (pass 0)  four offsets over 44 cycles, 82, 81, 80 and 79
+                                       cycles, the first beats one to four cycles
+                                       after the grant; every beam wholly of the old
+                                       or of the new weights
+=====================================  ==============================================
+
+2 Layout runs
+=============
+
+==========  ==========================  ====================================================================
+Run         Flow                        Result
+==========  ==========================  ====================================================================
+l4          flow of 1.6 (strips at     global routing overflowed on 14 gcell edges with timing weights and
+            40 %)                       without, and 5, 6 and 3 edges after the three clearing rounds, so
+                                        the stage stopped. The edges lay at the top corners of the top
+                                        macro row, at the two ends of the north strip (x 793 to 800 and
+                                        2,235 to 2,242 um, y 1,821 to 1,866 um), and beside the corners of
+                                        the middle row (y 1,131 to 1,138 and 1,407 to 1,414 um), where cell
+                                        density was 0.1 to 0.4. On the same clock tree database, 200
+                                        congestion iterations of the global router left the 14 edges.
+l5          north strip at 20 %         one edge (1,552.5, 1,828.5 um, the top corner beside the gap
+                                        between the top row's macros) stayed through the clearing rounds,
+                                        with and without timing weights
+l6          north strip at 10 %         one edge with timing weights, in the west gap at the top-left
+                                        corner of the lane-0 weight memory (27.6, 441.6 um); every later
+                                        route read the same edge, but the router reported that those
+                                        routes stored no congestion markers and that the report held an
+                                        earlier route's markers. A fresh route without timing weights had
+                                        none. Each global route now drops the earlier markers first.
+l7          l6 without timing weights   no overflow; the stage was stopped after -8.545 ns before repair
+l8          clearing rounds with        north strip at 20 %: -1.946 ns at ss after repair at global route;
+            timing weights kept, and    at 10 %: -3.254 ns after the second repair, the worst path through
+            up to two edges short of    a net of the engine's basis words at 1.067 pF behind a buf_4 (4.41
+            one track left to detailed  ns of slew); the same database routed without timing weights read
+            routing (neither kept)      -0.213 ns. Stopped by the route stage's setup check.
+l9          north strip at 10 %,        -5.331 ns after repair and -2.355 ns after the second repair; the
+            without timing weights      worst path through net17106, 0.519 pF behind a buf_2, from a cell
+                                        in the west gap beside the lane-0 weight memory (28, 320 um) to
+                                        loads above that memory (53, 515 um), routed round it. Stopped.
+l10         north strip and west gaps   no overflow, -0.786 ns after repair; stopped
+            at 10 %, other strips at
+            40 %, without timing
+            weights
+l11         north strip and west gaps   no overflow with timing weights, +0.408 ns setup and +0.439 ns
+            at 10 %, other strips at    hold at ss after repair at global route, 0 router violations, 0
+            20 % (commit 0c3acc9)       antenna violations; ECO stage +0.354 / +0.476 ns setup / hold at
+                                        ss and +0.121 ns hold at ff, with the flow's extraction; no metal
+                                        hole to fill. 21,899 scan flops in 16 chains of 1,368 or 1,369.
+                                        The same flow without timing weights read +0.209 ns after repair.
+l12         l11 in the working tree     routed DEF equal to l11's, byte for byte
+            of 0c3acc9
+l13         l11 with a clkbuf_16        the layout of release 1.7: no overflow, +0.288 ns setup at ss after
+            beside the pclk port        repair at global route, 0 router violations, no metal hole; ECO
+            (commit 589fa27)            stage +0.153 / +0.484 ns setup / hold at ss and +0.123 ns hold at
+                                        ff (flow extraction). Clock report: insertion 4.283 / 2.390 /
+                                        1.582 ns in ais at ss / tt / ff (4.261 ns in vde at ss), skew
+                                        0.473 / 0.334 / 0.227 ns, worst root slew 0.172 ns; it failed on
+                                        l11 at 1.092 ns on the pclk wire to the register unit's scan mux.
+==========  ==========================  ====================================================================
+
+3 Run k22
+=========
+
+Run k22 is ``make gds`` and ``signoff run signoff/illampu_bf.toml -j 6
+--record`` in the build folder of layout l11, in a copy of the working
+tree of 0c3acc9 outside the project folder, so the lock was not compared
+(N/A). It gave SIGNOFF PASS with 28 groups passed in 52 minutes:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   SIGNOFF PASS illampu_bf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+==================================  ===========================================
+Figure                              k22 (layout l11)
+==================================  ===========================================
+Setup, ais / vde / shift, ss        +0.481 / +0.961 / +4.335 ns
+Hold, ss / tt / ff (worst mode)     +0.490 / +0.240 / +0.119 ns
+Power, sustained workload           154.0 mW (clock 36.4, macros 65.4 mW)
+IR drop                             0.44 %
+Placed cells                        112,303
+Synthesized cells                   97,858
+Coverage, lines / branches          98.4 % / 96.9 %
+Mutants, general / control          100 % / 100 %
+Router and deck DRC                 0 / 0
+==================================  ===========================================
+
+On the same layout the mode-switch test passed 16 of 16 seeds on the
+final netlist, and the project's clock report failed on the pclk wire
+(1.092 ns), which layout l13 mends. CI (``.ci/run``) passed on 0c3acc9
+with 31 of 31 steps in 36 minutes, beside run k22.
+
+4 Run s18
+=========
+
+Run s18 is ``make signoff THREADS=8 CI_JOBS=10`` from a clean checkout of
+the release commit of 1.7 with an empty build folder.
+

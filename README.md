@@ -13,33 +13,37 @@ memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
 ![Clock tree routing of release 1.6, run s16](runs/illampu_bf_clock.png)
 
-Release 1.6 mends eight defects of release 1.5 that showed at the ports,
-each against the specification, the interface document or the
-integration notes, and holds every SRAM input to 0.5 ns of slew at
-sign-off. The weight sequencer grants a weight write within 561 cycles
-whatever the channelizer and the demodulators do, holds writes after
-rst_n until the weight clear has ended, bypasses a snapshot that starts
-while one formed from the window is still open, and keeps a cell's valid
-bit back until the burst detector has read it for the cell's last beam.
-The lanes round each beam with one BEAM_SHIFT, the covariance unit
-shifts each snapshot's products by one COV_SHIFT, the engine runs an
-update on the parameters of its start, and the burst state clear takes
-one NOISE_INIT. Each defect has a test in the weight grant or
-configuration sampling bench (`tests/weight_grant/`,
-`tests/config_sample/`) that fails on the RTL of release 1.5 and passes
-now. The base layers are laid out again from this RTL, and the metal-only
-patch of release 1.5 is no longer part of the build.
+Release 1.7 mends two defects of the burst detector and the
+first-sample target during engine updates. A pass-0 beam that follows a
+cut bypass pass 0 of its channel takes the detector states that the cut
+pass wrote back, and every beam is decided with all fields of one
+BURST_CTRL value. The beam sequencer bypasses a snapshot also during the
+36-cycle wait after a weight write, and while a weight request waits,
+once per request, so at the plan's rates, through engine updates and
+WEIGHT_DATA writes, every snapshot's first sample leaves within 43 cycles
+of its first beat; the one exception, a first beat one to four cycles
+after a write to a cell of pass 0 is granted outside a pass start, gives
+79 to 82 cycles and stands in `signoff/pending`. Each mend has a test in
+the burst state or first sample bench (`tests/burst_state/`,
+`tests/first_sample/`) that fails on the RTL of release 1.6 and passes
+now. The base layers are laid out again from this RTL, with the strips
+beside the macros capped lower so that global routing closes without
+overflow. Release 1.6 mended eight defects of release 1.5 (weight grant,
+bypass after a cut snapshot, valid bits, BEAM_SHIFT, engine parameters,
+COV_SHIFT, NOISE_INIT), each with its test in the weight grant and
+configuration sampling benches.
 
-The design is **signed off** as release 1.6 at commit 3774418, by whole
-sign-off run s17 (`runs/signoff12.rst`): `make signoff` from a clean
-checkout with an empty build folder gave SIGNOFF PASS with 29 groups
-passed, drc among them, at 145.3 mW, and every project check passed and make ended with exit 0 after 151 minutes: floorplan, route, scan shift, scan enable, equivalence of the synthesized, placed and final netlists, netlist names, mode switch (16 seeds) and four-state reset on the RTL and the final netlist, the update cut, weight grant and configuration sampling benches on the RTL, the earlier RTL and the synthesized and final netlists, clock reports, the hand-off views with their model comparison (within 15 ps) and read-back, the path comparison (within 5.5 ps) and the SRAM slew table. The first whole run
-of the mended RTL, s16 in the working tree of commit 7a71bc5, had failed
-drc on one m3.7 marker, a met3 hole of 0.0945 um2 inside a loop that the
-router drew in the wire of one net; the final stage now fills such holes
-with a patch of the net (commit b9d0cda), and s17's final DEF equals
-that of s16 after the fill byte for byte. Releases 1.0 to 1.5 are listed
-under Releases.
+Release 1.7 is this commit. Its layout, run l13 (`runs/signoff13.rst`),
+routes with no global overflow and no router violation, and its ECO
+stage reads +0.153 / +0.484 ns of setup / hold at ss and +0.123 ns of
+hold at ff with the flow's extraction. The layout before it, l11, which
+lacks only the buffer at the pclk port, gave SIGNOFF PASS with 28 groups
+passed in run k22 (setup +0.481 ns, hold +0.119 ns, 154.0 mW, drc and
+lvs clean), but the project's clock report failed there on the pclk
+wire to its scan mux (1.092 ns of slew against 0.5 ns), which the buffer
+mends. The signing run of release 1.7 is s18, a whole `make signoff`
+from a clean checkout of this commit with an empty build folder
+(`runs/signoff13.rst`). Releases 1.0 to 1.6 are listed under Releases.
 
 ## Releases
 
@@ -55,6 +59,7 @@ from a checkout of its commit.
 | 1.3 | 5f36984 | s9 (design of 1.2) | signed off; hand-off SPEF and constraints time the block as sign-off does, every model compared, mode-switch test with bursts open, netlist readers refuse a name clash; views run v4 on the s9 layout |
 | 1.4 | b130039 | s11 | signed off; clock tree to a transition plan, reset trees, 1,343 spare cells; the 4.25 ns insertion target of the clock plan missed by 19 ps (pending). First build 1b1df06 (s10) not signed off: its models missed east_in hold by 49 to 56 ps |
 | 1.5 | e0e344f | s15 | signed off (first at d73c77a by s14, the same layout); STATUS[6] update cut as a metal-only patch of the 1.4 layout (15 spare cells, 33 nets on met1 to met3, frozen: 0 cells added, removed, moved or resized); pending: the 4.25 ns insertion plan (as 1.4) and the update cut bench outside sign-off's bench and gate simulation (tool) |
+| 1.7 | this commit | s18 | two defects of the burst detector mended (state bank after a cut pass 0, BURST_CTRL taken whole), bypass during the wait after a weight write and past a waiting request once; base layers laid out again with the strips beside the macros capped lower and a buffer at the pclk port; pending: the 4.25 ns insertion plan (4.283 ns), the first sample of a snapshot one to four cycles after a grant to a pass-0 cell (79 to 82 cycles) and the extra benches outside sign-off's bench and gate simulation (tool) |
 | 1.6 | 3774418 | s17 | signed off; eight defects seen at the ports mended in the RTL (weight grant, bypass after a cut snapshot, valid bits against beams in flight, BEAM_SHIFT, engine parameters, COV_SHIFT, NOISE_INIT), every SRAM input held to 0.5 ns, base layers laid out again; run s16 on 7a71bc5 failed drc on one met3 hole, filled since; pending: the 4.25 ns insertion plan (4.411 ns) and the extra benches outside sign-off's bench and gate simulation (tool) |
 
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
@@ -67,8 +72,8 @@ writes no file of the flow. Release 1.2 changes the memory wrapper and the
 clock plan of 1.1; the reason is the power analysis of the 1.1 layout
 (`runs/power1.rst`).
 
-Release 1.6 lays the base layers out again from its own RTL. The
-metal-only patch of release 1.5 and what builds and checks it
+Releases 1.6 and 1.7 lay the base layers out again from their own RTL.
+The metal-only patch of release 1.5 and what builds and checks it
 (`metal.mk`, `wiring.mk`, `flow/eco_patch.txt`, `flow/metal_patch.tcl`,
 `flow/metal_route.tcl`, `flow/metal_finish.tcl`, `scripts/check_wiring.py`,
 `scripts/splice_def.py`, `scripts/patch_record.py`, `scripts/patch_paths.tcl`,
@@ -114,74 +119,87 @@ Each figure names the run that produced it. The runs are listed in
 1.1 to 1.3 stand in those records. The clock report is `scripts/clock_report.tcl` on
 the final layout, with wires extracted as sign-off extracts them.
 
-| Target | Limit | Release 1.4, s11 | Release 1.5, s15 | Release 1.6, s16 | State (1.6) |
+| Target | Limit | Release 1.5, s15 | Release 1.6, s16 | Release 1.7 | State (1.7) |
 | --- | --- | --- | --- | --- | --- |
-| Setup, ais / vde / shift, ss | >= 0 ns | +0.249 / +1.285 / +5.635 ns | +0.249 / +1.286 / +5.635 ns | +0.218 / +0.712 / +6.166 ns | met |
-| Hold, every mode, ss / tt / ff | >= 0 ns | +0.446 / +0.245 / +0.121 ns | +0.446 / +0.196 / +0.101 ns (shift at tt and ff: the new path from the held bit to the copy bit of STATUS[6]; +0.264 / +0.137 ns in 1.4) | +0.418 / +0.190 / +0.112 ns | met |
+| Setup, ais / vde / shift, ss | >= 0 ns | +0.249 / +1.286 / +5.635 ns | +0.218 / +0.712 / +6.166 ns | +0.481 / +0.961 / +4.335 ns (k22, layout l11) | met |
+| Hold, every mode, ss / tt / ff | >= 0 ns | +0.446 / +0.196 / +0.101 ns (shift at tt and ff: the new path from the held bit to the copy bit of STATUS[6]; +0.264 / +0.137 ns in 1.4) | +0.418 / +0.190 / +0.112 ns | +0.490 / +0.240 / +0.119 ns (k22, layout l11) | met |
 | Sustained cycles per snapshot | <= 512 | 512 | 512 | 512 | met |
-| First beat to first beam sample | <= 44 cycles | 43 | 43 | 43 (also for a snapshot that cuts one formed from the window, weight grant bench) | met |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (16 seeds, final netlist of s10) | the same figures (16 seeds, final netlist of s14) | 756 (bench); 687 to 740, and 1,412 to 1,451 (mode-switch test, 16 seeds, RTL and final netlist) | met |
-| Beams after resume equal the model's | every sample | every sample (16 seeds, final netlist of s10) | every sample (16 seeds, final netlist of s14) | 155,195 of 155,195, with 11,697 burst descriptors (16 seeds, RTL and final netlist) | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns | 4.340 ns (16 seeds, RTL and final netlist) | met |
-| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.418 / 0.293 / 0.222 ns | 0.419 / 0.293 / 0.222 ns | 0.465 / 0.266 / 0.196 ns | met |
-| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.269 ns (ais), 4.245 ns (vde); plan 4.25 ns missed by 19 ps in ais | 4.269 ns (ais), 4.245 ns (vde); plan missed by 19 ps in ais | 4.411 ns (ais), 4.384 ns (vde); plan 4.25 ns missed by 161 ps in ais | met (4.5 ns); plan missed, pending |
-| clk_core insertion, tt / ff | <= 4.5 ns | 2.367 / 1.586 ns | 2.368 / 1.586 ns | 2.428 / 1.620 ns | met |
-| Static IR drop per rail | <= 2 % | 0.44 % (worst rail) | 0.44 % (worst rail) | 0.43 % (worst rail) | met |
-| Power, sustained workload | <= 166 mW (1.2) | 144.7 mW (at most 145.6 mW, 3 % over 1.2) | 144.7 mW | 145.3 mW | met |
-| Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items | 28 of 28 items, every SRAM input held to 0.5 ns | met |
-| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean (s17; one m3.7 hole in s16, before the fill) | met |
-| Mutants, general / control | 85 % / 70 % | 100 % / 100 % | 100 % / 95 % | 100 % / 100 % | met |
-| Coverage, lines / branches | 90 % | 98.7 % / 97.0 % | 98.7 % / 97.1 % | 98.4 % / 96.9 % | met |
-| Scan shift, 16 chains | every bit through | pass (21,810 flops, no spare flop in a chain) | pass (21,810 flops; the three registers of STATUS[6] and 18 of 1.4 outside the chains) | pass (21,877 scan flops; those of the clock multiplexer, the clock and reset unit's reset synchronizers and the spare cells plain) | met |
-| Equivalence of the synthesized, placed and final netlists | proved | equivalent | synthesized and final netlists equivalent; the placed netlist is that of 1.4 | synthesized, placed and final netlists equivalent | met |
-| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | 2,798.88 x 1,865.92 um | met |
-| Starting utilization (open regions) | 55 % | floorplan check 0.549 | floorplan check 0.549 | floorplan check 0.546 | met |
-| Placed cells | about 90,000 | 110,996 in the final netlist, 1,343 of them spare cells | 110,996 in the final netlist; 1,327 of the 1,343 spare cells left unused | 111,992 (sign-off's count), 1,343 of them spare cells | 24 % over |
-| Timing models against the final netlist | within 20 ps | within 9 ps, every port group of every model (s11; east_in hold 49 / 56 ps at ss in s10) | within 9 ps, every port group of every model (s14) | within 15 ps, every port group of every model | met |
-| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | within 3.0 ps (v5, s11) | within 2.4 ps (s14) | within 5.5 ps | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, frozen included) | SIGNOFF PASS (29 passed, s17); SIGNOFF FAIL in s16 (drc: one m3.7 hole, filled since) | met |
-| Metal-only patch against release 1.4 | no cell added, removed, moved or resized; via3 to met5 unchanged |  | 0 / 0 / 0 / 0 cells, 33 nets rerouted (frozen, s14); the 33 changed nets are the patch's (wiring check) | not applicable: the base layers are laid out again | not applicable |
-| STATUS[6] update cut bench | passes; fails on 1.4 |  | passes on RTL, synthesized and final netlists; fails on 1.4 at STATUS[6] | passes on RTL, synthesized and final netlists; fails on 1.4 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
-| SRAM input slew, every mode, ss | <= 0.5 ns | not checked (1.5 ns) | not checked (1.5 ns) | 0.373 ns at the address pins, 0.408 ns at the data inputs, 0.367 ns at chip select and write enable, in ais, vde and shift alike (`make sram-pin-slew`) | met |
-| Weight write granted after a channelizer pause, east back-pressure, framing errors | bounded, without the partners | no bound | no bound | 23 to 69 cycles (weight grant bench); at most 561 cycles by the specification's section 6.4 | met |
-| Weight grant bench, 7 tests | passes; fails on 1.5 |  |  | passes on RTL, synthesized and final netlists; fails on 1.5 (framing_write on the first mend, 0c266b1) | met; sign-off's bench and gate simulation do not run it (pending, tool) |
-| Configuration sampling bench, 4 tests | passes; fails on 1.5 |  |  | passes on RTL, synthesized and final netlists; fails on 1.5 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
+| First beat to first beam sample | <= 44 cycles | 43 | 43 (also for a snapshot that cuts one formed from the window, weight grant bench) | 43 for every snapshot at the plan's rates, through an engine update and WEIGHT_DATA writes (first sample bench); 79 to 82 for a first beat one to four cycles after a grant to a cell of pass 0 outside a pass start (`hold_sweep`) | missed in that one case (pending, first_sample); met otherwise |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (16 seeds, final netlist of s14) | 756 (bench); 687 to 740, and 1,412 to 1,451 (mode-switch test, 16 seeds, RTL and final netlist) | 756 (bench); the mode-switch test passes 16 of 16 seeds on the final netlist of layout l11 | met |
+| Beams after resume equal the model's | every sample | every sample (16 seeds, final netlist of s14) | 155,195 of 155,195, with 11,697 burst descriptors (16 seeds, RTL and final netlist) | every sample (mode-switch test, 16 seeds, final netlist of layout l11) | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns (16 seeds, RTL and final netlist) | checked by the mode-switch test, 16 seeds, final netlist of layout l11 | met |
+| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.419 / 0.293 / 0.222 ns | 0.465 / 0.266 / 0.196 ns | 0.473 / 0.334 / 0.227 ns (layout l13) | met |
+| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.269 ns (ais), 4.245 ns (vde); plan missed by 19 ps in ais | 4.411 ns (ais), 4.384 ns (vde); plan 4.25 ns missed by 161 ps in ais | 4.283 ns (ais), 4.261 ns (vde) (layout l13); plan 4.25 ns missed by 33 ps in ais | met (4.5 ns); plan missed, pending |
+| clk_core insertion, tt / ff | <= 4.5 ns | 2.368 / 1.586 ns | 2.428 / 1.620 ns | 2.390 / 1.582 ns (layout l13) | met |
+| Static IR drop per rail | <= 2 % | 0.44 % (worst rail) | 0.43 % (worst rail) | 0.44 % (worst rail, k22) | met |
+| Power, sustained workload | <= 166 mW (1.2) | 144.7 mW | 145.3 mW | 154.0 mW (k22, layout l11) | met |
+| Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items, every SRAM input held to 0.5 ns | 28 of 28 items (k22); every SRAM input held to 0.5 ns | met |
+| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean (s17; one m3.7 hole in s16, before the fill) | 0 (layout l13), clean, clean (k22, layout l11) | met |
+| Mutants, general / control | 85 % / 70 % | 100 % / 95 % | 100 % / 100 % | 100 % / 100 % (k22) | met |
+| Coverage, lines / branches | 90 % | 98.7 % / 97.1 % | 98.4 % / 96.9 % | 98.4 % / 96.9 % (k22) | met |
+| Scan shift, 16 chains | every bit through | pass (21,810 flops; the three registers of STATUS[6] and 18 of 1.4 outside the chains) | pass (21,877 scan flops; those of the clock multiplexer, the clock and reset unit's reset synchronizers and the spare cells plain) | pass (21,899 scan flops, CI on 0c3acc9) | met |
+| Equivalence of the synthesized, placed and final netlists | proved | synthesized and final netlists equivalent; the placed netlist is that of 1.4 | synthesized, placed and final netlists equivalent | synthesized, placed and final netlists equivalent (CI on 0c3acc9) | met |
+| Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | 2,798.88 x 1,865.92 um | 2,798.88 x 1,865.92 um | met |
+| Starting utilization (open regions) | 55 % | floorplan check 0.549 | floorplan check 0.546 | floorplan check 0.559 | met |
+| Placed cells | about 90,000 | 110,996 in the final netlist; 1,327 of the 1,343 spare cells left unused | 111,992 (sign-off's count), 1,343 of them spare cells | 112,303 (sign-off's count, k22), 1,343 of them spare cells | 25 % over |
+| Timing models against the final netlist | within 20 ps | within 9 ps, every port group of every model (s14) | within 15 ps, every port group of every model | measured by the signing run | see the signing run |
+| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | within 2.4 ps (s14) | within 5.5 ps | measured by the signing run | see the signing run |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 passed, frozen included) | SIGNOFF PASS (29 passed, s17); SIGNOFF FAIL in s16 (drc: one m3.7 hole, filled since) | SIGNOFF PASS on layout l11 (k22, 28 passed; no lock in that folder); the signing run is s18 | see the signing run |
+| Metal-only patch against release 1.4 | no cell added, removed, moved or resized; via3 to met5 unchanged | 0 / 0 / 0 / 0 cells, 33 nets rerouted (frozen, s14); the 33 changed nets are the patch's (wiring check) | not applicable: the base layers are laid out again | not applicable | not applicable |
+| STATUS[6] update cut bench | passes; fails on 1.4 | passes on RTL, synthesized and final netlists; fails on 1.4 at STATUS[6] | passes on RTL, synthesized and final netlists; fails on 1.4 | passes on RTL and final netlist (CI); fails on 1.4 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
+| SRAM input slew, every mode, ss | <= 0.5 ns | not checked (1.5 ns) | 0.373 ns at the address pins, 0.408 ns at the data inputs, 0.367 ns at chip select and write enable, in ais, vde and shift alike (`make sram-pin-slew`) | measured by the signing run (`make sram-pin-slew`) | see the signing run |
+| Weight write granted after a channelizer pause, east back-pressure, framing errors | bounded, without the partners | no bound | 23 to 69 cycles (weight grant bench); at most 561 cycles by the specification's section 6.4 | 23 to 69 cycles (weight grant bench); at most 594 cycles by the specification's section 6.4 | met |
+| Weight grant bench, 7 tests | passes; fails on 1.5 |  | passes on RTL, synthesized and final netlists; fails on 1.5 (framing_write on the first mend, 0c266b1) | passes on RTL and final netlist (CI); fails on 1.5 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
+| Configuration sampling bench, 4 tests | passes; fails on 1.5 |  | passes on RTL, synthesized and final netlists; fails on 1.5 | passes on RTL and final netlist (CI); fails on 1.5 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
+| Burst state bench, 2 tests | passes; fails on 1.6 |  |  | passes on RTL, synthesized and final netlists; fails on 1.6 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
+| First sample bench, 3 tests | passes; fails on 1.6 |  |  | passes on RTL, synthesized and final netlists (with the 79 to 82 cycles of `hold_sweep` as the specification states them); fails on 1.6 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
 
 ## What is signed off and what is open
 
-Signed off, by run s17 on commit 3774418 (release 1.6): every group of
-the sign-off command that applies to the block, the power goal of 166 mW
-among them (145.3 mW), and the project's own checks listed under
-Building and testing, every one of which passed in s17 (make exit 0).
+Release 1.7 is signed off only once its signing run s18 gives SIGNOFF
+PASS and every project check passes; until then the signed-off release
+is 1.6, by run s17 on commit 3774418: every group of the sign-off command
+that applies to the block, the power goal of 166 mW among them (145.3
+mW), and the project's own checks listed under Building and testing,
+every one of which passed in s17 (make exit 0).
 
-Two rows stand in `signoff/pending`. The clock plan's insertion target of
-4.25 ns is missed (4.411 ns in ais at ss, at a register of the engine's basis words behind its clock gate, 161 ps over the plan); it is a target of the clock plan, below
-the 4.5 ns limit, which is met. The update cut, weight grant and
-configuration sampling benches run in sign-off's coverage and mutant
-checks only, since the design's bench takes at most twelve runs and the
-locked bench holds all twelve; that row's reason starts with 'tool:', and
-`make update-cut-rtl`, `weight-grant-rtl` and `config-sample-rtl`, with
-their `-synth`, `-final` and `-fault` targets, stand in for it.
+Three rows stand in `signoff/pending`. The clock plan's insertion target
+of 4.25 ns is missed (4.283 ns in ais at ss in layout l13, at a lane's
+read-enable register, 33 ps over the plan); it is a target of the clock
+plan, below the 4.5 ns limit, which is met. A snapshot whose first beat
+comes one to four cycles after a weight write to a cell of pass 0 is
+granted outside a pass start gives its first sample 79 to 82 cycles
+after that beat, against the requirement's 44 cycles: the bypass pass 0
+would read that cell's words before the write reaches them, so the
+snapshot waits for the window; every other snapshot gives 43 cycles. The
+update cut, weight grant, configuration sampling, burst state and first
+sample benches run in sign-off's coverage and mutant checks only, since
+the design's bench takes at most twelve runs and the locked bench holds
+all twelve; that row's reason starts with 'tool:', and `make
+update-cut-rtl`, `weight-grant-rtl`, `config-sample-rtl`,
+`burst-state-rtl` and `first-sample-rtl`, with their `-synth`, `-final`
+and `-fault` targets, stand in for it.
 
-Releases 1.4 (commit b130039, run s11) and 1.5 (commit e0e344f, run s15)
-stay signed off, each built from its own commit.
+Releases 1.4 (commit b130039, run s11), 1.5 (commit e0e344f, run s15)
+and 1.6 (commit 3774418, run s17) stay signed off, each built from its
+own commit.
 
-The sign-off command printed the notes below in run s16, the first
-whole run of release 1.6. Each names a limit of what its group covers;
+The sign-off command printed the notes below in run k22, on layout l11
+of release 1.7. Each names a limit of what its group covers;
 the right column gives what the project does beside it. The earlier
 signing runs printed the same notes, with the differences that their
 records give.
 
 | Group | Note of the sign-off command | Beside it |
 |---|---|---|
-| rtl | not a full proof: 258 of 66,327 compare points rest on 20,000 random cycles (`u_burst.u_energy.cross_i[10]` and 257 more) | `make equiv`, `equiv-place` and `equiv-final` prove the synthesized, placed and final netlists equal to the RTL (exit 0) |
+| rtl | not a full proof: 256 of 66,393 compare points rest on 20,000 random cycles (`u_burst.u_energy.cross_i[10]` and 255 more) | `make equiv`, `equiv-place` and `equiv-final` prove the synthesized, placed and final netlists equal to the RTL (exit 0) |
 | rtl, equiv | compared only with scan_en = 0 and scan_mode = 0; the 16 `scan_out` outputs not compared | the scan shift simulation passes every chain of the final netlist |
 | crossings | listed with a reason, and not verified: `other/*` (the chain ends at `scan_out` in ais and vde) and `other/rst_n` | the reasons stand in `signoff/illampu_bf.toml`; no project check verifies them |
 | crossings | mode shift only shifts scan chains, and was not searched | scan shift simulation |
 | crossings | an input timed against a clock is taken as synchronous unless a crossing names it | the asynchronous inputs are named as crossings |
 | crossings | structure only: Gray coding, pulse widths and the data's stability are left to the bench | the testbench and the mode-switch test |
-| mutants | control: 2 set aside by rule, without proof, and redrawn; each changes only a RAM's idle pins, unused reads or the order of words, or scan mode | none; the set-aside mutants are not tested |
-| coverage, mutants | 11 points in constant functions, or in code that constants switch off, are not counted; the design's own bench alone reaches 98.2 % of lines, 96.7 % of branches and 96.7 % of general mutants, which is what binds at a release | the extra benches bring coverage and mutants to the table's figures |
+| mutants | control: 110 set aside by rule, without proof, and redrawn (2 in run s16); each changes only a RAM's idle pins, unused reads or the order of words, or scan mode | none; the set-aside mutants are not tested |
+| coverage, mutants | 11 points in constant functions, or in code that constants switch off, are not counted; the design's own bench alone reaches 98.1 % of lines, 96.6 % of branches and 96.7 % of general mutants, which is what binds at a release | the extra benches bring coverage and mutants to the table's figures |
 | bench | no run toggles the clock scan_clk | scan shift simulation |
 | structure | unread inputs that are listed: 2 (`apb_paddr[1:0]`, word-aligned registers) | none needed |
 | slack | paths that touch the SRAM are estimates: its timing views are typical only | none; the SRAM cells carry a 10 % derate |
@@ -195,29 +213,43 @@ records give.
 | lvs | the SRAMs are black boxes | none |
 | record | 19 figures written to `runs/signoff.csv`, not compared | none |
 
-CI (`.ci/run`) passed on commit 3774418, the release commit of 1.6, with 25 of 25 steps in 32 minutes, in a fresh clone with an empty HOME, and on b9d0cda, which differs from it only in records and documents, with 25 of 25 in 26 minutes. CI passed on commit e0e344f, the release commit of 1.5, with 23 of
+CI (`.ci/run`) passed on commit 0c3acc9, which holds the RTL, benches and CI steps of release 1.7 but not its buffer at the pclk port, with 31 of 31 steps in 36 minutes in a fresh clone with an empty HOME, beside another run on the machine. It passed on commit 3774418, the release commit of 1.6, with 25 of 25 steps in 32 minutes, in a fresh clone with an empty HOME, and on b9d0cda, which differs from it only in records and documents, with 25 of 25 in 26 minutes. CI passed on commit e0e344f, the release commit of 1.5, with 23 of
 23 steps in 27 minutes, and on b130039, the release commit of 1.4, with
 16 of 16 steps in 20 minutes, each in a fresh clone with an empty HOME.
 
-Known weaknesses of release 1.6, each within its limit, with the figures
-of run s16 unless another run is named:
+Known weaknesses of release 1.7, each within its limit unless
+`signoff/pending` lists it, with the figures of the run named:
 
-- The grant bound of 561 cycles (specification, section 6.4) is derived
-  by reasoning on the sequencer. The locked bench's weight stream reads
-  501 cycles, random stress with beat gaps and east stalls reached 537,
-  and the weight grant bench's cases 23 to 69; no bench aims at the
-  worst arrangement of the bound.
-- A bypass pass 0 that gives way to a weight write is formed again from
-  the window, and no bypass starts while a request waits, so such a
-  snapshot's first beam leaves once the snapshot is complete, not within
-  44 cycles of its first beat. Each grant outside a pass start holds the
-  next pass for 36 cycles. A snapshot cut by a framing error after its
-  pass 0 gave way completes that pass with zeros from the element at
-  which it stopped, so elements that arrived in between count as zero.
-- COV_COUNT is read by the covariance unit every cycle, and the burst
-  detector takes BURST_CTRL's rise shift one pipeline stage ahead of its
-  other fields, so one beam can see fields of two writes of BURST_CTRL.
-  Interface section 2.2 states both.
+- The grant bound of 594 cycles (specification, section 6.4) is derived
+  by reasoning on the sequencer; it adds to the 561 cycles of release 1.6
+  one bypass pass 0 cut by a framing error, since a bypass may now pass
+  a waiting request once. The locked bench's weight stream reads 501
+  cycles, and the weight grant bench's cases 23 to 69; no bench aims at
+  the worst arrangement of the bound, and no test shows that a second
+  bypass is held back while a passed request waits (the weight grant
+  bench's `framing_write` shows that framing errors do not hold a write
+  off).
+- A snapshot whose first beat comes one to four cycles after a write to
+  a cell of pass 0 is granted outside a pass start is formed from the
+  window, 79 to 82 cycles to its first sample (`signoff/pending`,
+  first_sample). A bypass pass 0 that gives way to a weight write, which
+  it does only while it waits for a beat, is formed again from the
+  window as well. A snapshot cut by a framing error after its pass 0
+  gave way completes that pass with zeros from the element at which it
+  stopped, so elements that arrived in between count as zero.
+- COV_COUNT is read by the covariance unit every cycle; interface
+  section 2.2 states it.
+- The first sample bench sees no grant at the ports: its update tests
+  send snapshots at the plan's rates with a fixed seed (46 in AIS and 57
+  in VDE during the update, 0 of 21 and 1 of 18 WEIGHT_DATA writes to a
+  cell of pass 0) and would fail if a first beat fell one to four cycles
+  after a grant to a pass-0 cell; they check latency, order and counts,
+  not beam values. `hold_sweep` checks beam values, at one pclk phase,
+  with one-word writes; the engine's 32-word writes during the wait are
+  covered for latency only. The burst state bench's `cut_pass0` reaches
+  both bank parities through a lead-in snapshot that changes the count
+  of passes before each round, and it reads the noise that a cut pass
+  leaves only through the decisions that follow.
 - The weight grant bench never exercises the branch in which a beam
   formed with element 31 must open a burst, its one-word writes cannot
   show a mix inside a beam (only the engine's cell writes in
@@ -228,20 +260,29 @@ of run s16 unless another run is named:
   reads CLUSTER_COUNT but not the directions, writes COV_SHIFT only after
   a snapshot's last beat, and checks that every burst state of a clear
   takes one NOISE_INIT, not which one. Both benches assume LANES = 3.
-- The clock insertion at ss grew to 4.411 ns (ais) and 4.384 ns (vde), against 4.269 ns in
-  release 1.5, after the SRAM inputs were held to 0.5 ns; the 4.5 ns
-  limit is met and the plan's 4.25 ns stands in `signoff/pending`.
+- The clock insertion at ss is 4.283 ns (ais) and 4.261 ns (vde) in
+  layout l13, against 4.411 ns in release 1.6 and 4.269 ns in 1.5; the
+  4.5 ns limit is met and the plan's 4.25 ns stands in
+  `signoff/pending`.
 - The route stage falls back to global routes without timing weights
-  when the timed ones overflow; in the first layout of the mended RTL
-  that cost 0.6 ns of setup at global route, and the timed routes of
-  this layout did not overflow. The router does not check hole area, so
-  the final stage fills holes below the kit's minimum with a patch of
-  the enclosing net (one met3 hole of 0.0945 um2 in this layout).
+  when the timed ones overflow, which cost up to 2.4 ns of setup on
+  earlier placements of this RTL (`runs/signoff13.rst`); the timed
+  routes of layout l13 did not overflow. The strips beside the macros
+  are capped at 20 % and those between a macro and the die edge at
+  10 %, set from the congestion of this RTL's placements, not from a
+  rule that carries to another netlist. The router does not check hole
+  area, so the final stage fills holes below the kit's minimum with a
+  patch of the enclosing net (none in layout l13; one met3 hole in
+  release 1.6).
+- The antenna repair puts repeaters and gates with an open output on
+  long nets, clock nets among them (on the pclk wire in layout l11); the
+  clock report reads their slew, and sign-off's electrical check their
+  loads.
 - The memory view charges its energy on every clock edge of a port,
   selected or not, so most of the 54 mW saved by the port gates rests on
   the typical-only view. The power of a real macro whose clock stops is
   not modelled (`runs/power2.rst`).
-- The worst setup path, +0.218 ns in ais at ss, runs from
+- In release 1.6 (run s16) the worst setup path, +0.218 ns in ais at ss, ran from
   `u_covariance.operand_b[20]` to `u_covariance.u_product_im.total0[8]`.
 - The project's netlist readers refuse a net and an instance of one name
   (since commit 20884b9): the Python readers check the netlist
@@ -258,7 +299,7 @@ of run s16 unless another run is named:
   stand-alone reading differs from sign-off's, which picks its pin at each
   corner, by up to 5.5 ps (2.4 ps in run s14). The flow's own stage reports still
   extract with the router's extractor, which reads the worst setup of
-  ais at ss about 150 ps worse than sign-off (+0.056 against +0.218 ns).
+  ais at ss about 150 ps worse than sign-off (+0.056 against +0.218 ns in release 1.6, run s16).
 - STATUS[6] reads 1 from a plan change that ends an update until the
   next update completes, but it lags the core by up to 200 core cycles
   as the other status bits do and raises no interrupt, so software polls
@@ -306,7 +347,9 @@ Release 1.2 makes the second, for power: commit 0776744 gives each
 memory port a test-enabled clock gate in the memory wrapper, and the
 outline is kept. Release 1.6 mends eight defects in the beam sequencer,
 the lanes, the covariance unit, the engine and the burst detector
-(commits 0c266b1, 373a496 and ca0b01e), with the outline kept.
+(commits 0c266b1, 373a496 and ca0b01e), and release 1.7 two defects of
+the burst detector and the bypass during weight writes (commits 845e62d
+and fd6d546), each with the outline kept.
 
 ## Building and testing
 
@@ -332,12 +375,14 @@ SCE pin back to scan_en (`check-scan-enable`, with
 `check-scan-enable-fault`); the equivalence of the synthesized, placed
 and final netlists with the RTL; the netlist readers on copies in which a
 net takes the name of an instance (`check-netlist-names-fault`); and the
-update cut, weight grant and configuration sampling benches on the RTL,
-on the RTL of an earlier release, where each test must fail on its own
-message (`update-cut-fault` on release 1.4, `weight-grant-fault` and
-`config-sample-fault` on release 1.5, with `framing_write` on commit
-0c266b1), and on the final netlist (`update-cut-final`,
-`weight-grant-final`, `config-sample-final`). `.ci/run` runs these steps
+update cut, weight grant, configuration sampling, burst state and first
+sample benches on the RTL, on the RTL of an earlier release, where each
+test must fail on its own message (`update-cut-fault` on release 1.4,
+`weight-grant-fault` and `config-sample-fault` on release 1.5, with
+`framing_write` on commit 0c266b1, `burst-state-fault` and
+`first-sample-fault` on release 1.6), and on the final netlist
+(`update-cut-final`, `weight-grant-final`, `config-sample-final`,
+`burst-state-final`, `first-sample-final`). `.ci/run` runs these steps
 one by one, counts them, and prints the free disk space before and after.
 The fault targets export the earlier RTL with `git archive`, so the
 checkout needs the history that holds those commits.
@@ -347,7 +392,7 @@ command, which writes its figures to `runs/signoff.csv`
 (`SIGNOFF_FLAGS=` leaves the file as it is and compares the run with it),
 then the project's own checks (floorplan, route, scan shift, scan
 enable, equivalence, netlist names, mode switch on RTL and final
-netlist, four-state reset, the three extra benches on the RTL, the
+netlist, four-state reset, the five extra benches on the RTL, the
 earlier RTL and the synthesized and final netlists, clock insertion and
 skew in both plans at ss, tt and ff) and the hand-off views, and last
 the worst slew of each SRAM input bus in every mode at ss with the
@@ -366,7 +411,7 @@ files.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and case generator |
-| `tests/` | generated cases, mode-switch, four-state reset, scan shift, update cut, weight grant and configuration sampling benches |
+| `tests/` | generated cases, mode-switch, four-state reset, scan shift, update cut, weight grant, configuration sampling, burst state and first sample benches |
 | `constraints/` | SDC of the modes ais, vde and shift |
 | `flow/` | floorplan, power grid, scan, placement and later stages |
 | `scripts/` | floorplan, route and scan chain checks, metal holes, SRAM pin slew, clock report, GDS merge, pictures |
