@@ -15,8 +15,8 @@ on the edges. The block is delivered as release 1.7, whose base layers
 are laid out from its own RTL, with STATUS[6] (section 8); its signing
 run is s18 (section 10). Release 1.2 gates the clock of every memory
 port, and its power on the sustained workload is 141.4 mW (section 6);
-release 1.6 reads 145.3 mW in run s16, and the layout before that of
-release 1.7 reads 154.0 mW in run k22.
+release 1.6 reads 145.3 mW in run s16 and release 1.7 154.1 mW in run
+s18.
 Each figure below names the run and the commit that made it.
 
 1 Hand-off views

@@ -1068,3 +1068,16 @@ overflow and DRC are given once a stage measures them.
      - 0 (router)
      - not recorded
      - signoff13.rst
+   * - s18
+     - b99a747
+     - 3
+     - whole sign-off of release 1.7 from a clean checkout of its release commit: final DEF equal to l13's, SIGNOFF PASS with 29 groups passed at 154.1 mW; every project check passed (make exit 0, 120 minutes); release 1.7, signed off
+     - 97,858
+     - 111,965 (sign-off)
+     - +0.352 / +0.972
+     - 0
+     - +0.122 (ff)
+     - 0
+     - 0 (deck), 0 (router)
+     - 1.25
+     - signoff13.rst

@@ -150,5 +150,50 @@ with 31 of 31 steps in 36 minutes, beside run k22.
 =========
 
 Run s18 is ``make signoff THREADS=8 CI_JOBS=10`` from a clean checkout of
-the release commit of 1.7 with an empty build folder.
+commit b99a747, the release commit of 1.7, with an empty build folder.
+It ran from 20:43 to 22:43 and ended with exit 0. Its final DEF equals
+that of layout run l13, byte for byte, and its stitch report that of
+l13. The sign-off command gave:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  drc          3 of 3 items passed, 2535 s
+   PASS  lvs          10 of 10 items passed
+   SIGNOFF PASS illampu_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   figures: setup_slack_ns=0.352228 hold_slack_ns=0.121806 power_mw=154.051 synth_cells=97858
+
+==========================================  =================================================
+Figure                                      s18
+==========================================  =================================================
+Setup, ais / vde / shift, ss                +0.352 / +0.972 / +4.531 ns
+Hold, ss / tt / ff (worst mode)             +0.506 / +0.236 / +0.122 ns
+Power, sustained workload                   154.1 mW (clock 36.4, memories 65.4 mW)
+IR drop                                     0.44 %
+Placed cells                                111,965
+Coverage, lines / branches                  98.4 % / 96.9 %
+Mutants, general / control                  100 % / 100 %
+Router and deck DRC, LVS                    0 / 0, clean
+Clock insertion, ss / tt / ff (ais)         4.283 / 2.390 / 1.582 ns (vde 4.261 ns at ss)
+Skew, ss / tt / ff                          0.473 / 0.334 / 0.227 ns
+Timing models against the final netlist     within 10 ps, every port group of every model
+Hand-off SDC and SPEF against sign-off      within 0.9 ps in every mode at ss and ff
+SRAM input slew, every mode, ss             addr 0.392, din0 0.378, csb0 and web0 0.348 ns
+Mode-switch test, RTL and final netlist     16 of 16 seeds each; resume 687 to 740 and 1,412
+                                            to 1,451 cycles; shortest phase 4.340 ns;
+                                            155,100 samples, 11,684 descriptors, 224 plan
+                                            words, 0 model errors
+Extra benches                               every test passes on the RTL, the synthesized
+                                            and the final netlist, and fails on its earlier
+                                            RTL on its own message
+==========================================  =================================================
+
+Every project check of ``make signoff`` passed; no line "signoff: ...
+failed" was printed. CI (``.ci/run``) passed on b99a747 with 31 of 31
+steps in 34 minutes in a fresh clone with an empty HOME, beside s18.
+Release 1.7 is signed off at b99a747.
 

@@ -9,9 +9,9 @@ descriptors and samples to the demodulators. It is one flat block on
 sky130hd (sky130_fd_sc_hd cells, nine sky130_sram_2kbyte_1rw1r_32x512_8
 memories) for 115.2 MHz at ss, 1.60 V, 100 C.
 
-![Routed layout of release 1.6, run s16 (commit 7a71bc5)](runs/illampu_bf_route.png)
+![Routed layout of release 1.7, run s18 (commit b99a747)](runs/illampu_bf_route.png)
 
-![Clock tree routing of release 1.6, run s16](runs/illampu_bf_clock.png)
+![Clock tree routing of release 1.7, run s18](runs/illampu_bf_clock.png)
 
 Release 1.7 mends two defects of the burst detector and the
 first-sample target during engine updates. A pass-0 beam that follows a
@@ -33,17 +33,23 @@ bypass after a cut snapshot, valid bits, BEAM_SHIFT, engine parameters,
 COV_SHIFT, NOISE_INIT), each with its test in the weight grant and
 configuration sampling benches.
 
-Release 1.7 is this commit. Its layout, run l13 (`runs/signoff13.rst`),
-routes with no global overflow and no router violation, and its ECO
-stage reads +0.153 / +0.484 ns of setup / hold at ss and +0.123 ns of
-hold at ff with the flow's extraction. The layout before it, l11, which
-lacks only the buffer at the pclk port, gave SIGNOFF PASS with 28 groups
-passed in run k22 (setup +0.481 ns, hold +0.119 ns, 154.0 mW, drc and
-lvs clean), but the project's clock report failed there on the pclk
-wire to its scan mux (1.092 ns of slew against 0.5 ns), which the buffer
-mends. The signing run of release 1.7 is s18, a whole `make signoff`
-from a clean checkout of this commit with an empty build folder
-(`runs/signoff13.rst`). Releases 1.0 to 1.6 are listed under Releases.
+The design is **signed off** as release 1.7 at commit b99a747, by whole
+sign-off run s18 (`runs/signoff13.rst`): `make signoff` from a clean
+checkout with an empty build folder gave SIGNOFF PASS with 29 groups
+passed, lock, drc and lvs among them, at 154.1 mW, and every project
+check passed and make ended with exit 0 after 120 minutes: floorplan,
+route, scan shift, scan enable, equivalence of the synthesized, placed
+and final netlists, netlist names, mode switch (16 seeds) and four-state
+reset on the RTL and the final netlist, the five extra benches on the
+RTL, the earlier RTL and the synthesized and final netlists, clock
+reports, the hand-off views with their model comparison (within 10 ps)
+and read-back, the path comparison (within 0.9 ps) and the SRAM slew
+table. s18's final DEF equals that of layout run l13 in the working
+tree, byte for byte. The layout before it, l11, had given SIGNOFF PASS
+in run k22 but failed the project's clock report on the pclk wire to its
+scan mux (1.092 ns of slew against 0.5 ns), which a buffer beside the
+port mends (commit 589fa27). Releases 1.0 to 1.6 are listed under
+Releases.
 
 ## Releases
 
@@ -59,8 +65,8 @@ from a checkout of its commit.
 | 1.3 | 5f36984 | s9 (design of 1.2) | signed off; hand-off SPEF and constraints time the block as sign-off does, every model compared, mode-switch test with bursts open, netlist readers refuse a name clash; views run v4 on the s9 layout |
 | 1.4 | b130039 | s11 | signed off; clock tree to a transition plan, reset trees, 1,343 spare cells; the 4.25 ns insertion target of the clock plan missed by 19 ps (pending). First build 1b1df06 (s10) not signed off: its models missed east_in hold by 49 to 56 ps |
 | 1.5 | e0e344f | s15 | signed off (first at d73c77a by s14, the same layout); STATUS[6] update cut as a metal-only patch of the 1.4 layout (15 spare cells, 33 nets on met1 to met3, frozen: 0 cells added, removed, moved or resized); pending: the 4.25 ns insertion plan (as 1.4) and the update cut bench outside sign-off's bench and gate simulation (tool) |
-| 1.7 | this commit | s18 | two defects of the burst detector mended (state bank after a cut pass 0, BURST_CTRL taken whole), bypass during the wait after a weight write and past a waiting request once; base layers laid out again with the strips beside the macros capped lower and a buffer at the pclk port; pending: the 4.25 ns insertion plan (4.283 ns), the first sample of a snapshot one to four cycles after a grant to a pass-0 cell (79 to 82 cycles) and the extra benches outside sign-off's bench and gate simulation (tool) |
 | 1.6 | 3774418 | s17 | signed off; eight defects seen at the ports mended in the RTL (weight grant, bypass after a cut snapshot, valid bits against beams in flight, BEAM_SHIFT, engine parameters, COV_SHIFT, NOISE_INIT), every SRAM input held to 0.5 ns, base layers laid out again; run s16 on 7a71bc5 failed drc on one met3 hole, filled since; pending: the 4.25 ns insertion plan (4.411 ns) and the extra benches outside sign-off's bench and gate simulation (tool) |
+| 1.7 | b99a747 | s18 | signed off; two defects of the burst detector mended (state bank after a cut pass 0, BURST_CTRL taken whole), bypass during the wait after a weight write and past a waiting request once; base layers laid out again with the strips beside the macros capped lower and a buffer at the pclk port; pending: the 4.25 ns insertion plan (4.283 ns), the first sample of a snapshot one to four cycles after a grant to a pass-0 cell (79 to 82 cycles) and the extra benches outside sign-off's bench and gate simulation (tool) |
 
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
 940bc1c, signed off by s7, only in the scripts that write and check the
@@ -114,57 +120,56 @@ run s11 (`runs/clock4.rst`, `runs/signoff10.rst`):
 ## Targets and results
 
 Each figure names the run that produced it. The runs are listed in
-`runs/runs.rst`; s16 and s17 are recorded in `runs/signoff12.rst`, s15 in
+`runs/runs.rst`; k22 and s18 are recorded in `runs/signoff13.rst`, s16 and s17 in `runs/signoff12.rst`, s15 in
 `runs/signoff11.rst` and s11 in `runs/signoff10.rst`. Figures of releases
 1.1 to 1.3 stand in those records. The clock report is `scripts/clock_report.tcl` on
 the final layout, with wires extracted as sign-off extracts them.
 
-| Target | Limit | Release 1.5, s15 | Release 1.6, s16 | Release 1.7 | State (1.7) |
+| Target | Limit | Release 1.5, s15 | Release 1.6, s16 | Release 1.7, s18 | State (1.7) |
 | --- | --- | --- | --- | --- | --- |
-| Setup, ais / vde / shift, ss | >= 0 ns | +0.249 / +1.286 / +5.635 ns | +0.218 / +0.712 / +6.166 ns | +0.481 / +0.961 / +4.335 ns (k22, layout l11) | met |
-| Hold, every mode, ss / tt / ff | >= 0 ns | +0.446 / +0.196 / +0.101 ns (shift at tt and ff: the new path from the held bit to the copy bit of STATUS[6]; +0.264 / +0.137 ns in 1.4) | +0.418 / +0.190 / +0.112 ns | +0.490 / +0.240 / +0.119 ns (k22, layout l11) | met |
+| Setup, ais / vde / shift, ss | >= 0 ns | +0.249 / +1.286 / +5.635 ns | +0.218 / +0.712 / +6.166 ns | +0.352 / +0.972 / +4.531 ns | met |
+| Hold, every mode, ss / tt / ff | >= 0 ns | +0.446 / +0.196 / +0.101 ns (shift at tt and ff: the new path from the held bit to the copy bit of STATUS[6]; +0.264 / +0.137 ns in 1.4) | +0.418 / +0.190 / +0.112 ns | +0.506 / +0.236 / +0.122 ns | met |
 | Sustained cycles per snapshot | <= 512 | 512 | 512 | 512 | met |
 | First beat to first beam sample | <= 44 cycles | 43 | 43 (also for a snapshot that cuts one formed from the window, weight grant bench) | 43 for every snapshot at the plan's rates, through an engine update and WEIGHT_DATA writes (first sample bench); 79 to 82 for a first beat one to four cycles after a grant to a cell of pass 0 outside a pass start (`hold_sweep`) | missed in that one case (pending, first_sample); met otherwise |
-| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (16 seeds, final netlist of s14) | 756 (bench); 687 to 740, and 1,412 to 1,451 (mode-switch test, 16 seeds, RTL and final netlist) | 756 (bench); the mode-switch test passes 16 of 16 seeds on the final netlist of layout l11 | met |
-| Beams after resume equal the model's | every sample | every sample (16 seeds, final netlist of s14) | 155,195 of 155,195, with 11,697 burst descriptors (16 seeds, RTL and final netlist) | every sample (mode-switch test, 16 seeds, final netlist of layout l11) | met |
-| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns (16 seeds, RTL and final netlist) | checked by the mode-switch test, 16 seeds, final netlist of layout l11 | met |
-| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.419 / 0.293 / 0.222 ns | 0.465 / 0.266 / 0.196 ns | 0.473 / 0.334 / 0.227 ns (layout l13) | met |
-| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.269 ns (ais), 4.245 ns (vde); plan missed by 19 ps in ais | 4.411 ns (ais), 4.384 ns (vde); plan 4.25 ns missed by 161 ps in ais | 4.283 ns (ais), 4.261 ns (vde) (layout l13); plan 4.25 ns missed by 33 ps in ais | met (4.5 ns); plan missed, pending |
-| clk_core insertion, tt / ff | <= 4.5 ns | 2.368 / 1.586 ns | 2.428 / 1.620 ns | 2.390 / 1.582 ns (layout l13) | met |
-| Static IR drop per rail | <= 2 % | 0.44 % (worst rail) | 0.43 % (worst rail) | 0.44 % (worst rail, k22) | met |
-| Power, sustained workload | <= 166 mW (1.2) | 144.7 mW | 145.3 mW | 154.0 mW (k22, layout l11) | met |
-| Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items, every SRAM input held to 0.5 ns | 28 of 28 items (k22); every SRAM input held to 0.5 ns | met |
-| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean (s17; one m3.7 hole in s16, before the fill) | 0 (layout l13), clean, clean (k22, layout l11) | met |
-| Mutants, general / control | 85 % / 70 % | 100 % / 95 % | 100 % / 100 % | 100 % / 100 % (k22) | met |
-| Coverage, lines / branches | 90 % | 98.7 % / 97.1 % | 98.4 % / 96.9 % | 98.4 % / 96.9 % (k22) | met |
-| Scan shift, 16 chains | every bit through | pass (21,810 flops; the three registers of STATUS[6] and 18 of 1.4 outside the chains) | pass (21,877 scan flops; those of the clock multiplexer, the clock and reset unit's reset synchronizers and the spare cells plain) | pass (21,899 scan flops, CI on 0c3acc9) | met |
-| Equivalence of the synthesized, placed and final netlists | proved | synthesized and final netlists equivalent; the placed netlist is that of 1.4 | synthesized, placed and final netlists equivalent | synthesized, placed and final netlists equivalent (CI on 0c3acc9) | met |
+| Beam resume after a plan change | <= 4,000 cycles | 756 (bench); 687 to 740, and 1,412 to 1,451 for a switch back while settling (16 seeds, final netlist of s14) | 756 (bench); 687 to 740, and 1,412 to 1,451 (mode-switch test, 16 seeds, RTL and final netlist) | 756 (bench); 687 to 740, and 1,412 to 1,451 (mode-switch test, 16 seeds, RTL and final netlist) | met |
+| Beams after resume equal the model's | every sample | every sample (16 seeds, final netlist of s14) | 155,195 of 155,195, with 11,697 burst descriptors (16 seeds, RTL and final netlist) | 155,100 of 155,100, with 11,684 burst descriptors (16 seeds, RTL and final netlist) | met |
+| Shortest clk_core phase in a plan change | >= 4.34 ns | 4.340 ns | 4.340 ns (16 seeds, RTL and final netlist) | 4.340 ns (16 seeds, RTL and final netlist) | met |
+| clk_core skew, ss / tt / ff | <= 0.6 ns | 0.419 / 0.293 / 0.222 ns | 0.465 / 0.266 / 0.196 ns | 0.473 / 0.334 / 0.227 ns | met |
+| clk_core insertion, ss (derated latest) | <= 4.5 ns | 4.269 ns (ais), 4.245 ns (vde); plan missed by 19 ps in ais | 4.411 ns (ais), 4.384 ns (vde); plan 4.25 ns missed by 161 ps in ais | 4.283 ns (ais), 4.261 ns (vde); plan 4.25 ns missed by 33 ps in ais | met (4.5 ns); plan missed, pending |
+| clk_core insertion, tt / ff | <= 4.5 ns | 2.368 / 1.586 ns | 2.428 / 1.620 ns | 2.390 / 1.582 ns | met |
+| Static IR drop per rail | <= 2 % | 0.44 % (worst rail) | 0.43 % (worst rail) | 0.44 % (worst rail) | met |
+| Power, sustained workload | <= 166 mW (1.2) | 144.7 mW | 145.3 mW | 154.1 mW (8.7 mW over 1.6, not traced) | met |
+| Slew, capacitance, fanout | library and SDC limits | 28 of 28 items | 28 of 28 items, every SRAM input held to 0.5 ns | 28 of 28 items, every SRAM input held to 0.5 ns | met |
+| Router DRC, deck DRC, LVS | clean | 0, clean, clean | 0, clean, clean (s17; one m3.7 hole in s16, before the fill) | 0, clean, clean | met |
+| Mutants, general / control | 85 % / 70 % | 100 % / 95 % | 100 % / 100 % | 100 % / 100 % | met |
+| Coverage, lines / branches | 90 % | 98.7 % / 97.1 % | 98.4 % / 96.9 % | 98.4 % / 96.9 % | met |
+| Scan shift, 16 chains | every bit through | pass (21,810 flops; the three registers of STATUS[6] and 18 of 1.4 outside the chains) | pass (21,877 scan flops; those of the clock multiplexer, the clock and reset unit's reset synchronizers and the spare cells plain) | pass (21,899 scan flops in 16 chains of 1,368 or 1,369) | met |
+| Equivalence of the synthesized, placed and final netlists | proved | synthesized and final netlists equivalent; the placed netlist is that of 1.4 | synthesized, placed and final netlists equivalent | synthesized, placed and final netlists equivalent | met |
 | Outline | 3:2, <= 7 mm2 | 2,798.88 x 1,865.92 um, 5,222,486 um2 | 2,798.88 x 1,865.92 um | 2,798.88 x 1,865.92 um | met |
 | Starting utilization (open regions) | 55 % | floorplan check 0.549 | floorplan check 0.546 | floorplan check 0.559 | met |
-| Placed cells | about 90,000 | 110,996 in the final netlist; 1,327 of the 1,343 spare cells left unused | 111,992 (sign-off's count), 1,343 of them spare cells | 112,303 (sign-off's count, k22), 1,343 of them spare cells | 25 % over |
-| Timing models against the final netlist | within 20 ps | within 9 ps, every port group of every model (s14) | within 15 ps, every port group of every model | measured by the signing run | see the signing run |
-| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | within 2.4 ps (s14) | within 5.5 ps | measured by the signing run | see the signing run |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 passed, frozen included) | SIGNOFF PASS (29 passed, s17); SIGNOFF FAIL in s16 (drc: one m3.7 hole, filled since) | SIGNOFF PASS on layout l11 (k22, 28 passed; no lock in that folder); the signing run is s18 | see the signing run |
+| Placed cells | about 90,000 | 110,996 in the final netlist; 1,327 of the 1,343 spare cells left unused | 111,992 (sign-off's count), 1,343 of them spare cells | 111,965 (sign-off's count), 1,343 of them spare cells | 25 % over |
+| Timing models against the final netlist | within 20 ps | within 9 ps, every port group of every model (s14) | within 15 ps, every port group of every model | within 10 ps, every port group of every model | met |
+| Hand-off SDC and SPEF against sign-off, worst setup and hold of each mode at ss and ff | within 20 ps | within 2.4 ps (s14) | within 5.5 ps | within 0.9 ps | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (30 passed, frozen included) | SIGNOFF PASS (29 passed, s17); SIGNOFF FAIL in s16 (drc: one m3.7 hole, filled since) | SIGNOFF PASS (29 passed, s18); SIGNOFF PASS on layout l11 in k22 | met |
 | Metal-only patch against release 1.4 | no cell added, removed, moved or resized; via3 to met5 unchanged | 0 / 0 / 0 / 0 cells, 33 nets rerouted (frozen, s14); the 33 changed nets are the patch's (wiring check) | not applicable: the base layers are laid out again | not applicable | not applicable |
-| STATUS[6] update cut bench | passes; fails on 1.4 | passes on RTL, synthesized and final netlists; fails on 1.4 at STATUS[6] | passes on RTL, synthesized and final netlists; fails on 1.4 | passes on RTL and final netlist (CI); fails on 1.4 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
-| SRAM input slew, every mode, ss | <= 0.5 ns | not checked (1.5 ns) | 0.373 ns at the address pins, 0.408 ns at the data inputs, 0.367 ns at chip select and write enable, in ais, vde and shift alike (`make sram-pin-slew`) | measured by the signing run (`make sram-pin-slew`) | see the signing run |
+| STATUS[6] update cut bench | passes; fails on 1.4 | passes on RTL, synthesized and final netlists; fails on 1.4 at STATUS[6] | passes on RTL, synthesized and final netlists; fails on 1.4 | passes on RTL, synthesized and final netlists; fails on 1.4 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
+| SRAM input slew, every mode, ss | <= 0.5 ns | not checked (1.5 ns) | 0.373 ns at the address pins, 0.408 ns at the data inputs, 0.367 ns at chip select and write enable, in ais, vde and shift alike (`make sram-pin-slew`) | 0.392 ns at the address pins, 0.378 ns at the data inputs, 0.348 ns at chip select and write enable, in ais, vde and shift alike (`make sram-pin-slew`) | met |
 | Weight write granted after a channelizer pause, east back-pressure, framing errors | bounded, without the partners | no bound | 23 to 69 cycles (weight grant bench); at most 561 cycles by the specification's section 6.4 | 23 to 69 cycles (weight grant bench); at most 594 cycles by the specification's section 6.4 | met |
-| Weight grant bench, 7 tests | passes; fails on 1.5 |  | passes on RTL, synthesized and final netlists; fails on 1.5 (framing_write on the first mend, 0c266b1) | passes on RTL and final netlist (CI); fails on 1.5 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
-| Configuration sampling bench, 4 tests | passes; fails on 1.5 |  | passes on RTL, synthesized and final netlists; fails on 1.5 | passes on RTL and final netlist (CI); fails on 1.5 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
+| Weight grant bench, 7 tests | passes; fails on 1.5 |  | passes on RTL, synthesized and final netlists; fails on 1.5 (framing_write on the first mend, 0c266b1) | passes on RTL, synthesized and final netlists; fails on 1.5 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
+| Configuration sampling bench, 4 tests | passes; fails on 1.5 |  | passes on RTL, synthesized and final netlists; fails on 1.5 | passes on RTL, synthesized and final netlists; fails on 1.5 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
 | Burst state bench, 2 tests | passes; fails on 1.6 |  |  | passes on RTL, synthesized and final netlists; fails on 1.6 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
 | First sample bench, 3 tests | passes; fails on 1.6 |  |  | passes on RTL, synthesized and final netlists (with the 79 to 82 cycles of `hold_sweep` as the specification states them); fails on 1.6 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
 
 ## What is signed off and what is open
 
-Release 1.7 is signed off only once its signing run s18 gives SIGNOFF
-PASS and every project check passes; until then the signed-off release
-is 1.6, by run s17 on commit 3774418: every group of the sign-off command
-that applies to the block, the power goal of 166 mW among them (145.3
-mW), and the project's own checks listed under Building and testing,
-every one of which passed in s17 (make exit 0).
+Signed off, by run s18 on commit b99a747 (release 1.7): every group of
+the sign-off command that applies to the block, the lock and the power
+goal of 166 mW among them (154.1 mW), and the project's own checks listed
+under Building and testing, every one of which passed in s18 (make exit
+0).
 
 Three rows stand in `signoff/pending`. The clock plan's insertion target
-of 4.25 ns is missed (4.283 ns in ais at ss in layout l13, at a lane's
+of 4.25 ns is missed (4.283 ns in ais at ss in run s18, at a lane's
 read-enable register, 33 ps over the plan); it is a target of the clock
 plan, below the 4.5 ns limit, which is met. A snapshot whose first beat
 comes one to four cycles after a weight write to a cell of pass 0 is
@@ -182,9 +187,11 @@ and `-fault` targets, stand in for it.
 
 Releases 1.4 (commit b130039, run s11), 1.5 (commit e0e344f, run s15)
 and 1.6 (commit 3774418, run s17) stay signed off, each built from its
-own commit.
+own commit. The power of release 1.7 reads 8.7 mW more than that of 1.6
+(154.1 against 145.3 mW, clock 36.4 mW and memories 65.4 mW in s18),
+within the goal; the rise was not traced.
 
-The sign-off command printed the notes below in run k22, on layout l11
+The sign-off command printed the notes below in run s18, the signing run
 of release 1.7. Each names a limit of what its group covers;
 the right column gives what the project does beside it. The earlier
 signing runs printed the same notes, with the differences that their
@@ -192,7 +199,7 @@ records give.
 
 | Group | Note of the sign-off command | Beside it |
 |---|---|---|
-| rtl | not a full proof: 256 of 66,393 compare points rest on 20,000 random cycles (`u_burst.u_energy.cross_i[10]` and 255 more) | `make equiv`, `equiv-place` and `equiv-final` prove the synthesized, placed and final netlists equal to the RTL (exit 0) |
+| rtl | not a full proof: 258 of 66,393 compare points rest on 20,000 random cycles (`u_burst.u_energy.cross_i[10]` and 257 more) | `make equiv`, `equiv-place` and `equiv-final` prove the synthesized, placed and final netlists equal to the RTL (exit 0) |
 | rtl, equiv | compared only with scan_en = 0 and scan_mode = 0; the 16 `scan_out` outputs not compared | the scan shift simulation passes every chain of the final netlist |
 | crossings | listed with a reason, and not verified: `other/*` (the chain ends at `scan_out` in ais and vde) and `other/rst_n` | the reasons stand in `signoff/illampu_bf.toml`; no project check verifies them |
 | crossings | mode shift only shifts scan chains, and was not searched | scan shift simulation |
@@ -213,7 +220,7 @@ records give.
 | lvs | the SRAMs are black boxes | none |
 | record | 19 figures written to `runs/signoff.csv`, not compared | none |
 
-CI (`.ci/run`) passed on commit 0c3acc9, which holds the RTL, benches and CI steps of release 1.7 but not its buffer at the pclk port, with 31 of 31 steps in 36 minutes in a fresh clone with an empty HOME, beside another run on the machine. It passed on commit 3774418, the release commit of 1.6, with 25 of 25 steps in 32 minutes, in a fresh clone with an empty HOME, and on b9d0cda, which differs from it only in records and documents, with 25 of 25 in 26 minutes. CI passed on commit e0e344f, the release commit of 1.5, with 23 of
+CI (`.ci/run`) passed on commit b99a747, the release commit of 1.7, with 31 of 31 steps in 34 minutes, in a fresh clone with an empty HOME, beside run s18. It passed on commit 0c3acc9, which holds the RTL, benches and CI steps of release 1.7 but not its buffer at the pclk port, with 31 of 31 steps in 36 minutes in a fresh clone with an empty HOME, beside another run on the machine. It passed on commit 3774418, the release commit of 1.6, with 25 of 25 steps in 32 minutes, in a fresh clone with an empty HOME, and on b9d0cda, which differs from it only in records and documents, with 25 of 25 in 26 minutes. CI passed on commit e0e344f, the release commit of 1.5, with 23 of
 23 steps in 27 minutes, and on b130039, the release commit of 1.4, with
 16 of 16 steps in 20 minutes, each in a fresh clone with an empty HOME.
 
@@ -261,18 +268,18 @@ Known weaknesses of release 1.7, each within its limit unless
   a snapshot's last beat, and checks that every burst state of a clear
   takes one NOISE_INIT, not which one. Both benches assume LANES = 3.
 - The clock insertion at ss is 4.283 ns (ais) and 4.261 ns (vde) in
-  layout l13, against 4.411 ns in release 1.6 and 4.269 ns in 1.5; the
+  run s18, against 4.411 ns in release 1.6 and 4.269 ns in 1.5; the
   4.5 ns limit is met and the plan's 4.25 ns stands in
   `signoff/pending`.
 - The route stage falls back to global routes without timing weights
   when the timed ones overflow, which cost up to 2.4 ns of setup on
   earlier placements of this RTL (`runs/signoff13.rst`); the timed
-  routes of layout l13 did not overflow. The strips beside the macros
+  routes of the signed-off layout did not overflow. The strips beside the macros
   are capped at 20 % and those between a macro and the die edge at
   10 %, set from the congestion of this RTL's placements, not from a
   rule that carries to another netlist. The router does not check hole
   area, so the final stage fills holes below the kit's minimum with a
-  patch of the enclosing net (none in layout l13; one met3 hole in
+  patch of the enclosing net (none in release 1.7; one met3 hole in
   release 1.6).
 - The antenna repair puts repeaters and gates with an open output on
   long nets, clock nets among them (on the pclk wire in layout l11); the
@@ -297,7 +304,7 @@ Known weaknesses of release 1.7, each within its limit unless
   each input alone (since commit b130039). The cost was not measured.
 - The hand-off constraints name one reference pin for ss, tt and ff, so a
   stand-alone reading differs from sign-off's, which picks its pin at each
-  corner, by up to 5.5 ps (2.4 ps in run s14). The flow's own stage reports still
+  corner, by up to 0.9 ps in run s18 (5.5 ps in s16, 2.4 ps in s14). The flow's own stage reports still
   extract with the router's extractor, which reads the worst setup of
   ais at ss about 150 ps worse than sign-off (+0.056 against +0.218 ns in release 1.6, run s16).
 - STATUS[6] reads 1 from a plan change that ends an update until the
@@ -323,8 +330,8 @@ tool that would consume it, and `make views-compare` times a top over
 every model against the final netlist and its SPEF. `runs/views.rst`
 records them for releases 1.1 to 1.3 (runs v2 to v4) and for the first
 layout of release 1.4 (run v6). `make signoff` builds, reads back and
-compares them on each signing layout: in run s16 (release 1.6)
-every port group of every model agreed with the final netlist within 15 ps, and `make views-paths` found the hand-off constraints and parasitics within 5.5 ps of sign-off's reading in every mode at ss and ff (`runs/signoff12.rst`); runs s14 and s15 gave 9 ps and
+compares them on each signing layout: in run s18 (release 1.7)
+every port group of every model agreed with the final netlist within 10 ps, and `make views-paths` found the hand-off constraints and parasitics within 0.9 ps of sign-off's reading in every mode at ss and ff (`runs/signoff13.rst`); run s16 gave 15 ps and 5.5 ps for release 1.6 (`runs/signoff12.rst`); runs s14 and s15 gave 9 ps and
 2.4 ps for release 1.5 (`runs/signoff11.rst`), and run s11 9 ps and
 3.0 ps for release 1.4 (`runs/signoff10.rst`).
 Each timing model is written in a session with its corner alone loaded,
