@@ -5,10 +5,12 @@
 SIGNOFF_CONFIG := signoff/illampu_bf.toml
 CI_JOBS        ?= 8
 
-# The update cut, weight grant, configuration sampling, burst state and
-# first sample benches run on the RTL, on the RTL of an earlier release,
-# where they must fail, and on the synthesized and final netlists.
-EXTRA_BENCHES := update-cut weight-grant config-sample burst-state first-sample
+# The update cut, weight grant, configuration sampling, burst state, first
+# sample and grid search benches run on the RTL, on a bad RTL, where they
+# must fail, and on the synthesized and final netlists. The bad RTL is that
+# of an earlier release, or for the grid search bench the RTL with one line
+# changed.
+EXTRA_BENCHES := update-cut weight-grant config-sample burst-state first-sample grid-search
 BENCH_CHECKS  := $(foreach bench,$(EXTRA_BENCHES),$(bench)-rtl $(bench)-fault)
 
 .PHONY: ci ci-function ci-early check-floorplan-fault check-route check-route-fault check-scan-enable check-scan-enable-fault \

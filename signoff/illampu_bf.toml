@@ -85,6 +85,15 @@ files    = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/bf_tb_apb.sv", "tb/bf
             "tests/first_sample/first_sample_tb.sv"]
 plusargs = ["+test=update_ais", "+test=update_vde", "+test=hold_sweep"]
 
+# A grid search in which a cell is greater than its neighbours in its own
+# row and is no maximum only by its neighbours in the row below, which the
+# locked bench does not make.
+[[extra_bench]]
+top      = "grid_search_tb"
+files    = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/bf_tb_apb.sv", "tb/bf_tb_west.sv", "tb/bf_tb_east.sv",
+            "tests/grid_search/grid_search_tb.sv"]
+plusargs = ["+test=cell_below"]
+
 # ---------------------------------------------------------------- scan
 
 [[inserted]]
