@@ -357,3 +357,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))burst_state.mk
 
 # ---------------------------------------------------------------- first sample bench
 include $(dir $(lastword $(MAKEFILE_LIST)))first_sample.mk
+
+# ---------------------------------------------------------------- grid search bench
+include $(dir $(lastword $(MAKEFILE_LIST)))grid_search.mk
