@@ -1081,3 +1081,16 @@ overflow and DRC are given once a stage measures them.
      - 0 (deck), 0 (router)
      - 1.25
      - signoff13.rst
+   * - s19
+     - 305e72a
+     - 3
+     - whole sign-off of release 1.7 with the grid search bench, from a clean checkout: SIGNOFF PASS with 29 groups passed at 154.1 mW, figures equal to s18's; every project check passed, the grid search bench among them (make exit 0, 135 minutes)
+     - 97,858
+     - 111,965 (sign-off)
+     - +0.352 / +0.972
+     - 0
+     - +0.122 (ff)
+     - 0
+     - 0 (deck), 0 (router)
+     - 1.25
+     - signoff13.rst

@@ -197,3 +197,51 @@ failed" was printed. CI (``.ci/run``) passed on b99a747 with 31 of 31
 steps in 34 minutes in a fresh clone with an empty HOME, beside s18.
 Release 1.7 is signed off at b99a747.
 
+
+5 Run s19
+=========
+
+Run s19 is ``make signoff THREADS=8 CI_JOBS=10`` from a clean checkout of
+commit 305e72a, which adds the grid search bench to release 1.7 and
+changes no RTL, constraint or flow file, with an empty build folder. It
+ran from 12:49 to 15:04, beside CI on the same commit, and ended with
+exit 0; no project check printed a "signoff: ... failed" line. Its final
+DEF equals that of the working-tree build of the same commit, byte for
+byte. The sign-off command gave SIGNOFF PASS with the 29 groups of s18
+and the same figures:
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed, 2978 s
+   PASS  lvs          10 of 10 items passed
+   SIGNOFF PASS illampu_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   figures: setup_slack_ns=0.35223 hold_slack_ns=0.12181 power_mw=154.05 synth_cells=97858
+
+``runs/signoff.csv`` as s19 recorded it equals that of s18. The clock
+report (4.283 ns insertion and 0.473 ns skew in ais at ss), the SRAM
+slew table (addr0 0.392 ns, din0 0.378 ns, csb0 and web0 0.348 ns) and
+the mode-switch test (16 of 16 seeds on the RTL and the final netlist)
+read as in s18. The grid search bench in s19:
+
+.. code-block:: text
+
+   grid_search_rtl_cell_below BENCH PASS                       exit 0    0.9 s
+   grid_search_bad_cell_below BENCH FAIL                       exit 1 (must fail)
+   grid_search_bad_cell_below 1 lines with "where the engine model finds"
+   grid_search_netlist_cell_below BENCH PASS                       exit 0   21.4 s   (synthesized)
+   grid_search_netlist_cell_below BENCH PASS                       exit 0   27.7 s   (final)
+
+On the changed RTL the bench reads:
+
+.. code-block:: text
+
+   ERROR: CLUSTER_COUNT reads 3 clusters where the engine model finds 2, which keeps cell 8, above the peak in cell 24, out of the maxima
+   INFO: CLUSTER_2 reads u 0.09250 v -0.68564
+   ERROR: 86 probe beams differ from the engine model's weights
+
+CI (``.ci/run``) passed on 305e72a with 34 of 34 steps in 42 minutes in
+a fresh clone with an empty HOME, beside s19.

@@ -33,6 +33,17 @@ bypass after a cut snapshot, valid bits, BEAM_SHIFT, engine parameters,
 COV_SHIFT, NOISE_INIT), each with its test in the weight grant and
 configuration sampling benches.
 
+Since the release commit, the grid search bench (`tests/grid_search/`)
+checks at the block's ports that a cell greater than both its neighbours
+in its own row is no maximum when a neighbour in the row below is
+greater (specification of the weight engine, section 6.3.4). It fails
+on the RTL with the grid search's `has_down` line changed so that only
+last-row cells see the row below, and passes on the RTL and on the
+synthesized and final netlists. No RTL, constraint or flow file changed.
+Whole sign-off run s19 on commit 305e72a, which adds the bench, gave
+SIGNOFF PASS with the 29 groups and figures of s18, and every project
+check passed, the grid search bench among them (make exit 0).
+
 The design is **signed off** as release 1.7 at commit b99a747, by whole
 sign-off run s18 (`runs/signoff13.rst`): `make signoff` from a clean
 checkout with an empty build folder gave SIGNOFF PASS with 29 groups
@@ -66,7 +77,7 @@ from a checkout of its commit.
 | 1.4 | b130039 | s11 | signed off; clock tree to a transition plan, reset trees, 1,343 spare cells; the 4.25 ns insertion target of the clock plan missed by 19 ps (pending). First build 1b1df06 (s10) not signed off: its models missed east_in hold by 49 to 56 ps |
 | 1.5 | e0e344f | s15 | signed off (first at d73c77a by s14, the same layout); STATUS[6] update cut as a metal-only patch of the 1.4 layout (15 spare cells, 33 nets on met1 to met3, frozen: 0 cells added, removed, moved or resized); pending: the 4.25 ns insertion plan (as 1.4) and the update cut bench outside sign-off's bench and gate simulation (tool) |
 | 1.6 | 3774418 | s17 | signed off; eight defects seen at the ports mended in the RTL (weight grant, bypass after a cut snapshot, valid bits against beams in flight, BEAM_SHIFT, engine parameters, COV_SHIFT, NOISE_INIT), every SRAM input held to 0.5 ns, base layers laid out again; run s16 on 7a71bc5 failed drc on one met3 hole, filled since; pending: the 4.25 ns insertion plan (4.411 ns) and the extra benches outside sign-off's bench and gate simulation (tool) |
-| 1.7 | b99a747 | s18 | signed off; two defects of the burst detector mended (state bank after a cut pass 0, BURST_CTRL taken whole), bypass during the wait after a weight write and past a waiting request once; base layers laid out again with the strips beside the macros capped lower and a buffer at the pclk port; pending: the 4.25 ns insertion plan (4.283 ns), the first sample of a snapshot one to four cycles after a grant to a pass-0 cell (79 to 82 cycles) and the extra benches outside sign-off's bench and gate simulation (tool) |
+| 1.7 | b99a747 | s18 | signed off; two defects of the burst detector mended (state bank after a cut pass 0, BURST_CTRL taken whole), bypass during the wait after a weight write and past a waiting request once; base layers laid out again with the strips beside the macros capped lower and a buffer at the pclk port; pending: the 4.25 ns insertion plan (4.283 ns), the first sample of a snapshot one to four cycles after a grant to a pass-0 cell (79 to 82 cycles) and the extra benches outside sign-off's bench and gate simulation (tool); commit 305e72a adds the grid search bench and is signed off by s19 |
 
 The design of 1.1 (RTL, constraints, flow and limits) differs from that of
 940bc1c, signed off by s7, only in the scripts that write and check the
@@ -120,7 +131,7 @@ run s11 (`runs/clock4.rst`, `runs/signoff10.rst`):
 ## Targets and results
 
 Each figure names the run that produced it. The runs are listed in
-`runs/runs.rst`; k22 and s18 are recorded in `runs/signoff13.rst`, s16 and s17 in `runs/signoff12.rst`, s15 in
+`runs/runs.rst`; k22, s18 and s19 are recorded in `runs/signoff13.rst`, s16 and s17 in `runs/signoff12.rst`, s15 in
 `runs/signoff11.rst` and s11 in `runs/signoff10.rst`. Figures of releases
 1.1 to 1.3 stand in those records. The clock report is `scripts/clock_report.tcl` on
 the final layout, with wires extracted as sign-off extracts them.
@@ -159,6 +170,7 @@ the final layout, with wires extracted as sign-off extracts them.
 | Configuration sampling bench, 4 tests | passes; fails on 1.5 |  | passes on RTL, synthesized and final netlists; fails on 1.5 | passes on RTL, synthesized and final netlists; fails on 1.5 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
 | Burst state bench, 2 tests | passes; fails on 1.6 |  |  | passes on RTL, synthesized and final netlists; fails on 1.6 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
 | First sample bench, 3 tests | passes; fails on 1.6 |  |  | passes on RTL, synthesized and final netlists (with the 79 to 82 cycles of `hold_sweep` as the specification states them); fails on 1.6 | met; sign-off's bench and gate simulation do not run it (pending, tool) |
+| Grid search bench, 1 test | passes; fails with the grid search's `has_down` line changed |  |  | not in s18; in s19 (commit 305e72a): passes on RTL, synthesized and final netlists; fails with the line changed (CLUSTER_COUNT 3 against the engine model's 2) | met; sign-off's bench and gate simulation do not run it (pending, tool) |
 
 ## What is signed off and what is open
 
@@ -166,7 +178,9 @@ Signed off, by run s18 on commit b99a747 (release 1.7): every group of
 the sign-off command that applies to the block, the lock and the power
 goal of 166 mW among them (154.1 mW), and the project's own checks listed
 under Building and testing, every one of which passed in s18 (make exit
-0).
+0). Run s19 signed off commit 305e72a, release 1.7 with the grid search
+bench, in the same way, with the same figures (`runs/signoff13.rst`,
+section 5).
 
 Three rows stand in `signoff/pending`. The clock plan's insertion target
 of 4.25 ns is missed (4.283 ns in ais at ss in run s18, at a lane's
@@ -177,13 +191,13 @@ granted outside a pass start gives its first sample 79 to 82 cycles
 after that beat, against the requirement's 44 cycles: the bypass pass 0
 would read that cell's words before the write reaches them, so the
 snapshot waits for the window; every other snapshot gives 43 cycles. The
-update cut, weight grant, configuration sampling, burst state and first
-sample benches run in sign-off's coverage and mutant checks only, since
-the design's bench takes at most twelve runs and the locked bench holds
-all twelve; that row's reason starts with 'tool:', and `make
-update-cut-rtl`, `weight-grant-rtl`, `config-sample-rtl`,
-`burst-state-rtl` and `first-sample-rtl`, with their `-synth`, `-final`
-and `-fault` targets, stand in for it.
+update cut, weight grant, configuration sampling, burst state, first
+sample and grid search benches run in sign-off's coverage and mutant
+checks only, since the design's bench takes at most twelve runs and the
+locked bench holds all twelve; that row's reason starts with 'tool:', and
+`make update-cut-rtl`, `weight-grant-rtl`, `config-sample-rtl`,
+`burst-state-rtl`, `first-sample-rtl` and `grid-search-rtl`, with their
+`-synth`, `-final` and `-fault` targets, stand in for it.
 
 Releases 1.4 (commit b130039, run s11), 1.5 (commit e0e344f, run s15)
 and 1.6 (commit 3774418, run s17) stay signed off, each built from its
@@ -220,7 +234,7 @@ records give.
 | lvs | the SRAMs are black boxes | none |
 | record | 19 figures written to `runs/signoff.csv`, not compared | none |
 
-CI (`.ci/run`) passed on commit b99a747, the release commit of 1.7, with 31 of 31 steps in 34 minutes, in a fresh clone with an empty HOME, beside run s18. It passed on commit 0c3acc9, which holds the RTL, benches and CI steps of release 1.7 but not its buffer at the pclk port, with 31 of 31 steps in 36 minutes in a fresh clone with an empty HOME, beside another run on the machine. It passed on commit 3774418, the release commit of 1.6, with 25 of 25 steps in 32 minutes, in a fresh clone with an empty HOME, and on b9d0cda, which differs from it only in records and documents, with 25 of 25 in 26 minutes. CI passed on commit e0e344f, the release commit of 1.5, with 23 of
+CI (`.ci/run`) passed on commit 305e72a, which adds the grid search bench, with 34 of 34 steps in 42 minutes, in a fresh clone with an empty HOME, beside run s19. It passed on commit b99a747, the release commit of 1.7, with 31 of 31 steps in 34 minutes, in a fresh clone with an empty HOME, beside run s18. It passed on commit 0c3acc9, which holds the RTL, benches and CI steps of release 1.7 but not its buffer at the pclk port, with 31 of 31 steps in 36 minutes in a fresh clone with an empty HOME, beside another run on the machine. It passed on commit 3774418, the release commit of 1.6, with 25 of 25 steps in 32 minutes, in a fresh clone with an empty HOME, and on b9d0cda, which differs from it only in records and documents, with 25 of 25 in 26 minutes. CI passed on commit e0e344f, the release commit of 1.5, with 23 of
 23 steps in 27 minutes, and on b130039, the release commit of 1.4, with
 16 of 16 steps in 20 minutes, each in a fresh clone with an empty HOME.
 
@@ -267,6 +281,13 @@ Known weaknesses of release 1.7, each within its limit unless
   reads CLUSTER_COUNT but not the directions, writes COV_SHIFT only after
   a snapshot's last beat, and checks that every burst state of a clear
   takes one NOISE_INIT, not which one. Both benches assume LANES = 3.
+- The grid search bench holds one scene at the reset grid: the cell
+  that only its neighbours below keep from being a maximum lies in row 0,
+  and all three of those neighbours are greater than it. No scene aims at
+  a row 1 cell or at a cell held back by a single diagonal neighbour
+  below; those terms of the rule are tested only where the locked bench's
+  engine scenes and sign-off's mutant sample reach them. The bench
+  assumes LANES = 3.
 - The clock insertion at ss is 4.283 ns (ais) and 4.261 ns (vde) in
   run s18, against 4.411 ns in release 1.6 and 4.269 ns in 1.5; the
   4.5 ns limit is met and the plan's 4.25 ns stands in
@@ -382,25 +403,27 @@ SCE pin back to scan_en (`check-scan-enable`, with
 `check-scan-enable-fault`); the equivalence of the synthesized, placed
 and final netlists with the RTL; the netlist readers on copies in which a
 net takes the name of an instance (`check-netlist-names-fault`); and the
-update cut, weight grant, configuration sampling, burst state and first
-sample benches on the RTL, on the RTL of an earlier release, where each
-test must fail on its own message (`update-cut-fault` on release 1.4,
+update cut, weight grant, configuration sampling, burst state, first
+sample and grid search benches on the RTL, on a bad RTL, where each test
+must fail on its own message (`update-cut-fault` on release 1.4,
 `weight-grant-fault` and `config-sample-fault` on release 1.5, with
 `framing_write` on commit 0c266b1, `burst-state-fault` and
-`first-sample-fault` on release 1.6), and on the final netlist
-(`update-cut-final`, `weight-grant-final`, `config-sample-final`,
-`burst-state-final`, `first-sample-final`). `.ci/run` runs these steps
-one by one, counts them, and prints the free disk space before and after.
-The fault targets export the earlier RTL with `git archive`, so the
-checkout needs the history that holds those commits.
+`first-sample-fault` on release 1.6, `grid-search-fault` on a copy of
+the RTL with the grid search's `has_down` line changed), and on the
+final netlist (`update-cut-final`, `weight-grant-final`,
+`config-sample-final`, `burst-state-final`, `first-sample-final`,
+`grid-search-final`). `.ci/run` runs these steps one by one, counts
+them, and prints the free disk space before and after. The fault
+targets export the earlier RTL with `git archive`, so the checkout needs
+the history that holds those commits.
 
 `make signoff` builds every stage and the GDS and runs the sign-off
 command, which writes its figures to `runs/signoff.csv`
 (`SIGNOFF_FLAGS=` leaves the file as it is and compares the run with it),
 then the project's own checks (floorplan, route, scan shift, scan
 enable, equivalence, netlist names, mode switch on RTL and final
-netlist, four-state reset, the five extra benches on the RTL, the
-earlier RTL and the synthesized and final netlists, clock insertion and
+netlist, four-state reset, the six extra benches on the RTL, the bad
+RTL and the synthesized and final netlists, clock insertion and
 skew in both plans at ss, tt and ff) and the hand-off views, and last
 the worst slew of each SRAM input bus in every mode at ss with the
 command's parasitics (`make sram-pin-slew`). It runs outside CI. Other
@@ -418,7 +441,7 @@ files.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and case generator |
-| `tests/` | generated cases, mode-switch, four-state reset, scan shift, update cut, weight grant, configuration sampling, burst state and first sample benches |
+| `tests/` | generated cases, mode-switch, four-state reset, scan shift, update cut, weight grant, configuration sampling, burst state, first sample and grid search benches |
 | `constraints/` | SDC of the modes ais, vde and shift |
 | `flow/` | floorplan, power grid, scan, placement and later stages |
 | `scripts/` | floorplan, route and scan chain checks, metal holes, SRAM pin slew, clock report, GDS merge, pictures |
